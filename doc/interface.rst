@@ -1,0 +1,541 @@
+Choiseul-PDS interface
+======================
+
+Choiseul-PDS sends iSCSI Data-In PDUs for 256 sessions of one 100GbE port.
+Tasks arrive from the command processor on the south edge, the payload is
+read from host memory over the north edge, and finished TCP segments leave
+on the east edge. Acknowledgments and retransmit requests come from the TCP
+receive engine on the west edge. This note gives everything that is seen at
+the ports and registers. Every rule a testbench needs is stated here once.
+
+All ports except the control port are synchronous to ``clk`` (900 MHz). The
+control port is synchronous to ``axi_clk``, which the block forwards from its
+internal ``clk_ctl`` (``clk`` divided by two). A transfer on a valid/ready
+pair happens at a rising clock edge where both are high. Every port is
+registered at the edge: inputs are captured in a flop and outputs come
+straight from a flop.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Protocol
+     - Budget (func)
+   * - ``clk``
+     - in
+     - 1
+     - south, west end
+     - core clock
+     -
+   * - ``rst_n``
+     - in
+     - 1
+     - south, west end
+     - core reset, active low, asynchronous
+     -
+   * - ``axi_aresetn``
+     - in
+     - 1
+     - south, west end
+     - control port reset, active low, asynchronous
+     -
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - south, west end
+     - low in functional operation
+     - 400 ps
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     - south, west end
+     - 16 scan chains
+     - 400 ps
+   * - ``ack_valid``, ``ack_data``, ``ack_ready``
+     - in, in, out
+     - 96
+     - west
+     - valid/ready
+     - 400 ps
+   * - ``rtx_valid``, ``rtx_data``, ``rtx_ready``
+     - in, in, out
+     - 48
+     - west
+     - valid/ready
+     - 400 ps
+   * - ``dmareq_valid``, ``dmareq_data``, ``dmareq_ready``
+     - out, out, in
+     - 96
+     - north
+     - valid/ready
+     - 550 ps
+   * - ``dmard_valid``, ``dmard_data``, ``dmard_credit``
+     - in, in, out
+     - 128
+     - north
+     - credit
+     - 610 ps
+   * - ``tx_valid``, ``tx_data``, ``tx_keep``, ``tx_first``, ``tx_last``,
+       ``tx_desc``, ``tx_ready``
+     - out (``tx_ready`` in)
+     - 256, 32, 1, 1, 64
+     - east
+     - valid/ready
+     - 500 ps
+   * - ``task_valid``, ``task_data``, ``task_ready``
+     - in, in, out
+     - 128
+     - south
+     - valid/ready
+     - 500 ps
+   * - ``task_done_valid``, ``task_done_data``
+     - out
+     - 48
+     - south
+     - pulse, no ready
+     - 500 ps
+   * - ``axi_clk``
+     - out
+     - 1
+     - south, west end
+     - forwarded ``clk_ctl``
+     -
+   * - ``axi_aw*``, ``axi_w*``, ``axi_b*``, ``axi_ar*``, ``axi_r*``
+     - both
+     - 12-bit address, 32-bit data
+     - south, west end
+     - AXI4-Lite slave on ``axi_clk``
+     - 1100 ps
+
+The budget is the external delay on each side, input and output alike,
+counted from the mean clock arrival at the port registers. Minimum delays
+are 0 ps. ``dmard_credit`` and ``task_done_valid`` are one-cycle pulses.
+``scan_out`` is driven by the scan chains, which are stitched into the
+netlist after placement; the RTL drives it low.
+
+Task port
+---------
+
+One task is one 128-bit entry. The block accepts at most one task every two
+cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Use
+   * - [7:0]
+     - session
+     - session number, below ``NUM_SESSIONS``
+   * - [39:8]
+     - ITT
+     - Initiator Task Tag, copied into every PDU of the task
+   * - [55:40]
+     - LUN
+     - bytes 8 and 9 of the BHS LUN field (big-endian), bytes 10 to 15 are zero
+   * - [79:56]
+     - length
+     - transfer length in bytes, 1 to 16,777,215
+   * - [127:80]
+     - address
+     - host address of the first byte
+
+A task is accepted and dropped, with the drop counter and the sticky drop
+bit of ``STATUS`` updated, when its session already holds four tasks, when
+its session number is ``NUM_SESSIONS`` or more, or when its length is 0. A
+dropped task has no further effect, and the task port keeps serving other
+sessions.
+
+The command processor must keep at most four tasks a session between a task
+and its ``task_done``. ``task_done_valid`` pulses once for each accepted task
+after the last of its segments is fully acknowledged, and after every
+accepted retransmit of that task has finished reading its payload from the
+host.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``task_done_data`` bits
+     - Field
+   * - [7:0]
+     - session
+   * - [9:8]
+     - task slot (0 to 3)
+   * - [41:10]
+     - ITT
+   * - [47:42]
+     - zero
+
+Tasks of one session are sent in arrival order and complete in that order.
+
+Acknowledgment port
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ack_data`` bits
+     - Field
+   * - [7:0]
+     - session
+   * - [39:8]
+     - acknowledgment number (SEG.ACK)
+   * - [71:40]
+     - sequence number of the acknowledging segment (SEG.SEQ)
+   * - [94:72]
+     - peer receive window in bytes, already scaled (SEG.WND)
+   * - [95]
+     - loss: the receive engine has detected a lost segment
+
+The block accepts at most one acknowledgment every two cycles, and can hold
+``ack_ready`` low while the free walker is behind. All comparisons below are
+in 32-bit serial arithmetic.
+
+* An acknowledgment with ``snd_una`` <= SEG.ACK <= ``snd_nxt`` is
+  acceptable. Any other one, or one for a session number of ``NUM_SESSIONS``
+  or more, is counted in ``ACK_STALE_COUNT`` and changes nothing.
+* An acceptable acknowledgment sets ``snd_una`` to SEG.ACK.
+* The peer window is taken only when SEG.SEQ >= ``snd_wl1`` (RFC 9293,
+  section 3.10.7.4). Then ``snd_wl1`` = SEG.SEQ and the right edge becomes
+  SEG.ACK + SEG.WND. The rule's second term (SND.WL2 =< SEG.ACK) always holds
+  for an acceptable acknowledgment, so it is not stored.
+* Without loss, the congestion window grows. Below ``ssthresh`` (slow start)
+  it grows by the smaller of the acknowledged bytes and the MSS. At or above
+  it (congestion avoidance) acknowledged bytes are counted, and once the count
+  reaches ``cwnd`` it is reduced by ``cwnd`` and ``cwnd`` grows by one MSS.
+* With the loss bit set, ``ssthresh`` becomes the larger of half the bytes in
+  flight (``snd_nxt`` - ``snd_una``, after this acknowledgment) and two MSS,
+  ``cwnd`` becomes ``ssthresh``, and the count is cleared. Two MSS is the
+  lower limit, so a session always keeps room for a full segment with
+  nothing in flight.
+* ``cwnd`` saturates at 2^23 - 1.
+
+Window rule
+-----------
+
+A segment of L bytes (TCP payload: header, digests, data and padding) is sent
+only if
+
+``snd_nxt + L <= min(right edge, snd_una + cwnd)``
+
+with the values of the session's state at the moment the segment is granted.
+The check is made for every new segment, so a segment never ends past the
+peer's last advertised right edge or the congestion window. Retransmitted
+segments are not checked against the window, because their bytes are already
+counted in flight.
+
+A session is selectable within seven cycles of an acknowledgment that opens
+its window, when no other command contends for its state.
+
+Segments
+--------
+
+Each segment carries exactly one Data-In PDU. For a session with header
+digest ``HD`` and data digest ``DD`` enabled (1 or 0), MSS ``M`` and
+MaxRecvDataSegmentLength ``R``:
+
+* overhead = 48 + 4 HD + 4 DD
+* data = min(R, (M - overhead) rounded down to a multiple of 4, bytes left in
+  the task)
+* padding = 0 to 3 zero bytes that make data + padding a multiple of 4
+* segment length = overhead + data + padding
+
+The segment's bytes in order are the 48-byte BHS, the header digest (if
+enabled), the data, the padding, and the data digest (if enabled). They are
+packed into 32-byte beats on ``tx_data``, byte 0 of a beat in bits [7:0].
+``tx_first`` marks the first beat and ``tx_last`` the last, whose valid bytes
+are marked by ``tx_keep`` (bit i for byte i, always a run from byte 0). Every
+other beat has ``tx_keep`` all ones. Segments start on a beat boundary. A
+beat is held, with all outputs steady, while ``tx_valid`` is high and
+``tx_ready`` is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``tx_desc`` bits, valid with ``tx_first``
+     - Field
+   * - [7:0]
+     - session
+   * - [39:8]
+     - sequence number of the segment's first byte
+   * - [53:40]
+     - segment length in bytes
+   * - [62:54]
+     - retransmit descriptor index
+   * - [63]
+     - retransmitted segment
+
+The BHS, big-endian:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+     - Source
+   * - 0
+     - opcode
+     - 0x25 (SCSI Data-In)
+   * - 1
+     - flags
+     - F (0x80) on the last PDU of the task; A, O, U and S are 0
+   * - 2, 3
+     - reserved, status
+     - 0
+   * - 4
+     - TotalAHSLength
+     - 0
+   * - 5 to 7
+     - DataSegmentLength
+     - data bytes, without padding
+   * - 8 to 15
+     - LUN
+     - task LUN in bytes 8 and 9, then zeros
+   * - 16 to 19
+     - Initiator Task Tag
+     - task ITT
+   * - 20 to 23
+     - Target Transfer Tag
+     - 0xFFFFFFFF
+   * - 24 to 27
+     - StatSN
+     - 0 (no status is sent)
+   * - 28 to 31
+     - ExpCmdSN
+     - 0x00000002
+   * - 32 to 35
+     - MaxCmdSN
+     - 0x00000000
+   * - 36 to 39
+     - DataSN
+     - PDU number within the task, from 0
+   * - 40 to 43
+     - Buffer Offset
+     - offset of the PDU's first data byte within the task
+   * - 44 to 47
+     - Residual Count
+     - 0
+
+ExpCmdSN and MaxCmdSN are a constant pair with MaxCmdSN below ExpCmdSN - 1,
+which RFC 7143 (section 4.2.2.1) tells the initiator to ignore. The command window is advanced by the command
+processor's own PDUs. A constant pair makes every retransmitted segment
+exactly equal to the original, as TCP requires.
+
+Digests are CRC32C (Castagnoli, reflected, initial value and final XOR
+0xFFFFFFFF). The header digest covers the 48 BHS bytes, the data digest the
+data and its padding. Each digest is sent least significant byte first. For
+example the digest of 32 zero bytes is sent as the bytes 0xAA, 0x36, 0x91,
+0x8A.
+
+DMA read requests
+-----------------
+
+One request is made for the data of each segment, new or retransmitted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``dmareq_data`` bits
+     - Field
+   * - [47:0]
+     - host address
+   * - [61:48]
+     - length in bytes (1 to 16,383)
+   * - [69:62]
+     - session
+   * - [78:70]
+     - retransmit descriptor index
+   * - [79]
+     - retransmit
+   * - [95:80]
+     - zero
+
+The host answers every request with ceil(length / 16) beats on
+``dmard_data``, in request order, byte 0 at the request's address in bits
+[7:0]. Bytes past the length in the last beat are ignored. The host sends a
+beat (``dmard_valid`` high for one cycle) only while it holds a credit. It
+starts with 1,024 credits after a core reset, spends one for each beat, and
+gets one back for each cycle in which ``dmard_credit`` is high. When the
+block is idle all 1,024 credits are back with the host.
+
+Retransmit requests
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``rtx_data`` bits
+     - Field
+   * - [8:0]
+     - descriptor index, from ``tx_desc``
+   * - [40:9]
+     - sequence number, from ``tx_desc``
+   * - [47:41]
+     - ignored
+
+A request is dropped, and counted in ``RTX_DROP_COUNT``, when the descriptor
+is free or holds another sequence number. An accepted request reads the
+segment's data again and sends a segment equal byte for byte to the
+original, with ``tx_desc`` bit 63 set. It is not gated by the window. At most
+four accepted retransmits can be reading their data at one time, and
+``rtx_ready`` is low while four are.
+
+Scheduling
+----------
+
+A session is eligible when it is enabled, has a task with data still to
+send, its window bit is set and it is not in a turn. The scheduler picks
+eligible sessions in rotating order and gives each a deficit round-robin
+turn. A turn adds weight x 512 bytes to the session's deficit and sends
+segments, one every 8 cycles at most, while the deficit covers the next
+segment's data bytes and the window admits it. The deficit is charged with
+data bytes. A session whose queue becomes empty keeps no deficit. When no
+other session is eligible, a turn can continue with a new quantum without a
+gap. The window bit is a hint: a session whose bit is set but whose window
+does not admit its next segment is refused by the window rule, sends
+nothing, and its bit is cleared until an acknowledgment opens the window.
+
+Control port
+------------
+
+AXI4-Lite, 12-bit addresses, 32-bit registers, byte strobes honoured on
+writes. ``axi_bresp`` and ``axi_rresp`` are OKAY (0) except as stated under
+resets, and DECERR (3) for an address with no register. One read and one
+write are handled at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x50445301
+   * - 0x008
+     - ``STATUS``
+     - RO, W1C
+     - bit 0 initialization done (RO); bit 1 task dropped; bit 2 stale
+       acknowledgment; bit 3 retransmit dropped (sticky, write 1 to clear)
+   * - 0x010
+     - ``TASK_DROP_COUNT``
+     - RO
+     - tasks dropped at intake, saturating
+   * - 0x014
+     - ``ACK_STALE_COUNT``
+     - RO
+     - acknowledgments outside ``snd_una`` to ``snd_nxt``, saturating
+   * - 0x018
+     - ``RTX_DROP_COUNT``
+     - RO
+     - retransmit requests dropped, saturating
+   * - 0x01C
+     - ``SEGMENT_COUNT``
+     - RO
+     - segments sent east, wrapping
+   * - 0x020
+     - ``TASK_DONE_COUNT``
+     - RO
+     - ``task_done`` pulses, wrapping
+   * - 0x040
+     - ``SESSION``
+     - RW
+     - [7:0] session for indirect access
+   * - 0x044
+     - ``COMMAND``
+     - WO
+     - 1 read TCP row, 2 write TCP row, 3 read settings, 4 write settings
+   * - 0x048
+     - ``COMMAND_STATUS``
+     - RO
+     - bit 0 busy
+   * - 0x080 to 0x09C
+     - ``DATA0`` to ``DATA7``
+     - RW
+     - 256 bits of indirect data, ``DATA0`` holds bits [31:0]
+
+A command is written while ``COMMAND_STATUS`` is 0 and is finished when it
+reads 0 again. A command written while busy is ignored and answered with
+SLVERR (2).
+
+Writing the TCP row (command 2) takes ``DATA`` bits [31:0] as the initial
+sequence number (``snd_una`` and ``snd_nxt``), [63:32] as ``snd_wl1``,
+[95:64] as the right edge, [118:96] as ``cwnd`` and [141:119] as
+``ssthresh``. It clears the congestion avoidance count and keeps the
+session's in-flight list. It is meant for a session that is disabled and
+has nothing in flight. Reading the row (command 1) returns it in ``DATA``:
+[31:0] ``snd_una``, [63:32] ``snd_nxt``, [95:64] ``snd_wl1``, [127:96] right
+edge, [150:128] ``cwnd``, [173:151] ``ssthresh``, [196:174] congestion
+avoidance count, [210:197] next segment length, [219:211] list head, [220]
+head valid, [229:221] list tail, [243:230] MSS, [244] walk active, other bits
+zero.
+
+The settings (commands 3 and 4) are ``DATA`` bits [7:0] weight (1 to 255),
+[21:8] MaxRecvDataSegmentLength (4 to 16,383), [35:22] MSS (at least the
+overhead + 4, at most 16,383), [36] header digest, [37] data digest, [38]
+enable. A settings write changes the session's segments from its next turn
+on, and its window bit is computed again in the same command.
+
+Requests that meet
+------------------
+
+* Acknowledgments, sent segments, free walks and configuration writes of
+  one session are applied in one pipeline in the order they reach it. An
+  acknowledgment always sees every earlier change to its session.
+* A send and an acknowledgment of one session in the same cycle: the
+  acknowledgment goes first.
+* A free walk that meets a new segment of its session: a descriptor is
+  freed only when its session's list no longer ends at it, or when the
+  list is closed in the same command that frees it. No segment is ever lost
+  from a list, and a descriptor is never linked after it was freed.
+* A retransmit request that meets the free of its descriptor: if the
+  request is accepted first, its copy is sent and the task's
+  ``task_done`` waits for it; if the free comes first, the request is
+  dropped and counted.
+* A task that meets its session's last cut: the new task is sent after the
+  current one, whatever the cycle it arrives in.
+* A settings write that meets a turn of its session takes effect at the
+  session's next turn.
+* Staging slots are written in arrival order and read in the same order.
+  A slot is never written before it has been read.
+
+Resets
+------
+
+``rst_n`` and ``axi_aresetn`` are asserted asynchronously and are taken into
+their clock domains through synchronizers, for assertion and release alike.
+Each port's ready and valid outputs come from flops, so they fall at a clock
+edge, within three cycles of the reset input falling. A transfer completed
+before that edge was accepted.
+
+* Core reset (``rst_n``) alone: all core state is lost, and segments in
+  flight are dropped without ``task_done``. After the release the block
+  writes every session's rows (the initialization sweep, about 260 cycles).
+  No core port accepts a transfer until the sweep ends, and ``STATUS`` bit 0
+  then rises. The host read channel must be reset with the core: outstanding
+  reads are dropped and the host's credits return to 1,024. The control port
+  keeps running during a core reset. It holds its ready outputs low during
+  the reset and the sweep, and answers a transfer that it had already
+  accepted with SLVERR.
+* Control reset (``axi_aresetn``) alone: the core and its traffic continue.
+  An AXI transaction in progress is dropped. A command already passed to the
+  core completes there, and its result is not reported. ``clk_ctl`` and
+  ``axi_clk`` keep running.
+* The divider is reset only while both resets are asserted, at power-on.
+
+Integration rules
+-----------------
+
+* The host read channel is reset together with the core.
+* The command processor keeps at most four tasks a session outstanding.
+* A session's settings and TCP row are written while it is disabled, before
+  its first task.

@@ -1,0 +1,236 @@
+Choiseul-PDS units
+==================
+
+This note gives the interfaces between the units of ``choiseul_pds`` and
+the rules each unit keeps. The ports of the block are in the interface
+note, and the field positions of every word named here are in
+``rtl/pds_pkg.sv``. Every unit runs on ``clk`` with the synchronous
+active-high ``core_rst``, except ``pds_axi_ctl``, whose AXI side runs on
+``clk_ctl`` with ``ctl_rst``.
+
+Conventions
+-----------
+
+* A ``*_valid``/``*_ready`` pair is a stream: the word is taken at an edge
+  where both are high, and valid and the word hold until then.
+* A ``*_valid`` without ``*_ready`` is a one-cycle event that the receiver
+  must take in that cycle.
+* ``*_req``/``*_ack`` is a read request held until ``*_ack``; the data
+  follows as a ``*_valid`` event a fixed number of cycles later, in request
+  order.
+* ``core_ready`` rises when the initialization sweep ends. Port units keep
+  their readies low and their valids low until then.
+* ``scan_en`` only drives the test enable of ``pds_icg`` clock gates.
+* Sessions are 8 bits wide everywhere. ``NUM_SESSIONS`` (192 to 256) sets
+  the number of sessions that are kept. A session number at or above it is
+  treated as the interface note says.
+
+Clocks and resets (``pds_clk_rst``)
+-----------------------------------
+
+* ``clk_ctl`` is a divide-by-two of ``clk``: the divider flop toggles on
+  every ``clk`` edge and is reset only while both synchronized resets are
+  asserted. ``pds_clk_mux`` selects ``clk`` in place of the divided clock
+  while ``test_mode`` is high. ``axi_clk`` is ``clk_ctl`` through a buffer
+  cell.
+* ``rst_n`` is synchronized into ``clk`` (``core_rst``). ``axi_aresetn`` is
+  synchronized into ``clk_ctl`` (``ctl_rst``) and also into ``clk`` for the
+  divider. Both assertion and release pass through the two-flop
+  synchronizer ``pds_rst_sync`` (flops ``meta_q`` and ``sync_q``).
+* ``core_ready`` is a flop: cleared by ``core_rst``, set when both
+  ``tcp_sweep_done`` and ``sched_sweep_done`` are high.
+
+Control port (``pds_axi_ctl``)
+------------------------------
+
+The AXI side decodes the register map of the interface note. Commands are
+passed to its core side, a ``clk`` domain part of the same module that also
+holds the event counters. The two clocks are synchronous, so words cross
+between them as ordinary registers; a request crosses as a toggle and its
+completion comes back the same way.
+
+* ``cfg_*`` (to ``pds_tcp_state``): stream with ``cfg_op``
+  (``CFG_READ_ROW``, ``CFG_INIT_ROW``, ``CFG_SESSION_PARAMS``),
+  ``cfg_session`` and ``cfg_wdata``. ``cfg_done`` is an event when the
+  command has been written back (or read), with ``cfg_rdata`` the row for a
+  read.
+* ``set_*`` (to ``pds_sched``, which holds session state macro B): stream
+  with ``set_write``, ``set_session`` and ``set_wdata`` (the settings word).
+  ``set_done`` is an event, with ``set_rdata`` for a read.
+* A settings write sends, in this order: the ``set_*`` write, then a
+  ``cfg_*`` ``CFG_SESSION_PARAMS`` command with the MSS and the session's
+  maximum segment length (overhead + largest data, padded), then an
+  ``en_*`` event to ``pds_elig`` with the enable bit. The command is
+  finished when all three are done.
+* ``ev_*`` are one-cycle events in ``clk``. Counters saturate or wrap as
+  the interface note says.
+
+Task intake (``pds_task_in``)
+-----------------------------
+
+* Owns the four task macros ``u_ram_slot0`` to ``u_ram_slot3``; macro k
+  holds slot k of every session at the session's address.
+* Accepts a task at most every two cycles. It looks up the session's held
+  count and release pointer (``lookup_*``, combinational from
+  ``pds_elig``), drops a fifth task, writes the task word into slot
+  (release pointer + held) mod 4, and sends ``intake_valid``.
+* Serves slot reads for the segmenter (``seg_task_*``) and the retransmit
+  lookup (``rtx_task_*``). Each returns the 128-bit task word.
+* Takes task releases from ``pds_rtx_store`` (``release_*`` stream, in
+  release order), reads the slot for its ITT, pulses ``task_done`` and
+  sends ``free_valid`` to ``pds_elig`` in the same cycle.
+
+Occupancy and eligibility (``pds_elig``)
+----------------------------------------
+
+Per session, in flops: pending count (tasks with data left to cut, 0 to 4),
+held count (tasks in slots, 0 to 4), release pointer (2 bits), window bit,
+enable bit. Events that meet in one cycle apply together:
+
+* ``intake_valid``: pending + 1, held + 1.
+* ``cut_valid``: pending - 1 (the segmenter has cut the last segment of the
+  session's head task).
+* ``free_valid``: held - 1, release pointer + 1.
+* ``win_valid``: window bit = ``win_bit``.
+* ``en_valid``: enable bit = ``en_bit``.
+
+A session is eligible when enabled, pending is not zero, the window bit is
+set, and it is neither ``hold_a_session`` nor ``hold_b_session`` (when their
+valids are high). On ``pick_req`` the unit finds the next eligible session
+after the last one picked, in rotating order, and returns ``pick_valid``
+with the session, its head slot (release pointer + held - pending, mod 4)
+and its pending count. The search may take several cycles. It returns no
+``pick_valid`` when no session is eligible, and the scheduler asks again.
+
+Scheduler (``pds_sched``)
+-------------------------
+
+* Owns session state macros ``u_ram_a`` (progress word: deficit, offset and
+  DataSN of the head task) and ``u_ram_b`` (settings word), and sweeps both
+  at reset (``sweep_done``).
+* Prefetches one turn: asks ``pds_elig`` for a pick, reads both words of the
+  picked session, adds weight x 512 to the deficit, and offers the turn to
+  the segmenter (``turn_*`` stream). It holds the session of the running
+  turn and the session of the prefetched turn out of selection
+  (``hold_a``, ``hold_b``) until the turn's progress word is written back.
+* ``end_valid`` (from the segmenter) writes the progress word back to macro
+  A and releases that hold.
+* Settings reads and writes (``set_*``) share macro B's port.
+
+Segmenter (``pds_segmenter``)
+-----------------------------
+
+* Takes a turn, reads the head task's slot (``seg_task_*``), and cuts
+  segments by the size rule of the interface note.
+* For each segment: takes a free descriptor (``alloc_*``), sends a
+  ``send_*`` command with the segment length, the length of the segment
+  after it (``send_next_len``, the true length when known, otherwise the
+  lower limit ``MIN_SEGMENT``) and the MSS, and waits for ``res_*``. At most
+  one send is outstanding.
+* On a grant (``res_grant``): writes the descriptor (``dwr_*``), emits the
+  segment record (``nrec_*``) with the sequence number ``res_seq``, and
+  charges the deficit. The next send goes 8 cycles after the previous one
+  at the earliest.
+* On a refusal: returns the descriptor (``dealloc_*``) and ends the turn.
+* Ends the turn when the deficit does not cover the next segment's data,
+  when ``res_more`` is low, or when the session has no more data. When the
+  deficit is spent and no other turn is waiting (``turn_valid`` low), it
+  adds a quantum and goes on. When the last segment of a task is cut it
+  sends ``cut_valid``; if another task is pending it reads that task's slot
+  and continues in the same turn.
+* The turn end (``end_*``) carries the progress word. A session whose
+  pending count reaches zero ends with deficit zero.
+
+TCP state engine (``pds_tcp_state``)
+------------------------------------
+
+* Owns ``u_ram_lo`` and ``u_ram_hi`` (one 256-bit row a session) and sweeps
+  them at reset: every field zero, next length ``MIN_SEGMENT``
+  (``sweep_done``).
+* One command enters every two cycles, chosen in the order ack, list-head,
+  send, configuration. A command reads its row (cycle 1), takes the read
+  data and forwards from every later stage holding the same session (cycle
+  2), computes (cycles 3 and 4), and writes back (cycle 5). The window bit
+  goes to ``pds_elig`` at cycle 6 (``win_*``).
+* Ack: as the interface note. When ``snd_una`` advanced, the list is not
+  empty and no walk is active, it sends ``walk_*`` (session, head, new
+  ``snd_una``) and sets the walk bit. Every accepted ack sends ``una_*``.
+  ``ack_ready`` is low unless ``walk_room`` is high and an ack slot is free.
+  An RTL assertion checks that an ack met by no other command sets its
+  session's window bit at cycle 6 after it was captured.
+* Send: granted if the window rule holds. On a grant, ``res_seq`` =
+  ``snd_nxt``, ``snd_nxt`` += length, the descriptor is linked at the tail
+  (``link_*`` from the old tail, or head = tail = descriptor for an empty
+  list), next length = ``send_next_len``, MSS = ``send_mss``, and
+  ``res_more`` is the new window bit. A refusal stores next length = the
+  refused length and clears the window bit. Sends are taken only while
+  ``link_room`` is high.
+* List-head (from the free walker), with ``X`` = ``lhead_desc``:
+
+  - ``lhead_empty`` = 1 and tail = X: the list is closed (head invalid) and
+    ``commit_*`` tells the store to free X, with X's task release if
+    ``lhead_final``. The walk bit is cleared.
+  - ``lhead_empty`` = 1 and tail != X: head = X, and the walk resumes from
+    X with the newest ``snd_una`` (``walk_*``).
+  - ``lhead_empty`` = 0: head = X. If ``snd_una`` differs from
+    ``lhead_una`` the walk resumes from X, otherwise the walk bit is
+    cleared.
+* Configuration: reads, row writes and session parameters (MSS and
+  next length = min(next length, maximum segment length)); the window bit
+  is computed again.
+
+Retransmit store (``pds_rtx_store``)
+------------------------------------
+
+* Owns ``u_ram0`` to ``u_ram3``: bank 0 (descriptors 0 to 255) in
+  ``u_ram0`` (low word) and ``u_ram1`` (high word), bank 1 in ``u_ram2`` and
+  ``u_ram3``. The link field is in the high word.
+* Free bitmap of 512 bits; ``alloc_*`` always offers a free descriptor when
+  one exists. ``dealloc_*`` and frees clear it back.
+* Writes descriptors (``dwr_*``, with link invalid) and links (``link_*``:
+  read-modify-write of the high word of ``link_from``).
+* Free walker: one walk at a time from a queue of ``walk_*`` requests
+  (``walk_room`` is low when fewer than four entries are free). It keeps the
+  newest ``snd_una`` of the walked session from ``una_*``. It frees every
+  fully acknowledged descriptor that has a link, sending a task release for
+  each whose final bit is set, and ends with ``lhead_*`` as the TCP state
+  engine expects. ``commit_*`` frees a kept descriptor.
+* Task releases go out in order (``release_*``). A release waits while an
+  accepted retransmit of the same session and slot is still reading.
+* Retransmit requests: reads the descriptor, checks that it is allocated
+  and holds the sequence number, reads its task slot (``rtx_task_*``), and
+  emits a segment record (``rrec_*``) with the retransmit bit and the tag
+  of one of four outstanding-retransmit entries. ``rtx_done_*`` from the
+  framer frees the entry.
+
+DMA requests (``pds_dma_req``)
+------------------------------
+
+* Merges new records (``nrec_*``) and retransmit records (``rrec_*``),
+  alternating when both wait. For each it sends the request on
+  ``dmareq_*`` and pushes the record into an 8-entry queue towards the
+  framer (``frec_*``) in the same order. It stops taking records while the
+  queue is full.
+
+Staging buffer (``pds_staging``)
+--------------------------------
+
+* Owns ``u_ram0`` to ``u_ram3``: 1,024 slots of 16 bytes, slot k in macro
+  k mod 4 at address k / 4. Each arriving beat is written into the next
+  slot through a one-beat write buffer in front of its macro. Beats are
+  offered to the framer in order (``stg_*``), and each beat taken returns
+  one credit on ``dmard_credit``. An RTL assertion checks that no slot is
+  written before it has been read.
+
+Framer (``pds_framer``)
+-----------------------
+
+* Takes a record (``frec_*``), builds the BHS, computes its header digest
+  while the previous segment streams, and packs header, data from ``stg_*``
+  (ceil(data / 16) beats), padding and data digest into 32-byte beats on
+  ``tx_*``. A new segment starts on the cycle after the last beat of the
+  previous one.
+* Data digest: ``pds_crc32c``, 16 bytes a cycle in two stages; the last
+  beat is folded by its byte count (4, 8, 12 or 16).
+* After the last beat of a retransmitted segment it sends ``rtx_done_*``
+  with the record's tag, and after every segment ``ev_segment``.
