@@ -480,8 +480,8 @@ head valid, [229:221] list tail, [243:230] MSS, [244] walk active, other bits
 zero.
 
 The settings (commands 3 and 4) are ``DATA`` bits [7:0] weight (1 to 255),
-[21:8] MaxRecvDataSegmentLength (4 to 16,383), [35:22] MSS (at least the
-overhead + 4, at most 16,383), [36] header digest, [37] data digest, [38]
+[21:8] MaxRecvDataSegmentLength (64 to 16,383), [35:22] MSS (at least the
+overhead + 64, at most 16,383), [36] header digest, [37] data digest, [38]
 enable. A settings write changes the session's segments from its next turn
 on, and its window bit is computed again in the same command.
 
@@ -530,7 +530,9 @@ before that edge was accepted.
   An AXI transaction in progress is dropped. A command already passed to the
   core completes there, and its result is not reported. ``clk_ctl`` and
   ``axi_clk`` keep running.
-* The divider is reset only while both resets are asserted, at power-on.
+* The divider is reset only while both resets are asserted. At power-on both
+  resets must be held together for at least eight ``clk`` cycles with ``clk``
+  running.
 
 Integration rules
 -----------------

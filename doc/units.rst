@@ -58,8 +58,7 @@ completion comes back the same way.
   with ``set_write``, ``set_session`` and ``set_wdata`` (the settings word).
   ``set_done`` is an event, with ``set_rdata`` for a read.
 * A settings write sends, in this order: the ``set_*`` write, then a
-  ``cfg_*`` ``CFG_SESSION_PARAMS`` command with the MSS and the session's
-  maximum segment length (overhead + largest data, padded), then an
+  ``cfg_*`` ``CFG_SESSION_PARAMS`` command with the MSS, then an
   ``en_*`` event to ``pds_elig`` with the enable bit. The command is
   finished when all three are done.
 * ``ev_*`` are one-cycle events in ``clk``. Counters saturate or wrap as
@@ -148,10 +147,15 @@ TCP state engine (``pds_tcp_state``)
   them at reset: every field zero, next length ``MIN_SEGMENT``
   (``sweep_done``).
 * One command enters every two cycles, chosen in the order ack, list-head,
-  send, configuration. A command reads its row (cycle 1), takes the read
-  data and forwards from every later stage holding the same session (cycle
-  2), computes (cycles 3 and 4), and writes back (cycle 5). The window bit
-  goes to ``pds_elig`` at cycle 6 (``win_*``).
+  send, configuration. Counting from the cycle E in which a command is
+  selected (cycle 0 for an uncontended ack): the row is read at E+1; at E+2
+  the read data arrives, the write-back stage forwards into it, and the ack
+  check, window update and send grant are made; congestion control runs at
+  E+3; the row is written back at E+4; ``res_*`` follows at E+5 and the
+  window bit (``win_*``) at E+6. The write-back sits at E+4, not E+5,
+  because a single-port macro that reads every other cycle would otherwise
+  write in the cycle of the next-but-one command's read. Two acks never take
+  back-to-back command slots.
 * Ack: as the interface note. When ``snd_una`` advanced, the list is not
   empty and no walk is active, it sends ``walk_*`` (session, head, new
   ``snd_una``) and sets the walk bit. Every accepted ack sends ``una_*``.
@@ -175,9 +179,12 @@ TCP state engine (``pds_tcp_state``)
   - ``lhead_empty`` = 0: head = X. If ``snd_una`` differs from
     ``lhead_una`` the walk resumes from X, otherwise the walk bit is
     cleared.
-* Configuration: reads, row writes and session parameters (MSS and
-  next length = min(next length, maximum segment length)); the window bit
-  is computed again.
+* Configuration: reads, row writes and session parameters (MSS, and next
+  length = ``MIN_SEGMENT``, which is a lower limit whatever the new
+  settings); the window bit is computed again.
+* Acks go first, but a waiting send or list-head command is taken in at
+  least one of every four command slots, so back-to-back acks cannot starve
+  segments or walks.
 
 Retransmit store (``pds_rtx_store``)
 ------------------------------------
@@ -185,12 +192,18 @@ Retransmit store (``pds_rtx_store``)
 * Owns ``u_ram0`` to ``u_ram3``: bank 0 (descriptors 0 to 255) in
   ``u_ram0`` (low word) and ``u_ram1`` (high word), bank 1 in ``u_ram2`` and
   ``u_ram3``. The link field is in the high word.
-* Free bitmap of 512 bits; ``alloc_*`` always offers a free descriptor when
-  one exists. ``dealloc_*`` and frees clear it back.
+* Free bitmap of 512 bits in eight groups of 64; ``alloc_*`` offers a free
+  descriptor when one exists, except for two cycles after each take and
+  while two taken descriptors are not yet written. ``dealloc_*`` and frees
+  clear it back. Each descriptor's segment length is computed when it is
+  written and kept in spare bits of its high word, so the walker does not
+  add it up again.
 * Writes descriptors (``dwr_*``, with link invalid) and links (``link_*``:
   read-modify-write of the high word of ``link_from``).
 * Free walker: one walk at a time from a queue of ``walk_*`` requests
-  (``walk_room`` is low when fewer than four entries are free). It keeps the
+  (``walk_room`` is low when fewer than four entries are free; list-head
+  commands do not wait for it, or the walker and a full queue would wait
+  for each other). It keeps the
   newest ``snd_una`` of the walked session from ``una_*``. It frees every
   fully acknowledged descriptor that has a link, sending a task release for
   each whose final bit is set, and ends with ``lhead_*`` as the TCP state

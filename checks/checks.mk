@@ -1,0 +1,105 @@
+include tools/checks.mk
+
+# OWN CHECKS
+# The targets that sign-off does not measure, each on the database named by
+# CHECK_DB (the placed one until later stages exist), and each shown to fail
+# on a bad input from tests/cases by its *-fails target.
+CHECK_DB ?= $(PLACE_DB)
+CHECK_SPEF ?=
+CHECKS_DIR = $(BUILD)/checks
+
+.PHONY: checks checks-fails check-scan check-scan-fails check-four-state check-four-state-fails \
+  check-hold-share check-hold-share-fails check-slvt-share check-slvt-share-fails \
+  check-utilization check-utilization-fails check-clocks check-clocks-fails
+
+checks: check-scan check-four-state check-hold-share check-slvt-share check-utilization check-clocks
+
+checks-fails: check-scan-fails check-four-state-fails check-hold-share-fails check-slvt-share-fails \
+  check-utilization-fails check-clocks-fails
+
+# A check that the *-fails target expects to fail. It passes only when the
+# check failed and its log names the fault.
+# $(call expect_failure,CHECK_COMMAND,LOG,PATTERN)
+define expect_failure
+	@if $(1); then echo "the check passed a bad input (see $(2))"; exit 1; fi
+	@grep -q -e '$(3)' $(2) || { echo "the check failed without naming the fault (see $(2))"; exit 1; }
+	@echo "fault detected: $$(grep -m 1 -e '$(3)' $(2))"
+endef
+
+# LAYOUT CHECKS
+# $(call layout_check,SCRIPT,DATABASE,LOG,EDIT)
+layout_check = { mkdir -p $(dir $(3)) && DATABASE=$(2) SPEF=$(CHECK_SPEF) $(if $(4),EDIT=$(4)) \
+  $(call layout_run,$(1)) > $(3) 2>&1; status=$$?; cat $(3); test $$status -eq 0; }
+
+check-hold-share: $(CHECK_DB)
+	@$(call layout_check,checks/hold_share.tcl,$(CHECK_DB),$(CHECKS_DIR)/hold_share.log)
+
+check-hold-share-fails: $(CHECK_DB)
+	$(call expect_failure,$(call layout_check,checks/hold_share.tcl,$(CHECK_DB),$(CHECKS_DIR)/hold_share_fails.log,tests/cases/hold_runaway.tcl),$(CHECKS_DIR)/hold_share_fails.log,^FAIL hold buffers are)
+
+check-slvt-share: $(CHECK_DB)
+	@$(call layout_check,checks/slvt_share.tcl,$(CHECK_DB),$(CHECKS_DIR)/slvt_share.log)
+
+check-slvt-share-fails: $(CHECK_DB)
+	$(call expect_failure,$(call layout_check,checks/slvt_share.tcl,$(CHECK_DB),$(CHECKS_DIR)/slvt_share_fails.log,tests/cases/slvt_swap.tcl),$(CHECKS_DIR)/slvt_share_fails.log,^FAIL SLVT cells are)
+
+check-utilization: $(CHECK_DB)
+	@$(call layout_check,checks/utilization.tcl,$(CHECK_DB),$(CHECKS_DIR)/utilization.log)
+
+check-utilization-fails: $(CHECK_DB)
+	$(call expect_failure,$(call layout_check,checks/utilization.tcl,$(CHECK_DB),$(CHECKS_DIR)/utilization_fails.log,tests/cases/outline_square.tcl),$(CHECKS_DIR)/utilization_fails.log,^FAIL the die is)
+
+# CLOCK REPORT
+# After the clock tree, at the slow corner. The placed database has no tree,
+# which the report must refuse.
+check-clocks: $(CHECK_DB)
+	@$(call layout_check,checks/clock_report.tcl,$(CHECK_DB),$(CHECKS_DIR)/clock_report.log)
+
+check-clocks-fails: $(PLACE_DB)
+	$(call expect_failure,$(call layout_check,checks/clock_report.tcl,$(PLACE_DB),$(CHECKS_DIR)/clock_report_fails.log),$(CHECKS_DIR)/clock_report_fails.log,^FAIL no clock tree is built)
+
+# SCAN SHIFT SIMULATION
+# The netlist of the database, with one edit script applied where given, is
+# shifted in mode shift through all 16 chains.
+# $(call scan_shift,WORK_DIR,EDIT)
+scan_shift = { rm -rf $(1) && mkdir -p $(1) \
+  && { DATABASE=$(CHECK_DB) NETLIST=$(1)/netlist.v $(if $(2),EDIT=$(2)) \
+       $(call layout_run,checks/write_netlist.tcl) > $(1)/write_netlist.log 2>&1 \
+       || { cat $(1)/write_netlist.log; false; }; } \
+  && python3 checks/scan_prepare.py --netlist $(1)/netlist.v --testbench checks/scan_shift_tb.sv \
+       --macros tb/models/fakeram.sv --out $(1) \
+  && { $(call sim_gates_run,$(1)/files.f,scan_shift_tb,+scan_flops=$$(cat $(1)/scan_flops),$(1)/sim.log); \
+       status=$$?; grep -e '^chain' -e 'flops on' -e 'chains' -e '^SCAN SHIFT' $(1)/sim.log; \
+       test $$status -eq 0 && grep -q '^SCAN SHIFT PASS' $(1)/sim.log; }; }
+
+check-scan: $(CHECK_DB)
+	@$(call scan_shift,$(CHECKS_DIR)/scan,)
+
+check-scan-fails: $(CHECK_DB)
+	$(call expect_failure,$(call scan_shift,$(CHECKS_DIR)/scan_fails,tests/cases/scan_si_open.tcl),$(CHECKS_DIR)/scan_fails/sim.log,BROKEN)
+
+# FOUR-STATE SIMULATION
+# The RTL from X, both resets applied and released, with no control output
+# unknown from 10 cycles after release to 200 cycles after the
+# initialization sweep.
+FOUR_STATE_FILES = $(wildcard tb/models/*.sv) $(SOURCES) checks/four_state_tb.sv
+
+# $(call four_state,WORK_DIR,FILES)
+four_state = { mkdir -p $(1) && printf '%s\n' $(abspath $(2)) > $(1)/files.f \
+  && { $(call sim_rtl_run,$(1)/files.f,four_state_tb,$(1)/sim.log); status=$$?; \
+       grep -m 20 -e '^UNKNOWN' $(1)/sim.log; grep -e 'sweep' -e 'edges checked' -e '^FOUR STATE' $(1)/sim.log; \
+       test $$status -eq 0 && grep -q '^FOUR STATE PASS' $(1)/sim.log; }; }
+
+check-four-state: $(FOUR_STATE_FILES)
+	@rm -rf $(CHECKS_DIR)/four_state
+	@$(call four_state,$(CHECKS_DIR)/four_state,$(FOUR_STATE_FILES))
+
+# The case is a copy of the control port with the reset of its write
+# response valid removed.
+FOUR_STATE_CASE = $(CHECKS_DIR)/four_state_fails/pds_axi_ctl.sv
+
+check-four-state-fails: $(FOUR_STATE_FILES) tests/cases/axi_bvalid_no_reset.sed
+	@rm -rf $(CHECKS_DIR)/four_state_fails && mkdir -p $(CHECKS_DIR)/four_state_fails
+	@sed -f tests/cases/axi_bvalid_no_reset.sed rtl/pds_axi_ctl.sv > $(FOUR_STATE_CASE)
+	@! cmp -s rtl/pds_axi_ctl.sv $(FOUR_STATE_CASE) || { echo "tests/cases/axi_bvalid_no_reset.sed no longer changes rtl/pds_axi_ctl.sv"; exit 1; }
+	$(call expect_failure,$(call four_state,$(CHECKS_DIR)/four_state_fails,$(patsubst rtl/pds_axi_ctl.sv,$(FOUR_STATE_CASE),$(FOUR_STATE_FILES))),$(CHECKS_DIR)/four_state_fails/sim.log,^UNKNOWN axi_bvalid)

@@ -1,0 +1,202 @@
+Choiseul-PDS design review
+==========================
+
+The plan of Choiseul-PDS was reviewed twice before its RTL. The first review
+took the requirements and the first plan, and gave findings R1 to R12. The
+second review took the revised plan and gave cases 1 to 6. Every finding came
+with a worked case that fails, and no fix eases a requirement. The table
+gives the fix as the design now stands, which for some first-review findings
+differs from the first fix. The plan gives the reasons.
+
+Severity is serious where the case gives wrong data, a hang or a missed
+target in normal use, and moderate where it is rare and recoverable. Every
+first-review finding is serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The window bit was computed against the length stored by the last
+       send. A task entering an empty queue was judged by a stale length. A
+       stored 0 let an 8,960-byte segment run 4,865 bytes past the peer's
+       edge, and a stored full segment kept a 512-byte task out of a
+       4,096-byte window for good. A MaxRecvDataSegmentLength write did the
+       same.
+     - serious
+     - Every new segment is a send command, checked against the window in
+       the read-modify-write that assigns its sequence number. The stored
+       length only steers eligibility, as an exact value or the lower limit
+       ``MIN_SEGMENT``. This replaced the first fix, a queue command.
+     - window run, window assertion at every ``tx_desc`` in every run
+   * - R2
+     - A 128-bit descriptor could not hold all BHS fields, and a task's slot
+       was reused before its last segment was acknowledged. A retransmit of
+       the last segment of T1 framed the ITT and data of T5 under T1's
+       sequence number.
+     - serious
+     - Descriptors hold only per-segment fields (113 bits). ITT, LUN and
+       base address come from the slot, which is kept until the task's last
+       descriptor is freed.
+     - retransmit run
+   * - R3
+     - An acknowledgment behind ``snd_una`` set the peer window. A reordered
+       old acknowledgment reopened a closed window, or closed an open one
+       for a session with nothing in flight, which then stalled.
+     - serious
+     - Only acknowledgments from ``snd_una`` to ``snd_nxt`` are taken, and
+       the others are counted. The window follows RFC 9293, section
+       3.10.7.4, with the right edge stored.
+     - window run
+   * - R4
+     - Queue head and tail had different owners. A task written just after
+       its session was picked was left waiting when the new head equalled a
+       stale tail.
+     - serious
+     - Occupancy counters in flops in ``pds_elig``, where changes from
+       intake, segmenter and walker apply in the same cycle.
+     - race run, message model
+   * - R5
+     - A session was held from pick to write-back, 9 to 12 cycles. One
+       session got at most one segment in 12 cycles, and weights 6:1:1 gave
+       the first session 50% of the slots instead of 75%.
+     - serious
+     - A pick is a deficit round-robin turn, with a segment every 8 cycles
+       while the deficit and the window admit it.
+     - small-segment run (``segment_cycles``)
+   * - R6
+     - Staging wrote whole rows of four beats. The last three beats of a
+       lone 1,000-byte read waited for a fourth that never came, and with
+       each segment starting a row the host's 1,024 credits overran the
+       buffer.
+     - serious
+     - Each beat goes into its own slot through a one-beat write buffer in
+       front of each macro, and one credit is returned for each slot read.
+     - staging run, RTL assertion on slot overwrite
+   * - R7
+     - The throughput figure counted framing bytes, and a 128-bit east side
+       needs 516 beats for a 512-beat PDU, so host data could not reach 16
+       bytes a cycle.
+     - serious
+     - Throughput counts host bytes, the east side is 256 bits wide, and the
+       workload uses MaxRecvDataSegmentLength 8192.
+     - workload run (``payload_bytes_per_cycle``)
+   * - R8
+     - A fifth task for a session with a zero window held ``task_ready``
+       low, and all other sessions drained. No port reported a freed slot.
+     - serious
+     - ``task_done`` reports each finished task. A fifth task is accepted,
+       dropped and counted.
+     - intake run
+   * - R9
+     - A core reset alone stopped ``axi_clk`` with a response owed, let a
+       ready still high accept a task into logic in reset, and lost staged
+       data and the host's credits.
+     - serious
+     - The divider is reset only under both resets. The control port holds
+       its readies low through a core reset and the sweep and answers an
+       accepted transfer with SLVERR. The host read channel is reset with
+       the core. Readies and valids come from port flops under the
+       synchronized reset, which replaced the first fix's gating by the raw
+       reset (case 5).
+     - core reset run, control reset run
+   * - R10
+     - A tree balanced from the centre of the sinks, 245 um from the pin,
+       reached 377 to 457 ps of insertion at SS, over 350 ps.
+     - serious
+     - A trunk from the pin toward the northeast on M6 and M7 with double
+       width and spacing, sinks near the root padded. Estimate 285 to
+       315 ps.
+     - clock report after routing at SS
+   * - R11
+     - A divider clocked with the core flops gave the AXI registers 485 to
+       520 ps, over 420 ps, and 170 to 200 ps behind the core flops.
+     - serious
+     - The divider is fed from the first buffer, outside the core skew
+       group, and the ``clk_ctl`` sinks are balanced to the core's mean
+       arrival.
+     - clock report, timing between the clocks at SS and FF, hold-buffer
+       script
+   * - R12
+     - Gating the AXI outputs with ``axi_aresetn`` made a pin-to-pin path
+       with 1.1 ns of input and 1.1 ns of output delay on a 2,222 ps clock,
+       at -75 to -115 ps of slack.
+     - serious
+     - No reset pin reaches an output (case 5), so the path and the
+       ``set_max_delay`` exception of the first fix are gone.
+     - sign-off timing in both modes, control reset run
+   * - 1
+     - A walk ended with the last descriptor freed and an empty list
+       reported. A send for the same session in between linked a new
+       descriptor behind the freed one, and the list-head command then
+       emptied the list. The segment was never freed, its task never
+       completed, and the link could land in another session's list.
+     - serious
+     - The walker keeps the last walked descriptor allocated. The TCP state
+       pipeline closes the list and frees it only if the row's tail is still
+       that descriptor, and otherwise resumes the walk from it.
+     - pipeline model, race run
+   * - 2
+     - Sessions whose peers are gone never free their descriptors or task
+       slots. Eight of them with 64 segments in flight each hold all 512
+       descriptors, and every session stops until a core reset.
+     - serious
+     - Open. A per-session abort command is planned. It stops new cuts,
+       waits for the session's DMA reads, frees its descriptors and task
+       slots, and reports completion before the row is reused.
+     - planned case in the loss and congestion run
+   * - 3
+     - Two losses halved ``cwnd`` to 730 bytes with only a 512-byte segment
+       in flight. Once that was acknowledged, a 1,460-byte segment never fit,
+       nothing was in flight to bring an acknowledgment, and the session
+       hung.
+     - serious
+     - After a loss ``cwnd`` and ``ssthresh`` are at least two MSS, in the
+       RTL and in the reference model.
+     - loss and congestion run
+   * - 4
+     - An accepted retransmit was still to read its host buffer when a
+       delayed acknowledgment freed the task and ``task_done`` pulsed. The
+       command processor could reuse the buffer, and another client's data
+       would go out with valid digests.
+     - serious
+     - A four-entry outstanding-retransmit table holds the slot's release
+       and ``task_done`` until the retransmitted segment has been framed.
+     - retransmit run
+   * - 5
+     - Ready and valid outputs gated by the raw reset could fall just before
+       an edge, so the two sides of a port disagreed about a transfer and a
+       flop could go metastable. The AXI bus could hang on a core reset
+       alone.
+     - serious
+     - Reset assertion is synchronized too, and every ready and valid comes
+       from a port flop, so no reset pin reaches an output.
+     - core reset run, control reset run, sign-off timing (no reset to
+       output path)
+   * - 6
+     - ExpCmdSN and MaxCmdSN were taken at framing. A retransmit after a
+       partial acknowledgment carried other values and another header
+       digest under the same sequence numbers, and the peer's digest check
+       failed.
+     - moderate (needs a split segment and a partial acknowledgment, and
+       the session recovers)
+     - ExpCmdSN and MaxCmdSN are the constant pair 0x00000002 and
+       0x00000000, which the initiator ignores (RFC 7143, section
+       4.2.2.1), so a retransmit is identical.
+     - retransmit run, byte comparison with the original
+
+The first review also recomputed these and found them sound:
+
+* the macro area against the core, and two stacked 84 um macros in the core
+  height
+* pin counts against edge lengths
+* port budgets against clock-to-pin delays
+* macro read paths with the 10% derate, and the CRC loop
+* the staging and TCP state ports against their rates
+* macro power within the 3 mW and 5 mW budgets
+* macro input hold, met mostly by early macro clocks

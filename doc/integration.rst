@@ -1,0 +1,217 @@
+Choiseul-PDS integration
+========================
+
+``choiseul_pds`` is one flat hard block for each 100GbE port. It abuts the
+TCP receive engine on its west edge and the TCP transmit engine on its east
+edge. The host interface lies across the die to the north and the command
+processor to the south. The outline is a rectangle, 1.3 wide to 1 tall
+(254 x 196 um on the first estimate), and is fixed at RTL freeze. The ports
+and their behaviour are in the interface note, which these notes do not
+repeat.
+
+Clocks
+------
+
+* ``clk`` (900 MHz) enters at the pin nearest the southwest corner, where
+  the port's clock spine ends. The block's tree is balanced from that pin,
+  with at most 350 ps of insertion and 80 ps of skew at its flops.
+* ``axi_clk`` is the block's internal ``clk_ctl`` (``clk`` divided by two,
+  450 MHz) forwarded to an output pin. The AXI master must run on
+  ``axi_clk`` and time its transfers against it. The pin edge lies within
+  30 ps of the mean ``clk_ctl`` arrival at the block's AXI port registers.
+  The delay of the master's own clock tree from the ``axi_clk`` pin counts
+  against its budget.
+* In the shift mode ``clk`` runs at 100 MHz with ``scan_en`` and
+  ``test_mode`` high, and ``clk_ctl`` and ``axi_clk`` follow ``clk``.
+
+Resets
+------
+
+* ``rst_n`` resets the core and ``axi_aresetn`` the control port. Both are
+  active low and asynchronous, and may assert at any time. Assertion and
+  release are synchronized inside the block.
+* ``clk`` must run while a reset is asserted, because every flop is reset
+  synchronously. At power-on both resets must be low together for at least
+  eight ``clk`` cycles, so that the divider and both synchronizers settle.
+* Ready and valid outputs fall within three cycles of their reset pin
+  falling. A transfer completed before that edge was accepted.
+* After ``rst_n`` rises, the block sweeps its SRAMs for about 260 cycles.
+  No core port accepts a transfer until the sweep ends and ``STATUS`` bit 0
+  rises.
+* The host read channel must be reset with the core. Outstanding reads are
+  dropped, no beat may arrive for a request made before the reset, and the
+  host's credits return to 1,024.
+* A control reset alone leaves the core and its traffic running. An AXI
+  transaction in progress is dropped, so the master should be reset with
+  ``axi_aresetn``.
+
+What each reset does alone is in the interface note, section Resets.
+
+Tasks and configuration
+-----------------------
+
+The command processor must keep at most four tasks a session outstanding
+between a task and its ``task_done``. A fifth task is accepted, dropped and
+counted in ``TASK_DROP_COUNT`` and ``STATUS`` bit 1. ``task_done_valid`` has
+no ready and must be taken in every cycle in which it is high.
+
+A session is configured while it is disabled, before its first task:
+
+#. After a core reset, wait until ``STATUS`` bit 0 is set.
+#. Write the session's settings (command 4) with the enable bit clear.
+#. Write its TCP row (command 2) with the initial sequence number,
+   ``snd_wl1``, the right edge, ``cwnd`` and ``ssthresh``.
+#. Write the settings again with the enable bit set.
+#. Send tasks.
+
+Each command is given by writing ``SESSION`` and ``DATA0`` to ``DATA7``, then
+``COMMAND``, and is finished when ``COMMAND_STATUS`` reads 0. A session number
+is reused for a new connection only after every task of the old one has had
+its ``task_done``. A per-session abort command for connections whose peer is
+gone is planned (the plan, section Planned: per-session abort).
+
+Port budgets
+------------
+
+The budget is the external delay in each direction, input and output alike,
+counted from the mean clock arrival at the interface's port registers. The
+clock report gives that arrival for each interface. The neighbour's clock
+should be aligned to it, or the difference taken from the budget. Minimum
+delays are 0 ps. The last column is what is left inside the block after the
+budget and the 35 ps setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Clock
+     - Budget, in and out
+     - Left in the block
+   * - ``ack_``
+     - west
+     - ``clk``, 1,111 ps
+     - 400 ps
+     - 676 ps
+   * - ``rtx_``
+     - west
+     - ``clk``
+     - 400 ps
+     - 676 ps
+   * - ``dmareq_``
+     - north
+     - ``clk``
+     - 550 ps
+     - 526 ps
+   * - ``dmard_``
+     - north
+     - ``clk``
+     - 610 ps
+     - 466 ps
+   * - ``tx_``
+     - east
+     - ``clk``
+     - 500 ps
+     - 576 ps
+   * - ``task_``, ``task_done_``
+     - south
+     - ``clk``
+     - 500 ps
+     - 576 ps
+   * - ``axi_``
+     - south, west end
+     - ``clk_ctl``, 2,222 ps
+     - 1,100 ps
+     - 1,087 ps
+   * - ``scan_en``, ``test_mode``, ``scan_out`` (func)
+     - south, west end
+     - ``clk``
+     - 400 ps
+     - 676 ps
+   * - all ports (shift)
+     - all
+     - ``clk``, 10,000 ps
+     - 3,000 ps
+     - 6,965 ps
+
+Reset pins have no budget. They reach only the first flops of their
+synchronizers, and no reset pin has a path to an output.
+
+Pin edges
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Interfaces
+     - Pins
+     - Place on the edge
+     - Layer
+   * - West
+     - ``ack_``, ``rtx_``
+     - 148
+     - the north end, above the TCP state macros
+     - M4
+   * - North
+     - ``dmareq_``, ``dmard_``
+     - 228
+     - between the descriptor and staging macros
+     - M5
+   * - East
+     - ``tx_``
+     - 356
+     - the whole edge
+     - M4
+   * - South
+     - ``task_``, ``task_done_``
+     - 179
+     - west of the task macros
+     - M5
+   * - South, west end
+     - ``clk``, ``rst_n``, ``axi_aresetn``, ``scan_*``, ``test_mode``,
+       ``axi_*``, ``axi_clk``
+     - 144
+     - nearest the southwest corner, ``clk`` first
+     - M5
+
+The exact pin positions are in the LEF abstract. Signals use M1 to M7, and
+M8 and M9 carry the block's power mesh.
+
+Power
+-----
+
+The chip grid lands on the block's M9 mesh. The block keeps its own static IR
+drop within 2% of the supply on each rail, measured from those landing
+points. The drop in the chip grid up to them adds to it and is the chip's
+share. Each 256x64 macro is budgeted 3 mW and each 256x128 macro 5 mW.
+
+Hand-off views
+--------------
+
+The Makefile builds every view from a clean checkout. The README says which
+of them exist so far.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Use
+   * - GDS
+     - the routed layout, for the chip merge
+   * - LEF
+     - the abstract: outline, pins and obstructions
+   * - Liberty
+     - the timing model at SS and FF
+   * - netlist
+     - the final Verilog netlist, with scan stitched
+   * - SPEF
+     - the extracted parasitics
+   * - SDC
+     - the constraints of each mode (``func``, ``shift``)
+   * - clock report
+     - insertion delay by macro group and flop region, and the mean
+       arrival at the port registers of each interface
+
+The SRAM macros have a typical timing view only. They are derated by 10%,
+and every timing figure that rests on them is an estimate.

@@ -1,0 +1,832 @@
+Choiseul-PDS plan
+=================
+
+Choiseul-PDS schedules iSCSI Data-In PDUs for one 100GbE port of the storage
+array's front-end offload ASIC. It holds read tasks for 256 sessions, one TCP
+connection each, and gives deficit weighted round-robin turns to the sessions
+whose TCP window admits their next segment. It reads the payload from host
+memory, frames each PDU with CRC32C header and data digests, and hands TCP
+segments to the transmit engine. The block is ``choiseul_pds``, flat, in ASAP7
+at 900 MHz, with 16 SRAM macros and about 48,000 cells.
+
+What is seen at the ports and registers, with every rule that a testbench
+needs, is in the interface note (Choiseul-PDS interface). The interfaces
+between units are in the units note (Choiseul-PDS units). This plan gives the
+design behind both, with its sizes, floorplan and clocking. Where the design
+has moved on from the reviewed plan, the reason is given here, and the design
+review (Choiseul-PDS design review) holds the failing case.
+
+Data flow
+---------
+
+In normal operation a task goes through these steps:
+
+* The command processor sends a read task on the south port.
+  ``pds_task_in`` writes it into the session's next free slot of the task
+  SRAMs, and ``pds_elig`` counts it.
+* A session is eligible when it is enabled, has a task with data left to
+  cut, has its window bit set and is not in a turn. ``pds_sched`` picks
+  eligible sessions in rotating order and gives each a deficit round-robin
+  turn.
+* During the turn ``pds_segmenter`` cuts the head task into segments, at
+  most one every 8 cycles. Each segment carries exactly one Data-In PDU.
+  Every new segment is a send command through the TCP state pipeline, which
+  checks it against the window and assigns its sequence number in the same
+  read-modify-write.
+* A granted segment gets a retransmit descriptor at the tail of its
+  session's in-flight list, and one DMA read goes out on the north port.
+* Read data returns on the credit port into the staging SRAMs.
+  ``pds_framer`` builds the 48-byte BHS, computes the digests and streams
+  header, data, padding and digests east in 32-byte beats, with ``tx_desc``
+  on the first beat.
+* Acknowledgments from the west update the session's TCP state, and the new
+  window bit reaches ``pds_elig`` six cycles after capture. When
+  ``snd_una`` advances, the free walker frees the acknowledged descriptors.
+  When the last descriptor of a task is freed, its slot is released and
+  ``task_done`` reports it.
+
+Less frequent cases:
+
+* A retransmit request from the west names a descriptor and its sequence
+  number. The retransmit store checks both, reads the task slot, and the
+  segment goes through the DMA request unit and the framer again. It is sent
+  equal byte for byte to the original and is not gated by the window.
+* A fifth task for one session, a task of length zero or one for a session
+  number out of range is accepted, dropped and counted, so one session never
+  blocks the task port for the others.
+* Configuration comes through the control port on ``clk_ctl``. Per-session
+  rows are written indirectly, through the TCP state pipeline and the
+  scheduler's settings macro.
+
+The PDU data length is the smallest of the session's
+MaxRecvDataSegmentLength, the MSS less header, digests and padding, and the
+bytes left in the task (the interface note, section Segments). Both limits
+then hold and a digest never spans two segments.
+
+ExpCmdSN and MaxCmdSN are the constant pair 0x00000002 and 0x00000000 in
+every PDU. With MaxCmdSN below ExpCmdSN - 1 the initiator ignores both
+(RFC 7143, section 4.2.2.1), and the command processor's own PDUs advance
+the command window. The reviewed plan took the pair when a PDU was framed,
+so a retransmit could carry other bytes under the same sequence numbers
+than the original (second review, case 6). With a constant pair every
+retransmit is identical and needs no extra storage.
+
+Units
+-----
+
+One module per file. The units note gives each unit's interfaces and the
+rules it keeps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - Clocks and resets
+     - ``pds_clk_rst``
+     - divide-by-two with test bypass, ``axi_clk`` forwarding, reset
+       synchronizers, ``core_ready``
+   * - Control port
+     - ``pds_axi_ctl``
+     - AXI4-Lite slave on ``clk_ctl``, registers and counters, indirect
+       access to per-session rows
+   * - Task intake
+     - ``pds_task_in``
+     - task SRAMs, intake and drops, slot reads, task release and
+       ``task_done``
+   * - Eligibility
+     - ``pds_elig``
+     - per-session occupancy counters, window and enable bits, rotating
+       find-next-eligible
+   * - Scheduler
+     - ``pds_sched``
+     - deficit round-robin turns, session state macros
+   * - Segmenter
+     - ``pds_segmenter``
+     - cuts segments during a turn, allocates descriptors, sends records
+       to the DMA request unit
+   * - TCP state engine
+     - ``pds_tcp_state``
+     - one read-modify-write pipeline for every change to a TCP row,
+       window arithmetic, window bits
+   * - Retransmit store
+     - ``pds_rtx_store``
+     - descriptor SRAMs, free bitmap, in-flight lists, free walker,
+       retransmit lookup, outstanding retransmits, task releases
+   * - DMA request
+     - ``pds_dma_req``
+     - merges new and retransmit reads onto ``dmareq_``, record queue to
+       the framer
+   * - Staging buffer
+     - ``pds_staging``
+     - staging SRAMs, credits, beats in order to the framer
+   * - Framer
+     - ``pds_framer``
+     - BHS, digests, padding, 256-bit ``tx_`` output
+   * - CRC32C
+     - ``pds_crc32c``
+     - 16 bytes a cycle in two stages
+   * - Wrappers
+     - ``pds_sram_256x128``, ``pds_sram_256x64``, ``pds_icg``,
+       ``pds_clk_mux``, ``pds_sync``, ``pds_rst_sync``
+     - the only modules that name kit cells or macros
+
+Memories
+--------
+
+All 16 macros are the kit's ``fakeram_256x128`` (16.72 x 84 um) and
+``fakeram_256x64`` (16.72 x 42 um). Each is single-port, with one write
+enable for the whole word and all pins on one long edge. A field that two
+units change lives in different macros or goes through one owner's
+pipeline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macros
+     - Organization
+     - Owner (only writer)
+   * - TCP state
+     - 2 x 256x128 (``u_ram_lo``, ``u_ram_hi``)
+     - one 256-bit row a session across both, with sequence and window
+       state, congestion state, next segment length, MSS, list head and tail,
+       walk bit (245 bits used)
+     - ``pds_tcp_state``
+   * - Session state
+     - 2 x 256x64 (``u_ram_a``, ``u_ram_b``)
+     - A: progress word (deficit, offset and DataSN of the head task, all
+       64 bits). B: settings word (weight, MaxRecvDataSegmentLength, MSS,
+       digest enables, enable)
+     - ``pds_sched``, B written for the control port
+   * - Tasks
+     - 4 x 256x128 (``u_ram_slot0`` to ``u_ram_slot3``)
+     - macro k holds slot k of every session. A task stays in its slot
+       until its last descriptor is freed
+     - ``pds_task_in``
+   * - Retransmit descriptors
+     - 4 x 256x64 (``u_ram0`` to ``u_ram3``)
+     - two banks of 256 descriptors, 128 bits each, low word and high word
+       in two macros (113 bits used)
+     - ``pds_rtx_store``
+   * - Payload staging
+     - 4 x 256x128 (``u_ram0`` to ``u_ram3``)
+     - 1,024 slots of 16 bytes, slot k in macro k mod 4
+     - ``pds_staging``
+
+Queue occupancy is kept in flops in ``pds_elig``, because intake, the
+segmenter and the free walker all change it. Each session has a pending
+count (tasks with data left to cut), a held count (tasks in slots, full at
+four) and a release pointer. Changes that meet in one cycle apply together.
+
+Each staging beat is written into its own slot through a one-beat write
+buffer in front of its macro, so that writes step around reads. Every
+segment's data starts in a new slot, slots are read in order, and one credit
+goes back for each slot read. At 16 bytes a cycle each way each macro sees
+one write and one read every 4 cycles, half of its port.
+
+The SRAMs are not cleared at reset. An initialization sweep writes every
+session's TCP row and progress word (about 260 cycles), and no port accepts
+a transfer until it ends.
+
+The main sizes follow from the rates:
+
+* 512 descriptors hold 512 segments in flight. At the small-segment rate
+  (one segment every 8 cycles) they cover a round trip of 4,096 cycles
+  (4.6 us). With the workload's 8,192-byte PDUs at 16 bytes a cycle they
+  cover 262,144 cycles (291 us).
+* 1,024 staging slots hold the data of two workload segments, and let the
+  east side stall for up to 1,024 cycles before the north port stops.
+* 1,024 tasks are four a session at 256 sessions.
+
+``NUM_SESSIONS`` sets the eligibility vector, the occupancy counters, the
+find-next-eligible tree and the rows used. With this memory set it can range
+from 192 to 256. A count above 256 needs deeper macros, because 256 rows a
+macro and four slots a session fix the top of the range.
+
+TCP state engine and the acknowledgment loop
+--------------------------------------------
+
+Every change to a TCP row is a command through one pipeline in
+``pds_tcp_state``. The commands are:
+
+* ack, with its loss flag
+* send, one for each new segment, granted or refused by the window rule
+* list-head, from the free walker at the end of a walk
+* configuration (row read, row write and session parameters)
+
+When several wait, one is taken in the order ack, list-head, send,
+configuration. One command enters every two cycles. It reads its row in
+cycle 1, takes the read data in cycle 2 with forwarding from every later
+stage that holds the same session, computes in cycles 3 and 4 and writes
+back in cycle 5.
+
+In every 8 cycles the pipeline has four command slots. The stated load of
+one acknowledgment and one segment every 8 cycles, with one list-head for
+each walk, takes three of them. The fourth is left for configuration and for
+walks that resume.
+
+The reviewed plan had a fifth command, queue, to store the first segment
+length of a task that entered an empty queue. We dropped it. The send
+command is the gate, so the stored next length only decides eligibility.
+It is either exact or a lower limit, and after a queue empties it is the
+lower limit ``MIN_SEGMENT`` (52 bytes, the BHS and one padded data word).
+A session whose window bit is set on a lower limit but whose window does
+not admit the real segment is refused once. The refusal stores the exact
+length and clears the bit, and the next acknowledgment that opens the window
+sets it again.
+
+An acknowledgment that meets no other command makes its session selectable
+within seven cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - ``ack_data`` captured in the west port register
+   * - 1
+     - TCP state read sent to the macros
+   * - 2
+     - read data, and forwarding from any write still in the pipeline for
+       that session
+   * - 3
+     - acceptance check, new ``snd_una``, then slow start, congestion
+       avoidance or halving
+   * - 4
+     - bytes in flight, and the smaller of the right edge and
+       ``snd_una`` + ``cwnd``
+   * - 5
+     - usable window against the stored next length, and write-back sent
+   * - 6
+     - window bit written into the eligibility vector
+   * - 7
+     - the scheduler can select the session
+
+An RTL assertion checks cycle 6 for every acknowledgment that met no other
+command.
+
+The acknowledgment rules are in the interface note, section Acknowledgment
+port. Two decisions differ from the reviewed plan:
+
+* SND.WL2 is not stored. For an acceptable acknowledgment SND.WL2 =< SEG.ACK
+  always holds, so the window update rule of RFC 9293, section 3.10.7.4,
+  reduces to SEG.SEQ >= ``snd_wl1``. The row stores the right edge (SEG.ACK
+  + SEG.WND at the last update) instead of the window, and the window rule
+  compares against it directly.
+* After a loss, ``ssthresh`` is the larger of half the bytes in flight and
+  two MSS, and ``cwnd`` is set to it. Without the lower limit, repeated
+  losses with little in flight could leave ``cwnd`` below one segment with
+  nothing in flight, and no acknowledgment would ever come to grow it
+  (second review, case 3). The reference model has the same limit.
+
+Congestion avoidance counts acknowledged bytes and adds one MSS when a full
+``cwnd`` has been acknowledged, so no divider sits in the loop.
+
+Scheduling turns
+----------------
+
+A pick gives one session a deficit round-robin turn. The scheduler
+prefetches the next turn, reading both session words of the picked session
+and adding weight x 512 bytes to its deficit. During the turn the segmenter
+keeps deficit and task progress in registers and sends the next segment
+8 cycles after the last, as long as the deficit covers its data bytes and
+the previous send was granted with the window still open (``res_more``). The
+turn ends with one write of the progress word into macro A. The running and
+the prefetched session are held out of selection until their progress words
+are written.
+
+A single session can thus send a 128-byte segment every 8 cycles, and
+weights are met within one quantum a round. A session whose queue empties
+ends its turn with a deficit of zero. When no other session is eligible, a
+turn goes on with a new quantum and no gap.
+
+Retransmit descriptors
+----------------------
+
+A descriptor is allocated from a 512-bit free bitmap when a segment is cut,
+and given back if the send is refused. A granted one is written with the
+segment's own fields and linked at the tail of its session's in-flight
+list. It holds the sequence number, buffer offset, session, DataSN, data
+length, F bit, task slot, digest enables and the link (113 bits). ITT, LUN
+and the buffer's base address come from the task slot, which is kept until
+the task's last descriptor is freed.
+
+Descriptors are freed by the walk, commit and resume rule:
+
+* An acknowledgment that advances ``snd_una`` on a session with a non-empty
+  list and no active walk sets the session's walk bit and starts a walk from
+  the list head. One walk runs per session at a time, and the walker keeps
+  the newest ``snd_una`` of the walked session.
+* The walker follows the links from the head. It frees every fully
+  acknowledged descriptor that has a link, with a task release for each that
+  carries the F bit. It stops at the first descriptor that is not fully
+  acknowledged or has no link, keeps that descriptor X allocated, and ends
+  with a list-head command naming X.
+* The TCP state pipeline decides with the row as it stands then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - List-head command
+     - Row
+     - Result
+   * - X fully acknowledged, no link seen
+     - tail = X
+     - list closed and X freed in the same command (commit), with its task
+       release if it is final. Walk bit cleared
+   * - X fully acknowledged, no link seen
+     - tail != X
+     - head = X, and the walk resumes from X with the newest ``snd_una``
+   * - X not fully acknowledged
+     - any
+     - head = X. The walk resumes from X if ``snd_una`` has moved past the
+       value the walker used, otherwise the walk bit is cleared
+
+A send that links a new descriptor behind X while the walk ends is never
+lost, because X is still allocated and the row's tail shows the link. In the
+reviewed plan the walker freed X and reported an empty list, so a segment
+sent in between was dropped from the list and its link could land in a
+descriptor already reused by another session (second review, case 1).
+
+A retransmit request reads its descriptor and is dropped and counted when
+the descriptor is free or holds another sequence number. An accepted request
+takes one of four outstanding-retransmit entries, reads the task slot and
+sends its record to the DMA request unit. ``rtx_ready`` is low while all four
+entries are taken. The release of a task slot, and with it ``task_done``,
+waits while an entry of the same session and slot is taken. The framer
+clears the entry after the last beat of the retransmitted segment. Without
+this hold a delayed acknowledgment could free the task while its retransmit
+still had to read the host buffer, which the command processor might already
+have given to another session (second review, case 4).
+
+These ordering and replay rules are the block's main job, so they are
+model-checked in Murphi (see Verification plan).
+
+Framer and digest path
+----------------------
+
+The framer builds the BHS of the next PDU while the current segment streams,
+with its own header digest engine, so a new segment starts on the cycle after
+the last beat of the previous one. Data starts 48 or 52 bytes into the
+segment, depending on the header digest, so a byte shifter aligns the
+16-byte staging beats to 16 or 20 bytes into a 32-byte beat.
+
+The data digest engine (``pds_crc32c``) computes the contribution of 16
+bytes in one stage and folds it into the 32-bit running CRC in the next.
+Only the 32-bit state is in a loop, about 500 ps at SS. Data and padding are
+a multiple of 4 bytes, so the last beat is folded by a byte count of 4, 8,
+12 or 16.
+
+Throughput
+----------
+
+Throughput counts host payload bytes, the PDU data read over ``dmard_``. The
+north read port is 16 bytes wide, so the target of 16 bytes a cycle
+(115 Gb/s at 900 MHz) means that it runs full in steady state.
+
+The workload run uses MSS 8960, MaxRecvDataSegmentLength 8192 and both
+digests:
+
+* overhead = 48 + 4 + 4 = 56 bytes
+* data = min(8192, 8904, bytes left) = 8,192 bytes, no padding
+* segment = 8,248 bytes, which is 512 north beats of data and 258 east
+  beats (257 full and one of 24 bytes)
+
+The data digest takes 16 bytes a cycle, the rate of the north port, so data
+leaves east as one 32-byte beat every two cycles. A new segment arrives every
+512 cycles and needs 258 east beats, so the east side has 254 cycles a
+segment for header and digest beats and for stalls. A 128-bit east
+side would need 516 beats and hold the north port to 15.9 bytes a cycle
+(first review, R7). With one segment every 512 cycles the north port gives
+8,192 / 512 = 16.0 bytes a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Definition
+     - Target
+   * - ``payload_bytes_per_cycle``
+     - workload only
+     - host data bytes of whole segments sent east, over a window from one
+       segment's first beat to a later one's, in steady state
+     - at least 16.0
+   * - ``segment_cycles``
+     - small-segment only
+     - mean cycles between segments, with 128-byte segments for one session
+       and for several weighted sessions
+     - at most 8.0
+   * - ``ack_cycles``
+     - ack-rate only
+     - mean cycles between accepted acknowledgments, back to back while
+       segments flow
+     - at most 8.0
+
+The testbench prints each figure from its own run only. In the workload run
+the host side answers reads at full rate after a fixed latency and
+``tx_ready`` stays high. A scoreboard assertion checks at every ``tx_desc``
+that a new segment ends within the peer's last right edge and the congestion
+window.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period (func)
+     - Sinks
+   * - ``clk``
+     - input pin at the southwest corner
+     - 1,111 ps
+     - every core flop and all 16 macros
+   * - ``clk_ctl``
+     - ``clk`` divided by two in ``pds_clk_rst``, or ``clk`` itself while
+       ``test_mode`` is high
+     - 2,222 ps
+     - the AXI side of ``pds_axi_ctl``
+   * - ``axi_clk``
+     - ``clk_ctl`` through a buffer to an output pin
+     - 2,222 ps
+     - the AXI master outside
+
+``clk`` and ``clk_ctl`` are synchronous. Every path between them is timed as
+one core cycle, with no exception, and words cross as ordinary registers.
+Setup uncertainty is 35 ps and hold uncertainty 10 ps. Sign-off is at SS,
+0.63 V, 100 C with 5% OCV, and hold also at FF. Macros have a typical view
+only, so they are derated by 10% and every figure that rests on them is an
+estimate.
+
+``rst_n`` resets the core and ``axi_aresetn`` the control port. Both are
+asynchronous pins, and both assertion and release are synchronized
+(``pds_rst_sync``, two flops). ``rst_n`` is taken into ``clk`` as
+``core_rst``. ``axi_aresetn`` is taken into ``clk_ctl`` as ``ctl_rst`` and
+into ``clk`` for the divider. Flops use the synchronized reset
+synchronously, because ASAP7 has no scan flop with an asynchronous reset.
+Every ready and valid output comes straight from a port flop, so it falls at
+a clock edge within three cycles of its reset pin falling, and no reset pin
+reaches an output.
+
+The reviewed plan gated ready and valid outputs with the raw reset pins. The
+two sides of a port could then see a ready differently at the edge where a
+reset asserted, and a flop could go metastable (second review, case 5). The
+same gating made the pin-to-pin path of the first review's R12. Both are
+gone, and so is the timing exception that bounded those paths.
+
+The divider is reset only while both synchronized resets are asserted, at
+power-on, so ``clk_ctl`` and ``axi_clk`` keep running through either reset
+alone. What each reset does alone, and what the host read channel must do
+with a core reset, is in the interface note, section Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``clk_ctl``
+     - Held
+   * - ``func``
+     - 1,111 ps
+     - 2,222 ps, divided
+     - ``scan_en`` and ``test_mode`` low
+   * - ``shift``
+     - 10,000 ps
+     - equal to ``clk`` through the bypass
+     - ``scan_en`` and ``test_mode`` high
+
+Scan
+----
+
+Scan is full. Every flop is on one of 16 chains except the first stage
+(``meta_q``) of each reset synchronizer, whose input is asynchronous. No
+chain ends on a synchronizer stage. At about 10,000 flops a chain holds
+about 625, so one load takes 6.3 us at 100 MHz. The chains are balanced by
+length and run from ``scan_in`` to ``scan_out`` at the south edge's west end.
+Clock gates are ``ICGx*`` cells behind ``pds_icg``, with their test enable
+from ``scan_en``, and ``scan_en`` gets its own buffer tree.
+
+Scan flops are swapped in by an odb script after the floorplan, and the
+chains are stitched by location after a first global placement, because the
+flow's own scan insertion does not work on this kit. The RTL drives
+``scan_out`` low until then.
+
+Floorplan
+---------
+
+The outline is a rectangle, 1.3 wide to 1 tall, at 54% utilization of cells
+and macros. It is fixed at RTL freeze from the measured cell area. Until
+then we use this first estimate:
+
+* Cells: about 10,000 flops at 0.36 um2 (``SDFHx1``, scan included) and
+  38,000 other cells at about 0.13 um2 on average, so 3,650 + 4,940, about
+  8,600 um2. The flops are mostly the per-session counters and bits of
+  ``pds_elig`` (2,560), the record queue towards the framer (1,800), the
+  port registers (1,000) and the TCP state pipeline.
+* Macros: 10 x (16.72 x 84) + 6 x (16.72 x 42) = 18,258 um2.
+* Core area = (8,600 + 18,258) / 0.54 = 49,740 um2, and with a ratio of
+  1.3 the core is 254 x 196 um.
+
+The macros take 37% of the core. Cells fill about 27% of the area left, which
+leaves room for the clock tree, hold buffers and the 128-bit buses. If the
+measured cells come in 20% above the estimate, the core grows by 6%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+     - Reason
+   * - West edge
+     - TCP state macros stacked (168 um), flush with the west and south
+       edges, pins facing east. ``pds_tcp_state`` beside them, with the ack
+       and retransmit port registers at its north end
+     - acknowledgments enter at the west, and the ack loop must close in
+       seven cycles
+   * - Northwest
+     - descriptor macros in back-to-back pairs, flush with the north edge,
+       ``pds_rtx_store``, ``pds_dma_req``
+     - retransmits come from the west and go out north
+   * - Centre
+     - session state macros back to back, ``pds_sched``, ``pds_elig``,
+       ``pds_segmenter``
+     - between tasks, TCP state and DMA
+   * - South
+     - task macros in back-to-back pairs, flush with the south edge,
+       ``pds_task_in``
+     - tasks enter at the south
+   * - Southwest corner, east of the stack
+     - ``pds_clk_rst``, ``pds_axi_ctl``
+     - clock entry and AXI pins
+   * - Northeast
+     - staging macros in back-to-back pairs, flush with the north edge and
+       at least 14 um from the east edge, ``pds_staging``
+     - read data enters at the north
+   * - East
+     - ``pds_framer``, ``tx_`` port registers
+     - segments leave at the east
+
+Each macro sits flush with the core edge or at least 14 um from it, and a
+gap between two macros is either zero (back to back) or at least 14 um,
+because rows under 14 um beside a macro get no well taps. A 128-bit bus
+needs about 6 um of M4 tracks at the 48 nm pitch, so a 14 um channel holds a
+bus and the unit's first flops. Pins face the logic they serve. The clock,
+address and enable pins sit at one end of each pin edge, and macros are
+oriented so that this end faces their unit's control logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Interfaces
+     - Pins
+     - Place on the edge
+     - Layer
+   * - West
+     - ``ack_``, ``rtx_``
+     - 148
+     - the 28 um above the TCP state macros
+     - M4
+   * - North
+     - ``dmareq_``, ``dmard_``
+     - 228
+     - between the descriptor and staging macros
+     - M5
+   * - East
+     - ``tx_``
+     - 356
+     - the whole edge
+     - M4
+   * - South
+     - ``task_``, ``task_done_``
+     - 179
+     - between the southwest corner and the task macros
+     - M5
+   * - South, west end
+     - ``clk``, ``rst_n``, ``axi_aresetn``, ``scan_*``, ``test_mode``,
+       ``axi_*``, ``axi_clk``
+     - 144
+     - east of the TCP state macros, ``clk`` nearest the corner
+     - M5
+
+Keep-outs:
+
+* No pin lies in front of a macro, because macros block M1 to M4.
+* Gaps under 14 um beside a macro are blocked for placement.
+* Signals route on M1 to M7 only. M8 and M9 carry power.
+* Routing over macros is free on M5 to M7.
+* The clock trunk has its own double-width, double-spacing rule on M6 and
+  M7 (see Clock structure).
+
+The power grid has M1 and M2 rails along the rows (0.54 um pitch), M5
+vertical and M6 horizontal straps over the core, and an M8/M9 mesh. At a
+strap pitch of 5.4 um about three M5 strap pairs cross each macro and reach
+its M4 power pins. Feed points for IR analysis are points on M9 where the
+chip grid lands, not whole straps. Static IR drop must stay within 2% of the
+supply on each rail. Each 256x64 macro is budgeted 3 mW and each 256x128
+macro 5 mW, 68 mW for the 16 macros.
+
+Clock structure
+---------------
+
+The farthest sinks (staging and framer, northeast) lie about 425 um of
+Manhattan wire from the pin, so the tree is balanced from the pin and not
+from the centre of the sinks. A trunk runs from the southwest pin toward the
+northeast on M6 and M7 with double width and double spacing, and every level
+above the leaf buffers uses that rule. At about 0.4 ps/um the trunk takes
+170 ps, and the clock gate, leaf buffer and leaf wires add 115 to 145 ps. The
+common arrival is thus 285 to 315 ps, 35 to 65 ps under the 350 ps limit.
+Sinks near the root are tapped off the trunk and padded to the common
+arrival. A tree balanced from the centre of the sinks would reach 377 to
+457 ps (first review, R10).
+
+SRAM clock pins are tapped earlier than the flops that drive them, by 20 to
+40 ps, so that the macros' 50 ps hold is met mostly by arrival and not by
+hold buffers. This costs the same time on the setup of register-to-macro
+paths, which are short. Paths out of a macro start with a 218 ps read
+(240 ps with the derate) and have no hold problem.
+
+The divider flop is fed from the first buffer after the pin and is left out
+of the core skew group, because it launches only ``clk_ctl`` and its own
+toggle. The ``clk_ctl`` sinks are balanced to the core's mean arrival (about
+300 ps, 120 ps under the 420 ps limit), so paths between the two clocks see
+no more skew than paths within one. ``axi_clk`` must reach its pin within
+30 ps of the mean ``clk_ctl`` arrival at the AXI port registers, and the
+clock report measures it.
+
+Planned: per-session abort
+--------------------------
+
+A session whose peer is gone keeps its descriptors and task slots, because
+only an acknowledgment frees them. Eight such sessions with 64 segments each
+in flight hold all 512 descriptors, and every session stops until a core
+reset (second review, case 2). We plan a control command that aborts one
+session. It is not built yet.
+
+The command is ``COMMAND`` value 5 with the session in ``SESSION``.
+``COMMAND_STATUS`` stays busy until it completes, in these steps:
+
+#. The session's enable bit is cleared, it is held out of selection, and a
+   running turn ends at the next segment boundary, so no new segment is cut.
+#. From then on, tasks and retransmit requests for the session are dropped
+   and counted, and its acknowledgments are counted as stale and change
+   nothing.
+#. The command waits until every DMA read that the session has requested, new
+   or retransmit, has returned and been framed, so that no host buffer of
+   the session is read after completion.
+#. Every descriptor on the session's list is freed, whatever ``snd_una``
+   is, and the list is closed. Every held task slot is released without
+   ``task_done``, and the pending and held counts go to zero.
+#. Busy clears. The completion ends every task of the session for the
+   command processor's count, and the TCP row and settings can then be
+   written for a new connection.
+
+Targets and own checks
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Checked by
+   * - setup and hold at SS with 5% OCV, hold at FF, both modes
+     - sign-off timing
+   * - skew at most 80 ps at core flops, insertion at most 350 ps, 420 ps on
+       ``clk_ctl``
+     - own clock report after routing at SS, by macro group and flop region
+   * - ``axi_clk`` within 30 ps of the mean ``clk_ctl`` arrival at the AXI
+       port registers
+     - own clock report
+   * - hold buffers under 10% of cell area
+     - own script on the final netlist
+   * - SLVT at most 25% of cells, LVT unrestricted
+     - own script on the final netlist
+   * - static IR drop at most 2% a rail
+     - sign-off power grid check
+   * - utilization, keep-outs, pin sides, macro orientation, chains,
+       routing layers
+     - own floorplan check in CI
+   * - scan shift through every chain
+     - own shift simulation
+   * - no control output unknown after reset
+     - own four-state simulation
+   * - acknowledgment loop within seven cycles
+     - RTL assertion and the window run
+   * - throughput figures
+     - the workload, small-segment and ack-rate runs
+
+Verification plan
+-----------------
+
+The reference model follows this plan and the interface note, the two-MSS
+limit included. The self-checking top-level testbench is written from the
+specification by someone other than the RTL's author. Its scoreboard
+compares every beat and ``tx_desc``, every DMA request, every ``task_done``
+and the counters with the reference model. These checks hold in every run:
+
+* the window assertion at every ``tx_desc``
+* AXI4-Lite and credit protocol checkers
+* the RTL assertions (the seven-cycle loop, no staging slot written before
+  it was read)
+
+The testbench has at most twelve runs, which must finish within 40 s
+together. The run names are settled in the testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus
+     - Covers
+   * - workload
+     - MSS 8960, MaxRecvDataSegmentLength 8192, both digests, host at full
+       rate, ``tx_ready`` high
+     - ``payload_bytes_per_cycle``, the activity for power, R7
+   * - small-segment
+     - 128-byte segments, one session, then weights 6:1:1
+     - ``segment_cycles``, shares within one quantum a round, R5
+   * - ack-rate
+     - back-to-back acknowledgments while segments flow
+     - ``ack_cycles``
+   * - window
+     - a task entering an empty queue with 61,440 bytes in flight under a
+       65,535-byte window, a 512-byte task under a 4,096-byte window, a
+       MaxRecvDataSegmentLength write at a 1,100-byte window, reordered
+       acknowledgment pairs, recovery after a late zero-window
+       acknowledgment
+     - R1, R3, the seven-cycle loop
+   * - retransmit
+     - a task's last segment resent after new tasks took other slots, a
+       delayed acknowledgment while a retransmit waits for its data, a
+       retransmit after a partial acknowledgment, drops for a free
+       descriptor and a wrong sequence number
+     - R2, cases 4 and 6, byte-for-byte equality with the original
+   * - race
+     - a second task's arrival swept from 4 cycles before to 12 after the
+       pick, a send swept across the end of a free walk
+     - R4, case 1
+   * - staging
+     - a lone 1,000-byte task, ``tx_ready`` held low and released
+     - R6, credits back to 1,024 when idle
+   * - intake
+     - four tasks on a session with a zero window, a fifth, then tasks for
+       sessions 8 to 15
+     - R8, drop counter reads 1
+   * - loss and congestion
+     - slow start, congestion avoidance and losses, the case of an MSS of
+       1,460 with a 512-byte last segment lost twice
+     - case 3, ``cwnd`` and ``ssthresh`` never below two MSS after a loss
+   * - core reset
+     - ``rst_n`` alone in mid-traffic with an AXI write accepted and reads
+       outstanding, a task offered in the first cycle after the sweep
+     - R9 and case 5. ``axi_clk`` keeps running, the accepted write is
+       answered, no core ready is high from the third edge after the pin
+       falls, credits return to 1,024, and full rate returns with correct
+       digests
+   * - control reset
+     - ``axi_aresetn`` alone in mid-transaction, an AXI access in the first
+       cycle after release
+     - R9, R12 and case 5. Traffic continues, and no AXI ready or valid
+       is high from the third edge after the pin falls
+   * - random
+     - random tasks, reordered and lossy acknowledgments, retransmit
+       requests, host and east stalls, configuration reads
+     - the scoreboard over a broad mix
+
+The abort command of the previous section, when built, gets a case in the
+loss and congestion run: eight sessions with 64 segments in flight each stop
+acknowledging, the other sessions stop for lack of descriptors, and each
+dead session is aborted. The other sessions must then resume, and a new
+connection on an aborted session number must start with all four slots
+free.
+
+Two Murphi models check the ordering and replay rules at the smallest size
+where requests collide (``make model``, outside CI):
+
+* The message model covers task, pick, send, acknowledgment, loss,
+  retransmit request, list-head and commit, free and task release, with two
+  sessions, two slots and three descriptors. A message that a state does not
+  expect is an error.
+* The pipeline model follows the TCP state pipeline cycle by cycle, with its
+  forwarding, command queues, the walk bit and the kept descriptor, and no
+  other holds.
+
+Both check descriptor and slot ownership, sequence order, list integrity
+and deadlock. The free-walk race of case 1 is the pipeline model's target.
+Without the tail check it must reach a lost segment, and it is a case of
+the race run. Each counterexample that the models find becomes a testbench
+case. A model must finish within five minutes, and one that is cut down to
+do so is listed here with what it leaves out.
+
+From RTL freeze on, the runs must cover 90% of RTL lines and branches.
+Mutants are run from the first landing whose testbench passes. The runs must
+catch 85% of 30 mutants over all modules and 70% of 20 more in control
+logic, and a survivor gets a better test. The testbench also runs on the synthesized and the final
+netlist. Our own scripts add a scan shift simulation through every chain and
+a short four-state simulation in which no control output is unknown after
+reset.
