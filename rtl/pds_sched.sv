@@ -1,0 +1,180 @@
+// Deficit round-robin scheduler that prefetches one turn and keeps the session progress and settings macros.
+module pds_sched
+  import pds_pkg::*;
+#(
+  parameter int NUM_SESSIONS = 256
+) (
+  input  logic        clk,
+  input  logic        core_rst,
+  input  logic        scan_en,
+  output logic        sweep_done,
+
+  // PICKS
+  output logic        pick_req,
+  input  logic        pick_valid,
+  input  logic [7:0]  pick_session,
+  input  logic [1:0]  pick_slot,
+  input  logic [2:0]  pick_pend,
+  output logic        hold_a_valid,
+  output logic [7:0]  hold_a_session,
+  output logic        hold_b_valid,
+  output logic [7:0]  hold_b_session,
+
+  // SETTINGS ACCESS
+  input  logic        set_valid,
+  output logic        set_ready,
+  input  logic        set_write,
+  input  logic [7:0]  set_session,
+  input  logic [63:0] set_wdata,
+  output logic        set_done,
+  output logic [63:0] set_rdata,
+
+  // TURNS
+  output logic        turn_valid,
+  input  logic        turn_ready,
+  output logic [7:0]  turn_session,
+  output logic [1:0]  turn_slot,
+  output logic [2:0]  turn_pend,
+  output logic [63:0] turn_progress,
+  output logic [63:0] turn_settings,
+  input  logic        end_valid,
+  input  logic [7:0]  end_session,
+  input  logic [63:0] end_progress
+);
+
+  // SWEEP
+  // Every row of both macros is written to zero after reset, whatever the
+  // session count, so that no session starts with a stale deficit or weight.
+  logic [7:0] sweep_row;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      sweep_row <= '0;
+      sweep_done <= 1'b0;
+    end else if (!sweep_done) begin
+      sweep_row <= sweep_row + 8'd1;
+      sweep_done <= sweep_row == 8'hFF;
+    end
+  end
+
+  // PICK AND HOLDS
+  // hold_b covers the session from its pick until the segmenter takes the
+  // turn, hold_a from then until the progress word is written back.
+  logic turn_take;
+  logic read_wait;                        // picked, macro read not yet issued
+  logic read_now;
+  logic load_now;
+
+  assign turn_take = turn_valid & turn_ready;
+  assign pick_req = sweep_done & ~hold_b_valid;
+  assign read_now = read_wait & ~end_valid;
+  assign turn_session = hold_b_session;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      hold_a_valid <= 1'b0;
+      hold_a_session <= '0;
+      hold_b_valid <= 1'b0;
+      hold_b_session <= '0;
+      turn_slot <= '0;
+      turn_pend <= '0;
+      read_wait <= 1'b0;
+      load_now <= 1'b0;
+      turn_valid <= 1'b0;
+    end else begin
+      if (pick_valid) begin
+        hold_b_valid <= 1'b1;
+        hold_b_session <= pick_session;
+        turn_slot <= pick_slot;
+        turn_pend <= pick_pend;
+      end
+      read_wait <= pick_valid | (read_wait & end_valid);
+      load_now <= read_now;
+      if (load_now) turn_valid <= 1'b1;
+      if (turn_take) begin
+        turn_valid <= 1'b0;
+        hold_b_valid <= 1'b0;
+        hold_a_valid <= 1'b1;
+        hold_a_session <= hold_b_session;
+      end else if (end_valid) begin
+        hold_a_valid <= 1'b0;
+      end
+    end
+  end
+
+  // MACRO A, PROGRESS
+  // A write-back takes the port first because end_valid cannot wait. The
+  // prefetch read of both macros then moves to a later cycle.
+  logic [63:0] progress_rdata;
+
+  pds_sram_256x64 u_ram_a (
+    .clk   (clk),
+    .ce    (~sweep_done | end_valid | read_now),
+    .we    (~sweep_done | end_valid),
+    .addr  (~sweep_done ? sweep_row : (end_valid ? end_session : hold_b_session)),
+    .wdata (sweep_done ? end_progress : '0),
+    .rdata (progress_rdata)
+  );
+
+  // MACRO B, SETTINGS
+  logic        set_take;
+  logic [63:0] settings_rdata;
+
+  assign set_ready = sweep_done & ~read_wait;
+  assign set_take = set_valid & set_ready;
+
+  pds_sram_256x64 u_ram_b (
+    .clk   (clk),
+    .ce    (~sweep_done | read_now | set_take),
+    .we    (~sweep_done | (set_take & set_write)),
+    .addr  (~sweep_done ? sweep_row : (read_now ? hold_b_session : set_session)),
+    .wdata (sweep_done ? set_wdata : '0),
+    .rdata (settings_rdata)
+  );
+
+  always_ff @(posedge clk) begin
+    if (core_rst) set_done <= 1'b0;
+    else set_done <= set_take;
+  end
+
+  assign set_rdata = settings_rdata;
+
+  // QUANTUM TOP-UP
+  // The deficit saturates below 2^19 so that a session refused by its window
+  // turn after turn cannot wrap into a negative deficit.
+  logic [DEFICIT_BITS-1:0] quantum;
+  logic [DEFICIT_BITS-1:0] deficit_sum;
+  logic                    turn_clk;
+  logic [63:0]             progress_word;
+
+  assign quantum = DEFICIT_BITS'(settings_rdata[SET_WEIGHT_LSB +: 8]) << QUANTUM_SHIFT;
+  assign deficit_sum = progress_rdata[PRG_DEFICIT_LSB +: DEFICIT_BITS] + quantum;
+
+  always_comb begin
+    progress_word = progress_rdata;
+    progress_word[PRG_DEFICIT_LSB +: DEFICIT_BITS] = {1'b0, deficit_sum[DEFICIT_BITS-2:0] | {(DEFICIT_BITS-1){deficit_sum[DEFICIT_BITS-1]}}};
+  end
+
+  pds_icg u_turn_gate (
+    .clk         (clk),
+    .enable      (load_now | core_rst),
+    .test_enable (scan_en),
+    .gated_clk   (turn_clk)
+  );
+
+  always_ff @(posedge turn_clk) begin
+    if (core_rst) begin
+      turn_progress <= '0;
+      turn_settings <= '0;
+    end else begin
+      turn_progress <= progress_word;
+      turn_settings <= settings_rdata;
+    end
+  end
+
+  // CHECKS
+  assert property (@(posedge clk) disable iff (core_rst) end_valid |-> hold_a_valid && end_session == hold_a_session);
+  assert property (@(posedge clk) disable iff (core_rst) pick_valid |-> !hold_b_valid && !turn_valid);
+  assert property (@(posedge clk) disable iff (core_rst) pick_valid |-> {1'b0, pick_session} < 9'(NUM_SESSIONS));
+
+endmodule
