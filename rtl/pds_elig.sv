@@ -247,7 +247,7 @@ module pds_elig #(
       pick_valid <= pick_found;
       if (pick_found) begin
         pick_slot <= tail_of[pick_session] - pend_of[pick_session][1:0];
-        pick_pend <= pend_of[pick_session];
+        pick_pend <= pend_of[pick_session] + 3'(intake_valid & (intake_session == pick_session));
       end
     end
   end

@@ -7,6 +7,8 @@ module pds_sched
   input  logic        clk,
   input  logic        core_rst,
   input  logic        scan_en,
+  input  logic        intake_valid,
+  input  logic [7:0]  intake_session,
   output logic        sweep_done,
 
   // PICKS
@@ -86,7 +88,9 @@ module pds_sched
         hold_b_valid <= 1'b1;
         hold_b_session <= pick_session;
         turn_slot <= pick_slot;
-        turn_pend <= pick_pend;
+        turn_pend <= pick_pend + 3'(intake_valid & (intake_session == pick_session));
+      end else if (hold_b_valid & ~turn_take & intake_valid & (intake_session == hold_b_session)) begin
+        turn_pend <= turn_pend + 3'd1;
       end
       read_wait <= pick_valid | (read_wait & end_valid);
       load_now <= read_now;

@@ -5,6 +5,8 @@ module pds_segmenter
   input  logic                 clk,
   input  logic                 core_rst,
   input  logic                 scan_en,
+  input  logic                 intake_valid,
+  input  logic [7:0]           intake_session,
 
   // TURNS
   input  logic                 turn_valid,
@@ -386,6 +388,15 @@ module pds_segmenter
     end
   end
 
+  // TASKS ARRIVING DURING A TURN
+  // A task that arrives for the running session joins its turn. One that
+  // arrives in the cycle the offered turn is taken joins that turn.
+  logic extend;
+  logic join_new_turn;
+
+  assign extend = intake_valid & (intake_session == run_session) & run_active & ~end_now;
+  assign join_new_turn = intake_valid & (intake_session == turn_session);
+
   // RUNNING TURN STATE
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -414,9 +425,9 @@ module pds_segmenter
       run_data_digest <= turn_settings[SET_DATA_DIGEST_BIT];
       run_weight <= turn_settings[SET_WEIGHT_LSB +: 8];
       deficit <= turn_progress[PRG_DEFICIT_LSB +: DEFICIT_BITS];
-      run_pend <= turn_pend;
+      run_pend <= turn_pend + 3'(join_new_turn);
       run_more <= 1'b1;
-      read_left <= turn_pend - 3'd1;
+      read_left <= turn_pend - 3'd1 + 3'(join_new_turn);
       read_slot_next <= turn_slot + 2'd1;
       offset <= turn_progress[PRG_OFFSET_LSB +: OFFSET_BITS];
       datasn <= turn_progress[PRG_DATASN_LSB +: DATASN_BITS];
@@ -425,14 +436,14 @@ module pds_segmenter
       // A renewal only follows a deficit below one segment, so the sum cannot saturate.
       if (renew) deficit <= deficit + quantum;
       if (res_valid) run_more <= res_grant & res_more;
+      if (grant | extend) run_pend <= run_pend - 3'(grant & first_last) + 3'(extend);
       if (grant) begin
         deficit <= deficit_after + (renew_early ? quantum : '0);
-        run_pend <= run_pend - 3'(first_last);
         offset <= offset_after;
         datasn <= datasn_after;
       end
+      if (read_next_task | extend) read_left <= read_left - 3'(read_next_task) + 3'(extend);
       if (read_next_task) begin
-        read_left <= read_left - 3'd1;
         read_slot_next <= read_slot_next + 2'd1;
       end
     end
