@@ -50,7 +50,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 16,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
