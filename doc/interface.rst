@@ -13,7 +13,10 @@ control port is synchronous to ``axi_clk``, which the block forwards from its
 internal ``clk_ctl`` (``clk`` divided by two). A transfer on a valid/ready
 pair happens at a rising clock edge where both are high. Every port is
 registered at the edge: inputs are captured in a flop and outputs come
-straight from a flop.
+straight from a flop. The ready inputs of the two output streams
+(``dmareq_ready`` and ``tx_ready``) are the exception: each one enables its
+port's output register and skid register, as in a usual register slice, so
+that a word is neither lost nor sent twice.
 
 Ports
 -----

@@ -83,8 +83,10 @@ Occupancy and eligibility (``pds_elig``)
 ----------------------------------------
 
 Per session, in flops: pending count (tasks with data left to cut, 0 to 4),
-held count (tasks in slots, 0 to 4), release pointer (2 bits), window bit,
-enable bit. Events that meet in one cycle apply together:
+held count (tasks in slots, 0 to 4), tail slot (2 bits; the release pointer
+is the tail less the held count), window bit, enable bit. Sessions are kept
+in groups of 16, each behind a clock gate that opens only when an event
+names the group. Events that meet in one cycle apply together:
 
 * ``intake_valid``: pending + 1, held + 1.
 * ``cut_valid``: pending - 1 (the segmenter has cut the last segment of the
@@ -108,8 +110,11 @@ Scheduler (``pds_sched``)
   DataSN of the head task) and ``u_ram_b`` (settings word), and sweeps both
   at reset (``sweep_done``).
 * Prefetches one turn: asks ``pds_elig`` for a pick, reads both words of the
-  picked session, adds weight x 512 to the deficit, and offers the turn to
-  the segmenter (``turn_*`` stream). It holds the session of the running
+  picked session, adds weight x 512 to the deficit (saturating at
+  2^19 - 1), and offers the turn to the segmenter (``turn_*`` stream). An
+  intake event (``intake_*``) for the session of the offered turn raises its
+  ``turn_pend`` while the turn waits, so this one field of the stream can
+  change before it is taken. It holds the session of the running
   turn and the session of the prefetched turn out of selection
   (``hold_a``, ``hold_b``) until the turn's progress word is written back.
 * ``end_valid`` (from the segmenter) writes the progress word back to macro
@@ -121,6 +126,8 @@ Segmenter (``pds_segmenter``)
 
 * Takes a turn, reads the head task's slot (``seg_task_*``), and cuts
   segments by the size rule of the interface note.
+* Counts intake events for the session of its running turn, so a task that
+  arrives during a turn is cut in that turn without a new pick.
 * For each segment: takes a free descriptor (``alloc_*``), sends a
   ``send_*`` command with the segment length, the length of the segment
   after it (``send_next_len``, the true length when known, otherwise the
@@ -136,7 +143,9 @@ Segmenter (``pds_segmenter``)
   deficit is spent and no other turn is waiting (``turn_valid`` low), it
   adds a quantum and goes on. When the last segment of a task is cut it
   sends ``cut_valid``; if another task is pending it reads that task's slot
-  and continues in the same turn.
+  and continues in the same turn. The 8-cycle spacing counts from the first
+  cycle a send is offered, since the TCP state engine raises ``send_ready``
+  two cycles after it takes the command.
 * The turn end (``end_*``) carries the progress word. A session whose
   pending count reaches zero ends with deficit zero.
 
@@ -223,7 +232,8 @@ DMA requests (``pds_dma_req``)
   alternating when both wait. For each it sends the request on
   ``dmareq_*`` and pushes the record into an 8-entry queue towards the
   framer (``frec_*``) in the same order. It stops taking records while the
-  queue is full.
+  queue is full. The queue does not keep the host address, which only the
+  request needs, so ``frec_data`` bits [47:0] are zero.
 
 Staging buffer (``pds_staging``)
 --------------------------------
