@@ -384,7 +384,12 @@ Retransmit requests
      - ignored
 
 A request is dropped, and counted in ``RTX_DROP_COUNT``, when the descriptor
-is free or holds another sequence number. An accepted request reads the
+is free, has been taken for a segment that is not yet granted, or holds
+another sequence number. The request carries no session, so a late request
+for a freed segment can match the same descriptor now holding another
+session's segment with the same sequence number. That segment is then sent
+again. This is harmless, because the segment is in flight and the peer
+drops the copy. An accepted request reads the
 segment's data again and sends a segment equal byte for byte to the
 original, with ``tx_desc`` bit 63 set. It is not gated by the window. At most
 four accepted retransmits can be reading their data at one time, and

@@ -208,7 +208,9 @@ Retransmit store (``pds_rtx_store``)
   written and kept in spare bits of its high word, so the walker does not
   add it up again.
 * Writes descriptors (``dwr_*``, with link invalid) and links (``link_*``:
-  read-modify-write of the high word of ``link_from``).
+  read-modify-write of the high word of ``link_from``). A link waits until
+  the descriptor it is written into has had its own write, or that write
+  would clear it.
 * Free walker: one walk at a time from a queue of ``walk_*`` requests
   (``walk_room`` is low when fewer than four entries are free; list-head
   commands do not wait for it, or the walker and a full queue would wait
@@ -219,8 +221,8 @@ Retransmit store (``pds_rtx_store``)
   engine expects. ``commit_*`` frees a kept descriptor.
 * Task releases go out in order (``release_*``). A release waits while an
   accepted retransmit of the same session and slot is still reading.
-* Retransmit requests: reads the descriptor, checks that it is allocated
-  and holds the sequence number, reads its task slot (``rtx_task_*``), and
+* Retransmit requests: reads the descriptor, checks that it has been
+  written by a grant since it was allocated and holds the sequence number, reads its task slot (``rtx_task_*``), and
   emits a segment record (``rrec_*``) with the retransmit bit and the tag
   of one of four outstanding-retransmit entries. ``rtx_done_*`` from the
   framer frees the entry.

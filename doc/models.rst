@@ -1,0 +1,279 @@
+Protocol models
+===============
+
+The TCP state engine, the retransmit store and task intake share three
+things: the per-session in-flight lists, the retransmit descriptors and the
+task slots. Their ordering and replay rules are the block's main job, so we
+check them with two Murphi models run by rumur. ``model/messages.m`` treats
+each unit as a process that takes whole messages. ``model/tcp_pipeline.m``
+follows the TCP state pipeline cycle by cycle, with its forwarding, its
+command queues and the descriptor store behind it. Each model has switches
+that put back a rule we replaced, and each switch gives the counterexample
+that made us replace it. The counterexamples are written up as directed
+testbench cases in *Model counterexamples*.
+
+Running
+-------
+
+``make -C model`` generates C with rumur, compiles it with
+``cc -O2 -mcx16`` and runs both verifiers. It fails when a verifier reports
+an error, or when one runs past the time limit. ``make -C model variants``
+builds one copy of a model for each switch, with the switch set, and fails
+unless each copy stops on an error with the expected message. The traces are
+left in the build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Use
+   * - ``BUILD``
+     - ``build/model``
+     - generated C, verifiers and logs
+   * - ``THREADS``
+     - 4
+     - verifier threads (fixed when the C is generated)
+   * - ``TIME_LIMIT``
+     - 300
+     - seconds for each verifier run
+
+Rumur comes from the Debian package ``rumur``. We use stuck-state deadlock
+detection and do not pack states, which cut the message model's run from
+103 s to 81 s.
+
+Message model
+-------------
+
+Every unit takes one message at a time and finishes with it before the next.
+A message that a unit does not expect in its state stops the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Message or step
+     - Rule in the model
+   * - task
+     - ``task``: written into the next slot, or dropped when both slots are
+       held
+   * - pick and segment cut
+     - ``pick and cut``: any session with pending data and its window bit
+       set; a descriptor is taken from the free pool
+   * - sent segment
+     - ``pipeline takes send``: the window gate, then grant (write the
+       descriptor, queue the link for the old tail) or refusal (return the
+       descriptor)
+   * - ack, loss
+     - ``ack``: the ack rule, loss halving, walk start
+   * - free
+     - ``walker reads descriptor``: one descriptor a step
+   * - list head
+     - ``pipeline takes list head``: close and commit, hold and resume, or
+       set the head
+   * - link, commit
+     - ``store applies``: link and commit writes in the order the pipeline
+       sent them
+   * - retransmit request
+     - ``retransmit request``, ``store takes retransmit request``,
+       ``retransmit read done``
+   * - task release
+     - in order, held while an accepted retransmit of the slot is reading
+
+Sizes are two sessions, two slots a session and three descriptors. Sessions
+and descriptors are scalarsets, so rumur reduces their symmetry. To keep the
+state count down we made these cuts:
+
+* MSS is one unit and tasks are one or two units long, so a task has one or
+  two segments. Three tasks are offered in all, which is enough to reuse a
+  slot and to drop a task.
+* One retransmit request is offered. It can be made at any time while its
+  segment is in flight and can arrive at any later time.
+* Acks arrive in order, with a window of three units. The congestion window
+  runs from two to three units and is halved on loss. ``ssthresh``, the
+  count of congestion avoidance and stale or reordered acks are left to the
+  pipeline model.
+* A turn is one segment: any eligible session may be picked for each
+  segment. Deficits are not modelled.
+* A task release goes out when its last descriptor is freed, unless a
+  retransmit holds it.
+
+Pipeline model
+--------------
+
+One rule is one clock cycle. A command enters in every second cycle, an ack
+first, then a waiting list head, then the send or the configuration write
+offered in that cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step in the model
+   * - 1
+     - row read from the single-port row memory
+   * - 2
+     - read data, replaced by the row of the youngest command of the same
+       session in cycles 3 and 4; the model computes the whole command at
+       the end of this cycle
+   * - 3
+     - result held
+   * - 4
+     - row written back; walk, link, commit, ``snd_una`` broadcast, send
+       result and window bit sent
+   * - each cycle
+     - the store applies one queued write, or else the free walker reads one
+       descriptor with the newest broadcast ``snd_una``
+
+The row holds ``snd_una``, ``snd_nxt``, right edge, ``snd_wl1``, ``cwnd``,
+``ssthresh``, the congestion avoidance count, head, tail, next segment
+length and the walk bit. The model also keeps the window bits, the
+descriptor table with its free pool, the store's write queue, the walk queue
+and the list-head queue.
+
+Sizes are two sessions and two descriptors, MSS two units, segments of one
+or two units and two units sent per session in all. The following are left
+out or cut down:
+
+* Acks that cover everything sent, with a full window and no loss, can come
+  in any command slot. One other ack (stale, partial, zero window, loss or a
+  newer SEG.SEQ) is offered in all, and one configuration write.
+* The segmenter sends whenever it has no send outstanding, whatever the
+  window bit says, so refusals are frequent. The length after a segment is
+  taken as that segment's length.
+* Task slots, retransmits and the eligibility logic are not in this model.
+  The send result and the window bit leave in cycle 4, one and two cycles
+  earlier than in the RTL.
+* The store's port arbitration (writes first, one access a cycle) is ours.
+  The RTL arbitrates per bank.
+
+Properties
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Messages
+     - Pipeline
+   * - every descriptor in flight is in exactly its own session's list,
+       reachable from where the next walk starts, and no free descriptor is
+       in a list
+     - yes
+     - yes
+   * - a list runs in sequence order without gaps and ends at ``snd_nxt``;
+       an empty list means ``snd_una`` = ``snd_nxt``
+     - yes
+     - yes
+   * - no link or commit lands in a descriptor that is free, reserved,
+       linked or of another session
+     - yes
+     - yes
+   * - a granted segment ends within the right edge and ``snd_una`` +
+       ``cwnd``
+     - yes
+     - yes, against the rows with every earlier command applied
+   * - a command reads, after forwarding, the row that all earlier commands
+       of its session left
+     -
+     - yes
+   * - the row memory never sees a read and a write in one cycle
+     -
+     - yes
+   * - ``cwnd`` (and ``ssthresh``) never below two MSS
+     - yes
+     - yes
+   * - a task's slot is held while any of its descriptors is in flight;
+       slots are released in order; a retransmit reads only a slot that its
+       task still holds
+     - yes
+     -
+   * - from every state the system can reach a state with no task held
+       (messages) or nothing in flight (pipeline)
+     - yes
+     - yes
+
+Results
+-------
+
+Measured on the shared build machine (15 cores) with 4 threads, at a load
+average near 5 from other jobs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - ``messages.m``
+     - 959,266
+     - 8,283,754
+     - 67 s (28 s search, the rest the liveness proof)
+     - pass
+   * - ``tcp_pipeline.m``
+     - 282,949
+     - 560,974
+     - 11 s
+     - pass
+
+At a load average near 20 the message model took 81 s. The liveness proof
+runs on one thread. Generating and compiling the C adds about 35 s.
+
+With three units sent per session the pipeline model took 1.7 million
+states and two minutes, and a second odd ack took it past five minutes, so
+we kept the smaller sizes. An earlier, larger form of the message model
+(three tasks for each session, reordered acks, zero windows) passed 20
+million states without an error before we stopped it at ten minutes.
+
+What the models found
+---------------------
+
+Each item is a rule in the plan as it stood, the case that breaks it, and
+what we decided. The switch puts the old rule back.
+
+* Walk end (``NAIVE_WALK_END``, both models). A walker that frees the last
+  covered descriptor of a list and reports the list empty loses a segment
+  that a send linked behind it in the meantime, and the link is then written
+  into a free descriptor. The message model found a second form: the send
+  was granted before the walk, but its link had not reached the store when
+  the walker read the descriptor. Decided: the walker keeps that descriptor
+  and reports it. The list-head command closes the list and commits the free
+  only when the tail is still that descriptor, and otherwise makes it the
+  head and resumes the walk from it.
+* Row write-back in cycle 5 (``WRITE_BACK_CYCLE_5``). The TCP state macros
+  are single-port, and with one command every two cycles a write in cycle 5
+  meets the read of the command two slots behind. Decided: write back in
+  cycle 4, with the walk, link, commit and broadcast, and forward from cycle
+  4 only. The model never forwards from cycle 3. The window bit still
+  reaches the eligibility flops in cycle 6.
+* Retransmit lookup (``RTX_ACCEPTS_ALLOCATED``). A descriptor taken from the
+  free bitmap for a new segment is not written until the grant and still
+  holds the previous segment. A late request for that segment matched its
+  sequence number and read the buffer of a task whose ``task_done`` had
+  gone out. Decided: a request is accepted only for a descriptor written by
+  a grant since it was taken. A reserved descriptor counts as free.
+* Descriptor write and link (``WRITE_AFTER_LINK``). When the new
+  descriptor's own write comes from another source than the link into the
+  old tail, the link can land first, in a descriptor that still holds an old
+  segment. Its own write then clears the link. Decided: a link waits until
+  the descriptor it is written into has been written.
+* Retransmit aliasing (``RTX_SAME_SESSION``). A request carries no session
+  (descriptor index, sequence number and session would need 49 bits of the
+  48 in ``rtx_data``). A request for a freed segment of one session can
+  match the same descriptor holding another session's segment at the same
+  sequence number, and that segment is sent again. It is in flight, so we
+  accept this, and the testbench must expect it.
+
+These were decided while writing the models and hold in both:
+
+* ``ssthresh`` on loss is taken from the bytes in flight after the ack.
+* The new descriptor's fields and the link into the old tail go to the
+  store in one ordered queue, the descriptor first.
+* The free walker compares against the newest broadcast ``snd_una``. A
+  list head whose ``snd_una`` differs from the row's resumes the walk, so a
+  broadcast that arrives after the walker's last read is never lost.
+* A refused send returns its descriptor, stores the refused length as the
+  next length and clears the window bit. A lower bound for an unknown next
+  length is enough: the window bit can be too hopeful but never too
+  cautious, and the liveness check finds no session left waiting.
