@@ -15,3 +15,11 @@ SIM_TOOL = poppy
 # EQUIVALENCE
 # $(call equiv_run,PLACED_DB,WORK_DIR,SOURCES)
 equiv_run = SYNTH_STAGES=$(BUILD)/synth/stages tools/equiv.sh $(1) $(2) $(3)
+
+# CLOCK TREE
+# Options that only the router's tree builder takes, added to the arguments
+# that flow/cts.tcl gives it. Without a bound it spends skew on timing. The
+# control clock's divider is off the clock while the tree is built, so the
+# wait that the builder would add to that tree for hold against clk (CTS-0957)
+# is turned off, and flow/cts_finish.tcl pads the tree instead.
+export CTS_TOOL_ARGS = -max_skew 40 -no_tree_balance
