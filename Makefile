@@ -15,6 +15,7 @@ PLACE_DB := $(BUILD)/place/$(TOP).odb
 PLACE_DEF := $(BUILD)/place/$(TOP).def
 PNR_RESULTS := $(BUILD)/pnr/results/asap7/$(TOP)/base
 PNR_LOGS := $(BUILD)/pnr/logs/asap7/$(TOP)/base
+PNR_REPORTS := $(BUILD)/pnr/reports/asap7/$(TOP)/base
 
 # Cells barred from layout. The platform sets its own list after the design's
 # settings, so this one is passed on the command line.
@@ -23,8 +24,8 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   BUILD_DIR=$(abspath $(BUILD)) OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE)'
 
-.PHONY: all synth floorplan place place-timing model bench check-floorplan check-floorplan-fails ci-place equiv early \
-  clean FORCE
+.PHONY: all synth floorplan place place-timing cts route eco final handoff signoff feed-points layout-image model bench \
+  check-floorplan check-floorplan-fails ci-place equiv early clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -86,6 +87,131 @@ place-timing: $(PLACE_DB)
 	DATABASE=$(PLACE_DB) $(call layout_run,flow/report_timing.tcl) > $(BUILD)/checks/place_timing.txt 2>&1
 	grep -A40 "^worst slack max" $(BUILD)/checks/place_timing.txt | grep -v "^ *$$" | head -8
 
+# CLOCK TREE
+# The placed database goes into the flow's results under the name its tree
+# step reads.
+CTS_DB := $(BUILD)/cts/$(TOP).odb
+CTS_INPUTS := $(PLACE_DB) $(DESIGN_SDC) flow/config.mk flow/cts.tcl flow/cts_finish.tcl flow/scan_enable.tcl tools/tools.mk
+
+cts: $(CTS_DB)
+
+$(BUILD)/stamps/cts: FORCE | $(PLACE_DB)
+	$(call content_stamp,$(CTS_INPUTS),$(DONT_USE) $(NUM_CORES))
+
+$(CTS_DB): $(BUILD)/stamps/cts
+	rm -rf $(BUILD)/cts
+	cp $(PLACE_DB) $(PNR_RESULTS)/3_place.odb
+	$(FLOW) do-cts
+	mkdir -p $(@D) && cp $(PNR_RESULTS)/4_cts.odb $@ && cp $(PNR_RESULTS)/4_cts.sdc $(@D)/$(TOP).sdc
+
+# ROUTING
+# Global routing, its repair and its judgement, then detailed routing and
+# filler cells. A global route with overflow or with setup or hold past the
+# floors in flow/global_route_judge.tcl stops here, before detailed routing.
+ROUTE_DB := $(BUILD)/route/$(TOP).odb
+ROUTE_INPUTS := $(CTS_DB) flow/config.mk flow/global_route.tcl flow/global_route_judge.tcl
+
+route: $(ROUTE_DB)
+
+$(BUILD)/stamps/route: FORCE | $(CTS_DB)
+	$(call content_stamp,$(ROUTE_INPUTS),$(DONT_USE) $(NUM_CORES))
+
+$(ROUTE_DB): $(BUILD)/stamps/route
+	rm -rf $(BUILD)/route
+	cp $(CTS_DB) $(PNR_RESULTS)/4_cts.odb && cp $(BUILD)/cts/$(TOP).sdc $(PNR_RESULTS)/4_cts.sdc
+	$(FLOW) do-route
+	mkdir -p $(@D) && cp $(PNR_RESULTS)/5_route.odb $@ && cp $(PNR_RESULTS)/5_route.sdc $(@D)/$(TOP).sdc
+	cp $(PNR_REPORTS)/5_1_grt_judge.txt $(PNR_REPORTS)/5_route_drc.rpt $(@D)/
+
+# ECO
+# Timing on extracted wires at both corners, and a repair round on the routed
+# design where it misses.
+ECO_DB := $(BUILD)/eco/$(TOP).odb
+ECO_INPUTS := $(ROUTE_DB) $(DESIGN_SDC) flow/eco.tcl flow/config.mk
+
+eco: $(ECO_DB)
+
+$(BUILD)/stamps/eco: FORCE | $(ROUTE_DB)
+	$(call content_stamp,$(ECO_INPUTS),$(NUM_CORES))
+
+$(ECO_DB): $(BUILD)/stamps/eco
+	rm -rf $(BUILD)/eco && mkdir -p $(@D)
+	DATABASE=$(ROUTE_DB) OUTPUT=$@ REPORT_DIR=$(@D) $(call layout_run,flow/eco.tcl) > $(@D)/eco.log 2>&1 \
+	  || { tail -20 $(@D)/eco.log; exit 1; }
+	grep "^ECO" $(@D)/eco.log
+
+# FINAL DATABASE, DEF AND GDS
+# The database, its DEF and netlist are written before any extraction. The
+# GDS is streamed from that DEF in the flow's results, where the layer
+# table finds its LEF files, with the cells' layouts as instances.
+FINAL_DB := $(BUILD)/final/$(TOP).odb
+FINAL_DEF := $(BUILD)/final/$(TOP).def
+FINAL_GDS := $(BUILD)/final/$(TOP).gds
+FINAL_INPUTS := $(ECO_DB) flow/final.tcl
+
+final: $(FINAL_DEF) $(FINAL_GDS)
+
+$(BUILD)/stamps/final: FORCE | $(ECO_DB)
+	$(call content_stamp,$(FINAL_INPUTS),$(NUM_CORES))
+
+$(FINAL_DB): $(BUILD)/stamps/final
+	rm -rf $(BUILD)/final && mkdir -p $(@D)
+	DATABASE=$(ECO_DB) OUTPUT=$@ DEF=$(FINAL_DEF) NETLIST=$(@D)/$(TOP).v $(call layout_run,flow/final.tcl) \
+	  > $(@D)/final.log 2>&1 || { tail -20 $(@D)/final.log; exit 1; }
+	cp $(FINAL_DEF) $(PNR_RESULTS)/6_final.def
+	$(FLOW) do-gds
+	cp $(PNR_RESULTS)/6_final.gds $(FINAL_GDS)
+
+$(FINAL_DEF) $(FINAL_GDS): $(FINAL_DB)
+
+# HAND-OFF VIEWS
+# GDS, abstract, netlist, parasitics, the constraints of each mode as the
+# final layout reads them, and a timing model for each corner. Each model is
+# written in a session of its own, from constraints without the input driving
+# cell, so that neither the other corner nor the driver is counted into it.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_INPUTS := $(FINAL_DB) $(DESIGN_SDC) constraints/shift.sdc flow/handoff.tcl
+
+handoff: $(HANDOFF)/$(TOP).lef
+
+$(BUILD)/stamps/handoff: FORCE | $(FINAL_DB)
+	$(call content_stamp,$(HANDOFF_INPUTS),$(NUM_CORES))
+
+# $(call handoff_view,VIEW,LOG,SETTINGS)
+handoff_view = DATABASE=$(FINAL_DB) VIEW=$(1) OUT_DIR=$(HANDOFF) SPEF=$(HANDOFF)/$(TOP).spef $(3) \
+  $(call layout_run,flow/handoff.tcl) > $(HANDOFF)/$(2).log 2>&1 || { tail -20 $(HANDOFF)/$(2).log; exit 1; }
+
+$(HANDOFF)/$(TOP).lef: $(BUILD)/stamps/handoff
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(FINAL_GDS) $(BUILD)/final/$(TOP).v $(HANDOFF)/
+	$(call handoff_view,spef,spef)
+	grep -v set_driving_cell $(DESIGN_SDC) > $(HANDOFF)/views.sdc
+	$(call handoff_view,liberty,liberty_slow,CORNER=slow SDC=$(HANDOFF)/views.sdc)
+	$(call handoff_view,liberty,liberty_fast,CORNER=fast SDC=$(HANDOFF)/views.sdc)
+	rm $(HANDOFF)/views.sdc
+	$(call handoff_view,sdc,sdc_func,CORNER=slow SDC=constraints/func.sdc)
+	$(call handoff_view,sdc,sdc_shift,CORNER=slow SDC=constraints/shift.sdc)
+	$(call handoff_view,abstract,abstract)
+	ls $(HANDOFF)
+
+# SIGN-OFF
+# The whole sign-off run on the final DEF and GDS, then the own checks on the
+# final database. One whole run at a time: it takes most of the machine.
+signoff: $(FINAL_DEF) $(FINAL_GDS)
+	signoff run signoff/$(TOP).toml
+	$(MAKE) checks CHECK_DB=$(FINAL_DB)
+
+# FEED POINTS
+# The [power] sources of the sign-off configuration, from the final layout's
+# M9 straps. Their output replaces that table when the grid changes.
+feed-points: $(FINAL_DB)
+	DATABASE=$(FINAL_DB) $(call layout_run,flow/feed_points.tcl) | sed -n '/^sources/,/^]/p'
+
+# LAYOUT PICTURE
+layout-image: $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) IMAGE=$(BUILD)/layout.png openroad -no_splash -exit flow/layout_image.tcl
+	convert $(BUILD)/layout.png -resize 600x runs/layout.png
+
 # CHECKS
 # The placed design held to the floorplan and scan rules, and the same check
 # shown to fail on a placement with a turned macro and a pin on the wrong edge.
@@ -121,6 +247,7 @@ bench:
 	$(MAKE) -C tb
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/floorplan $(BUILD)/place $(BUILD)/stamps $(BUILD)/checks $(BUILD)/equiv
+	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/floorplan $(BUILD)/place $(BUILD)/stamps $(BUILD)/checks $(BUILD)/equiv \
+	  $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/handoff
 
 include checks/checks.mk

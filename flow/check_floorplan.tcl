@@ -11,9 +11,29 @@ set to_um [expr {1.0 / [$block getDbUnitsPerMicron]}]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 
+# A miss that stands in signoff/pending under check_floorplan/RULE/ITEM is
+# printed as open and does not fail the check; any other miss fails.
+set listed {}
+if {[file exists signoff/pending]} {
+  set pending [open signoff/pending]
+  foreach line [split [read $pending] "\n"] {
+    if {[regexp {^check_floorplan/(\S+)/(\S+)\s} $line -> rule item]} {
+      lappend listed [list $rule $item]
+    }
+  }
+  close $pending
+}
+
 set failures 0
 proc fail {text} {
-  global failures
+  global failures listed
+  foreach entry $listed {
+    lassign $entry rule item
+    if {[string match "$rule:*" $text] && [string first $item $text] >= 0} {
+      puts "OPEN $text (listed in signoff/pending)"
+      return
+    }
+  }
   puts "FAIL $text"
   incr failures
 }

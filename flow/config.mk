@@ -49,9 +49,33 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 # REPAIR
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 0
+# Hold is first repaired once the tree is built, at both corners. The 10 ps
+# in hand cover the step from estimated to extracted wires.
+export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+
+# CLOCK TREE
+# The trunk, the tree builder's arguments and the clock gates' sizes are set
+# in cts.tcl. cts_finish.tcl puts the divider and the SRAMs back on the tree,
+# pads the control clock and repairs timing once the constraints are read
+# again against the built tree. The flow's own repair after the tree is off.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# The flow drops SDC_FILE before the tree is built.
+export CONSTRAINTS_SDC = $(SDC_FILE)
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_judge.tcl
+
+# DETAILED ROUTE AND FILL
+# Filler cells of both thresholds go into every gap of the rows once the
+# wires are in, each beside cells of its own implant. The platform's list
+# also holds decap cells, which placed after routing can break the spacing to
+# wires over them.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R

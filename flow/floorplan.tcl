@@ -18,6 +18,11 @@ set pair_channel 24.0
 # The TCP state pipeline, the west port registers and the descriptor logic lie
 # between the TCP state macros and the first descriptor stack.
 set tcp_channel 40.0
+# Gap between the two macros of a stack: ten M4 tracks. With the macros
+# abutting, the router cannot end its wire on the pin at the foot of the upper
+# macro (rd_out[0], 0.048 um above its lower edge) without touching the lower
+# macro's obstruction or the upper one's VSS bar.
+set stack_gap 0.48
 set pair_width [expr {2 * $macro_width + $pair_channel}]
 
 proc put_macro {pattern x y orientation} {
@@ -34,7 +39,7 @@ proc put_macro {pattern x y orientation} {
 
 # WEST: TCP STATE, STACKED, PINS EAST
 put_macro *u_tcp_state*u_ram_hi*u_macro 0 [expr {$core_height - $tall}] MY
-put_macro *u_tcp_state*u_ram_lo*u_macro 0 [expr {$core_height - 2 * $tall}] MY
+put_macro *u_tcp_state*u_ram_lo*u_macro 0 [expr {$core_height - 2 * $tall - $stack_gap}] MY
 
 # NORTHWEST: RETRANSMIT DESCRIPTORS, TWO STACKS, PINS WEST
 # The descriptor banks are read together and their logic sits with the
@@ -43,9 +48,9 @@ put_macro *u_tcp_state*u_ram_lo*u_macro 0 [expr {$core_height - 2 * $tall}] MY
 set rtx_x [expr {$macro_width + $tcp_channel}]
 set rtx_second_x [expr {$rtx_x + $macro_width + $pair_channel}]
 put_macro *u_rtx_store*u_ram0*u_macro $rtx_x [expr {$core_height - $short}] R0
-put_macro *u_rtx_store*u_ram1*u_macro $rtx_x [expr {$core_height - 2 * $short}] R0
+put_macro *u_rtx_store*u_ram1*u_macro $rtx_x [expr {$core_height - 2 * $short - $stack_gap}] R0
 put_macro *u_rtx_store*u_ram2*u_macro $rtx_second_x [expr {$core_height - $short}] R0
-put_macro *u_rtx_store*u_ram3*u_macro $rtx_second_x [expr {$core_height - 2 * $short}] R0
+put_macro *u_rtx_store*u_ram3*u_macro $rtx_second_x [expr {$core_height - 2 * $short - $stack_gap}] R0
 
 # NORTHEAST: PAYLOAD STAGING, TWO PAIRS FLUSH WITH THE NORTH AND EAST EDGES
 set staging_x [expr {$core_width - 2 * $pair_width}]
@@ -67,7 +72,7 @@ put_macro *u_task_in*slot*3*u_macro [expr {$task_x + $pair_width + $macro_width 
 # lie to the west.
 set session_x [expr {$task_x + 2 * $pair_width + $pair_channel}]
 put_macro *u_sched*u_ram_b*u_macro $session_x 0 R0
-put_macro *u_sched*u_ram_a*u_macro $session_x $short R0
+put_macro *u_sched*u_ram_a*u_macro $session_x [expr {$short + $stack_gap}] R0
 
 # LEGALITY
 # Each macro lies in the core and overlaps no other, so the flow stops here
