@@ -1,0 +1,14 @@
+run,record,stage reached,setup WNS ps,setup TNS ps,hold WNS ps,overflow tracks,DRC markers,cell area um2,note
+cts-stock,clock_tree.rst,cts,,,,,,,"stock tree: clk 380.3 to 404.6 ps, clk_ctl 655 ps"
+cts-trunk-taps,clock_tree.rst,cts,,,,,,,"trunk taps built as separate trees: skew 283.1 ps"
+cts-trunk-balanced,clock_tree.rst,cts,,,,,,,"trunk kept, one balanced tree: clk 329.6 to 365.4 ps"
+cts-gates,clock_tree.rst,cts,,,,,,,"divider off during the build, large gates ICGx4, root BUFx12f: clk 301.9 to 337.4 ps"
+cts-sram-gated,clock_tree.rst,cts,+27.8,0.0,-245.1,,,,"SRAMs hung on leaf parents, some gated: skew 104.6 ps"
+cts-divider-scan,clock_tree.rst,cts,+27.1,0.0,-246.7,,,,"divider's scan load unbuffered"
+cts-final-structure,clock_tree.rst,cts,+37.3,0.0,+9.9,,,,"divider scan load on its own buffer"
+grt-reserve-25,global_route.rst,global route,+22.5,0.0,+10.4,0 (34 edges in reserve),,,
+grt-reserve-20,global_route.rst,global route,+22.4,0.0,+10.1,0 (6 edges in reserve),,,
+route-double-width,trunk_rule.rst,detailed route,,,,0,8,,"8374 um of ruled wire written as taper"
+main-abutting-macros,stacked_macros.rst,detailed route,+26.5,0.0,+10.0,0 (9 in reserve),8,8363.6,"ECO stops: extraction refuses 2 shorts"
+gap-signoff-1,signoff.rst,sign-off,+46.3,0.0,-27.9,0 (16 in reserve),0,8280.6,"hold misses in shift mode only; IR 12.5 %"
+gap-bypass-trunk,clock_tree.rst,final,+47.3,0.0,+8.1,0 (9 in reserve),0,,"test bypass on a trunk net: clk insertion 353.7 ps"
