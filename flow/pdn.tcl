@@ -36,4 +36,4 @@ add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -off
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M6 M7}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.078 0.078}
