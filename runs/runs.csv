@@ -12,3 +12,5 @@ route-double-width,trunk_rule.rst,detailed route,,,,0,8,,"8374 um of ruled wire 
 main-abutting-macros,stacked_macros.rst,detailed route,+26.5,0.0,+10.0,0 (9 in reserve),8,8363.6,"ECO stops: extraction refuses 2 shorts"
 gap-signoff-1,signoff.rst,sign-off,+46.3,0.0,-27.9,0 (16 in reserve),0,8280.6,"hold misses in shift mode only; IR 12.5 %"
 gap-bypass-trunk,clock_tree.rst,final,+47.3,0.0,+8.1,0 (9 in reserve),0,,"test bypass on a trunk net: clk insertion 353.7 ps"
+gap-signoff-2,signoff.rst,sign-off,+34.7,0.0,+4.7,0 (6 in reserve),0,8381.8,"dense grid: IR passes; V6 spacing in the macro grid's vias fails DRC"
+release-e1efed6,signoff.rst,sign-off,+72.5,0.0,+4.8,0,0,8448.2,"SIGNOFF PASS; IR 1.04 %"

@@ -1,0 +1,54 @@
+Whole sign-off run
+==================
+
+The final layout was rebuilt by ``make final`` from commit e1efed6 and
+judged by ``signoff run signoff/choiseul_pds.toml --record``. The figures
+are in ``runs/signoff.csv``.
+
+Earlier whole runs on the same floorplan failed on the static drop (10.5% on
+VDD, 9.2% on VSS, at ``u_sched.u_ram_b``), on one slew of 343 ps at a hold
+buffer added by the ECO round, and, once the grid was made denser, on 2808
+V6 spacing errors in the new macro straps' via arrays. The drop was found by
+solving the same grid with the chip's feed points and then with whole M9
+straps as sources: 10.5% and 4.1%. Most of it lay in the M7 and M8/M9 mesh,
+which carried the 108 mW of the macros over up to 21.6 um of M7 and from
+feed points 43.2 um apart. M5 and M6 straps now repeat every 5.4 um, M7 and
+M8 every 10.8 um and M9 every 21.6 um, and the macros get M6 straps of their
+own. The ECO round now repairs slews after its hold buffers, and the macro
+grid's M6 to M7 vias use the core grid's cut pitch.
+
+::
+
+  PASS  slack        36 of 36 items passed, 402 s
+  PASS  electrical   13 of 13 items passed, 398 s
+  PASS  drc          3 of 3 items passed, 613 s
+  PASS  routing      5 of 5 items passed, 638 s
+  PASS  ir           2 of 2 items passed, 698 s
+  PASS  clocks       16 of 16 items passed, 802 s
+  SIGNOFF PASS choiseul_pds: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==================  ==========  ==========  ==========
+Figure              SS          TT          FF
+==================  ==========  ==========  ==========
+setup, func (ps)    +72.5       +232.6      +296.3
+hold, func (ps)     +18.3       +14.2       +4.8
+setup, shift (ps)   +6473.6     +6627.4     +6709.2
+hold, shift (ps)    +14.9       +11.6       +4.8
+==================  ==========  ==========  ==========
+
+=================================  =====================  ==================
+Figure                             Before (grid, ECO)     This run
+=================================  =====================  ==================
+static drop, VDD                   10.46%                 1.04% (7.3 mV)
+worst slew                         343 ps                 within 320 ps
+V6 spacing errors                  0 (old grid)           0
+power (estimate)                   121 mW                 121 mW
+=================================  =====================  ==================
+
+Power and drop rest on the typical-only SRAM views and the macro budgets, so
+both are estimates. The own checks on the same database (``make checks``):
+scan shift through 16 chains of 669 to 670 flops, the four-state simulation,
+hold buffers 4.17% of cell area, no SLVT cells, utilization 55.6%, and the
+clock report (core flops 309.7 to 343.4 ps, skew 33.8 ps, ``clk_ctl`` 333.1
+to 334.7 ps, ``axi_clk`` +4.6 ps from the mean at the AXI registers) all
+pass.
