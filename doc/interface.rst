@@ -461,7 +461,8 @@ write are handled at a time.
    * - 0x044
      - ``COMMAND``
      - WO
-     - 1 read TCP row, 2 write TCP row, 3 read settings, 4 write settings
+     - 1 read TCP row, 2 write TCP row, 3 read settings, 4 write settings,
+       5 abort session
    * - 0x048
      - ``COMMAND_STATUS``
      - RO
@@ -492,6 +493,39 @@ The settings (commands 3 and 4) are ``DATA`` bits [7:0] weight (1 to 255),
 overhead + 64, at most 16,383), [36] header digest, [37] data digest, [38]
 enable. A settings write changes the session's segments from its next turn
 on, and its window bit is computed again in the same command.
+
+The abort (command 5) ends the connection of the session in ``SESSION``
+and frees everything it holds, while the other sessions keep running. From
+the write of the command until ``COMMAND_STATUS`` reads 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port or register
+     - For the aborted session
+   * - ``task_*``
+     - accepted, dropped and counted in ``TASK_DROP_COUNT``
+   * - ``ack_*``
+     - accepted, counted in ``ACK_STALE_COUNT``, no effect
+   * - ``rtx_*``
+     - a request for one of its descriptors is accepted, dropped and counted
+       in ``RTX_DROP_COUNT``
+   * - ``dmareq_*``, ``tx_*``
+     - only segments granted, and retransmits accepted, before the command
+   * - ``task_done``
+     - none
+   * - settings word
+     - enable bit cleared at the start, other fields kept
+
+At completion the session holds no task, no descriptor and no read. Its list
+is empty, ``snd_una`` equals ``snd_nxt``, and its next task starts at offset
+0 with DataSN 0 and no deficit. Every task that had not had its
+``task_done`` is ended by the completion. Software then writes the TCP row
+and the settings of the new connection, enable last. The command takes a few
+tens of cycles for an idle session. For one with segments in flight it waits
+until the segments already granted have left on ``tx``, so it lasts as long
+as ``tx_ready`` is held low. An abort of a session number at or above
+``NUM_SESSIONS`` completes with no effect.
 
 Requests that meet
 ------------------

@@ -659,32 +659,67 @@ no more skew than paths within one. ``axi_clk`` must reach its pin within
 30 ps of the mean ``clk_ctl`` arrival at the AXI port registers, and the
 clock report measures it.
 
-Planned: per-session abort
---------------------------
+Per-session abort
+-----------------
 
 A session whose peer is gone keeps its descriptors and task slots, because
 only an acknowledgment frees them. Eight such sessions with 64 segments each
 in flight hold all 512 descriptors, and every session stops until a core
-reset (second review, case 2). We plan a control command that aborts one
-session. It is not built yet.
-
-The command is ``COMMAND`` value 5 with the session in ``SESSION``.
+reset (second review, case 2). The abort command (``COMMAND`` value 5, the
+session in ``SESSION``) takes one session back to the state of a session
+that never had a connection, and leaves the others running at full rate.
 ``COMMAND_STATUS`` stays busy until it completes, in these steps:
 
-#. The session's enable bit is cleared, it is held out of selection, and a
-   running turn ends at the next segment boundary, so no new segment is cut.
-#. From then on, tasks and retransmit requests for the session are dropped
-   and counted, and its acknowledgments are counted as stale and change
-   nothing.
-#. The command waits until every DMA read that the session has requested, new
-   or retransmit, has returned and been framed, so that no host buffer of
-   the session is read after completion.
+#. The session is disabled. Its settings word reads back with the enable
+   bit clear, it is no longer picked, a running turn ends after the segment
+   being sent, and a turn already picked and waiting (the prefetched turn)
+   ends without cutting a segment. Until completion, tasks for the session
+   are dropped and counted, acknowledgments for it are counted as stale and
+   change nothing, and retransmit requests for its descriptors are dropped
+   and counted.
+#. The abort waits until no turn of the session is running or waiting and
+   its progress word has been written back, and then writes that word to
+   zero (offset 0, DataSN 0, no deficit).
+#. It waits until every segment of the session that was granted, and every
+   retransmit of it that was accepted, has left on ``tx`` with its last
+   beat. A read is counted from the grant of its send, or the acceptance of
+   its retransmit, not from its DMA request, so a segment waiting for room
+   in the request queue is waited for too. No host read and no beat of the
+   session follows completion.
 #. Every descriptor on the session's list is freed, whatever ``snd_una``
-   is, and the list is closed. Every held task slot is released without
-   ``task_done``, and the pending and held counts go to zero.
-#. Busy clears. The completion ends every task of the session for the
-   command processor's count, and the TCP row and settings can then be
-   written for a new connection.
+   is, and the list is closed. The free goes through the TCP state pipeline
+   as an acknowledgment of ``snd_nxt`` made by the block itself, and the
+   ordinary free walk does the rest, so a walk of the session already queued
+   or running is simply continued. Walks free at most eight descriptors in
+   one pass and then queue again behind the walks of other sessions, so a
+   long list stalls other sessions' acknowledgments for one pass at most.
+#. The abort waits until no task release of the session is queued or in
+   progress. Releases of the session during the abort free their slot
+   without ``task_done``. The slots still held are then released, and the
+   pending and held counts go to zero.
+#. Busy clears. The session has four free slots, an empty list, no walk,
+   ``snd_una`` equal to ``snd_nxt`` and a zero progress word. The completion
+   ends every task of the session for the command processor's count. The
+   TCP row and the settings are then written for a new connection.
+
+An abort of a session that is idle or already disabled runs the same steps,
+which then take a few tens of cycles. An abort of a session number at or
+above ``NUM_SESSIONS`` completes with no effect. A command written while
+the abort is busy is answered with SLVERR and ignored, as for every
+command.
+
+With ``tx_ready`` high and the host at full rate, the wait of step 3 is
+bounded by the records already queued ahead of the session's last segment:
+the segmenter's granted send, eight records in the DMA request queue and the
+segment on ``tx``, each at most ``ceil((MSS - 48) / 16) + 2`` beats. The
+free of step 4 takes two cycles a descriptor, so 512 descriptors take about
+1,100 cycles spread over 64 passes. The testbench measures both and the
+acknowledgment stall, and the interface note gives the figures.
+
+A core reset during an abort ends it with everything else, and
+``COMMAND_STATUS`` reads 0 when the initialization sweep ends. A control
+reset alone does not stop it: the abort completes in the core and its
+completion is not reported.
 
 Targets and own checks
 ----------------------
@@ -798,12 +833,13 @@ together. The run names are settled in the testbench.
        requests, host and east stalls, configuration reads
      - the scoreboard over a broad mix
 
-The abort command of the previous section, when built, gets a case in the
-loss and congestion run: eight sessions with 64 segments in flight each stop
-acknowledging, the other sessions stop for lack of descriptors, and each
-dead session is aborted. The other sessions must then resume, and a new
-connection on an aborted session number must start with all four slots
-free.
+The abort command has cases in the existing runs. The main one: eight
+sessions with 64 segments in flight each stop acknowledging, the other
+sessions stop for lack of descriptors, and each dead session is aborted. The
+other sessions must then resume at full rate, and a new connection on an
+aborted session number must start with four free slots, a fresh TCP row and
+a zero progress word. The second review of the abort (A1 to A6 in the design
+review record) adds a case for each of its findings.
 
 Two Murphi models check the ordering and replay rules at the smallest size
 where requests collide (``make model``, outside CI):
