@@ -17,7 +17,6 @@ set_clock_uncertainty -hold 10 [all_clocks]
 # MODE
 # Functional mode runs the divided clock and no scan shift.
 set_case_analysis 0 [get_ports test_mode]
-# Functional mode runs the divided clock and no scan shift.
 set_case_analysis 0 [get_ports scan_en]
 
 # VARIATION

@@ -110,8 +110,9 @@ first-review finding is serious.
        reached 377 to 457 ps of insertion at SS, over 350 ps.
      - serious
      - A trunk from the pin toward the northeast on M6 and M7 with double
-       width and spacing, sinks near the root padded. Estimate 285 to
-       315 ps.
+       spacing, sinks near the root padded. Estimate 285 to 315 ps. Double
+       width was tried and dropped, because the kit allows no wire of twice
+       the least width and the router wrote it as taper (trunk rule run).
      - clock report after routing at SS
    * - R11
      - A divider clocked with the core flops gave the AXI registers 485 to

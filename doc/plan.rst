@@ -637,7 +637,7 @@ Clock structure
 The farthest sinks (staging and framer, northeast) lie about 425 um of
 Manhattan wire from the pin, so the tree is balanced from the pin and not
 from the centre of the sinks. A trunk runs from the southwest pin toward the
-northeast on M6 and M7 with double width and double spacing, and every level
+northeast on M6 and M7 with double spacing, and every level
 above the leaf buffers uses that rule. At about 0.4 ps/um the trunk takes
 170 ps, and the clock gate, leaf buffer and leaf wires add 115 to 145 ps. The
 common arrival is thus 285 to 315 ps, 35 to 65 ps under the 350 ps limit.

@@ -62,9 +62,11 @@ built.
 
 RTL freeze is declared at the commit that adds this section. The RTL is that
 of commit fac8e5f. Synthesis of the frozen RTL measures 44,846 cells
-including the 16 macros, with `NUM_SESSIONS` = 256. The architects accept
-192 to 256 sessions for this size, and 256 comes nearest to the planned
-48,000 cells, so it is kept, with no padding or cut of function.
+including the 16 macros, with `NUM_SESSIONS` = 256. The specification
+accepts 192 to 384 sessions, but the fixed memory set (256 rows a macro, four
+tasks a session) caps the setting at 256, which is also the setting nearest
+the planned 48,000 cells. The measured count is the planned size from here
+on, with no padding or cut of function.
 
 The outline that 54% utilization of the measured cells and macros gives at
 1.3:1 is fixed from here on:
