@@ -208,8 +208,11 @@ feed-points: $(FINAL_DB)
 	DATABASE=$(FINAL_DB) $(call layout_run,flow/feed_points.tcl) | sed -n '/^sources/,/^]/p'
 
 # LAYOUT PICTURE
+# The picture is drawn by KLayout's Python module from the final DEF: cells
+# coloured by unit, macros named, and the nets under the clock trunk rule.
+PYTHON_EXE ?= python3
 layout-image: $(FINAL_DEF)
-	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) IMAGE=$(BUILD)/layout.png openroad -no_splash -exit flow/layout_image.tcl
+	$(PYTHON_EXE) flow/layout_image.py $(FINAL_DEF) $(BUILD)/layout.png
 	convert $(BUILD)/layout.png -resize 600x runs/layout.png
 
 # CHECKS
