@@ -200,3 +200,88 @@ The first review also recomputed these and found them sound:
 * the staging and TCP state ports against their rates
 * macro power within the 3 mW and 5 mW budgets
 * macro input hold, met mostly by early macro clocks
+
+Surviving mutants
+-----------------
+
+The mutants check of the sign-off command draws 50 mutants of the RTL and
+runs the twelve testbench runs against each. On the testbench of commit
+6c916ff it caught 27 of 30 over all modules and 18 of 20 in control logic,
+and left the five survivors below. We added a case for each behaviour that
+a survivor changes, written against the interface note, and saw each case
+pass on the clean RTL and fail with its mutant on. Mutant 21 changes no
+output and stays a listed survivor. With the new cases the check on the
+testbench of commit 20d205f caught 29 of 30 over all modules and 20 of 20
+in control logic, with the same draw.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 32 32
+
+   * - Mutant
+     - Change
+     - Case
+     - Result with the mutant on
+   * - 5
+     - ``pds_elig``, group 8: the held count of session 131 (0x83) is
+       never updated and stays 0, so its fifth task is not dropped. The
+       first intake case fills only the sessions of odd parity, and 131 is
+       even.
+     - intake run, fifth task on the sessions of even parity: each of them
+       holds four tasks behind a window that its peer has just closed, and
+       a fifth task for each must be dropped
+     - fails: the fifth task of session 131 is written over its oldest
+       task, whose host request then names the wrong address
+   * - 14
+     - ``pds_clk_mux``: ``clk`` inverted at the input that ``test_mode``
+       selects, so ``clk_ctl`` and ``axi_clk`` are the inverse of ``clk``
+       in test mode. No run raised ``test_mode``.
+     - resets run, clock bypass in test mode: ``axi_clk`` must be high in
+       the first half of every ``clk`` period and low in the second, the
+       control port must answer, and after ``test_mode`` falls ``axi_clk``
+       must be ``clk`` divided by two
+     - fails: ``axi_clk`` out of phase at 64 of 64 samples
+   * - 21
+     - ``pds_rtx_store``: a queued link is read and written even while its
+       source descriptor is still reserved, that is allocated and not yet
+       written
+     - none (see below)
+     - passes every run
+   * - 90
+     - ``pds_tcp_state``: the window bit and ``res_more`` ignore the right
+       edge and follow ``cwnd`` alone. The send check still refuses every
+       segment past the edge, but a session held by its peer's window keeps
+       its bit and is picked and refused turn after turn.
+     - window run, a session refused by its window takes no turns: session
+       0x3C has four tasks behind a zero window while 0x3D, backlogged
+       with 128-byte segments, must keep one segment every 8 cycles
+     - fails: 10.81 cycles a segment
+   * - 108
+     - ``pds_segmenter``: the stale mark is set when the turn ends during a
+       read for the offered turn instead of a read for the running turn's
+       next task. That read then arrives in the next turn as its next task.
+     - race run, next-task read in flight when the window ends a turn:
+       session 0x48's turn ends at its second grant under a two-segment
+       window while 0x49 waits with four tasks, and a second task of 0x48
+       arrives 12 to 36 cycles after its first
+     - fails: 0x49's next host requests carry the address of 0x48's task
+
+Mutant 21 cannot be caught, because no input sequence makes
+``link_head_reserved`` true while a link waits:
+
+* Every link goes from the session's list tail, which is the session's
+  last granted descriptor. A tail is never freed while its list is open
+  (second review, case 1), so it cannot have been allocated again.
+* The segmenter has one send outstanding at a time, and starts the next
+  send only in the cycle in which the descriptor write of the previous
+  grant is taken. The link of that next send enters the link queue at its
+  write-back, at least four cycles later, when the source is written and
+  no longer reserved.
+
+We checked this in simulation with a probe in a scratch copy of the
+testbench, which is not committed because the testbench must not reach
+inside the design. Over the twelve runs and the random run with seeds 3 to
+42, a link waited in the queue for 23,068 cycles, and in none of them was
+its source reserved. This is evidence, not a proof. The proof step of the
+mutants check did not decide the mutant within its time, so it is counted
+as a survivor.

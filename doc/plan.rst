@@ -793,8 +793,10 @@ together. The run names are settled in the testbench.
        65,535-byte window, a 512-byte task under a 4,096-byte window, a
        MaxRecvDataSegmentLength write at a 1,100-byte window, reordered
        acknowledgment pairs, recovery after a late zero-window
-       acknowledgment
-     - R1, R3, the seven-cycle loop
+       acknowledgment, a session with tasks behind a zero window beside a
+       backlogged session of 128-byte segments
+     - R1, R3, the seven-cycle loop, a refused session's window bit
+       staying clear (8 cycles a segment for the backlogged session)
    * - retransmit
      - a task's last segment resent after new tasks took other slots, a
        delayed acknowledgment while a retransmit waits for its data, a
@@ -803,14 +805,17 @@ together. The run names are settled in the testbench.
      - R2, cases 4 and 6, byte-for-byte equality with the original
    * - race
      - a second task's arrival swept from 4 cycles before to 12 after the
-       pick, a send swept across the end of a free walk
-     - R4, case 1
+       pick, a send swept across the end of a free walk, a task's arrival
+       swept across the end of a turn that the window closes while another
+       session waits
+     - R4, case 1, a slot read in flight at the end of a turn
    * - staging
      - a lone 1,000-byte task, ``tx_ready`` held low and released
      - R6, credits back to 1,024 when idle
    * - intake
-     - four tasks on a session with a zero window, a fifth, then tasks for
-       sessions 8 to 15
+     - four tasks and a fifth on every session behind a zero window, in two
+       halves by the parity of the session number, then four tasks on a
+       session with a zero window, a fifth, and tasks for sessions 8 to 15
      - R8, drop counter reads 1
    * - loss and congestion
      - slow start, congestion avoidance and losses, the case of an MSS of
@@ -825,9 +830,11 @@ together. The run names are settled in the testbench.
        digests
    * - control reset
      - ``axi_aresetn`` alone in mid-transaction, an AXI access in the first
-       cycle after release
+       cycle after release, then ``test_mode`` raised and lowered
      - R9, R12 and case 5. Traffic continues, and no AXI ready or valid
-       is high from the third edge after the pin falls
+       is high from the third edge after the pin falls. With ``test_mode``
+       high ``axi_clk`` is in phase with ``clk`` and the control port
+       answers
    * - random
      - random tasks, reordered and lossy acknowledgments, retransmit
        requests, host and east stalls, configuration reads
@@ -866,3 +873,21 @@ logic, and a survivor gets a better test. The testbench also runs on the synthes
 netlist. Our own scripts add a scan shift simulation through every chain and
 a short four-state simulation in which no control output is unknown after
 reset.
+
+The mutants check on the testbench of commit 6c916ff left five survivors.
+Four are now caught by these cases:
+
+* mutant 5, the held count of session 131 never updated: the intake run,
+  a fifth task on every session of even parity
+* mutant 14, ``clk`` inverted at the test input of the control clock mux:
+  the resets run, ``axi_clk`` in phase with ``clk`` while ``test_mode`` is
+  high
+* mutant 90, a window bit that ignores the right edge: the window run, a
+  backlogged session beside a session held by a zero window keeps one
+  segment every 8 cycles
+* mutant 108, the stale mark set on the wrong slot read: the race run, a
+  next-task read in flight when the window ends a turn
+
+Mutant 21 cannot change an output and stays a listed survivor. The design
+review (Choiseul-PDS design review, section Surviving mutants) gives each
+change, the reason for mutant 21 and the results.
