@@ -7,7 +7,62 @@ set view $::env(VIEW)
 
 if {$view eq "abstract"} {
   read_db $::env(DATABASE)
-  write_abstract_lef -bloat_occupied_layers $out_dir/choiseul_pds.lef
+  set lef $out_dir/choiseul_pds.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+
+  # OBSTRUCTIONS
+  # The abstract blocks each layer in use over the whole die, the pins'
+  # own shapes included, so that the top could reach no pin. The block on
+  # each routing layer is cut back to two tracks around the pin shapes on
+  # that layer, the signal pins at the edges and the M9 power straps.
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set to_um [expr {1.0 / [$block getDbUnitsPerMicron]}]
+  set pin_shapes {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        dict lappend pin_shapes [[$box getTechLayer] getName] $box
+      }
+    }
+  }
+
+  set in [open $lef]
+  set text [read $in]
+  close $in
+  if {![regexp -indices {\n  OBS\n(.*?)\n  END\n} $text -> body]} {
+    error "handoff.tcl: no OBS section in $lef"
+  }
+  set obstructions {}
+  set layer ""
+  foreach line [split [string range $text {*}$body] "\n"] {
+    if {[regexp {^\s*LAYER (\S+) ;} $line -> layer]} continue
+    set tech_layer [[[ord::get_db] getTech] findLayer $layer]
+    if {[$tech_layer getType] ne "ROUTING"} {
+      dict lappend obstructions $layer $line
+      continue
+    }
+    if {[dict exists $obstructions $layer]} continue
+    set clearance [expr {2 * [$tech_layer getPitch]}]
+    set free [odb::newSetFromRect [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+    if {[dict exists $pin_shapes $layer]} {
+      foreach box [dict get $pin_shapes $layer] {
+        set free [odb::subtractSet $free [odb::newSetFromRect [expr {[$box xMin] - $clearance}] \
+          [expr {[$box yMin] - $clearance}] [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]]
+      }
+    }
+    foreach rect [odb::getRectangles $free] {
+      dict lappend obstructions $layer [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {[$rect xMin] * $to_um}] \
+        [expr {[$rect yMin] * $to_um}] [expr {[$rect xMax] * $to_um}] [expr {[$rect yMax] * $to_um}]]
+    }
+  }
+  set lines {}
+  dict for {layer rects} $obstructions {
+    lappend lines "    LAYER $layer ;" {*}$rects
+  }
+  set out [open $lef w]
+  puts -nonewline $out [string replace $text {*}$body [join $lines "\n"]]
+  close $out
   exit
 }
 
@@ -22,7 +77,9 @@ if {$view eq "spef"} {
 # LIBRARIES OF ONE CORNER
 set corner $::env(CORNER)
 set tag [dict get {slow SS fast FF} $corner]
-foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{L,R}VT_${tag}_nldm_2*.lib*]] {
+# The same releases as the flow's lists. The kit also holds a later copy of
+# the fast SIMPLE library, which would define its cells twice.
+foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{L,R}VT_${tag}_nldm_{211120,220122,220123}.lib*]] {
   read_liberty $library
 }
 foreach macro {fakeram_256x128 fakeram_256x64} {
@@ -36,6 +93,12 @@ read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# A script named by EDIT changes the session before the view is written,
+# to show what a check of the views catches.
+if {[info exists ::env(EDIT)]} {
+  source $::env(EDIT)
+}
 
 if {$view eq "liberty"} {
   # The model holds the tree's own latency, not the latency of the clocks'
