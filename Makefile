@@ -251,3 +251,4 @@ clean:
 	  $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/handoff
 
 include checks/checks.mk
+include checks/handoff.mk
