@@ -1,11 +1,11 @@
 # HAND-OFF CHECKS
 # The views of make handoff held to the floorplan and to flat timing, each
 # shown to fail on a bad input from tests/cases by its *-fails target.
-.PHONY: handoff-checks handoff-checks-fails check-abstract check-abstract-fails
+.PHONY: handoff-checks handoff-checks-fails check-abstract check-abstract-fails check-model check-model-fails
 
-handoff-checks: check-abstract
+handoff-checks: check-abstract check-model
 
-handoff-checks-fails: check-abstract-fails
+handoff-checks-fails: check-abstract-fails check-model-fails
 
 # ABSTRACT
 # Outline, pins against flow/pins.tcl, feed points of the chip grid on the
@@ -31,3 +31,32 @@ check-abstract-fails: $(HANDOFF)/$(TOP).lef tests/cases/abstract_faults.sed
 	@grep -q '^FAIL obstructions: M3 is open' $(CHECKS_DIR)/abstract_fails.log || { echo "the opening on M3 was missed"; exit 1; }
 	@grep -q '^FAIL power: feed point (9.76, 16.3) of VDD is on no M9' $(CHECKS_DIR)/abstract_fails.log \
 	  || { echo "the narrowed VDD strap was missed"; exit 1; }
+
+# TIMING MODEL
+# Flat timing of the routed block and its model in a thin wrapper, at one
+# corner a session.
+# $(call model_timing,CORNER,MODEL,WORK_DIR)
+model_timing = { mkdir -p $(3) \
+  && { STEP=flat CORNER=$(1) WORK_DIR=$(3) DATABASE=$(FINAL_DB) SPEF=$(HANDOFF)/$(TOP).spef \
+       $(call layout_run,checks/model_timing.tcl) > $(3)/flat_$(1).log 2>&1 || { tail -5 $(3)/flat_$(1).log; false; }; } \
+  && { STEP=model CORNER=$(1) WORK_DIR=$(3) MODEL=$(2) $(call layout_run,checks/model_timing.tcl) > $(3)/model_$(1).log 2>&1; \
+       status=$$?; sed -n '/^Model against/,$$p' $(3)/model_$(1).log; test $$status -eq 0; }; }
+
+check-model: $(HANDOFF)/$(TOP).lef
+	@status=0; \
+	$(call model_timing,slow,$(HANDOFF)/$(TOP)_slow.lib,$(CHECKS_DIR)/model) || status=1; \
+	$(call model_timing,fast,$(HANDOFF)/$(TOP)_fast.lib,$(CHECKS_DIR)/model) || status=1; \
+	exit $$status
+
+# The case writes the fast model with ideal clocks, so that its arcs lose
+# the tree's latency.
+MODEL_CASE_DIR = $(CHECKS_DIR)/model_fails
+
+check-model-fails: $(HANDOFF)/$(TOP).lef tests/cases/model_ideal_clocks.tcl
+	@rm -rf $(MODEL_CASE_DIR) && mkdir -p $(MODEL_CASE_DIR)
+	@grep -v set_driving_cell $(DESIGN_SDC) > $(MODEL_CASE_DIR)/views.sdc
+	@DATABASE=$(FINAL_DB) VIEW=liberty OUT_DIR=$(MODEL_CASE_DIR) SPEF=$(HANDOFF)/$(TOP).spef CORNER=fast \
+	  SDC=$(MODEL_CASE_DIR)/views.sdc EDIT=tests/cases/model_ideal_clocks.tcl \
+	  $(call layout_run,flow/handoff.tcl) > $(MODEL_CASE_DIR)/liberty_fast.log 2>&1 \
+	  || { tail -20 $(MODEL_CASE_DIR)/liberty_fast.log; exit 1; }
+	$(call expect_failure,$(call model_timing,fast,$(MODEL_CASE_DIR)/$(TOP)_fast.lib,$(MODEL_CASE_DIR)),$(MODEL_CASE_DIR)/model_fast.log,^FAIL [a-z]* out setup: the model reads)

@@ -1,0 +1,234 @@
+source [file join [file dirname [info script]] cells.tcl]
+# STEP flat times the routed block and STEP model its timing model, each at
+# CORNER in a session of its own.
+set step $::env(STEP)
+set corner $::env(CORNER)
+set work_dir $::env(WORK_DIR)
+set tag [dict get {slow SS fast FF} $corner]
+# The model may read at most this much more slack than flat timing.
+set optimism_limit 5.0
+
+# PORT GROUPS
+# The budgets of constraints/func.sdc, in ps from the mean clock arrival at
+# the group's registers. Reset pins are bounded by set_max_delay there.
+set groups {
+  ack    clk     400  {ack_valid ack_data[*]}        {ack_ready}
+  rtx    clk     400  {rtx_valid rtx_data[*]}        {rtx_ready}
+  dmareq clk     550  {dmareq_ready}                 {dmareq_valid dmareq_data[*]}
+  dmard  clk     610  {dmard_valid dmard_data[*]}    {dmard_credit}
+  tx     clk     500  {tx_ready}                     {tx_valid tx_data[*] tx_keep[*] tx_first tx_last tx_desc[*]}
+  task   clk     500  {task_valid task_data[*]}      {task_ready task_done_valid task_done_data[*]}
+  axi    clk_ctl 1100 {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready}
+                      {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}
+  test   clk     400  {scan_in[*] scan_en test_mode} {scan_out[*]}
+  rst_n  clk     400  {rst_n}                        {}
+  axi_aresetn clk_ctl 1100 {axi_aresetn}             {}
+}
+
+# LIBRARIES OF THE CORNER
+set platform $::env(FLOW_HOME)/platforms/asap7
+set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
+foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{L,R}VT_${tag}_nldm_{211120,220122,220123}.lib*]] {
+  read_liberty $library
+}
+
+# Worst setup and hold slack over the inputs and the outputs of each group,
+# as {group {in_setup in_hold out_setup out_hold}}, with "-" where no path
+# is timed.
+proc group_slacks {groups} {
+  set slacks {}
+  foreach {name clock budget inputs outputs} $groups {
+    set figures {}
+    foreach patterns [list $inputs $outputs] {
+      foreach property {slack_max slack_min} {
+        set worst ""
+        foreach pattern $patterns {
+          foreach port [get_ports $pattern] {
+            set slack [get_property $port $property]
+            if {![string is double -strict $slack] || abs($slack) > 1e6} continue
+            if {$worst eq "" || $slack < $worst} { set worst $slack }
+          }
+        }
+        lappend figures [expr {$worst eq "" ? "-" : $worst}]
+      }
+    }
+    dict set slacks $name $figures
+  }
+  return $slacks
+}
+
+# Early and late rising arrival of the clock at a pin.
+proc clock_arrival {pin clock} {
+  with_output_to_variable text [list report_arrival -digits 4 $pin]
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    puts "FAIL no arrival of $clock at [get_full_name $pin]"
+    exit 1
+  }
+  return [list $early $late]
+}
+
+if {$step eq "flat"} {
+  # FLAT TIMING
+  # The routed block with the hand-off parasitics and the constraints as
+  # the final layout reads them, driving cell included.
+  foreach macro {fakeram_256x128 fakeram_256x64} {
+    read_liberty $platform/lib/NLDM/$macro.lib
+  }
+  set block [read_database]
+  read_spef $::env(SPEF)
+  set ::clock_tree_built 1
+  read_sdc constraints/func.sdc
+  set_propagated_clock [all_clocks]
+
+  # The port delays of each clock count from one register's clock pin,
+  # whose arrivals the wrapper adds to its own delays.
+  set references {}
+  foreach clock {clk clk_ctl} {
+    set arguments [at_mean_arrival $clock]
+    if {"-reference_pin" ni $arguments} {
+      puts "FAIL no reference register for $clock"
+      exit 1
+    }
+    set pin [lindex $arguments [expr {[lsearch $arguments -reference_pin] + 1}]]
+    dict set references $clock [clock_arrival $pin $clock]
+    puts "reference of $clock: [get_full_name $pin], early and late [dict get $references $clock]"
+  }
+  set slacks [group_slacks $groups]
+
+  # WRAPPER
+  # The block's ports, buses whole, passed straight through.
+  set widths {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set direction [dict get {INPUT input OUTPUT output INOUT inout} [$bterm getIoType]]
+    if {[regexp {^(.*)\[([0-9]+)\]$} $name -> base index]} {
+      set high [expr {[dict exists $widths $base] ? max($index, [lindex [dict get $widths $base] 1]) : $index}]
+      dict set widths $base [list $direction $high]
+    } else {
+      dict set widths $name [list $direction -1]
+    }
+  }
+  set declarations {}
+  set connections {}
+  foreach name [lsort [dict keys $widths]] {
+    lassign [dict get $widths $name] direction high
+    lappend declarations [expr {$high < 0 ? "  $direction $name;" : "  $direction \[$high:0\] $name;"}]
+    lappend connections "    .$name\($name\)"
+  }
+  set out [open $work_dir/wrapper.v w]
+  puts $out "module choiseul_pds_wrapper ([join [lsort [dict keys $widths]] {, }]);"
+  puts $out [join $declarations "\n"]
+  puts $out "  choiseul_pds u_block (\n[join $connections ",\n"]\n  );"
+  puts $out "endmodule"
+  close $out
+
+  set out [open $work_dir/flat_$corner.tcl w]
+  puts $out [list references $references slacks $slacks]
+  close $out
+  puts "flat figures written to $work_dir/flat_$corner.tcl"
+  exit
+}
+
+# MODEL IN A WRAPPER
+set in [open $work_dir/flat_$corner.tcl]
+set flat [read $in]
+close $in
+set references [dict get $flat references]
+
+read_liberty $::env(MODEL)
+read_verilog $work_dir/wrapper.v
+link_design choiseul_pds_wrapper
+
+# The clock enters the wrapper ideal, so each port delay takes the arrival
+# at the reference register that flat timing counts from: the late one for
+# input arrivals and hold requirements, the early one for setup
+# requirements.
+create_clock -name clk -period 1111 [get_ports clk]
+set_propagated_clock [all_clocks]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+set_load 5 [all_outputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+
+# The model's arcs carry no derate, so the wrapper applies the block's own
+# as the top's constraints would.
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+foreach {name clock budget inputs outputs} $groups {
+  lassign [dict get $references $clock] early late
+  set input_ports [get_ports $inputs]
+  set output_ports [expr {[llength $outputs] ? [get_ports $outputs] : {}}]
+  set_input_delay -clock clk -max [expr {$budget + $late}] $input_ports
+  set_input_delay -clock clk -min $early $input_ports
+  if {[llength $output_ports]} {
+    set_output_delay -clock clk -max [expr {$budget - $early}] $output_ports
+    set_output_delay -clock clk -min [expr {-$late}] $output_ports
+  }
+
+  # The model checks every port against clk, so a port of the divided
+  # clock gets two cycles of clk for setup and its hold edge back at zero.
+  if {$clock eq "clk_ctl"} {
+    set_multicycle_path 2 -setup -from $input_ports
+    set_multicycle_path 1 -hold -from $input_ports
+    if {[llength $output_ports]} {
+      set_multicycle_path 2 -setup -to $output_ports
+      set_multicycle_path 1 -hold -to $output_ports
+    }
+  }
+}
+
+# Resets are bounded as in constraints/func.sdc.
+set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 2222 -ignore_clock_latency -from [get_ports axi_aresetn]
+set_false_path -hold -from [get_ports {rst_n axi_aresetn}]
+
+# COMPARISON
+set model_slacks [group_slacks $groups]
+set flat_slacks [dict get $flat slacks]
+set failures {}
+set largest 0.0
+set largest_at ""
+puts ""
+puts "Model against flat timing at $tag, slack in ps (difference = model - flat)"
+puts [format "  %-12s %-6s %-5s %10s %10s %10s" group side check flat model difference]
+foreach {name clock budget inputs outputs} $groups {
+  foreach side {in in out out} check {setup hold setup hold} flat_slack [dict get $flat_slacks $name] \
+      model_slack [dict get $model_slacks $name] {
+    if {$flat_slack eq "-" && $model_slack eq "-"} continue
+    if {$model_slack eq "-"} {
+      lappend failures "$name $side $check: flat timing reads [format %.1f $flat_slack] ps, the model times no path"
+      puts [format "  %-12s %-6s %-5s %10.1f %10s %10s" $name $side $check $flat_slack - -]
+      continue
+    }
+    if {$flat_slack eq "-"} {
+      lappend failures "$name $side $check: the model times a path that flat timing does not"
+      puts [format "  %-12s %-6s %-5s %10s %10.1f %10s" $name $side $check - $model_slack -]
+      continue
+    }
+    set difference [expr {$model_slack - $flat_slack}]
+    puts [format "  %-12s %-6s %-5s %10.1f %10.1f %+10.1f" $name $side $check $flat_slack $model_slack $difference]
+    if {abs($difference) > abs($largest)} {
+      set largest $difference
+      set largest_at "$name $side $check"
+    }
+    if {$difference > $optimism_limit} {
+      lappend failures [format "%s %s %s: the model reads %+.1f ps more slack than flat timing (limit %.0f)" \
+        $name $side $check $difference $optimism_limit]
+    }
+  }
+}
+puts [format "largest difference at %s: %+.1f ps (%s)" $tag $largest $largest_at]
+puts ""
+foreach failure $failures {
+  puts "FAIL $failure"
+}
+if {[llength $failures]} {
+  exit 1
+}
+puts "PASS model within $optimism_limit ps of flat timing at $tag"
