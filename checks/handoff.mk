@@ -1,7 +1,7 @@
 # HAND-OFF CHECKS
 # The views of make handoff held to the floorplan and to flat timing, each
 # shown to fail on a bad input from tests/cases by its *-fails target.
-.PHONY: handoff-checks handoff-checks-fails check-abstract check-abstract-fails check-model check-model-fails
+.PHONY: handoff-checks handoff-checks-fails check-abstract check-abstract-fails check-model check-model-fails clock-report
 
 handoff-checks: check-abstract check-model
 
@@ -60,3 +60,20 @@ check-model-fails: $(HANDOFF)/$(TOP).lef tests/cases/model_ideal_clocks.tcl
 	  $(call layout_run,flow/handoff.tcl) > $(MODEL_CASE_DIR)/liberty_fast.log 2>&1 \
 	  || { tail -20 $(MODEL_CASE_DIR)/liberty_fast.log; exit 1; }
 	$(call expect_failure,$(call model_timing,fast,$(MODEL_CASE_DIR)/$(TOP)_fast.lib,$(MODEL_CASE_DIR)),$(MODEL_CASE_DIR)/model_fast.log,^FAIL [a-z]* out setup: the model reads)
+
+# CLOCK REPORT DOCUMENT
+# doc/clock_report.rst from the database named by REPORT_DB, one session a
+# corner on parasitics extracted once.
+REPORT_DB ?= $(FINAL_DB)
+REPORT_DIR = $(BUILD)/clock_report
+
+clock-report: $(REPORT_DB)
+	rm -rf $(REPORT_DIR) && mkdir -p $(REPORT_DIR)
+	DATABASE=$(REPORT_DB) VIEW=spef OUT_DIR=$(REPORT_DIR) SPEF=$(REPORT_DIR)/$(TOP).spef \
+	  $(call layout_run,flow/handoff.tcl) > $(REPORT_DIR)/spef.log 2>&1 || { tail -20 $(REPORT_DIR)/spef.log; exit 1; }
+	for corner in slow fast; do \
+	  DATABASE=$(REPORT_DB) SPEF=$(REPORT_DIR)/$(TOP).spef CORNER=$$corner FIGURES=$(REPORT_DIR)/$$corner.tcl \
+	    $(call layout_run,checks/clock_report.tcl) > $(REPORT_DIR)/$$corner.log 2>&1 \
+	    || { tail -20 $(REPORT_DIR)/$$corner.log; exit 1; }; \
+	done
+	FIGURES_SLOW=$(REPORT_DIR)/slow.tcl FIGURES_FAST=$(REPORT_DIR)/fast.tcl DOCUMENT=doc/clock_report.rst tclsh checks/clock_report.tcl
