@@ -192,8 +192,9 @@ set_false_path -hold -from [get_ports {rst_n axi_aresetn}]
 set model_slacks [group_slacks $groups]
 set flat_slacks [dict get $flat slacks]
 set failures {}
-set largest 0.0
-set largest_at ""
+# Largest difference at the data ports and at the reset pins, apart.
+set largest {data 0.0 reset 0.0}
+set largest_at {data "" reset ""}
 puts ""
 puts "Model against flat timing at $tag, slack in ps (difference = model - flat)"
 puts [format "  %-12s %-6s %-5s %10s %10s %10s" group side check flat model difference]
@@ -213,9 +214,10 @@ foreach {name clock budget inputs outputs} $groups {
     }
     set difference [expr {$model_slack - $flat_slack}]
     puts [format "  %-12s %-6s %-5s %10.1f %10.1f %+10.1f" $name $side $check $flat_slack $model_slack $difference]
-    if {abs($difference) > abs($largest)} {
-      set largest $difference
-      set largest_at "$name $side $check"
+    set kind [expr {$name in {rst_n axi_aresetn} ? "reset" : "data"}]
+    if {abs($difference) > abs([dict get $largest $kind])} {
+      dict set largest $kind $difference
+      dict set largest_at $kind "$name $side $check"
     }
     if {$difference > $optimism_limit} {
       lappend failures [format "%s %s %s: the model reads %+.1f ps more slack than flat timing (limit %.0f)" \
@@ -223,7 +225,10 @@ foreach {name clock budget inputs outputs} $groups {
     }
   }
 }
-puts [format "largest difference at %s: %+.1f ps (%s)" $tag $largest $largest_at]
+foreach {kind label} {data "data ports" reset "reset pins"} {
+  puts [format "largest difference at %s, %s: %+.1f ps (%s)" $tag $label [dict get $largest $kind] \
+    [dict get $largest_at $kind]]
+}
 puts ""
 foreach failure $failures {
   puts "FAIL $failure"
