@@ -49,17 +49,20 @@ check-model: $(HANDOFF)/$(TOP).lef
 	exit $$status
 
 # The case writes the fast model with ideal clocks, so that its arcs lose
-# the tree's latency.
+# the tree's latency, and with ack_valid held constant, so that it has no
+# arc.
 MODEL_CASE_DIR = $(CHECKS_DIR)/model_fails
 
-check-model-fails: $(HANDOFF)/$(TOP).lef tests/cases/model_ideal_clocks.tcl
+check-model-fails: $(HANDOFF)/$(TOP).lef tests/cases/model_faults.tcl
 	@rm -rf $(MODEL_CASE_DIR) && mkdir -p $(MODEL_CASE_DIR)
 	@grep -v set_driving_cell $(DESIGN_SDC) > $(MODEL_CASE_DIR)/views.sdc
 	@DATABASE=$(FINAL_DB) VIEW=liberty OUT_DIR=$(MODEL_CASE_DIR) SPEF=$(HANDOFF)/$(TOP).spef CORNER=fast \
-	  SDC=$(MODEL_CASE_DIR)/views.sdc EDIT=tests/cases/model_ideal_clocks.tcl \
+	  SDC=$(MODEL_CASE_DIR)/views.sdc EDIT=tests/cases/model_faults.tcl \
 	  $(call layout_run,flow/handoff.tcl) > $(MODEL_CASE_DIR)/liberty_fast.log 2>&1 \
 	  || { tail -20 $(MODEL_CASE_DIR)/liberty_fast.log; exit 1; }
 	$(call expect_failure,$(call model_timing,fast,$(MODEL_CASE_DIR)/$(TOP)_fast.lib,$(MODEL_CASE_DIR)),$(MODEL_CASE_DIR)/model_fast.log,^FAIL [a-z]* out setup: the model reads)
+	@grep -q '^FAIL [0-9]* ports that flat timing times have no path in the model' $(MODEL_CASE_DIR)/model_fast.log \
+	  || { echo "the port without arcs was missed"; exit 1; }
 
 # CLOCK REPORT DOCUMENT
 # doc/clock_report.rst from the database named by REPORT_DB, one session a

@@ -95,6 +95,30 @@ if {$step eq "flat"} {
   }
   set slacks [group_slacks $groups]
 
+  # Ports that flat timing times, and outputs that carry a generated clock.
+  set timed {}
+  foreach port [get_ports *] {
+    foreach property {slack_max slack_min} {
+      set slack [get_property $port $property]
+      if {[string is double -strict $slack] && abs($slack) < 1e6} {
+        lappend timed [get_full_name $port]
+        break
+      }
+    }
+  }
+  set sources {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict set sources [get_full_name $source] 1
+    }
+  }
+  set forwarded {}
+  foreach port [all_outputs] {
+    if {[dict exists $sources [get_full_name $port]]} {
+      lappend forwarded [get_full_name $port]
+    }
+  }
+
   # WRAPPER
   # The block's ports, buses whole, passed straight through.
   set widths {}
@@ -124,7 +148,7 @@ if {$step eq "flat"} {
   close $out
 
   set out [open $work_dir/flat_$corner.tcl w]
-  puts $out [list references $references slacks $slacks]
+  puts $out [list references $references slacks $slacks timed $timed forwarded $forwarded]
   close $out
   puts "flat figures written to $work_dir/flat_$corner.tcl"
   exit
@@ -225,6 +249,27 @@ foreach {name clock budget inputs outputs} $groups {
     }
   }
 }
+# Every port that flat timing times has a path in the model, and every
+# forwarded clock an arc from clk.
+set untimed {}
+foreach name [dict get $flat timed] {
+  set timed 0
+  foreach property {slack_max slack_min} {
+    set slack [get_property [get_ports $name] $property]
+    if {[string is double -strict $slack] && abs($slack) < 1e6} { set timed 1 }
+  }
+  if {!$timed} { lappend untimed $name }
+}
+if {[llength $untimed]} {
+  lappend failures "[llength $untimed] ports that flat timing times have no path in the model, first [lindex $untimed 0]"
+}
+puts "ports timed flat: [llength [dict get $flat timed]], without a path in the model: [llength $untimed]"
+foreach name [dict get $flat forwarded] {
+  if {![llength [get_timing_edges -from [get_pins u_block/clk] -to [get_pins u_block/$name]]]} {
+    lappend failures "the forwarded clock $name has no arc from clk in the model"
+  }
+}
+
 foreach {kind label} {data "data ports" reset "reset pins"} {
   puts [format "largest difference at %s, %s: %+.1f ps (%s)" $tag $label [dict get $largest $kind] \
     [dict get $largest_at $kind]]
