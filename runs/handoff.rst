@@ -87,8 +87,10 @@ model inside a thin wrapper with the neighbours' budgets: 400 ps on
 Each port delay in the wrapper adds the clock arrival at the register that
 flat timing counts it from. The wrapper applies the 5% derates itself,
 because the model's delay arcs carry none. The check fails where the model
-reads more than 5 ps more slack than flat timing, or where one of the two
-times a port group that the other does not.
+reads more than 5 ps more slack than flat timing, where one of the two
+times a port group that the other does not, where a port that flat timing
+times has no path in the model, and where a forwarded clock has no arc from
+``clk``. All 1,025 ports that flat timing times have paths in both models.
 
 Differences in ps, model minus flat:
 
@@ -124,16 +126,25 @@ latency, which the bound then cannot ignore. An integrator must take the
 reset pins' bound from flat timing, not from the model. This stays open.
 
 The model also gives ``axi_clk`` no arc, so the forwarded clock cannot be
-timed at the top from the model alone. Reading it warns::
+timed at the top from the model alone, and the check fails on it at both
+corners. Reading the model warns::
 
   [WARNING STA-9716] build/handoff/choiseul_pds_slow.lib line 13060, pin axi_clk of choiseul_pds has no timing
   group, so no path passes it. The same holds in 16 more place(s).
+  ...
+  FAIL the forwarded clock axi_clk has no arc from clk in the model
 
-The failing case (``tests/cases/model_ideal_clocks.tcl``) writes the fast
-model with ideal clocks, so its arcs lose the tree's latency::
+The clock report gives the ``axi_clk`` arrival for the integrator until
+the model carries it. This stays open.
 
-  FAIL ack in hold: the model reads +198.8 ps more slack than flat timing (limit 5)
+The failing case (``tests/cases/model_faults.tcl``) writes the fast model
+with ideal clocks, so its arcs lose the tree's latency, and with
+``ack_valid`` held at 0, which takes the paths of the whole ``ack_`` input
+group out of the model::
+
+  FAIL ack in setup: flat timing reads 418.1 ps, the model times no path
   FAIL ack out setup: the model reads +194.5 ps more slack than flat timing (limit 5)
+  FAIL 97 ports that flat timing times have no path in the model, first ack_valid
 
 Clock report
 ------------

@@ -14,4 +14,4 @@ gap-signoff-1,signoff.rst,sign-off,+46.3,0.0,-27.9,0 (16 in reserve),0,8280.6,"h
 gap-bypass-trunk,clock_tree.rst,final,+47.3,0.0,+8.1,0 (9 in reserve),0,,"test bypass on a trunk net: clk insertion 353.7 ps"
 gap-signoff-2,signoff.rst,sign-off,+34.7,0.0,+4.7,0 (6 in reserve),0,8381.8,"dense grid: IR passes; V6 spacing in the macro grid's vias fails DRC"
 release-e1efed6,signoff.rst,sign-off,+72.5,0.0,+4.8,0,0,8448.2,"SIGNOFF PASS; IR 1.04 %"
-handoff-6c916ff,handoff.rst,hand-off,,,,,,,"abstract layers open: 504 west and east pins on M4, pin script M6; model minus flat at data ports -47.3 ps SS, -25.0 ps FF; reset pins +284.3 ps SS, +170.4 ps FF (open)"
+handoff-6c916ff,handoff.rst,hand-off,,,,,,,"abstract layers open: 504 west and east pins on M4, pin script M6; model minus flat at data ports -47.3 ps SS, -25.0 ps FF; reset pins +284.3 ps SS, +170.4 ps FF and axi_clk without an arc in the model (open)"
