@@ -248,7 +248,7 @@ bench:
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/floorplan $(BUILD)/place $(BUILD)/stamps $(BUILD)/checks $(BUILD)/equiv \
-	  $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/handoff
+	  $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/handoff $(BUILD)/clock_report
 
 include checks/checks.mk
 include checks/handoff.mk
