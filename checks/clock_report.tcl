@@ -1,84 +1,84 @@
 # DOCUMENT
 # With DOCUMENT set, the figures that one session for each corner wrote
 # (FIGURES_SLOW, FIGURES_FAST) become the clock report, and no design is read.
-proc read_figures {variable} {
-  if {![info exists ::env($variable)] || ![file exists $::env($variable)]} {
-    puts "FAIL no figures in $variable"
-    exit 1
-  }
-  set in [open $::env($variable)]
-  set figures [read $in]
-  close $in
-  return $figures
-}
-
-proc find_row {figures clock label} {
-  foreach row [dict get $figures rows] {
-    if {[dict get $row clock] eq $clock && [dict get $row label] eq $label} {
-      return $row
-    }
-  }
-  return {}
-}
-
-# A simple table of reStructuredText from a header and rows of cells.
-proc table {header rows} {
-  set widths [lmap cell $header {string length $cell}]
-  foreach row $rows {
-    set widths [lmap width $widths cell $row {expr {max($width, [string length $cell])}}]
-  }
-  set rule [join [lmap width $widths {string repeat = $width}] "  "]
-  set lines [list $rule]
-  lappend lines [join [lmap width $widths cell $header {format "%-*s" $width $cell}] "  "]
-  lappend lines $rule
-  foreach row $rows {
-    lappend lines [string trimright [join [lmap width $widths cell $row {format "%-*s" $width $cell}] "  "]]
-  }
-  lappend lines $rule
-  return "[join $lines \n]\n"
-}
-
-# One paragraph of prose, wrapped at 80 columns.
-proc paragraph {text} {
-  set lines {}
-  set line ""
-  foreach word [regexp -all -inline {\S+} $text] {
-    if {$line ne "" && [string length "$line $word"] > 80} {
-      lappend lines $line
-      set line $word
-    } else {
-      set line [string trim "$line $word"]
-    }
-  }
-  lappend lines $line
-  return "[join $lines \n]\n\n"
-}
-
-proc figure_cells {figures} {
-  if {![llength $figures]} {
-    return {- - - -}
-  }
-  dict with figures {
-    return [list [format %.1f $min] [format %.1f $mean] [format %.1f $max] [format %.1f $skew]]
-  }
-}
-
-# Rows of one section at both corners: SS, SS with the late derate, FF.
-proc section_table {slow fast clock section} {
-  set rows {}
-  foreach row [dict get $slow rows] {
-    if {[dict get $row clock] ne $clock || [dict get $row section] ni $section} continue
-    set label [dict get $row label]
-    set other [find_row $fast $clock $label]
-    set fast_figures [expr {[llength $other] ? [dict get $other figures] : {}}]
-    lappend rows [concat [list $label [dict get $row figures count]] [figure_cells [dict get $row figures]] \
-      [figure_cells [dict get $row late]] [figure_cells $fast_figures]]
-  }
-  return [table {sinks count "SS min" "SS mean" "SS max" "SS skew" "+5% min" "+5% mean" "+5% max" "+5% skew"
-    "FF min" "FF mean" "FF max" "FF skew"} $rows]
-}
-
 if {[info exists ::env(DOCUMENT)]} {
+  proc read_figures {variable} {
+    if {![info exists ::env($variable)] || ![file exists $::env($variable)]} {
+      puts "FAIL no figures in $variable"
+      exit 1
+    }
+    set in [open $::env($variable)]
+    set figures [read $in]
+    close $in
+    return $figures
+  }
+
+  proc find_row {figures clock label} {
+    foreach row [dict get $figures rows] {
+      if {[dict get $row clock] eq $clock && [dict get $row label] eq $label} {
+        return $row
+      }
+    }
+    return {}
+  }
+
+  # A simple table of reStructuredText from a header and rows of cells.
+  proc table {header rows} {
+    set widths [lmap cell $header {string length $cell}]
+    foreach row $rows {
+      set widths [lmap width $widths cell $row {expr {max($width, [string length $cell])}}]
+    }
+    set rule [join [lmap width $widths {string repeat = $width}] "  "]
+    set lines [list $rule]
+    lappend lines [join [lmap width $widths cell $header {format "%-*s" $width $cell}] "  "]
+    lappend lines $rule
+    foreach row $rows {
+      lappend lines [string trimright [join [lmap width $widths cell $row {format "%-*s" $width $cell}] "  "]]
+    }
+    lappend lines $rule
+    return "[join $lines \n]\n"
+  }
+
+  # One paragraph of prose, wrapped at 80 columns.
+  proc paragraph {text} {
+    set lines {}
+    set line ""
+    foreach word [regexp -all -inline {\S+} $text] {
+      if {$line ne "" && [string length "$line $word"] > 80} {
+        lappend lines $line
+        set line $word
+      } else {
+        set line [string trim "$line $word"]
+      }
+    }
+    lappend lines $line
+    return "[join $lines \n]\n\n"
+  }
+
+  proc figure_cells {figures} {
+    if {![llength $figures]} {
+      return {- - - -}
+    }
+    dict with figures {
+      return [list [format %.1f $min] [format %.1f $mean] [format %.1f $max] [format %.1f $skew]]
+    }
+  }
+
+  # Rows of one section at both corners: SS, SS with the late derate, FF.
+  proc section_table {slow fast clock section} {
+    set rows {}
+    foreach row [dict get $slow rows] {
+      if {[dict get $row clock] ne $clock || [dict get $row section] ni $section} continue
+      set label [dict get $row label]
+      set other [find_row $fast $clock $label]
+      set fast_figures [expr {[llength $other] ? [dict get $other figures] : {}}]
+      lappend rows [concat [list $label [dict get $row figures count]] [figure_cells [dict get $row figures]] \
+        [figure_cells [dict get $row late]] [figure_cells $fast_figures]]
+    }
+    return [table {sinks count "SS min" "SS mean" "SS max" "SS skew" "+5% min" "+5% mean" "+5% max" "+5% skew"
+      "FF min" "FF mean" "FF max" "FF skew"} $rows]
+  }
+
   set slow [read_figures FIGURES_SLOW]
   set fast [read_figures FIGURES_FAST]
   if {[dict get $slow corner] ne "slow" || [dict get $fast corner] ne "fast"} {
