@@ -6,7 +6,7 @@ Clock report
 These are the clock arrivals of ``choiseul_pds`` at the clock pins of its flops
 and SRAM macros, counted from the edge at the ``clk`` pin. They were generated
 by ``checks/clock_report.tcl`` (``make clock-report``) from the database
-``build/final/choiseul_pds.odb`` on the checkout at commit d7682e2, with clocks
+``build/final/choiseul_pds.odb`` on the checkout at commit 7e2bbc9, with clocks
 propagated and the functional constraints (``constraints/func.sdc``). The
 parasitics were read from ``build/clock_report/choiseul_pds.spef``, extracted
 from the same database. ASAP7 has one set of extraction rules, so both corners
