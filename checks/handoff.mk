@@ -1,0 +1,82 @@
+# HAND-OFF CHECKS
+# The views of make handoff held to the floorplan and to flat timing, each
+# shown to fail on a bad input from tests/cases by its *-fails target.
+.PHONY: handoff-checks handoff-checks-fails check-abstract check-abstract-fails check-model check-model-fails clock-report
+
+handoff-checks: check-abstract check-model
+
+handoff-checks-fails: check-abstract-fails check-model-fails
+
+# ABSTRACT
+# Outline, pins against flow/pins.tcl, feed points of the chip grid on the
+# M9 power pins, and obstructions over M1 to M7.
+# $(call abstract_check,LEF,LOG)
+abstract_check = { mkdir -p $(dir $(2)) && DATABASE=$(FINAL_DB) LEF=$(1) \
+  $(call layout_run,checks/abstract.tcl) > $(2) 2>&1; status=$$?; \
+  grep -e '^outline' -e '^pins' -e '^power' -e '^obstructions' -e '^PASS' -e '^FAIL' $(2); test $$status -eq 0; }
+
+check-abstract: $(HANDOFF)/$(TOP).lef
+	@$(call abstract_check,$(HANDOFF)/$(TOP).lef,$(CHECKS_DIR)/abstract.log)
+
+# The case moves ack_valid to the north edge, opens M3 over the north of
+# the block and narrows the first VDD strap off its feed points.
+ABSTRACT_CASE = $(CHECKS_DIR)/abstract_fails/$(TOP).lef
+
+check-abstract-fails: $(HANDOFF)/$(TOP).lef tests/cases/abstract_faults.sed
+	@rm -rf $(dir $(ABSTRACT_CASE)) && mkdir -p $(dir $(ABSTRACT_CASE))
+	@sed -f tests/cases/abstract_faults.sed $(HANDOFF)/$(TOP).lef > $(ABSTRACT_CASE)
+	@test $$(diff $(HANDOFF)/$(TOP).lef $(ABSTRACT_CASE) | grep -c '^>') -eq 3 \
+	  || { echo "tests/cases/abstract_faults.sed no longer makes its three changes"; exit 1; }
+	$(call expect_failure,$(call abstract_check,$(ABSTRACT_CASE),$(CHECKS_DIR)/abstract_fails.log),$(CHECKS_DIR)/abstract_fails.log,^FAIL sides: ack_valid is on the top edge)
+	@grep -q '^FAIL obstructions: M3 is open' $(CHECKS_DIR)/abstract_fails.log || { echo "the opening on M3 was missed"; exit 1; }
+	@grep -q '^FAIL power: feed point (9.76, 16.3) of VDD is on no M9' $(CHECKS_DIR)/abstract_fails.log \
+	  || { echo "the narrowed VDD strap was missed"; exit 1; }
+
+# TIMING MODEL
+# Flat timing of the routed block and its model in a thin wrapper, at one
+# corner a session.
+# $(call model_timing,CORNER,MODEL,WORK_DIR)
+model_timing = { mkdir -p $(3) \
+  && { STEP=flat CORNER=$(1) WORK_DIR=$(3) DATABASE=$(FINAL_DB) SPEF=$(HANDOFF)/$(TOP).spef \
+       $(call layout_run,checks/model_timing.tcl) > $(3)/flat_$(1).log 2>&1 || { tail -5 $(3)/flat_$(1).log; false; }; } \
+  && { STEP=model CORNER=$(1) WORK_DIR=$(3) MODEL=$(2) $(call layout_run,checks/model_timing.tcl) > $(3)/model_$(1).log 2>&1; \
+       status=$$?; sed -n '/^Model against/,$$p' $(3)/model_$(1).log; test $$status -eq 0; }; }
+
+check-model: $(HANDOFF)/$(TOP).lef
+	@status=0; \
+	$(call model_timing,slow,$(HANDOFF)/$(TOP)_slow.lib,$(CHECKS_DIR)/model) || status=1; \
+	$(call model_timing,fast,$(HANDOFF)/$(TOP)_fast.lib,$(CHECKS_DIR)/model) || status=1; \
+	exit $$status
+
+# The case writes the fast model with ideal clocks, so that its arcs lose
+# the tree's latency, and with ack_valid held constant, so that it has no
+# arc.
+MODEL_CASE_DIR = $(CHECKS_DIR)/model_fails
+
+check-model-fails: $(HANDOFF)/$(TOP).lef tests/cases/model_faults.tcl
+	@rm -rf $(MODEL_CASE_DIR) && mkdir -p $(MODEL_CASE_DIR)
+	@grep -v set_driving_cell $(DESIGN_SDC) > $(MODEL_CASE_DIR)/views.sdc
+	@DATABASE=$(FINAL_DB) VIEW=liberty OUT_DIR=$(MODEL_CASE_DIR) SPEF=$(HANDOFF)/$(TOP).spef CORNER=fast \
+	  SDC=$(MODEL_CASE_DIR)/views.sdc EDIT=tests/cases/model_faults.tcl \
+	  $(call layout_run,flow/handoff.tcl) > $(MODEL_CASE_DIR)/liberty_fast.log 2>&1 \
+	  || { tail -20 $(MODEL_CASE_DIR)/liberty_fast.log; exit 1; }
+	$(call expect_failure,$(call model_timing,fast,$(MODEL_CASE_DIR)/$(TOP)_fast.lib,$(MODEL_CASE_DIR)),$(MODEL_CASE_DIR)/model_fast.log,^FAIL [a-z]* out setup: the model reads)
+	@grep -q '^FAIL [0-9]* ports that flat timing times have no path in the model' $(MODEL_CASE_DIR)/model_fast.log \
+	  || { echo "the port without arcs was missed"; exit 1; }
+
+# CLOCK REPORT DOCUMENT
+# doc/clock_report.rst from the database named by REPORT_DB, one session a
+# corner on parasitics extracted once.
+REPORT_DB ?= $(FINAL_DB)
+REPORT_DIR = $(BUILD)/clock_report
+
+clock-report: $(REPORT_DB)
+	rm -rf $(REPORT_DIR) && mkdir -p $(REPORT_DIR)
+	DATABASE=$(REPORT_DB) VIEW=spef OUT_DIR=$(REPORT_DIR) SPEF=$(REPORT_DIR)/$(TOP).spef \
+	  $(call layout_run,flow/handoff.tcl) > $(REPORT_DIR)/spef.log 2>&1 || { tail -20 $(REPORT_DIR)/spef.log; exit 1; }
+	for corner in slow fast; do \
+	  DATABASE=$(REPORT_DB) SPEF=$(REPORT_DIR)/$(TOP).spef CORNER=$$corner FIGURES=$(REPORT_DIR)/$$corner.tcl \
+	    $(call layout_run,checks/clock_report.tcl) > $(REPORT_DIR)/$$corner.log 2>&1 \
+	    || { tail -20 $(REPORT_DIR)/$$corner.log; exit 1; }; \
+	done
+	FIGURES_SLOW=$(REPORT_DIR)/slow.tcl FIGURES_FAST=$(REPORT_DIR)/fast.tcl DOCUMENT=doc/clock_report.rst tclsh checks/clock_report.tcl
