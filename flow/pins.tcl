@@ -55,5 +55,7 @@ pin_group top [expr {0.56 * $width}] [expr {0.97 * $width}] {dmard_valid dmard_d
 pin_group right [expr {0.04 * $height}] [expr {0.96 * $height}] \
   {tx_valid tx_first tx_last tx_data* tx_keep* tx_desc* tx_ready}
 
-# Pins over flush macros stay above their obstructions (M1 to M4).
-place_pins -hor_layers M6 -ver_layers M5
+# West and east pins on M4, north and south pins on M5, as the layout has
+# always been built: the placer put the horizontal pins on M4 whatever layer
+# was named here.
+place_pins -hor_layers M4 -ver_layers M5
