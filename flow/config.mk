@@ -31,9 +31,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
-# Pins are placed once, by edge, in the floorplan step. Naming the script here
-# also keeps the flow's own pin placer from moving them after global placement.
+# Pins are grouped by edge in the floorplan step. The flow's pin placer moves
+# them within their groups after the first global placement, on these layers.
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08

@@ -55,7 +55,7 @@ pin_group top [expr {0.56 * $width}] [expr {0.97 * $width}] {dmard_valid dmard_d
 pin_group right [expr {0.04 * $height}] [expr {0.96 * $height}] \
   {tx_valid tx_first tx_last tx_data* tx_keep* tx_desc* tx_ready}
 
-# West and east pins on M4, north and south pins on M5, as the layout has
-# always been built: the placer put the horizontal pins on M4 whatever layer
-# was named here.
+# The flow places the pins again after the first global placement, inside
+# these groups, on IO_PLACER_H and IO_PLACER_V (flow/config.mk), so the
+# layers here are the same: M4 west and east, M5 north and south.
 place_pins -hor_layers M4 -ver_layers M5
