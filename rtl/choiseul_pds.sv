@@ -88,6 +88,7 @@ module choiseul_pds
   logic                 set_valid;
   logic                 set_ready;
   logic                 set_write;
+  logic                 set_disable;
   logic [7:0]           set_session;
   logic [63:0]          set_wdata;
   logic                 set_done;
@@ -95,6 +96,21 @@ module choiseul_pds
   logic                 en_valid;
   logic [7:0]           en_session;
   logic                 en_bit;
+
+  // ABORT
+  logic                 abort_active;
+  logic [7:0]           abort_session;
+  logic                 abort_hold;
+  logic                 progress_zero_valid;
+  logic                 progress_zero_done;
+  logic                 abort_rtx_wait;
+  logic                 abort_release_wait;
+  logic                 release_busy;
+  logic                 abort_lookup;
+  logic                 abort_held_valid;
+  logic [2:0]           abort_held;
+  logic                 drop_req;
+  logic                 drop_take;
 
   // EVENT COUNTERS
   logic ev_task_drop;
@@ -201,6 +217,7 @@ module choiseul_pds
   logic [31:0]          lhead_una;
   logic                 lhead_final;
   logic [1:0]           lhead_slot;
+  logic                 lhead_more;
   logic                 commit_valid;
   logic [DESC_BITS-1:0] commit_desc;
   logic [7:0]           commit_session;
@@ -240,7 +257,9 @@ module choiseul_pds
     .core_ready       (core_ready)
   );
 
-  pds_axi_ctl u_axi_ctl (
+  pds_axi_ctl #(
+    .NUM_SESSIONS (NUM_SESSIONS)
+  ) u_axi_ctl (
     .clk          (clk),
     .clk_ctl      (clk_ctl),
     .core_rst     (core_rst),
@@ -274,6 +293,7 @@ module choiseul_pds
     .set_valid    (set_valid),
     .set_ready    (set_ready),
     .set_write    (set_write),
+    .set_disable  (set_disable),
     .set_session  (set_session),
     .set_wdata    (set_wdata),
     .set_done     (set_done),
@@ -281,6 +301,23 @@ module choiseul_pds
     .en_valid     (en_valid),
     .en_session   (en_session),
     .en_bit       (en_bit),
+    .abort_active        (abort_active),
+    .abort_session       (abort_session),
+    .abort_hold          (abort_hold),
+    .progress_zero_valid (progress_zero_valid),
+    .progress_zero_done  (progress_zero_done),
+    .abort_rtx_wait      (abort_rtx_wait),
+    .abort_release_wait  (abort_release_wait),
+    .release_busy        (release_busy),
+    .commit_valid        (commit_valid),
+    .commit_session      (commit_session),
+    .abort_lookup        (abort_lookup),
+    .abort_held_valid    (abort_held_valid),
+    .abort_held          (abort_held),
+    .drop_req            (drop_req),
+    .drop_take           (drop_take),
+    .ev_grant            (res_valid & res_grant),
+    .ev_retransmit_sent  (rtx_done_valid),
     .ev_task_drop (ev_task_drop),
     .ev_task_done (ev_task_done),
     .ev_ack_stale (ev_ack_stale),
@@ -311,6 +348,12 @@ module choiseul_pds
     .release_slot     (release_slot),
     .free_valid       (free_valid),
     .free_session     (free_session),
+    .release_busy     (release_busy),
+    .abort_active     (abort_active),
+    .abort_session    (abort_session),
+    .abort_lookup     (abort_lookup),
+    .abort_held_valid (abort_held_valid),
+    .abort_held       (abort_held),
     .seg_task_req     (seg_task_req),
     .seg_task_session (seg_task_session),
     .seg_task_slot    (seg_task_slot),
@@ -348,6 +391,9 @@ module choiseul_pds
     .en_valid       (en_valid),
     .en_session     (en_session),
     .en_bit         (en_bit),
+    .abort_session  (abort_session),
+    .drop_req       (drop_req),
+    .drop_take      (drop_take),
     .hold_a_valid   (hold_a_valid),
     .hold_a_session (hold_a_session),
     .hold_b_valid   (hold_b_valid),
@@ -368,6 +414,11 @@ module choiseul_pds
     .intake_valid     (intake_valid),
     .intake_session   (intake_session),
     .sweep_done       (sched_sweep_done),
+    .abort_active        (abort_active),
+    .abort_session       (abort_session),
+    .abort_hold          (abort_hold),
+    .progress_zero_valid (progress_zero_valid),
+    .progress_zero_done  (progress_zero_done),
     .pick_req         (pick_req),
     .pick_valid       (pick_valid),
     .pick_session     (pick_session),
@@ -380,6 +431,7 @@ module choiseul_pds
     .set_valid        (set_valid),
     .set_ready        (set_ready),
     .set_write        (set_write),
+    .set_disable      (set_disable),
     .set_session      (set_session),
     .set_wdata        (set_wdata),
     .set_done         (set_done),
@@ -402,6 +454,8 @@ module choiseul_pds
     .scan_en          (scan_en),
     .intake_valid     (intake_valid),
     .intake_session   (intake_session),
+    .abort_active     (abort_active),
+    .abort_session    (abort_session),
     .turn_valid       (turn_valid),
     .turn_ready       (turn_ready),
     .turn_session     (turn_session),
@@ -497,11 +551,14 @@ module choiseul_pds
     .lhead_una      (lhead_una),
     .lhead_final    (lhead_final),
     .lhead_slot     (lhead_slot),
+    .lhead_more     (lhead_more),
     .commit_valid   (commit_valid),
     .commit_desc    (commit_desc),
     .commit_session (commit_session),
     .commit_slot    (commit_slot),
     .commit_final   (commit_final),
+    .abort_active   (abort_active),
+    .abort_session  (abort_session),
     .ev_ack_stale   (ev_ack_stale)
   );
 
@@ -542,6 +599,7 @@ module choiseul_pds
     .lhead_una        (lhead_una),
     .lhead_final      (lhead_final),
     .lhead_slot       (lhead_slot),
+    .lhead_more       (lhead_more),
     .commit_valid     (commit_valid),
     .commit_desc      (commit_desc),
     .commit_session   (commit_session),
@@ -562,6 +620,10 @@ module choiseul_pds
     .rrec_data        (rrec_data),
     .rtx_done_valid   (rtx_done_valid),
     .rtx_done_tag     (rtx_done_tag),
+    .abort_active       (abort_active),
+    .abort_session      (abort_session),
+    .abort_rtx_wait     (abort_rtx_wait),
+    .abort_release_wait (abort_release_wait),
     .ev_rtx_drop      (ev_rtx_drop)
   );
 

@@ -1,7 +1,9 @@
 // AXI4-Lite control port on clk_ctl with its registers, counters and indirect commands on clk.
 module pds_axi_ctl
   import pds_pkg::*;
-(
+#(
+  parameter int NUM_SESSIONS = 256
+) (
   input  logic         clk,
   input  logic         clk_ctl,
   input  logic         core_rst,
@@ -41,6 +43,7 @@ module pds_axi_ctl
   output logic         set_valid,
   input  logic         set_ready,
   output logic         set_write,
+  output logic         set_disable,
   output logic [7:0]   set_session,
   output logic [63:0]  set_wdata,
   input  logic         set_done,
@@ -48,6 +51,25 @@ module pds_axi_ctl
   output logic         en_valid,
   output logic [7:0]   en_session,
   output logic         en_bit,
+
+  // ABORT
+  output logic         abort_active,
+  output logic [7:0]   abort_session,
+  input  logic         abort_hold,
+  output logic         progress_zero_valid,
+  input  logic         progress_zero_done,
+  input  logic         abort_rtx_wait,
+  input  logic         abort_release_wait,
+  input  logic         release_busy,
+  input  logic         commit_valid,
+  input  logic [7:0]   commit_session,
+  output logic         abort_lookup,
+  input  logic         abort_held_valid,
+  input  logic [2:0]   abort_held,
+  output logic         drop_req,
+  input  logic         drop_take,
+  input  logic         ev_grant,
+  input  logic         ev_retransmit_sent,
 
   // EVENTS
   input  logic         ev_task_drop,
@@ -81,6 +103,21 @@ module pds_axi_ctl
   localparam logic [2:0] COMMAND_WRITE_ROW      = 3'd2;
   localparam logic [2:0] COMMAND_READ_SETTINGS  = 3'd3;
   localparam logic [2:0] COMMAND_WRITE_SETTINGS = 3'd4;
+  localparam logic [2:0] COMMAND_ABORT          = 3'd5;
+
+  typedef enum logic [3:0] {
+    ABORT_IDLE,
+    ABORT_DISABLE,
+    ABORT_TURN,
+    ABORT_PROGRESS,
+    ABORT_DRAIN,
+    ABORT_FREE,
+    ABORT_CLOSE,
+    ABORT_RELEASE,
+    ABORT_LOOKUP,
+    ABORT_DROP,
+    ABORT_DONE
+  } abort_state_t;
 
   // Counter order: TASK_DROP, ACK_STALE, RTX_DROP, SEGMENT, TASK_DONE
   localparam int         COUNTERS   = 5;
@@ -108,6 +145,7 @@ module pds_axi_ctl
   logic                   busy_q;
   logic                   command_settings_q;   // settings, not the TCP row
   logic                   command_write_q;
+  logic                   command_abort_q;
   logic                   cfg_valid_q;
   logic                   set_valid_q;
   logic                   en_valid_q;
@@ -116,6 +154,19 @@ module pds_axi_ctl
   logic [COUNTERS-1:0][31:0] count_q;
   logic [2:0]             sticky_q;             // STATUS bits 3:1
   logic [255:0]           data_bits;            // DATA0 to DATA7
+
+  // ABORT SEQUENCER STATE (clk)
+  abort_state_t           abort_state;
+  logic                   abort_active_q;
+  logic [5:0]             granted_q;            // grants of new segments, wrapping
+  logic [5:0]             sent_q;               // last beats of new segments, wrapping
+  logic [5:0]             mark_q;
+  logic                   grant_q;
+  logic                   sent_new_q;
+  logic [2:0]             drop_left_q;
+  logic                   zero_request_q;
+  logic                   drain_done;
+  logic                   list_closed;
 
   logic write_fire;
   logic write_done;
@@ -137,6 +188,9 @@ module pds_axi_ctl
   logic                command_known;
   logic                command_settings;
   logic                command_write;
+  logic                command_abort;
+  logic                abort_start;
+  logic                command_finish;
   logic                command_start;
   logic                result_load;
   logic [255:0]        result_bits;
@@ -265,9 +319,10 @@ module pds_axi_ctl
                                                   ADDR_COMMAND_STATUS});
 
   assign command_code     = write_data_q[2:0] & {3{write_strobe_q[0]}};
-  assign command_known    = command_code inside {[COMMAND_READ_ROW:COMMAND_WRITE_SETTINGS]};
+  assign command_known    = command_code inside {[COMMAND_READ_ROW:COMMAND_ABORT]};
   assign command_settings = command_code inside {COMMAND_READ_SETTINGS, COMMAND_WRITE_SETTINGS};
   assign command_write    = command_code inside {COMMAND_WRITE_ROW, COMMAND_WRITE_SETTINGS};
+  assign command_abort    = command_code == COMMAND_ABORT;
 
   always_comb begin
     if (!write_found) begin
@@ -287,8 +342,12 @@ module pds_axi_ctl
 
   // COMMAND ENGINE
   // A settings write runs set_*, then the session parameters on cfg_*,
-  // then the enable on en_*.
-  assign result_load = ~command_write_q & (command_settings_q ? set_done : cfg_done);
+  // then the enable on en_*. An abort of a session that is not kept
+  // finishes at once.
+  assign abort_start    = command_start & command_abort & ({1'b0, session_q} < 9'(NUM_SESSIONS));
+  assign command_finish = command_abort_q ? abort_state == ABORT_DONE
+                                          : cfg_done | (set_done & ~command_write_q);
+  assign result_load    = ~command_write_q & ~command_abort_q & (command_settings_q ? set_done : cfg_done);
   assign result_bits = command_settings_q ? 256'(set_rdata[SET_ENABLE_BIT:0])
                                           : 256'(cfg_rdata[ROW_WALK_BIT:0]);
 
@@ -301,6 +360,7 @@ module pds_axi_ctl
       busy_q             <= 1'b0;
       command_settings_q <= 1'b0;
       command_write_q    <= 1'b0;
+      command_abort_q    <= 1'b0;
       set_valid_q        <= 1'b0;
       cfg_valid_q        <= 1'b0;
       en_valid_q         <= 1'b0;
@@ -321,15 +381,110 @@ module pds_axi_ctl
       if (command_start) begin
         command_settings_q <= command_settings;
         command_write_q    <= command_write;
+        command_abort_q    <= command_abort;
       end
 
-      busy_q      <= command_start | (busy_q & ~cfg_done & ~(set_done & ~command_write_q));
-      set_valid_q <= (command_start & command_settings) | (set_valid_q & ~set_ready);
-      cfg_valid_q <= (command_start & ~command_settings) | (set_done & command_write_q)
-                   | (cfg_valid_q & ~cfg_ready);
-      en_valid_q  <= cfg_done & command_settings_q;
+      busy_q      <= command_start | (busy_q & ~command_finish);
+      set_valid_q <= (command_start & command_settings) | abort_start | (set_valid_q & ~set_ready);
+      cfg_valid_q <= (command_start & ~command_settings & ~command_abort) | (set_done & command_write_q)
+                   | drain_done | (cfg_valid_q & ~cfg_ready);
+      en_valid_q  <= (cfg_done & command_settings_q) | abort_start;
     end
   end
+
+  // ABORT SEQUENCER
+  // New segments are counted from the grant to the last beat. Their records
+  // stay in order on the way to tx, so once the session can no longer be
+  // granted, the count of grants so far marks its last read. Retransmits are
+  // waited for by their table entries in the retransmit store.
+  assign drain_done  = abort_state == ABORT_DRAIN & sent_q == mark_q & ~abort_rtx_wait;
+  assign list_closed = commit_valid & (commit_session == session_q);
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      grant_q    <= 1'b0;
+      sent_new_q <= 1'b0;
+      granted_q  <= '0;
+      sent_q     <= '0;
+    end else begin
+      grant_q    <= ev_grant;
+      sent_new_q <= ev_segment & ~ev_retransmit_sent;
+      granted_q  <= granted_q + 6'(grant_q);
+      sent_q     <= sent_q + 6'(sent_new_q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      abort_state    <= ABORT_IDLE;
+      abort_active_q <= 1'b0;
+      zero_request_q <= 1'b0;
+      mark_q         <= '0;
+      drop_left_q    <= '0;
+    end else begin
+      zero_request_q <= 1'b0;
+      case (abort_state)
+        ABORT_IDLE: begin
+          if (abort_start) begin
+            abort_state    <= ABORT_DISABLE;
+            abort_active_q <= 1'b1;
+          end else if (command_start & command_abort) begin
+            abort_state <= ABORT_DONE;
+          end
+        end
+        ABORT_DISABLE: begin
+          if (set_done) abort_state <= ABORT_TURN;
+        end
+        ABORT_TURN: begin
+          if (!abort_hold) begin
+            abort_state    <= ABORT_PROGRESS;
+            zero_request_q <= 1'b1;
+          end
+        end
+        ABORT_PROGRESS: begin
+          if (progress_zero_done) begin
+            abort_state <= ABORT_DRAIN;
+            mark_q      <= granted_q;
+          end
+        end
+        ABORT_DRAIN: begin
+          if (drain_done) abort_state <= ABORT_FREE;
+        end
+        ABORT_FREE: begin
+          if (cfg_done) abort_state <= cfg_rdata[ROW_HEAD_VALID_BIT] ? ABORT_CLOSE : ABORT_RELEASE;
+        end
+        ABORT_CLOSE: begin
+          if (list_closed) abort_state <= ABORT_RELEASE;
+        end
+        ABORT_RELEASE: begin
+          if (!abort_release_wait && !release_busy) abort_state <= ABORT_LOOKUP;
+        end
+        ABORT_LOOKUP: begin
+          if (abort_held_valid) begin
+            abort_state <= ABORT_DROP;
+            drop_left_q <= abort_held;
+          end
+        end
+        ABORT_DROP: begin
+          if (drop_left_q == 3'd0) begin
+            abort_state    <= ABORT_DONE;
+            abort_active_q <= 1'b0;
+          end else if (drop_take) begin
+            drop_left_q <= drop_left_q - 3'd1;
+          end
+        end
+        default: begin
+          abort_state <= ABORT_IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign abort_active        = abort_active_q;
+  assign abort_session       = session_q;
+  assign progress_zero_valid = zero_request_q;
+  assign abort_lookup        = abort_state == ABORT_LOOKUP;
+  assign drop_req            = abort_state == ABORT_DROP && drop_left_q != 3'd0;
 
   // SESSION PARAMETERS
   // Largest segment: overhead plus MaxRecvDataSegmentLength padded, but no
@@ -402,7 +557,8 @@ module pds_axi_ctl
 
   // CORE OUTPUTS
   assign cfg_valid   = cfg_valid_q;
-  assign cfg_op      = command_settings_q ? 2'(CFG_SESSION_PARAMS)
+  assign cfg_op      = command_abort_q    ? 2'(CFG_FREE_LIST)
+                     : command_settings_q ? 2'(CFG_SESSION_PARAMS)
                      : command_write_q    ? 2'(CFG_INIT_ROW)
                      :                      2'(CFG_READ_ROW);
   assign cfg_session = session_q;
@@ -417,11 +573,12 @@ module pds_axi_ctl
 
   assign set_valid   = set_valid_q;
   assign set_write   = command_write_q;
+  assign set_disable = command_abort_q;
   assign set_session = session_q;
   assign set_wdata   = 64'(data_bits[SET_ENABLE_BIT:0]);
 
   assign en_valid   = en_valid_q;
   assign en_session = session_q;
-  assign en_bit     = data_bits[SET_ENABLE_BIT];
+  assign en_bit     = data_bits[SET_ENABLE_BIT] & ~command_abort_q;
 
 endmodule

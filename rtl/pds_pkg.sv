@@ -102,6 +102,7 @@ package pds_pkg;
   localparam int CFG_READ_ROW = 0;
   localparam int CFG_INIT_ROW = 1;
   localparam int CFG_SESSION_PARAMS = 2;
+  localparam int CFG_FREE_LIST = 3;             // snd_una := snd_nxt and walk the whole list
   localparam int CFG_ISS_LSB = 0;               // [31:0] snd_una and snd_nxt
   localparam int CFG_WL1_LSB = 32;              // [63:32]
   localparam int CFG_EDGE_LSB = 64;             // [95:64]

@@ -46,6 +46,7 @@ module pds_rtx_store
   output logic [31:0]          lhead_una,
   output logic                 lhead_final,
   output logic [1:0]           lhead_slot,
+  output logic                 lhead_more,
   input  logic                 commit_valid,
   input  logic [DESC_BITS-1:0] commit_desc,
   input  logic [7:0]           commit_session,
@@ -73,6 +74,12 @@ module pds_rtx_store
   input  logic                 rtx_done_valid,
   input  logic [1:0]           rtx_done_tag,
 
+  // ABORT
+  input  logic                 abort_active,
+  input  logic [7:0]           abort_session,
+  output logic                 abort_rtx_wait,
+  output logic                 abort_release_wait,
+
   output logic                 ev_rtx_drop
 );
 
@@ -90,6 +97,7 @@ module pds_rtx_store
   localparam int LINK_DEPTH = 6;
   localparam int WALK_DEPTH = 6;
   localparam int RELEASE_DEPTH = 4;
+  localparam int PASS_FREES = 8;         // descriptors a walk frees before it queues again
 
   typedef enum logic [1:0] {
     WALK_IDLE,
@@ -352,6 +360,15 @@ module pds_rtx_store
   assign release_session = release_queue_session[0];
   assign release_slot = release_queue_slot[0];
 
+  always_comb begin
+    abort_release_wait = 1'b0;
+    for (int i = 0; i < RELEASE_DEPTH; i++) begin
+      if (i < int'(release_count) && release_queue_session[i] == abort_session) begin
+        abort_release_wait = 1'b1;
+      end
+    end
+  end
+
   // FREE WALKER
   walk_state_t          walker_state;
   logic [7:0]           walker_session;
@@ -371,6 +388,9 @@ module pds_rtx_store
   logic                 walker_end;
   logic                 walker_una_hit;
   logic                 head_empty;
+  logic                 head_more;
+  logic [2:0]           pass_count;
+  logic                 pass_end;
   logic                 head_final;
   logic [1:0]           head_slot;
   logic                 freed;
@@ -408,6 +428,10 @@ module pds_rtx_store
 
   assign walk_pop = (walker_state == WALK_IDLE || (walker_state == WALK_HEAD && lhead_ready)) && walk_count != 0;
 
+  // A pass ends after its eighth free, and the list head then sends the walk
+  // to the back of the queue, so one long list never holds the walker.
+  assign pass_end = walker_free && pass_count == 3'(PASS_FREES - 1);
+
   // The walker follows snd_una while it walks. The list head reports the value that its
   // decision used, so no newer value is taken in the cycle that ends the walk, and a newer
   // one makes the state engine resume the walk.
@@ -421,13 +445,16 @@ module pds_rtx_store
       walker_desc <= '0;
       walker_una <= '0;
       head_empty <= 1'b0;
+      head_more <= 1'b0;
       head_final <= 1'b0;
       head_slot <= '0;
+      pass_count <= '0;
     end else if (walk_pop) begin
       walker_state <= WALK_FETCH;
       walker_session <= walk_queue_session[0];
       walker_desc <= walk_queue_head[0];
       walker_una <= walk_queue_una[0];
+      pass_count <= '0;
     end else begin
       if (walker_una_hit) begin
         walker_una <= una_value;
@@ -439,13 +466,19 @@ module pds_rtx_store
         if (walker_end) begin
           walker_state <= WALK_HEAD;
           head_empty <= walker_covered;
+          head_more <= 1'b0;
           head_final <= walker_final;
           head_slot <= walker_hi[HI_SLOT +: 2];
+        end else if (pass_end) begin
+          walker_state <= WALK_HEAD;
+          head_empty <= 1'b0;
+          head_more <= 1'b1;
         end else begin
           walker_state <= WALK_FETCH;
         end
         if (walker_free) begin
           walker_desc <= walker_hi[HI_LINK +: DESC_BITS];
+          pass_count <= pass_count + 3'd1;
         end
       end
       if (walker_state == WALK_HEAD && lhead_ready) begin
@@ -461,6 +494,7 @@ module pds_rtx_store
   assign lhead_una = walker_una;
   assign lhead_final = head_final;
   assign lhead_slot = head_slot;
+  assign lhead_more = head_more;
 
   // FREES AND RELEASES
   // A free takes effect in the cycle after its decision, with its release. A commit comes
@@ -511,7 +545,8 @@ module pds_rtx_store
   // The bitmap is sampled in the data cycle. A free in that cycle comes after the
   // acceptance, and its release then waits for the new table entry.
   assign rtx_accept = rtx_state == RTX_CHECK && used[rtx_desc] && !rtx_reserved
-                   && rtx_lo[DSC_SEQ_LSB +: 32] == rtx_seq;
+                   && rtx_lo[DSC_SEQ_LSB +: 32] == rtx_seq
+                   && !(abort_active && rtx_lo[DSC_SESSION_LSB +: 8] == abort_session);
 
   always_comb begin
     entry_free = '0;
@@ -593,6 +628,16 @@ module pds_rtx_store
       if (rtx_accept) begin
         entry_session[entry_free] <= rtx_lo[DSC_SESSION_LSB +: 8];
         entry_slot[entry_free] <= rtx_hi[HI_SLOT +: 2];
+      end
+    end
+  end
+
+  // The abort waits while an accepted retransmit of its session still reads.
+  always_comb begin
+    abort_rtx_wait = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      if (entry_valid[i] && entry_session[i] == abort_session) begin
+        abort_rtx_wait = 1'b1;
       end
     end
   end

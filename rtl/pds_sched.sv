@@ -11,6 +11,13 @@ module pds_sched
   input  logic [7:0]  intake_session,
   output logic        sweep_done,
 
+  // ABORT
+  input  logic        abort_active,
+  input  logic [7:0]  abort_session,
+  output logic        abort_hold,
+  input  logic        progress_zero_valid,
+  output logic        progress_zero_done,
+
   // PICKS
   output logic        pick_req,
   input  logic        pick_valid,
@@ -26,6 +33,7 @@ module pds_sched
   input  logic        set_valid,
   output logic        set_ready,
   input  logic        set_write,
+  input  logic        set_disable,
   input  logic [7:0]  set_session,
   input  logic [63:0] set_wdata,
   output logic        set_done,
@@ -66,11 +74,24 @@ module pds_sched
   logic read_wait;                        // picked, macro read not yet issued
   logic read_now;
   logic load_now;
+  logic pick_take;
+  logic cancel;
+  logic disable_write;
+  logic zero_write;
 
   assign turn_take = turn_valid & turn_ready;
   assign pick_req = sweep_done & ~hold_b_valid;
-  assign read_now = read_wait & ~end_valid;
+  assign read_now = read_wait & ~end_valid & ~disable_write & ~zero_write;
   assign turn_session = hold_b_session;
+
+  // ABORTED SESSION
+  // A pick of the session that comes out of the search after the abort began
+  // is dropped, and a prefetched turn of it is withdrawn unless the segmenter
+  // takes it in that cycle. A taken turn ends in the segmenter.
+  assign pick_take = pick_valid & ~(abort_active & (pick_session == abort_session));
+  assign cancel = abort_active & hold_b_valid & (hold_b_session == abort_session) & ~turn_take;
+  assign abort_hold = (hold_a_valid & (hold_a_session == abort_session))
+                    | (hold_b_valid & (hold_b_session == abort_session));
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -84,7 +105,7 @@ module pds_sched
       load_now <= 1'b0;
       turn_valid <= 1'b0;
     end else begin
-      if (pick_valid) begin
+      if (pick_take) begin
         hold_b_valid <= 1'b1;
         hold_b_session <= pick_session;
         turn_slot <= pick_slot;
@@ -92,7 +113,7 @@ module pds_sched
       end else if (hold_b_valid & ~turn_take & intake_valid & (intake_session == hold_b_session)) begin
         turn_pend <= turn_pend + 3'd1;
       end
-      read_wait <= pick_valid | (read_wait & end_valid);
+      read_wait <= pick_take | (read_wait & ~read_now);
       load_now <= read_now;
       if (load_now) turn_valid <= 1'b1;
       if (turn_take) begin
@@ -103,42 +124,81 @@ module pds_sched
       end else if (end_valid) begin
         hold_a_valid <= 1'b0;
       end
+      if (cancel) begin
+        hold_b_valid <= 1'b0;
+        turn_valid <= 1'b0;
+        read_wait <= 1'b0;
+        load_now <= 1'b0;
+      end
     end
   end
 
   // MACRO A, PROGRESS
   // A write-back takes the port first because end_valid cannot wait. The
-  // prefetch read of both macros then moves to a later cycle.
+  // prefetch read of both macros then moves to a later cycle. The abort's
+  // zero word waits for a cycle without a write-back.
+  logic        zero_pending;
   logic [63:0] progress_rdata;
+
+  assign zero_write = zero_pending & ~end_valid;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      zero_pending <= 1'b0;
+      progress_zero_done <= 1'b0;
+    end else begin
+      zero_pending <= (zero_pending | progress_zero_valid) & ~zero_write;
+      progress_zero_done <= zero_write;
+    end
+  end
 
   pds_sram_256x64 u_ram_a (
     .clk   (clk),
-    .ce    (~sweep_done | end_valid | read_now),
-    .we    (~sweep_done | end_valid),
-    .addr  (~sweep_done ? sweep_row : (end_valid ? end_session : hold_b_session)),
-    .wdata (sweep_done ? end_progress : '0),
+    .ce    (~sweep_done | end_valid | zero_write | read_now),
+    .we    (~sweep_done | end_valid | zero_write),
+    .addr  (~sweep_done ? sweep_row : (end_valid ? end_session : (zero_write ? abort_session : hold_b_session))),
+    .wdata ((sweep_done & end_valid) ? end_progress : '0),
     .rdata (progress_rdata)
   );
 
   // MACRO B, SETTINGS
+  // A disable reads the word and writes it back with the enable bit clear in
+  // the next cycle, which the prefetch read leaves free.
   logic        set_take;
   logic [63:0] settings_rdata;
+  logic [63:0] settings_wdata;
 
-  assign set_ready = sweep_done & ~read_wait;
+  assign set_ready = sweep_done & ~read_wait & ~disable_write;
   assign set_take = set_valid & set_ready;
+
+  always_comb begin
+    settings_wdata = set_wdata;
+    if (disable_write) begin
+      settings_wdata = settings_rdata;
+      settings_wdata[SET_ENABLE_BIT] = 1'b0;
+    end
+    if (!sweep_done) begin
+      settings_wdata = '0;
+    end
+  end
 
   pds_sram_256x64 u_ram_b (
     .clk   (clk),
-    .ce    (~sweep_done | read_now | set_take),
-    .we    (~sweep_done | (set_take & set_write)),
+    .ce    (~sweep_done | read_now | set_take | disable_write),
+    .we    (~sweep_done | (set_take & set_write) | disable_write),
     .addr  (~sweep_done ? sweep_row : (read_now ? hold_b_session : set_session)),
-    .wdata (sweep_done ? set_wdata : '0),
+    .wdata (settings_wdata),
     .rdata (settings_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (core_rst) set_done <= 1'b0;
-    else set_done <= set_take;
+    if (core_rst) begin
+      disable_write <= 1'b0;
+      set_done <= 1'b0;
+    end else begin
+      disable_write <= set_take & set_disable;
+      set_done <= (set_take & ~set_disable) | disable_write;
+    end
   end
 
   assign set_rdata = settings_rdata;

@@ -7,6 +7,8 @@ module pds_segmenter
   input  logic                 scan_en,
   input  logic                 intake_valid,
   input  logic [7:0]           intake_session,
+  input  logic                 abort_active,
+  input  logic [7:0]           abort_session,
 
   // TURNS
   input  logic                 turn_valid,
@@ -152,6 +154,9 @@ module pds_segmenter
     end
   end
 
+  // The scheduler withdraws the offered turn of an aborted session, and the
+  // standby state follows turn_valid back to idle. A read already issued for
+  // it still arrives and is ignored there.
   always_ff @(posedge clk) begin
     if (core_rst) begin
       standby_state <= STANDBY_IDLE;
@@ -161,6 +166,8 @@ module pds_segmenter
       standby_first <= '0;
       standby_second <= '0;
       standby_second_valid <= 1'b0;
+    end else if (!turn_valid) begin
+      standby_state <= STANDBY_IDLE;
     end else begin
       case (standby_state)
         STANDBY_IDLE: begin
@@ -286,7 +293,8 @@ module pds_segmenter
 
   assign settled = run_active & ~outstanding;
   assign covers = deficit >= DEFICIT_BITS'(first_data);
-  assign end_now = end_at_grant | (settled & ((run_pend == 3'd0) | ~run_more | (first_valid & ~covers & turn_valid)));
+  assign end_now = end_at_grant | (settled & ((run_pend == 3'd0) | ~run_more | (first_valid & ~covers & turn_valid)
+                                             | (run_aborted & ~offered)));
   assign renew = settled & ~end_now & first_valid & ~covers;
   assign send_start = ~offered & settled & ~end_now & first_valid & covers & (spacing == 3'd0) & desc_held
                     & (first_last | second_valid)
@@ -295,6 +303,17 @@ module pds_segmenter
   assign send_take = send_valid & send_ready;
   assign grant = res_valid & res_grant;
   assign pop = grant;
+
+  // ABORTED TURN
+  // A turn of an aborted session ends once no send is offered or outstanding.
+  // The flag trails the session by a cycle, so a turn taken as the abort
+  // begins may send one more segment.
+  logic run_aborted;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) run_aborted <= 1'b0;
+    else run_aborted <= abort_active & (run_session == abort_session);
+  end
 
   // EARLY RENEWAL
   // While a send is outstanding the unit already knows whether the deficit

@@ -28,6 +28,14 @@ module pds_task_in
   input  logic [1:0]   release_slot,
   output logic         free_valid,
   output logic [7:0]   free_session,
+  output logic         release_busy,
+
+  // ABORT
+  input  logic         abort_active,
+  input  logic [7:0]   abort_session,
+  input  logic         abort_lookup,
+  output logic         abort_held_valid,
+  output logic [2:0]   abort_held,
 
   // SLOT READS
   input  logic         seg_task_req,
@@ -74,14 +82,31 @@ module pds_task_in
   end
 
   // LOOKUP AND DROP
-  logic session_bad;
-  logic length_zero;
-  logic accept;
+  // The abort borrows the lookup in a cycle without a task to read its
+  // session's held count.
+  logic [7:0] task_session;
+  logic       session_bad;
+  logic       length_zero;
+  logic       accept;
+  logic       borrow;
 
-  assign lookup_session = task_word[TASK_SESSION_LSB +: 8];
-  assign session_bad = {1'b0, lookup_session} >= 9'(NUM_SESSIONS);
+  assign task_session = task_word[TASK_SESSION_LSB +: 8];
+  assign borrow = abort_lookup & ~lookup_stage;
+  assign lookup_session = borrow ? abort_session : task_session;
+  assign session_bad = ({1'b0, task_session} >= 9'(NUM_SESSIONS))
+                     | (abort_active & (task_session == abort_session));
   assign length_zero = task_word[TASK_LENGTH_LSB +: OFFSET_BITS] == '0;
   assign accept = ~session_bad & ~length_zero & ~lookup_held[2];
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      abort_held_valid <= 1'b0;
+      abort_held <= '0;
+    end else begin
+      abort_held_valid <= borrow;
+      if (borrow) abort_held <= lookup_held;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -100,7 +125,7 @@ module pds_task_in
   end
 
   assign intake_valid = write_stage;
-  assign intake_session = task_word[TASK_SESSION_LSB +: 8];
+  assign intake_session = task_session;
 
   // MACRO ACCESS
   // The intake write has its macro to itself. One read a cycle goes to the other
@@ -202,12 +227,22 @@ module pds_task_in
   assign rtx_task_data = return_word;
 
   // TASK DONE
+  // A release of a session under abort frees its slot without task_done.
+  logic release_muted;
+  logic read_muted;
+
+  assign release_muted = abort_active & (release_session == abort_session);
+
   always_ff @(posedge clk) begin
     if (core_rst) begin
+      read_muted <= 1'b0;
+      free_valid <= 1'b0;
       task_done_valid <= 1'b0;
       task_done_data <= '0;
     end else begin
-      task_done_valid <= release_read;
+      read_muted <= release_muted;
+      free_valid <= release_read;
+      task_done_valid <= release_read & ~read_muted;
       if (release_read) begin
         task_done_data[DONE_SESSION_LSB +: 8] <= return_word[TASK_SESSION_LSB +: 8];
         task_done_data[DONE_SLOT_LSB +: SLOT_BITS] <= return_slot;
@@ -216,8 +251,8 @@ module pds_task_in
     end
   end
 
-  assign free_valid = task_done_valid;
   assign free_session = task_done_data[DONE_SESSION_LSB +: 8];
+  assign release_busy = release_read | free_valid;
   assign ev_task_done = task_done_valid;
 
 endmodule

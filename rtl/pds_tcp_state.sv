@@ -67,11 +67,16 @@ module pds_tcp_state
   input  logic [31:0]          lhead_una,
   input  logic                 lhead_final,
   input  logic [1:0]           lhead_slot,
+  input  logic                 lhead_more,
   output logic                 commit_valid,
   output logic [DESC_BITS-1:0] commit_desc,
   output logic [7:0]           commit_session,
   output logic [1:0]           commit_slot,
   output logic                 commit_final,
+
+  // ABORT
+  input  logic                 abort_active,
+  input  logic [7:0]           abort_session,
 
   output logic                 ev_ack_stale
 );
@@ -101,6 +106,7 @@ module pds_tcp_state
   logic [7:0]           mid_session;           // also the row counter of the sweep
   logic [ROW_BITS-1:0]  mid_row;
   logic                 mid_accept;
+  logic                 mid_una;
   logic                 mid_loss;
   logic                 mid_slow;
   logic [WINDOW_BITS-1:0] mid_acked;
@@ -138,8 +144,11 @@ module pds_tcp_state
   assign front_done = front_valid && front_phase2;
   assign mid_done = mid_valid && mid_phase4;
 
+  // An acknowledgment of a session under abort is dropped as stale, like one
+  // of a session that is not kept.
   assign ack_take = ack_valid && ack_ready;
-  assign ack_known = {1'b0, ack_word[ACK_SESSION_LSB +: 8]} < 9'(NUM_SESSIONS);
+  assign ack_known = {1'b0, ack_word[ACK_SESSION_LSB +: 8]} < 9'(NUM_SESSIONS)
+                  && !(abort_active && ack_word[ACK_SESSION_LSB +: 8] == abort_session);
   assign stale_now = mid_done && mid_kind == KIND_ACK && !mid_accept;
 
   // A stale event from the pipeline takes the cycle, so an unknown session waits one.
@@ -184,7 +193,9 @@ module pds_tcp_state
   assign ack_request = ack_held && ack_known && !(front_valid && front_kind == KIND_ACK);
   assign lhead_request = lhead_valid && !(front_valid && front_kind == KIND_LHEAD);
   assign send_request = send_valid && link_room && !(front_valid && front_kind == KIND_SEND);
-  assign cfg_request = cfg_valid && !(front_valid && front_kind == KIND_CFG);
+  // A list free may start a walk, so it waits for walk room like an acknowledgment.
+  assign cfg_request = cfg_valid && (cfg_op != 2'(CFG_FREE_LIST) || walk_room)
+                    && !(front_valid && front_kind == KIND_CFG);
   assign enter = slot_open && (ack_request || lhead_request || send_request || cfg_request);
 
   always_comb begin
@@ -311,6 +322,8 @@ module pds_tcp_state
   logic                   accept;
   logic                   window_newer;
   logic                   walk_start;
+  logic                   free_list;
+  logic                   free_walk;
   logic                   slow;
   logic [WINDOW_BITS:0]   cwnd_mss_sum;
   logic [WINDOW_BITS-1:0] cwnd_mss;
@@ -324,6 +337,8 @@ module pds_tcp_state
   assign accept = !acked[31] && !ahead[31];
   assign window_newer = !seq_step[31];
   assign walk_start = accept && ack_number != row_una && row_head_valid && !row_walk;
+  assign free_list = cfg_op == 2'(CFG_FREE_LIST);
+  assign free_walk = free_list && row_head_valid && !row_walk;
   assign slow = row_cwnd < row_ssthresh;
   assign cwnd_mss_sum = {1'b0, row_cwnd} + (WINDOW_BITS + 1)'(row_mss);
   assign cwnd_mss = cwnd_mss_sum[WINDOW_BITS] ? '1 : cwnd_mss_sum[WINDOW_BITS-1:0];
@@ -346,7 +361,7 @@ module pds_tcp_state
 
   assign tail_is_head = row_tail == lhead_desc;
   assign close = lhead_empty && tail_is_head;
-  assign resume = lhead_empty ? !tail_is_head : row_una != lhead_una;
+  assign resume = lhead_more || (lhead_empty ? !tail_is_head : row_una != lhead_una);
 
   // NEW ROW
   logic [ROW_BITS-1:0] row_next;
@@ -397,6 +412,11 @@ module pds_tcp_state
         end else if (cfg_op == 2'(CFG_SESSION_PARAMS)) begin
           row_next[ROW_MSS_LSB +: LEN_BITS] = cfg_wdata[CFG_MSS_LSB +: LEN_BITS];
           row_next[ROW_NEXT_LEN_LSB +: LEN_BITS] = LEN_BITS'(MIN_SEGMENT);
+        end else if (cfg_op == 2'(CFG_FREE_LIST)) begin
+          row_next[ROW_UNA_LSB +: 32] = row_nxt;
+          if (free_walk) begin
+            row_next[ROW_WALK_BIT] = 1'b1;
+          end
         end
       end
     endcase
@@ -460,6 +480,7 @@ module pds_tcp_state
       mid_kind <= KIND_ACK;
       mid_row <= SWEPT_ROW;
       mid_accept <= 1'b0;
+      mid_una <= 1'b0;
       mid_loss <= 1'b0;
       mid_slow <= 1'b0;
       mid_acked <= '0;
@@ -477,12 +498,14 @@ module pds_tcp_state
       mid_kind <= front_kind;
       mid_row <= row_next;
       mid_accept <= accept;
+      mid_una <= front_kind == KIND_ACK ? accept : (front_kind == KIND_CFG && free_list);
       mid_loss <= ack_word[ACK_LOSS_BIT];
       mid_slow <= slow;
       mid_acked <= acked[WINDOW_BITS-1:0];
       mid_half_flight <= ahead[WINDOW_BITS:1];
       mid_cwnd_mss <= cwnd_mss;
-      mid_walk <= (front_kind == KIND_ACK && walk_start) || (front_kind == KIND_LHEAD && resume);
+      mid_walk <= (front_kind == KIND_ACK && walk_start) || (front_kind == KIND_LHEAD && resume)
+                  || (front_kind == KIND_CFG && free_walk);
       mid_grant <= grant;
       mid_link <= front_kind == KIND_SEND && grant && row_head_valid;
       mid_from <= row_tail;
@@ -512,7 +535,7 @@ module pds_tcp_state
   assign walk_head = mid_row[ROW_HEAD_LSB +: DESC_BITS];
   assign walk_una = mid_row[ROW_UNA_LSB +: 32];
 
-  assign una_valid = mid_done && mid_kind == KIND_ACK && mid_accept;
+  assign una_valid = mid_done && mid_una;
   assign una_session = mid_session;
   assign una_value = mid_row[ROW_UNA_LSB +: 32];
 
@@ -586,6 +609,10 @@ module pds_tcp_state
   // The single-port row memory never sees a read and a write in one cycle.
   port_conflict: assert property (@(posedge clk) disable iff (core_rst)
     !(ram_read && ram_write));
+
+  // A walk that stops at its pass limit never closes the list.
+  pass_end: assert property (@(posedge clk) disable iff (core_rst)
+    lhead_valid && lhead_more |-> !lhead_empty);
 
   ack_share: assert property (@(posedge clk) disable iff (core_rst)
     $past(enter && enter_kind == KIND_ACK, 2) |-> !(enter && enter_kind == KIND_ACK));
