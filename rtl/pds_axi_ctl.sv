@@ -58,6 +58,9 @@ module pds_axi_ctl
   input  logic         abort_hold,
   output logic         progress_zero_valid,
   input  logic         progress_zero_done,
+  input  logic         abort_record,
+  input  logic         abort_queued,
+  input  logic         abort_framed,
   input  logic         abort_rtx_wait,
   input  logic         abort_release_wait,
   input  logic         release_busy,
@@ -66,10 +69,10 @@ module pds_axi_ctl
   output logic         abort_lookup,
   input  logic         abort_held_valid,
   input  logic [2:0]   abort_held,
-  output logic         drop_req,
-  input  logic         drop_take,
-  input  logic         ev_grant,
-  input  logic         ev_retransmit_sent,
+  output logic         free_drop_req,
+  input  logic         free_drop,
+  output logic         cut_drop_req,
+  input  logic         cut_drop,
 
   // EVENTS
   input  logic         ev_task_drop,
@@ -158,12 +161,9 @@ module pds_axi_ctl
   // ABORT SEQUENCER STATE (clk)
   abort_state_t           abort_state;
   logic                   abort_active_q;
-  logic [5:0]             granted_q;            // grants of new segments, wrapping
-  logic [5:0]             sent_q;               // last beats of new segments, wrapping
-  logic [5:0]             mark_q;
-  logic                   grant_q;
-  logic                   sent_new_q;
-  logic [2:0]             drop_left_q;
+  logic                   reads_q;              // a read of the session is still due
+  logic [2:0]             free_left_q;          // held slots still to let go
+  logic [2:0]             cut_left_q;           // pending tasks still to cut
   logic                   zero_request_q;
   logic                   drain_done;
   logic                   list_closed;
@@ -393,25 +393,16 @@ module pds_axi_ctl
   end
 
   // ABORT SEQUENCER
-  // New segments are counted from the grant to the last beat. Their records
-  // stay in order on the way to tx, so once the session can no longer be
-  // granted, the count of grants so far marks its last read. Retransmits are
-  // waited for by their table entries in the retransmit store.
-  assign drain_done  = abort_state == ABORT_DRAIN & sent_q == mark_q & ~abort_rtx_wait;
+  // A read is due while a record of the session waits in the segmenter, the
+  // DMA request queue or the framer, or its segment is on tx, and while one
+  // of its retransmits holds a table entry. No new one can start once its
+  // turns have ended, so the flag only falls and is taken a cycle late.
+  assign drain_done  = abort_state == ABORT_DRAIN & ~reads_q;
   assign list_closed = commit_valid & (commit_session == session_q);
 
   always_ff @(posedge clk) begin
-    if (core_rst) begin
-      grant_q    <= 1'b0;
-      sent_new_q <= 1'b0;
-      granted_q  <= '0;
-      sent_q     <= '0;
-    end else begin
-      grant_q    <= ev_grant;
-      sent_new_q <= ev_segment & ~ev_retransmit_sent;
-      granted_q  <= granted_q + 6'(grant_q);
-      sent_q     <= sent_q + 6'(sent_new_q);
-    end
+    if (core_rst) reads_q <= 1'b0;
+    else reads_q <= abort_record | abort_queued | abort_framed | abort_rtx_wait;
   end
 
   always_ff @(posedge clk) begin
@@ -419,8 +410,8 @@ module pds_axi_ctl
       abort_state    <= ABORT_IDLE;
       abort_active_q <= 1'b0;
       zero_request_q <= 1'b0;
-      mark_q         <= '0;
-      drop_left_q    <= '0;
+      free_left_q    <= '0;
+      cut_left_q     <= '0;
     end else begin
       zero_request_q <= 1'b0;
       case (abort_state)
@@ -442,10 +433,7 @@ module pds_axi_ctl
           end
         end
         ABORT_PROGRESS: begin
-          if (progress_zero_done) begin
-            abort_state <= ABORT_DRAIN;
-            mark_q      <= granted_q;
-          end
+          if (progress_zero_done) abort_state <= ABORT_DRAIN;
         end
         ABORT_DRAIN: begin
           if (drain_done) abort_state <= ABORT_FREE;
@@ -462,16 +450,17 @@ module pds_axi_ctl
         ABORT_LOOKUP: begin
           if (abort_held_valid) begin
             abort_state <= ABORT_DROP;
-            drop_left_q <= abort_held;
+            free_left_q <= abort_held;
+            cut_left_q  <= abort_held;
           end
         end
         ABORT_DROP: begin
-          if (drop_left_q == 3'd0) begin
+          if (free_left_q == 3'd0 && cut_left_q == 3'd0) begin
             abort_state    <= ABORT_DONE;
             abort_active_q <= 1'b0;
-          end else if (drop_take) begin
-            drop_left_q <= drop_left_q - 3'd1;
           end
+          if (free_drop) free_left_q <= free_left_q - 3'd1;
+          if (cut_drop) cut_left_q <= cut_left_q - 3'd1;
         end
         default: begin
           abort_state <= ABORT_IDLE;
@@ -484,7 +473,8 @@ module pds_axi_ctl
   assign abort_session       = session_q;
   assign progress_zero_valid = zero_request_q;
   assign abort_lookup        = abort_state == ABORT_LOOKUP;
-  assign drop_req            = abort_state == ABORT_DROP && drop_left_q != 3'd0;
+  assign free_drop_req       = abort_state == ABORT_DROP && free_left_q != 3'd0;
+  assign cut_drop_req        = abort_state == ABORT_DROP && cut_left_q != 3'd0;
 
   // SESSION PARAMETERS
   // Largest segment: overhead plus MaxRecvDataSegmentLength padded, but no

@@ -23,7 +23,11 @@ module pds_dma_req
   // RECORDS OUT
   output logic                frec_valid,
   input  logic                frec_ready,
-  output logic [REC_BITS-1:0] frec_data
+  output logic [REC_BITS-1:0] frec_data,
+
+  // ABORT
+  input  logic [7:0]          abort_session,
+  output logic                abort_queued
 );
 
   localparam int QUEUE_DEPTH = 8;
@@ -105,6 +109,8 @@ module pds_dma_req
   logic [3:0]           count;
   logic                 pop;
   logic [KEPT_BITS-1:0] entry [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] entry_valid;
+  logic [QUEUE_DEPTH-1:0] entry_hit;
 
   assign queue_full = count == 4'(QUEUE_DEPTH);
   assign pop = frec_valid & frec_ready;
@@ -118,6 +124,18 @@ module pds_dma_req
       if (take) write_index <= write_index + 3'd1;
       if (pop) read_index <= read_index + 3'd1;
       count <= count + 4'(take) - 4'(pop);
+    end
+  end
+
+  // A full queue has both indices equal, so each entry keeps its own valid bit.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      entry_valid <= '0;
+    end else begin
+      for (int k = 0; k < QUEUE_DEPTH; k++) begin
+        if (take && write_index == 3'(k)) entry_valid[k] <= 1'b1;
+        else if (pop && read_index == 3'(k)) entry_valid[k] <= 1'b0;
+      end
     end
   end
 
@@ -138,7 +156,10 @@ module pds_dma_req
     end
 
     assign entry[k] = entry_word;
+    assign entry_hit[k] = entry_valid[k] & (entry_word[REC_SESSION_LSB - KEPT_LSB +: 8] == abort_session);
   end
+
+  assign abort_queued = |entry_hit;
 
   assign frec_valid = count != 4'd0;
   assign frec_data = {entry[read_index], KEPT_LSB'(0)};

@@ -25,11 +25,6 @@ module pds_elig #(
   input  logic [7:0] en_session,
   input  logic       en_bit,
 
-  // ABORT
-  input  logic [7:0] abort_session,
-  input  logic       drop_req,
-  output logic       drop_take,
-
   // PICKS
   input  logic       hold_a_valid,
   input  logic [7:0] hold_a_session,
@@ -42,20 +37,6 @@ module pds_elig #(
   output logic [2:0] pick_pend
 );
 
-  // ABORT DROPS
-  // The abort lets go of a slot still held by its session as a free and a cut
-  // together, in a cycle where neither comes from its own unit.
-  logic       free_event;
-  logic [7:0] free_target;
-  logic       cut_event;
-  logic [7:0] cut_target;
-
-  assign drop_take = drop_req & ~free_valid & ~cut_valid;
-  assign free_event = free_valid | drop_take;
-  assign free_target = free_valid ? free_session : abort_session;
-  assign cut_event = cut_valid | drop_take;
-  assign cut_target = cut_valid ? cut_session : abort_session;
-
   // EVENT DECODE
   logic [NUM_SESSIONS-1:0] intake_hit;
   logic [NUM_SESSIONS-1:0] free_hit;
@@ -65,8 +46,8 @@ module pds_elig #(
   logic [NUM_SESSIONS-1:0] held_out;      // session is held by a running or prefetched turn
 
   assign intake_hit = NUM_SESSIONS'({255'd0, intake_valid} << intake_session);
-  assign free_hit = NUM_SESSIONS'({255'd0, free_event} << free_target);
-  assign cut_hit = NUM_SESSIONS'({255'd0, cut_event} << cut_target);
+  assign free_hit = NUM_SESSIONS'({255'd0, free_valid} << free_session);
+  assign cut_hit = NUM_SESSIONS'({255'd0, cut_valid} << cut_session);
   assign win_hit = NUM_SESSIONS'({255'd0, win_valid} << win_session);
   assign en_hit = NUM_SESSIONS'({255'd0, en_valid} << en_session);
   assign held_out = NUM_SESSIONS'(({255'd0, hold_a_valid} << hold_a_session) | ({255'd0, hold_b_valid} << hold_b_session));
@@ -273,7 +254,7 @@ module pds_elig #(
 
   // CHECKS
   assert property (@(posedge clk) disable iff (core_rst) intake_valid |-> held_of[intake_session] != 3'd4);
-  assert property (@(posedge clk) disable iff (core_rst) cut_event |-> pend_of[cut_target] != 3'd0);
-  assert property (@(posedge clk) disable iff (core_rst) free_event |-> held_of[free_target] != 3'd0);
+  assert property (@(posedge clk) disable iff (core_rst) cut_valid |-> pend_of[cut_session] != 3'd0);
+  assert property (@(posedge clk) disable iff (core_rst) free_valid |-> held_of[free_session] != 3'd0);
 
 endmodule

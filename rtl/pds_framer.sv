@@ -25,7 +25,11 @@ module pds_framer
   input  logic                tx_ready,
   output logic                rtx_done_valid,
   output logic [1:0]          rtx_done_tag,
-  output logic                ev_segment
+  output logic                ev_segment,
+
+  // ABORT
+  input  logic [7:0]          abort_session,
+  output logic                abort_framed
 );
 
   localparam logic [31:0] POLYNOMIAL = 32'h82F63B78;
@@ -582,6 +586,25 @@ module pds_framer
       rtx_done_tag <= tx_tag;
     end
   end
+
+  // ABORTED SESSION
+  // A segment is here from its record until its last beat on tx: in the
+  // record register, as a first beat in the skid register, or on tx.
+  logic tx_open;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      tx_open <= 1'b0;
+    end else if (output_free & (spare_valid ? spare_first : push & push_first)) begin
+      tx_open <= 1'b1;
+    end else if (sent_last) begin
+      tx_open <= 1'b0;
+    end
+  end
+
+  assign abort_framed = (record_valid & (record_session == abort_session))
+                      | (spare_valid & spare_first & (spare_descriptor[TXD_SESSION_LSB +: 8] == abort_session))
+                      | (tx_open & (tx_desc[TXD_SESSION_LSB +: 8] == abort_session));
 
   // ASSERTIONS
   always_ff @(posedge clk) begin

@@ -174,8 +174,7 @@ module pds_sched
   always_comb begin
     settings_wdata = set_wdata;
     if (disable_write) begin
-      settings_wdata = settings_rdata;
-      settings_wdata[SET_ENABLE_BIT] = 1'b0;
+      settings_wdata = 64'(settings_rdata[SET_ENABLE_BIT-1:0]);
     end
     if (!sweep_done) begin
       settings_wdata = '0;

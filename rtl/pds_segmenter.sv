@@ -31,6 +31,8 @@ module pds_segmenter
   input  logic [127:0]         seg_task_data,
   output logic                 cut_valid,
   output logic [7:0]           cut_session,
+  input  logic                 cut_drop_req,
+  output logic                 cut_drop,
 
   // DESCRIPTORS
   input  logic                 alloc_valid,
@@ -59,7 +61,8 @@ module pds_segmenter
   output logic [127:0]         dwr_word,
   output logic                 nrec_valid,
   input  logic                 nrec_ready,
-  output logic [REC_BITS-1:0]  nrec_data
+  output logic [REC_BITS-1:0]  nrec_data,
+  output logic                 abort_record
 );
 
   // SEGMENT SIZE
@@ -611,11 +614,16 @@ module pds_segmenter
           desc_next <= alloc_desc;
         end
       end
-      cut_valid <= grant & first_last;
+      cut_valid <= (grant & first_last) | cut_drop;
       if (grant) cut_session <= run_session;
+      else if (cut_drop) cut_session <= abort_session;
       dealloc_valid <= res_valid & ~res_grant;
     end
   end
+
+  // The abort takes the pending count of its session down with cuts of its
+  // own, in cycles without a grant.
+  assign cut_drop = cut_drop_req & ~grant;
 
   assign alloc_take = alloc_valid & ~desc_held;
   assign dealloc_desc = desc_sent;
@@ -687,6 +695,8 @@ module pds_segmenter
       nrec_pending <= grant | (nrec_pending & ~nrec_ready);
     end
   end
+
+  assign abort_record = nrec_pending & (record_session == abort_session);
 
   assign dwr_valid = dwr_pending;
   assign dwr_desc = record_desc;

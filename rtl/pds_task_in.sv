@@ -36,6 +36,8 @@ module pds_task_in
   input  logic         abort_lookup,
   output logic         abort_held_valid,
   output logic [2:0]   abort_held,
+  input  logic         free_drop_req,
+  output logic         free_drop,
 
   // SLOT READS
   input  logic         seg_task_req,
@@ -69,30 +71,35 @@ module pds_task_in
 
   assign task_take = task_valid & task_ready;
 
+  // The abort reads its session's held count through the lookup. It holds
+  // task_ready low and, once no task is in the lookup or write stage, puts
+  // its session into the port register.
+  logic borrow;
+  logic borrowed;
+
+  assign borrow = abort_lookup & ~task_take & ~lookup_stage & ~write_stage;
+
   pds_icg u_task_gate (
     .clk         (clk),
-    .enable      (task_take | core_rst),
+    .enable      (task_take | borrow | core_rst),
     .test_enable (scan_en),
     .gated_clk   (task_clk)
   );
 
   always_ff @(posedge task_clk) begin
     if (core_rst) task_word <= '0;
+    else if (borrow) task_word[TASK_SESSION_LSB +: 8] <= abort_session;
     else task_word <= task_data;
   end
 
   // LOOKUP AND DROP
-  // The abort borrows the lookup in a cycle without a task to read its
-  // session's held count.
   logic [7:0] task_session;
   logic       session_bad;
   logic       length_zero;
   logic       accept;
-  logic       borrow;
 
   assign task_session = task_word[TASK_SESSION_LSB +: 8];
-  assign borrow = abort_lookup & ~lookup_stage;
-  assign lookup_session = borrow ? abort_session : task_session;
+  assign lookup_session = task_session;
   assign session_bad = ({1'b0, task_session} >= 9'(NUM_SESSIONS))
                      | (abort_active & (task_session == abort_session));
   assign length_zero = task_word[TASK_LENGTH_LSB +: OFFSET_BITS] == '0;
@@ -100,11 +107,13 @@ module pds_task_in
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
+      borrowed <= 1'b0;
       abort_held_valid <= 1'b0;
       abort_held <= '0;
     end else begin
-      abort_held_valid <= borrow;
-      if (borrow) abort_held <= lookup_held;
+      borrowed <= borrow;
+      abort_held_valid <= borrowed;
+      if (borrowed) abort_held <= lookup_held;
     end
   end
 
@@ -116,7 +125,7 @@ module pds_task_in
       write_slot <= '0;
       ev_task_drop <= 1'b0;
     end else begin
-      task_ready <= core_ready & ~task_take;
+      task_ready <= core_ready & ~task_take & ~abort_lookup;
       lookup_stage <= task_take;
       write_stage <= lookup_stage & accept;
       write_slot <= lookup_rel + lookup_held[1:0];
@@ -227,11 +236,14 @@ module pds_task_in
   assign rtx_task_data = return_word;
 
   // TASK DONE
-  // A release of a session under abort frees its slot without task_done.
+  // A release of a session under abort frees its slot without task_done. The
+  // abort lets go of the slots still held by the same free event, in cycles
+  // without a release.
   logic release_muted;
   logic read_muted;
 
   assign release_muted = abort_active & (release_session == abort_session);
+  assign free_drop = free_drop_req & ~release_read;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -241,12 +253,14 @@ module pds_task_in
       task_done_data <= '0;
     end else begin
       read_muted <= release_muted;
-      free_valid <= release_read;
+      free_valid <= release_read | free_drop;
       task_done_valid <= release_read & ~read_muted;
       if (release_read) begin
         task_done_data[DONE_SESSION_LSB +: 8] <= return_word[TASK_SESSION_LSB +: 8];
         task_done_data[DONE_SLOT_LSB +: SLOT_BITS] <= return_slot;
         task_done_data[DONE_ITT_LSB +: 32] <= return_word[TASK_ITT_LSB +: 32];
+      end else if (free_drop) begin
+        task_done_data[DONE_SESSION_LSB +: 8] <= abort_session;
       end
     end
   end

@@ -132,6 +132,7 @@ module pds_tcp_state
   // ACKNOWLEDGMENT PORT
   logic        ack_held;
   logic [95:0] ack_word;
+  logic        ack_aborted;
   logic        ack_take;
   logic        ack_known;
   logic        ack_drop;
@@ -144,11 +145,11 @@ module pds_tcp_state
   assign front_done = front_valid && front_phase2;
   assign mid_done = mid_valid && mid_phase4;
 
-  // An acknowledgment of a session under abort is dropped as stale, like one
-  // of a session that is not kept.
+  // An acknowledgment taken while its session is under abort is dropped as
+  // stale, like one of a session that is not kept. The check is made at the
+  // port to keep it off the command entry.
   assign ack_take = ack_valid && ack_ready;
-  assign ack_known = {1'b0, ack_word[ACK_SESSION_LSB +: 8]} < 9'(NUM_SESSIONS)
-                  && !(abort_active && ack_word[ACK_SESSION_LSB +: 8] == abort_session);
+  assign ack_known = {1'b0, ack_word[ACK_SESSION_LSB +: 8]} < 9'(NUM_SESSIONS) && !ack_aborted;
   assign stale_now = mid_done && mid_kind == KIND_ACK && !mid_accept;
 
   // A stale event from the pipeline takes the cycle, so an unknown session waits one.
@@ -170,8 +171,10 @@ module pds_tcp_state
   always_ff @(posedge clk) begin
     if (core_rst) begin
       ack_word <= '0;
+      ack_aborted <= 1'b0;
     end else if (ack_take) begin
       ack_word <= ack_data;
+      ack_aborted <= abort_active && ack_data[ACK_SESSION_LSB +: 8] == abort_session;
     end
   end
 
