@@ -157,7 +157,7 @@ module pds_sched
     .ce    (~sweep_done | end_valid | zero_write | read_now),
     .we    (~sweep_done | end_valid | zero_write),
     .addr  (~sweep_done ? sweep_row : (end_valid ? end_session : (zero_write ? abort_session : hold_b_session))),
-    .wdata ((sweep_done & end_valid) ? end_progress : '0),
+    .wdata ((sweep_done & ~zero_write) ? end_progress : '0),
     .rdata (progress_rdata)
   );
 

@@ -107,6 +107,7 @@ module pds_tcp_state
   logic [ROW_BITS-1:0]  mid_row;
   logic                 mid_accept;
   logic                 mid_una;
+  logic                 mid_free;
   logic                 mid_loss;
   logic                 mid_slow;
   logic [WINDOW_BITS-1:0] mid_acked;
@@ -415,11 +416,8 @@ module pds_tcp_state
         end else if (cfg_op == 2'(CFG_SESSION_PARAMS)) begin
           row_next[ROW_MSS_LSB +: LEN_BITS] = cfg_wdata[CFG_MSS_LSB +: LEN_BITS];
           row_next[ROW_NEXT_LEN_LSB +: LEN_BITS] = LEN_BITS'(MIN_SEGMENT);
-        end else if (cfg_op == 2'(CFG_FREE_LIST)) begin
-          row_next[ROW_UNA_LSB +: 32] = row_nxt;
-          if (free_walk) begin
-            row_next[ROW_WALK_BIT] = 1'b1;
-          end
+        end else if (free_walk) begin
+          row_next[ROW_WALK_BIT] = 1'b1;
         end
       end
     endcase
@@ -484,6 +482,7 @@ module pds_tcp_state
       mid_row <= SWEPT_ROW;
       mid_accept <= 1'b0;
       mid_una <= 1'b0;
+      mid_free <= 1'b0;
       mid_loss <= 1'b0;
       mid_slow <= 1'b0;
       mid_acked <= '0;
@@ -502,6 +501,7 @@ module pds_tcp_state
       mid_row <= row_next;
       mid_accept <= accept;
       mid_una <= front_kind == KIND_ACK ? accept : (front_kind == KIND_CFG && free_list);
+      mid_free <= front_kind == KIND_CFG && free_list;
       mid_loss <= ack_word[ACK_LOSS_BIT];
       mid_slow <= slow;
       mid_acked <= acked[WINDOW_BITS-1:0];
@@ -516,6 +516,9 @@ module pds_tcp_state
       mid_commit <= front_kind == KIND_LHEAD && close;
       mid_final <= lhead_final;
       mid_slot <= lhead_slot;
+    end else if (mid_valid && !mid_phase4 && mid_free) begin
+      // The list free moves snd_una here, off the read data stage.
+      mid_row[ROW_UNA_LSB +: 32] <= mid_row[ROW_NXT_LSB +: 32];
     end else if (mid_valid && !mid_phase4 && mid_kind == KIND_ACK && mid_accept) begin
       if (mid_loss) begin
         mid_row[ROW_SSTHRESH_LSB +: WINDOW_BITS] <= threshold;
