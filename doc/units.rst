@@ -50,17 +50,22 @@ between them as ordinary registers; a request crosses as a toggle and its
 completion comes back the same way.
 
 * ``cfg_*`` (to ``pds_tcp_state``): stream with ``cfg_op``
-  (``CFG_READ_ROW``, ``CFG_INIT_ROW``, ``CFG_SESSION_PARAMS``),
-  ``cfg_session`` and ``cfg_wdata``. ``cfg_done`` is an event when the
+  (``CFG_READ_ROW``, ``CFG_INIT_ROW``, ``CFG_SESSION_PARAMS``,
+  ``CFG_FREE_LIST``), ``cfg_session`` and ``cfg_wdata``. ``cfg_done`` is an event when the
   command has been written back (or read), with ``cfg_rdata`` the row for a
   read.
 * ``set_*`` (to ``pds_sched``, which holds session state macro B): stream
-  with ``set_write``, ``set_session`` and ``set_wdata`` (the settings word).
-  ``set_done`` is an event, with ``set_rdata`` for a read.
+  with ``set_write``, ``set_disable``, ``set_session`` and ``set_wdata``
+  (the settings word). ``set_done`` is an event, with ``set_rdata`` for a
+  read. A disable clears the enable bit of the stored word and keeps the
+  other fields.
 * A settings write sends, in this order: the ``set_*`` write, then a
   ``cfg_*`` ``CFG_SESSION_PARAMS`` command with the MSS, then an
   ``en_*`` event to ``pds_elig`` with the enable bit. The command is
   finished when all three are done.
+* An abort (command 5) is run by the abort sequencer of the core side, as
+  described under Per-session abort below. An abort of a session number at
+  or above ``NUM_SESSIONS`` finishes in the cycle after it starts.
 * ``ev_*`` are one-cycle events in ``clk``. Counters saturate or wrap as
   the interface note says.
 
@@ -77,7 +82,10 @@ Task intake (``pds_task_in``)
   lookup (``rtx_task_*``). Each returns the 128-bit task word.
 * Takes task releases from ``pds_rtx_store`` (``release_*`` stream, in
   release order), reads the slot for its ITT, pulses ``task_done`` and
-  sends ``free_valid`` to ``pds_elig`` in the same cycle.
+  sends ``free_valid`` to ``pds_elig`` in the same cycle. A release of the
+  session under abort sends ``free_valid`` without ``task_done``.
+  ``release_busy`` is high while a taken release has not yet reached
+  ``free_valid``.
 
 Occupancy and eligibility (``pds_elig``)
 ----------------------------------------
@@ -148,6 +156,11 @@ Segmenter (``pds_segmenter``)
   two cycles after it takes the command.
 * The turn end (``end_*``) carries the progress word. A session whose
   pending count reaches zero ends with deficit zero.
+* A turn of the session under abort ends as soon as no send is offered or
+  outstanding. The check trails the session by a cycle, so a turn taken
+  as the abort starts can send one more segment. The standby state goes
+  back to idle whenever ``turn_valid`` is low, which is how a withdrawn
+  turn is dropped.
 
 TCP state engine (``pds_tcp_state``)
 ------------------------------------
@@ -188,9 +201,20 @@ TCP state engine (``pds_tcp_state``)
   - ``lhead_empty`` = 0: head = X. If ``snd_una`` differs from
     ``lhead_una`` the walk resumes from X, otherwise the walk bit is
     cleared.
+  - ``lhead_more`` = 1 (the pass limit was reached, ``lhead_empty`` = 0):
+    head = X, the walk bit stays set and the walk resumes from X with the
+    newest ``snd_una``. It goes to the back of the walk queue.
 * Configuration: reads, row writes and session parameters (MSS, and next
   length = ``MIN_SEGMENT``, which is a lower limit whatever the new
   settings); the window bit is computed again.
+* List free (``CFG_FREE_LIST``, from the abort): ``snd_una`` = ``snd_nxt``
+  and ``una_*`` is sent, as for an accepted ack but without congestion
+  control. If the list is not empty and no walk is active it sets the walk
+  bit and sends ``walk_*``; a walk already queued or running resumes at its
+  list head with the new ``snd_una``. The command enters only while
+  ``walk_room`` is high. ``cfg_rdata`` is the new row.
+* An ack taken at the port while its session is under abort is dropped and
+  counted as stale, like one of a session that is not kept.
 * Acks go first, but a waiting send or list-head command is taken in at
   least one of every four command slots, so back-to-back acks cannot starve
   segments or walks.
@@ -219,13 +243,18 @@ Retransmit store (``pds_rtx_store``)
   fully acknowledged descriptor that has a link, sending a task release for
   each whose final bit is set, and ends with ``lhead_*`` as the TCP state
   engine expects. ``commit_*`` frees a kept descriptor.
+* A walk frees at most eight descriptors in one pass. After the eighth it
+  ends with ``lhead_more``, and the TCP state engine queues it again behind
+  the walks already waiting. Each session still has at most one walk
+  queued or running, so the queue cannot overflow.
 * Task releases go out in order (``release_*``). A release waits while an
   accepted retransmit of the same session and slot is still reading.
 * Retransmit requests: reads the descriptor, checks that it has been
   written by a grant since it was allocated and holds the sequence number, reads its task slot (``rtx_task_*``), and
   emits a segment record (``rrec_*``) with the retransmit bit and the tag
   of one of four outstanding-retransmit entries. ``rtx_done_*`` from the
-  framer frees the entry.
+  framer frees the entry. A request whose descriptor belongs to the session
+  under abort is dropped and counted.
 
 DMA requests (``pds_dma_req``)
 ------------------------------
@@ -259,3 +288,140 @@ Framer (``pds_framer``)
   beat is folded by its byte count (4, 8, 12 or 16).
 * After the last beat of a retransmitted segment it sends ``rtx_done_*``
   with the record's tag, and after every segment ``ev_segment``.
+
+Per-session abort
+-----------------
+
+The abort sequencer sits in the core side of ``pds_axi_ctl``, next to the
+other multi-step commands. From the start of command 5 until its last step
+it holds ``abort_active`` high and drives ``abort_session`` from
+``SESSION``, which cannot change while the command is busy. Every unit that
+must treat the session differently compares its own registers with
+``abort_session``. No unit searches all sessions for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``abort_active``, ``abort_session``
+     - ``pds_axi_ctl`` to ``pds_task_in``, ``pds_sched``,
+       ``pds_segmenter``, ``pds_tcp_state``, ``pds_rtx_store``,
+       ``pds_dma_req``, ``pds_framer``
+     - the session under abort (``pds_dma_req`` and ``pds_framer`` take
+       only the session)
+   * - ``set_disable``
+     - ``pds_axi_ctl`` to ``pds_sched``
+     - with ``set_valid``: clear the enable bit of the settings word
+   * - ``abort_hold``
+     - ``pds_sched`` to ``pds_axi_ctl``
+     - ``hold_a`` or ``hold_b`` is the session
+   * - ``progress_zero_valid``, ``progress_zero_done``
+     - ``pds_axi_ctl`` and ``pds_sched``
+     - write the session's progress word to zero, and its completion
+   * - ``abort_record``
+     - ``pds_segmenter`` to ``pds_axi_ctl``
+     - a granted record of the session waits for the DMA request queue
+   * - ``abort_queued``
+     - ``pds_dma_req`` to ``pds_axi_ctl``
+     - a queue entry holds a record of the session
+   * - ``abort_framed``
+     - ``pds_framer`` to ``pds_axi_ctl``
+     - the record register, the first beat in the skid register, or the
+       segment on ``tx`` belongs to the session
+   * - ``abort_rtx_wait``
+     - ``pds_rtx_store`` to ``pds_axi_ctl``
+     - an outstanding-retransmit entry belongs to the session
+   * - ``abort_release_wait``, ``release_busy``
+     - ``pds_rtx_store``, ``pds_task_in`` to ``pds_axi_ctl``
+     - a release of the session is queued, or any release is between its
+       slot read and ``free_valid``
+   * - ``commit_valid``, ``commit_session``
+     - ``pds_tcp_state`` to ``pds_axi_ctl``
+     - the commit that closes a list
+   * - ``abort_lookup``, ``abort_held_valid``, ``abort_held``
+     - ``pds_axi_ctl`` and ``pds_task_in``
+     - read the session's held count through the intake lookup
+   * - ``free_drop_req``, ``free_drop``
+     - ``pds_axi_ctl`` and ``pds_task_in``
+     - a ``free_valid`` for the session without a slot read, taken in a
+       cycle without a release
+   * - ``cut_drop_req``, ``cut_drop``
+     - ``pds_axi_ctl`` and ``pds_segmenter``
+     - a ``cut_valid`` for the session, taken in a cycle without a grant
+
+The sequencer goes through these steps. Each waits only on flags of the
+session, so the other sessions keep running throughout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Action
+     - Waits for
+   * - disable
+     - ``en_*`` with the enable bit clear; ``set_*`` disable
+     - ``set_done``
+   * - turn
+     - ``pds_sched`` drops a pick of the session and withdraws its
+       prefetched turn unless the segmenter takes it in that cycle; the
+       segmenter ends a running turn of it
+     - ``abort_hold`` low, so the last write-back of its progress word
+       is done
+   * - progress
+     - ``progress_zero_valid``; macro A is written in a cycle without
+       ``end_valid``
+     - ``progress_zero_done``
+   * - drain
+     - none; no record of the session can be made any more
+     - ``abort_record``, ``abort_queued``, ``abort_framed`` and
+       ``abort_rtx_wait`` all low (taken through a register)
+   * - free
+     - ``cfg_*`` ``CFG_FREE_LIST``
+     - ``cfg_done``; if the new row has a list, on to close
+   * - close
+     - none; the walker frees the list in passes
+     - ``commit_valid`` for the session
+   * - release
+     - none
+     - ``abort_release_wait`` and ``release_busy`` low
+   * - lookup
+     - ``abort_lookup``: ``task_ready`` low, then the session goes into
+       the intake port register
+     - ``abort_held_valid`` with the held count h
+   * - drop
+     - h ``free_drop`` and h ``cut_drop`` events
+     - both counts at zero; ``abort_active`` falls
+   * - done
+     - ``COMMAND_STATUS`` clears
+     -
+
+The drop step relies on the pending count equalling the held count by
+then. Every task whose last segment was cut has its final descriptor on
+the list, the list has been freed, and every release has been applied, so
+only tasks with data left still hold a slot. The assertions on ``free_valid``
+and ``cut_valid`` in ``pds_elig`` check this.
+
+Tasks of the session are dropped at the intake lookup while
+``abort_active`` is high, and a task already past the lookup when the
+abort starts is counted in the held count and let go in the drop step.
+Releases taken while ``abort_active`` is high give no ``task_done``.
+A core reset clears the sequencer with everything else. A control reset
+leaves it running, since it is on ``clk`` and ``core_rst``.
+
+The waits have these bounds, from the design. They are estimates and are
+not measured by a committed run.
+
+* Drain: the records ahead of the session's last read, at most the
+  segmenter's record, eight queue entries, the framer's record and the
+  segment on ``tx``. With the host at 16 bytes a cycle and ``tx_ready``
+  high, that is about 11 x MSS / 16 cycles (6,200 cycles at an MSS of
+  8,960). An idle session drains in one cycle.
+* Free: a pass frees eight descriptors at two cycles each and is queued
+  again through the list head, about 24 cycles uncontended, so 512
+  descriptors take about 1,500 cycles in 64 passes.
+* Acknowledgment stall: an ack waits for ``walk_room``, which a pass gives
+  back when it ends, so an ack of another session waits for one pass of
+  the aborted list at most, about 20 cycles.
+
