@@ -407,7 +407,10 @@ Tasks of the session are dropped at the intake lookup while
 ``abort_active`` is high, and a task already past the lookup when the
 abort starts is counted in the held count and let go in the drop step.
 Releases taken while ``abort_active`` is high give no ``task_done``.
-A core reset clears the sequencer with everything else. A control reset
+The sequencer works from its own copy of ``SESSION`` taken when the command
+starts, so ``SESSION`` and ``DATA`` writes are applied while an abort runs,
+where the other commands hold them until they finish. A core reset clears
+the sequencer with everything else. A control reset
 leaves it running, since it is on ``clk`` and ``core_rst``.
 
 The waits have these bounds, from the design. They are estimates and are

@@ -145,6 +145,7 @@ module pds_axi_ctl
   logic                   write_ack_q;
   logic [1:0]             write_resp_q;
   logic [7:0]             session_q;
+  logic [7:0]             command_session_q;    // SESSION when the command started
   logic                   busy_q;
   logic                   command_settings_q;   // settings, not the TCP row
   logic                   command_write_q;
@@ -334,8 +335,10 @@ module pds_axi_ctl
     end
   end
 
-  // Session and data writes wait while a command uses them
-  assign write_held    = busy_q & (write_to_session | write_to_data);
+  // Session and data writes wait while a command uses them. An abort can last
+  // as long as tx_ready is held low, and it works from its own copy of the
+  // session, so they are applied at once then.
+  assign write_held    = busy_q & ~command_abort_q & (write_to_session | write_to_data);
   assign write_apply   = write_req_q & ~write_ack_q & core_ready & ~write_held;
   assign command_start = write_apply & write_to_command & ~busy_q & command_known;
   assign sticky_clear  = write_data_q[3:1] & {3{write_apply & write_to_status & write_strobe_q[0]}};
@@ -356,6 +359,7 @@ module pds_axi_ctl
       write_ack_q        <= 1'b0;
       write_resp_q       <= RESP_OKAY;
       session_q          <= '0;
+      command_session_q  <= '0;
       sticky_q           <= '0;
       busy_q             <= 1'b0;
       command_settings_q <= 1'b0;
@@ -379,6 +383,7 @@ module pds_axi_ctl
       sticky_q <= event_q[2:0] | (sticky_q & ~sticky_clear);
 
       if (command_start) begin
+        command_session_q  <= session_q;
         command_settings_q <= command_settings;
         command_write_q    <= command_write;
         command_abort_q    <= command_abort;
@@ -398,7 +403,7 @@ module pds_axi_ctl
   // of its retransmits holds a table entry. No new one can start once its
   // turns have ended, so the flag only falls and is taken a cycle late.
   assign drain_done  = abort_state == ABORT_DRAIN & ~reads_q;
-  assign list_closed = commit_valid & (commit_session == session_q);
+  assign list_closed = commit_valid & (commit_session == command_session_q);
 
   always_ff @(posedge clk) begin
     if (core_rst) reads_q <= 1'b0;
@@ -470,7 +475,7 @@ module pds_axi_ctl
   end
 
   assign abort_active        = abort_active_q;
-  assign abort_session       = session_q;
+  assign abort_session       = command_session_q;
   assign progress_zero_valid = zero_request_q;
   assign abort_lookup        = abort_state == ABORT_LOOKUP;
   assign free_drop_req       = abort_state == ABORT_DROP && free_left_q != 3'd0;
@@ -551,7 +556,7 @@ module pds_axi_ctl
                      : command_settings_q ? 2'(CFG_SESSION_PARAMS)
                      : command_write_q    ? 2'(CFG_INIT_ROW)
                      :                      2'(CFG_READ_ROW);
-  assign cfg_session = session_q;
+  assign cfg_session = command_session_q;
 
   always_comb begin
     cfg_wdata = data_bits;
@@ -564,11 +569,11 @@ module pds_axi_ctl
   assign set_valid   = set_valid_q;
   assign set_write   = command_write_q;
   assign set_disable = command_abort_q;
-  assign set_session = session_q;
+  assign set_session = command_session_q;
   assign set_wdata   = 64'(data_bits[SET_ENABLE_BIT:0]);
 
   assign en_valid   = en_valid_q;
-  assign en_session = session_q;
+  assign en_session = command_session_q;
   assign en_bit     = data_bits[SET_ENABLE_BIT] & ~command_abort_q;
 
 endmodule
