@@ -88,6 +88,7 @@ module choiseul_pds
   logic                 set_valid;
   logic                 set_ready;
   logic                 set_write;
+  logic                 set_disable;
   logic [7:0]           set_session;
   logic [63:0]          set_wdata;
   logic                 set_done;
@@ -95,6 +96,26 @@ module choiseul_pds
   logic                 en_valid;
   logic [7:0]           en_session;
   logic                 en_bit;
+
+  // ABORT
+  logic                 abort_active;
+  logic [7:0]           abort_session;
+  logic                 abort_hold;
+  logic                 progress_zero_valid;
+  logic                 progress_zero_done;
+  logic                 abort_record;
+  logic                 abort_queued;
+  logic                 abort_framed;
+  logic                 abort_rtx_wait;
+  logic                 abort_release_wait;
+  logic                 release_busy;
+  logic                 abort_lookup;
+  logic                 abort_held_valid;
+  logic [2:0]           abort_held;
+  logic                 free_drop_req;
+  logic                 free_drop;
+  logic                 cut_drop_req;
+  logic                 cut_drop;
 
   // EVENT COUNTERS
   logic ev_task_drop;
@@ -201,6 +222,7 @@ module choiseul_pds
   logic [31:0]          lhead_una;
   logic                 lhead_final;
   logic [1:0]           lhead_slot;
+  logic                 lhead_more;
   logic                 commit_valid;
   logic [DESC_BITS-1:0] commit_desc;
   logic [7:0]           commit_session;
@@ -240,52 +262,75 @@ module choiseul_pds
     .core_ready       (core_ready)
   );
 
-  pds_axi_ctl u_axi_ctl (
-    .clk          (clk),
-    .clk_ctl      (clk_ctl),
-    .core_rst     (core_rst),
-    .ctl_rst      (ctl_rst),
-    .core_ready   (core_ready),
-    .scan_en      (scan_en),
-    .axi_awvalid  (axi_awvalid),
-    .axi_awready  (axi_awready),
-    .axi_awaddr   (axi_awaddr),
-    .axi_wvalid   (axi_wvalid),
-    .axi_wready   (axi_wready),
-    .axi_wdata    (axi_wdata),
-    .axi_wstrb    (axi_wstrb),
-    .axi_bvalid   (axi_bvalid),
-    .axi_bready   (axi_bready),
-    .axi_bresp    (axi_bresp),
-    .axi_arvalid  (axi_arvalid),
-    .axi_arready  (axi_arready),
-    .axi_araddr   (axi_araddr),
-    .axi_rvalid   (axi_rvalid),
-    .axi_rready   (axi_rready),
-    .axi_rdata    (axi_rdata),
-    .axi_rresp    (axi_rresp),
-    .cfg_valid    (cfg_valid),
-    .cfg_ready    (cfg_ready),
-    .cfg_op       (cfg_op),
-    .cfg_session  (cfg_session),
-    .cfg_wdata    (cfg_wdata),
-    .cfg_done     (cfg_done),
-    .cfg_rdata    (cfg_rdata),
-    .set_valid    (set_valid),
-    .set_ready    (set_ready),
-    .set_write    (set_write),
-    .set_session  (set_session),
-    .set_wdata    (set_wdata),
-    .set_done     (set_done),
-    .set_rdata    (set_rdata),
-    .en_valid     (en_valid),
-    .en_session   (en_session),
-    .en_bit       (en_bit),
-    .ev_task_drop (ev_task_drop),
-    .ev_task_done (ev_task_done),
-    .ev_ack_stale (ev_ack_stale),
-    .ev_rtx_drop  (ev_rtx_drop),
-    .ev_segment   (ev_segment)
+  pds_axi_ctl #(
+    .NUM_SESSIONS (NUM_SESSIONS)
+  ) u_axi_ctl (
+    .clk                 (clk),
+    .clk_ctl             (clk_ctl),
+    .core_rst            (core_rst),
+    .ctl_rst             (ctl_rst),
+    .core_ready          (core_ready),
+    .scan_en             (scan_en),
+    .axi_awvalid         (axi_awvalid),
+    .axi_awready         (axi_awready),
+    .axi_awaddr          (axi_awaddr),
+    .axi_wvalid          (axi_wvalid),
+    .axi_wready          (axi_wready),
+    .axi_wdata           (axi_wdata),
+    .axi_wstrb           (axi_wstrb),
+    .axi_bvalid          (axi_bvalid),
+    .axi_bready          (axi_bready),
+    .axi_bresp           (axi_bresp),
+    .axi_arvalid         (axi_arvalid),
+    .axi_arready         (axi_arready),
+    .axi_araddr          (axi_araddr),
+    .axi_rvalid          (axi_rvalid),
+    .axi_rready          (axi_rready),
+    .axi_rdata           (axi_rdata),
+    .axi_rresp           (axi_rresp),
+    .cfg_valid           (cfg_valid),
+    .cfg_ready           (cfg_ready),
+    .cfg_op              (cfg_op),
+    .cfg_session         (cfg_session),
+    .cfg_wdata           (cfg_wdata),
+    .cfg_done            (cfg_done),
+    .cfg_rdata           (cfg_rdata),
+    .set_valid           (set_valid),
+    .set_ready           (set_ready),
+    .set_write           (set_write),
+    .set_disable         (set_disable),
+    .set_session         (set_session),
+    .set_wdata           (set_wdata),
+    .set_done            (set_done),
+    .set_rdata           (set_rdata),
+    .en_valid            (en_valid),
+    .en_session          (en_session),
+    .en_bit              (en_bit),
+    .abort_active        (abort_active),
+    .abort_session       (abort_session),
+    .abort_hold          (abort_hold),
+    .progress_zero_valid (progress_zero_valid),
+    .progress_zero_done  (progress_zero_done),
+    .abort_record        (abort_record),
+    .abort_queued        (abort_queued),
+    .abort_framed        (abort_framed),
+    .abort_rtx_wait      (abort_rtx_wait),
+    .abort_release_wait  (abort_release_wait),
+    .release_busy        (release_busy),
+    .commit_valid        (commit_valid),
+    .commit_session      (commit_session),
+    .abort_lookup        (abort_lookup),
+    .abort_held_valid    (abort_held_valid),
+    .abort_held          (abort_held),
+    .free_drop_req       (free_drop_req),
+    .free_drop           (free_drop),
+    .cut_drop_req        (cut_drop_req),
+    .cut_drop            (cut_drop),
+    .ev_task_drop        (ev_task_drop),
+    .ev_task_done        (ev_task_done),
+    .ev_ack_stale        (ev_ack_stale),
+    .ev_rtx_drop         (ev_rtx_drop),
+    .ev_segment          (ev_segment)
   );
 
   pds_task_in #(
@@ -311,6 +356,14 @@ module choiseul_pds
     .release_slot     (release_slot),
     .free_valid       (free_valid),
     .free_session     (free_session),
+    .release_busy     (release_busy),
+    .abort_active     (abort_active),
+    .abort_session    (abort_session),
+    .abort_lookup     (abort_lookup),
+    .abort_held_valid (abort_held_valid),
+    .abort_held       (abort_held),
+    .free_drop_req    (free_drop_req),
+    .free_drop        (free_drop),
     .seg_task_req     (seg_task_req),
     .seg_task_session (seg_task_session),
     .seg_task_slot    (seg_task_slot),
@@ -362,38 +415,44 @@ module choiseul_pds
   pds_sched #(
     .NUM_SESSIONS (NUM_SESSIONS)
   ) u_sched (
-    .clk              (clk),
-    .core_rst         (core_rst),
-    .scan_en          (scan_en),
-    .intake_valid     (intake_valid),
-    .intake_session   (intake_session),
-    .sweep_done       (sched_sweep_done),
-    .pick_req         (pick_req),
-    .pick_valid       (pick_valid),
-    .pick_session     (pick_session),
-    .pick_slot        (pick_slot),
-    .pick_pend        (pick_pend),
-    .hold_a_valid     (hold_a_valid),
-    .hold_a_session   (hold_a_session),
-    .hold_b_valid     (hold_b_valid),
-    .hold_b_session   (hold_b_session),
-    .set_valid        (set_valid),
-    .set_ready        (set_ready),
-    .set_write        (set_write),
-    .set_session      (set_session),
-    .set_wdata        (set_wdata),
-    .set_done         (set_done),
-    .set_rdata        (set_rdata),
-    .turn_valid       (turn_valid),
-    .turn_ready       (turn_ready),
-    .turn_session     (turn_session),
-    .turn_slot        (turn_slot),
-    .turn_pend        (turn_pend),
-    .turn_progress    (turn_progress),
-    .turn_settings    (turn_settings),
-    .end_valid        (end_valid),
-    .end_session      (end_session),
-    .end_progress     (end_progress)
+    .clk                 (clk),
+    .core_rst            (core_rst),
+    .scan_en             (scan_en),
+    .intake_valid        (intake_valid),
+    .intake_session      (intake_session),
+    .sweep_done          (sched_sweep_done),
+    .abort_active        (abort_active),
+    .abort_session       (abort_session),
+    .abort_hold          (abort_hold),
+    .progress_zero_valid (progress_zero_valid),
+    .progress_zero_done  (progress_zero_done),
+    .pick_req            (pick_req),
+    .pick_valid          (pick_valid),
+    .pick_session        (pick_session),
+    .pick_slot           (pick_slot),
+    .pick_pend           (pick_pend),
+    .hold_a_valid        (hold_a_valid),
+    .hold_a_session      (hold_a_session),
+    .hold_b_valid        (hold_b_valid),
+    .hold_b_session      (hold_b_session),
+    .set_valid           (set_valid),
+    .set_ready           (set_ready),
+    .set_write           (set_write),
+    .set_disable         (set_disable),
+    .set_session         (set_session),
+    .set_wdata           (set_wdata),
+    .set_done            (set_done),
+    .set_rdata           (set_rdata),
+    .turn_valid          (turn_valid),
+    .turn_ready          (turn_ready),
+    .turn_session        (turn_session),
+    .turn_slot           (turn_slot),
+    .turn_pend           (turn_pend),
+    .turn_progress       (turn_progress),
+    .turn_settings       (turn_settings),
+    .end_valid           (end_valid),
+    .end_session         (end_session),
+    .end_progress        (end_progress)
   );
 
   pds_segmenter u_segmenter (
@@ -402,6 +461,8 @@ module choiseul_pds
     .scan_en          (scan_en),
     .intake_valid     (intake_valid),
     .intake_session   (intake_session),
+    .abort_active     (abort_active),
+    .abort_session    (abort_session),
     .turn_valid       (turn_valid),
     .turn_ready       (turn_ready),
     .turn_session     (turn_session),
@@ -420,6 +481,8 @@ module choiseul_pds
     .seg_task_data    (seg_task_data),
     .cut_valid        (cut_valid),
     .cut_session      (cut_session),
+    .cut_drop_req     (cut_drop_req),
+    .cut_drop         (cut_drop),
     .alloc_valid      (alloc_valid),
     .alloc_desc       (alloc_desc),
     .alloc_take       (alloc_take),
@@ -442,7 +505,8 @@ module choiseul_pds
     .dwr_word         (dwr_word),
     .nrec_valid       (nrec_valid),
     .nrec_ready       (nrec_ready),
-    .nrec_data        (nrec_data)
+    .nrec_data        (nrec_data),
+    .abort_record     (abort_record)
   );
 
   pds_tcp_state #(
@@ -497,91 +561,101 @@ module choiseul_pds
     .lhead_una      (lhead_una),
     .lhead_final    (lhead_final),
     .lhead_slot     (lhead_slot),
+    .lhead_more     (lhead_more),
     .commit_valid   (commit_valid),
     .commit_desc    (commit_desc),
     .commit_session (commit_session),
     .commit_slot    (commit_slot),
     .commit_final   (commit_final),
+    .abort_active   (abort_active),
+    .abort_session  (abort_session),
     .ev_ack_stale   (ev_ack_stale)
   );
 
   pds_rtx_store u_rtx_store (
-    .clk              (clk),
-    .core_rst         (core_rst),
-    .core_ready       (core_ready),
-    .scan_en          (scan_en),
-    .rtx_valid        (rtx_valid),
-    .rtx_data         (rtx_data),
-    .rtx_ready        (rtx_ready),
-    .alloc_valid      (alloc_valid),
-    .alloc_desc       (alloc_desc),
-    .alloc_take       (alloc_take),
-    .dealloc_valid    (dealloc_valid),
-    .dealloc_desc     (dealloc_desc),
-    .dwr_valid        (dwr_valid),
-    .dwr_ready        (dwr_ready),
-    .dwr_desc         (dwr_desc),
-    .dwr_word         (dwr_word),
-    .link_valid       (link_valid),
-    .link_from        (link_from),
-    .link_to          (link_to),
-    .link_room        (link_room),
-    .walk_valid       (walk_valid),
-    .walk_session     (walk_session),
-    .walk_head        (walk_head),
-    .walk_una         (walk_una),
-    .walk_room        (walk_room),
-    .una_valid        (una_valid),
-    .una_session      (una_session),
-    .una_value        (una_value),
-    .lhead_valid      (lhead_valid),
-    .lhead_ready      (lhead_ready),
-    .lhead_session    (lhead_session),
-    .lhead_empty      (lhead_empty),
-    .lhead_desc       (lhead_desc),
-    .lhead_una        (lhead_una),
-    .lhead_final      (lhead_final),
-    .lhead_slot       (lhead_slot),
-    .commit_valid     (commit_valid),
-    .commit_desc      (commit_desc),
-    .commit_session   (commit_session),
-    .commit_slot      (commit_slot),
-    .commit_final     (commit_final),
-    .release_valid    (release_valid),
-    .release_ready    (release_ready),
-    .release_session  (release_session),
-    .release_slot     (release_slot),
-    .rtx_task_req     (rtx_task_req),
-    .rtx_task_session (rtx_task_session),
-    .rtx_task_slot    (rtx_task_slot),
-    .rtx_task_ack     (rtx_task_ack),
-    .rtx_task_valid   (rtx_task_valid),
-    .rtx_task_data    (rtx_task_data),
-    .rrec_valid       (rrec_valid),
-    .rrec_ready       (rrec_ready),
-    .rrec_data        (rrec_data),
-    .rtx_done_valid   (rtx_done_valid),
-    .rtx_done_tag     (rtx_done_tag),
-    .ev_rtx_drop      (ev_rtx_drop)
+    .clk                (clk),
+    .core_rst           (core_rst),
+    .core_ready         (core_ready),
+    .scan_en            (scan_en),
+    .rtx_valid          (rtx_valid),
+    .rtx_data           (rtx_data),
+    .rtx_ready          (rtx_ready),
+    .alloc_valid        (alloc_valid),
+    .alloc_desc         (alloc_desc),
+    .alloc_take         (alloc_take),
+    .dealloc_valid      (dealloc_valid),
+    .dealloc_desc       (dealloc_desc),
+    .dwr_valid          (dwr_valid),
+    .dwr_ready          (dwr_ready),
+    .dwr_desc           (dwr_desc),
+    .dwr_word           (dwr_word),
+    .link_valid         (link_valid),
+    .link_from          (link_from),
+    .link_to            (link_to),
+    .link_room          (link_room),
+    .walk_valid         (walk_valid),
+    .walk_session       (walk_session),
+    .walk_head          (walk_head),
+    .walk_una           (walk_una),
+    .walk_room          (walk_room),
+    .una_valid          (una_valid),
+    .una_session        (una_session),
+    .una_value          (una_value),
+    .lhead_valid        (lhead_valid),
+    .lhead_ready        (lhead_ready),
+    .lhead_session      (lhead_session),
+    .lhead_empty        (lhead_empty),
+    .lhead_desc         (lhead_desc),
+    .lhead_una          (lhead_una),
+    .lhead_final        (lhead_final),
+    .lhead_slot         (lhead_slot),
+    .lhead_more         (lhead_more),
+    .commit_valid       (commit_valid),
+    .commit_desc        (commit_desc),
+    .commit_session     (commit_session),
+    .commit_slot        (commit_slot),
+    .commit_final       (commit_final),
+    .release_valid      (release_valid),
+    .release_ready      (release_ready),
+    .release_session    (release_session),
+    .release_slot       (release_slot),
+    .rtx_task_req       (rtx_task_req),
+    .rtx_task_session   (rtx_task_session),
+    .rtx_task_slot      (rtx_task_slot),
+    .rtx_task_ack       (rtx_task_ack),
+    .rtx_task_valid     (rtx_task_valid),
+    .rtx_task_data      (rtx_task_data),
+    .rrec_valid         (rrec_valid),
+    .rrec_ready         (rrec_ready),
+    .rrec_data          (rrec_data),
+    .rtx_done_valid     (rtx_done_valid),
+    .rtx_done_tag       (rtx_done_tag),
+    .abort_active       (abort_active),
+    .abort_session      (abort_session),
+    .abort_rtx_wait     (abort_rtx_wait),
+    .abort_release_wait (abort_release_wait),
+    .ev_rtx_drop        (ev_rtx_drop)
   );
 
   pds_dma_req u_dma_req (
-    .clk          (clk),
-    .core_rst     (core_rst),
-    .core_ready   (core_ready),
-    .scan_en      (scan_en),
-    .nrec_valid   (nrec_valid),
-    .nrec_ready   (nrec_ready),
-    .nrec_data    (nrec_data),
-    .rrec_valid   (rrec_valid),
-    .rrec_ready   (rrec_ready),
-    .rrec_data    (rrec_data),
-    .dmareq_valid (dmareq_valid),
-    .dmareq_data  (dmareq_data),
-    .dmareq_ready (dmareq_ready),
-    .frec_valid   (frec_valid),
-    .frec_ready   (frec_ready),
-    .frec_data    (frec_data)
+    .clk           (clk),
+    .core_rst      (core_rst),
+    .core_ready    (core_ready),
+    .scan_en       (scan_en),
+    .nrec_valid    (nrec_valid),
+    .nrec_ready    (nrec_ready),
+    .nrec_data     (nrec_data),
+    .rrec_valid    (rrec_valid),
+    .rrec_ready    (rrec_ready),
+    .rrec_data     (rrec_data),
+    .dmareq_valid  (dmareq_valid),
+    .dmareq_data   (dmareq_data),
+    .dmareq_ready  (dmareq_ready),
+    .frec_valid    (frec_valid),
+    .frec_ready    (frec_ready),
+    .frec_data     (frec_data),
+    .abort_session (abort_session),
+    .abort_queued  (abort_queued)
   );
 
   pds_staging u_staging (
@@ -617,7 +691,9 @@ module choiseul_pds
     .tx_ready       (tx_ready),
     .rtx_done_valid (rtx_done_valid),
     .rtx_done_tag   (rtx_done_tag),
-    .ev_segment     (ev_segment)
+    .ev_segment     (ev_segment),
+    .abort_session  (abort_session),
+    .abort_framed   (abort_framed)
   );
 
 endmodule

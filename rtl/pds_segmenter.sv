@@ -7,6 +7,8 @@ module pds_segmenter
   input  logic                 scan_en,
   input  logic                 intake_valid,
   input  logic [7:0]           intake_session,
+  input  logic                 abort_active,
+  input  logic [7:0]           abort_session,
 
   // TURNS
   input  logic                 turn_valid,
@@ -29,6 +31,8 @@ module pds_segmenter
   input  logic [127:0]         seg_task_data,
   output logic                 cut_valid,
   output logic [7:0]           cut_session,
+  input  logic                 cut_drop_req,
+  output logic                 cut_drop,
 
   // DESCRIPTORS
   input  logic                 alloc_valid,
@@ -57,7 +61,8 @@ module pds_segmenter
   output logic [127:0]         dwr_word,
   output logic                 nrec_valid,
   input  logic                 nrec_ready,
-  output logic [REC_BITS-1:0]  nrec_data
+  output logic [REC_BITS-1:0]  nrec_data,
+  output logic                 abort_record
 );
 
   // SEGMENT SIZE
@@ -152,6 +157,9 @@ module pds_segmenter
     end
   end
 
+  // The scheduler withdraws the offered turn of an aborted session, and the
+  // standby state follows turn_valid back to idle. A read already issued for
+  // it still arrives and is ignored there.
   always_ff @(posedge clk) begin
     if (core_rst) begin
       standby_state <= STANDBY_IDLE;
@@ -161,6 +169,8 @@ module pds_segmenter
       standby_first <= '0;
       standby_second <= '0;
       standby_second_valid <= 1'b0;
+    end else if (!turn_valid) begin
+      standby_state <= STANDBY_IDLE;
     end else begin
       case (standby_state)
         STANDBY_IDLE: begin
@@ -286,7 +296,8 @@ module pds_segmenter
 
   assign settled = run_active & ~outstanding;
   assign covers = deficit >= DEFICIT_BITS'(first_data);
-  assign end_now = end_at_grant | (settled & ((run_pend == 3'd0) | ~run_more | (first_valid & ~covers & turn_valid)));
+  assign end_now = end_at_grant | (settled & ((run_pend == 3'd0) | ~run_more | (first_valid & ~covers & turn_valid)
+                                             | (run_aborted & ~offered)));
   assign renew = settled & ~end_now & first_valid & ~covers;
   assign send_start = ~offered & settled & ~end_now & first_valid & covers & (spacing == 3'd0) & desc_held
                     & (first_last | second_valid)
@@ -295,6 +306,17 @@ module pds_segmenter
   assign send_take = send_valid & send_ready;
   assign grant = res_valid & res_grant;
   assign pop = grant;
+
+  // ABORTED TURN
+  // A turn of an aborted session ends once no send is offered or outstanding.
+  // The flag trails the session by a cycle, so a turn taken as the abort
+  // begins may send one more segment.
+  logic run_aborted;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) run_aborted <= 1'b0;
+    else run_aborted <= abort_active & (run_session == abort_session);
+  end
 
   // EARLY RENEWAL
   // While a send is outstanding the unit already knows whether the deficit
@@ -592,11 +614,16 @@ module pds_segmenter
           desc_next <= alloc_desc;
         end
       end
-      cut_valid <= grant & first_last;
+      cut_valid <= (grant & first_last) | cut_drop;
       if (grant) cut_session <= run_session;
+      else if (cut_drop) cut_session <= abort_session;
       dealloc_valid <= res_valid & ~res_grant;
     end
   end
+
+  // The abort takes the pending count of its session down with cuts of its
+  // own, in cycles without a grant.
+  assign cut_drop = cut_drop_req & ~grant;
 
   assign alloc_take = alloc_valid & ~desc_held;
   assign dealloc_desc = desc_sent;
@@ -668,6 +695,8 @@ module pds_segmenter
       nrec_pending <= grant | (nrec_pending & ~nrec_ready);
     end
   end
+
+  assign abort_record = nrec_pending & (record_session == abort_session);
 
   assign dwr_valid = dwr_pending;
   assign dwr_desc = record_desc;

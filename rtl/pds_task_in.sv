@@ -28,6 +28,16 @@ module pds_task_in
   input  logic [1:0]   release_slot,
   output logic         free_valid,
   output logic [7:0]   free_session,
+  output logic         release_busy,
+
+  // ABORT
+  input  logic         abort_active,
+  input  logic [7:0]   abort_session,
+  input  logic         abort_lookup,
+  output logic         abort_held_valid,
+  output logic [2:0]   abort_held,
+  input  logic         free_drop_req,
+  output logic         free_drop,
 
   // SLOT READS
   input  logic         seg_task_req,
@@ -61,27 +71,51 @@ module pds_task_in
 
   assign task_take = task_valid & task_ready;
 
+  // The abort reads its session's held count through the lookup. It holds
+  // task_ready low and, once no task is in the lookup or write stage, puts
+  // its session into the port register.
+  logic borrow;
+  logic borrowed;
+
+  assign borrow = abort_lookup & ~task_take & ~lookup_stage & ~write_stage;
+
   pds_icg u_task_gate (
     .clk         (clk),
-    .enable      (task_take | core_rst),
+    .enable      (task_take | borrow | core_rst),
     .test_enable (scan_en),
     .gated_clk   (task_clk)
   );
 
   always_ff @(posedge task_clk) begin
     if (core_rst) task_word <= '0;
+    else if (borrow) task_word[TASK_SESSION_LSB +: 8] <= abort_session;
     else task_word <= task_data;
   end
 
   // LOOKUP AND DROP
-  logic session_bad;
-  logic length_zero;
-  logic accept;
+  logic [7:0] task_session;
+  logic       session_bad;
+  logic       length_zero;
+  logic       accept;
 
-  assign lookup_session = task_word[TASK_SESSION_LSB +: 8];
-  assign session_bad = {1'b0, lookup_session} >= 9'(NUM_SESSIONS);
+  assign task_session = task_word[TASK_SESSION_LSB +: 8];
+  assign lookup_session = task_session;
+  assign session_bad = ({1'b0, task_session} >= 9'(NUM_SESSIONS))
+                     | (abort_active & (task_session == abort_session));
   assign length_zero = task_word[TASK_LENGTH_LSB +: OFFSET_BITS] == '0;
   assign accept = ~session_bad & ~length_zero & ~lookup_held[2];
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      borrowed <= 1'b0;
+      abort_held_valid <= 1'b0;
+      abort_held <= '0;
+    end else begin
+      borrowed <= borrow;
+      abort_held_valid <= borrowed;
+      if (borrowed) abort_held <= lookup_held;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -91,7 +125,7 @@ module pds_task_in
       write_slot <= '0;
       ev_task_drop <= 1'b0;
     end else begin
-      task_ready <= core_ready & ~task_take;
+      task_ready <= core_ready & ~task_take & ~abort_lookup;
       lookup_stage <= task_take;
       write_stage <= lookup_stage & accept;
       write_slot <= lookup_rel + lookup_held[1:0];
@@ -100,7 +134,7 @@ module pds_task_in
   end
 
   assign intake_valid = write_stage;
-  assign intake_session = task_word[TASK_SESSION_LSB +: 8];
+  assign intake_session = task_session;
 
   // MACRO ACCESS
   // The intake write has its macro to itself. One read a cycle goes to the other
@@ -202,22 +236,37 @@ module pds_task_in
   assign rtx_task_data = return_word;
 
   // TASK DONE
+  // A release of a session under abort frees its slot without task_done. The
+  // abort lets go of the slots still held by the same free event, in cycles
+  // without a release.
+  logic release_muted;
+  logic read_muted;
+
+  assign release_muted = abort_active & (release_session == abort_session);
+  assign free_drop = free_drop_req & ~release_read;
+
   always_ff @(posedge clk) begin
     if (core_rst) begin
+      read_muted <= 1'b0;
+      free_valid <= 1'b0;
       task_done_valid <= 1'b0;
       task_done_data <= '0;
     end else begin
-      task_done_valid <= release_read;
+      read_muted <= release_muted;
+      free_valid <= release_read | free_drop;
+      task_done_valid <= release_read & ~read_muted;
       if (release_read) begin
         task_done_data[DONE_SESSION_LSB +: 8] <= return_word[TASK_SESSION_LSB +: 8];
         task_done_data[DONE_SLOT_LSB +: SLOT_BITS] <= return_slot;
         task_done_data[DONE_ITT_LSB +: 32] <= return_word[TASK_ITT_LSB +: 32];
+      end else if (free_drop) begin
+        task_done_data[DONE_SESSION_LSB +: 8] <= abort_session;
       end
     end
   end
 
-  assign free_valid = task_done_valid;
   assign free_session = task_done_data[DONE_SESSION_LSB +: 8];
+  assign release_busy = release_read | free_valid;
   assign ev_task_done = task_done_valid;
 
 endmodule
