@@ -3,7 +3,7 @@
 const
   MSS: 1;
   SLOTS: 2;
-  TASKS: 3;                      -- tasks offered, both sessions together
+  TASKS: 3;                      -- tasks offered in all, an abort counts as one
   TASK_BYTES: 2;                 -- largest task, two segments
   SEQ_MAX: TASKS * TASK_BYTES;
   PEER_WINDOW: 3;
@@ -11,6 +11,8 @@ const
   CWND_MAX: 3 * MSS;
   STORE_DEPTH: 4;
   RETRANSMITS: 1;                -- retransmit requests offered in all
+  ABORTS: 1;                     -- aborts offered in all
+  WALK_PASS: 1;                  -- descriptors a walk frees in one pass
 
   -- Each switch below turns one decided rule back into the rule it
   -- replaced. All are false in the model that must pass.
@@ -18,6 +20,15 @@ const
   RTX_ACCEPTS_ALLOCATED: false;  -- lookup trusts the free bitmap alone
   WRITE_AFTER_LINK: false;       -- descriptor written by its own queue
   RTX_SAME_SESSION: false;       -- expect the requested session back
+
+  -- Each switch below takes out the fix of one finding of the abort's
+  -- review.
+  NAIVE_ABORT_PROGRESS: false;   -- A1 progress word left as it was
+  NAIVE_ABORT_TURN: false;       -- A2 prefetched turn kept
+  NAIVE_ABORT_RELEASE: false;    -- A3 slots released with a release queued
+  NAIVE_ABORT_FREE: false;       -- A4 list freed by the abort, not the walk
+  NAIVE_ABORT_READS: false;      -- A5 reads not yet requested are not waited for
+  NAIVE_WALK_PASS: false;        -- A6 a walk frees its whole list in one pass
 
 -- TYPES
 
@@ -30,6 +41,7 @@ type
   edge_t: 0..SEQ_MAX + PEER_WINDOW;
   len_t: 1..MSS;
   bytes_t: 0..TASK_BYTES;
+  progress_t: 0..TASK_BYTES - 1;
   cwnd_t: 0..CWND_MAX;
   peer_seq_t: 0..1;
 
@@ -64,7 +76,7 @@ type
   slot_rec: record
     held: boolean;
     gen: boolean;
-    bytes_left: bytes_t;
+    length: bytes_t;
   end;
 
   ack_rec: record
@@ -91,6 +103,7 @@ type
 
   list_head_rec: record
     valid: boolean;
+    more: boolean;               -- pass ended, desc is the next to read
     empty: boolean;
     desc: desc_t;
     una: seq_t;
@@ -112,12 +125,35 @@ type
 
   rtx_rec: record
     valid: boolean;
-    desc: desc_t;                -- request
+    desc: desc_t;
     seq: seq_t;
-    session: session_t;          -- request: ghost, session asked for
-    slot: slot_t;                -- read: slot whose data is read
-    gen: boolean;
+    session: session_t;          -- ghost, session asked for
   end;
+
+  turn_rec: record
+    valid: boolean;
+    session: session_t;
+  end;
+
+  -- a host read from the grant of its segment, or the acceptance of its
+  -- retransmit, until its last beat leaves on tx
+  read_rec: record
+    valid: boolean;
+    session: session_t;
+    slot: slot_t;
+    gen: boolean;
+    retransmit: boolean;
+    seq_end: seq_t;
+    connection: boolean;
+    requested: boolean;          -- asked from the host
+  end;
+
+  release_rec: record
+    session: session_t;
+    connection: boolean;
+  end;
+
+  abort_step_t: enum { NO_ABORT, DRAINING, FREEING };
 
 -- STATE
 
@@ -129,19 +165,24 @@ var
   slots: array[session_t] of array[slot_t] of slot_rec;
   pending: array[session_t] of count_t;
   held: array[session_t] of count_t;
+  progress: array[session_t] of progress_t;
   release_slot: array[session_t] of slot_t;
-  release_due: array[session_t] of count_t;
+  release_queue: array[0..TASKS - 1] of release_rec;
+  release_count: 0..TASKS;
   tasks_left: 0..TASKS;
 
+  turn: turn_rec;                -- prefetched turn
   send: send_rec;
 
-  sent_end: array[session_t] of seq_t;
+  read: read_rec;                -- one read due at a time
+  tx_end: array[session_t] of seq_t;
 
   walk_queue: array[0..1] of walk_rec;
   walk_count: 0..2;
   walker_busy: boolean;
   walker_session: session_t;
   walker_desc: desc_t;
+  walker_reads: 0..3;            -- descriptors read in this pass
   list_head: array[session_t] of list_head_rec;
 
   store_queue: array[0..STORE_DEPTH - 1] of store_rec;
@@ -151,7 +192,19 @@ var
 
   rtx_left: 0..RETRANSMITS;
   rtx_request: rtx_rec;
-  rtx_read: rtx_rec;
+
+  aborts_left: 0..ABORTS;
+  abort_step: abort_step_t;
+  abort_session: session_t;
+  connection: array[session_t] of boolean;   -- turns over when an abort completes
+  fresh: array[session_t] of boolean;        -- aborted, no task taken since
+
+-- ABORT STATE
+
+function aborting(s: session_t): boolean;
+begin
+  return abort_step != NO_ABORT & abort_session = s;
+end;
 
 -- ARITHMETIC
 
@@ -223,6 +276,48 @@ begin
   write_count := write_count - 1;
 end;
 
+procedure push_read(s: session_t; k: slot_t; gen: boolean; retransmit: boolean; seq_end: seq_t);
+begin
+  assert !read.valid "second read due";
+  read.valid := true;
+  read.session := s;
+  read.slot := k;
+  read.gen := gen;
+  read.retransmit := retransmit;
+  read.seq_end := seq_end;
+  read.connection := connection[s];
+  read.requested := false;
+end;
+
+function queued_releases(s: session_t): 0..TASKS;
+var n: 0..TASKS;
+begin
+  n := 0;
+  for i := 0 to TASKS - 1 do
+    if i < release_count then
+      if release_queue[i].session = s then n := n + 1; end;
+    end;
+  end;
+  return n;
+end;
+
+procedure push_release(s: session_t);
+begin
+  assert release_count < TASKS "release queue overflow";
+  release_queue[release_count].session := s;
+  release_queue[release_count].connection := connection[s];
+  release_count := release_count + 1;
+end;
+
+procedure pop_release();
+begin
+  for i := 1 to TASKS - 1 do
+    if i < release_count then release_queue[i - 1] := release_queue[i]; end;
+  end;
+  undefine release_queue[release_count - 1];
+  release_count := release_count - 1;
+end;
+
 -- DESCRIPTOR STORE
 
 -- Freed descriptors keep their old fields in the SRAM. The passing model
@@ -243,34 +338,49 @@ begin
   end;
 end;
 
--- Task releases leave in order. A release waits while an accepted
--- retransmit of the same slot is still reading its data.
-procedure release_tasks(s: session_t);
+-- A release waits while an accepted retransmit of its slot is still due.
+function slot_read_due(s: session_t; k: slot_t): boolean;
 begin
-  while release_due[s] > 0
-        & !(rtx_read.valid & rtx_read.session = s & rtx_read.slot = release_slot[s]) do
-    assert slots[s][release_slot[s]].held "release of a free slot";
-    slots[s][release_slot[s]].held := false;
-    undefine slots[s][release_slot[s]].bytes_left;
-    release_slot[s] := (release_slot[s] + 1) % SLOTS;
-    release_due[s] := release_due[s] - 1;
-    held[s] := held[s] - 1;
+  return read.valid & read.retransmit & read.session = s & read.slot = k;
+end;
+
+-- A release of an aborting session frees its slot without task_done.
+procedure release_head();
+var
+  s: session_t;
+  k: slot_t;
+begin
+  s := release_queue[0].session;
+  k := release_slot[s];
+  assert slots[s][k].held "slot released twice";
+  if !aborting(s) then
+    assert release_queue[0].connection = connection[s] "task_done for a session after its abort started";
   end;
+  slots[s][k].held := false;
+  undefine slots[s][k].length;
+  release_slot[s] := (k + 1) % SLOTS;
+  held[s] := held[s] - 1;
+  pop_release();
 end;
 
 procedure free_desc(d: desc_t);
 var s: session_t;
 begin
-  assert desc[d].state = IN_FLIGHT & desc[d].written "free of a descriptor not in flight";
+  assert desc[d].state = IN_FLIGHT & desc[d].written "descriptor freed twice";
   s := desc[d].session;
   if desc[d].last then
-    assert release_due[s] < held[s] "release without a held task";
-    assert (release_slot[s] + release_due[s]) % SLOTS = desc[d].slot "task release out of order";
+    assert queued_releases(s) < held[s] "release without a held task";
+    assert (release_slot[s] + queued_releases(s)) % SLOTS = desc[d].slot "task release out of order";
     assert slots[s][desc[d].slot].held & slots[s][desc[d].slot].gen = desc[d].gen "release of a slot the task no longer holds";
-    release_due[s] := release_due[s] + 1;
+    push_release(s);
+    if release_count = 1 & !slot_read_due(s, release_slot[s]) then release_head(); end;
   end;
   clear_desc(d);
-  release_tasks(s);
+end;
+
+function reads_due(s: session_t; requested_only: boolean): boolean;
+begin
+  return read.valid & read.session = s & (!requested_only | read.requested);
 end;
 
 procedure write_desc(op: store_rec);
@@ -286,7 +396,6 @@ begin
     e.last := op.last;
     e.has_link := false;
     undefine e.link;
-    sent_end[op.session] := op.seq + op.len;
   end;
 end;
 
@@ -333,6 +442,48 @@ begin
   end;
 end;
 
+-- The abort's free enters the pipeline as an ack of snd_nxt and leaves the
+-- window alone. A walk already queued or running goes on from where it is.
+procedure take_abort_ack(s: session_t);
+begin
+  alias r: row[s] do
+    r.snd_una := r.snd_nxt;
+    if r.has_head & !r.walk_active then
+      push_walk(s, r.head);
+      r.walk_active := true;
+    end;
+  end;
+end;
+
+-- Frees the list from its head and closes it, whatever the walk bit says.
+procedure naive_abort_free(s: session_t);
+var
+  x: desc_t;
+  next: desc_t;
+  done: boolean;
+begin
+  alias r: row[s] do
+    if r.has_head then
+      x := r.head;
+      done := false;
+      while !done do
+        if desc[x].state = IN_FLIGHT & desc[x].written & desc[x].has_link then
+          next := desc[x].link;
+          free_desc(x);
+          x := next;
+        else
+          if desc[x].state = IN_FLIGHT & desc[x].written then free_desc(x); end;
+          done := true;
+        end;
+      end;
+    end;
+    r.snd_una := r.snd_nxt;
+    r.has_head := false;
+    undefine r.head;
+    undefine r.tail;
+  end;
+end;
+
 procedure take_send();
 var
   s: session_t;
@@ -375,14 +526,17 @@ begin
         r.tail := d;
       end;
 
+      push_read(s, send.slot, slots[s][send.slot].gen, false, r.snd_nxt + send.len);
       r.snd_nxt := r.snd_nxt + send.len;
       r.next_len := send.next_len;
       window_bit[s] := room - send.len >= send.next_len;
 
-      -- segmenter progress
-      slots[s][send.slot].bytes_left := slots[s][send.slot].bytes_left - send.len;
+      -- progress word written back
       if send.last then
         pending[s] := pending[s] - 1;
+        progress[s] := 0;
+      else
+        progress[s] := progress[s] + send.len;
       end;
     else
       clear_desc(d);
@@ -402,7 +556,10 @@ begin
   alias r: row[s]; m: list_head[s] do
     assert r.walk_active & r.has_head "list head without a walk";
     x := m.desc;
-    if m.empty then
+    if m.more then
+      r.head := x;
+      push_walk(s, x);
+    elsif m.empty then
       if NAIVE_WALK_END then
         r.has_head := false;
         undefine r.head;
@@ -459,24 +616,33 @@ begin
     for k: slot_t do
       slots[s][k].held := false;
       slots[s][k].gen := false;
-      undefine slots[s][k].bytes_left;
+      undefine slots[s][k].length;
     end;
     pending[s] := 0;
     held[s] := 0;
+    progress[s] := 0;
     release_slot[s] := 0;
-    release_due[s] := 0;
-    sent_end[s] := 0;
+    tx_end[s] := 0;
     undefine list_head[s];
     list_head[s].valid := false;
+    connection[s] := false;
+    fresh[s] := false;
   end;
   tasks_left := TASKS;
+  undefine release_queue;
+  release_count := 0;
+  undefine turn;
+  turn.valid := false;
   undefine send;
   send.valid := false;
+  undefine read;
+  read.valid := false;
   undefine walk_queue;
   walk_count := 0;
   walker_busy := false;
   undefine walker_session;
   undefine walker_desc;
+  walker_reads := 0;
   undefine store_queue;
   store_count := 0;
   undefine write_queue;
@@ -484,8 +650,9 @@ begin
   rtx_left := RETRANSMITS;
   undefine rtx_request;
   rtx_request.valid := false;
-  undefine rtx_read;
-  rtx_read.valid := false;
+  aborts_left := ABORTS;
+  abort_step := NO_ABORT;
+  undefine abort_session;
 end;
 
 -- TASK INTAKE
@@ -497,66 +664,135 @@ ruleset s: session_t; bytes: 1..TASK_BYTES do
   var k: slot_t;
   begin
     tasks_left := tasks_left - 1;
-    if held[s] < SLOTS then
+    if !aborting(s) & held[s] < SLOTS then
       k := (release_slot[s] + held[s]) % SLOTS;
       assert !slots[s][k].held "task written over a held slot";
       slots[s][k].held := true;
       slots[s][k].gen := !slots[s][k].gen;
-      slots[s][k].bytes_left := bytes;
+      slots[s][k].length := bytes;
       held[s] := held[s] + 1;
       pending[s] := pending[s] + 1;
+      fresh[s] := false;
     end;
   end;
 end;
 
+-- A release that finds the queue empty and its slot not being read is
+-- taken at once. Otherwise it waits in the queue, and the head waits while
+-- a retransmit of its slot is due.
+rule "task release"
+  release_count > 0
+  & !slot_read_due(release_queue[0].session, release_slot[release_queue[0].session])
+==>
+begin
+  release_head();
+end;
+
 -- SCHEDULER AND SEGMENTER
+
+procedure cut(s: session_t; d: desc_t);
+var
+  k: slot_t;
+  bytes: bytes_t;
+begin
+  k := (release_slot[s] + held[s] - pending[s]) % SLOTS;
+  assert slots[s][k].held "cut from a slot that is not held";
+  assert slots[s][k].length > progress[s] "cut past the end of its task";
+  bytes := slots[s][k].length - progress[s];
+  desc[d].state := ALLOCATED;
+  send.valid := true;
+  send.session := s;
+  send.desc := d;
+  send.slot := k;
+  if bytes > MSS then
+    send.len := MSS;
+    send.last := false;
+    send.next_len := min(bytes - MSS, MSS);
+  else
+    send.len := bytes;
+    send.last := true;
+    if pending[s] > 1 then
+      send.next_len := min(slots[s][(k + 1) % SLOTS].length, MSS);
+    else
+      send.next_len := 1;
+    end;
+  end;
+end;
 
 ruleset s: session_t; d: desc_t do
   rule "pick and cut"
-    !send.valid & desc[d].state = FREE & pending[s] > 0 & window_bit[s]
+    !send.valid & !turn.valid & desc[d].state = FREE
+    & pending[s] > 0 & window_bit[s] & !aborting(s)
   ==>
-  var
-    k: slot_t;
-    bytes: bytes_t;
   begin
-    k := (release_slot[s] + held[s] - pending[s]) % SLOTS;
-    bytes := slots[s][k].bytes_left;
-    assert slots[s][k].held & bytes > 0 "cut from an empty slot";
-    desc[d].state := ALLOCATED;
-    send.valid := true;
-    send.session := s;
-    send.desc := d;
-    send.slot := k;
-    if bytes > MSS then
-      send.len := MSS;
-      send.last := false;
-      send.next_len := min(bytes - MSS, MSS);
-    else
-      send.len := bytes;
-      send.last := true;
-      if pending[s] > 1 then
-        send.next_len := min(slots[s][(k + 1) % SLOTS].bytes_left, MSS);
-      else
-        send.next_len := 1;
-      end;
-    end;
+    cut(s, d);
+  end;
+end;
+
+-- Another session is picked while a segment is on its way to the pipeline.
+ruleset s: session_t do
+  rule "prefetch turn"
+    send.valid & send.session != s & !turn.valid
+    & pending[s] > 0 & window_bit[s] & !aborting(s)
+  ==>
+  begin
+    turn.valid := true;
+    turn.session := s;
+  end;
+end;
+
+ruleset d: desc_t do
+  rule "cut prefetched turn"
+    turn.valid & !send.valid & desc[d].state = FREE
+  ==>
+  var s: session_t;
+  begin
+    s := turn.session;
+    undefine turn;
+    turn.valid := false;
+    cut(s, d);
   end;
 end;
 
 rule "pipeline takes send"
   send.valid & store_count < STORE_DEPTH & write_count < STORE_DEPTH
+  & !read.valid
 ==>
 begin
   take_send();
 end;
 
+-- HOST READS
+
+rule "read requested"
+  read.valid & !read.requested
+==>
+begin
+  assert read.connection = connection[read.session] "read of a session after its abort completed";
+  read.requested := true;
+end;
+
+-- One step stands for the data and the last beat on tx.
+rule "read sent"
+  read.valid & read.requested
+==>
+var s: session_t;
+begin
+  s := read.session;
+  assert read.connection = connection[s] "read of a session after its abort completed";
+  if !read.retransmit then tx_end[s] := read.seq_end; end;
+  undefine read;
+  read.valid := false;
+end;
+
 -- PEER
 
--- Acks arrive in order and are taken at once. Stale and reordered acks and
--- zero windows are left to the pipeline model.
+-- Acks arrive in order, only for data that has left on tx, and are taken
+-- at once. Stale and reordered acks and zero windows are left to the
+-- pipeline model. An aborting session's acks change nothing.
 ruleset s: session_t; a: seq_t; loss: boolean do
   rule "ack"
-    a >= row[s].snd_una & a <= sent_end[s] & walk_count < 2
+    a >= row[s].snd_una & a <= tx_end[s] & walk_count < 2 & !aborting(s)
   ==>
   var m: ack_rec;
   begin
@@ -570,18 +806,22 @@ end;
 
 -- FREE WALKER
 
+-- A pass frees at most WALK_PASS descriptors and then queues again behind
+-- the other walks.
 rule "walker reads descriptor"
   walker_busy | walk_count > 0
 ==>
 var
   s: session_t;
   x: desc_t;
+  next: desc_t;
   una: seq_t;
 begin
   if !walker_busy then
     walker_busy := true;
     walker_session := walk_queue[0].session;
     walker_desc := walk_queue[0].start;
+    walker_reads := 0;
     pop_walk();
   end;
   s := walker_session;
@@ -591,11 +831,27 @@ begin
   assert desc[x].written "walker read a descriptor before its own write";
   assert desc[x].session = s "walker read a descriptor of another session";
   assert !list_head[s].valid "second list head";
+  walker_reads := walker_reads + 1;
+  assert walk_count = 0 | walker_reads <= WALK_PASS "a waiting walk waited more than one pass";
   if desc[x].seq + desc[x].len <= una & desc[x].has_link then
-    walker_desc := desc[x].link;
+    next := desc[x].link;
     free_desc(x);
+    if NAIVE_WALK_PASS | walker_reads < WALK_PASS then
+      walker_desc := next;
+    else
+      list_head[s].valid := true;
+      list_head[s].more := true;
+      list_head[s].empty := false;
+      list_head[s].desc := next;
+      list_head[s].una := una;
+      walker_busy := false;
+      undefine walker_session;
+      undefine walker_desc;
+      walker_reads := 0;
+    end;
   else
     list_head[s].valid := true;
+    list_head[s].more := false;
     list_head[s].empty := desc[x].seq + desc[x].len <= una;
     list_head[s].desc := x;
     list_head[s].una := una;
@@ -605,6 +861,7 @@ begin
     walker_busy := false;
     undefine walker_session;
     undefine walker_desc;
+    walker_reads := 0;
   end;
 end;
 
@@ -637,7 +894,9 @@ begin
     desc[op.desc].has_link := true;
     desc[op.desc].link := op.target;
   case COMMIT:
-    assert desc[op.desc].session = op.session & !desc[op.desc].has_link "commit of a linked descriptor";
+    assert desc[op.desc].state = IN_FLIGHT & desc[op.desc].written "descriptor freed twice";
+    assert desc[op.desc].session = op.session "descriptor freed from another session's list";
+    assert !desc[op.desc].has_link "commit of a linked descriptor";
     free_desc(op.desc);
   end;
 end;
@@ -667,8 +926,9 @@ ruleset d: desc_t do
   end;
 end;
 
+-- A request for a descriptor of an aborting session is dropped.
 rule "store takes retransmit request"
-  rtx_request.valid & !rtx_read.valid
+  rtx_request.valid & !read.valid
 ==>
 var
   d: desc_t;
@@ -684,30 +944,93 @@ begin
     found := desc[d].seq = rtx_request.seq;
   end;
   if found then
+    found := !aborting(desc[d].session);
+  end;
+  if found then
     if RTX_SAME_SESSION then
       assert desc[d].session = rtx_request.session "retransmit of another session's segment";
     end;
-    rtx_read.valid := true;
-    rtx_read.session := desc[d].session;
-    rtx_read.slot := desc[d].slot;
-    rtx_read.gen := desc[d].gen;
+    push_read(desc[d].session, desc[d].slot, desc[d].gen, true, 0);
   end;
   undefine rtx_request;
   rtx_request.valid := false;
 end;
 
-rule "retransmit read done"
-  rtx_read.valid
+-- ABORT
+
+-- Step 1: the session is disabled. Its prefetched turn ends without a cut.
+ruleset s: session_t do
+  rule "abort starts"
+    aborts_left > 0 & tasks_left > 0
+  ==>
+  begin
+    aborts_left := aborts_left - 1;
+    tasks_left := tasks_left - 1;
+    abort_session := s;
+    abort_step := DRAINING;
+    if !NAIVE_ABORT_TURN & turn.valid & turn.session = s then
+      undefine turn;
+      turn.valid := false;
+    end;
+  end;
+end;
+
+-- Steps 2 to 4: the segment being sent has had its result, so the progress
+-- word is written back and is cleared. Every read of the session has left,
+-- and the ack of snd_nxt then frees the list.
+rule "abort frees list"
+  abort_step = DRAINING
+  & !(send.valid & send.session = abort_session)
+  & (NAIVE_ABORT_TURN | !(turn.valid & turn.session = abort_session))
+  & !reads_due(abort_session, NAIVE_ABORT_READS)
+  & walk_count < 2
+==>
+begin
+  if !NAIVE_ABORT_PROGRESS then progress[abort_session] := 0; end;
+  if NAIVE_ABORT_FREE then
+    naive_abort_free(abort_session);
+  else
+    take_abort_ack(abort_session);
+  end;
+  abort_step := FREEING;
+end;
+
+function commit_queued(s: session_t): boolean;
+begin
+  for i := 0 to STORE_DEPTH - 1 do
+    if i < store_count then
+      if store_queue[i].kind = COMMIT & store_queue[i].session = s then return true; end;
+    end;
+  end;
+  return false;
+end;
+
+-- Steps 5 and 6: the list is closed and no release of the session is
+-- queued. The slots still held are released and the session is ready for
+-- a new connection.
+rule "abort completes"
+  abort_step = FREEING
+  & !row[abort_session].has_head & !row[abort_session].walk_active
+  & !list_head[abort_session].valid & !commit_queued(abort_session)
+  & (NAIVE_ABORT_RELEASE | queued_releases(abort_session) = 0)
 ==>
 var s: session_t;
 begin
-  s := rtx_read.session;
-  undefine rtx_read;
-  rtx_read.valid := false;
-  release_tasks(s);
+  s := abort_session;
+  for k: slot_t do
+    if slots[s][k].held then
+      slots[s][k].held := false;
+      undefine slots[s][k].length;
+    end;
+  end;
+  held[s] := 0;
+  pending[s] := 0;
+  connection[s] := !connection[s];
+  fresh[s] := true;
+  window_bit[s] := usable(row[s]) >= row[s].next_len;
+  abort_step := NO_ABORT;
+  undefine abort_session;
 end;
-
--- TASK RELEASE
 
 -- OWNERSHIP AND ORDER
 
@@ -832,6 +1155,7 @@ begin
     end;
 
     if known then
+      if desc[x].state != IN_FLIGHT then return false; end;
       if field_seq(x) > row[s].snd_una then return false; end;
       steps := 0;
       found := true;
@@ -874,13 +1198,16 @@ invariant "a descriptor holds its task's slot"
   end;
 
 invariant "a retransmit reads from a slot its task still holds"
-  rtx_read.valid
-  -> slots[rtx_read.session][rtx_read.slot].held
-     & slots[rtx_read.session][rtx_read.slot].gen = rtx_read.gen;
+  read.valid & read.retransmit
+  -> slots[read.session][read.slot].held & slots[read.session][read.slot].gen = read.gen;
+
+invariant "a segment read is from a slot its task still holds"
+  read.valid & !read.retransmit
+  -> slots[read.session][read.slot].held & slots[read.session][read.slot].gen = read.gen;
 
 invariant "occupancy counters match the slots"
   forall s: session_t do
-    pending[s] <= held[s] & release_due[s] <= held[s]
+    pending[s] <= held[s] & queued_releases(s) <= held[s]
     & held[s] = (slots[s][0].held ? 1 : 0) + (slots[s][1].held ? 1 : 0)
   end;
 
@@ -890,7 +1217,42 @@ invariant "cwnd never below two segments"
 invariant "snd_una never passes snd_nxt"
   forall s: session_t do row[s].snd_una <= row[s].snd_nxt end;
 
+-- AFTER AN ABORT
+
+-- An aborted session holds nothing until it takes its next task.
+invariant "an aborted session holds no task slot"
+  forall s: session_t do
+    fresh[s] -> held[s] = 0 & pending[s] = 0 & !slots[s][0].held & !slots[s][1].held
+  end;
+
+invariant "an aborted session has no turn and no segment"
+  forall s: session_t do
+    fresh[s] -> !(turn.valid & turn.session = s) & !(send.valid & send.session = s)
+  end;
+
+invariant "an aborted session holds no descriptor"
+  forall s: session_t do
+    fresh[s] -> forall d: desc_t do
+      !(desc[d].state = IN_FLIGHT & desc[d].written & desc[d].session = s)
+    end
+  end;
+
+invariant "an aborted session has no walk and an empty list"
+  forall s: session_t do
+    fresh[s]
+    -> !row[s].has_head & !row[s].walk_active & !list_head[s].valid
+       & !(walker_busy & walker_session = s)
+       & row[s].snd_una = row[s].snd_nxt
+       & forall i: 0..1 do i < walk_count -> walk_queue[i].session != s end
+  end;
+
+invariant "an aborted session's progress word is zero"
+  forall s: session_t do fresh[s] -> progress[s] = 0 end;
+
+invariant "no read of an aborted connection is due"
+  read.valid -> read.connection = connection[read.session];
+
 -- PROGRESS
 
-liveness "every task completes"
-  forall s: session_t do held[s] = 0 end;
+liveness "every task completes and every abort ends"
+  abort_step = NO_ABORT & forall s: session_t do held[s] = 0 end;
