@@ -16,8 +16,15 @@ VARIANTS := \
   rtx_accepts_allocated,messages,RTX_ACCEPTS_ALLOCATED,retransmit@reads@from@a@slot \
   write_after_link,messages,WRITE_AFTER_LINK,before@its@own@write \
   rtx_same_session,messages,RTX_SAME_SESSION,another@session \
+  naive_abort_progress,messages,NAIVE_ABORT_PROGRESS,progress@word@is@zero \
+  naive_abort_turn,messages,NAIVE_ABORT_TURN,no@turn \
+  naive_abort_release,messages,NAIVE_ABORT_RELEASE,occupancy@counters \
+  naive_abort_free,messages,NAIVE_ABORT_FREE,is@in@exactly@its@session \
+  naive_abort_reads,messages,NAIVE_ABORT_READS,from@a@slot@its@task@still@holds \
+  naive_walk_pass,messages,NAIVE_WALK_PASS,more@than@one@pass \
   pipeline_naive_walk_end,tcp_pipeline,NAIVE_WALK_END,descriptor@in@flight \
-  write_back_cycle_5,tcp_pipeline,WRITE_BACK_CYCLE_5,read@and@a@write
+  write_back_cycle_5,tcp_pipeline,WRITE_BACK_CYCLE_5,read@and@a@write \
+  pipeline_naive_abort_free,tcp_pipeline,NAIVE_ABORT_FREE,is@in@exactly@its@session
 
 .PHONY: all check variants clean FORCE
 .SECONDARY:

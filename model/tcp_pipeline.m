@@ -9,11 +9,14 @@ const
   CONFIGS: 1;                    -- configuration writes offered
   ODD_ACKS: 1;                   -- stale, partial, zero-window or loss acks offered
   STORE_DEPTH: 3;
+  ABORTS: 1;                     -- aborts offered in all
+  WALK_PASS: 1;                  -- descriptors a walk frees in one pass
 
   -- Each switch below turns one decided rule back into the rule it
   -- replaced. Both are false in the model that must pass.
   NAIVE_WALK_END: false;         -- walker frees the last descriptor itself
   WRITE_BACK_CYCLE_5: false;     -- row written back in cycle 5
+  NAIVE_ABORT_FREE: false;       -- review finding A4, list freed by the abort
 
   -- The row is written back, and walks, links, commits, the snd_una
   -- broadcast and the send result leave, in the last stage.
@@ -46,7 +49,7 @@ type
     walk_active: boolean;
   end;
 
-  kind_t: enum { ACK, SEND, LIST_HEAD, CONFIG };
+  kind_t: enum { ACK, SEND, LIST_HEAD, CONFIG, ABORT_ACK };
 
   command_rec: record
     kind: kind_t;
@@ -59,6 +62,7 @@ type
     len: len_t;                  -- send
     next_len: len_t;             -- send, configuration
     empty: boolean;              -- list head
+    more: boolean;
     una: seq_t;
   end;
 
@@ -73,6 +77,8 @@ type
     link: boolean;
     link_from: desc_t;
     commit: boolean;
+    free_list: boolean;
+    free_from: desc_t;
     window_bit: boolean;
   end;
 
@@ -112,6 +118,8 @@ type
     start: desc_t;
   end;
 
+  abort_step_t: enum { NO_ABORT, WAIT_SEND, FREEING };
+
 -- STATE
 
 var
@@ -122,6 +130,7 @@ var
 
   odd_acks_left: 0..ODD_ACKS;
   send_outstanding: boolean;
+  send_session: session_t;
   configs_left: 0..CONFIGS;
   list_head_queue: array[0..1] of command_rec;
   list_head_count: 0..2;
@@ -138,6 +147,17 @@ var
   walker_busy: boolean;
   walker_session: session_t;
   walker_desc: desc_t;
+  walker_reads: 0..2;                       -- descriptors read in this pass
+
+  aborts_left: 0..ABORTS;
+  abort_step: abort_step_t;
+  abort_session: session_t;
+  fresh: array[session_t] of boolean;       -- aborted, nothing sent since
+
+function aborting(s: session_t): boolean;
+begin
+  return abort_step != NO_ABORT & abort_session = s;
+end;
 
 -- ARITHMETIC
 
@@ -184,6 +204,7 @@ begin
   e.refuse := false;
   e.link := false;
   e.commit := false;
+  e.free_list := false;
 end;
 
 procedure compute_ack(c: command_rec; var r: row_rec; var e: effect_rec);
@@ -271,7 +292,11 @@ end;
 procedure compute_list_head(c: command_rec; var r: row_rec; var e: effect_rec);
 begin
   assert r.walk_active & r.has_head "list head without a walk";
-  if c.empty then
+  if c.more then
+    r.head := c.desc;
+    e.walk := true;
+    e.walk_start := c.desc;
+  elsif c.empty then
     if NAIVE_WALK_END then
       r.has_head := false;
       undefine r.head;
@@ -296,6 +321,28 @@ begin
     else
       r.walk_active := false;
     end;
+  end;
+end;
+
+-- The abort's free is an ack of snd_nxt that leaves the window alone. A
+-- walk already queued or running goes on from where it is.
+procedure compute_abort_ack(c: command_rec; var r: row_rec; var e: effect_rec);
+begin
+  r.snd_una := r.snd_nxt;
+  e.broadcast := true;
+  e.window_bit := usable(r) >= r.next_len;
+  if NAIVE_ABORT_FREE then
+    if r.has_head then
+      e.free_list := true;
+      e.free_from := r.head;
+    end;
+    r.has_head := false;
+    undefine r.head;
+    undefine r.tail;
+  elsif r.has_head & !r.walk_active then
+    e.walk := true;
+    e.walk_start := r.head;
+    r.walk_active := true;
   end;
 end;
 
@@ -342,7 +389,7 @@ end;
 
 procedure free_desc(d: desc_t);
 begin
-  assert desc[d].state = IN_FLIGHT & desc[d].written "free of a descriptor not in flight";
+  assert desc[d].state = IN_FLIGHT & desc[d].written "descriptor freed twice";
   undefine desc[d];
   desc[d].state := FREE;
   desc[d].written := false;
@@ -355,6 +402,7 @@ var
   op: store_rec;
   s: session_t;
   x: desc_t;
+  next: desc_t;
   una: seq_t;
   done: boolean;
   m: command_rec;
@@ -389,6 +437,7 @@ begin
     walker_busy := true;
     walker_session := walk_queue[0].session;
     walker_desc := walk_queue[0].start;
+    walker_reads := 0;
     if walk_count = 2 then walk_queue[0] := walk_queue[1]; end;
     undefine walk_queue[walk_count - 1];
     walk_count := walk_count - 1;
@@ -401,16 +450,31 @@ begin
     assert desc[x].state = IN_FLIGHT & desc[x].written "walker read a descriptor that is not in flight";
     assert desc[x].session = s "walker read a descriptor of another session";
     done := desc[x].seq + desc[x].len <= una;
+    walker_reads := walker_reads + 1;
+    undefine m;
+    m.kind := LIST_HEAD;
+    m.session := s;
+    m.una := una;
+    m.more := false;
     if done & desc[x].has_link then
-      walker_desc := desc[x].link;
+      next := desc[x].link;
       free_desc(x);
+      if walker_reads < WALK_PASS then
+        walker_desc := next;
+      else
+        -- pass ends, the walk queues again behind the others
+        m.more := true;
+        m.empty := false;
+        m.desc := next;
+        push_list_head(m);
+        walker_busy := false;
+        undefine walker_session;
+        undefine walker_desc;
+        walker_reads := 0;
+      end;
     else
-      undefine m;
-      m.kind := LIST_HEAD;
-      m.session := s;
       m.empty := done;
       m.desc := x;
-      m.una := una;
       push_list_head(m);
       if NAIVE_WALK_END & done then
         free_desc(x);
@@ -418,6 +482,28 @@ begin
       walker_busy := false;
       undefine walker_session;
       undefine walker_desc;
+      walker_reads := 0;
+    end;
+  end;
+end;
+
+-- Frees a list through its written links, whatever the walk bit says.
+procedure naive_free_list(first: desc_t);
+var
+  x: desc_t;
+  next: desc_t;
+  done: boolean;
+begin
+  x := first;
+  done := false;
+  while !done do
+    if desc[x].state = IN_FLIGHT & desc[x].written & desc[x].has_link then
+      next := desc[x].link;
+      free_desc(x);
+      x := next;
+    else
+      if desc[x].state = IN_FLIGHT & desc[x].written then free_desc(x); end;
+      done := true;
     end;
   end;
 end;
@@ -463,13 +549,19 @@ begin
       desc[p.command.desc].state := FREE;
       desc[p.command.desc].written := false;
     end;
-    if e.grant | e.refuse then send_outstanding := false; end;
+    if e.grant | e.refuse then
+      send_outstanding := false;
+      undefine send_session;
+    end;
     if e.commit then
       undefine op;
       op.kind := COMMIT;
       op.session := s;
       op.desc := p.command.desc;
       push_store(op);
+    end;
+    if e.free_list then
+      naive_free_list(e.free_from);
     end;
   end;
 end;
@@ -505,6 +597,7 @@ begin
   case SEND: compute_send(p.command, r, p.effect);
   case LIST_HEAD: compute_list_head(p.command, r, p.effect);
   case CONFIG: compute_config(p.command, r, p.effect);
+  case ABORT_ACK: compute_abort_ack(p.command, r, p.effect);
   end;
   p.result := r;
   reference[s] := r;
@@ -584,10 +677,11 @@ end;
 
 -- Acks that cover everything sent, with a full window and no loss, come at
 -- any time. Any other ack (stale, partial, zero window, loss) draws on a
--- small budget, to keep the state count down.
+-- small budget, to keep the state count down. Acks of an aborting session
+-- are stale and are left out.
 ruleset s: session_t; a: seq_t; wide: boolean; seg_seq: peer_seq_t; loss: boolean do
   rule "cycle with an ack"
-    phase & a <= granted[s]
+    phase & a <= granted[s] & !aborting(s)
     & (odd_acks_left > 0 | (a = granted[s] & wide & seg_seq = 0 & !loss))
   ==>
   var m: command_rec;
@@ -610,12 +704,14 @@ end;
 ruleset s: session_t; d: desc_t; len: len_t do
   rule "cycle with a send"
     phase & list_head_count = 0 & !send_outstanding & desc[d].state = FREE
-    & granted[s] + len <= BYTES
+    & granted[s] + len <= BYTES & !aborting(s)
   ==>
   var m: command_rec;
   begin
     desc[d].state := ALLOCATED;
     send_outstanding := true;
+    send_session := s;
+    fresh[s] := false;
     undefine m;
     m.kind := SEND;
     m.session := s;
@@ -641,6 +737,84 @@ ruleset s: session_t do
   end;
 end;
 
+-- ABORT
+
+-- The session is disabled: no more sends or acks of it enter.
+ruleset s: session_t do
+  rule "abort starts"
+    aborts_left > 0
+  ==>
+  begin
+    aborts_left := aborts_left - 1;
+    abort_session := s;
+    abort_step := WAIT_SEND;
+  end;
+end;
+
+-- Once the session's last send has its result, the abort's ack of snd_nxt
+-- enters like a send, behind waiting list heads.
+rule "cycle with the abort's ack"
+  phase & list_head_count = 0 & abort_step = WAIT_SEND
+  & !(send_outstanding & send_session = abort_session)
+==>
+var m: command_rec;
+begin
+  abort_step := FREEING;
+  undefine m;
+  m.kind := ABORT_ACK;
+  m.session := abort_session;
+  cycle(m, true);
+end;
+
+function session_in_pipe(s: session_t): boolean;
+begin
+  for k := 2 to LAST_STAGE do
+    if pipe[k].valid then
+      if pipe[k].command.session = s then return true; end;
+    end;
+  end;
+  return false;
+end;
+
+function session_in_queues(s: session_t): boolean;
+begin
+  for i := 0 to 1 do
+    if i < list_head_count then
+      if list_head_queue[i].session = s then return true; end;
+    end;
+    if i < walk_count then
+      if walk_queue[i].session = s then return true; end;
+    end;
+  end;
+  for i := 0 to STORE_DEPTH - 1 do
+    if i < store_count then
+      if store_queue[i].session = s then return true; end;
+    end;
+  end;
+  return walker_busy & walker_session = s;
+end;
+
+function list_head_in_pipe(s: session_t): boolean;
+begin
+  for k := 2 to LAST_STAGE do
+    if pipe[k].valid then
+      if pipe[k].command.kind = LIST_HEAD & pipe[k].command.session = s then return true; end;
+    end;
+  end;
+  return false;
+end;
+
+rule "abort completes"
+  abort_step = FREEING
+  & !session_in_pipe(abort_session) & !session_in_queues(abort_session)
+  & !sram[abort_session].has_head & !sram[abort_session].walk_active
+==>
+begin
+  fresh[abort_session] := true;
+  abort_step := NO_ABORT;
+  undefine abort_session;
+end;
+
 -- START
 
 startstate "idle"
@@ -661,6 +835,7 @@ begin
     window_bit[s] := true;
     granted[s] := 0;
     una_seen[s] := 0;
+    fresh[s] := false;
   end;
   for k: stage_t do
     undefine pipe[k];
@@ -669,6 +844,11 @@ begin
   phase := true;
   odd_acks_left := ODD_ACKS;
   send_outstanding := false;
+  undefine send_session;
+  aborts_left := ABORTS;
+  abort_step := NO_ABORT;
+  undefine abort_session;
+  walker_reads := 0;
   configs_left := CONFIGS;
   undefine list_head_queue;
   list_head_count := 0;
@@ -853,9 +1033,19 @@ invariant "window bit never set past the window"
     -> usable(reference[s]) >= reference[s].next_len
   end;
 
+-- An aborted session holds nothing until it sends again.
+invariant "an aborted session holds no descriptor and has no walk"
+  forall s: session_t do
+    fresh[s]
+    -> !session_in_queues(s) & !list_head_in_pipe(s)
+       & !sram[s].has_head & !sram[s].walk_active & sram[s].snd_una = sram[s].snd_nxt
+       & forall d: desc_t do !(desc[d].state = IN_FLIGHT & desc[d].written & desc[d].session = s) end
+  end;
+
 -- PROGRESS
 
-liveness "every segment is acknowledged and freed"
+liveness "every segment is acknowledged and freed, and every abort ends"
+  abort_step = NO_ABORT &
   forall s: session_t do
     reference[s].snd_una = reference[s].snd_nxt & !reference[s].has_head
     & !reference[s].walk_active
