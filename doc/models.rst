@@ -7,9 +7,11 @@ task slots. Their ordering and replay rules are the block's main job, so we
 check them with two Murphi models run by rumur. ``model/messages.m`` treats
 each unit as a process that takes whole messages. ``model/tcp_pipeline.m``
 follows the TCP state pipeline cycle by cycle, with its forwarding, its
-command queues and the descriptor store behind it. Each model has switches
-that put back a rule we replaced, and each switch gives the counterexample
-that made us replace it. The counterexamples are written up as directed
+command queues and the descriptor store behind it. Both models include the
+per-session abort (command 5). Each model has switches that put back a rule
+we replaced, and each switch gives the counterexample that made us replace
+it. For the abort, each switch takes out the fix of one finding of the
+abort's review (A1 to A6). The counterexamples are written up as directed
 testbench cases in *Model counterexamples*.
 
 Running
@@ -55,29 +57,46 @@ A message that a unit does not expect in its state stops the check.
      - Rule in the model
    * - task
      - ``task``: written into the next slot, or dropped when both slots are
-       held
+       held or the session is aborting
    * - pick and segment cut
-     - ``pick and cut``: any session with pending data and its window bit
-       set; a descriptor is taken from the free pool
+     - ``pick and cut``: any enabled session with pending data and its
+       window bit set; a descriptor is taken from the free pool. The cut
+       starts from the session's progress word
+   * - prefetched turn
+     - ``prefetch turn``: another session is picked while a segment is on
+       its way to the pipeline; ``cut prefetched turn`` cuts it once the
+       segmenter is free
    * - sent segment
      - ``pipeline takes send``: the window gate, then grant (write the
-       descriptor, queue the link for the old tail) or refusal (return the
-       descriptor)
+       descriptor, queue the link for the old tail, write back the progress
+       word, start the host read) or refusal (return the descriptor)
+   * - host read
+     - ``read requested``, ``read sent``: one read is due at a time, from
+       the grant or the acceptance of a retransmit until its last beat on
+       ``tx``
    * - ack, loss
-     - ``ack``: the ack rule, loss halving, walk start
+     - ``ack``: the ack rule, loss halving, walk start; only for data that
+       has left on ``tx``
    * - free
-     - ``walker reads descriptor``: one descriptor a step
+     - ``walker reads descriptor``: one descriptor a step, and the pass ends
+       after it frees ``WALK_PASS`` descriptors
    * - list head
-     - ``pipeline takes list head``: close and commit, hold and resume, or
-       set the head
+     - ``pipeline takes list head``: close and commit, hold and resume, set
+       the head, or queue the walk again after a full pass
    * - link, commit
      - ``store applies``: link and commit writes in the order the pipeline
        sent them
    * - retransmit request
-     - ``retransmit request``, ``store takes retransmit request``,
-       ``retransmit read done``
+     - ``retransmit request``, ``store takes retransmit request`` (dropped
+       for an aborting session)
    * - task release
-     - in order, held while an accepted retransmit of the slot is reading
+     - ``task release``: one queue for both sessions, in order. A release
+       that finds the queue empty and its slot not being read is taken at
+       once. The head waits while a retransmit of its slot is due. An
+       aborting session's release frees the slot without ``task_done``
+   * - abort
+     - ``abort starts`` (step 1), ``abort frees list`` (steps 2 to 4),
+       ``abort completes`` (steps 5 and 6)
 
 Sizes are two sessions, two slots a session and three descriptors. Sessions
 and descriptors are scalarsets, so rumur reduces their symmetry. To keep the
@@ -85,17 +104,30 @@ state count down we made these cuts:
 
 * MSS is one unit and tasks are one or two units long, so a task has one or
   two segments. Three tasks are offered in all, which is enough to reuse a
-  slot and to drop a task.
+  slot and to drop a task. An abort counts as one of the three, so a run
+  has either three tasks or two tasks and one abort. Two tasks are enough
+  for every finding of the abort's review.
 * One retransmit request is offered. It can be made at any time while its
   segment is in flight and can arrive at any later time.
+* One host read is due at a time, so a grant or a retransmit waits until
+  the previous read has left. A read is requested in one step, and its data
+  and last beat leave in the next. A read that is due but not requested
+  stands for the RTL's reads that wait in the segmenter or the request
+  queue.
+* A walk frees one descriptor a pass (eight in the RTL). This is the
+  smallest pass at which another walk can wait behind a longer list.
 * Acks arrive in order, with a window of three units. The congestion window
   runs from two to three units and is halved on loss. ``ssthresh``, the
   count of congestion avoidance and stale or reordered acks are left to the
   pipeline model.
 * A turn is one segment: any eligible session may be picked for each
   segment. Deficits are not modelled.
-* A task release goes out when its last descriptor is freed, unless a
-  retransmit holds it.
+* A task release is taken in the step that frees its last descriptor,
+  unless a retransmit holds it or another release is queued.
+* The abort's six steps are three rules. Nothing of the aborting session
+  changes between the progress write and the ack of ``snd_nxt``, or between
+  the list close and the slot release, so the steps in between need no
+  state of their own.
 
 Pipeline model
 --------------
@@ -130,6 +162,18 @@ length and the walk bit. The model also keeps the window bits, the
 descriptor table with its free pool, the store's write queue, the walk queue
 and the list-head queue.
 
+The abort starts at any time (``abort starts``), and from then on no send or
+ack of the session is offered. Once the session's last send has had its
+result, the abort's ack of ``snd_nxt`` enters the pipeline like a send,
+behind waiting list heads (``cycle with the abort's ack``). It moves
+``snd_una`` to ``snd_nxt``, broadcasts it and starts a walk unless the walk
+bit is set. A walk already queued or running is continued, because its list
+head compares ``snd_una`` again. A walk frees one descriptor a pass and then
+sends a list head marked "more", which makes the descriptor it names the
+head and queues the walk again. The abort completes (``abort completes``)
+when no command, walk, list head or store write of the session is left and
+the row shows an empty list with the walk bit clear.
+
 Sizes are two sessions and two descriptors, MSS two units, segments of one
 or two units and two units sent per session in all. The following are left
 out or cut down:
@@ -143,6 +187,11 @@ out or cut down:
 * Task slots, retransmits and the eligibility logic are not in this model.
   The send result and the window bit leave in cycle 4, one and two cycles
   earlier than in the RTL.
+* The abort's waits for turns, host reads and task releases are left to the
+  message model. One abort is offered, and acks of an aborting session,
+  which would be counted as stale, are not offered.
+* With two descriptors no walk can wait behind a list longer than one
+  pass, so the pass bound is checked in the message model only.
 * The store's port arbitration (writes first, one access a cycle) is ours.
   The RTL arbitrates per bank.
 
@@ -187,16 +236,40 @@ Properties
        task still holds
      - yes
      -
+   * - no descriptor is freed twice or freed from another session's list
+     - yes
+     - yes
+   * - no slot is released twice, and no ``task_done`` of a session goes out
+       after its abort started
+     - yes
+     -
+   * - no host read of a connection is due, requested or sent after its
+       abort completed
+     - yes
+     -
+   * - after an abort completes, and until the session takes a new task
+       (messages) or sends again (pipeline), the session has no slot, turn,
+       segment, descriptor, walk or list head, ``snd_una`` equals
+       ``snd_nxt`` and its progress word is zero
+     - yes
+     - yes, without slots, turns and progress
+   * - a walk waiting in the queue waits for at most one pass of another
+       walk
+     - yes
+     -
+   * - no state without a successor (stuck-state deadlock detection)
+     - yes
+     - yes
    * - from every state the system can reach a state with no task held
-       (messages) or nothing in flight (pipeline)
+       (messages) or nothing in flight (pipeline) and no abort running
      - yes
      - yes
 
 Results
 -------
 
-Measured on the shared build machine (15 cores) with 4 threads, at a load
-average near 5 from other jobs:
+Measured by ``make model`` on the shared build machine (15 cores) with 4
+threads, at a load average near 8 from other jobs:
 
 .. list-table::
    :header-rows: 1
@@ -207,24 +280,37 @@ average near 5 from other jobs:
      - Time
      - Result
    * - ``messages.m``
-     - 959,266
-     - 8,283,754
-     - 67 s (28 s search, the rest the liveness proof)
+     - 2,885,759
+     - 23,286,336
+     - 165 s (63 s search, the rest the liveness proof)
      - pass
    * - ``tcp_pipeline.m``
-     - 282,949
-     - 560,974
-     - 11 s
+     - 2,545,540
+     - 5,492,403
+     - 64 s
      - pass
 
-At a load average near 20 the message model took 81 s. The liveness proof
-runs on one thread. Generating and compiling the C adds about 35 s.
+Before the abort the models had 959,266 and 282,949 states and took 72 s
+and 9 s on the same machine. The liveness proof runs on one thread.
+Generating and compiling the C adds about 35 s.
 
-With three units sent per session the pipeline model took 1.7 million
-states and two minutes, and a second odd ack took it past five minutes, so
-we kept the smaller sizes. An earlier, larger form of the message model
-(three tasks for each session, reordered acks, zero windows) passed 20
-million states without an error before we stopped it at ten minutes.
+Offering the abort on top of three tasks took the message model to 16
+million states and 335 s before the liveness proof started, and that proof
+did not finish, so an abort now takes the place of a task. Without loss the
+message model has 901,627 states and takes 37 s, but loss stays in. With
+three units sent per session the pipeline model (before the abort) took 1.7
+million states and two minutes, and a second odd ack took it past five
+minutes, so we kept the smaller sizes. An earlier, larger form of the
+message model (three tasks for each session, reordered acks, zero windows)
+passed 20 million states without an error before we stopped it at ten
+minutes.
+
+``make -C model variants`` runs thirteen switched copies. Every one stops on
+its own error within a few seconds. We also made each new abort check fail
+once by hand on a copy of the model with a fault put in (a completion that
+keeps the slots, one that does not wait for the list, a free called twice,
+the naive release with the earlier checks taken out). These copies are not
+kept.
 
 What the models found
 ---------------------
@@ -264,6 +350,49 @@ what we decided. The switch puts the old rule back.
   match the same descriptor holding another session's segment at the same
   sequence number, and that segment is sent again. It is in flight, so we
   accept this, and the testbench must expect it.
+
+The abort's review found six faults in the abort as first planned. Each
+switch takes out one fix, and each copy reaches an error that the specified
+abort does not:
+
+* Progress word (A1, ``NAIVE_ABORT_PROGRESS``). The abort of a session
+  after the first of its task's two segments was granted leaves the
+  progress word at one unit, and the next connection's first task would
+  start there. Decided: once the segment being sent has had its result,
+  the abort writes the progress word to zero.
+* Prefetched turn (A2, ``NAIVE_ABORT_TURN``). While R's segment is on its
+  way to the pipeline, S is picked as the next turn. The abort of S sees no
+  segment of S, no read and an empty list, and completes with S's turn
+  still waiting to cut from a released slot. Decided: the abort ends a
+  prefetched turn of the session without a cut and waits until no turn of
+  it is running or waiting.
+* Queued release (A3, ``NAIVE_ABORT_RELEASE``). An accepted retransmit of
+  S's last segment holds S's task release in the queue after the commit
+  freed the descriptor, and the abort starts before that release is taken.
+  An abort that releases the held slots at once leaves the queued release
+  behind, and it would release the slot a second time.
+  Decided: the abort waits until no release of the session is queued, and
+  releases of an aborting session free their slot without ``task_done``.
+* Walk at the abort (A4, ``NAIVE_ABORT_FREE``, both models). The abort
+  frees the list itself and closes it while a walk of the session is queued
+  (messages) or its list head is waiting (pipeline). The walk then starts
+  at, or would commit, a descriptor that is already free. Decided: the
+  abort's free is an ack of ``snd_nxt`` through the pipeline, and the
+  ordinary walk does the rest.
+* Granted read (A5, ``NAIVE_ABORT_READS``). The abort waits only for reads
+  already requested from the host. S's segment is granted and its read not
+  yet requested, so the abort frees its descriptor and releases its slot
+  while the read is still due. Decided: a read counts from the grant (or
+  the acceptance of the retransmit) until its last beat on ``tx``.
+* Walk pass (A6, ``NAIVE_WALK_PASS``). A walk that frees its whole list in
+  one pass keeps the walker while another session's walk waits. The model
+  shows it with two reads, and in the RTL a 512-descriptor abort would hold
+  the walker for about 1,024 cycles. Decided: a walk frees at most
+  ``WALK_PASS`` descriptors (eight in the RTL) and then queues again behind
+  the other walks.
+
+With every switch cleared the specified abort passes both models. The
+models found no fault in it.
 
 These were decided while writing the models and hold in both:
 
