@@ -114,8 +114,9 @@ state count down we made these cuts:
   and last beat leave in the next. A read that is due but not requested
   stands for the RTL's reads that wait in the segmenter or the request
   queue.
-* A walk frees one descriptor a pass (eight in the RTL). This is the
-  smallest pass at which another walk can wait behind a longer list.
+* A walk frees one descriptor a pass (eight in the RTL). With three
+  descriptors this is the only pass size at which another session's walk
+  can wait behind a list longer than one pass.
 * Acks arrive in order, with a window of three units. The congestion window
   runs from two to three units and is halved on loss. ``ssthresh``, the
   count of congestion avoidance and stale or reordered acks are left to the
@@ -124,10 +125,11 @@ state count down we made these cuts:
   segment. Deficits are not modelled.
 * A task release is taken in the step that frees its last descriptor,
   unless a retransmit holds it or another release is queued.
-* The abort's six steps are three rules. Nothing of the aborting session
-  changes between the progress write and the ack of ``snd_nxt``, or between
-  the list close and the slot release, so the steps in between need no
-  state of their own.
+* The abort's six steps are three rules. The progress write waits for the
+  reads and is taken with the ack of ``snd_nxt``, because nothing uses the
+  progress word of a disabled session in between. The held slots are
+  released in the step that completes the abort, once the list is closed
+  and no release of the session is queued.
 
 Pipeline model
 --------------
@@ -232,8 +234,8 @@ Properties
      - yes
      - yes
    * - a task's slot is held while any of its descriptors is in flight;
-       slots are released in order; a retransmit reads only a slot that its
-       task still holds
+       slots are released in order; a segment read or a retransmit reads
+       only a slot that its task still holds
      - yes
      -
    * - no descriptor is freed twice or freed from another session's list
@@ -290,8 +292,8 @@ threads, at a load average near 8 from other jobs:
      - 64 s
      - pass
 
-Before the abort the models had 959,266 and 282,949 states and took 72 s
-and 9 s on the same machine. The liveness proof runs on one thread.
+A second run took 168 s and 67 s. Before the abort the models had 959,266
+and 282,949 states and took 72 s and 9 s on the same machine. The liveness proof runs on one thread.
 Generating and compiling the C adds about 35 s.
 
 Offering the abort on top of three tasks took the message model to 16
