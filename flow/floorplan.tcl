@@ -15,9 +15,17 @@ set short 42.0
 # Width of the logic between two macros whose pins face each other: the
 # registers and hold buffers of two 128-bit read and write buses.
 set pair_channel 24.0
-# The TCP state pipeline, the west port registers and the descriptor logic lie
-# between the TCP state macros and the first descriptor stack.
-set tcp_channel 40.0
+# The TCP state pipeline and the west port registers lie between the TCP state
+# macros and the first descriptor stack.
+set tcp_channel 28.0
+# The retransmit store's logic, about 1,100 um2 of cells, lies between the two
+# descriptor stacks. At the placement density of 0.47, with a site of padding
+# on each side of a cell, it fills 33 um across the stacks' 84.5 um height, and
+# the row halos take another 2.2 um.
+set descriptor_channel 36.0
+# The control port, the clock and reset block and part of the eligibility
+# logic lie between the TCP state macros and the first task pair.
+set southwest_channel 40.0
 # Gap between the two macros of a stack: ten M4 tracks. With the macros
 # abutting, the router cannot end its wire on the pin at the foot of the upper
 # macro (rd_out[0], 0.048 um above its lower edge) without touching the lower
@@ -41,14 +49,11 @@ proc put_macro {pattern x y orientation} {
 put_macro *u_tcp_state*u_ram_hi*u_macro 0 [expr {$core_height - $tall}] MY
 put_macro *u_tcp_state*u_ram_lo*u_macro 0 [expr {$core_height - 2 * $tall - $stack_gap}] MY
 
-# NORTHWEST: RETRANSMIT DESCRIPTORS, TWO STACKS, PINS WEST
-# The descriptor banks are read together and their logic sits with the
-# retransmit and acknowledgment ports, so both stacks face west: the first into
-# the TCP channel, the second into a channel of its own.
+# NORTHWEST: RETRANSMIT DESCRIPTORS, TWO STACKS FACING EACH OTHER
 set rtx_x [expr {$macro_width + $tcp_channel}]
-set rtx_second_x [expr {$rtx_x + $macro_width + $pair_channel}]
-put_macro *u_rtx_store*u_ram0*u_macro $rtx_x [expr {$core_height - $short}] R0
-put_macro *u_rtx_store*u_ram1*u_macro $rtx_x [expr {$core_height - 2 * $short - $stack_gap}] R0
+set rtx_second_x [expr {$rtx_x + $macro_width + $descriptor_channel}]
+put_macro *u_rtx_store*u_ram0*u_macro $rtx_x [expr {$core_height - $short}] MY
+put_macro *u_rtx_store*u_ram1*u_macro $rtx_x [expr {$core_height - 2 * $short - $stack_gap}] MY
 put_macro *u_rtx_store*u_ram2*u_macro $rtx_second_x [expr {$core_height - $short}] R0
 put_macro *u_rtx_store*u_ram3*u_macro $rtx_second_x [expr {$core_height - 2 * $short - $stack_gap}] R0
 
@@ -61,11 +66,14 @@ put_macro *u_staging*u_ram2*u_macro [expr {$staging_x + $pair_width}] $staging_y
 put_macro *u_staging*u_ram3*u_macro [expr {$core_width - $macro_width}] $staging_y R0
 
 # SOUTH: TASK SLOTS, TWO PAIRS BACK TO BACK, FLUSH WITH THE SOUTH EDGE
-set task_x $rtx_x
-put_macro *u_task_in*slot*0*u_macro $task_x 0 MY
-put_macro *u_task_in*slot*1*u_macro [expr {$task_x + $macro_width + $pair_channel}] 0 R0
-put_macro *u_task_in*slot*2*u_macro [expr {$task_x + $pair_width}] 0 MY
-put_macro *u_task_in*slot*3*u_macro [expr {$task_x + $pair_width + $macro_width + $pair_channel}] 0 R0
+# Slots 2 and 3 form the west pair. Synthesis joins their words first in most
+# bits of the read multiplexer, so that stage stays in their channel, and the
+# stage that adds slots 0 and 1 lies in front of the east pair.
+set task_x [expr {$macro_width + $southwest_channel}]
+put_macro *u_task_in*slot*2*u_macro $task_x 0 MY
+put_macro *u_task_in*slot*3*u_macro [expr {$task_x + $macro_width + $pair_channel}] 0 R0
+put_macro *u_task_in*slot*0*u_macro [expr {$task_x + $pair_width}] 0 MY
+put_macro *u_task_in*slot*1*u_macro [expr {$task_x + $pair_width + $macro_width + $pair_channel}] 0 R0
 
 # CENTRE: SESSION STATE, STACKED EAST OF THE TASK SLOTS, PINS WEST
 # Their scheduler logic and its configuration path from the control port both
