@@ -123,9 +123,10 @@ Routed design
 -------------
 
 Both floorplans were taken to the ECO stage with the same flow, and C to the
-final layout, which ``signoff run --only slack,electrical`` then judged. The
-release figures are from the whole sign-off run on the previous floorplan
-(the record Whole sign-off run).
+final layout, which ``signoff run --only`` then judged on slack, electrical,
+drc, routing and ir, one group at a time. The previous floorplan's sign-off
+figures are the release's, from the whole sign-off run (the record Whole
+sign-off run).
 
 =====================================  ====================  ====================
 Figure                                 previous floorplan    C
@@ -136,6 +137,9 @@ router markers                         0                     0
 sign-off setup, func, SS (ps)          +72.5                 +64.6
 sign-off hold, worst corner (ps)       +4.8 (FF)             +5.4 (FF)
 sign-off electrical                    pass                  pass, 13 of 13
+routed wire length (um)                625,560               607,661
+static drop, VDD (estimate)            1.04%                 0.92%
+sign-off drc and routing               pass                  pass
 =====================================  ====================  ====================
 
 Before the ECO round the worst hold misses are the same in both layouts: scan
@@ -144,14 +148,25 @@ macros. Setup at sign-off is 7.9 ps below the release's, although it is
 higher on C at global route and after the ECO round. The worst path on C
 runs inside the DMA request queue (``u_dma_req.count`` to ``out_word``), east
 of the second stack, where the floorplan did not change. The release's worst
-path was not kept. Paths that touch the macros rest on their typical-only views, so they are
-estimates.
+path was not kept. Paths that touch the macros rest on their typical-only
+views, and the static drop on the macros' power budgets, so these figures
+are estimates.
 
 ::
 
   PASS  electrical   13 of 13 items passed, 298 s
   PASS  slack        36 of 36 items passed, 299 s
   figures: period_ns=1.111 setup_slack_ns=0.064572 hold_slack_ns=0.005441
+  PASS  routing      5 of 5 items passed, 500 s
+  PASS  ir           2 of 2 items passed, 763 s
+  PASS  drc          3 of 3 items passed, 1119 s
+  figures: wire_length_um=6.0766e+05
+
+The project's own checks (``make checks`` on the final database) pass as
+well: scan shift through 16 chains of 669 to 670 flops, the four-state
+simulation, hold buffers 3.82% of cell area, no SLVT cells, utilization
+55.29%, and the clock report (core flops 314.6 to 337.7 ps, ``clk_ctl``
+339.2 to 341.4 ps, ``axi_clk`` +5.9 ps from the mean at the AXI registers).
 
 Not checked
 -----------
@@ -162,6 +177,7 @@ Not checked
   (95.7%), and its routing-layer section stops on ``odb::getWireShapes``,
   which the router's Tcl shell lacks. Its orientation and scan sections
   printed no failure there.
-* Of the sign-off, only slack and electrical were run on the new layout. DRC,
-  routing, IR drop, clocks and the rest stand as measured on the previous
-  floorplan until the next whole run.
+* Sign-off ran only the five groups above on the new layout, and its DRC
+  deck only on the windows it draws by default (104 of 520). The whole run,
+  with LVS, antenna, clocks and the rest, has not been repeated since the
+  release.

@@ -17,4 +17,4 @@ release-e1efed6,signoff.rst,sign-off,+72.5,0.0,+4.8,0,0,8448.2,"SIGNOFF PASS; IR
 nw-previous,northwest_floorplan.rst,eco,+61.1,0.0,+9.3,0 (5 in reserve),0,,"previous floorplan rebuilt: global route +40.6/+10.0 ps, 745269 um; bank 1 read from behind (106 against 28)"
 nw-first-stack-east,northwest_floorplan.rst,global route,+19.7,0.0,+10.0,0 (10 in reserve),,,"first descriptor stack turned east only: 750462 um; task slot 1 read from behind (89 against 40)"
 nw-channel-36,northwest_floorplan.rst,global route,+47.1,0.0,+10.0,0 (11 in reserve),,,"36 um between the descriptor stacks, 28 um TCP channel: 731054 um; task slot 1 read from behind (100 against 29)"
-nw-facing-stacks,northwest_floorplan.rst,sign-off,+64.6,0.0,+5.4,0 (5 in reserve),0,,"as above with the task pairs exchanged: global route +47.1/+10.0 ps, 725794 um; floorplan check passes; slack and electrical only"
+nw-facing-stacks,northwest_floorplan.rst,sign-off,+64.6,0.0,+5.4,0 (5 in reserve),0,,"as above with the task pairs exchanged: global route +47.1/+10.0 ps, 725794 um; floorplan check passes; sign-off slack, electrical, drc, routing and ir pass"
