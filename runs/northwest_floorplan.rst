@@ -1,9 +1,9 @@
 Northwest floorplan
 ===================
 
-The floorplan check's orientation rule failed on descriptor bank
-``u_rtx_store.u_ram1`` in every placed design, and the item was listed as
-open::
+The floorplan check's orientation rule failed on ``u_rtx_store.u_ram1``,
+the high word of descriptor bank 0, in every placed design, and the item was
+listed as open::
 
   OPEN orientation: two thirds of the cells that read u_rtx_store.u_ram1.u_macro lie behind its pins (106 against 28) (listed in signoff/pending)
 

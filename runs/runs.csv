@@ -14,7 +14,7 @@ gap-signoff-1,signoff.rst,sign-off,+46.3,0.0,-27.9,0 (16 in reserve),0,8280.6,"h
 gap-bypass-trunk,clock_tree.rst,final,+47.3,0.0,+8.1,0 (9 in reserve),0,,"test bypass on a trunk net: clk insertion 353.7 ps"
 gap-signoff-2,signoff.rst,sign-off,+34.7,0.0,+4.7,0 (6 in reserve),0,8381.8,"dense grid: IR passes; V6 spacing in the macro grid's vias fails DRC"
 release-e1efed6,signoff.rst,sign-off,+72.5,0.0,+4.8,0,0,8448.2,"SIGNOFF PASS; IR 1.04 %"
-nw-previous,northwest_floorplan.rst,eco,+61.1,0.0,+9.3,0 (5 in reserve),0,,"previous floorplan rebuilt: global route +40.6/+10.0 ps, 745269 um; bank 1 read from behind (106 against 28)"
+nw-previous,northwest_floorplan.rst,eco,+61.1,0.0,+9.3,0 (5 in reserve),0,,"previous floorplan rebuilt: global route +40.6/+10.0 ps, 745269 um; u_rtx_store.u_ram1 read from behind (106 against 28)"
 nw-first-stack-east,northwest_floorplan.rst,global route,+19.7,0.0,+10.0,0 (10 in reserve),,,"first descriptor stack turned east only: 750462 um; task slot 1 read from behind (89 against 40)"
 nw-channel-36,northwest_floorplan.rst,global route,+47.1,0.0,+10.0,0 (11 in reserve),,,"36 um between the descriptor stacks, 28 um TCP channel: 731054 um; task slot 1 read from behind (100 against 29)"
 nw-facing-stacks,northwest_floorplan.rst,sign-off,+64.6,0.0,+5.4,0 (5 in reserve),0,,"as above with the task pairs exchanged: global route +47.1/+10.0 ps, 725794 um; floorplan check passes; sign-off slack, electrical, drc, routing and ir pass"
