@@ -549,8 +549,9 @@ measured cells come in 20% above the estimate, the core grows by 6%.
      - acknowledgments enter at the west, and the ack loop must close in
        seven cycles
    * - Northwest
-     - descriptor macros in back-to-back pairs, flush with the north edge,
-       ``pds_rtx_store``, ``pds_dma_req``
+     - two descriptor stacks flush with the north edge, facing each other
+       across a 36 um channel that holds ``pds_rtx_store``; ``pds_dma_req``
+       east of them
      - retransmits come from the west and go out north
    * - Centre
      - session state macros back to back, ``pds_sched``, ``pds_elig``,
