@@ -169,6 +169,8 @@ $(FINAL_DEF) $(FINAL_GDS): $(FINAL_DB)
 # final layout reads them, and a timing model for each corner. Each model is
 # written in a session of its own, from constraints without the input driving
 # cell, so that neither the other corner nor the driver is counted into it.
+# The forwarded clock, which the models do not carry, goes to the top as an
+# SDC fragment for each corner, measured with the functional constraints.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_INPUTS := $(FINAL_DB) $(DESIGN_SDC) constraints/shift.sdc flow/handoff.tcl
 
@@ -189,6 +191,8 @@ $(HANDOFF)/$(TOP).lef: $(BUILD)/stamps/handoff
 	$(call handoff_view,liberty,liberty_slow,CORNER=slow SDC=$(HANDOFF)/views.sdc)
 	$(call handoff_view,liberty,liberty_fast,CORNER=fast SDC=$(HANDOFF)/views.sdc)
 	rm $(HANDOFF)/views.sdc
+	$(call handoff_view,clocks,clocks_slow,CORNER=slow SDC=$(DESIGN_SDC))
+	$(call handoff_view,clocks,clocks_fast,CORNER=fast SDC=$(DESIGN_SDC))
 	$(call handoff_view,sdc,sdc_func,CORNER=slow SDC=constraints/func.sdc)
 	$(call handoff_view,sdc,sdc_shift,CORNER=slow SDC=constraints/shift.sdc)
 	$(call handoff_view,abstract,abstract)

@@ -1,5 +1,6 @@
 # One view of the final layout for the integrator: VIEW is abstract, spef,
-# liberty (the timing model of CORNER) or sdc (the constraints as the final
+# liberty (the timing model of CORNER), clocks (the forwarded clocks of
+# CORNER for the top's constraints) or sdc (the constraints as the final
 # layout reads them).
 set platform $::env(FLOW_HOME)/platforms/asap7
 set out_dir $::env(OUT_DIR)
@@ -105,6 +106,67 @@ if {$view eq "liberty"} {
   # sources outside the block.
   set_clock_latency -source 0 [all_clocks]
   write_timing_model -library_name choiseul_pds_$corner $out_dir/choiseul_pds_$corner.lib
+} elseif {$view eq "clocks"} {
+  # FORWARDED CLOCKS
+  # The timing model gives a clock on an output pin no arc, so the top gets
+  # each one as an SDC fragment instead: a clock generated from the block's
+  # clk pin, with the latency from that pin measured here. An absolute
+  # source latency replaces the master's own in the top's timing, so the
+  # fragment adds the top's latency at the clk pin, which the integrator
+  # gives in block_clk_latency.
+  proc edge_arrivals {pin clock} {
+    with_output_to_variable text [list report_arrival -digits 4 $pin]
+    set name [get_name $clock]
+    # Every clock here has its falling edge at half its period.
+    set fall [expr {[get_property $clock period] / 2.0}]
+    if {![regexp "\\($name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> rise_early rise_late]
+        || ![regexp "\\($name v\\) r \\S+ f (\[-0-9.\]+):(\[-0-9.\]+)" $text -> fall_early fall_late]} {
+      error "handoff.tcl: no arrival of $name at [get_full_name $pin]"
+    }
+    list $rise_early $rise_late [expr {$fall_early - $fall}] [expr {$fall_late - $fall}]
+  }
+
+  # The arrival at the clk pin is read at the buffer that the pin drives,
+  # since the port itself shows the clock before the input driving cell.
+  set master [get_clocks clk]
+  set clock_loads [get_pins -of_objects [get_nets -of_objects [get_ports clk]] -filter "direction == input"]
+  if {[llength $clock_loads] != 1} {
+    error "handoff.tcl: the clk pin drives [llength $clock_loads] pins, not one buffer"
+  }
+  set pin_arrivals [edge_arrivals $clock_loads $master]
+  set lines {}
+  foreach clock [all_clocks] {
+    set port [lindex [get_property $clock sources] 0]
+    if {[get_ports -quiet [get_full_name $port]] eq "" || [get_property $port direction] ne "output"} continue
+    set name [get_name $clock]
+    set arrivals [edge_arrivals $port $clock]
+    puts "$name at [get_full_name $port], rise and fall early and late: [lmap time $arrivals {format %.2f $time}],\
+      clk at its pin: [lmap time $pin_arrivals {format %.2f $time}]"
+
+    # Both edges of a divided clock follow rising edges of clk. The shift
+    # mode's undivided clock would follow both edges and is not written.
+    set ratio [expr {round([get_property $clock period] / [get_property $master period])}]
+    if {$ratio < 2} {
+      error "handoff.tcl: $name is not divided from clk"
+    }
+    lappend lines "create_generated_clock -name $name -source \[get_pins \$block_instance/clk\] -divide_by $ratio \\" \
+      "  \[get_pins \$block_instance/[get_full_name $port]\]"
+    foreach edge {rise rise fall fall} delay {early late early late} index {0 1 2 3} {
+      set latency [expr {[lindex $arrivals $index] - [lindex $pin_arrivals [expr {$index % 2}]]}]
+      lappend lines [format "set_clock_latency -source -%s -%s \[expr {\[lindex \$block_clk_latency %d\] + %.2f}\] \[get_clocks %s\]" \
+        $edge $delay [expr {$index % 2}] $latency $name]
+    }
+  }
+  if {![llength $lines]} {
+    error "handoff.tcl: no clock on an output pin"
+  }
+  set out [open $out_dir/choiseul_pds_clocks_$corner.sdc w]
+  puts $out "# Forwarded clocks of choiseul_pds at $tag in [file rootname [file tail $::env(SDC)]] mode, for the top's constraints"
+  puts $out "# Set block_instance to the block's instance and block_clk_latency to the early and late"
+  puts $out "# latency of the top's clock at its clk pin, in ps, before this file is read. The latencies"
+  puts $out "# already hold the block's own derates."
+  puts $out [join $lines "\n"]
+  close $out
 } else {
   write_sdc -no_timestamp $out_dir/choiseul_pds_[file rootname [file tail $::env(SDC)]].sdc
 }
