@@ -34,35 +34,44 @@ check-abstract-fails: $(HANDOFF)/$(TOP).lef tests/cases/abstract_faults.sed
 
 # TIMING MODEL
 # Flat timing of the routed block and its model in a thin wrapper, at one
-# corner a session.
-# $(call model_timing,CORNER,MODEL,WORK_DIR)
-model_timing = { mkdir -p $(3) \
-  && { STEP=flat CORNER=$(1) WORK_DIR=$(3) DATABASE=$(FINAL_DB) SPEF=$(HANDOFF)/$(TOP).spef \
-       $(call layout_run,checks/model_timing.tcl) > $(3)/flat_$(1).log 2>&1 || { tail -5 $(3)/flat_$(1).log; false; }; } \
-  && { STEP=model CORNER=$(1) WORK_DIR=$(3) MODEL=$(2) $(call layout_run,checks/model_timing.tcl) > $(3)/model_$(1).log 2>&1; \
-       status=$$?; sed -n '/^Model against/,$$p' $(3)/model_$(1).log; test $$status -eq 0; }; }
+# corner a session, with the forwarded clocks from the corner's fragment.
+# $(call model_timing,CORNER,MODEL,FRAGMENT,WORK_DIR)
+model_timing = { mkdir -p $(4) \
+  && { STEP=flat CORNER=$(1) WORK_DIR=$(4) DATABASE=$(FINAL_DB) SPEF=$(HANDOFF)/$(TOP).spef \
+       $(call layout_run,checks/model_timing.tcl) > $(4)/flat_$(1).log 2>&1 || { tail -5 $(4)/flat_$(1).log; false; }; } \
+  && { STEP=model CORNER=$(1) WORK_DIR=$(4) MODEL=$(2) FRAGMENT=$(3) \
+       $(call layout_run,checks/model_timing.tcl) > $(4)/model_$(1).log 2>&1; \
+       status=$$?; sed -n '/^Model against/,$$p' $(4)/model_$(1).log | grep -v '^\['; test $$status -eq 0; }; }
 
 check-model: $(HANDOFF)/$(TOP).lef
 	@status=0; \
-	$(call model_timing,slow,$(HANDOFF)/$(TOP)_slow.lib,$(CHECKS_DIR)/model) || status=1; \
-	$(call model_timing,fast,$(HANDOFF)/$(TOP)_fast.lib,$(CHECKS_DIR)/model) || status=1; \
+	$(call model_timing,slow,$(HANDOFF)/$(TOP)_slow.lib,$(HANDOFF)/$(TOP)_clocks_slow.sdc,$(CHECKS_DIR)/model) || status=1; \
+	$(call model_timing,fast,$(HANDOFF)/$(TOP)_fast.lib,$(HANDOFF)/$(TOP)_clocks_fast.sdc,$(CHECKS_DIR)/model) || status=1; \
 	exit $$status
 
 # The case writes the fast model with ideal clocks, so that its arcs lose
-# the tree's latency, and with ack_valid held constant, so that it has no
-# arc.
+# the tree's latency, with ack_valid held constant, so that it has no arc,
+# and with clock latency at the reset synchronizers that the tree does not
+# give. Its fragment loses the forwarded clock's latency.
 MODEL_CASE_DIR = $(CHECKS_DIR)/model_fails
 
-check-model-fails: $(HANDOFF)/$(TOP).lef tests/cases/model_faults.tcl
+check-model-fails: $(HANDOFF)/$(TOP).lef tests/cases/model_faults.tcl tests/cases/clocks_faults.sed
 	@rm -rf $(MODEL_CASE_DIR) && mkdir -p $(MODEL_CASE_DIR)
 	@grep -v set_driving_cell $(DESIGN_SDC) > $(MODEL_CASE_DIR)/views.sdc
 	@DATABASE=$(FINAL_DB) VIEW=liberty OUT_DIR=$(MODEL_CASE_DIR) SPEF=$(HANDOFF)/$(TOP).spef CORNER=fast \
 	  SDC=$(MODEL_CASE_DIR)/views.sdc EDIT=tests/cases/model_faults.tcl \
 	  $(call layout_run,flow/handoff.tcl) > $(MODEL_CASE_DIR)/liberty_fast.log 2>&1 \
 	  || { tail -20 $(MODEL_CASE_DIR)/liberty_fast.log; exit 1; }
-	$(call expect_failure,$(call model_timing,fast,$(MODEL_CASE_DIR)/$(TOP)_fast.lib,$(MODEL_CASE_DIR)),$(MODEL_CASE_DIR)/model_fast.log,^FAIL [a-z]* out setup: the model reads)
+	@sed -f tests/cases/clocks_faults.sed $(HANDOFF)/$(TOP)_clocks_fast.sdc > $(MODEL_CASE_DIR)/$(TOP)_clocks_fast.sdc
+	@test $$(diff $(HANDOFF)/$(TOP)_clocks_fast.sdc $(MODEL_CASE_DIR)/$(TOP)_clocks_fast.sdc | grep -c '^<') -eq 4 \
+	  || { echo "tests/cases/clocks_faults.sed no longer takes out the four latencies"; exit 1; }
+	$(call expect_failure,$(call model_timing,fast,$(MODEL_CASE_DIR)/$(TOP)_fast.lib,$(MODEL_CASE_DIR)/$(TOP)_clocks_fast.sdc,$(MODEL_CASE_DIR)),$(MODEL_CASE_DIR)/model_fast.log,^FAIL [a-z]* out setup: the model reads)
 	@grep -q '^FAIL [0-9]* ports that flat timing times have no path in the model' $(MODEL_CASE_DIR)/model_fast.log \
 	  || { echo "the port without arcs was missed"; exit 1; }
+	@grep -q '^FAIL rst_n in setup: the model reads' $(MODEL_CASE_DIR)/model_fast.log \
+	  || { echo "the reset arcs' extra latency was missed"; exit 1; }
+	@grep -q '^FAIL axi_clk rise late arrival' $(MODEL_CASE_DIR)/model_fast.log \
+	  || { echo "the fragment without latency was missed"; exit 1; }
 
 # CLOCK REPORT DOCUMENT
 # doc/clock_report.rst from the database named by REPORT_DB, one session a

@@ -25,6 +25,26 @@ set groups {
   axi_aresetn clk_ctl 1100 {axi_aresetn}             {}
 }
 
+# The AXI master runs on the forwarded clock, so the axi group is also
+# timed against axi_clk, with the same budgets.
+set forwarded_groups {axi_clk axi}
+
+# The reset pins' bounds, as constraints/func.sdc states them.
+set bounds {}
+set in [open constraints/func.sdc]
+foreach line [split [read $in] "\n"] {
+  if {[regexp {^set_max_delay ([0-9.]+) -ignore_clock_latency -from \[get_ports ([a-z_]+)\]$} $line -> bound pin]} {
+    dict set bounds $pin $bound
+  }
+}
+close $in
+foreach pin {rst_n axi_aresetn} {
+  if {![dict exists $bounds $pin]} {
+    puts "FAIL constraints/func.sdc gives $pin no bound"
+    exit 1
+  }
+}
+
 # LIBRARIES OF THE CORNER
 set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
@@ -67,6 +87,28 @@ proc clock_arrival {pin clock} {
   return [list $early $late]
 }
 
+# Early and late arrival of the rising and the falling edge of a clock at
+# its own source pin, each from its ideal edge.
+proc edge_arrivals {pin clock} {
+  with_output_to_variable text [list report_arrival -digits 4 $pin]
+  set fall [expr {[get_property [get_clocks $clock] period] / 2.0}]
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> rise_early rise_late]
+      || ![regexp "\\($clock v\\) r \\S+ f (\[-0-9.\]+):(\[-0-9.\]+)" $text -> fall_early fall_late]} {
+    puts "FAIL no arrival of $clock at [get_full_name $pin]"
+    exit 1
+  }
+  list $rise_early $rise_late [expr {$fall_early - $fall}] [expr {$fall_late - $fall}]
+}
+
+# The groups of the list named, in the same layout.
+proc select_groups {groups names} {
+  set selected {}
+  foreach {name clock budget inputs outputs} $groups {
+    if {$name in $names} { lappend selected $name $clock $budget $inputs $outputs }
+  }
+  return $selected
+}
+
 if {$step eq "flat"} {
   # FLAT TIMING
   # The routed block with the hand-off parasitics and the constraints as
@@ -95,7 +137,28 @@ if {$step eq "flat"} {
   }
   set slacks [group_slacks $groups]
 
-  # Ports that flat timing times, and outputs that carry a generated clock.
+  # RESET PINS
+  # The bounds of constraints/func.sdc ignore clock latency, but the model's
+  # setup arcs on the reset pins already subtract the synchronizers' clock
+  # latency, which no bound in the wrapper can add back. Both sides are
+  # therefore timed against the same bounds with latency counted. The
+  # slacks under the bounds as the block's constraints take them are kept
+  # for the integrator.
+  set bound_slacks {}
+  dict for {pin bound} $bounds {
+    set slack [lindex [dict get $slacks $pin] 0]
+    if {$slack eq "-"} {
+      puts "FAIL flat timing times no path from $pin under its bound"
+      exit 1
+    }
+    dict set bound_slacks $pin $slack
+    unset_path_exceptions -setup -from [get_ports $pin]
+    set_max_delay $bound -from [get_ports $pin]
+  }
+  set slacks [dict merge $slacks [group_slacks [select_groups $groups [dict keys $bounds]]]]
+
+  # Ports that flat timing times, and clocks on output pins with their
+  # arrival there.
   set timed {}
   foreach port [get_ports *] {
     foreach property {slack_max slack_min} {
@@ -106,16 +169,29 @@ if {$step eq "flat"} {
       }
     }
   }
-  set sources {}
+  set forwarded {}
   foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      dict set sources [get_full_name $source] 1
+    set source [lindex [get_property $clock sources] 0]
+    if {[get_ports -quiet [get_full_name $source]] ne "" && [get_property $source direction] eq "output"} {
+      dict set forwarded [get_name $clock] [list [get_full_name $source] [edge_arrivals $source [get_name $clock]]]
     }
   }
-  set forwarded {}
-  foreach port [all_outputs] {
-    if {[dict exists $sources [get_full_name $port]]} {
-      lappend forwarded [get_full_name $port]
+
+  # FORWARDED CLOCK
+  # The port delays of each group on a forwarded clock are counted from
+  # that clock at its pin instead.
+  set forwarded_slacks {}
+  dict for {clock name} $forwarded_groups {
+    if {![dict exists $forwarded $clock]} {
+      puts "FAIL $clock carries no clock at its pin"
+      exit 1
+    }
+    foreach {name reference budget inputs outputs} [select_groups $groups $name] {
+      set_input_delay -clock $clock -max $budget [get_ports $inputs]
+      set_input_delay -clock $clock -min 0 [get_ports $inputs]
+      set_output_delay -clock $clock -max $budget [get_ports $outputs]
+      set_output_delay -clock $clock -min 0 [get_ports $outputs]
+      dict set forwarded_slacks $clock [dict get [group_slacks [select_groups $groups $name]] $name]
     }
   }
 
@@ -148,7 +224,8 @@ if {$step eq "flat"} {
   close $out
 
   set out [open $work_dir/flat_$corner.tcl w]
-  puts $out [list references $references slacks $slacks timed $timed forwarded $forwarded]
+  puts $out [list references $references slacks $slacks bound_slacks $bound_slacks timed $timed forwarded $forwarded \
+    forwarded_slacks $forwarded_slacks]
   close $out
   puts "flat figures written to $work_dir/flat_$corner.tcl"
   exit
@@ -207,24 +284,23 @@ foreach {name clock budget inputs outputs} $groups {
   }
 }
 
-# Resets are bounded as in constraints/func.sdc.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
-set_max_delay 2222 -ignore_clock_latency -from [get_ports axi_aresetn]
-set_false_path -hold -from [get_ports {rst_n axi_aresetn}]
+# Resets are bounded as in constraints/func.sdc, with clock latency counted
+# as in the flat figures.
+dict for {pin bound} $bounds {
+  set_max_delay $bound -from [get_ports $pin]
+}
+set_false_path -hold -from [get_ports [dict keys $bounds]]
 
 # COMPARISON
-set model_slacks [group_slacks $groups]
-set flat_slacks [dict get $flat slacks]
 set failures {}
 # Largest difference at the data ports and at the reset pins, apart.
 set largest {data 0.0 reset 0.0}
 set largest_at {data "" reset ""}
-puts ""
-puts "Model against flat timing at $tag, slack in ps (difference = model - flat)"
-puts [format "  %-12s %-6s %-5s %10s %10s %10s" group side check flat model difference]
-foreach {name clock budget inputs outputs} $groups {
-  foreach side {in in out out} check {setup hold setup hold} flat_slack [dict get $flat_slacks $name] \
-      model_slack [dict get $model_slacks $name] {
+
+# One row a check of a group, with the model held to the optimism limit.
+proc compare {name flat_figures model_figures} {
+  global failures largest largest_at optimism_limit bounds
+  foreach side {in in out out} check {setup hold setup hold} flat_slack $flat_figures model_slack $model_figures {
     if {$flat_slack eq "-" && $model_slack eq "-"} continue
     if {$model_slack eq "-"} {
       lappend failures "$name $side $check: flat timing reads [format %.1f $flat_slack] ps, the model times no path"
@@ -238,7 +314,7 @@ foreach {name clock budget inputs outputs} $groups {
     }
     set difference [expr {$model_slack - $flat_slack}]
     puts [format "  %-12s %-6s %-5s %10.1f %10.1f %+10.1f" $name $side $check $flat_slack $model_slack $difference]
-    set kind [expr {$name in {rst_n axi_aresetn} ? "reset" : "data"}]
+    set kind [expr {[dict exists $bounds $name] ? "reset" : "data"}]
     if {abs($difference) > abs([dict get $largest $kind])} {
       dict set largest $kind $difference
       dict set largest_at $kind "$name $side $check"
@@ -249,8 +325,17 @@ foreach {name clock budget inputs outputs} $groups {
     }
   }
 }
-# Every port that flat timing times has a path in the model, and every
-# forwarded clock an arc from clk.
+
+set model_slacks [group_slacks $groups]
+set flat_slacks [dict get $flat slacks]
+puts ""
+puts "Model against flat timing at $tag, slack in ps (difference = model - flat)"
+puts [format "  %-12s %-6s %-5s %10s %10s %10s" group side check flat model difference]
+foreach {name clock budget inputs outputs} $groups {
+  compare $name [dict get $flat_slacks $name] [dict get $model_slacks $name]
+}
+
+# Every port that flat timing times has a path in the model.
 set untimed {}
 foreach name [dict get $flat timed] {
   set timed 0
@@ -264,15 +349,86 @@ if {[llength $untimed]} {
   lappend failures "[llength $untimed] ports that flat timing times have no path in the model, first [lindex $untimed 0]"
 }
 puts "ports timed flat: [llength [dict get $flat timed]], without a path in the model: [llength $untimed]"
-foreach name [dict get $flat forwarded] {
-  if {![llength [get_timing_edges -from [get_pins u_block/clk] -to [get_pins u_block/$name]]]} {
-    lappend failures "the forwarded clock $name has no arc from clk in the model"
+
+# FORWARDED CLOCKS
+# The fragment of the hand-off defines each forwarded clock on the block's
+# pin, from the top's latency at the clk pin, here that of the wrapper.
+set block_instance u_block
+set block_clk_latency [clock_arrival [get_pins u_block/clk] clk]
+if {![info exists ::env(FRAGMENT)] || ![file exists $::env(FRAGMENT)]} {
+  lappend failures "no fragment of the forwarded clocks"
+} elseif {[catch {source $::env(FRAGMENT)} message]} {
+  lappend failures "the fragment $::env(FRAGMENT) does not read: $message"
+}
+
+# The top's margins apply to the fragment's clocks as well.
+set_propagated_clock [all_clocks]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+puts ""
+puts "Forwarded clocks at $tag, arrival at the pin in ps from the ideal edge, clk at u_block/clk $block_clk_latency"
+puts [format "  %-12s %-6s %-5s %10s %10s %10s" clock edge delay flat model difference]
+set forwarded_slacks [dict get $flat forwarded_slacks]
+dict for {clock figures} [dict get $flat forwarded] {
+  lassign $figures port flat_arrivals
+  set defined 0
+  foreach defined_clock [all_clocks] {
+    if {[get_name $defined_clock] eq $clock
+        && [get_full_name [lindex [get_property $defined_clock sources] 0]] eq "u_block/$port"} {
+      set defined 1
+    }
   }
+  if {!$defined} {
+    lappend failures "the fragment defines no clock $clock on u_block/$port"
+    continue
+  }
+  foreach edge {rise rise fall fall} delay {early late early late} flat_arrival $flat_arrivals \
+      model_arrival [edge_arrivals [get_pins u_block/$port] $clock] {
+    set difference [expr {$model_arrival - $flat_arrival}]
+    puts [format "  %-12s %-6s %-5s %10.1f %10.1f %+10.1f" $clock $edge $delay $flat_arrival $model_arrival $difference]
+    if {abs($difference) > $optimism_limit} {
+      lappend failures [format "%s %s %s arrival: the fragment gives %+.1f ps against flat timing (limit %.0f)" \
+        $clock $edge $delay $difference $optimism_limit]
+    }
+  }
+
+  # The group's port delays now count from the forwarded clock. The model
+  # launches and captures on every edge of clk, so the input paths get two
+  # cycles of clk for setup and the output paths start one cycle of clk
+  # earlier, each with its hold edge back at zero. Note that a hold
+  # multicycle moves the launch edge unless -end is given, which on the
+  # inputs would move it by a whole cycle of the forwarded clock.
+  set name [dict get $forwarded_groups $clock]
+  foreach {name reference budget inputs outputs} [select_groups $groups $name] {
+    set input_ports [get_ports $inputs]
+    set output_ports [get_ports $outputs]
+    set_input_delay -clock $clock -max $budget $input_ports
+    set_input_delay -clock $clock -min 0 $input_ports
+    set_output_delay -clock $clock -max $budget $output_ports
+    set_output_delay -clock $clock -min 0 $output_ports
+    unset_path_exceptions -from $input_ports
+    set_multicycle_path 2 -setup -end -from $input_ports
+    set_multicycle_path 1 -hold -end -from $input_ports
+    unset_path_exceptions -to $output_ports
+    set_multicycle_path 2 -setup -start -to $output_ports
+    set_multicycle_path 1 -hold -start -to $output_ports
+  }
+  puts ""
+  puts "Port group $name against $clock at $tag, slack in ps"
+  puts [format "  %-12s %-6s %-5s %10s %10s %10s" group side check flat model difference]
+  compare "$name/$clock" [dict get $forwarded_slacks $clock] [dict get [group_slacks [select_groups $groups $name]] $name]
 }
 
 foreach {kind label} {data "data ports" reset "reset pins"} {
   puts [format "largest difference at %s, %s: %+.1f ps (%s)" $tag $label [dict get $largest $kind] \
     [dict get $largest_at $kind]]
+}
+
+# The reset pins' slack under the bounds of constraints/func.sdc, which
+# ignore clock latency, comes from flat timing only.
+dict for {pin slack} [dict get $flat bound_slacks] {
+  puts [format "reset pin %s at %s: %.1f ps of slack under its %s ps bound without clock latency, from flat timing" \
+    $pin $tag $slack [dict get $bounds $pin]]
 }
 puts ""
 foreach failure $failures {
@@ -281,4 +437,4 @@ foreach failure $failures {
 if {[llength $failures]} {
   exit 1
 }
-puts "PASS model within $optimism_limit ps of flat timing at $tag"
+puts "PASS model and forwarded clocks within $optimism_limit ps of flat timing at $tag"
