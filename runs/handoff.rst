@@ -1,11 +1,15 @@
 Hand-off views and their checks
 ===============================
 
-The final layout was rebuilt by ``make final`` from commit 6c916ff, and the
-hand-off views were then written from its database by ``make handoff``
-(31 s on 4 threads). The views were held to the floorplan and to flat
-timing by ``make -k handoff-checks``, and each check was shown to fail on a
-bad input by ``make handoff-checks-fails``. No view is committed.
+The final layout was built by ``make final`` from commit 6c916ff. After the
+pin script and the flow settings were changed to name M4 on the west and
+east edges (commit 2e918fd), ``make final NUM_CORES=4`` was run again from
+synthesis. Its ECO database came out byte for byte the same as before, so
+the final database, DEF and GDS were kept. The hand-off views were then
+written from that database by ``make handoff`` (42 s on 4 threads), held to
+the floorplan and to flat timing by ``make -k handoff-checks``, and each
+check was shown to fail on a bad input by ``make handoff-checks-fails``.
+Every figure below comes from these three runs. No view is committed.
 
 Views
 -----
@@ -26,6 +30,8 @@ File                               Content
 ``choiseul_pds.lef``               abstract, 254.286 x 196.560 um
 ``choiseul_pds_slow.lib``          timing model at SS, functional mode
 ``choiseul_pds_fast.lib``          timing model at FF, functional mode
+``choiseul_pds_clocks_slow.sdc``   forwarded clock for the top's constraints at SS
+``choiseul_pds_clocks_fast.sdc``   forwarded clock for the top's constraints at FF
 =================================  ==========================================================
 
 The kit has one set of extraction rules, so one SPEF serves both corners.
@@ -57,16 +63,14 @@ around the pin shapes on that layer. The check on the new abstract::
   power VSS: 240 feed points, 12 shapes, 0 missed
   obstructions M4: 504 pin shapes, 0.000 um2 open away from them
   obstructions M5: 551 pin shapes, 0.000 um2 open away from them
-  FAIL layers: ack_valid is on M4, not M6
-  FAIL layers: 499 more
+  PASS layers
+  PASS abstract
 
-The outline, names, sides, positions, order, power pins and obstructions
-pass. The layer rule fails for all 504 west and east pins. ``flow/pins.tcl``
-places them on M6, but the flow's I/O placement after global placement
-places them again on its default horizontal layer, M4, inside the same
-regions and order. M4 is the layer of the pin table in the plan, so either
-the pin script or the flow's layer setting has to change. That is a
-floorplan decision and is left open here.
+In the first run the layer rule failed for all 504 west and east pins
+(``ack_valid is on M4, not M6``). The pin script placed them on M6, but the
+flow's I/O placement after global placement placed them again on M4 inside
+the same regions and order. The pin script now names M4, the layer of the
+pin table in the plan, and every rule of the check passes.
 
 The failing case (``tests/cases/abstract_faults.sed``) moves ``ack_valid``
 to the north edge, opens M3 over the north of the block and narrows the
@@ -88,63 +92,137 @@ Each port delay in the wrapper adds the clock arrival at the register that
 flat timing counts it from. The wrapper applies the 5% derates itself,
 because the model's delay arcs carry none. The check fails where the model
 reads more than 5 ps more slack than flat timing, where one of the two
-times a port group that the other does not, where a port that flat timing
-times has no path in the model, and where a forwarded clock has no arc from
-``clk``. All 1,025 ports that flat timing times have paths in both models.
+times a port group that the other does not, and where a port that flat
+timing times has no path in the model. All 1,025 ports that flat timing
+times have paths in both models.
+
+The reset pins are bounded in ``constraints/func.sdc`` by a
+``set_max_delay -ignore_clock_latency`` of 1,111 ps (``rst_n``) and
+2,222 ps (``axi_aresetn``). The model's setup arcs on these pins already
+subtract the clock latency of the synchronizers' first flops, which a bound
+in the wrapper cannot add back, so the first run read the model 283.3 ps
+(SS) and 170.4 ps (FF) optimistic. The check now takes the bounds from
+``constraints/func.sdc`` and times both sides with the same bounds but with
+clock latency counted. The slack under the block's own bounds comes from
+flat timing alone and is printed for the integrator.
 
 Differences in ps, model minus flat:
 
-===============  ========  =======  =========  ========  ========  =======  =========  ========
-Group            SS in     SS in    SS out     SS out    FF in     FF in    FF out     FF out
-                 setup     hold     setup      hold      setup     hold     setup      hold
-===============  ========  =======  =========  ========  ========  =======  =========  ========
-``ack``          -0.1      +1.4     -12.9      -13.1     -0.2      +1.5     -7.1       -7.1
-``rtx``          +0.1      +1.8     -24.5      -24.7     -0.1      +2.2     -15.3      -15.3
-``dmareq``       -0.0      -0.0     -24.6      -24.6     +0.0      -0.1     -15.3      -15.3
-``dmard``        -0.0      +0.9     -30.9      -31.1     +0.1      +0.9     -15.3      -15.2
-``tx``           -0.1      -0.0     -23.9      -30.9     +0.0      -0.1     -15.1      -15.3
-``task``         -0.1      +0.4     -18.4      -18.3     -0.2      +0.1     -11.0      -11.0
-``axi``          -0.1      +0.1     -47.3      -47.3     +0.0      +0.1     -23.3      -25.0
-test ports       -0.5      +0.0     -24.5      -12.9     -2.1      -0.0     -15.5      -3.3
-``rst_n``        +283.3    -        -          -         +170.4    -        -          -
-``axi_aresetn``  +284.3    -        -          -         +155.2    -        -          -
-===============  ========  =======  =========  ========  ========  =======  =========  ========
+=======================  ========  =======  =========  ========  ========  =======  =========  ========
+Group                    SS in     SS in    SS out     SS out    FF in     FF in    FF out     FF out
+                         setup     hold     setup      hold      setup     hold     setup      hold
+=======================  ========  =======  =========  ========  ========  =======  =========  ========
+``ack``                  -0.1      +1.4     -12.9      -13.1     -0.2      +1.5     -7.1       -7.1
+``rtx``                  +0.1      +1.8     -24.5      -24.7     -0.1      +2.2     -15.3      -15.3
+``dmareq``               -0.0      -0.0     -24.6      -24.6     +0.0      -0.1     -15.3      -15.3
+``dmard``                -0.0      +0.9     -30.9      -31.1     +0.1      +0.9     -15.3      -15.2
+``tx``                   -0.1      -0.0     -23.9      -30.9     +0.0      -0.1     -15.1      -15.3
+``task``                 -0.1      +0.4     -18.4      -18.3     -0.2      +0.1     -11.0      -11.0
+``axi``                  -0.1      +0.1     -47.3      -47.3     +0.0      +0.1     -23.3      -25.0
+``axi`` on ``axi_clk``   -46.9     -47.0    -47.4      -47.1     -22.9     -23.1    -23.4      -23.0
+test ports               -0.5      +0.0     -24.5      -12.9     -2.1      -0.0     -15.5      -3.3
+``rst_n``                -0.1      -        -          -         -0.0      -        -          -
+``axi_aresetn``          -0.1      -        -          -         +0.0      -        -          -
+=======================  ========  =======  =========  ========  ========  =======  =========  ========
 
-At the data ports the largest difference is -47.3 ps at SS and -25.0 ps
-at FF, both at the ``axi_`` outputs, where the model is pessimistic. The
-model reads at most 1.8 ps (SS) and 2.2 ps (FF) more slack than flat timing,
-at the ``rtx_`` inputs' hold. At the outputs flat timing credits the clock
-path that the launching register shares with the reference register of the
-port delay, which the model cannot. On ``ack_ready`` at SS that credit is
-12.6 ps against a difference of 12.9 ps. The other groups were not traced.
+The model never reads more than 2.2 ps more slack than flat timing, at the
+``rtx_`` inputs' hold at FF. The largest difference at the data ports is
+-47.4 ps at SS (``axi_`` outputs against ``axi_clk``, setup) and -25.0 ps
+at FF (``axi_`` outputs, hold), both pessimistic. At the outputs flat
+timing credits the clock path that the launching register shares with the
+reference register of the port delay, which the model cannot. On
+``ack_ready`` at SS that credit is 12.6 ps against a difference of 12.9 ps.
+Against ``axi_clk`` the shared path runs from ``clk`` to the control clock's
+tree, and flat timing credits 47.0 ps of it on the worst ``axi_`` input at
+SS, which is the whole difference there. The other groups were not traced.
 
-The reset pins fail the check, with the model 283.3 ps (SS) and 170.4 ps
-(FF) optimistic. Their bound in ``constraints/func.sdc`` is a
-``set_max_delay -ignore_clock_latency``, while the model's setup arc on
-``rst_n`` and   ``axi_aresetn`` already subtracts the synchronizer's clock
-latency, which the bound then cannot ignore. An integrator must take the
-reset pins' bound from flat timing, not from the model. This stays open.
+The reset pins' figures under the block's own bounds, from flat timing:
 
-The model also gives ``axi_clk`` no arc, so the forwarded clock cannot be
-timed at the top from the model alone, and the check fails on it at both
-corners. Reading the model warns::
+===============  =============  ===========  ===========
+Pin              Bound          SS slack     FF slack
+===============  =============  ===========  ===========
+``rst_n``        1,111 ps       293.9 ps     468.5 ps
+``axi_aresetn``  2,222 ps       696.4 ps     902.8 ps
+===============  =============  ===========  ===========
 
-  [WARNING STA-9716] build/handoff/choiseul_pds_slow.lib line 13060, pin axi_clk of choiseul_pds has no timing
-  group, so no path passes it. The same holds in 16 more place(s).
-  ...
-  FAIL the forwarded clock axi_clk has no arc from clk in the model
+An integrator who times a reset pin against the model with
+``-ignore_clock_latency`` will read it about 280 ps (SS) and 155 to 170 ps
+(FF) too optimistic,
+because the synchronizer's latency is inside the arc. The bound is then
+taken from the table above, or the pin is timed with latency counted, as
+the check does.
 
-The clock report gives the ``axi_clk`` arrival for the integrator until
-the model carries it. This stays open.
+Forwarded clock
+---------------
+
+The model gives ``axi_clk`` no arc from ``clk``, so ``make handoff`` writes
+the clock as an SDC fragment for each corner, from flat timing of the final
+layout with ``constraints/func.sdc``. The fragment defines ``axi_clk`` on
+the instance's ``axi_clk`` pin, divided by two from its ``clk`` pin, with a
+source latency for each edge, early and late. A source latency on a
+generated clock replaces the latency that it would take from its master,
+so the fragment adds the top's own latency at the ``clk`` pin, which the
+integrator sets in ``block_clk_latency`` together with ``block_instance``.
+The latencies, from the ``clk`` pin, with the block's derates:
+
+========  ==========  =========  ==========  =========
+Corner    rise early  rise late  fall early  fall late
+========  ==========  =========  ==========  =========
+SS        296.62      345.62     304.18      361.82
+FF        157.06      181.72     158.29      187.18
+========  ==========  =========  ==========  =========
+
+The arrival at the ``clk`` pin is read at the buffer that the pin drives,
+so the short wire from the pin to that buffer is counted on the top's side.
+The fragment covers the functional mode only. In the shift mode
+``test_mode`` selects ``clk``, and ``axi_clk`` follows both of its edges
+undivided.
+
+The check reads the corner's fragment into the wrapper, with the wrapper's
+latency at ``u_block/clk`` as the top's, and compares the ``axi_clk``
+arrival at the pin with flat timing. Within 5 ps either way passes. It then
+counts the ``axi_`` port delays from ``axi_clk`` on both sides and compares
+their setup and hold under the same rule as the other groups (row ``axi``
+on ``axi_clk`` above). Arrival in ps from the ideal edge:
+
+========  ======  =====  ======  =====  ==========
+Corner    Edge    Delay  Flat    Model  Difference
+========  ======  =====  ======  =====  ==========
+SS        rise    early  303.4   303.3  -0.1
+SS        rise    late   355.5   355.3  -0.2
+SS        fall    early  311.0   310.8  -0.1
+SS        fall    late   371.7   371.5  -0.2
+FF        rise    early  160.8   160.7  -0.2
+FF        rise    late   187.0   186.7  -0.2
+FF        fall    early  162.1   161.9  -0.2
+FF        fall    late   192.4   192.2  -0.2
+========  ======  =====  ======  =====  ==========
+
+Both corners pass::
+
+  PASS model and forwarded clocks within 5.0 ps of flat timing at SS
+  PASS model and forwarded clocks within 5.0 ps of flat timing at FF
+
+The top's clock uncertainty must also be applied to ``axi_clk``. In the
+first wrapper it was set before the fragment was read, and the ``axi_``
+outputs read 35 ps of setup and 10 ps of hold too much slack.
+
+Failing case
+------------
 
 The failing case (``tests/cases/model_faults.tcl``) writes the fast model
-with ideal clocks, so its arcs lose the tree's latency, and with
-``ack_valid`` held at 0, which takes the paths of the whole ``ack_`` input
-group out of the model::
+with ideal clocks, so its arcs lose the tree's latency, with ``ack_valid``
+held at 0, which takes the paths of the whole ``ack_`` input group out of
+the model, and with 800 ps of clock latency at the first flops of the reset
+synchronizers. Its fragment is the fast one without the latency lines
+(``tests/cases/clocks_faults.sed``). Every fault is caught::
 
   FAIL ack in setup: flat timing reads 418.1 ps, the model times no path
   FAIL ack out setup: the model reads +194.5 ps more slack than flat timing (limit 5)
+  FAIL rst_n in setup: the model reads +619.7 ps more slack than flat timing (limit 5)
+  FAIL axi_aresetn in setup: the model reads +638.0 ps more slack than flat timing (limit 5)
   FAIL 97 ports that flat timing times have no path in the model, first ack_valid
+  FAIL axi_clk rise late arrival: the fragment gives -187.0 ps against flat timing (limit 5)
 
 Clock report
 ------------
@@ -162,6 +240,7 @@ Not checked
 * The GDS, netlist and SDC views have no check of their own here. Sign-off
   judges the GDS and the constraints, and the views are copies of what it
   reads.
-* No model is written for the shift mode.
+* No model and no clock fragment are written for the shift mode.
+* The fragment was read only by the wrapper's timing, not into a real top.
 * M8 stays blocked whole, and M9 is blocked between the power straps. The
   check covers M1 to M7 and the feed points on M9.
