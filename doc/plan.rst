@@ -839,7 +839,55 @@ sessions stop for lack of descriptors, and each dead session is aborted. The
 other sessions must then resume at full rate, and a new connection on an
 aborted session number must start with four free slots, a fresh TCP row and
 a zero progress word. The second review of the abort (A1 to A6 in the design
-review record) adds a case for each of its findings.
+review record) adds a case for each of its findings. Every case ends with a
+new connection on the aborted number, whose fifth task must be the only one
+dropped and whose first PDU must carry offset 0 and DataSN 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Abort case
+     - Checks
+   * - small-segment
+     - A1, abort after five PDUs of a 65,536-byte task with weight 255; A2,
+       abort of the prefetched turn behind a 15-segment turn
+     - offsets, DataSN and host addresses of the new connection, its first
+       turns beside a backlogged session of equal weight (no old deficit),
+       no segment of the prefetched session
+   * - ack-rate
+     - A6, abort of a session holding 480 descriptors under back-to-back
+       acknowledgments, with a probe session one segment of window at a time
+     - ``abort_cycles``, ``abort_ack_stall_cycles`` and
+       ``abort_loop_cycles`` against the same load before the abort, at most
+       8 cycles an acknowledgment
+   * - retransmit
+     - A3, release queued behind a release held by a retransmit read
+     - no ``task_done`` for the session, the held release still done
+   * - race
+     - A4, abort a few to about 100 cycles after the acknowledgment that starts a
+       32-descriptor walk, alone and behind three other walks
+     - retransmits of the other sessions still sent, their tasks done
+   * - staging
+     - A5, ``tx_ready`` held low with a granted send and an accepted
+       retransmit; a task, an acknowledgment, a loss and a retransmit request
+       of the session during the abort; two commands while busy
+     - busy while the port is held, the retransmit sent before completion,
+       drops and stale counts, SLVERR and an unchanged ``DATA``
+   * - intake
+     - aborts of an idle and of a disabled session
+     - completion within 200 cycles, enable bit clear, other settings kept
+   * - core reset, control reset
+     - each reset alone during a held abort, with an access in the first
+       cycle after it
+     - ``COMMAND_STATUS`` 0 after the sweep; after a control reset the abort
+       completes in the core
+   * - loss and congestion
+     - eight dead sessions with 64 segments each, aborted one by one
+     - the other sessions stall, then resume at their earlier rate
+
+The bench's build has 256 sessions, so an abort of a session number at or
+above ``NUM_SESSIONS`` cannot be written and is not run.
 
 Two Murphi models check the ordering and replay rules at the smallest size
 where requests collide (``make model``, outside CI):
