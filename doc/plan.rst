@@ -854,24 +854,29 @@ dropped and whose first PDU must carry offset 0 and DataSN 0.
        abort of the prefetched turn behind a 15-segment turn
      - offsets, DataSN and host addresses of the new connection, its first
        turns beside a backlogged session of equal weight (no old deficit),
-       no segment of the prefetched session
+       no segment of the prefetched session, and the abort within the wait
+       for queued records given under Per-session abort
    * - ack-rate
      - A6, abort of a session holding 480 descriptors under back-to-back
-       acknowledgments, with a probe session one segment of window at a time
+       acknowledgments, with short segments of four other sessions and a
+       probe session that gets one segment of window at a time
      - ``abort_cycles``, ``abort_ack_stall_cycles`` and
-       ``abort_loop_cycles`` against the same load before the abort, at most
-       8 cycles an acknowledgment
+       ``abort_loop_cycles``. At most 8 cycles an acknowledgment during the
+       abort, and the longest acknowledgment wait and the loop at most one
+       pass (24 cycles) above the same load before the abort
    * - retransmit
      - A3, release queued behind a release held by a retransmit read
      - no ``task_done`` for the session, the held release still done
    * - race
-     - A4, abort a few to about 100 cycles after the acknowledgment that starts a
+     - A4, abort 7 to 103 cycles after the acknowledgment that starts a
        32-descriptor walk, alone and behind three other walks
      - retransmits of the other sessions still sent, their tasks done
    * - staging
-     - A5, ``tx_ready`` held low with a granted send and an accepted
-       retransmit; a task, an acknowledgment, a loss and a retransmit request
-       of the session during the abort; two commands while busy
+     - A5 with ``tx_ready`` held low, once with the session's send granted
+       and waiting in the segmenter, once with an accepted retransmit behind
+       the last granted send; a task, an acknowledgment, a loss and a
+       retransmit request of the session during the abort; two commands
+       while busy
      - busy while the port is held, the retransmit sent before completion,
        drops and stale counts, SLVERR and an unchanged ``DATA``
    * - intake
@@ -884,7 +889,8 @@ dropped and whose first PDU must carry offset 0 and DataSN 0.
        completes in the core
    * - loss and congestion
      - eight dead sessions with 64 segments each, aborted one by one
-     - the other sessions stall, then resume at their earlier rate
+     - the other sessions stall, then resume at their earlier rate, and
+       each abort stays within the wait for queued records
 
 The bench's build has 256 sessions, so an abort of a session number at or
 above ``NUM_SESSIONS`` cannot be written and is not run.
