@@ -854,8 +854,8 @@ dropped and whose first PDU must carry offset 0 and DataSN 0.
        abort of the prefetched turn behind a 15-segment turn
      - offsets, DataSN and host addresses of the new connection, its first
        turns beside a backlogged session of equal weight (no old deficit),
-       no segment of the prefetched session, and the abort within the wait
-       for queued records given under Per-session abort
+       no segment of the prefetched session, and that abort within 200
+       cycles, since the session has no segment in flight
    * - ack-rate
      - A6, abort of a session holding 480 descriptors under back-to-back
        acknowledgments, with short segments of four other sessions and a
@@ -872,15 +872,16 @@ dropped and whose first PDU must carry offset 0 and DataSN 0.
        32-descriptor walk, alone and behind three other walks
      - retransmits of the other sessions still sent, their tasks done
    * - staging
-     - A5 with ``tx_ready`` held low, once with the session's send granted
-       and waiting in the segmenter, once with an accepted retransmit behind
-       the last granted send; a task, an acknowledgment, a loss and a
-       retransmit request of the session during the abort; two commands
-       while busy
+     - A5 with ``tx_ready`` held low, five times: the session's granted send
+       waiting in the segmenter, or its last sends queued, each with and
+       without an accepted retransmit, and the retransmit alone waiting for
+       room in the queue; a task, an acknowledgment, a loss and a retransmit
+       request of the session during the abort; two commands while busy
      - busy while the port is held, the retransmit sent before completion,
        drops and stale counts, SLVERR and an unchanged ``DATA``
    * - intake
-     - aborts of an idle and of a disabled session
+     - aborts of an idle and of a disabled session, and of an idle session
+       while another one fills the request queue
      - completion within 200 cycles, enable bit clear, other settings kept
    * - core reset, control reset
      - each reset alone during a held abort, with an access in the first
