@@ -235,8 +235,9 @@ Retransmit store (``pds_rtx_store``)
   read-modify-write of the high word of ``link_from``). A link waits until
   the descriptor it is written into has had its own write, or that write
   would clear it.
-* Free walker: one walk at a time from a queue of ``walk_*`` requests
-  (``walk_room`` is low when fewer than four entries are free; list-head
+* Free walker: one walk at a time from a queue of seven ``walk_*``
+  requests (``walk_room`` is low when fewer than four entries are free;
+  list-head
   commands do not wait for it, or the walker and a full queue would wait
   for each other). It keeps the
   newest ``snd_una`` of the walked session from ``una_*``. It frees every
@@ -246,7 +247,11 @@ Retransmit store (``pds_rtx_store``)
 * A walk frees at most eight descriptors in one pass. After the eighth it
   ends with ``lhead_more``, and the TCP state engine queues it again behind
   the walks already waiting. Each session still has at most one walk
-  queued or running, so the queue cannot overflow.
+  queued or running, so the queue cannot overflow. The seventh entry is
+  for a long walk that queues again: with six, a walk that stayed queued
+  for the whole abort left three entries to the other sessions, and under
+  back-to-back acknowledgments one ack waited 28 cycles (25 more than
+  without the abort).
 * Task releases go out in order (``release_*``). A release waits while an
   accepted retransmit of the same session and slot is still reading.
 * Retransmit requests: reads the descriptor, checks that it has been
@@ -424,7 +429,9 @@ not measured by a committed run.
 * Free: a pass frees eight descriptors at two cycles each and is queued
   again through the list head, about 24 cycles uncontended, so 512
   descriptors take about 1,500 cycles in 64 passes.
-* Acknowledgment stall: an ack waits for ``walk_room``, which a pass gives
-  back when it ends, so an ack of another session waits for one pass of
-  the aborted list at most, about 20 cycles.
+* Acknowledgment stall: an ack waits for ``walk_room``. Under
+  back-to-back acknowledgments of other sessions, whose own walks take
+  about nine cycles each, the ack-rate run measures a longest wait of 17
+  cycles during the abort of a session holding 480 descriptors, against 3
+  before it, and 2,484 cycles for the whole abort.
 

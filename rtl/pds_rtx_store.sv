@@ -95,7 +95,7 @@ module pds_rtx_store
   localparam int HI_SEG_LEN = DSC_LINK_VALID_BIT + 1 - 64;   // spare bits, filled by the store
 
   localparam int LINK_DEPTH = 6;
-  localparam int WALK_DEPTH = 6;
+  localparam int WALK_DEPTH = 7;
   localparam int RELEASE_DEPTH = 4;
   localparam int PASS_FREES = 8;         // descriptors a walk frees before it queues again
 
