@@ -525,7 +525,30 @@ and the settings of the new connection, enable last. The command takes a few
 tens of cycles for an idle session. For one with segments in flight it waits
 until the segments already granted have left on ``tx``, so it lasts as long
 as ``tx_ready`` is held low. An abort of a session number at or above
-``NUM_SESSIONS`` completes with no effect.
+``NUM_SESSIONS`` completes with no effect. A ``task_done`` of a release
+already under way when the command is written can still follow it by up to
+two cycles. Other sessions keep their rates meanwhile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case (testbench run)
+     - Abort time, cycles
+   * - idle or disabled session (intake)
+     - 28
+   * - dead session with 64 segments in flight, ``tx_ready`` high (congestion)
+     - at most 380
+   * - session holding 480 descriptors under back-to-back acknowledgments
+       (ack-rate)
+     - 2,484
+   * - ``tx_ready`` held low for 1,500 cycles with reads of the session due
+       (staging)
+     - 2,604 to 7,724
+
+During the 480-descriptor abort the longest wait of another session's
+acknowledgment was 17 cycles, against 3 without the abort, and
+acknowledgments kept one every 5.5 cycles. The figures are read by polling
+``COMMAND_STATUS`` and may be up to 8 cycles long.
 
 Requests that meet
 ------------------

@@ -693,7 +693,7 @@ that never had a connection, and leaves the others running at full rate.
    ordinary free walk does the rest, so a walk of the session already queued
    or running is simply continued. Walks free at most eight descriptors in
    one pass and then queue again behind the walks of other sessions, so a
-   long list stalls other sessions' acknowledgments for one pass at most.
+   long list does not hold the walker for long.
 #. The abort waits until no task release of the session is queued or in
    progress. Releases of the session during the abort free their slot
    without ``task_done``. The slots still held are then released, and the
@@ -715,7 +715,9 @@ the segmenter's granted send, eight records in the DMA request queue and the
 segment on ``tx``, each at most ``ceil((MSS - 48) / 16) + 2`` beats. The
 free of step 4 takes two cycles a descriptor, so 512 descriptors take about
 1,100 cycles spread over 64 passes. The testbench measures both and the
-acknowledgment stall, and the interface note gives the figures.
+acknowledgment stall, and the interface note gives the figures. The
+acknowledgment rate of one every 8 cycles holds during the abort, and one
+acknowledgment may wait up to about 20 cycles while the walk queue drains.
 
 A core reset during an abort ends it with everything else, and
 ``COMMAND_STATUS`` reads 0 when the initialization sweep ends. A control
