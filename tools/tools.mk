@@ -23,3 +23,9 @@ equiv_run = SYNTH_STAGES=$(BUILD)/synth/stages tools/equiv.sh $(1) $(2) $(3)
 # wait that the builder would add to that tree for hold against clk (CTS-0957)
 # is turned off, and flow/cts_finish.tcl pads the tree instead.
 export CTS_TOOL_ARGS = -max_skew 40 -no_tree_balance
+
+# ECO
+# Options of the router's repair that keep a round on the routed design to the
+# endpoints that miss (flow/eco.tcl). Without them the repair sizes every cell
+# before detailed routing (RSZ-9969) and pads hold ends that already meet.
+export ECO_TOOL_ARGS = -few_cells -hold_missed_only
