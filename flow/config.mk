@@ -68,6 +68,20 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # The flow drops SDC_FILE before the tree is built.
 export CONSTRAINTS_SDC = $(SDC_FILE)
+# The trunk and the tree above the leaves are SLVT buffers, to shorten the
+# insertion delay. Their layouts are read from the floorplan on, but their
+# timing views only from the tree step on (the flow's goals do-4_* and do-5_*),
+# because placement's last repair applies no list of barred cells and would
+# swap logic to SLVT. The later repairs keep to LVT and RVT by the list on
+# make's command line, which the SLVT cells join.
+SLVT_BUFFERS = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_%_nldm_220122.lib.gz
+export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+ifneq ($(filter do-4_% do-5_%,$(MAKECMDGOALS)),)
+export SLOW_LIB_FILES += $(subst %,SS,$(SLVT_BUFFERS))
+export FAST_LIB_FILES += $(subst %,FF,$(SLVT_BUFFERS))
+endif
+override DONT_USE_CELLS += *_ASAP7_75t_SL
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
@@ -78,4 +92,5 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_judge.tcl
 # wires are in, each beside cells of its own implant. The platform's list
 # also holds decap cells, which placed after routing can break the spacing to
 # wires over them.
-export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R \
+  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL

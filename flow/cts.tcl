@@ -7,8 +7,9 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-set root_cell BUFx12f_ASAP7_75t_L
-set trunk_cell BUFx16f_ASAP7_75t_L
+set root_cell BUFx12f_ASAP7_75t_SL
+set trunk_cell BUFx16f_ASAP7_75t_SL
+set tree_root_cell BUFx16f_ASAP7_75t_L
 set tree_cells {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 # Trunk nodes as fractions of the way from the pin to the northeast corner of
 # the core, about 100 um of Manhattan wire apart.
@@ -77,7 +78,7 @@ set divider [$block findInst [get_full_name $divider]]
 
 # SRAM CLOCK PINS
 # The macros are taken off the clock before the tree is built and put back
-# ahead of their registers afterwards (cts_repair.tcl), so that their clock
+# ahead of their registers afterwards (cts_finish.tcl), so that their clock
 # comes earlier than that of the flops that drive them.
 set ::sram_clock_pins {}
 foreach iterm [$clock_net getITerms] {
@@ -227,5 +228,5 @@ puts "Clock tree: $resized clock gates resized to [$gate_cell getName], $copies 
 # TREE BUILDER ARGUMENTS
 # Options that only the router's own tree builder takes come from the tool
 # settings.
-set ::env(CTS_ARGS) [concat [list -buf_list $tree_cells -root_buf $trunk_cell -apply_ndr none \
+set ::env(CTS_ARGS) [concat [list -buf_list $tree_cells -root_buf $tree_root_cell -apply_ndr none \
   -sink_clustering_enable -repair_clock_nets] $::env(CTS_TOOL_ARGS)]

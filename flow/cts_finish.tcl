@@ -59,9 +59,33 @@ proc update_estimate {} {
   estimate_parasitics -placement
 }
 
+proc drives_flops {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# SLVT ABOVE THE LEAVES
+# Every tree buffer that drives no register takes the SLVT cell of its size,
+# as the trunk already has. The leaf buffers keep their threshold, which
+# holds the SLVT cells to a few hundred.
+set port_net [[$block findBTerm clk] getNet]
+set slvt 0
+foreach net [clock_network $port_net] {
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || [drives_flops $net]} continue
+  set name [[$driver getMaster] getName]
+  if {![regsub {^(BUF.*_ASAP7_75t_)L$} $name {\1SL} name]} continue
+  $driver swapMaster [[ord::get_db] findMaster $name]
+  incr slvt
+}
+puts "Clock tree: $slvt buffers above the leaves made SLVT"
+
 # DIVIDER
 # The divider goes on the output of the first buffer after the clk pin.
-set port_net [[$block findBTerm clk] getNet]
 set first_buffer [[lindex [$port_net getITerms] 0] getInst]
 if {[llength [$port_net getITerms]] != 1 || ![string match BUF* [[$first_buffer getMaster] getName]]} {
   error "cts_finish.tcl: the clk pin does not drive a single buffer"
