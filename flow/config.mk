@@ -88,7 +88,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_judge.tcl
 
 # DETAILED ROUTE AND FILL
-# Filler cells of both thresholds go into every gap of the rows once the
+# Filler cells of every threshold go into every gap of the rows once the
 # wires are in, each beside cells of its own implant. The platform's list
 # also holds decap cells, which placed after routing can break the spacing to
 # wires over them.

@@ -268,6 +268,27 @@ set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
 source $::env(FLOW_DIR)/scan_enable.tcl
 set_propagated_clock [all_clocks]
+
+# PORT BUFFERS
+# Placement's repair can take out the buffer behind an input port where it
+# does not pay for itself, which sign-off's electrical check refuses. Such a
+# port gets a buffer again here, kept from later repairs.
+set restored 0
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  set net [[$block findBTerm $name] getNet]
+  if {$name eq "clk" || $net eq "NULL"} continue
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  if {![llength $loads]} continue
+  incr restored
+  insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name port_buffer${restored}_ \
+    -net_name port_buffer_net${restored}_
+  set buffer [get_cells port_buffer${restored}_*]
+  set_dont_touch $buffer
+  puts "Clock tree: input $name drove [llength $loads] pins without a buffer, now [get_full_name $buffer]"
+}
+
 update_estimate
 repair_timing_helper
 detailed_placement
