@@ -104,3 +104,67 @@ times the functional mode alone. The bypass input now hangs on a chain of
 buffers, within 1 ps). A first try put it on the nearest net of the tree by
 arrival, a trunk net 150 um away: the trunk carried the extra wire and the
 latest core flop moved from 339.6 to 353.7 ps.
+
+SLVT above the leaves
+---------------------
+
+The release's clock report left little room, with core flops from 309.7 to
+343.4 ps against the 350 ps limit. SLVT buffers are faster than LVT, and the
+tree holds few cells above its leaves, so we tried them there first. On the release's tree
+database (estimated wires, as judged at the tree step), swapping the tree's
+cells to SLVT gave:
+
+==========================================  =======  ========  ======
+Cells made SLVT (run ``cts-slvt-trial``)    cells    clk max   skew
+==========================================  =======  ========  ======
+None, as built                              0        351.0     32.2
+Buffers above the leaves, trunk included    148      312.5     34.7
+Those and the clock gates                   392      307.4     42.6
+Every clock cell                            925      298.9     41.3
+==========================================  =======  ========  ======
+
+The gates add little for 244 more cells and 8 ps of skew, and the leaf
+buffers less still, so only the buffers above the leaves are SLVT. The root
+and the trunk are placed as SLVT cells, and the tree builder still builds
+with the LVT list. After the builder, every tree buffer that drives no
+register takes the SLVT cell of its size.
+
+In the first build the SLVT views were read from the floorplan on.
+Placement's last timing repair applies no list of barred cells, and it
+swapped 1,266 logic cells to SLVT. The views are now read from the tree
+step on, and the later repairs bar SLVT, so the layout holds only the tree's
+187 SLVT cells. The control clock needed one padding buffer after the mux
+instead of five, since the divider's branch got faster along with the core.
+
+The rebuilt layout then failed sign-off's electrical check at one port,
+``rtx_data[22]``, whose input buffer was removed during placement. The
+release's placement had kept it, but the SLVT layouts and the longer list of
+barred cells are new inputs to placement, whose repairs then came out
+slightly differently. After the tree, every input port
+that drives logic without a buffer now gets one again, kept from later
+repairs. In this layout that was ``rtx_data[22]`` and five ``scan_in`` ports.
+
+We did not try moving the clock gates to their trunk nodes, since the SLVT
+tree alone met the targets with room.
+
+Margins on the final layout of run ``eco-targeted`` (own clock report,
+slow corner, extracted wires, derates off; hold from sign-off with
+``--only slack,electrical``, which passed):
+
+===================================  ===========  ===========  ===========
+Target                               Release      This branch  Margin left
+===================================  ===========  ===========  ===========
+``clk`` insertion, at most 350 ps    343.4        289.7        60.3 ps
+Skew at core flops, at most 80 ps    33.8         29.8         50.2 ps
+``clk_ctl`` insertion, at most 420   334.7        271.1        148.9 ps
+``axi_clk`` from the AXI registers   +4.6         -0.4         29.6 ps
+Hold buffers, under 10% of area      4.17%        2.80%        7.20 points
+SLVT cells, at most 25%              0%           0.35%        24.65 points
+Hold at sign-off, FF                 +4.8         +8.4         8.4 ps
+Setup at sign-off, func SS           +72.5        +63.0        63.0 ps
+===================================  ===========  ===========  ===========
+
+Core flops now lie between 259.9 and 289.7 ps, and the 187 SLVT cells are
+the root, four trunk buffers and 182 tree buffers. The figures of the first
+sign-off run on the SLVT tree, before the port buffer was restored, were
+setup +74.7 ps and hold +9.0 ps (run ``slvt-signoff-1``).

@@ -14,3 +14,9 @@ gap-signoff-1,signoff.rst,sign-off,+46.3,0.0,-27.9,0 (16 in reserve),0,8280.6,"h
 gap-bypass-trunk,clock_tree.rst,final,+47.3,0.0,+8.1,0 (9 in reserve),0,,"test bypass on a trunk net: clk insertion 353.7 ps"
 gap-signoff-2,signoff.rst,sign-off,+34.7,0.0,+4.7,0 (6 in reserve),0,8381.8,"dense grid: IR passes; V6 spacing in the macro grid's vias fails DRC"
 release-e1efed6,signoff.rst,sign-off,+72.5,0.0,+4.8,0,0,8448.2,"SIGNOFF PASS; IR 1.04 %"
+eco-nowire,eco.rst,eco,+45.0,0.0,+5.6,0 (5 in reserve),0,,"routed design of 8091dfc with wires read; the old stage read no wires (hold -57.6 ps) and resized 5,320 cells"
+eco-few-cells,eco.rst,eco,+45.1,0.0,+10.1,,,,"same routed design, round kept to failing ends: 8 buffers added, 3 cells resized"
+cts-slvt-trial,clock_tree.rst,cts,,,,,,,"buffers above the leaves made SLVT on the release's tree: clk max 351.0 to 312.5 ps (estimate)"
+slvt-views-at-floorplan,clock_tree.rst,final,,,,,,8304.4,"placement swapped 1,266 logic cells to SLVT; clk 252.3 to 294.0 ps, skew 41.7 ps"
+slvt-signoff-1,clock_tree.rst,sign-off,+74.7,0.0,+9.0,0 (5 in reserve),0,8286.6,"slack passes; electrical fails: rtx_data[22] has no port buffer"
+eco-targeted,eco.rst,sign-off,+63.0,0.0,+8.4,0 (7 in reserve),0,8254.2,"slack and electrical pass; clk 259.9 to 289.7 ps, 187 SLVT cells, ECO 27 buffers added"
