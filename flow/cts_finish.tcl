@@ -116,6 +116,8 @@ foreach output [$divider getITerms] {
 # matches the divider's clock-to-output, so that the control clock's tree,
 # padded below for the functional mode, also lands near the core's mean
 # arrival in shift mode.
+# insert_buffer appends a number to the name it is given, so each name ends
+# in an underscore and set_dont_touch takes it as a pattern.
 update_estimate
 set control_mux [$::bypass_clock_pin getInst]
 set bypass_pin [get_full_name [get_pins [$control_mux getName]/A1]]
@@ -126,9 +128,9 @@ set divided_arrival [get_property [get_pins [$control_mux getName]/B1] arrival_m
 set stages 0
 while {[get_property [get_pins $bypass_pin] arrival_max_rise] < $divided_arrival - 10.0 && $stages < 12} {
   incr stages
-  insert_buffer -load_pins [get_pins $bypass_pin] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name clock_bypass_$stages \
-    -net_name clock_bypass_net_$stages -location $mux_location
-  set_dont_touch [get_cells clock_bypass_$stages]
+  insert_buffer -load_pins [get_pins $bypass_pin] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name clock_bypass${stages}_ \
+    -net_name clock_bypass_net${stages}_ -location $mux_location
+  set_dont_touch [get_cells clock_bypass${stages}_*]
   update_estimate
 }
 puts [format "Clock tree: test bypass %.1f ps after the divided clock at the mux, through %d buffers" \
@@ -214,9 +216,9 @@ set pad 0
 while {$core_mean - $control_mean > 10.0 && $pad < 12} {
   incr pad
   set net [[$control_mux findITerm Y] getNet]
-  insert_buffer -net [$net getName] -buffer_cell BUFx4f_ASAP7_75t_L -buffer_name clock_ctl_delay_$pad \
-    -net_name clock_ctl_delay_net_$pad -location $mux_location
-  set_dont_touch [get_cells clock_ctl_delay_$pad]
+  insert_buffer -net [$net getName] -buffer_cell BUFx4f_ASAP7_75t_L -buffer_name clock_ctl_delay${pad}_ \
+    -net_name clock_ctl_delay_net${pad}_ -location $mux_location
+  set_dont_touch [get_cells clock_ctl_delay${pad}_*]
   update_estimate
   set control_mean [mean_arrival $control_pins]
 }

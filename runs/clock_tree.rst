@@ -142,7 +142,11 @@ release's placement had kept it, but the SLVT layouts and the longer list of
 barred cells are new inputs to placement, whose repairs then came out
 slightly differently. After the tree, every input port
 that drives logic without a buffer now gets one again, kept from later
-repairs. In this layout that was ``rtx_data[22]`` and five ``scan_in`` ports.
+repairs. In this layout that was ``rtx_data[22]``, five ``scan_in`` ports and
+``test_mode``. The buffers of the test bypass and of the control clock's
+padding are now kept from the repairs as well. Their ``set_dont_touch`` had
+matched nothing, since the buffer insertion appends a number to the given
+name. The layout came out the same.
 
 We did not try moving the clock gates to their trunk nodes, since the SLVT
 tree alone met the targets with room.
