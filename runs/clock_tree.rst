@@ -146,7 +146,7 @@ repairs. In this layout that was ``rtx_data[22]``, five ``scan_in`` ports and
 ``test_mode``. The buffers of the test bypass and of the control clock's
 padding are now kept from the repairs as well. Their ``set_dont_touch`` had
 matched nothing, since the buffer insertion appends a number to the given
-name. The layout came out the same.
+name. The figures of the stages came out the same.
 
 We did not try moving the clock gates to their trunk nodes, since the SLVT
 tree alone met the targets with room.
