@@ -59,9 +59,33 @@ proc update_estimate {} {
   estimate_parasitics -placement
 }
 
+proc drives_flops {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# SLVT ABOVE THE LEAVES
+# Every tree buffer that drives no register takes the SLVT cell of its size,
+# as the trunk already has. The leaf buffers keep their threshold, which
+# holds the SLVT cells to a few hundred.
+set port_net [[$block findBTerm clk] getNet]
+set slvt 0
+foreach net [clock_network $port_net] {
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || [drives_flops $net]} continue
+  set name [[$driver getMaster] getName]
+  if {![regsub {^(BUF.*_ASAP7_75t_)L$} $name {\1SL} name]} continue
+  $driver swapMaster [[ord::get_db] findMaster $name]
+  incr slvt
+}
+puts "Clock tree: $slvt buffers above the leaves made SLVT"
+
 # DIVIDER
 # The divider goes on the output of the first buffer after the clk pin.
-set port_net [[$block findBTerm clk] getNet]
 set first_buffer [[lindex [$port_net getITerms] 0] getInst]
 if {[llength [$port_net getITerms]] != 1 || ![string match BUF* [[$first_buffer getMaster] getName]]} {
   error "cts_finish.tcl: the clk pin does not drive a single buffer"
@@ -92,6 +116,8 @@ foreach output [$divider getITerms] {
 # matches the divider's clock-to-output, so that the control clock's tree,
 # padded below for the functional mode, also lands near the core's mean
 # arrival in shift mode.
+# insert_buffer appends a number to the name it is given, so each name ends
+# in an underscore and set_dont_touch takes it as a pattern.
 update_estimate
 set control_mux [$::bypass_clock_pin getInst]
 set bypass_pin [get_full_name [get_pins [$control_mux getName]/A1]]
@@ -102,9 +128,9 @@ set divided_arrival [get_property [get_pins [$control_mux getName]/B1] arrival_m
 set stages 0
 while {[get_property [get_pins $bypass_pin] arrival_max_rise] < $divided_arrival - 10.0 && $stages < 12} {
   incr stages
-  insert_buffer -load_pins [get_pins $bypass_pin] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name clock_bypass_$stages \
-    -net_name clock_bypass_net_$stages -location $mux_location
-  set_dont_touch [get_cells clock_bypass_$stages]
+  insert_buffer -load_pins [get_pins $bypass_pin] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name clock_bypass${stages}_ \
+    -net_name clock_bypass_net${stages}_ -location $mux_location
+  set_dont_touch [get_cells clock_bypass${stages}_*]
   update_estimate
 }
 puts [format "Clock tree: test bypass %.1f ps after the divided clock at the mux, through %d buffers" \
@@ -190,9 +216,9 @@ set pad 0
 while {$core_mean - $control_mean > 10.0 && $pad < 12} {
   incr pad
   set net [[$control_mux findITerm Y] getNet]
-  insert_buffer -net [$net getName] -buffer_cell BUFx4f_ASAP7_75t_L -buffer_name clock_ctl_delay_$pad \
-    -net_name clock_ctl_delay_net_$pad -location $mux_location
-  set_dont_touch [get_cells clock_ctl_delay_$pad]
+  insert_buffer -net [$net getName] -buffer_cell BUFx4f_ASAP7_75t_L -buffer_name clock_ctl_delay${pad}_ \
+    -net_name clock_ctl_delay_net${pad}_ -location $mux_location
+  set_dont_touch [get_cells clock_ctl_delay${pad}_*]
   update_estimate
   set control_mean [mean_arrival $control_pins]
 }
@@ -244,6 +270,27 @@ set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
 source $::env(FLOW_DIR)/scan_enable.tcl
 set_propagated_clock [all_clocks]
+
+# PORT BUFFERS
+# Placement's repair can take out the buffer behind an input port where it
+# does not pay for itself, which sign-off's electrical check refuses. Such a
+# port gets a buffer again here, kept from later repairs.
+set restored 0
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  set net [[$block findBTerm $name] getNet]
+  if {$name eq "clk" || $net eq "NULL"} continue
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  if {![llength $loads]} continue
+  incr restored
+  insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name port_buffer${restored}_ \
+    -net_name port_buffer_net${restored}_
+  set buffer [get_cells port_buffer${restored}_*]
+  set_dont_touch $buffer
+  puts "Clock tree: input $name drove [llength $loads] pins without a buffer, now [get_full_name $buffer]"
+}
+
 update_estimate
 repair_timing_helper
 detailed_placement

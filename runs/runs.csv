@@ -19,3 +19,9 @@ nw-previous,northwest_floorplan.rst,eco,+61.1,0.0,+9.3,0 (5 in reserve),0,,"prev
 nw-first-stack-east,northwest_floorplan.rst,global route,+19.7,0.0,+10.0,0 (10 in reserve),,,"first descriptor stack turned east only: 750462 um; task slot 1 read from behind (89 against 40)"
 nw-channel-36,northwest_floorplan.rst,global route,+47.1,0.0,+10.0,0 (11 in reserve),,,"36 um between the descriptor stacks, 28 um TCP channel: 731054 um; task slot 1 read from behind (100 against 29)"
 nw-facing-stacks,northwest_floorplan.rst,sign-off,+64.6,0.0,+5.4,0 (5 in reserve),0,,"as above with the task pairs exchanged: global route +47.1/+10.0 ps, 725794 um; floorplan check passes; sign-off slack, electrical, drc, routing and ir pass"
+eco-nowire,eco.rst,eco,+45.0,0.0,+5.6,0 (5 in reserve),0,,"routed design of 8091dfc with wires read; the old stage read no wires (hold -57.6 ps) and resized 5,320 cells"
+eco-few-cells,eco.rst,eco,+45.1,0.0,+10.1,,,,"same routed design, round kept to failing ends: 8 buffers added, 3 cells resized"
+cts-slvt-trial,clock_tree.rst,cts,,,,,,,"buffers above the leaves made SLVT on the release's tree: clk max 351.0 to 312.5 ps (estimate)"
+slvt-views-at-floorplan,clock_tree.rst,final,,,,,,8304.4,"placement swapped 1,266 logic cells to SLVT; clk 252.3 to 294.0 ps, skew 41.7 ps"
+slvt-signoff-1,clock_tree.rst,sign-off,+74.7,0.0,+9.0,0 (5 in reserve),0,8286.6,"slack passes; electrical fails: rtx_data[22] has no port buffer"
+eco-targeted,eco.rst,sign-off,+63.0,0.0,+8.4,0 (7 in reserve),0,8254.2,"slack and electrical pass; clk 259.9 to 289.7 ps, 187 SLVT cells, ECO 27 buffers added"
