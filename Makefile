@@ -202,8 +202,10 @@ $(HANDOFF)/$(TOP).lef: $(BUILD)/stamps/handoff
 # The whole sign-off run on the final DEF and GDS, then the own checks on the
 # final database. One whole run at a time: it takes most of the machine.
 signoff: $(FINAL_DEF) $(FINAL_GDS)
-	signoff run signoff/$(TOP).toml
+	signoff run signoff/$(TOP).toml -j $(NUM_CORES)
 	$(MAKE) checks CHECK_DB=$(FINAL_DB)
+	$(MAKE) handoff
+	$(MAKE) -k handoff-checks
 
 # FEED POINTS
 # The [power] sources of the sign-off configuration, from the final layout's
