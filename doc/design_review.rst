@@ -213,7 +213,10 @@ a survivor changes, written against the interface note, and saw each case
 pass on the clean RTL and fail with its mutant on. Mutant 21 changes no
 output and stays a listed survivor. With the new cases the check on the
 testbench of commit 20d205f caught 29 of 30 over all modules and 20 of 20
-in control logic, with the same draw.
+in control logic, with the same draw. After the abort was added, the check
+on the merged testbench caught 29 of 30 over all modules and 20 of 20 in
+control logic. Its one survivor is the same change, now drawn as mutant 22
+(``link_head_reserved`` stuck at 1 in ``link_read_request``).
 
 .. list-table::
    :header-rows: 1

@@ -67,8 +67,34 @@ A session is configured while it is disabled, before its first task:
 Each command is given by writing ``SESSION`` and ``DATA0`` to ``DATA7``, then
 ``COMMAND``, and is finished when ``COMMAND_STATUS`` reads 0. A session number
 is reused for a new connection only after every task of the old one has had
-its ``task_done``. A per-session abort command for connections whose peer is
-gone is planned (the plan, section Planned: per-session abort).
+its ``task_done``, or after an abort.
+
+Aborting a connection
+---------------------
+
+A connection whose peer is gone keeps its descriptors and task slots until
+it is aborted. Software aborts it as follows:
+
+#. Write the session to ``SESSION`` and 5 to ``COMMAND``.
+#. Poll ``COMMAND_STATUS`` until it reads 0. Tasks, acknowledgments and
+   retransmit requests for the session that arrive meanwhile are dropped
+   and counted, and no ``task_done`` of the session follows the write by
+   more than two cycles.
+#. Treat every task of the session that has had no ``task_done`` as ended.
+   Its host buffers are no longer read.
+#. Set up the new connection as above: settings with the enable bit clear,
+   TCP row, settings with the enable bit set, then tasks.
+
+The abort waits until the session's segments already granted have left on
+``tx``, so its time depends on the east port. With ``tx_ready`` high it took
+at most 380 cycles for a dead session with 64 segments in flight, and 2,484
+cycles for one holding 480 descriptors under back-to-back acknowledgments
+of other sessions (testbench, congestion and ack-rate runs). Its bound with
+``tx_ready`` high is about 11 segments of the largest MSS, 11 x MSS / 16
+cycles, plus two cycles a descriptor freed. Other sessions keep their
+throughput and acknowledgment rate meanwhile. ``SESSION`` and ``DATA`` may
+be written while an abort runs, and any other command written then is
+answered with SLVERR.
 
 Port budgets
 ------------
