@@ -30,6 +30,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+# Outline frozen at RTL freeze: 54% of that netlist's cells, scan growth and
+# macros at 1.3:1. Later RTL changes fill the same core.
+export DIE_AREA = 0 0 254.286 196.560
+export CORE_AREA = 2.16 2.16 252.126 194.400
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 # Pins are grouped by edge in the floorplan step. The flow's pin placer moves
 # them within their groups after the first global placement, on these layers.
