@@ -65,15 +65,17 @@ put_macro *u_staging*u_ram1*u_macro [expr {$staging_x + $macro_width + $pair_cha
 put_macro *u_staging*u_ram2*u_macro [expr {$staging_x + $pair_width}] $staging_y MY
 put_macro *u_staging*u_ram3*u_macro [expr {$core_width - $macro_width}] $staging_y R0
 
-# SOUTH: TASK SLOTS, TWO PAIRS BACK TO BACK, FLUSH WITH THE SOUTH EDGE
-# Slots 2 and 3 form the west pair. Synthesis joins their words first in most
-# bits of the read multiplexer, so that stage stays in their channel, and the
-# stage that adds slots 0 and 1 lies in front of the east pair.
+# SOUTH: TASK SLOTS, FLUSH WITH THE SOUTH EDGE
+# Synthesis joins the words of all four slots in one read multiplexer, which
+# is placed in the channel before slot 1. Slots 2, 3 and 0 therefore face
+# east across 14 um gaps, wide enough for tap cells and their write drivers,
+# and slot 1 faces west into the multiplexer's channel.
 set task_x [expr {$macro_width + $southwest_channel}]
+set task_gap 14.0
 put_macro *u_task_in*slot*2*u_macro $task_x 0 MY
-put_macro *u_task_in*slot*3*u_macro [expr {$task_x + $macro_width + $pair_channel}] 0 R0
-put_macro *u_task_in*slot*0*u_macro [expr {$task_x + $pair_width}] 0 MY
-put_macro *u_task_in*slot*1*u_macro [expr {$task_x + $pair_width + $macro_width + $pair_channel}] 0 R0
+put_macro *u_task_in*slot*3*u_macro [expr {$task_x + $macro_width + $task_gap}] 0 MY
+put_macro *u_task_in*slot*0*u_macro [expr {$task_x + 2 * ($macro_width + $task_gap)}] 0 MY
+put_macro *u_task_in*slot*1*u_macro [expr {$task_x + 2 * $pair_width - $macro_width}] 0 R0
 
 # CENTRE: SESSION STATE, STACKED EAST OF THE TASK SLOTS, PINS WEST
 # Their scheduler logic and its configuration path from the control port both
