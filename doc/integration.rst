@@ -14,13 +14,20 @@ Clocks
 
 * ``clk`` (900 MHz) enters at the pin nearest the southwest corner, where
   the port's clock spine ends. The block's tree is balanced from that pin,
-  with at most 350 ps of insertion and 80 ps of skew at its flops.
+  with at most 350 ps of insertion and 80 ps of skew at its flops. On the
+  signed-off layout the core flops are clocked 263 to 301 ps after the pin
+  at SS (mean 281 ps) and 165 to 205 ps at FF (mean 183 ps), without
+  derate. The port's clock spine should be balanced to the mean, and the
+  clock report gives every group and region.
 * ``axi_clk`` is the block's internal ``clk_ctl`` (``clk`` divided by two,
   450 MHz) forwarded to an output pin. The AXI master must run on
   ``axi_clk`` and time its transfers against it. The pin edge lies within
-  30 ps of the mean ``clk_ctl`` arrival at the block's AXI port registers.
-  The delay of the master's own clock tree from the ``axi_clk`` pin counts
-  against its budget.
+  30 ps of the mean ``clk_ctl`` arrival at the block's AXI port registers
+  (285 ps after the ``clk`` edge at SS, 147 ps at FF; the pin is 3 ps later
+  at SS). The delay of the master's own clock tree from the ``axi_clk`` pin
+  counts against its budget. The timing model carries no arc for this
+  clock, so the hand-off adds a constraint fragment for each corner that
+  defines it at the block instance with its measured latency.
 * In the shift mode ``clk`` runs at 100 MHz with ``scan_en`` and
   ``test_mode`` high, and ``clk_ctl`` and ``axi_clk`` follow ``clk``.
 
@@ -215,29 +222,79 @@ share. Each 256x64 macro is budgeted 3 mW and each 256x128 macro 5 mW.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout. The README says which
-of them exist so far.
+``make handoff`` writes every view from the final database into
+``build/handoff/``, each timing view in a session that has read only its
+own corner's libraries. ``make -k handoff-checks`` holds them to the pin
+script, the outline and flat timing of the routed block.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Use
-   * - GDS
+   * - ``choiseul_pds.gds``
      - the routed layout, for the chip merge
-   * - LEF
-     - the abstract: outline, pins and obstructions
-   * - Liberty
-     - the timing model at SS and FF
-   * - netlist
-     - the final Verilog netlist, with scan stitched
-   * - SPEF
-     - the extracted parasitics
-   * - SDC
-     - the constraints of each mode (``func``, ``shift``)
-   * - clock report
-     - insertion delay by macro group and flop region, and the mean
-       arrival at the port registers of each interface
+   * - ``choiseul_pds.lef``
+     - the abstract: outline, pins, M9 power pins, and obstructions on M1
+       to M7 except around the pins
+   * - ``choiseul_pds_slow.lib``, ``choiseul_pds_fast.lib``
+     - timing models of the functional mode at SS and FF
+   * - ``choiseul_pds_clocks_slow.sdc``, ``choiseul_pds_clocks_fast.sdc``
+     - the forwarded ``axi_clk`` at each corner, for the top's constraints
+   * - ``choiseul_pds.v``
+     - the final netlist, with scan stitched
+   * - ``choiseul_pds.spef``
+     - the parasitics (the kit has one set of extraction rules, which serves
+       both corners)
+   * - ``choiseul_pds_func.sdc``, ``choiseul_pds_shift.sdc``
+     - the constraints of each mode as the final layout reads them
+   * - ``doc/clock_report.rst`` (committed)
+     - insertion delay by macro group and flop region at SS and FF
+
+The models' delay arcs carry no derate, so the top applies its own 5% OCV.
+Before a clock fragment is read, the top sets ``block_instance`` to the
+block's instance name and ``block_clk_latency`` to its own clock latency at
+the block's ``clk`` pin, because a source latency on a generated clock
+replaces the latency it would take from its master. The fragments cover the
+functional mode. In the shift mode ``axi_clk`` follows ``clk`` undivided.
+
+Against flat timing of the routed block, the models read at most 2.2 ps more
+slack at any port group, and up to 43 ps less at the ``axi_`` outputs,
+where flat timing credits the clock path that the launching register shares
+with the reference register. The reset pins' arcs include the
+synchronizers' clock latency.
+
+Hold margin at the ports
+------------------------
+
+Flat timing of the routed block at FF with the budgets above and minimum
+external delays of 0 ps leaves this much hold slack at each input group
+(outputs have 40 ps or more):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Hold slack at FF, ps
+   * - ``ack_``
+     - 14.4
+   * - ``rtx_``
+     - 16.7
+   * - ``dmareq_`` (``dmareq_ready``)
+     - 43.4
+   * - ``dmard_``
+     - 17.5
+   * - ``tx_`` (``tx_ready``)
+     - 22.4
+   * - ``task_``
+     - 25.1
+   * - ``axi_``
+     - 9.8
+   * - ``scan_en``, ``test_mode``, ``scan_in``
+     - 13.2
+
+A neighbour whose launching clock arrives later than the block's mean by
+more than these figures must add delay on its side.
 
 The SRAM macros have a typical timing view only. They are derated by 10%,
 and every timing figure that rests on them is an estimate.

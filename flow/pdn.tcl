@@ -7,9 +7,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # STANDARD CELL GRID
 # M1 and M2 follow the rails. M5 and M6 straps every 5.4 um keep rails short,
 # since the rails are 0.018 um wide and M1 and M2 together have about 28 ohm/um.
-# M7 and M8 repeat every 10.8 um, so the 108 mW of the macros never runs more
-# than 5.4 um on M7, and M9 every 21.6 um. The M8/M9 mesh carries only power
-# and is at those layers' width limit of 2 um.
+# M7 and M8 repeat every 10.8 um, so the macros' current never runs more than
+# 5.4 um on M7, and M9 every 21.6 um. Sign-off's power run gives the macros
+# 109 mW from their views, well above their budgets of 68 mW (ten 256x128 at
+# 5 mW, six 256x64 at 3 mW), and the grid is sized for the larger figure. The
+# M8/M9 mesh carries only power and is at those layers' width limit of 2 um.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -11,7 +11,7 @@ buffer added by the ECO round, and, once the grid was made denser, on 2808
 V6 spacing errors in the new macro straps' via arrays. The drop was found by
 solving the same grid with the chip's feed points and then with whole M9
 straps as sources: 10.5% and 4.1%. Most of it lay in the M7 and M8/M9 mesh,
-which carried the 108 mW of the macros over up to 21.6 um of M7 and from
+which carried the macros' 109 mW (sign-off's power run, from their views) over up to 21.6 um of M7 and from
 feed points 43.2 um apart. M5 and M6 straps now repeat every 5.4 um, M7 and
 M8 every 10.8 um and M9 every 21.6 um, and the macros get M6 straps of their
 own. The ECO round now repairs slews after its hold buffers, and the macro
