@@ -181,3 +181,37 @@ Not checked
   deck only on the windows it draws by default (104 of 520). The whole run,
   with LVS, antenna, clocks and the rest, has not been repeated since the
   release.
+
+Task slots after the abort
+--------------------------
+
+With the abort in the RTL, the floorplan check failed on the placed design
+at task slot 3, on the floorplan above and in CI alike::
+
+  FAIL orientation: two thirds of the cells that read u_task_in.u_ram_slot3.u_macro lie behind its pins (120 against 8)
+
+Counting the readers of each slot by position showed why. Synthesis of the
+new netlist joins the words of all four slots in one read multiplexer, and
+placement puts it in the channel between slots 0 and 1 (x = 130 to 140 um),
+east of slot 3, which faced west. The first stage for slots 2 and 3 in their
+own channel, which the swap of the pairs had relied on, is gone.
+
+The new row keeps the same span and the session state macros where they
+were. Slots 2, 3 and 0 face east across 14 um gaps, wide enough for tap
+cells and the macros' write drivers, and slot 1 faces west into the
+multiplexer's channel, which narrows from 24 to 20 um. Every reader of
+every slot then lies in front of its pins, and routing improved as well:
+
+============================  ================  ================
+Figure (abort RTL)            pairs (C)         new task row
+============================  ================  ================
+floorplan check               fails at slot 3   passes
+global route setup / hold     +17.7 / +10.1 ps  +58.0 / +10.0 ps
+tracks taken from reserve     2                 0
+routed setup / hold, pre-ECO  +32.4 / +6.5 ps   +58.5 / +8.8 ps
+ECO round                     8 cells added     10 cells added
+sign-off setup / hold         +41.1 / +8.6 ps   see the sign-off record
+============================  ================  ================
+
+The sign-off figures of the pairs come from a whole run on that layout,
+which passed but was not recorded.
