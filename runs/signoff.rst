@@ -1,5 +1,65 @@
-Whole sign-off run
-==================
+Whole sign-off runs
+===================
+
+Abort RTL, new floorplan and targeted repair (signoff-b2cd740)
+--------------------------------------------------------------
+
+The final layout was rebuilt by ``make final`` (``NUM_CORES`` 4) from commit
+b2cd740, which holds the per-session abort, the northwest region with the
+descriptor stacks facing each other, the new task-slot row, the SLVT clock
+tree and the post-route repair that touches only failing endpoints. It was
+judged by ``signoff run signoff/choiseul_pds.toml --record`` in 19 minutes
+(``-j 8``). The figures are in ``runs/signoff.csv``::
+
+  PASS  slack        36 of 36 items passed, 401 s
+  PASS  ir           2 of 2 items passed, 884 s
+  PASS  drc          3 of 3 items passed, 1137 s
+  PASS  mutants      2 of 2 items passed, 1176 s
+  PASS  goals        5 of 5 items passed, 0 s
+  SIGNOFF PASS choiseul_pds: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==================  ==========  ==========  ==========
+Figure              SS          TT          FF
+==================  ==========  ==========  ==========
+setup, func (ps)    +66.6       +240.7      +298.5
+hold, func (ps)     +24.3       +18.3       +9.6
+setup, shift (ps)   +6445.8     +6614.7     +6701.8
+hold, shift (ps)    +25.2       +18.3       +9.6
+==================  ==========  ==========  ==========
+
+Against the release run on commit e1efed6, with the own checks (``make
+checks``) on each final database:
+
+=============================  ===================  ===================
+Figure                         release-e1efed6      signoff-b2cd740
+=============================  ===================  ===================
+setup, SS func                 +72.5 ps             +66.6 ps
+hold, worst (FF)               +4.8 ps              +9.6 ps
+clk insertion, core flops      343.4 ps             297.7 ps
+clk skew, core flops           33.8 ps              38.0 ps
+clk_ctl insertion              334.7 ps             283.3 ps
+hold buffers, share of area    4.17%                2.76%
+SLVT cells                     0%                   0.31%
+cells at synthesis             44,846               45,608
+utilization (own check)        55.58%               55.64%
+static drop, VDD (estimate)    1.04%                0.83% (5.8 mV)
+power (estimate)               121 mW               121 mW
+die area                       49,982.5 um2         49,982.5 um2
+=============================  ===================  ===================
+
+Margins left on the targets: setup 66.6 ps, hold 9.6 ps, insertion 52.3 ps
+(350 ps), skew 42.0 ps (80 ps), ``clk_ctl`` 136.7 ps (420 ps), ``axi_clk``
+27.4 ps (30 ps), hold buffers 7.2 points, SLVT 24.7 points and drop 1.17
+points. The setup margin fell by 6 ps because the repair after routing no
+longer resizes thousands of cells that already met timing (ECO record). The
+own checks, the hand-off views and their checks (``make handoff``, ``make
+-k handoff-checks``: the models within 2.2 ps of flat timing on the
+optimistic side at every port group) and the floorplan check on the placed
+design pass on the same layout. Power and drop rest on the typical-only SRAM
+views and the macro budgets, so both are estimates.
+
+Release run on commit e1efed6
+-----------------------------
 
 The final layout was rebuilt by ``make final`` from commit e1efed6 and
 judged by ``signoff run signoff/choiseul_pds.toml --record``. The figures

@@ -5,71 +5,81 @@ read tasks for 256 sessions, picks sessions by deficit weighted round-robin
 where the TCP window allows, cuts each task into one-PDU segments, reads the
 payload from host memory, and streams segments out with their 48-byte header,
 CRC32C digests and a descriptor. Acknowledgments and loss events update each
-session's TCP state and free the retransmit descriptors, and a retransmit
-request reads the host buffer again. It is one flat ASAP7 block,
+session's TCP state and free the retransmit descriptors, a retransmit
+request reads the host buffer again, and a per-session abort frees a dead
+connection's descriptors and task slots. It is one flat ASAP7 block,
 `choiseul_pds`, clocked at 900 MHz, with 16 SRAM macros.
 
 ![Layout](runs/layout.png)
 
+The picture shows the final layout without the power grid: cells coloured by
+unit (red TCP state, orange retransmit store, yellow task intake, green
+scheduler and eligibility, cyan segmenter, blue DMA requests and staging,
+purple framer, magenta control port and clocks, grey clock and repair
+buffers), the macros by name, and the nets of the clock trunk in black.
+
 The specification is `doc/plan.rst`, the ports and registers are in
-`doc/interface.rst`, and the integration notes are in `doc/integration.rst`.
+`doc/interface.rst`, the integration notes are in `doc/integration.rst` and
+the clock report is `doc/clock_report.rst`.
 
 ## Status
 
-The whole sign-off run on the final layout, rebuilt by `make final` from
-commit e1efed6, gave
-SIGNOFF PASS in both modes at every corner. It is recorded in
-`runs/signoff.csv` and described in `runs/signoff.rst`. The project's own
-checks (`make checks`) pass on the same layout. One rule of the floorplan
-check is open and listed in `signoff/pending`.
+The figures below come from the final layout rebuilt by `make final` from
+commit b2cd740, judged by the whole sign-off run (`signoff run
+signoff/choiseul_pds.toml --record`, run `signoff-b2cd740` in
+`runs/runs.csv`, described in `runs/signoff.rst`): SIGNOFF PASS in both
+modes at SS, TT and FF, with the die-area goal. The project's own checks
+(`make checks`), the hand-off views and their checks (`make handoff`,
+`make handoff-checks`) pass on the same layout. `signoff/pending` is empty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Payload throughput | 16 bytes a cycle | 16.000 | bench `workload` |
 | Segment rate | one every 8 cycles | 8.000 cycles | bench `small` |
 | Acknowledgment rate | one every 8 cycles | 4.000 cycles | bench `ackrate` |
-| Setup, SS, 5% OCV, func | 0 ps | +72.5 ps | whole sign-off run |
-| Hold, SS, TT and FF, func and shift | 0 ps | +4.8 ps (FF) | whole sign-off run |
-| clk insertion at core flops | 350 ps | 343.4 ps | clock report, final layout |
-| clk skew at core flops | 80 ps | 33.8 ps | clock report, final layout |
-| clk_ctl insertion | 420 ps | 334.7 ps | clock report, final layout |
-| axi_clk against mean clk_ctl at AXI registers | 30 ps | +4.6 ps | clock report, final layout |
-| Hold buffers | under 10% of cell area | 4.17% | hold-share check, final layout |
-| SLVT cells | at most 25% | 0% | SLVT check, final layout |
-| Static IR drop, each rail | 2% | 1.04% (estimate) | whole sign-off run |
+| Setup, SS, 5% OCV, func | 0 ps | +66.6 ps | whole sign-off run |
+| Hold, SS, TT and FF, func and shift | 0 ps | +9.6 ps (FF) | whole sign-off run |
+| clk insertion at core flops | 350 ps | 297.7 ps | clock report, final layout |
+| clk skew at core flops | 80 ps | 38.0 ps | clock report, final layout |
+| clk_ctl insertion | 420 ps | 283.3 ps | clock report, final layout |
+| axi_clk against mean clk_ctl at AXI registers | 30 ps | +2.6 ps | clock report, final layout |
+| Hold buffers | under 10% of cell area | 2.76% | hold-share check, final layout |
+| SLVT cells | at most 25% | 0.31% | SLVT check, final layout |
+| Static IR drop, each rail | 2% | 0.83% (estimate) | whole sign-off run |
 | Power, workload | | 121 mW (estimate) | whole sign-off run |
 | Signal layers | M1 to M7 | M1 to M7 | whole sign-off run, routing |
-| Outline | 1.3:1 at 54% | core 1.300:1, 55.6% | utilization check, final layout |
-| Line and branch coverage | 90% | 99.9% lines, 99.1% branches | whole sign-off run |
+| Outline | 1.3:1 at 54%, frozen | die 49,982.5 um2, core 1.300:1, 55.6% | sign-off goal, utilization check |
+| Line and branch coverage | 90% | 99.9% lines, 99.0% branches | whole sign-off run |
+| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | whole sign-off run |
 
 Power and IR drop rest on the typical-only SRAM views and the budgets of
 3 mW per 256x64 and 5 mW per 256x128 macro, so they are estimates, as are
 paths that touch the macros.
 
-Closed: the full RTL with scan and clock gating, the testbench and reference
-model, the two protocol models, constraints for `func` and `shift`, and the
-flow from synthesis to GDS and the hand-off views, with the whole sign-off
-run on the routed, streamed layout in both modes at both corners.
+Closed: the full RTL with scan, clock gating and the per-session abort, the
+testbench and reference model, the two protocol models, constraints for
+`func` and `shift`, the flow from synthesis to GDS with a post-route repair
+that touches only failing endpoints, the hand-off views and their checks,
+and the whole sign-off run on the routed, streamed layout.
 
-Open, in `signoff/pending`: the orientation of descriptor bank 1
-(`u_rtx_store.u_ram1`), whose readers lie behind its pins on the placed
-design. Open outside the pending list: the five surviving mutants of
-`signoff run --only mutants` (listed in `doc/design_review.rst`), and the
-per-session abort command for dead connections, which is specified but not
-built.
+Open: one mutant of the mutants check (a stuck `link_head_reserved` in
+`pds_rtx_store`) survives because it changes no output. It is listed with
+its reason in the design review record (Choiseul-PDS design review, section
+Surviving mutants). No timing model or clock fragment is written for the
+shift mode.
 
 ## RTL freeze
 
-RTL freeze is declared at the commit that adds this section. The RTL is that
-of commit fac8e5f. Synthesis of the frozen RTL measures 44,846 cells
-including the 16 macros, with `NUM_SESSIONS` = 256. The specification
-accepts 192 to 384 sessions, but the fixed memory set (256 rows a macro, four
-tasks a session) caps the setting at 256, which is also the setting nearest
-the planned 48,000 cells. The measured count is the planned size from here
-on, with no padding or cut of function.
+RTL freeze was declared on commit fac8e5f. Synthesis of the frozen RTL
+measured 44,846 cells including the 16 macros, with `NUM_SESSIONS` = 256.
+The specification accepts 192 to 384 sessions, but the fixed memory set (256
+rows a macro, four tasks a session) caps the setting at 256, which is also
+the setting nearest the planned 48,000 cells. The measured count is the
+planned size from here on, with no padding or cut of function.
 
-The outline that 54% utilization of the measured cells and macros gives at
-1.3:1 is fixed from here on:
+The outline that 54% utilization of the measured cells and macros gave at
+1.3:1 is fixed in `flow/config.mk` and held by a sign-off goal on the die
+area:
 
 | | Width (um) | Height (um) | Area (um2) |
 |---|---|---|---|
@@ -80,31 +90,44 @@ Pins are fixed by edge (`flow/pins.tcl`): clock, resets, test and the
 AXI4-Lite port at the west end of the south edge; tasks and `task_done`
 along the south edge; acknowledgments and retransmit requests on the west
 edge; DMA requests and read data on the north edge; segments on the east
-edge. A later RTL change needs a reason from a report, a review or a failing
-test.
+edge. West and east pins are on M4, north and south pins on M5.
+
+One RTL change followed the freeze: the per-session abort (command 5), for
+the second plan review's case 2, in which dead connections held every
+descriptor until a core reset. It added 762 cells (45,608 at
+synthesis) and filled the frozen core, whose outline and pins did not
+change.
 
 ## Tools
 
 The project needs the installed sign-off command `signoff`. Only its
 SIGNOFF PASS signs the design off. Synthesis, layout, simulation and
 equivalence run on the team's tools, which `tools/README.rst` lists with
-their versions and steps. Verilator, OpenROAD, KLayout and Murphi's `rumur`
-(for `make model`) are also used.
+their versions and steps. Verilator, OpenROAD, KLayout (the layout picture
+uses its Python module, `PYTHON_EXE`) and Murphi's `rumur` (for `make
+model`, from Debian's `rumur` package) are also used.
 
 ## Use
 
 ```
 make final          # synthesis to GDS, each stage restarted when its inputs change
-make signoff        # the whole sign-off run and the project's own checks
-make handoff        # GDS, LEF, Liberty, netlist, SPEF and SDC
+make signoff        # the whole sign-off run, the own checks, the hand-off views and their checks
+make handoff        # GDS, LEF, Liberty at SS and FF, clock fragments, netlist, SPEF and SDC
+make handoff-checks # the abstract and the timing models against the pin script and flat timing
+make clock-report   # doc/clock_report.rst from the final database
+make checks CHECK_DB=build/final/choiseul_pds.odb   # scan, four-state, hold, SLVT, outline, clocks
 make -C tb          # the testbench, twelve runs
 make model          # the protocol models (outside CI)
+make layout-image   # runs/layout.png from the final DEF
 ```
 
-Make `build/` a link to a folder outside the checkout before building.
+Make `build/` a link to a folder outside the checkout before building. The
+layout's stages are stamped with `NUM_CORES` (4 by default), so a different
+thread count rebuilds them.
 
 ## Test
 
-CI runs `bash .ci/run`: sign-off of the sources, bench and mutants, the flow
-through placement with its checks, equivalence of the placed netlist, early
-sign-off of the placed design, and the floorplan check and its failing case.
+CI runs `bash .ci/run`: sign-off of the sources, bench, mutants and
+coverage, the flow through placement with its checks, equivalence of the
+placed netlist, early sign-off of the placed design, and the floorplan check
+and its failing case.
