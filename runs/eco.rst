@@ -27,9 +27,8 @@ Extraction written to SPEF and read for each corner        +45.0       +5.6
 
 Most of the gap was not in the wires. The router's extraction keeps its
 result for ``write_spef``, so the old stage timed a design with no wire
-parasitics at all, and the timer said so once::
-
-  [WARNING STA-9772] The design is placed, but its wires have no parasitics: see estimate_parasitics.
+parasitics at all, and the timer said so once in the stage's log (quoted
+in ``tools/README.rst``, Log excerpts).
 
 Without wire delay the tree's branches shift against each other. The worst
 path, from ``u_clk_rst.u_div_sync.u_sync.sync_q`` to

@@ -96,10 +96,10 @@ region, show how far placement alone moves them. At global route the worst
 path of B and C is ``mid_row`` to ``mid_row`` (+47.1 ps), against
 ``u_sched`` to ``u_elig`` (+40.6 ps) on the previous floorplan. The tightest
 area stays over the inner west task macro near the south edge, in both the
-previous floorplan and C::
-
-  [INFO GRT-9011] Tightest area (125.4, 18.2) (127.7, 20.5) um: 104% of what detailed routing can fill; 0.1% of the die is above 100%.
-  [INFO GRT-9011] Tightest area (103.7, 6.8) (106.0, 9.1) um: 104% of what detailed routing can fill; 0.2% of the die is above 100%.
+previous floorplan and C. The global router put it at 104% of what
+detailed routing can fill, at (125.4, 18.2) um with 0.1% of the die above
+100% on the previous floorplan, and at (103.7, 6.8) um with 0.2% above 100%
+on C (log lines in ``tools/README.rst``, Log excerpts).
 
 Fix
 ---
