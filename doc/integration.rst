@@ -5,9 +5,11 @@ Choiseul-PDS integration
 TCP receive engine on its west edge and the TCP transmit engine on its east
 edge. The host interface lies across the die to the north and the command
 processor to the south. The outline is a rectangle, 1.3 wide to 1 tall
-(254 x 196 um on the first estimate), and is fixed at RTL freeze. The ports
+(254.286 x 196.560 um), fixed at RTL freeze. The ports
 and their behaviour are in the interface note, which these notes do not
-repeat.
+repeat. Layout figures here come from the final layout of the sign-off run
+signoff-b2cd740 and the hand-off checks on it, and the abort's times from the
+testbench runs named beside them.
 
 Clocks
 ------
@@ -214,10 +216,18 @@ M8 and M9 carry the block's power mesh.
 Power
 -----
 
-The chip grid lands on the block's M9 mesh. The block keeps its own static IR
-drop within 2% of the supply on each rail, measured from those landing
-points. The drop in the chip grid up to them adds to it and is the chip's
-share. Each 256x64 macro is budgeted 3 mW and each 256x128 macro 5 mW.
+The chip grid lands on the block's M9 mesh, whose straps run every 21.6 um.
+Each strap is fed through 16 um pads at four heights, 48.6 um apart, and each
+pad lands on five points along the strap (``make feed-points`` prints all
+480 from the final layout, and the abstract check finds every one on a power
+pin of its own supply). The block keeps its own static drop within 2% of the
+supply on each rail, measured from those points. The sign-off run
+signoff-b2cd740 measured 0.83% (5.8 mV) on the worse rail, an estimate
+because the SRAMs' power comes from their typical views and budgets, so the
+chip grid up to the pads may take up to 1.17% of the supply. Each 256x64
+macro is budgeted 3 mW and each 256x128 macro 5 mW (68 mW in all), but the
+sign-off power run gives the macros 109 mW from their views and 121 mW for
+the block under the workload, and the grid is sized for that.
 
 Hand-off views
 --------------
