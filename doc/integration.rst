@@ -268,8 +268,8 @@ the block's ``clk`` pin, because a source latency on a generated clock
 replaces the latency it would take from its master. The fragments cover the
 functional mode. In the shift mode ``axi_clk`` follows ``clk`` undivided.
 
-Against flat timing of the routed block, the models read at most 2.2 ps more
-slack at any port group, and up to 43 ps less at the ``axi_`` outputs,
+Against flat timing of the routed block, the models read at most 2.9 ps more
+slack at any port group, and up to 42 ps less at the ``axi_`` outputs,
 where flat timing credits the clock path that the launching register shares
 with the reference register. The reset pins' arcs include the
 synchronizers' clock latency.
@@ -279,7 +279,7 @@ Hold margin at the ports
 
 Flat timing of the routed block at FF with the budgets above and minimum
 external delays of 0 ps leaves this much hold slack at each input group
-(outputs have 40 ps or more):
+(outputs have 46 ps or more):
 
 .. list-table::
    :header-rows: 1
@@ -287,21 +287,21 @@ external delays of 0 ps leaves this much hold slack at each input group
    * - Group
      - Hold slack at FF, ps
    * - ``ack_``
-     - 14.4
+     - 18.1
    * - ``rtx_``
-     - 16.7
+     - 21.0
    * - ``dmareq_`` (``dmareq_ready``)
-     - 43.4
+     - 34.6
    * - ``dmard_``
-     - 17.5
+     - 23.3
    * - ``tx_`` (``tx_ready``)
-     - 22.4
+     - 32.7
    * - ``task_``
-     - 25.1
+     - 14.0
    * - ``axi_``
-     - 9.8
+     - 10.1
    * - ``scan_en``, ``test_mode``, ``scan_in``
-     - 13.2
+     - 27.8
 
 A neighbour whose launching clock arrives later than the block's mean by
 more than these figures must add delay on its side.

@@ -244,3 +244,31 @@ Not checked
 * The fragment was read only by the wrapper's timing, not into a real top.
 * M8 stays blocked whole, and M9 is blocked between the power straps. The
   check covers M1 to M7 and the feed points on M9.
+
+On the final layout of signoff-b2cd740
+--------------------------------------
+
+The views were written again from the final database of the signed-off run
+(``make handoff``, ``make -k handoff-checks``, ``make -k
+handoff-checks-fails``). The clock tree's upper levels are SLVT cells on this
+layout, so the view sessions and the model check now read the SLVT
+libraries as well. Without them the tree had no timing, and the check
+stopped at once::
+
+  FAIL no reference register for clk
+
+With them every check passes:
+
+===========================================  ==========  ==========
+Check                                        SS          FF
+===========================================  ==========  ==========
+abstract (outline, pins, layers, power)      pass        pass
+largest model minus flat, data ports         -42.2 ps    -22.1 ps
+largest model minus flat, optimistic side    +2.9 ps     +1.6 ps
+reset pins, model minus flat                 -0.2 ps     -0.1 ps
+``axi_clk`` at its pin, fragment minus flat  -0.2 ps     -0.2 ps
+===========================================  ==========  ==========
+
+The abstract's layer rule passes too, since the pin script now names the
+layers on which the flow's pin placer puts the pins (M4 west and east, M5
+north and south). Each failing case was still caught.

@@ -53,7 +53,7 @@ Margins left on the targets: setup 66.6 ps, hold 9.6 ps, insertion 52.3 ps
 points. The setup margin fell by 6 ps because the repair after routing no
 longer resizes thousands of cells that already met timing (ECO record). The
 own checks, the hand-off views and their checks (``make handoff``, ``make
--k handoff-checks``: the models within 2.2 ps of flat timing on the
+-k handoff-checks``: the models within 2.9 ps of flat timing on the
 optimistic side at every port group) and the floorplan check on the placed
 design pass on the same layout. Power and drop rest on the typical-only SRAM
 views and the macro budgets, so both are estimates.
