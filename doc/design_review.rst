@@ -147,10 +147,10 @@ first-review finding is serious.
        slots. Eight of them with 64 segments in flight each hold all 512
        descriptors, and every session stops until a core reset.
      - serious
-     - Open. A per-session abort command is planned. It stops new cuts,
-       waits for the session's DMA reads, frees its descriptors and task
-       slots, and reports completion before the row is reused.
-     - planned case in the loss and congestion run
+     - Fixed. The per-session abort (command 5) stops new cuts, waits for
+       the session's due reads, frees its descriptors and task slots, and
+       reports completion before the row is reused. Its own review follows.
+     - loss and congestion run, eight dead sessions aborted
    * - 3
      - Two losses halved ``cwnd`` to 730 bytes with only a 512-byte segment
        in flight. Once that was acknowledged, a 1,460-byte segment never fit,
@@ -201,6 +201,158 @@ The first review also recomputed these and found them sound:
 * the staging and TCP state ports against their rates
 * macro power within the 3 mW and 5 mW budgets
 * macro input hold, met mostly by early macro clocks
+
+Review of the abort
+-------------------
+
+The per-session abort was reviewed twice. The first review read the plan's
+abort section against the RTL it had to fit into and gave A1 to A6. The
+second took only the requirements and the plan as it now stands, and gave
+the B items. Each A item has a switch in the message or pipeline model that
+restores the naive rule, and the model then reaches an error (models note,
+and the model counterexamples among the test cases).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The session's progress word stayed in session macro A, so a new
+       connection's first task started at the old offset and DataSN and
+       read far past its buffer.
+     - serious
+     - The abort writes the progress word to zero in a cycle without a
+       turn-end write-back, after the scheduler has let the session go.
+     - small run (abort after five of eight PDUs, new connection), message
+       model
+   * - A2
+     - A turn of the session already picked and prefetched survived the
+       abort and ran after completion.
+     - serious
+     - The scheduler withdraws a prefetched turn of the session, and the
+       abort waits until neither hold names it.
+     - small run (abort of the prefetched turn), message model
+   * - A3
+     - A release of the session queued behind a held release was released
+       again after the abort's own release, so ``task_done`` followed
+       completion and the held count wrapped.
+     - serious
+     - The abort waits until no release of the session is queued or in
+       progress, then releases only the slots still held. Releases during
+       the abort give no ``task_done``.
+     - retransmit run (release queued behind a retransmit read), message
+       model
+   * - A4
+     - A walk queued or running at the abort started later from a freed
+       descriptor owned by another session.
+     - serious
+     - The free enters the TCP state pipeline as an acknowledgment of
+       ``snd_nxt``, which continues a walk already queued or running, and
+       the abort waits for the commit that closes the list.
+     - races run (walk queued and running), both models
+   * - A5
+     - A send granted but not yet requested, or a retransmit accepted just
+       before the abort, escaped the wait for outstanding reads.
+     - serious
+     - The abort waits until no record of the session sits in the
+       segmenter, the DMA request queue, the framer or the retransmit
+       table.
+     - staging run (five variants with ``tx_ready`` held low), message
+       model
+   * - A6
+     - Freeing 512 descriptors held the single walker for about 1,000
+       cycles and stopped every session's acknowledgments.
+     - moderate
+     - Walks free at most eight descriptors a pass and queue again behind
+       other walks, and the walk queue has a seventh entry for the walk
+       that queues again. The ack-rate run measured a longest wait of 17
+       cycles against 3 without the abort.
+     - ack-rate run, message model (one-pass wait)
+   * - B1
+     - A dead session's last send was refused and stored its exact length.
+       After the abort, a new connection with a 4,096-byte window never
+       sent its 512-byte task, with nothing in flight to bring an
+       acknowledgment.
+     - serious
+     - The new connection's settings write sets the stored length back to
+       ``MIN_SEGMENT``, as every settings write does. The interface note
+       now says so.
+     - window run (settings write at a small window, R1); no abort case
+       with a refused length yet
+   * - B2
+     - After a control reset during an abort, the state of
+       ``COMMAND_STATUS`` and the fate of the next command were not stated.
+     - serious
+     - ``COMMAND_STATUS`` is kept in the core and reads 1 until the abort
+       completes, and commands get SLVERR meanwhile (read from the RTL, now
+       in the interface note).
+     - resets run (abort completes after a control reset); no case reads
+       the status then yet
+   * - B3
+     - The start of the abort in the core, the sends still allowed and the
+       reference edge of the late ``task_done`` were not defined.
+     - moderate
+     - The abort starts in the core a few cycles after the write. One send
+       granted in those cycles can still go out, a ``task_done`` can
+       follow the write by two cycles, and a task in intake is dropped with
+       the held slots.
+     - every abort case (the reference model allows two segments and
+       four cycles); no sweep across the boundary yet
+   * - B4
+     - Whether the abort latches ``SESSION``, and what ``SESSION`` and
+       ``DATA`` writes do while it runs, were not stated.
+     - moderate
+     - The session is taken at the write, and later writes are applied
+       without changing the abort.
+     - read from the RTL; no case writes ``SESSION`` during an abort yet
+   * - B5
+     - The eight-descriptor pass limit was stated only for the abort and
+       the list-head rule had no row for a pass cut short.
+     - moderate
+     - The plan now states the limit for every walk, and the units note
+       gives the list-head that queues the walk again.
+     - ack-rate run (480 descriptors), races run (32-descriptor walk
+       behind three others)
+   * - B6
+     - The TCP row and the slot of the first new task after completion
+       were not stated.
+     - minor
+     - Stated in the interface note: the new connection writes the row,
+       and its first task takes the slot after the last one used.
+     - every abort case (row read back, ``task_done`` data against the
+       reference model)
+   * - B7
+     - An in-range acknowledgment that the abort ignores was outside the
+       definition of ``ACK_STALE_COUNT``.
+     - minor
+     - The interface note counts it there.
+     - staging run (acknowledgment during the abort, counters against the
+       reference model)
+   * - B8
+     - The enable bit after a core reset during an abort was not stated.
+     - minor
+     - The interface note now says the initialization sweep writes the
+       settings words too, so every session is disabled after it.
+     - resets run (core reset during the abort); the settings are not
+       read back there
+   * - B9
+     - The stated durations ignored sessions that are disabled but still
+       hold reads, other sessions' retransmits, and the MSS.
+     - minor
+     - The interface note restricts the short case to a session that holds
+       nothing, adds accepted retransmits to the wait, and names the
+       segment size of each measured case.
+     - intake and congestion runs
+
+The second review found the rest of its cases sound: turns, acknowledgments
+and losses during the abort, a walk already queued or running, an accepted
+retransmit and its held release, a second command, a core reset, host reads
+and credits, the other sessions, and reuse of the session number.
 
 Surviving mutants
 -----------------

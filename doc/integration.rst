@@ -96,7 +96,8 @@ it is aborted. Software aborts it as follows:
 
 The abort waits until the session's segments already granted have left on
 ``tx``, so its time depends on the east port. With ``tx_ready`` high it took
-at most 380 cycles for a dead session with 64 segments in flight, and 2,484
+at most 380 cycles for a dead session with 64 segments of 128 bytes in
+flight, and 2,484
 cycles for one holding 480 descriptors under back-to-back acknowledgments
 of other sessions (testbench, congestion and ack-rate runs). Its bound with
 ``tx_ready`` high is about 11 segments of the largest MSS, 11 x MSS / 16

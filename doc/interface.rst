@@ -495,8 +495,12 @@ enable. A settings write changes the session's segments from its next turn
 on, and its window bit is computed again in the same command.
 
 The abort (command 5) ends the connection of the session in ``SESSION``
-and frees everything it holds, while the other sessions keep running. From
-the write of the command until ``COMMAND_STATUS`` reads 0:
+and frees everything it holds, while the other sessions keep running. It
+takes the session number at the write, and later writes of ``SESSION`` and
+``DATA`` are applied without changing it. The abort starts in the core a
+few cycles after the write, as every command does. One send of the session
+granted in those cycles can still be sent. From that start until
+``COMMAND_STATUS`` reads 0:
 
 .. list-table::
    :header-rows: 1
@@ -506,7 +510,8 @@ the write of the command until ``COMMAND_STATUS`` reads 0:
    * - ``task_*``
      - accepted, dropped and counted in ``TASK_DROP_COUNT``
    * - ``ack_*``
-     - accepted, counted in ``ACK_STALE_COUNT``, no effect
+     - accepted, counted in ``ACK_STALE_COUNT`` even when in range, no
+       effect
    * - ``rtx_*``
      - a request for one of its descriptors is accepted, dropped and counted
        in ``RTX_DROP_COUNT``
@@ -519,11 +524,18 @@ the write of the command until ``COMMAND_STATUS`` reads 0:
 
 At completion the session holds no task, no descriptor and no read. Its list
 is empty, ``snd_una`` equals ``snd_nxt``, and its next task starts at offset
-0 with DataSN 0 and no deficit. Every task that had not had its
+0 with DataSN 0 and no deficit, in the slot after the last one it used. The
+other fields of the TCP row are left as the abort's own acknowledgment of
+``snd_nxt`` set them, and the new connection writes them all (command 2).
+Its settings write (command 4) also sets the stored length of the next
+segment back to its lower limit, ``MIN_SEGMENT``, so a length refused
+before the abort cannot keep the new connection's first task out of a small
+window. Every task that had not had its
 ``task_done`` is ended by the completion. Software then writes the TCP row
 and the settings of the new connection, enable last. The command takes a few
-tens of cycles for an idle session. For one with segments in flight it waits
-until the segments already granted have left on ``tx``, so it lasts as long
+tens of cycles for a session that holds no segment, descriptor or read. For
+one with segments in flight it waits until the segments already granted,
+and retransmits already accepted, have left on ``tx``, so it lasts as long
 as ``tx_ready`` is held low. An abort of a session number at or above
 ``NUM_SESSIONS`` completes with no effect. A ``task_done`` of a release
 already under way when the command is written can still follow it by up to
@@ -536,7 +548,8 @@ two cycles. Other sessions keep their rates meanwhile.
      - Abort time, cycles
    * - idle or disabled session (intake)
      - 28
-   * - dead session with 64 segments in flight, ``tx_ready`` high (congestion)
+   * - dead session with 64 segments of 128 bytes in flight, ``tx_ready``
+       high (congestion)
      - at most 380
    * - session holding 480 descriptors under back-to-back acknowledgments
        (ack-rate)
@@ -584,7 +597,8 @@ before that edge was accepted.
 
 * Core reset (``rst_n``) alone: all core state is lost, and segments in
   flight are dropped without ``task_done``. After the release the block
-  writes every session's rows (the initialization sweep, about 260 cycles).
+  writes every session's rows (the initialization sweep, about 260 cycles),
+  settings words included, so every session is disabled after it.
   No core port accepts a transfer until the sweep ends, and ``STATUS`` bit 0
   then rises. The host read channel must be reset with the core: outstanding
   reads are dropped and the host's credits return to 1,024. The control port
@@ -592,6 +606,9 @@ before that edge was accepted.
   the reset and the sweep, and answers a transfer that it had already
   accepted with SLVERR.
 * Control reset (``axi_aresetn``) alone: the core and its traffic continue.
+  ``COMMAND_STATUS`` is kept in the core, so it still reads 1 after the
+  release while a command such as an abort is running, and a command
+  written then is answered with SLVERR.
   An AXI transaction in progress is dropped. A command already passed to the
   core completes there, and its result is not reported. ``clk_ctl`` and
   ``axi_clk`` keep running.

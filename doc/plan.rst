@@ -691,9 +691,11 @@ that never had a connection, and leaves the others running at full rate.
    is, and the list is closed. The free goes through the TCP state pipeline
    as an acknowledgment of ``snd_nxt`` made by the block itself, and the
    ordinary free walk does the rest, so a walk of the session already queued
-   or running is simply continued. Walks free at most eight descriptors in
-   one pass and then queue again behind the walks of other sessions, so a
-   long list does not hold the walker for long.
+   or running is simply continued. Every walk, not only the abort's, frees
+   at most eight descriptors in one pass. It then ends with a list-head
+   command marked as cut short, which sets the head to the next descriptor
+   and queues the walk again behind the walks of other sessions, so a long
+   list does not hold the walker for long.
 #. The abort waits until no task release of the session is queued or in
    progress. Releases of the session during the abort free their slot
    without ``task_done``. The slots still held are then released, and the
