@@ -282,8 +282,9 @@ and the model counterexamples among the test cases).
      - The new connection's settings write sets the stored length back to
        ``MIN_SEGMENT``, as every settings write does. The interface note
        now says so.
-     - window run (settings write at a small window, R1); no abort case
-       with a refused length yet
+     - window run (settings write at a small window, R1, and an abort
+       after a send refused at 8,248 bytes, then a 512-byte task in a
+       4,096-byte window)
    * - B2
      - After a control reset during an abort, the state of
        ``COMMAND_STATUS`` and the fate of the next command were not stated.
@@ -291,8 +292,8 @@ and the model counterexamples among the test cases).
      - ``COMMAND_STATUS`` is kept in the core and reads 1 until the abort
        completes, and commands get SLVERR meanwhile (read from the RTL, now
        in the interface note).
-     - resets run (abort completes after a control reset); no case reads
-       the status then yet
+     - resets run (abort completes after a control reset, status and a
+       refused command read after a second one)
    * - B3
      - The start of the abort in the core, the sends still allowed and the
        reference edge of the late ``task_done`` were not defined.
@@ -309,7 +310,8 @@ and the model counterexamples among the test cases).
      - moderate
      - The session is taken at the write, and later writes are applied
        without changing the abort.
-     - read from the RTL; no case writes ``SESSION`` during an abort yet
+     - intake run (``SESSION`` and ``DATA`` written to another session
+       during a held abort)
    * - B5
      - The eight-descriptor pass limit was stated only for the abort and
        the list-head rule had no row for a pass cut short.
@@ -338,8 +340,8 @@ and the model counterexamples among the test cases).
      - minor
      - The interface note now says the initialization sweep writes the
        settings words too, so every session is disabled after it.
-     - resets run (core reset during the abort); the settings are not
-       read back there
+     - resets run (core reset during the abort, settings read back after
+       the sweep)
    * - B9
      - The stated durations ignored sessions that are disabled but still
        hold reads, other sessions' retransmits, and the MSS.

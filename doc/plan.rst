@@ -876,6 +876,11 @@ dropped and whose first PDU must carry offset 0 and DataSN 0.
        ``abort_loop_cycles``. At most 8 cycles an acknowledgment during the
        abort, and the longest acknowledgment wait and the loop at most one
        pass (24 cycles) above the same load before the abort
+   * - window
+     - B1, the session's last send refused with its exact length of 8,248
+       bytes, then a new connection in a 4,096-byte window
+     - stored length 8,248 before the abort and ``MIN_SEGMENT`` after the
+       new settings write, the new connection's 512-byte task sent and done
    * - retransmit
      - A3, release queued behind a release held by a retransmit read
      - no ``task_done`` for the session, the held release still done
@@ -893,13 +898,22 @@ dropped and whose first PDU must carry offset 0 and DataSN 0.
        drops and stale counts, SLVERR and an unchanged ``DATA``
    * - intake
      - aborts of an idle and of a disabled session, and of an idle session
-       while another one fills the request queue
-     - completion within 200 cycles, enable bit clear, other settings kept
+       while another one fills the request queue; B4, ``SESSION`` and a
+       ``DATA`` word written to another session with segments in flight
+       while the abort is held by ``tx_ready``
+     - completion within 200 cycles, enable bit clear, other settings kept.
+       For B4, one task dropped and one acknowledgment counted stale (the
+       aborted session's), the other session's tasks done and its settings
+       unchanged, ``SESSION`` and ``DATA`` read back as written
    * - core reset, control reset
      - each reset alone during a held abort, with an access in the first
-       cycle after it
-     - ``COMMAND_STATUS`` 0 after the sweep; after a control reset the abort
-       completes in the core
+       cycle after it; B2, a second control reset during a held abort, with
+       a command written after the release
+     - ``COMMAND_STATUS`` 0 after the sweep, and the aborted session's
+       settings word equal to that of a session never written, enable bit
+       clear (B8). After a control reset the abort completes in the core,
+       ``COMMAND_STATUS`` reads 1 and a command gets SLVERR with ``DATA``
+       unchanged until it does, then 0 (B2)
    * - loss and congestion
      - eight dead sessions with 64 segments each, aborted one by one
      - the other sessions stall, then resume at their earlier rate, and
