@@ -28,3 +28,4 @@ eco-targeted,eco.rst,sign-off,+63.0,0.0,+8.4,0 (7 in reserve),0,8254.2,"slack an
 abort-task-pairs,northwest_floorplan.rst,sign-off,+41.1,0.0,+8.6,2 in reserve,0,8503.1,"abort RTL on the paired task slots: SIGNOFF PASS, not recorded; floorplan check fails at task slot 3 (120 against 8)"
 signoff-b2cd740,signoff.rst,sign-off,+66.6,0.0,+9.6,0,0,8479.3,"SIGNOFF PASS with the die-area goal; abort RTL, facing descriptor stacks, new task row, SLVT tree, targeted ECO; IR 0.83 %"
 handoff-b2cd740,handoff.rst,hand-off,,,,,,,"abstract and model checks pass at SS and FF; model minus flat -42.2 to +2.9 ps (SS), -22.1 to +1.6 ps (FF)"
+release-1.0,release.rst,sign-off,+66.6,0.0,+9.6,0,0,8479.3,"clean checkout of bda818e: make signoff and signoff run --release, both SIGNOFF PASS; record within 2 %"

@@ -32,6 +32,12 @@ modes at SS, TT and FF, with the die-area goal. The project's own checks
 (`make checks`), the hand-off views and their checks (`make handoff`,
 `make handoff-checks`) pass on the same layout. `signoff/pending` is empty.
 
+Release 1.0 is commit bda818e. From a clean checkout of it, `make signoff`
+rebuilt the design to GDS with the same figures and passed, and `signoff run
+signoff/choiseul_pds.toml --release` then gave SIGNOFF PASS with nothing
+open (`runs/release.rst`, run `release-1.0`). Later commits change documents,
+records and the testbench only.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Payload throughput | 16 bytes a cycle | 16.000 | bench `workload` |
