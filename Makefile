@@ -51,7 +51,7 @@ $(SYNTH_NETLIST): $(BUILD)/stamps/synth
 
 # FLOORPLAN
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(DESIGN_SDC) flow/config.mk flow/outline.tcl flow/scan_enable.tcl \
-  flow/scan_swap.tcl flow/pins.tcl flow/floorplan.tcl flow/pdn.tcl
+  flow/scan_swap.tcl flow/pins.tcl flow/pins.csv flow/floorplan.tcl flow/pdn.tcl
 
 floorplan: $(FLOORPLAN_DB)
 
@@ -222,8 +222,9 @@ layout-image: $(FINAL_DEF)
 	convert $(BUILD)/layout.png -resize 600x runs/layout.png
 
 # CHECKS
-# The placed design held to the floorplan and scan rules, and the same check
-# shown to fail on a placement with a turned macro and a pin on the wrong edge.
+# The placed design held to the floorplan, the pin table and the scan rules,
+# and the same check shown to fail on a placement with a turned macro and a
+# pin moved to the wrong edge.
 check-floorplan: $(PLACE_DB)
 	DATABASE=$(PLACE_DB) $(call layout_run,flow/check_floorplan.tcl)
 
@@ -234,7 +235,8 @@ check-floorplan-fails: $(PLACE_DB)
 	  status=$$?; cat $(BUILD)/checks/floorplan_faults.log | grep "^FAIL"; \
 	  test $$status -ne 0 \
 	    && grep -q "pins of u_tcp_state.u_ram_hi.u_macro face the core edge" $(BUILD)/checks/floorplan_faults.log \
-	    && grep -q "ack_valid is on the north edge" $(BUILD)/checks/floorplan_faults.log
+	    && grep -q "ack_valid is on the north edge" $(BUILD)/checks/floorplan_faults.log \
+	    && grep -q "pin table: ack_valid is on M4 at" $(BUILD)/checks/floorplan_faults.log
 
 # Placement held to its constraints: no unconstrained endpoint, no constraint
 # that matches nothing, legal macros and connected supplies.

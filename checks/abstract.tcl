@@ -178,6 +178,44 @@ foreach group $plan {
   }
 }
 
+# PIN TABLE
+# Every signal pin of the abstract has the layer and box of flow/pins.csv,
+# the fixed placement that the floorplan step applies.
+set table_pins {}
+set table [open flow/pins.csv]
+foreach line [split [read $table] "\n"] {
+  if {$line eq "" || [string match "#*" $line]} continue
+  set fields [split $line ","]
+  if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 2]]} {
+    puts "FAIL pin table line not read: $line"
+    exit 1
+  }
+  dict set table_pins [lindex $fields 0] [lrange $fields 1 end]
+}
+close $table
+set matched 0
+dict for {name pin} $signal_pins {
+  if {![dict exists $table_pins $name]} {
+    fail table "$name is not in flow/pins.csv"
+    continue
+  }
+  lassign [dict get $table_pins $name] layer x1 y1 x2 y2
+  dict unset table_pins $name
+  set shapes [dict get $pin shapes]
+  if {[llength $shapes] != 1} continue
+  lassign [lindex $shapes 0] shape_layer shape_x1 shape_y1 shape_x2 shape_y2
+  if {$shape_layer ne $layer || abs($shape_x1 - $x1) > $epsilon || abs($shape_y1 - $y1) > $epsilon
+      || abs($shape_x2 - $x2) > $epsilon || abs($shape_y2 - $y2) > $epsilon} {
+    fail table "$name is on $shape_layer at ($shape_x1 $shape_y1 $shape_x2 $shape_y2), not on $layer at ($x1 $y1 $x2 $y2)"
+    continue
+  }
+  incr matched
+}
+foreach name [dict keys $table_pins] {
+  fail table "$name of flow/pins.csv is no pin of the abstract"
+}
+puts "table $matched of [dict size $signal_pins] signal pins as in flow/pins.csv"
+
 # POWER PINS
 # Each point where the chip grid lands, as listed for sign-off, lies on an
 # M9 shape of its own supply's pin and on none of the other's.
@@ -290,7 +328,7 @@ foreach layer $blocked_layers {
 
 # RESULT
 puts ""
-set rules {outline names shapes sides layers positions order power obstructions}
+set rules {outline names shapes sides layers positions order table power obstructions}
 foreach rule $rules {
   if {![dict exists $failures $rule]} {
     puts "PASS $rule"

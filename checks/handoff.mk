@@ -8,12 +8,13 @@ handoff-checks: check-abstract check-model
 handoff-checks-fails: check-abstract-fails check-model-fails
 
 # ABSTRACT
-# Outline, pins against flow/pins.tcl, feed points of the chip grid on the
-# M9 power pins, and obstructions over M1 to M7.
+# Outline, pins against the groups of flow/pins.tcl and the table of
+# flow/pins.csv, feed points of the chip grid on the M9 power pins, and
+# obstructions over M1 to M7.
 # $(call abstract_check,LEF,LOG)
 abstract_check = { mkdir -p $(dir $(2)) && DATABASE=$(FINAL_DB) LEF=$(1) \
   $(call layout_run,checks/abstract.tcl) > $(2) 2>&1; status=$$?; \
-  grep -e '^outline' -e '^pins' -e '^power' -e '^obstructions' -e '^PASS' -e '^FAIL' $(2); test $$status -eq 0; }
+  grep -e '^outline' -e '^pins' -e '^table' -e '^power' -e '^obstructions' -e '^PASS' -e '^FAIL' $(2); test $$status -eq 0; }
 
 check-abstract: $(HANDOFF)/$(TOP).lef
 	@$(call abstract_check,$(HANDOFF)/$(TOP).lef,$(CHECKS_DIR)/abstract.log)
@@ -28,6 +29,7 @@ check-abstract-fails: $(HANDOFF)/$(TOP).lef tests/cases/abstract_faults.sed
 	@test $$(diff $(HANDOFF)/$(TOP).lef $(ABSTRACT_CASE) | grep -c '^>') -eq 3 \
 	  || { echo "tests/cases/abstract_faults.sed no longer makes its three changes"; exit 1; }
 	$(call expect_failure,$(call abstract_check,$(ABSTRACT_CASE),$(CHECKS_DIR)/abstract_fails.log),$(CHECKS_DIR)/abstract_fails.log,^FAIL sides: ack_valid is on the top edge)
+	@grep -q '^FAIL table: ack_valid is on M4 at' $(CHECKS_DIR)/abstract_fails.log || { echo "the moved pin was missed by the table"; exit 1; }
 	@grep -q '^FAIL obstructions: M3 is open' $(CHECKS_DIR)/abstract_fails.log || { echo "the opening on M3 was missed"; exit 1; }
 	@grep -q '^FAIL power: feed point (9.76, 16.3) of VDD is on no M9' $(CHECKS_DIR)/abstract_fails.log \
 	  || { echo "the narrowed VDD strap was missed"; exit 1; }

@@ -180,6 +180,56 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# PIN TABLE
+# Every signal pin has one shape, on the layer and at the box of the pin
+# table, and the table names no pin that the design lacks.
+set dbu [$block getDbUnitsPerMicron]
+set table_pins {}
+set table [open flow/pins.csv]
+foreach line [split [read $table] "\n"] {
+  if {$line eq "" || [string match "#*" $line]} continue
+  set fields [split $line ","]
+  if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 2]]} {
+    fail "pin table: line not read: $line"
+    continue
+  }
+  lassign $fields name layer x_min y_min x_max y_max
+  dict set table_pins $name [list $layer {*}[lmap value [list $x_min $y_min $x_max $y_max] {expr {round($value * $dbu)}}]]
+}
+close $table
+if {![dict size $table_pins]} {
+  fail "pin table: flow/pins.csv holds no pin"
+}
+set matched 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  if {![dict exists $table_pins $name]} {
+    fail "pin table: $name is not in the table"
+    continue
+  }
+  set expected [dict get $table_pins $name]
+  dict unset table_pins $name
+  set boxes [concat {*}[lmap bpin [$bterm getBPins] {$bpin getBoxes}]]
+  if {[llength $boxes] != 1} {
+    fail "pin table: $name has [llength $boxes] shapes, not 1"
+    continue
+  }
+  set box [lindex $boxes 0]
+  set found [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {$found ne $expected} {
+    fail [format "pin table: %s is on %s at (%.3f %.3f %.3f %.3f), not on %s at (%.3f %.3f %.3f %.3f)" $name \
+      [lindex $found 0] {*}[lmap value [lrange $found 1 end] {expr {double($value) / $dbu}}] \
+      [lindex $expected 0] {*}[lmap value [lrange $expected 1 end] {expr {double($value) / $dbu}}]]
+    continue
+  }
+  incr matched
+}
+foreach name [dict keys $table_pins] {
+  fail "pin table: $name of the table is no port of the design"
+}
+puts "pin table: $matched pins in place"
+
 # SCAN CHAINS
 # Sixteen chains from scan_in[i] through SI and QN to scan_out[i], with every
 # scan flop on exactly one, lengths within one flop, and no synchronizer first

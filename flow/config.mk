@@ -35,8 +35,9 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export DIE_AREA = 0 0 254.286 196.560
 export CORE_AREA = 2.16 2.16 252.126 194.400
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
-# Pins are grouped by edge in the floorplan step. The flow's pin placer moves
-# them within their groups after the first global placement, on these layers.
+# Pins are fixed in the floorplan step at the positions of the pin table
+# (flow/pins.csv), so the flow's pin placement after the first global
+# placement finds none to place. Its layers stay those of the table.
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5

@@ -55,7 +55,17 @@ pin_group top [expr {0.56 * $width}] [expr {0.97 * $width}] {dmard_valid dmard_d
 pin_group right [expr {0.04 * $height}] [expr {0.96 * $height}] \
   {tx_valid tx_first tx_last tx_data* tx_keep* tx_desc* tx_ready}
 
-# The flow places the pins again after the first global placement, inside
-# these groups, on IO_PLACER_H and IO_PLACER_V (flow/config.mk), so the
-# layers here are the same: M4 west and east, M5 north and south.
-place_pins -hor_layers M4 -ver_layers M5
+# FIXED PLACEMENT
+# Every pin stands exactly where the abstract of release 1.0 has it, from the
+# table in pins.csv, so that the top's routing to the block holds from one
+# release to the next. The groups above are the plan that placed them, and
+# the pins are fixed, so no later pin placement moves them.
+set table [open [file join [file dirname [info script]] pins.csv]]
+foreach line [split [read $table] "\n"] {
+  if {$line eq "" || [string match "#*" $line]} continue
+  lassign [split $line ","] name layer x_min y_min x_max y_max
+  place_pin -pin_name $name -layer $layer \
+    -location [list [expr {($x_min + $x_max) / 2.0}] [expr {($y_min + $y_max) / 2.0}]] \
+    -pin_size [list [expr {$x_max - $x_min}] [expr {$y_max - $y_min}]]
+}
+close $table
