@@ -24,7 +24,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   BUILD_DIR=$(abspath $(BUILD)) OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE)'
 
-.PHONY: all synth floorplan place place-timing cts route eco final handoff signoff feed-points layout-image model bench \
+.PHONY: all synth floorplan place place-timing port-timing cts route eco final handoff signoff feed-points layout-image model bench \
   check-floorplan check-floorplan-fails ci-place equiv early clean FORCE
 all: place
 
@@ -86,6 +86,23 @@ place-timing: $(PLACE_DB)
 	@mkdir -p $(BUILD)/checks
 	DATABASE=$(PLACE_DB) $(call layout_run,flow/report_timing.tcl) > $(BUILD)/checks/place_timing.txt 2>&1
 	grep -A40 "^worst slack max" $(BUILD)/checks/place_timing.txt | grep -v "^ *$$" | head -8
+
+# Setup and hold at each edge's port registers, on placement estimates and on
+# global routes, of the build in PORT_BUILD (by default this one; it is only
+# read, never rebuilt).
+PORT_BUILD ?= $(BUILD)
+PORT_RESULTS = $(PORT_BUILD)/pnr/results/asap7/$(TOP)/base
+port-timing:
+	@mkdir -p $(BUILD)/checks
+	@DATABASE=$(PORT_BUILD)/place/$(TOP).odb SDC=$(DESIGN_SDC) STAGE=place \
+	  $(call layout_run,flow/port_timing.tcl) > $(BUILD)/checks/port_timing_place.log 2>&1 \
+	  || { tail -5 $(BUILD)/checks/port_timing_place.log; exit 1; }
+	@sed -n '/^half-perimeter/,$$p' $(BUILD)/checks/port_timing_place.log
+	@DATABASE=$(PORT_RESULTS)/5_1_grt.odb SDC=$(PORT_RESULTS)/5_1_grt.sdc STAGE=global_route \
+	  $(call layout_run,flow/port_timing.tcl) > $(BUILD)/checks/port_timing_grt.log 2>&1 \
+	  || { tail -5 $(BUILD)/checks/port_timing_grt.log; exit 1; }
+	@grep -h "Total wirelength" $(BUILD)/checks/port_timing_grt.log | sed 's/.*Total/global route: total/'
+	@sed -n '/^edge/,$$p' $(BUILD)/checks/port_timing_grt.log
 
 # CLOCK TREE
 # The placed database goes into the flow's results under the name its tree
