@@ -31,6 +31,13 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 set_load 5 [all_outputs]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
+# DESIGN RULES
+# No net drives more than 32 pins. A wider data net is slow, and its wire is
+# poorly estimated before routing (one OR2x6 on the TCP state's row path drove
+# 45 loads), so repair splits it into a buffer tree. The tree step copies the
+# clock gates to the same bound.
+set_max_fanout 32 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set control [at_mean_arrival clk_ctl]

@@ -156,11 +156,12 @@ set_dont_touch [get_cells [concat clock_root $trunk_cells]]
 # The gates come from the RTL at the smallest drive, some with over 200
 # registers behind them. The latest registers of the tree sit behind such
 # gates and set the insertion delay for all others, so a gate with more than
-# 40 registers is copied, one copy for each group of at most 40 neighbouring
-# registers, placed amid its group. Every gate with more than 17 registers
-# is made stronger. The copies share the enable and test enable of their gate.
+# 32 registers, the fanout limit of the constraints, is copied, one copy for
+# each group of at most 32 neighbouring registers, placed amid its group.
+# Every gate with more than 17 registers is made stronger. The copies share
+# the enable and test enable of their gate.
 set gate_cell [$db findMaster ICGx4_ASAP7_75t_L]
-set group_limit 40
+set group_limit 32
 
 # Groups of at most limit clock pins, by halving along the longer side.
 proc split_pins {pins limit} {

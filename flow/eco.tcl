@@ -90,7 +90,7 @@ set round 0
 while {$round < $round_limit} {
   set setup_ends [failing_ends max 0.0]
   set hold_ends [failing_ends min $hold_target]
-  set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
   puts [format "ECO round %d: %d endpoints miss setup, %d miss the hold target of %.0f ps, %d nets break a limit" \
     [incr round] [llength $setup_ends] [llength $hold_ends] $hold_target $limits]
   if {![llength $setup_ends] && ![llength $hold_ends] && !$limits} {
@@ -147,8 +147,8 @@ while {$round < $round_limit} {
   timing_figures "after round $round"
 }
 
-report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_electrical.txt
-puts "ECO electrical: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical.txt
+puts "ECO electrical: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance and [sta::max_fanout_violation_count] fanout violations"
 report_checks -path_delay max -group_path_count 10 -format end > $report_dir/eco_setup.txt
 report_checks -path_delay min -group_path_count 10 -format end > $report_dir/eco_hold.txt
 write_db $::env(OUTPUT)
