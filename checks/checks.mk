@@ -10,7 +10,7 @@ CHECKS_DIR = $(BUILD)/checks
 
 .PHONY: checks checks-fails check-scan check-scan-fails check-four-state check-four-state-fails \
   check-hold-share check-hold-share-fails check-slvt-share check-slvt-share-fails \
-  check-utilization check-utilization-fails check-clocks check-clocks-fails
+  check-utilization check-utilization-fails check-clocks check-clocks-fails pin-displacement pin-displacement-fails
 
 checks: check-scan check-four-state check-hold-share check-slvt-share check-utilization check-clocks
 
@@ -103,3 +103,41 @@ check-four-state-fails: $(FOUR_STATE_FILES) tests/cases/axi_bvalid_no_reset.sed
 	@sed -f tests/cases/axi_bvalid_no_reset.sed rtl/pds_axi_ctl.sv > $(FOUR_STATE_CASE)
 	@! cmp -s rtl/pds_axi_ctl.sv $(FOUR_STATE_CASE) || { echo "tests/cases/axi_bvalid_no_reset.sed no longer changes rtl/pds_axi_ctl.sv"; exit 1; }
 	$(call expect_failure,$(call four_state,$(CHECKS_DIR)/four_state_fails,$(patsubst rtl/pds_axi_ctl.sv,$(FOUR_STATE_CASE),$(FOUR_STATE_FILES))),$(CHECKS_DIR)/four_state_fails/sim.log,^UNKNOWN axi_bvalid)
+
+# PIN DISPLACEMENT
+# Signal pins of an earlier layout's DEF against a later abstract, by the edge
+# groups of flow/pins.tcl, for example the RTL freeze's placed DEF against
+# the release's LEF.
+PIN_GROUPS = flow/pins.tcl
+
+# $(call pin_displacement,DEF,LEF,GROUPS,LOG)
+pin_displacement = { mkdir -p $(dir $(4)) && python3 checks/pin_displacement.py --def $(1) --lef $(2) --groups $(3) \
+  > $(4) 2>&1; status=$$?; cat $(4); test $$status -eq 0; }
+
+define need_pin_inputs
+	@test -n "$(FREEZE_DEF)" -a -n "$(RELEASE_LEF)" || { echo "$@ needs FREEZE_DEF and RELEASE_LEF"; exit 1; }
+endef
+
+pin-displacement:
+	$(need_pin_inputs)
+	@$(call pin_displacement,$(FREEZE_DEF),$(RELEASE_LEF),$(PIN_GROUPS),$(CHECKS_DIR)/pin_displacement.log)
+
+# The cases take ack_valid out of the LEF, break the placement of ack_valid
+# in the DEF and drop the rtx group from the pin script, one at a time.
+PIN_CASE_DIR = $(CHECKS_DIR)/pin_displacement_fails
+
+pin-displacement-fails: tests/cases/pin_lef_dropped.sed tests/cases/pin_def_unparsed.sed tests/cases/pin_group_dropped.sed
+	$(need_pin_inputs)
+	@rm -rf $(PIN_CASE_DIR) && mkdir -p $(PIN_CASE_DIR)
+	@sed -f tests/cases/pin_lef_dropped.sed $(RELEASE_LEF) > $(PIN_CASE_DIR)/dropped.lef
+	@test $$(diff $(RELEASE_LEF) $(PIN_CASE_DIR)/dropped.lef | grep -c '^<') -eq 8 \
+	  || { echo "tests/cases/pin_lef_dropped.sed no longer takes out the eight lines of ack_valid"; exit 1; }
+	$(call expect_failure,$(call pin_displacement,$(FREEZE_DEF),$(PIN_CASE_DIR)/dropped.lef,$(PIN_GROUPS),$(PIN_CASE_DIR)/dropped.log),$(PIN_CASE_DIR)/dropped.log,^FAIL ack_valid is in the DEF only)
+	@sed -f tests/cases/pin_def_unparsed.sed $(FREEZE_DEF) > $(PIN_CASE_DIR)/unparsed.def
+	@test $$(diff $(FREEZE_DEF) $(PIN_CASE_DIR)/unparsed.def | grep -c '^>') -eq 1 \
+	  || { echo "tests/cases/pin_def_unparsed.sed no longer changes one line"; exit 1; }
+	$(call expect_failure,$(call pin_displacement,$(PIN_CASE_DIR)/unparsed.def,$(RELEASE_LEF),$(PIN_GROUPS),$(PIN_CASE_DIR)/unparsed.log),$(PIN_CASE_DIR)/unparsed.log,^FAIL .*unparsed PINS line [0-9]*: + PLACED AT)
+	@sed -f tests/cases/pin_group_dropped.sed $(PIN_GROUPS) > $(PIN_CASE_DIR)/pins.tcl
+	@test $$(diff $(PIN_GROUPS) $(PIN_CASE_DIR)/pins.tcl | grep -c '^<') -eq 1 \
+	  || { echo "tests/cases/pin_group_dropped.sed no longer takes out the rtx group"; exit 1; }
+	$(call expect_failure,$(call pin_displacement,$(FREEZE_DEF),$(RELEASE_LEF),$(PIN_CASE_DIR)/pins.tcl,$(PIN_CASE_DIR)/groups.log),$(PIN_CASE_DIR)/groups.log,^FAIL rtx_valid is in no group)

@@ -1,0 +1,1 @@
+/^ *- ack_valid + NET ack_valid /,/;$/s/+ PLACED (/+ PLACED AT (/

@@ -1,0 +1,1 @@
+/^pin_group left .*{rtx_valid rtx_data\* rtx_ready}$/d

@@ -1,0 +1,1 @@
+/^  PIN ack_valid$/,/^  END ack_valid$/d
