@@ -214,6 +214,13 @@ Pin edges
 The exact pin positions are in the LEF abstract. Signals use M1 to M7, and
 M8 and M9 carry the block's power mesh.
 
+Pins moved within their edge groups after RTL freeze, because the flow
+placed them again after each first global placement. Up to release 1.0 each
+group slid along its edge, by up to 21.6 um (the task group), with no change
+of edge, layer or order. From release 1.1 on, every pin stands exactly where
+the release 1.0 LEF has it, in layer, position and size, so routing at the
+top that reaches the 1.0 abstract reaches every later one.
+
 Power
 -----
 

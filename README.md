@@ -92,17 +92,28 @@ area:
 | Die | 254.286 | 196.560 | 49,982.5 |
 | Core | 249.966 | 192.240 | 48,053.5 |
 
-Pins are fixed by edge (`flow/pins.tcl`): clock, resets, test and the
+Pins are grouped by edge in `flow/pins.tcl`: clock, resets, test and the
 AXI4-Lite port at the west end of the south edge; tasks and `task_done`
 along the south edge; acknowledgments and retransmit requests on the west
 edge; DMA requests and read data on the north edge; segments on the east
 edge. West and east pins are on M4, north and south pins on M5.
 
+Up to release 1.0 the flow's pin placer placed the pins again within their
+groups after the first global placement, so pins moved within their edge
+groups after freeze. Between the freeze layout (e1efed6, rebuilt through
+placement) and release 1.0, 869 of the 1,055 signal pins moved, 7.4 um on
+average and 21.6 um at most (the task group), each group sliding whole
+along its edge with no change of edge, layer or order (run record "Pin
+displacement from RTL freeze to release 1.0"). From release 1.1 on, every
+pin stands exactly where the release 1.0 LEF has it. The pin table
+`flow/pins.csv`, generated from that LEF by `flow/pin_table.py`, fixes the
+pins in the floorplan step, and the floorplan check in CI and the abstract
+check of the hand-off views hold the placed design and the LEF to it.
+
 One RTL change followed the freeze: the per-session abort (command 5), for
 the second plan review's case 2, in which dead connections held every
 descriptor until a core reset. It added 762 cells (45,608 at
-synthesis) and filled the frozen core, whose outline and pins did not
-change.
+synthesis) and filled the frozen core, whose outline did not change.
 
 ## Tools
 
@@ -119,7 +130,7 @@ model`, from Debian's `rumur` package) are also used.
 make final          # synthesis to GDS, each stage restarted when its inputs change
 make signoff        # the whole sign-off run, the own checks, the hand-off views and their checks
 make handoff        # GDS, LEF, Liberty at SS and FF, clock fragments, netlist, SPEF and SDC
-make handoff-checks # the abstract and the timing models against the pin script and flat timing
+make handoff-checks # the abstract and the timing models against the pin table and flat timing
 make clock-report   # doc/clock_report.rst from the final database
 make checks CHECK_DB=build/final/choiseul_pds.odb   # scan, four-state, hold, SLVT, outline, clocks
 make -C tb          # the testbench, twelve runs
