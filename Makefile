@@ -38,14 +38,20 @@ define content_stamp
 endef
 
 # SYNTHESIS
+# Synthesis reads the functional constraints without their fanout limit.
+# Its buffer trees, built without placement, cost 35 ps of setup at global
+# route, and the layout's repair meets the limit by placement instead.
+SYNTH_SDC_DROP := ^set_max_fanout
+
 synth: $(SYNTH_NETLIST)
 
 $(BUILD)/stamps/synth: FORCE
-	$(call content_stamp,$(SOURCES) $(DESIGN_SDC) tools/synth.tcl tools/tools.mk,$(NUM_CORES))
+	$(call content_stamp,$(SOURCES) $(DESIGN_SDC) tools/synth.tcl tools/tools.mk,$(NUM_CORES) $(SYNTH_SDC_DROP))
 
 $(SYNTH_NETLIST): $(BUILD)/stamps/synth
 	rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth
-	$(call synth_run,$(BUILD)/synth,$(DESIGN_SDC),$(SOURCES)) > $(BUILD)/synth/synth.log 2>&1 \
+	grep -v '$(SYNTH_SDC_DROP)' $(DESIGN_SDC) > $(BUILD)/synth/$(TOP).sdc
+	$(call synth_run,$(BUILD)/synth,$(BUILD)/synth/$(TOP).sdc,$(SOURCES)) > $(BUILD)/synth/synth.log 2>&1 \
 	  || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
 	grep -h "FLOW-040\|FLOW-046" $(BUILD)/synth/synth.log
 

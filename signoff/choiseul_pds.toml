@@ -15,6 +15,11 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# DESIGN RULES
+# The fanout limit that both modes' constraints set.
+[timing]
+max_fanout = 32
+
 # MACROS
 [[macro]]
 name = "fakeram_256x128"
