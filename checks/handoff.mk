@@ -34,19 +34,21 @@ check-abstract-fails: $(HANDOFF)/$(TOP).lef tests/cases/abstract_faults.sed
 
 # TIMING MODEL
 # Flat timing of the routed block and its model in a thin wrapper, at one
-# corner a session, with the forwarded clocks from the corner's fragment.
-# $(call model_timing,CORNER,MODEL,FRAGMENT,WORK_DIR)
-model_timing = { mkdir -p $(4) \
-  && { STEP=flat CORNER=$(1) WORK_DIR=$(4) DATABASE=$(FINAL_DB) SPEF=$(HANDOFF)/$(TOP).spef \
-       $(call layout_run,checks/model_timing.tcl) > $(4)/flat_$(1).log 2>&1 || { tail -5 $(4)/flat_$(1).log; false; }; } \
-  && { STEP=model CORNER=$(1) WORK_DIR=$(4) MODEL=$(2) FRAGMENT=$(3) \
-       $(call layout_run,checks/model_timing.tcl) > $(4)/model_$(1).log 2>&1; \
-       status=$$?; sed -n '/^Model against/,$$p' $(4)/model_$(1).log | grep -v '^\['; test $$status -eq 0; }; }
+# mode and corner a session, with the forwarded clocks from the corner's
+# fragment.
+# $(call model_timing,MODE,CORNER,MODEL,FRAGMENT,WORK_DIR)
+model_timing = { mkdir -p $(5) \
+  && { STEP=flat MODE=$(1) CORNER=$(2) WORK_DIR=$(5) DATABASE=$(FINAL_DB) SPEF=$(HANDOFF)/$(TOP).spef \
+       $(call layout_run,checks/model_timing.tcl) > $(5)/flat_$(1)_$(2).log 2>&1 \
+       || { tail -5 $(5)/flat_$(1)_$(2).log; false; }; } \
+  && { STEP=model MODE=$(1) CORNER=$(2) WORK_DIR=$(5) MODEL=$(3) FRAGMENT=$(4) \
+       $(call layout_run,checks/model_timing.tcl) > $(5)/model_$(1)_$(2).log 2>&1; \
+       status=$$?; sed -n '/^Model against/,$$p' $(5)/model_$(1)_$(2).log | grep -v '^\['; test $$status -eq 0; }; }
 
 check-model: $(HANDOFF)/$(TOP).lef
 	@status=0; \
-	$(call model_timing,slow,$(HANDOFF)/$(TOP)_slow.lib,$(HANDOFF)/$(TOP)_clocks_slow.sdc,$(CHECKS_DIR)/model) || status=1; \
-	$(call model_timing,fast,$(HANDOFF)/$(TOP)_fast.lib,$(HANDOFF)/$(TOP)_clocks_fast.sdc,$(CHECKS_DIR)/model) || status=1; \
+	$(call model_timing,func,slow,$(HANDOFF)/$(TOP)_slow.lib,$(HANDOFF)/$(TOP)_clocks_slow.sdc,$(CHECKS_DIR)/model) || status=1; \
+	$(call model_timing,func,fast,$(HANDOFF)/$(TOP)_fast.lib,$(HANDOFF)/$(TOP)_clocks_fast.sdc,$(CHECKS_DIR)/model) || status=1; \
 	exit $$status
 
 # The case writes the fast model with ideal clocks, so that its arcs lose
@@ -65,12 +67,12 @@ check-model-fails: $(HANDOFF)/$(TOP).lef tests/cases/model_faults.tcl tests/case
 	@sed -f tests/cases/clocks_faults.sed $(HANDOFF)/$(TOP)_clocks_fast.sdc > $(MODEL_CASE_DIR)/$(TOP)_clocks_fast.sdc
 	@test $$(diff $(HANDOFF)/$(TOP)_clocks_fast.sdc $(MODEL_CASE_DIR)/$(TOP)_clocks_fast.sdc | grep -c '^<') -eq 4 \
 	  || { echo "tests/cases/clocks_faults.sed no longer takes out the four latencies"; exit 1; }
-	$(call expect_failure,$(call model_timing,fast,$(MODEL_CASE_DIR)/$(TOP)_fast.lib,$(MODEL_CASE_DIR)/$(TOP)_clocks_fast.sdc,$(MODEL_CASE_DIR)),$(MODEL_CASE_DIR)/model_fast.log,^FAIL [a-z]* out setup: the model reads)
-	@grep -q '^FAIL [0-9]* ports that flat timing times have no path in the model' $(MODEL_CASE_DIR)/model_fast.log \
+	$(call expect_failure,$(call model_timing,func,fast,$(MODEL_CASE_DIR)/$(TOP)_fast.lib,$(MODEL_CASE_DIR)/$(TOP)_clocks_fast.sdc,$(MODEL_CASE_DIR)),$(MODEL_CASE_DIR)/model_func_fast.log,^FAIL [a-z]* out setup: the model reads)
+	@grep -q '^FAIL [0-9]* ports that flat timing times have no path in the model' $(MODEL_CASE_DIR)/model_func_fast.log \
 	  || { echo "the port without arcs was missed"; exit 1; }
-	@grep -q '^FAIL rst_n in setup: the model reads' $(MODEL_CASE_DIR)/model_fast.log \
+	@grep -q '^FAIL rst_n in setup: the model reads' $(MODEL_CASE_DIR)/model_func_fast.log \
 	  || { echo "the reset arcs' extra latency was missed"; exit 1; }
-	@grep -q '^FAIL axi_clk rise late arrival' $(MODEL_CASE_DIR)/model_fast.log \
+	@grep -q '^FAIL axi_clk rise late arrival' $(MODEL_CASE_DIR)/model_func_fast.log \
 	  || { echo "the fragment without latency was missed"; exit 1; }
 
 # CLOCK REPORT DOCUMENT

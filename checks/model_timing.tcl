@@ -1,7 +1,9 @@
 source [file join [file dirname [info script]] cells.tcl]
-# STEP flat times the routed block and STEP model its timing model, each at
-# CORNER in a session of its own.
+# STEP flat times the routed block and STEP model its timing model, each in
+# MODE at CORNER in a session of its own.
 set step $::env(STEP)
+set mode $::env(MODE)
+set sdc constraints/$mode.sdc
 set corner $::env(CORNER)
 set work_dir $::env(WORK_DIR)
 set tag [dict get {slow SS fast FF} $corner]
@@ -11,6 +13,7 @@ set optimism_limit 5.0
 # PORT GROUPS
 # The budgets of constraints/func.sdc, in ps from the mean clock arrival at
 # the group's registers. Reset pins are bounded by set_max_delay there.
+# constraints/shift.sdc gives every group 3,000 ps.
 set groups {
   ack    clk     400  {ack_valid ack_data[*]}        {ack_ready}
   rtx    clk     400  {rtx_valid rtx_data[*]}        {rtx_ready}
@@ -25,22 +28,31 @@ set groups {
   axi_aresetn clk_ctl 1100 {axi_aresetn}             {}
 }
 
+if {$mode eq "shift"} {
+  set groups [concat {*}[lmap {name clock budget inputs outputs} $groups {list $name $clock 3000 $inputs $outputs}]]
+} elseif {$mode ne "func"} {
+  puts "FAIL no port groups for mode $mode"
+  exit 1
+}
+
 # The AXI master runs on the forwarded clock, so the axi group is also
 # timed against axi_clk, with the same budgets.
 set forwarded_groups {axi_clk axi}
 
-# The reset pins' bounds, as constraints/func.sdc states them.
+# The reset pins' bounds, as the mode's constraints state them.
 set bounds {}
-set in [open constraints/func.sdc]
+set in [open $sdc]
 foreach line [split [read $in] "\n"] {
-  if {[regexp {^set_max_delay ([0-9.]+) -ignore_clock_latency -from \[get_ports ([a-z_]+)\]$} $line -> bound pin]} {
-    dict set bounds $pin $bound
+  if {[regexp {^set_max_delay ([0-9.]+) -ignore_clock_latency -from \[get_ports \{?([a-z_ ]+)\}?\]$} $line -> bound pins]} {
+    foreach pin $pins {
+      dict set bounds $pin $bound
+    }
   }
 }
 close $in
 foreach pin {rst_n axi_aresetn} {
   if {![dict exists $bounds $pin]} {
-    puts "FAIL constraints/func.sdc gives $pin no bound"
+    puts "FAIL $sdc gives $pin no bound"
     exit 1
   }
 }
@@ -119,8 +131,12 @@ if {$step eq "flat"} {
   set block [read_database]
   read_spef $::env(SPEF)
   set ::clock_tree_built 1
-  read_sdc constraints/func.sdc
+  read_sdc $sdc
   set_propagated_clock [all_clocks]
+
+  # The wrapper's clock, and the cycles of clk in one of the control clock.
+  set period [get_property [get_clocks clk] period]
+  set control_ratio [expr {round([get_property [get_clocks clk_ctl] period] / $period)}]
 
   # The port delays of each clock count from one register's clock pin,
   # whose arrivals the wrapper adds to its own delays.
@@ -138,7 +154,7 @@ if {$step eq "flat"} {
   set slacks [group_slacks $groups]
 
   # RESET PINS
-  # The bounds of constraints/func.sdc ignore clock latency, but the model's
+  # The bounds of the mode's constraints ignore clock latency, but the model's
   # setup arcs on the reset pins already subtract the synchronizers' clock
   # latency, which no bound in the wrapper can add back. Both sides are
   # therefore timed against the same bounds with latency counted. The
@@ -173,7 +189,8 @@ if {$step eq "flat"} {
   foreach clock [all_clocks] {
     set source [lindex [get_property $clock sources] 0]
     if {[get_ports -quiet [get_full_name $source]] ne "" && [get_property $source direction] eq "output"} {
-      dict set forwarded [get_name $clock] [list [get_full_name $source] [edge_arrivals $source [get_name $clock]]]
+      set ratio [expr {round([get_property $clock period] / $period)}]
+      dict set forwarded [get_name $clock] [list [get_full_name $source] [edge_arrivals $source [get_name $clock]] $ratio]
     }
   }
 
@@ -223,16 +240,16 @@ if {$step eq "flat"} {
   puts $out "endmodule"
   close $out
 
-  set out [open $work_dir/flat_$corner.tcl w]
-  puts $out [list references $references slacks $slacks bound_slacks $bound_slacks timed $timed forwarded $forwarded \
-    forwarded_slacks $forwarded_slacks]
+  set out [open $work_dir/flat_${mode}_$corner.tcl w]
+  puts $out [list period $period control_ratio $control_ratio references $references slacks $slacks \
+    bound_slacks $bound_slacks timed $timed forwarded $forwarded forwarded_slacks $forwarded_slacks]
   close $out
-  puts "flat figures written to $work_dir/flat_$corner.tcl"
+  puts "flat figures written to $work_dir/flat_${mode}_$corner.tcl"
   exit
 }
 
 # MODEL IN A WRAPPER
-set in [open $work_dir/flat_$corner.tcl]
+set in [open $work_dir/flat_${mode}_$corner.tcl]
 set flat [read $in]
 close $in
 set references [dict get $flat references]
@@ -245,12 +262,13 @@ link_design choiseul_pds_wrapper
 # at the reference register that flat timing counts from: the late one for
 # input arrivals and hold requirements, the early one for setup
 # requirements.
-create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name clk -period [dict get $flat period] [get_ports clk]
 set_propagated_clock [all_clocks]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+set test_value [dict get {func 0 shift 1} $mode]
+set_case_analysis $test_value [get_ports test_mode]
+set_case_analysis $test_value [get_ports scan_en]
 set_load 5 [all_outputs]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
@@ -274,18 +292,19 @@ foreach {name clock budget inputs outputs} $groups {
 
   # The model checks every port against clk, so a port of the divided
   # clock gets two cycles of clk for setup and its hold edge back at zero.
-  if {$clock eq "clk_ctl"} {
-    set_multicycle_path 2 -setup -from $input_ports
-    set_multicycle_path 1 -hold -from $input_ports
+  set control_ratio [dict get $flat control_ratio]
+  if {$clock eq "clk_ctl" && $control_ratio > 1} {
+    set_multicycle_path $control_ratio -setup -from $input_ports
+    set_multicycle_path [expr {$control_ratio - 1}] -hold -from $input_ports
     if {[llength $output_ports]} {
-      set_multicycle_path 2 -setup -to $output_ports
-      set_multicycle_path 1 -hold -to $output_ports
+      set_multicycle_path $control_ratio -setup -to $output_ports
+      set_multicycle_path [expr {$control_ratio - 1}] -hold -to $output_ports
     }
   }
 }
 
-# Resets are bounded as in constraints/func.sdc, with clock latency counted
-# as in the flat figures.
+# Resets are bounded as in the mode's constraints, with clock latency
+# counted as in the flat figures.
 dict for {pin bound} $bounds {
   set_max_delay $bound -from [get_ports $pin]
 }
@@ -329,7 +348,7 @@ proc compare {name flat_figures model_figures} {
 set model_slacks [group_slacks $groups]
 set flat_slacks [dict get $flat slacks]
 puts ""
-puts "Model against flat timing at $tag, slack in ps (difference = model - flat)"
+puts "Model against flat timing at $tag in $mode mode, slack in ps (difference = model - flat)"
 puts [format "  %-12s %-6s %-5s %10s %10s %10s" group side check flat model difference]
 foreach {name clock budget inputs outputs} $groups {
   compare $name [dict get $flat_slacks $name] [dict get $model_slacks $name]
@@ -353,12 +372,21 @@ puts "ports timed flat: [llength [dict get $flat timed]], without a path in the 
 # FORWARDED CLOCKS
 # The fragment of the hand-off defines each forwarded clock on the block's
 # pin, from the top's latency at the clk pin, here that of the wrapper.
+# Without a fragment the model must carry the clock as an arc from clk, and
+# the wrapper defines it on the pin as a clock generated through that arc.
 set block_instance u_block
 set block_clk_latency [clock_arrival [get_pins u_block/clk] clk]
-if {![info exists ::env(FRAGMENT)] || ![file exists $::env(FRAGMENT)]} {
-  lappend failures "no fragment of the forwarded clocks"
-} elseif {[catch {source $::env(FRAGMENT)} message]} {
-  lappend failures "the fragment $::env(FRAGMENT) does not read: $message"
+if {[info exists ::env(FRAGMENT)] && $::env(FRAGMENT) ne ""} {
+  if {![file exists $::env(FRAGMENT)]} {
+    lappend failures "no fragment of the forwarded clocks: $::env(FRAGMENT)"
+  } elseif {[catch {source $::env(FRAGMENT)} message]} {
+    lappend failures "the fragment $::env(FRAGMENT) does not read: $message"
+  }
+} else {
+  dict for {clock figures} [dict get $flat forwarded] {
+    lassign $figures port flat_arrivals ratio
+    create_generated_clock -name $clock -source [get_pins u_block/clk] -divide_by $ratio [get_pins u_block/$port]
+  }
 }
 
 # The top's margins apply to the fragment's clocks as well.
@@ -366,11 +394,11 @@ set_propagated_clock [all_clocks]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 puts ""
-puts "Forwarded clocks at $tag, arrival at the pin in ps from the ideal edge, clk at u_block/clk $block_clk_latency"
+puts "Forwarded clocks at $tag in $mode mode, arrival at the pin in ps from the ideal edge, clk at u_block/clk $block_clk_latency"
 puts [format "  %-12s %-6s %-5s %10s %10s %10s" clock edge delay flat model difference]
 set forwarded_slacks [dict get $flat forwarded_slacks]
 dict for {clock figures} [dict get $flat forwarded] {
-  lassign $figures port flat_arrivals
+  lassign $figures port flat_arrivals ratio
   set defined 0
   foreach defined_clock [all_clocks] {
     if {[get_name $defined_clock] eq $clock
@@ -379,7 +407,7 @@ dict for {clock figures} [dict get $flat forwarded] {
     }
   }
   if {!$defined} {
-    lappend failures "the fragment defines no clock $clock on u_block/$port"
+    lappend failures "no clock $clock is defined on u_block/$port"
     continue
   }
   foreach edge {rise rise fall fall} delay {early late early late} flat_arrival $flat_arrivals \
@@ -387,17 +415,18 @@ dict for {clock figures} [dict get $flat forwarded] {
     set difference [expr {$model_arrival - $flat_arrival}]
     puts [format "  %-12s %-6s %-5s %10.1f %10.1f %+10.1f" $clock $edge $delay $flat_arrival $model_arrival $difference]
     if {abs($difference) > $optimism_limit} {
-      lappend failures [format "%s %s %s arrival: the fragment gives %+.1f ps against flat timing (limit %.0f)" \
+      lappend failures [format "%s %s %s arrival: the wrapper reads %+.1f ps against flat timing (limit %.0f)" \
         $clock $edge $delay $difference $optimism_limit]
     }
   }
 
   # The group's port delays now count from the forwarded clock. The model
-  # launches and captures on every edge of clk, so the input paths get two
-  # cycles of clk for setup and the output paths start one cycle of clk
-  # earlier, each with its hold edge back at zero. Note that a hold
-  # multicycle moves the launch edge unless -end is given, which on the
-  # inputs would move it by a whole cycle of the forwarded clock.
+  # launches and captures on every edge of clk, so where the clock is
+  # divided the input paths get two cycles of clk for setup and the output
+  # paths start one cycle of clk earlier, each with its hold edge back at
+  # zero. Note that a hold multicycle moves the launch edge unless -end is
+  # given, which on the inputs would move it by a whole cycle of the
+  # forwarded clock.
   set name [dict get $forwarded_groups $clock]
   foreach {name reference budget inputs outputs} [select_groups $groups $name] {
     set input_ports [get_ports $inputs]
@@ -407,11 +436,13 @@ dict for {clock figures} [dict get $flat forwarded] {
     set_output_delay -clock $clock -max $budget $output_ports
     set_output_delay -clock $clock -min 0 $output_ports
     unset_path_exceptions -from $input_ports
-    set_multicycle_path 2 -setup -end -from $input_ports
-    set_multicycle_path 1 -hold -end -from $input_ports
     unset_path_exceptions -to $output_ports
-    set_multicycle_path 2 -setup -start -to $output_ports
-    set_multicycle_path 1 -hold -start -to $output_ports
+    if {$ratio > 1} {
+      set_multicycle_path $ratio -setup -end -from $input_ports
+      set_multicycle_path [expr {$ratio - 1}] -hold -end -from $input_ports
+      set_multicycle_path $ratio -setup -start -to $output_ports
+      set_multicycle_path [expr {$ratio - 1}] -hold -start -to $output_ports
+    }
   }
   puts ""
   puts "Port group $name against $clock at $tag, slack in ps"
@@ -424,7 +455,7 @@ foreach {kind label} {data "data ports" reset "reset pins"} {
     [dict get $largest_at $kind]]
 }
 
-# The reset pins' slack under the bounds of constraints/func.sdc, which
+# The reset pins' slack under the bounds of the mode's constraints, which
 # ignore clock latency, comes from flat timing only.
 dict for {pin slack} [dict get $flat bound_slacks] {
   puts [format "reset pin %s at %s: %.1f ps of slack under its %s ps bound without clock latency, from flat timing" \
@@ -437,4 +468,4 @@ foreach failure $failures {
 if {[llength $failures]} {
   exit 1
 }
-puts "PASS model and forwarded clocks within $optimism_limit ps of flat timing at $tag"
+puts "PASS model and forwarded clocks within $optimism_limit ps of flat timing at $tag in $mode mode"
