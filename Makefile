@@ -166,11 +166,12 @@ $(FINAL_DEF) $(FINAL_GDS): $(FINAL_DB)
 
 # HAND-OFF VIEWS
 # GDS, abstract, netlist, parasitics, the constraints of each mode as the
-# final layout reads them, and a timing model for each corner. Each model is
-# written in a session of its own, from constraints without the input driving
-# cell, so that neither the other corner nor the driver is counted into it.
-# The forwarded clock, which the models do not carry, goes to the top as an
-# SDC fragment for each corner, measured with the functional constraints.
+# final layout reads them, and a timing model for each mode and corner. Each
+# model is written in a session of its own, from constraints without the input
+# driving cell, so that neither the other corner nor the driver is counted
+# into it. The functional models carry no arc to the forwarded clock, which
+# goes to the top as an SDC fragment for each corner instead. The shift
+# models carry it as an arc from clk.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_INPUTS := $(FINAL_DB) $(DESIGN_SDC) constraints/shift.sdc flow/handoff.tcl
 
@@ -187,14 +188,17 @@ $(HANDOFF)/$(TOP).lef: $(BUILD)/stamps/handoff
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp $(FINAL_GDS) $(BUILD)/final/$(TOP).v $(HANDOFF)/
 	$(call handoff_view,spef,spef)
-	grep -v set_driving_cell $(DESIGN_SDC) > $(HANDOFF)/views.sdc
-	$(call handoff_view,liberty,liberty_slow,CORNER=slow SDC=$(HANDOFF)/views.sdc)
-	$(call handoff_view,liberty,liberty_fast,CORNER=fast SDC=$(HANDOFF)/views.sdc)
-	rm $(HANDOFF)/views.sdc
-	$(call handoff_view,clocks,clocks_slow,CORNER=slow SDC=$(DESIGN_SDC))
-	$(call handoff_view,clocks,clocks_fast,CORNER=fast SDC=$(DESIGN_SDC))
-	$(call handoff_view,sdc,sdc_func,CORNER=slow SDC=constraints/func.sdc)
-	$(call handoff_view,sdc,sdc_shift,CORNER=slow SDC=constraints/shift.sdc)
+	grep -v set_driving_cell $(DESIGN_SDC) > $(HANDOFF)/views_func.sdc
+	grep -v set_driving_cell constraints/shift.sdc > $(HANDOFF)/views_shift.sdc
+	$(call handoff_view,liberty,liberty_func_slow,MODE=func CORNER=slow SDC=$(HANDOFF)/views_func.sdc)
+	$(call handoff_view,liberty,liberty_func_fast,MODE=func CORNER=fast SDC=$(HANDOFF)/views_func.sdc)
+	$(call handoff_view,liberty,liberty_shift_slow,MODE=shift CORNER=slow SDC=$(HANDOFF)/views_shift.sdc)
+	$(call handoff_view,liberty,liberty_shift_fast,MODE=shift CORNER=fast SDC=$(HANDOFF)/views_shift.sdc)
+	rm $(HANDOFF)/views_func.sdc $(HANDOFF)/views_shift.sdc
+	$(call handoff_view,clocks,clocks_func_slow,MODE=func CORNER=slow SDC=$(DESIGN_SDC))
+	$(call handoff_view,clocks,clocks_func_fast,MODE=func CORNER=fast SDC=$(DESIGN_SDC))
+	$(call handoff_view,sdc,sdc_func,MODE=func CORNER=slow SDC=constraints/func.sdc)
+	$(call handoff_view,sdc,sdc_shift,MODE=shift CORNER=slow SDC=constraints/shift.sdc)
 	$(call handoff_view,abstract,abstract)
 	ls $(HANDOFF)
 

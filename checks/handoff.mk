@@ -34,8 +34,8 @@ check-abstract-fails: $(HANDOFF)/$(TOP).lef tests/cases/abstract_faults.sed
 
 # TIMING MODEL
 # Flat timing of the routed block and its model in a thin wrapper, at one
-# mode and corner a session, with the forwarded clocks from the corner's
-# fragment.
+# mode and corner a session. The functional forwarded clock comes from the
+# corner's fragment, and the shift models carry theirs as an arc.
 # $(call model_timing,MODE,CORNER,MODEL,FRAGMENT,WORK_DIR)
 model_timing = { mkdir -p $(5) \
   && { STEP=flat MODE=$(1) CORNER=$(2) WORK_DIR=$(5) DATABASE=$(FINAL_DB) SPEF=$(HANDOFF)/$(TOP).spef \
@@ -47,8 +47,12 @@ model_timing = { mkdir -p $(5) \
 
 check-model: $(HANDOFF)/$(TOP).lef
 	@status=0; \
-	$(call model_timing,func,slow,$(HANDOFF)/$(TOP)_slow.lib,$(HANDOFF)/$(TOP)_clocks_slow.sdc,$(CHECKS_DIR)/model) || status=1; \
-	$(call model_timing,func,fast,$(HANDOFF)/$(TOP)_fast.lib,$(HANDOFF)/$(TOP)_clocks_fast.sdc,$(CHECKS_DIR)/model) || status=1; \
+	$(call model_timing,func,slow,$(HANDOFF)/$(TOP)_func_slow.lib,$(HANDOFF)/$(TOP)_clocks_func_slow.sdc,$(CHECKS_DIR)/model) \
+	  || status=1; \
+	$(call model_timing,func,fast,$(HANDOFF)/$(TOP)_func_fast.lib,$(HANDOFF)/$(TOP)_clocks_func_fast.sdc,$(CHECKS_DIR)/model) \
+	  || status=1; \
+	$(call model_timing,shift,slow,$(HANDOFF)/$(TOP)_shift_slow.lib,,$(CHECKS_DIR)/model) || status=1; \
+	$(call model_timing,shift,fast,$(HANDOFF)/$(TOP)_shift_fast.lib,,$(CHECKS_DIR)/model) || status=1; \
 	exit $$status
 
 # The case writes the fast model with ideal clocks, so that its arcs lose
@@ -57,17 +61,20 @@ check-model: $(HANDOFF)/$(TOP).lef
 # give. Its fragment loses the forwarded clock's latency.
 MODEL_CASE_DIR = $(CHECKS_DIR)/model_fails
 
+# $(call model_case,MODE,CORNER,EDIT)
+model_case = grep -v set_driving_cell constraints/$(1).sdc > $(MODEL_CASE_DIR)/views_$(1).sdc \
+  && DATABASE=$(FINAL_DB) VIEW=liberty OUT_DIR=$(MODEL_CASE_DIR) SPEF=$(HANDOFF)/$(TOP).spef MODE=$(1) CORNER=$(2) \
+     SDC=$(MODEL_CASE_DIR)/views_$(1).sdc EDIT=$(3) \
+     $(call layout_run,flow/handoff.tcl) > $(MODEL_CASE_DIR)/liberty_$(1)_$(2).log 2>&1 \
+  || { tail -20 $(MODEL_CASE_DIR)/liberty_$(1)_$(2).log; exit 1; }
+
 check-model-fails: $(HANDOFF)/$(TOP).lef tests/cases/model_faults.tcl tests/cases/clocks_faults.sed
 	@rm -rf $(MODEL_CASE_DIR) && mkdir -p $(MODEL_CASE_DIR)
-	@grep -v set_driving_cell $(DESIGN_SDC) > $(MODEL_CASE_DIR)/views.sdc
-	@DATABASE=$(FINAL_DB) VIEW=liberty OUT_DIR=$(MODEL_CASE_DIR) SPEF=$(HANDOFF)/$(TOP).spef CORNER=fast \
-	  SDC=$(MODEL_CASE_DIR)/views.sdc EDIT=tests/cases/model_faults.tcl \
-	  $(call layout_run,flow/handoff.tcl) > $(MODEL_CASE_DIR)/liberty_fast.log 2>&1 \
-	  || { tail -20 $(MODEL_CASE_DIR)/liberty_fast.log; exit 1; }
-	@sed -f tests/cases/clocks_faults.sed $(HANDOFF)/$(TOP)_clocks_fast.sdc > $(MODEL_CASE_DIR)/$(TOP)_clocks_fast.sdc
-	@test $$(diff $(HANDOFF)/$(TOP)_clocks_fast.sdc $(MODEL_CASE_DIR)/$(TOP)_clocks_fast.sdc | grep -c '^<') -eq 4 \
+	@$(call model_case,func,fast,tests/cases/model_faults.tcl)
+	@sed -f tests/cases/clocks_faults.sed $(HANDOFF)/$(TOP)_clocks_func_fast.sdc > $(MODEL_CASE_DIR)/$(TOP)_clocks_func_fast.sdc
+	@test $$(diff $(HANDOFF)/$(TOP)_clocks_func_fast.sdc $(MODEL_CASE_DIR)/$(TOP)_clocks_func_fast.sdc | grep -c '^<') -eq 4 \
 	  || { echo "tests/cases/clocks_faults.sed no longer takes out the four latencies"; exit 1; }
-	$(call expect_failure,$(call model_timing,func,fast,$(MODEL_CASE_DIR)/$(TOP)_fast.lib,$(MODEL_CASE_DIR)/$(TOP)_clocks_fast.sdc,$(MODEL_CASE_DIR)),$(MODEL_CASE_DIR)/model_func_fast.log,^FAIL [a-z]* out setup: the model reads)
+	$(call expect_failure,$(call model_timing,func,fast,$(MODEL_CASE_DIR)/$(TOP)_func_fast.lib,$(MODEL_CASE_DIR)/$(TOP)_clocks_func_fast.sdc,$(MODEL_CASE_DIR)),$(MODEL_CASE_DIR)/model_func_fast.log,^FAIL [a-z]* out setup: the model reads)
 	@grep -q '^FAIL [0-9]* ports that flat timing times have no path in the model' $(MODEL_CASE_DIR)/model_func_fast.log \
 	  || { echo "the port without arcs was missed"; exit 1; }
 	@grep -q '^FAIL rst_n in setup: the model reads' $(MODEL_CASE_DIR)/model_func_fast.log \

@@ -1,7 +1,7 @@
 # One view of the final layout for the integrator: VIEW is abstract, spef,
-# liberty (the timing model of CORNER), clocks (the forwarded clocks of
-# CORNER for the top's constraints) or sdc (the constraints as the final
-# layout reads them).
+# liberty (the timing model of MODE at CORNER), clocks (the forwarded clocks
+# of MODE at CORNER for the top's constraints) or sdc (the constraints of
+# MODE as the final layout reads them).
 set platform $::env(FLOW_HOME)/platforms/asap7
 set out_dir $::env(OUT_DIR)
 set view $::env(VIEW)
@@ -76,6 +76,7 @@ if {$view eq "spef"} {
 }
 
 # LIBRARIES OF ONE CORNER
+set mode $::env(MODE)
 set corner $::env(CORNER)
 set tag [dict get {slow SS fast FF} $corner]
 # The same releases as the flow's lists. The kit also holds a later copy of
@@ -105,7 +106,7 @@ if {$view eq "liberty"} {
   # The model holds the tree's own latency, not the latency of the clocks'
   # sources outside the block.
   set_clock_latency -source 0 [all_clocks]
-  write_timing_model -library_name choiseul_pds_$corner $out_dir/choiseul_pds_$corner.lib
+  write_timing_model -library_name choiseul_pds_${mode}_$corner $out_dir/choiseul_pds_${mode}_$corner.lib
 } elseif {$view eq "clocks"} {
   # FORWARDED CLOCKS
   # The timing model gives a clock on an output pin no arc, so the top gets
@@ -143,8 +144,9 @@ if {$view eq "liberty"} {
     puts "$name at [get_full_name $port], rise and fall early and late: [lmap time $arrivals {format %.2f $time}],\
       clk at its pin: [lmap time $pin_arrivals {format %.2f $time}]"
 
-    # Both edges of a divided clock follow rising edges of clk. The shift
-    # mode's undivided clock would follow both edges and is not written.
+    # Both edges of a divided clock follow rising edges of clk. In the shift
+    # mode the clock follows clk undivided, and the model carries it as an
+    # arc from clk, so no fragment is written there.
     set ratio [expr {round([get_property $clock period] / [get_property $master period])}]
     if {$ratio < 2} {
       error "handoff.tcl: $name is not divided from clk"
@@ -160,13 +162,13 @@ if {$view eq "liberty"} {
   if {![llength $lines]} {
     error "handoff.tcl: no clock on an output pin"
   }
-  set out [open $out_dir/choiseul_pds_clocks_$corner.sdc w]
-  puts $out "# Forwarded clocks of choiseul_pds at $tag in [file rootname [file tail $::env(SDC)]] mode, for the top's constraints"
+  set out [open $out_dir/choiseul_pds_clocks_${mode}_$corner.sdc w]
+  puts $out "# Forwarded clocks of choiseul_pds at $tag in $mode mode, for the top's constraints"
   puts $out "# Set block_instance to the block's instance and block_clk_latency to the early and late"
   puts $out "# latency of the top's clock at its clk pin, in ps, before this file is read. The latencies"
   puts $out "# already hold the block's own derates."
   puts $out [join $lines "\n"]
   close $out
 } else {
-  write_sdc -no_timestamp $out_dir/choiseul_pds_[file rootname [file tail $::env(SDC)]].sdc
+  write_sdc -no_timestamp $out_dir/choiseul_pds_$mode.sdc
 }
