@@ -55,10 +55,12 @@ check-model: $(HANDOFF)/$(TOP).lef
 	$(call model_timing,shift,fast,$(HANDOFF)/$(TOP)_shift_fast.lib,,$(CHECKS_DIR)/model) || status=1; \
 	exit $$status
 
-# The case writes the fast model with ideal clocks, so that its arcs lose
-# the tree's latency, with ack_valid held constant, so that it has no arc,
-# and with clock latency at the reset synchronizers that the tree does not
-# give. Its fragment loses the forwarded clock's latency.
+# The functional case writes the fast model with ideal clocks, so that its
+# arcs lose the tree's latency, with ack_valid held constant, so that it has
+# no arc, and with clock latency at the reset synchronizers that the tree
+# does not give. Its fragment loses the forwarded clock's latency. The shift
+# case writes the slow model with test_mode at 0, so that it loses the arc to
+# axi_clk, and with scan_in[0] held constant.
 MODEL_CASE_DIR = $(CHECKS_DIR)/model_fails
 
 # $(call model_case,MODE,CORNER,EDIT)
@@ -68,7 +70,8 @@ model_case = grep -v set_driving_cell constraints/$(1).sdc > $(MODEL_CASE_DIR)/v
      $(call layout_run,flow/handoff.tcl) > $(MODEL_CASE_DIR)/liberty_$(1)_$(2).log 2>&1 \
   || { tail -20 $(MODEL_CASE_DIR)/liberty_$(1)_$(2).log; exit 1; }
 
-check-model-fails: $(HANDOFF)/$(TOP).lef tests/cases/model_faults.tcl tests/cases/clocks_faults.sed
+check-model-fails: $(HANDOFF)/$(TOP).lef tests/cases/model_faults.tcl tests/cases/clocks_faults.sed \
+  tests/cases/shift_model_faults.tcl
 	@rm -rf $(MODEL_CASE_DIR) && mkdir -p $(MODEL_CASE_DIR)
 	@$(call model_case,func,fast,tests/cases/model_faults.tcl)
 	@sed -f tests/cases/clocks_faults.sed $(HANDOFF)/$(TOP)_clocks_func_fast.sdc > $(MODEL_CASE_DIR)/$(TOP)_clocks_func_fast.sdc
@@ -81,6 +84,10 @@ check-model-fails: $(HANDOFF)/$(TOP).lef tests/cases/model_faults.tcl tests/case
 	  || { echo "the reset arcs' extra latency was missed"; exit 1; }
 	@grep -q '^FAIL axi_clk rise late arrival' $(MODEL_CASE_DIR)/model_func_fast.log \
 	  || { echo "the fragment without latency was missed"; exit 1; }
+	@$(call model_case,shift,slow,tests/cases/shift_model_faults.tcl)
+	$(call expect_failure,$(call model_timing,shift,slow,$(MODEL_CASE_DIR)/$(TOP)_shift_slow.lib,,$(MODEL_CASE_DIR)),$(MODEL_CASE_DIR)/model_shift_slow.log,^FAIL axi_clk rise late arrival)
+	@grep -q '^FAIL [0-9]* ports that flat timing times have no path in the model, first scan_in\[0\]' \
+	  $(MODEL_CASE_DIR)/model_shift_slow.log || { echo "the scan input without arcs was missed"; exit 1; }
 
 # CLOCK REPORT DOCUMENT
 # doc/clock_report.rst from the database named by REPORT_DB, one session a
