@@ -8,8 +8,9 @@ processor to the south. The outline is a rectangle, 1.3 wide to 1 tall
 (254.286 x 196.560 um), fixed at RTL freeze. The ports
 and their behaviour are in the interface note, which these notes do not
 repeat. Layout figures here come from the final layout of the sign-off run
-signoff-b2cd740 and the hand-off checks on it, and the abort's times from the
-testbench runs named beside them.
+signoff-b2cd740 and the hand-off checks on it, the shift-mode models' figures
+from the hand-off run handoff-modes on the same layout inputs, and the
+abort's times from the testbench runs named beside them.
 
 Clocks
 ------
@@ -27,11 +28,13 @@ Clocks
   30 ps of the mean ``clk_ctl`` arrival at the block's AXI port registers
   (285 ps after the ``clk`` edge at SS, 147 ps at FF; the pin is 3 ps later
   at SS). The delay of the master's own clock tree from the ``axi_clk`` pin
-  counts against its budget. The timing model carries no arc for this
-  clock, so the hand-off adds a constraint fragment for each corner that
-  defines it at the block instance with its measured latency.
+  counts against its budget. The functional timing models carry no arc for
+  this clock, so the hand-off adds a constraint fragment for each corner
+  that defines it at the block instance with its measured latency.
 * In the shift mode ``clk`` runs at 100 MHz with ``scan_en`` and
-  ``test_mode`` high, and ``clk_ctl`` and ``axi_clk`` follow ``clk``.
+  ``test_mode`` high, and ``clk_ctl`` and ``axi_clk`` follow ``clk``
+  undivided. The shift timing models carry ``axi_clk`` as an arc from
+  ``clk``, so that mode needs no fragment.
 
 Resets
 ------
@@ -235,8 +238,9 @@ Hand-off views
 
 ``make handoff`` writes every view from the final database into
 ``build/handoff/``, each timing view in a session that has read only its
-own corner's libraries. ``make -k handoff-checks`` holds them to the pin
-script, the outline and flat timing of the routed block.
+own corner's libraries and its own mode's constraints. ``make -k
+handoff-checks`` holds them to the pin script, the outline and flat timing
+of the routed block in each mode.
 
 .. list-table::
    :header-rows: 1
@@ -248,10 +252,14 @@ script, the outline and flat timing of the routed block.
    * - ``choiseul_pds.lef``
      - the abstract: outline, pins, M9 power pins, and obstructions on M1
        to M7 except around the pins
-   * - ``choiseul_pds_slow.lib``, ``choiseul_pds_fast.lib``
+   * - ``choiseul_pds_func_slow.lib``, ``choiseul_pds_func_fast.lib``
      - timing models of the functional mode at SS and FF
-   * - ``choiseul_pds_clocks_slow.sdc``, ``choiseul_pds_clocks_fast.sdc``
-     - the forwarded ``axi_clk`` at each corner, for the top's constraints
+   * - ``choiseul_pds_shift_slow.lib``, ``choiseul_pds_shift_fast.lib``
+     - timing models of the shift mode at SS and FF
+   * - ``choiseul_pds_clocks_func_slow.sdc``,
+       ``choiseul_pds_clocks_func_fast.sdc``
+     - the forwarded ``axi_clk`` of the functional mode at each corner, for
+       the top's constraints
    * - ``choiseul_pds.v``
      - the final netlist, with scan stitched
    * - ``choiseul_pds.spef``
@@ -262,18 +270,37 @@ script, the outline and flat timing of the routed block.
    * - ``doc/clock_report.rst`` (committed)
      - insertion delay by macro group and flop region at SS and FF
 
-The models' delay arcs carry no derate, so the top applies its own 5% OCV.
-Before a clock fragment is read, the top sets ``block_instance`` to the
-block's instance name and ``block_clk_latency`` to its own clock latency at
-the block's ``clk`` pin, because a source latency on a generated clock
-replaces the latency it would take from its master. The fragments cover the
-functional mode. In the shift mode ``axi_clk`` follows ``clk`` undivided.
+Every model defines the cell ``choiseul_pds`` in a library named after its
+file (``choiseul_pds_func_slow`` and so on), so the top reads one model in
+each timing session, that of the session's mode and corner. The models'
+delay arcs carry no derate, so the top applies its own 5% OCV.
 
-Against flat timing of the routed block, the models read at most 2.9 ps more
-slack at any port group, and up to 42 ps less at the ``axi_`` outputs,
-where flat timing credits the clock path that the launching register shares
-with the reference register. The reset pins' arcs include the
-synchronizers' clock latency.
+In the functional mode the top reads the corner's clock fragment after its
+own clocks. Before the fragment is read, the top sets ``block_instance`` to
+the block's instance name and ``block_clk_latency`` to its own clock latency
+at the block's ``clk`` pin, because a source latency on a generated clock
+replaces the latency it would take from its master.
+
+In the shift mode the top holds ``scan_en`` and ``test_mode`` at 1 by case
+analysis, as the block's shift constraints do, and reads no fragment. The
+shift model's arc from ``clk`` to ``axi_clk`` has early and late tables, so
+``clk`` reaches the AXI master through the block with the right latency. A
+top that names the clock defines it on the pin without a latency, as the
+hand-off check does::
+
+  create_generated_clock -name axi_clk -source [get_pins $block_instance/clk] -divide_by 1 \
+    [get_pins $block_instance/axi_clk]
+
+Neither mode times a change of ``scan_en`` or ``test_mode``, since each
+holds them constant, so neither model has an arc on those pins.
+
+Against flat timing of the routed block, the functional models read at
+most 2.9 ps more slack at any port group, and up to 42 ps less at the
+``axi_`` outputs, where flat timing credits the clock path that the
+launching register shares with the reference register. The shift models
+read at most 2.9 ps more and up to 37.7 ps less, again at the ``axi_``
+outputs, and their ``axi_clk`` arrival is within 0.3 ps of flat timing. The
+reset pins' arcs include the synchronizers' clock latency.
 
 Hold margin at the ports
 ------------------------
@@ -304,8 +331,11 @@ external delays of 0 ps leaves this much hold slack at each input group
    * - ``scan_en``, ``test_mode``, ``scan_in``
      - 27.8
 
-A neighbour whose launching clock arrives later than the block's mean by
-more than these figures must add delay on its side.
+In the shift mode flat timing at FF (run handoff-modes) gives the same
+hold slack at every input group but ``axi_``, which has 11.4 ps there,
+since its registers take ``clk`` through the test mux instead of the
+divider. A neighbour whose launching clock arrives later than the block's
+mean by more than these figures must add delay on its side.
 
 The SRAM macros have a typical timing view only. They are derated by 10%,
 and every timing figure that rests on them is an estimate.

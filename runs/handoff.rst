@@ -9,7 +9,8 @@ the final database, DEF and GDS were kept. The hand-off views were then
 written from that database by ``make handoff`` (42 s on 4 threads), held to
 the floorplan and to flat timing by ``make -k handoff-checks``, and each
 check was shown to fail on a bad input by ``make handoff-checks-fails``.
-Every figure below comes from these three runs. No view is committed.
+Every figure below comes from these three runs, except in the last two
+sections, which name their own runs. No view is committed.
 
 Views
 -----
@@ -19,24 +20,30 @@ copied from ``build/final/``, and every other view is written from
 ``build/final/choiseul_pds.odb`` by ``flow/handoff.tcl``, one session per
 view.
 
-=================================  ==========================================================
-File                               Content
-=================================  ==========================================================
-``choiseul_pds.gds``               layout, as merged by ``make final``
-``choiseul_pds.v``                 netlist without fill and tap cells, from ``make final``
-``choiseul_pds.spef``              parasitics of the one set of ASAP7 extraction rules
-``choiseul_pds_func.sdc``          functional constraints as the final layout reads them
-``choiseul_pds_shift.sdc``         shift constraints as the final layout reads them
-``choiseul_pds.lef``               abstract, 254.286 x 196.560 um
-``choiseul_pds_slow.lib``          timing model at SS, functional mode
-``choiseul_pds_fast.lib``          timing model at FF, functional mode
-``choiseul_pds_clocks_slow.sdc``   forwarded clock for the top's constraints at SS
-``choiseul_pds_clocks_fast.sdc``   forwarded clock for the top's constraints at FF
-=================================  ==========================================================
+========================================  ==========================================================
+File                                      Content
+========================================  ==========================================================
+``choiseul_pds.gds``                      layout, as merged by ``make final``
+``choiseul_pds.v``                        netlist without fill and tap cells, from ``make final``
+``choiseul_pds.spef``                     parasitics of the one set of ASAP7 extraction rules
+``choiseul_pds_func.sdc``                 functional constraints as the final layout reads them
+``choiseul_pds_shift.sdc``                shift constraints as the final layout reads them
+``choiseul_pds.lef``                      abstract, 254.286 x 196.560 um
+``choiseul_pds_func_slow.lib``            timing model at SS, functional mode
+``choiseul_pds_func_fast.lib``            timing model at FF, functional mode
+``choiseul_pds_shift_slow.lib``           timing model at SS, shift mode
+``choiseul_pds_shift_fast.lib``           timing model at FF, shift mode
+``choiseul_pds_clocks_func_slow.sdc``     forwarded clock for the top's constraints at SS, functional mode
+``choiseul_pds_clocks_func_fast.sdc``     forwarded clock for the top's constraints at FF, functional mode
+========================================  ==========================================================
+
+The views were first written without a mode in their names, for the
+functional mode only. The names above, and the shift models, come from the
+run handoff-modes described at the end.
 
 The kit has one set of extraction rules, so one SPEF serves both corners.
 Each timing model is written in a session that has read only its own
-corner's libraries, from ``constraints/func.sdc`` without
+corner's libraries, from its mode's constraints without
 ``set_driving_cell``. The fast model is fast (``tx_valid`` clock to output
 304 ps late against 531 ps in the slow one), so it does not carry the slow
 corner's arcs. A fast model written once with the driving cell set again,
@@ -175,8 +182,8 @@ FF        157.06      181.72     158.29      187.18
 The arrival at the ``clk`` pin is read at the buffer that the pin drives,
 so the short wire from the pin to that buffer is counted on the top's side.
 The fragment covers the functional mode only. In the shift mode
-``test_mode`` selects ``clk``, and ``axi_clk`` follows both of its edges
-undivided.
+``test_mode`` selects ``clk``, ``axi_clk`` follows both of its edges
+undivided, and the shift models carry it as an arc (section Shift mode).
 
 The check reads the corner's fragment into the wrapper, with the wrapper's
 latency at ``u_block/clk`` as the top's, and compares the ``axi_clk``
@@ -240,8 +247,10 @@ Not checked
 * The GDS, netlist and SDC views have no check of their own here. Sign-off
   judges the GDS and the constraints, and the views are copies of what it
   reads.
-* No model and no clock fragment are written for the shift mode.
-* The fragment was read only by the wrapper's timing, not into a real top.
+* Neither mode times a change of ``scan_en`` or ``test_mode``, since each
+  holds them constant, so no model has an arc on those pins.
+* The fragment and the shift models' ``axi_clk`` arc were read only by the
+  wrapper's timing, not into a real top.
 * M8 stays blocked whole, and M9 is blocked between the power straps. The
   check covers M1 to M7 and the feed points on M9.
 
@@ -272,3 +281,94 @@ reset pins, model minus flat                 -0.2 ps     -0.1 ps
 The abstract's layer rule passes too, since the pin script now names the
 layers on which the flow's pin placer puts the pins (M4 west and east, M5
 north and south). Each failing case was still caught.
+
+Shift mode
+----------
+
+Run handoff-modes added timing models of the shift mode and named every
+timing view by its mode. It was made on the current final layout, whose
+stage stamps in the build folder match the sources of this change (the
+layout inputs of release 1.0, final DEF with SHA-256 f082ee8c2458...). On
+4 threads ``make handoff`` took 75 s, ``make -k handoff-checks`` 16 s and
+``make -k handoff-checks-fails`` 29 s.
+
+Each shift model is written like a functional one, in a session of its own
+from ``constraints/shift.sdc`` without ``set_driving_cell``. The functional
+models and fragments came out byte for byte as those that the build folder
+held before the run, apart from the library name in their first lines.
+
+With ``test_mode`` at 1 the clock mux passes ``clk``, so the shift models
+carry ``axi_clk`` as a combinational arc from ``clk``, positive unate, with
+early and late tables. No fragment is written for the shift mode.
+``scan_en`` and ``test_mode`` have no arcs, since the shift constraints
+hold them at 1, just as the functional ones hold them at 0. The 16 scan
+inputs have setup and hold arcs and the 16 scan outputs clock-to-output
+arcs.
+
+The model check now takes the mode. In the shift mode both sides read
+``constraints/shift.sdc``, every port group has its 3,000 ps budget, the
+wrapper's clock has a period of 10,000 ps with ``scan_en`` and
+``test_mode`` at 1, and the control port needs no multicycle path, because
+``clk_ctl`` is ``clk`` there. Without a fragment the wrapper defines
+``axi_clk`` on the block's pin as a clock generated from ``clk`` through
+the model's arc, and its arrival is held to flat timing within 5 ps either
+way. All 1,025 ports that flat timing times in the shift mode have paths in
+both shift models.
+
+Differences in ps, shift model minus flat:
+
+=======================  ========  =======  =========  ========  ========  =======  =========  ========
+Group                    SS in     SS in    SS out     SS out    FF in     FF in    FF out     FF out
+                         setup     hold     setup      hold      setup     hold     setup      hold
+=======================  ========  =======  =========  ========  ========  =======  =========  ========
+``ack``                  -0.2      +1.3     -11.2      -11.0     -0.2      +1.1     -6.5       -6.4
+``rtx``                  -0.3      +2.9     -16.1      -16.0     -0.2      +0.5     -13.6      -13.6
+``dmareq``               -0.0      -0.0     -15.9      -21.2     +0.0      -0.1     -10.3      -10.3
+``dmard``                -0.6      +0.1     -21.4      -21.2     -2.0      +0.1     -10.4      -10.3
+``tx``                   -0.2      +0.2     -21.4      -21.3     -0.3      +0.2     -10.4      -10.3
+``task``                 -0.1      +0.1     -16.1      -16.1     +0.0      +0.1     -10.4      -10.4
+``axi``                  -0.1      +0.0     -37.7      -37.7     -0.0      -0.0     -20.8      -18.9
+``axi`` on ``axi_clk``   -33.5     -33.2    -33.5      -33.6     -16.7     -16.4    -16.6      -16.9
+test ports               -0.1      +0.0     -19.6      -16.2     -0.1      +1.6     -10.6      -10.5
+``rst_n``                -0.1      -        -          -         -0.0      -        -          -
+``axi_aresetn``          -0.2      -        -          -         -0.1      -        -          -
+=======================  ========  =======  =========  ========  ========  =======  =========  ========
+
+The shift models read at most 2.9 ps more slack than flat timing (``rtx_``
+inputs' hold at SS) and at most 37.7 ps less (``axi_`` outputs at SS),
+against 42.2 ps in the functional model at SS. The ``axi_clk`` arrival at
+the pin, in ps from the ideal edge of ``clk``:
+
+========  ======  =====  ======  =====  ==========
+Corner    Edge    Delay  Flat    Model  Difference
+========  ======  =====  ======  =====  ==========
+SS        rise    early  257.6   257.5  -0.1
+SS        rise    late   297.3   297.5  +0.2
+SS        fall    early  273.1   273.0  -0.1
+SS        fall    late   320.4   320.7  +0.3
+FF        rise    early  134.1   134.2  +0.1
+FF        rise    late   153.7   154.0  +0.3
+FF        fall    early  135.4   135.5  +0.0
+FF        fall    late   158.4   158.7  +0.2
+========  ======  =====  ======  =====  ==========
+
+Every model check passes, the functional ones with the same figures as on
+the layout of signoff-b2cd740 above::
+
+  PASS model and forwarded clocks within 5.0 ps of flat timing at SS in func mode
+  PASS model and forwarded clocks within 5.0 ps of flat timing at FF in func mode
+  PASS model and forwarded clocks within 5.0 ps of flat timing at SS in shift mode
+  PASS model and forwarded clocks within 5.0 ps of flat timing at FF in shift mode
+
+The failing case now writes a slow shift model too
+(``tests/cases/shift_model_faults.tcl``), with ``test_mode`` at 0, as in the
+functional mode, and with ``scan_in[0]`` held at 0. The clock mux then
+selects the divider, which the shift constraints do not clock, so the model
+loses its arc to ``axi_clk`` and the control clock's tree latency. Both
+faults are caught, among others::
+
+  FAIL axi in hold: the model reads +178.8 ps more slack than flat timing (limit 5)
+  FAIL 1 ports that flat timing times have no path in the model, first scan_in[0]
+  FAIL axi_clk rise late arrival: the wrapper reads -297.3 ps against flat timing (limit 5)
+
+The functional failing case and the abstract's were caught as before.

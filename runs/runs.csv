@@ -29,3 +29,4 @@ abort-task-pairs,northwest_floorplan.rst,sign-off,+41.1,0.0,+8.6,2 in reserve,0,
 signoff-b2cd740,signoff.rst,sign-off,+66.6,0.0,+9.6,0,0,8479.3,"SIGNOFF PASS with the die-area goal; abort RTL, facing descriptor stacks, new task row, SLVT tree, targeted ECO; IR 0.83 %"
 handoff-b2cd740,handoff.rst,hand-off,,,,,,,"abstract and model checks pass at SS and FF; model minus flat -42.2 to +2.9 ps (SS), -22.1 to +1.6 ps (FF)"
 release-1.0,release.rst,sign-off,+66.6,0.0,+9.6,0,0,8479.3,"clean checkout of bda818e: make signoff and signoff run --release, both SIGNOFF PASS; record within 2 %"
+handoff-modes,handoff.rst,hand-off,,,,,,,"views named by mode; shift models at SS and FF carry axi_clk as an arc; every model check passes; shift model minus flat -37.7 to +2.9 ps (SS), -20.8 to +1.6 ps (FF); axi_clk within 0.3 ps"

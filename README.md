@@ -36,7 +36,8 @@ Release 1.0 is commit bda818e. From a clean checkout of it, `make signoff`
 rebuilt the design to GDS with the same figures and passed, and `signoff run
 signoff/choiseul_pds.toml --release` then gave SIGNOFF PASS with nothing
 open (`runs/release.rst`, run `release-1.0`). Later commits change documents,
-records and the testbench only.
+records, the testbench, and the hand-off views and their checks, none of
+which is an input of the layout.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -65,14 +66,14 @@ paths that touch the macros.
 Closed: the full RTL with scan, clock gating and the per-session abort, the
 testbench and reference model, the two protocol models, constraints for
 `func` and `shift`, the flow from synthesis to GDS with a post-route repair
-that touches only failing endpoints, the hand-off views and their checks,
+that touches only failing endpoints, the hand-off views of both modes and
+their checks (the shift mode in run `handoff-modes`),
 and the whole sign-off run on the routed, streamed layout.
 
 Open: one mutant of the mutants check (a stuck `link_head_reserved` in
 `pds_rtx_store`) survives because it changes no output. It is listed with
 its reason in the design review record (Choiseul-PDS design review, section
-Surviving mutants). No timing model or clock fragment is written for the
-shift mode.
+Surviving mutants).
 
 ## RTL freeze
 
@@ -118,7 +119,7 @@ model`, from Debian's `rumur` package) are also used.
 ```
 make final          # synthesis to GDS, each stage restarted when its inputs change
 make signoff        # the whole sign-off run, the own checks, the hand-off views and their checks
-make handoff        # GDS, LEF, Liberty at SS and FF, clock fragments, netlist, SPEF and SDC
+make handoff        # GDS, LEF, Liberty of each mode at SS and FF, clock fragments, netlist, SPEF and SDC
 make handoff-checks # the abstract and the timing models against the pin script and flat timing
 make clock-report   # doc/clock_report.rst from the final database
 make checks CHECK_DB=build/final/choiseul_pds.odb   # scan, four-state, hold, SLVT, outline, clocks
