@@ -36,44 +36,60 @@ check-abstract-fails: $(HANDOFF)/$(TOP).lef tests/cases/abstract_faults.sed
 
 # TIMING MODEL
 # Flat timing of the routed block and its model in a thin wrapper, at one
-# corner a session, with the forwarded clocks from the corner's fragment.
-# $(call model_timing,CORNER,MODEL,FRAGMENT,WORK_DIR)
-model_timing = { mkdir -p $(4) \
-  && { STEP=flat CORNER=$(1) WORK_DIR=$(4) DATABASE=$(FINAL_DB) SPEF=$(HANDOFF)/$(TOP).spef \
-       $(call layout_run,checks/model_timing.tcl) > $(4)/flat_$(1).log 2>&1 || { tail -5 $(4)/flat_$(1).log; false; }; } \
-  && { STEP=model CORNER=$(1) WORK_DIR=$(4) MODEL=$(2) FRAGMENT=$(3) \
-       $(call layout_run,checks/model_timing.tcl) > $(4)/model_$(1).log 2>&1; \
-       status=$$?; sed -n '/^Model against/,$$p' $(4)/model_$(1).log | grep -v '^\['; test $$status -eq 0; }; }
+# mode and corner a session. The functional forwarded clock comes from the
+# corner's fragment, and the shift models carry theirs as an arc.
+# $(call model_timing,MODE,CORNER,MODEL,FRAGMENT,WORK_DIR)
+model_timing = { mkdir -p $(5) \
+  && { STEP=flat MODE=$(1) CORNER=$(2) WORK_DIR=$(5) DATABASE=$(FINAL_DB) SPEF=$(HANDOFF)/$(TOP).spef \
+       $(call layout_run,checks/model_timing.tcl) > $(5)/flat_$(1)_$(2).log 2>&1 \
+       || { tail -5 $(5)/flat_$(1)_$(2).log; false; }; } \
+  && { STEP=model MODE=$(1) CORNER=$(2) WORK_DIR=$(5) MODEL=$(3) FRAGMENT=$(4) \
+       $(call layout_run,checks/model_timing.tcl) > $(5)/model_$(1)_$(2).log 2>&1; \
+       status=$$?; sed -n '/^Model against/,$$p' $(5)/model_$(1)_$(2).log | grep -v '^\['; test $$status -eq 0; }; }
 
 check-model: $(HANDOFF)/$(TOP).lef
 	@status=0; \
-	$(call model_timing,slow,$(HANDOFF)/$(TOP)_slow.lib,$(HANDOFF)/$(TOP)_clocks_slow.sdc,$(CHECKS_DIR)/model) || status=1; \
-	$(call model_timing,fast,$(HANDOFF)/$(TOP)_fast.lib,$(HANDOFF)/$(TOP)_clocks_fast.sdc,$(CHECKS_DIR)/model) || status=1; \
+	$(call model_timing,func,slow,$(HANDOFF)/$(TOP)_func_slow.lib,$(HANDOFF)/$(TOP)_clocks_func_slow.sdc,$(CHECKS_DIR)/model) \
+	  || status=1; \
+	$(call model_timing,func,fast,$(HANDOFF)/$(TOP)_func_fast.lib,$(HANDOFF)/$(TOP)_clocks_func_fast.sdc,$(CHECKS_DIR)/model) \
+	  || status=1; \
+	$(call model_timing,shift,slow,$(HANDOFF)/$(TOP)_shift_slow.lib,,$(CHECKS_DIR)/model) || status=1; \
+	$(call model_timing,shift,fast,$(HANDOFF)/$(TOP)_shift_fast.lib,,$(CHECKS_DIR)/model) || status=1; \
 	exit $$status
 
-# The case writes the fast model with ideal clocks, so that its arcs lose
-# the tree's latency, with ack_valid held constant, so that it has no arc,
-# and with clock latency at the reset synchronizers that the tree does not
-# give. Its fragment loses the forwarded clock's latency.
+# The functional case writes the fast model with ideal clocks, so that its
+# arcs lose the tree's latency, with ack_valid held constant, so that it has
+# no arc, and with clock latency at the reset synchronizers that the tree
+# does not give. Its fragment loses the forwarded clock's latency. The shift
+# case writes the slow model with test_mode at 0, so that it loses the arc to
+# axi_clk, and with scan_in[0] held constant.
 MODEL_CASE_DIR = $(CHECKS_DIR)/model_fails
 
-check-model-fails: $(HANDOFF)/$(TOP).lef tests/cases/model_faults.tcl tests/cases/clocks_faults.sed
+# $(call model_case,MODE,CORNER,EDIT)
+model_case = grep -v set_driving_cell constraints/$(1).sdc > $(MODEL_CASE_DIR)/views_$(1).sdc \
+  && DATABASE=$(FINAL_DB) VIEW=liberty OUT_DIR=$(MODEL_CASE_DIR) SPEF=$(HANDOFF)/$(TOP).spef MODE=$(1) CORNER=$(2) \
+     SDC=$(MODEL_CASE_DIR)/views_$(1).sdc EDIT=$(3) \
+     $(call layout_run,flow/handoff.tcl) > $(MODEL_CASE_DIR)/liberty_$(1)_$(2).log 2>&1 \
+  || { tail -20 $(MODEL_CASE_DIR)/liberty_$(1)_$(2).log; exit 1; }
+
+check-model-fails: $(HANDOFF)/$(TOP).lef tests/cases/model_faults.tcl tests/cases/clocks_faults.sed \
+  tests/cases/shift_model_faults.tcl
 	@rm -rf $(MODEL_CASE_DIR) && mkdir -p $(MODEL_CASE_DIR)
-	@grep -v set_driving_cell $(DESIGN_SDC) > $(MODEL_CASE_DIR)/views.sdc
-	@DATABASE=$(FINAL_DB) VIEW=liberty OUT_DIR=$(MODEL_CASE_DIR) SPEF=$(HANDOFF)/$(TOP).spef CORNER=fast \
-	  SDC=$(MODEL_CASE_DIR)/views.sdc EDIT=tests/cases/model_faults.tcl \
-	  $(call layout_run,flow/handoff.tcl) > $(MODEL_CASE_DIR)/liberty_fast.log 2>&1 \
-	  || { tail -20 $(MODEL_CASE_DIR)/liberty_fast.log; exit 1; }
-	@sed -f tests/cases/clocks_faults.sed $(HANDOFF)/$(TOP)_clocks_fast.sdc > $(MODEL_CASE_DIR)/$(TOP)_clocks_fast.sdc
-	@test $$(diff $(HANDOFF)/$(TOP)_clocks_fast.sdc $(MODEL_CASE_DIR)/$(TOP)_clocks_fast.sdc | grep -c '^<') -eq 4 \
+	@$(call model_case,func,fast,tests/cases/model_faults.tcl)
+	@sed -f tests/cases/clocks_faults.sed $(HANDOFF)/$(TOP)_clocks_func_fast.sdc > $(MODEL_CASE_DIR)/$(TOP)_clocks_func_fast.sdc
+	@test $$(diff $(HANDOFF)/$(TOP)_clocks_func_fast.sdc $(MODEL_CASE_DIR)/$(TOP)_clocks_func_fast.sdc | grep -c '^<') -eq 4 \
 	  || { echo "tests/cases/clocks_faults.sed no longer takes out the four latencies"; exit 1; }
-	$(call expect_failure,$(call model_timing,fast,$(MODEL_CASE_DIR)/$(TOP)_fast.lib,$(MODEL_CASE_DIR)/$(TOP)_clocks_fast.sdc,$(MODEL_CASE_DIR)),$(MODEL_CASE_DIR)/model_fast.log,^FAIL [a-z]* out setup: the model reads)
-	@grep -q '^FAIL [0-9]* ports that flat timing times have no path in the model' $(MODEL_CASE_DIR)/model_fast.log \
+	$(call expect_failure,$(call model_timing,func,fast,$(MODEL_CASE_DIR)/$(TOP)_func_fast.lib,$(MODEL_CASE_DIR)/$(TOP)_clocks_func_fast.sdc,$(MODEL_CASE_DIR)),$(MODEL_CASE_DIR)/model_func_fast.log,^FAIL [a-z]* out setup: the model reads)
+	@grep -q '^FAIL [0-9]* ports that flat timing times have no path in the model' $(MODEL_CASE_DIR)/model_func_fast.log \
 	  || { echo "the port without arcs was missed"; exit 1; }
-	@grep -q '^FAIL rst_n in setup: the model reads' $(MODEL_CASE_DIR)/model_fast.log \
+	@grep -q '^FAIL rst_n in setup: the model reads' $(MODEL_CASE_DIR)/model_func_fast.log \
 	  || { echo "the reset arcs' extra latency was missed"; exit 1; }
-	@grep -q '^FAIL axi_clk rise late arrival' $(MODEL_CASE_DIR)/model_fast.log \
+	@grep -q '^FAIL axi_clk rise late arrival' $(MODEL_CASE_DIR)/model_func_fast.log \
 	  || { echo "the fragment without latency was missed"; exit 1; }
+	@$(call model_case,shift,slow,tests/cases/shift_model_faults.tcl)
+	$(call expect_failure,$(call model_timing,shift,slow,$(MODEL_CASE_DIR)/$(TOP)_shift_slow.lib,,$(MODEL_CASE_DIR)),$(MODEL_CASE_DIR)/model_shift_slow.log,^FAIL axi_clk rise late arrival)
+	@grep -q '^FAIL [0-9]* ports that flat timing times have no path in the model, first scan_in\[0\]' \
+	  $(MODEL_CASE_DIR)/model_shift_slow.log || { echo "the scan input without arcs was missed"; exit 1; }
 
 # CLOCK REPORT DOCUMENT
 # doc/clock_report.rst from the database named by REPORT_DB, one session a
