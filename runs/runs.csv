@@ -30,3 +30,7 @@ signoff-b2cd740,signoff.rst,sign-off,+66.6,0.0,+9.6,0,0,8479.3,"SIGNOFF PASS wit
 handoff-b2cd740,handoff.rst,hand-off,,,,,,,"abstract and model checks pass at SS and FF; model minus flat -42.2 to +2.9 ps (SS), -22.1 to +1.6 ps (FF)"
 release-1.0,release.rst,sign-off,+66.6,0.0,+9.6,0,0,8479.3,"clean checkout of bda818e: make signoff and signoff run --release, both SIGNOFF PASS; record within 2 %"
 handoff-modes,handoff.rst,hand-off,,,,,,,"views named by mode; shift models at SS and FF carry axi_clk as an arc; every model check passes; shift model minus flat -37.7 to +2.9 ps (SS), -20.8 to +1.6 ps (FF); axi_clk within 0.3 ps"
+pins-e1efed6-bda818e,pin_displacement.rst,placement,,,,,,,"pins of the freeze layout rebuilt through placement against the 1.0 LEF: 869 of 1055 moved within their groups, up to 21.6 um (tasks), no edge or layer changed"
+pins-fixed,pin_table.rst,eco,+53.5,0.0,+10.1,0,,,"pins fixed from the 1.0 table: global route +42.0/+10.0 ps, 760216 um; placed HPWL 573319 um against 563173"
+fanout-synthesis,fanout.rst,eco,+41.8,0.0,+10.1,1 in reserve,,,"fanout limit 32 from synthesis on: 46525 cells, global route +22.4 ps"
+fanout-layout,fanout.rst,sign-off,+72.4,0.0,+9.2,2 in reserve,,,"limit left to layout: 45624 cells, global route +57.3 ps, 758276 um; slack, electrical and sdc pass, no pin over 32"
