@@ -82,10 +82,11 @@ if {abs([$die dx] * $to_um - $width) > 0.0005 || abs([$die dy] * $to_um - $heigh
 puts "outline $width x $height um"
 
 # PIN PLAN
-# flow/pins.tcl is sourced against the database's ports with its two
-# placement commands recorded instead of run.
+# flow/pins.tcl is sourced against the database's ports with its placement
+# commands recorded instead of run. The layers of the west and east edges and
+# of the north and south edges are those of the flow settings.
 set plan {}
-set plan_layers {}
+set placed_count 0
 proc set_io_pin_constraint {args} {
   global plan
   set region [lindex $args [expr {[lsearch $args -region] + 1}]]
@@ -96,15 +97,22 @@ proc set_io_pin_constraint {args} {
   }
   lappend plan [dict create edge $edge from $from to $to names $names ordered [expr {"-order" in $args}]]
 }
-proc place_pins {args} {
-  global plan_layers
-  set plan_layers [dict create \
-    horizontal [lindex $args [expr {[lsearch $args -hor_layers] + 1}]] \
-    vertical [lindex $args [expr {[lsearch $args -ver_layers] + 1}]]]
+proc place_pin {args} {
+  global placed_count
+  incr placed_count
 }
 source flow/pins.tcl
-if {![llength $plan] || ![dict size $plan_layers]} {
-  puts "FAIL flow/pins.tcl placed no pin group"
+set settings [open flow/config.mk]
+set text [read $settings]
+close $settings
+if {![regexp -line {^export IO_PLACER_H = (\S+)$} $text -> horizontal]
+    || ![regexp -line {^export IO_PLACER_V = (\S+)$} $text -> vertical]} {
+  puts "FAIL flow/config.mk names no pin layers"
+  exit 1
+}
+set plan_layers [dict create horizontal $horizontal vertical $vertical]
+if {![llength $plan] || !$placed_count} {
+  puts "FAIL flow/pins.tcl placed no pin group or no pin"
   exit 1
 }
 
