@@ -24,7 +24,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   BUILD_DIR=$(abspath $(BUILD)) OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE)'
 
-.PHONY: all synth floorplan place place-timing port-timing cts route eco final handoff signoff feed-points layout-image model bench \
+.PHONY: all synth floorplan place place-timing port-timing pin-table cts route eco final handoff signoff feed-points layout-image model bench \
   check-floorplan check-floorplan-fails ci-place equiv early clean FORCE
 all: place
 
@@ -233,6 +233,14 @@ signoff: $(FINAL_DEF) $(FINAL_GDS)
 	$(MAKE) checks CHECK_DB=$(FINAL_DB)
 	$(MAKE) handoff
 	$(MAKE) -k handoff-checks
+
+# PIN TABLE
+# flow/pins.csv from the abstract of a release, named by PIN_LEF and
+# described by PIN_SOURCE. The table of release 1.1 came from the LEF of
+# release 1.0 (commit bda818e, make handoff).
+pin-table:
+	@test -n "$(PIN_LEF)" -a -n "$(PIN_SOURCE)" || { echo "give PIN_LEF and PIN_SOURCE"; exit 1; }
+	python3 flow/pin_table.py $(PIN_LEF) --source "$(PIN_SOURCE)" --output flow/pins.csv
 
 # FEED POINTS
 # The [power] sources of the sign-off configuration, from the final layout's
