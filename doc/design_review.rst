@@ -302,8 +302,10 @@ and the model counterexamples among the test cases).
        granted in those cycles can still go out, a ``task_done`` can
        follow the write by two cycles, and a task in intake is dropped with
        the held slots.
-     - every abort case (the reference model allows two segments and
-       four cycles); no sweep across the boundary yet
+     - race run (task, acknowledgment and retransmit request at every
+       cycle from 2 before to 10 after the write, sends of a running turn
+       at every phase across it), every abort case; two misses open (see
+       below)
    * - B4
      - Whether the abort latches ``SESSION``, and what ``SESSION`` and
        ``DATA`` writes do while it runs, were not stated.
@@ -355,6 +357,73 @@ The second review found the rest of its cases sound: turns, acknowledgments
 and losses during the abort, a walk already queued or running, an accepted
 retransmit and its held release, a second command, a core reset, host reads
 and credits, the other sessions, and reuse of the session number.
+
+Misses of the B3 sweep
+----------------------
+
+The B3 sweep takes the start of the abort from the command's crossing
+(plan, section Verification plan): a write taken in cycle W starts the
+command in the core in W+1, and the abort is in force from W+2. The sweep
+passes at every other point, and fails on the RTL at these two, which stay
+in the race run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - Event
+     - Seen
+     - Expected
+     - Cause
+   * - task taken in W+1
+     - dropped, ``TASK_DROP_COUNT`` + 1
+     - kept, then let go with the held slots at completion, without
+       ``task_done``
+     - ``pds_task_in`` compares the session with ``abort_active`` in the
+       lookup cycle after the capture, W+2, where it is already high. The
+       acknowledgment port takes its flag at the capture, so an
+       acknowledgment taken in W+1 is ordinary.
+   * - send offered in W+2
+     - granted in W+7, host request in W+9, sent
+     - not offered
+     - ``run_aborted`` in ``pds_segmenter`` is a register and trails
+       ``abort_active`` by a cycle, so a running turn starts one more send
+       in the first cycle of the abort (units note, section Segmenter).
+
+Both misses are one cycle wide and leave the session's state right at
+completion. We propose two small RTL changes, neither of which is made:
+
+* ``pds_task_in`` registers the abort check with the task word at the
+  capture, as the acknowledgment port does.
+* ``pds_segmenter`` compares the running session with ``abort_active``
+  directly instead of through the register. This adds a comparison on the
+  path to ``send_valid``, whose timing is not checked.
+
+With both changes in a copy of the RTL all twelve runs pass. The other way
+out is an interface note that allows both outcomes, which would take the
+two points out of the sweep. Until one of them is chosen, the race run and
+with it sign-off's bench check fail. Sign-off's mutants and netlist checks,
+which repeat the runs, were not run.
+
+We also made each of these one-cycle changes in a copy of the RTL, and the
+sweep failed at a further point each time:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Change
+     - Further failure
+   * - ``pds_tcp_state`` takes the acknowledgment's flag from
+       ``abort_active`` a cycle late
+     - acknowledgment in W+2 ordinary, expected stale
+   * - ``pds_tcp_state`` judges the acknowledgment in the port register
+       instead of at the capture
+     - acknowledgments in W-1 to W+1 stale, expected ordinary
+   * - ``pds_rtx_store`` checks the abort a cycle late
+     - retransmit request in W sent, expected dropped
+   * - ``pds_segmenter`` sets ``run_aborted`` a cycle later
+     - send offered in W+3 sent as well
 
 Surviving mutants
 -----------------

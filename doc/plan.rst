@@ -812,8 +812,9 @@ together. The run names are settled in the testbench.
      - a second task's arrival swept from 4 cycles before to 12 after the
        pick, a send swept across the end of a free walk, a task's arrival
        swept across the end of a turn that the window closes while another
-       session waits
-     - R4, case 1, a slot read in flight at the end of a turn
+       session waits, the abort's command write swept across the aborted
+       session's events
+     - R4, case 1, a slot read in flight at the end of a turn, B3
    * - staging
      - a lone 1,000-byte task, ``tx_ready`` held low and released
      - R6, credits back to 1,024 when idle
@@ -886,8 +887,14 @@ dropped and whose first PDU must carry offset 0 and DataSN 0.
      - no ``task_done`` for the session, the held release still done
    * - race
      - A4, abort 7 to 103 cycles after the acknowledgment that starts a
-       32-descriptor walk, alone and behind three other walks
-     - retransmits of the other sessions still sent, their tasks done
+       32-descriptor walk, alone and behind three other walks; B3, a task,
+       an acknowledgment and a retransmit request of the session each taken
+       2 cycles before to 10 after the command write, and the sends of its
+       running turn at each of the eight phases of their cadence across the
+       write
+     - retransmits of the other sessions still sent, their tasks done. For
+       B3, each event's outcome, offset and counters against the model, and
+       the host requests of the turn's sends (see below)
    * - staging
      - A5 with ``tx_ready`` held low, five times: the session's granted send
        waiting in the segmenter, or its last sends queued, each with and
@@ -921,6 +928,37 @@ dropped and whose first PDU must carry offset 0 and DataSN 0.
 
 The bench's build has 256 sessions, so an abort of a session number at or
 above ``NUM_SESSIONS`` cannot be written and is not run.
+
+The B3 sweep needs the abort's start to the cycle, which the interface note
+gives only as a few cycles after the write, as for every command. A write
+taken at the control port in cycle W is taken by the core side in cycle
+W+1, where the command starts, and the abort is in force from W+2. The
+model takes that start:
+
+* A task or acknowledgment of the session taken up to W+1 is ordinary, and
+  one taken from W+2 on is dropped or counted stale.
+* A retransmit request goes out only if it was taken before W, because only
+  requests accepted before the command may be sent.
+* The segment being sent at the start still goes out, which is every send
+  offered up to W+1, and no send is offered from W+2 on. With the TCP state
+  pipeline free, the request queue empty and the host ready, a send's host
+  request is offered 7 cycles after the send (five to the pipeline's result
+  and two to the port), so the bench reads the send's cycle from its
+  request.
+
+The events are swept from W-2 to W+10, and the turn's sends, one every 8
+cycles, fall at every cycle from W-8 to W+15. This covers the start, the
+grant of the last send allowed (W+6) and that of the send which the RTL
+still lets through (W+7). The bench posts each write between two
+``axi_clk`` edges, where it is taken 5 cycles later, and checks the offset
+of every event.
+
+Two points fail on the RTL and stay in the race run as open misses (design
+review, section Misses of the B3 sweep):
+
+* A task taken in W+1 is dropped and counted, where it should be kept and
+  let go with the held slots at completion.
+* A send offered in W+2, the first cycle of the abort, still goes out.
 
 Two Murphi models check the ordering and replay rules at the smallest size
 where requests collide (``make model``, outside CI):

@@ -72,7 +72,13 @@ Open: one mutant of the mutants check (a stuck `link_head_reserved` in
 `pds_rtx_store`) survives because it changes no output. It is listed with
 its reason in the design review record (Choiseul-PDS design review, section
 Surviving mutants). No timing model or clock fragment is written for the
-shift mode.
+shift mode. The testbench's sweep across the abort's start (review item B3,
+race run) fails on the RTL at two points one cycle wide: a task taken in
+the cycle in which the command starts is dropped, and a running turn still
+sends a segment offered in the first cycle of the abort. Both are listed
+with their causes in the design review record (section Misses of the B3
+sweep), and until they are resolved the race run and sign-off's bench check
+fail.
 
 ## RTL freeze
 
