@@ -308,15 +308,11 @@ module pds_segmenter
   assign pop = grant;
 
   // ABORTED TURN
-  // A turn of an aborted session ends once no send is offered or outstanding.
-  // The flag trails the session by a cycle, so a turn taken as the abort
-  // begins may send one more segment.
+  // A turn of an aborted session ends once no send is offered or outstanding,
+  // from the first cycle of the abort on.
   logic run_aborted;
 
-  always_ff @(posedge clk) begin
-    if (core_rst) run_aborted <= 1'b0;
-    else run_aborted <= abort_active & (run_session == abort_session);
-  end
+  assign run_aborted = abort_active & (run_session == abort_session);
 
   // EARLY RENEWAL
   // While a send is outstanding the unit already knows whether the deficit

@@ -98,10 +98,19 @@ module pds_task_in
   logic       length_zero;
   logic       accept;
 
+  // A task is judged against the abort in the cycle it is taken, as an
+  // acknowledgment is, so one taken before the abort is in force is kept and
+  // let go with the held slots.
+  logic task_aborted;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) task_aborted <= 1'b0;
+    else if (task_take) task_aborted <= abort_active & (task_data[TASK_SESSION_LSB +: 8] == abort_session);
+  end
+
   assign task_session = task_word[TASK_SESSION_LSB +: 8];
   assign lookup_session = task_session;
-  assign session_bad = ({1'b0, task_session} >= 9'(NUM_SESSIONS))
-                     | (abort_active & (task_session == abort_session));
+  assign session_bad = ({1'b0, task_session} >= 9'(NUM_SESSIONS)) | task_aborted;
   assign length_zero = task_word[TASK_LENGTH_LSB +: OFFSET_BITS] == '0;
   assign accept = ~session_bad & ~length_zero & ~lookup_held[2];
 
