@@ -304,8 +304,8 @@ and the model counterexamples among the test cases).
        the held slots.
      - race run (task, acknowledgment and retransmit request at every
        cycle from 2 before to 10 after the write, sends of a running turn
-       at every phase across it), every abort case; two misses open (see
-       below)
+       at every phase across it), every abort case; the sweep found two
+       misses, fixed in the RTL (see below)
    * - B4
      - Whether the abort latches ``SESSION``, and what ``SESSION`` and
        ``DATA`` writes do while it runs, were not stated.
@@ -363,9 +363,8 @@ Misses of the B3 sweep
 
 The B3 sweep takes the start of the abort from the command's crossing
 (plan, section Verification plan): a write taken in cycle W starts the
-command in the core in W+1, and the abort is in force from W+2. The sweep
-passes at every other point, and fails on the RTL at these two, which stay
-in the race run:
+command in the core in W+1, and the abort is in force from W+2. On the RTL
+of release 1.0 the sweep passed at every point but these two:
 
 .. list-table::
    :header-rows: 1
@@ -379,34 +378,34 @@ in the race run:
      - dropped, ``TASK_DROP_COUNT`` + 1
      - kept, then let go with the held slots at completion, without
        ``task_done``
-     - ``pds_task_in`` compares the session with ``abort_active`` in the
+     - ``pds_task_in`` compared the session with ``abort_active`` in the
        lookup cycle after the capture, W+2, where it is already high. The
        acknowledgment port takes its flag at the capture, so an
        acknowledgment taken in W+1 is ordinary.
    * - send offered in W+2
      - granted in W+7, host request in W+9, sent
      - not offered
-     - ``run_aborted`` in ``pds_segmenter`` is a register and trails
-       ``abort_active`` by a cycle, so a running turn starts one more send
-       in the first cycle of the abort (units note, section Segmenter).
+     - ``run_aborted`` in ``pds_segmenter`` was a register and trailed
+       ``abort_active`` by a cycle, so a running turn started one more send
+       in the first cycle of the abort.
 
-Both misses are one cycle wide and leave the session's state right at
-completion. We propose two small RTL changes, neither of which is made:
+Both misses were one cycle wide and left the session's state right at
+completion, but each unit saw the abort start in a different cycle. Release
+1.1 changes the RTL at both points, so that every event of the session is
+judged against the same start:
 
-* ``pds_task_in`` registers the abort check with the task word at the
-  capture, as the acknowledgment port does.
+* ``pds_task_in`` registers the abort check with the task at the capture,
+  as the acknowledgment port does. The abort reads the held count only once
+  no task is in the lookup or write stage, so a task taken in W+1 is
+  counted among the held slots and let go with them.
 * ``pds_segmenter`` compares the running session with ``abort_active``
-  directly instead of through the register. This adds a comparison on the
-  path to ``send_valid``, whose timing is not checked.
+  directly. The comparison lies on the path to ``send_valid``, and the
+  routed layout of release 1.1 meets timing with it.
 
-With both changes in a copy of the RTL all twelve runs pass. The other way
-out is an interface note that allows both outcomes, which would take the
-two points out of the sweep. Until one of them is chosen, the race run and
-with it sign-off's bench check fail. Sign-off's mutants and netlist checks,
-which repeat the runs, were not run.
+With both changes all twelve runs pass, the sweep included.
 
-We also made each of these one-cycle changes in a copy of the RTL, and the
-sweep failed at a further point each time:
+We also made each of these one-cycle changes in a copy of the RTL of
+release 1.0, and the sweep failed at a further point each time:
 
 .. list-table::
    :header-rows: 1

@@ -498,7 +498,10 @@ The abort (command 5) ends the connection of the session in ``SESSION``
 and frees everything it holds, while the other sessions keep running. It
 takes the session number at the write, and later writes of ``SESSION`` and
 ``DATA`` are applied without changing it. The abort starts in the core a
-few cycles after the write, as every command does. One send of the session
+few cycles after the write, as every command does. If the core side of the
+control port takes the write in core cycle W, tasks and acknowledgments of
+the session taken up to W+1 are ordinary, and from W+2 on the abort is in
+force and no send of the session is offered. One send of the session
 granted in those cycles can still be sent. From that start until
 ``COMMAND_STATUS`` reads 0:
 

@@ -948,17 +948,15 @@ model takes that start:
 
 The events are swept from W-2 to W+10, and the turn's sends, one every 8
 cycles, fall at every cycle from W-8 to W+15. This covers the start, the
-grant of the last send allowed (W+6) and that of the send which the RTL
-still lets through (W+7). The bench posts each write between two
+grant of the last send allowed (W+6) and that of the first send not
+allowed (W+7). The bench posts each write between two
 ``axi_clk`` edges, where it is taken 5 cycles later, and checks the offset
 of every event.
 
-Two points fail on the RTL and stay in the race run as open misses (design
-review, section Misses of the B3 sweep):
-
-* A task taken in W+1 is dropped and counted, where it should be kept and
-  let go with the held slots at completion.
-* A send offered in W+2, the first cycle of the abort, still goes out.
+On the RTL of release 1.0 two points failed: a task taken in W+1 was
+dropped and counted, and a send offered in W+2 still went out. Release 1.1
+changes the RTL at both (design review, section Misses of the B3 sweep), and
+the whole sweep passes.
 
 Two Murphi models check the ordering and replay rules at the smallest size
 where requests collide (``make model``, outside CI):

@@ -157,8 +157,9 @@ Segmenter (``pds_segmenter``)
 * The turn end (``end_*``) carries the progress word. A session whose
   pending count reaches zero ends with deficit zero.
 * A turn of the session under abort ends as soon as no send is offered or
-  outstanding. The check trails the session by a cycle, so a turn taken
-  as the abort starts can send one more segment. The standby state goes
+  outstanding. The check compares the running session with the abort in
+  the same cycle, so no send is offered from the first cycle of the abort
+  on. The standby state goes
   back to idle whenever ``turn_valid`` is low, which is how a withdrawn
   turn is dropped.
 

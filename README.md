@@ -111,10 +111,15 @@ pin stands exactly where the release 1.0 LEF has it. The pin table
 pins in the floorplan step, and the floorplan check in CI and the abstract
 check of the hand-off views hold the placed design and the LEF to it.
 
-One RTL change followed the freeze: the per-session abort (command 5), for
-the second plan review's case 2, in which dead connections held every
-descriptor until a core reset. It added 762 cells (45,608 at
-synthesis) and filled the frozen core, whose outline did not change.
+Two RTL changes followed the freeze. The first was the per-session abort
+(command 5), for the second plan review's case 2, in which dead connections
+held every descriptor until a core reset. It added 762 cells (45,608 at
+synthesis) and filled the frozen core, whose outline did not change. The
+second, in release 1.1, makes the task intake and the segmenter see the
+abort start in the same cycle as the other units. The testbench's sweep
+across the abort's first cycles had found a task dropped one cycle early
+and a send offered one cycle late (design review record, section Misses of
+the B3 sweep).
 
 ## Tools
 
