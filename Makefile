@@ -261,3 +261,4 @@ clean:
 
 include checks/checks.mk
 include checks/handoff.mk
+include checks/wire.mk

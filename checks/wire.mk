@@ -1,0 +1,36 @@
+# WIRE VALUES
+# The values of flow/wire_rc.tcl are fitted to the extraction of a routed
+# design. make wire-rc measures the routed database and writes a new fit
+# beside the build, with its difference to the values in use. Adopting it
+# changes every stage from placement on, so it is copied by hand.
+.PHONY: wire-rc check-wire-rc check-wire-rc-fails
+
+WIRE_RC := flow/wire_rc.tcl
+WIRE_RC_DIR = $(BUILD)/wire_rc
+WIRE_RC_DB ?= $(ROUTE_DB)
+WIRE_RC_RUN ?= $(shell git rev-parse --short HEAD)
+
+$(WIRE_RC_DIR)/extracted.spef: $(WIRE_RC_DB)
+	rm -rf $(WIRE_RC_DIR) && mkdir -p $(WIRE_RC_DIR)
+	DATABASE=$(WIRE_RC_DB) OUT_DIR=$(WIRE_RC_DIR) $(call layout_run,flow/wire_rc_measure.tcl) \
+	  > $(WIRE_RC_DIR)/measure.log 2>&1 || { tail -20 $(WIRE_RC_DIR)/measure.log; exit 1; }
+
+wire-rc: $(WIRE_RC_DIR)/extracted.spef
+	$(PYTHON_EXE) flow/wire_rc_fit.py $(WIRE_RC_DIR) --run $(WIRE_RC_RUN) --output $(WIRE_RC_DIR)/wire_rc.tcl
+	diff $(WIRE_RC) $(WIRE_RC_DIR)/wire_rc.tcl || true
+
+# Every value in use within 10 % of a fit to the routed design, and the
+# same check shown to fail with the platform's M2 resistance put back.
+check-wire-rc: $(WIRE_RC_DIR)/extracted.spef
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON_EXE) flow/wire_rc_fit.py $(WIRE_RC_DIR) --check $(WIRE_RC) > $(CHECKS_DIR)/wire_rc.log 2>&1; \
+	  status=$$?; grep -e "%" -e "^PASS" -e "^FAIL" $(CHECKS_DIR)/wire_rc.log; test $$status -eq 0
+
+WIRE_RC_CASE = $(CHECKS_DIR)/wire_rc_fails/wire_rc.tcl
+
+check-wire-rc-fails: $(WIRE_RC_DIR)/extracted.spef tests/cases/wire_rc_platform_m2.sed
+	@rm -rf $(dir $(WIRE_RC_CASE)) && mkdir -p $(dir $(WIRE_RC_CASE))
+	@sed -f tests/cases/wire_rc_platform_m2.sed $(WIRE_RC) > $(WIRE_RC_CASE)
+	@! cmp -s $(WIRE_RC) $(WIRE_RC_CASE) || { echo "tests/cases/wire_rc_platform_m2.sed no longer changes $(WIRE_RC)"; exit 1; }
+	$(call expect_failure,$(PYTHON_EXE) flow/wire_rc_fit.py $(WIRE_RC_DIR) --check $(WIRE_RC_CASE) \
+	  > $(CHECKS_DIR)/wire_rc_fails.log 2>&1,$(CHECKS_DIR)/wire_rc_fails.log,^FAIL M2 resistance)
