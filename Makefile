@@ -66,7 +66,7 @@ $(FLOORPLAN_DB): $(BUILD)/stamps/floorplan
 # PLACEMENT
 # Global placement, scan stitching, repair of the design rules, detailed
 # placement, then timing repair at both corners.
-PLACE_INPUTS := $(FLOORPLAN_DB) flow/config.mk flow/scan_stitch.tcl
+PLACE_INPUTS := $(FLOORPLAN_DB) flow/config.mk flow/wire_rc.tcl flow/scan_stitch.tcl
 
 place: $(PLACE_DB) $(PLACE_DEF)
 
@@ -91,7 +91,7 @@ place-timing: $(PLACE_DB)
 # The placed database goes into the flow's results under the name its tree
 # step reads.
 CTS_DB := $(BUILD)/cts/$(TOP).odb
-CTS_INPUTS := $(PLACE_DB) $(DESIGN_SDC) flow/config.mk flow/cts.tcl flow/cts_finish.tcl flow/scan_enable.tcl tools/tools.mk
+CTS_INPUTS := $(PLACE_DB) $(DESIGN_SDC) flow/config.mk flow/wire_rc.tcl flow/cts.tcl flow/cts_finish.tcl flow/scan_enable.tcl tools/tools.mk
 
 cts: $(CTS_DB)
 
@@ -109,7 +109,7 @@ $(CTS_DB): $(BUILD)/stamps/cts
 # filler cells. A global route with overflow or with setup or hold past the
 # floors in flow/global_route_judge.tcl stops here, before detailed routing.
 ROUTE_DB := $(BUILD)/route/$(TOP).odb
-ROUTE_INPUTS := $(CTS_DB) flow/config.mk flow/global_route.tcl flow/global_route_judge.tcl
+ROUTE_INPUTS := $(CTS_DB) flow/config.mk flow/wire_rc.tcl flow/global_route.tcl flow/global_route_judge.tcl
 
 route: $(ROUTE_DB)
 
@@ -127,7 +127,7 @@ $(ROUTE_DB): $(BUILD)/stamps/route
 # Timing on extracted wires at both corners, and a repair round on the routed
 # design where it misses.
 ECO_DB := $(BUILD)/eco/$(TOP).odb
-ECO_INPUTS := $(ROUTE_DB) $(DESIGN_SDC) flow/eco.tcl flow/config.mk
+ECO_INPUTS := $(ROUTE_DB) $(DESIGN_SDC) flow/eco.tcl flow/wire_rc.tcl flow/config.mk
 
 eco: $(ECO_DB)
 
@@ -257,7 +257,8 @@ bench:
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/floorplan $(BUILD)/place $(BUILD)/stamps $(BUILD)/checks $(BUILD)/equiv \
-	  $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/handoff $(BUILD)/clock_report
+	  $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/handoff $(BUILD)/clock_report \
+	  $(BUILD)/wire_rc $(BUILD)/wire_estimate
 
 include checks/checks.mk
 include checks/handoff.mk

@@ -207,7 +207,7 @@ foreach macro {fakeram_256x128 fakeram_256x64} {
 }
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/func.sdc"}]
 read_sdc $sdc
-source $platform/setRC.tcl
+source flow/wire_rc.tcl
 
 # The figures are the tree's own, so the variation derates of the
 # constraints are taken off. Sign-off timing applies them.

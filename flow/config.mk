@@ -28,6 +28,10 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
+# WIRE VALUES
+# Every estimate before routing takes the values fitted to the extraction.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc.tcl
+
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 # Outline frozen at RTL freeze: 54% of that netlist's cells, scan growth and

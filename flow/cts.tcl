@@ -15,11 +15,6 @@ set tree_cells {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_
 # the core, about 100 um of Manhattan wire apart.
 set node_fractions {0.125 0.375 0.625 0.875}
 
-# WIRE VALUES
-# The platform's clock estimate (51 ohm/um) is for M1 to M3. The tree routes on
-# M4 and above, so M5's values are the nearer estimate.
-set_wire_rc -clock -layer M5
-
 # TRUNK RULE
 # Double spacing at the least width. The kit's width tables go from the least
 # width straight to five times it (0.032 and 0.16 um on M6 and M7), so a

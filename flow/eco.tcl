@@ -34,7 +34,7 @@ set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
 # DESIGN AND CONSTRAINTS
 # scan_en stays free, as in the rest of layout.
 read_db $::env(DATABASE)
-source $platform/setRC.tcl
+source flow/wire_rc.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source flow/scan_enable.tcl

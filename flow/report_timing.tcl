@@ -9,7 +9,7 @@ foreach macro {fakeram_256x128 fakeram_256x64} {
 }
 read_db $::env(DATABASE)
 read_sdc constraints/func.sdc
-source $platform/setRC.tcl
+source flow/wire_rc.tcl
 estimate_parasitics -placement
 
 report_worst_slack -max -digits 1
