@@ -3,7 +3,7 @@
 # design. make wire-rc measures the routed database and writes a new fit
 # beside the build, with its difference to the values in use. Adopting it
 # changes every stage from placement on, so it is copied by hand.
-.PHONY: wire-rc check-wire-rc check-wire-rc-fails
+.PHONY: wire-rc check-wire-rc check-wire-rc-fails wire-estimate
 
 WIRE_RC := flow/wire_rc.tcl
 WIRE_RC_DIR = $(BUILD)/wire_rc
@@ -34,3 +34,35 @@ check-wire-rc-fails: $(WIRE_RC_DIR)/extracted.spef tests/cases/wire_rc_platform_
 	@! cmp -s $(WIRE_RC) $(WIRE_RC_CASE) || { echo "tests/cases/wire_rc_platform_m2.sed no longer changes $(WIRE_RC)"; exit 1; }
 	$(call expect_failure,$(PYTHON_EXE) flow/wire_rc_fit.py $(WIRE_RC_DIR) --check $(WIRE_RC_CASE) \
 	  > $(CHECKS_DIR)/wire_rc_fails.log 2>&1,$(CHECKS_DIR)/wire_rc_fails.log,^FAIL M2 resistance)
+
+# WIRE ESTIMATE
+# The twenty worst hold and setup endpoints of the routed design on
+# extracted wires, timed again at each stage that estimates its wires, the
+# wire delay of every load of a long net under each estimate, and the hold
+# buffers that each stage added. The routed session picks the endpoints and
+# loads, so it runs first.
+WIRE_ESTIMATE_DIR ?= $(BUILD)/wire_estimate
+ESTIMATE_RC ?= $(WIRE_RC)
+ESTIMATE_PLACE_DB ?= $(PLACE_DB)
+ESTIMATE_CTS_DB ?= $(CTS_DB)
+ESTIMATE_GRT_DB ?= $(PNR_RESULTS)/5_1_grt.odb
+ESTIMATE_ROUTE_DB ?= $(ROUTE_DB)
+ESTIMATE_ECO_DB ?= $(ECO_DB)
+
+# $(call wire_estimate_run,STAGE,DATABASE)
+wire_estimate_run = STAGE=$(1) DATABASE=$(2) OUT_DIR=$(WIRE_ESTIMATE_DIR) WIRE_RC=$(ESTIMATE_RC) \
+  $(call layout_run,checks/wire_estimate.tcl) > $(WIRE_ESTIMATE_DIR)/$(1).log 2>&1 \
+  || { tail -20 $(WIRE_ESTIMATE_DIR)/$(1).log; exit 1; }; \
+  ! grep "^FAIL" $(WIRE_ESTIMATE_DIR)/$(1).log
+
+wire-estimate: $(ESTIMATE_ROUTE_DB) $(ESTIMATE_ECO_DB)
+	rm -rf $(WIRE_ESTIMATE_DIR) && mkdir -p $(WIRE_ESTIMATE_DIR)
+	@$(call wire_estimate_run,route,$(ESTIMATE_ROUTE_DB))
+	@$(call wire_estimate_run,route_place,$(ESTIMATE_ROUTE_DB))
+	@$(call wire_estimate_run,route_grt,$(ESTIMATE_ROUTE_DB))
+	@$(call wire_estimate_run,place,$(ESTIMATE_PLACE_DB))
+	@$(call wire_estimate_run,cts,$(ESTIMATE_CTS_DB))
+	@$(call wire_estimate_run,grt,$(ESTIMATE_GRT_DB))
+	@$(call wire_estimate_run,eco,$(ESTIMATE_ECO_DB))
+	@$(call wire_estimate_run,tables,)
+	@cat $(WIRE_ESTIMATE_DIR)/tables.txt
