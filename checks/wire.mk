@@ -9,14 +9,17 @@ WIRE_RC := flow/wire_rc.tcl
 WIRE_RC_DIR = $(BUILD)/wire_rc
 WIRE_RC_DB ?= $(ROUTE_DB)
 WIRE_RC_RUN ?= $(shell git rev-parse --short HEAD)
+# Nets whose estimates and extraction make wire-rc lists one by one.
+WIRE_RC_NETS ?=
 
-$(WIRE_RC_DIR)/extracted.spef: $(WIRE_RC_DB)
+$(WIRE_RC_DIR)/extracted.spef: $(WIRE_RC_DB) $(WIRE_RC)
 	rm -rf $(WIRE_RC_DIR) && mkdir -p $(WIRE_RC_DIR)
 	DATABASE=$(WIRE_RC_DB) OUT_DIR=$(WIRE_RC_DIR) $(call layout_run,flow/wire_rc_measure.tcl) \
 	  > $(WIRE_RC_DIR)/measure.log 2>&1 || { tail -20 $(WIRE_RC_DIR)/measure.log; exit 1; }
 
 wire-rc: $(WIRE_RC_DIR)/extracted.spef
-	$(PYTHON_EXE) flow/wire_rc_fit.py $(WIRE_RC_DIR) --run $(WIRE_RC_RUN) --output $(WIRE_RC_DIR)/wire_rc.tcl
+	$(PYTHON_EXE) flow/wire_rc_fit.py $(WIRE_RC_DIR) --run $(WIRE_RC_RUN) --output $(WIRE_RC_DIR)/wire_rc.tcl \
+	  --nets $(WIRE_RC_NETS)
 	diff $(WIRE_RC) $(WIRE_RC_DIR)/wire_rc.tcl || true
 
 # Every value in use within 10 % of a fit to the routed design, and the

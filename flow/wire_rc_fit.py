@@ -227,6 +227,37 @@ def check_values(path, fitted, tolerance):
     print(f"PASS every wire value of {path} within {tolerance:.0f} % of the fit")
 
 
+def compare(folder, chosen_nets):
+    """The estimates with the values in use against the extraction, in total and for chosen nets."""
+    kinds = read_nets(f"{folder}/nets.txt")
+    routed = read_lengths(f"{folder}/lengths_route.txt", "drt:")
+    guides = read_lengths(f"{folder}/lengths_guide.txt", "grt:")
+    extracted = read_spef(f"{folder}/extracted.spef")
+    estimates = {"placement": read_spef(f"{folder}/placement.spef"), "global route": read_spef(f"{folder}/guide.spef")}
+    signal = [name for name in routed if kinds.get(name, ("",))[0] == "SIGNAL" and name in extracted
+              and all(name in estimate for estimate in estimates.values())]
+    length = np.array([sum(routed[name]) for name in signal])
+    print("\nestimate over extraction, sums over signal nets by routed length")
+    print(f"{'routed um':>12} {'nets':>6}" + "".join(f" {label + ' R':>15} {label + ' C':>15}" for label in estimates))
+    for low, high in [(0, 10), (10, 20), (20, 40), (40, 80), (80, 160), (160, np.inf), (0, np.inf)]:
+        chosen = [name for name, um in zip(signal, length) if low <= um < high]
+        if not chosen:
+            continue
+        line = f"{f'{low} to {high}' if high < np.inf else f'{low} and more':>12} {len(chosen):6d}"
+        for estimate in estimates.values():
+            for column in (1, 0):
+                line += f" {sum(estimate[n][column] for n in chosen) / sum(extracted[n][column] for n in chosen):15.2f}"
+        print(line)
+    for name in chosen_nets:
+        if name not in extracted or name not in routed:
+            sys.exit(f"FAIL no net {name} in the measurement")
+        print(f"\nnet {name}")
+        print("  routed um by layer: " + " ".join(f"{layer} {um:.1f}" for layer, um in zip(LAYERS, routed[name]) if um > 0.05))
+        print("  guide um by layer:  " + " ".join(f"{layer} {um:.1f}" for layer, um in zip(LAYERS, guides.get(name, [])) if um > 0.05))
+        for label, source in [("extraction", extracted)] + list(estimates.items()):
+            print(f"  {label:13} R {source[name][1]:8.0f} ohm  C {source[name][0]:6.1f} fF")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("measure_dir")
@@ -234,10 +265,13 @@ def main():
     parser.add_argument("--output", help="values file to write")
     parser.add_argument("--check", help="values file to hold to the fit")
     parser.add_argument("--tolerance", type=float, default=10.0, help="largest step from the fit, in percent")
+    parser.add_argument("--nets", nargs="*", help="compare the estimates in use with the extraction, for these nets too")
     args = parser.parse_args()
     values, counts = fit(args.measure_dir)
     if args.output:
         write_values(args.output, args.run, values, counts)
+    if args.nets is not None:
+        compare(args.measure_dir, args.nets)
     if args.check:
         check_values(args.check, values, args.tolerance)
 

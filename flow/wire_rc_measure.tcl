@@ -45,6 +45,12 @@ close $channel
 report_wire_length -net [get_nets $nets] -detailed_route -verbose -file $out_dir/lengths_route.txt
 report_wire_length -net [get_nets $nets] -global_route -verbose -file $out_dir/lengths_guide.txt
 
+# ESTIMATES WITH THE VALUES IN USE
+# Both before the extraction, whose rules would otherwise stand in for them.
+source [expr {[info exists ::env(WIRE_RC)] ? $::env(WIRE_RC) : "flow/wire_rc.tcl"}]
+estimate_parasitics -placement -spef_file $out_dir/placement.spef
+estimate_parasitics -global_routing -spef_file $out_dir/guide.spef
+
 # TREE LENGTHS
 # Every layer and both kinds of wire at 1 fF/um, so that the capacitance of
 # each net in the placement estimate is the length of its tree in um.
