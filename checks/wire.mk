@@ -52,8 +52,11 @@ ESTIMATE_GRT_DB ?= $(PNR_RESULTS)/5_1_grt.odb
 ESTIMATE_ROUTE_DB ?= $(ROUTE_DB)
 ESTIMATE_ECO_DB ?= $(ECO_DB)
 
+# Loads whose wire delays are listed one by one.
+ESTIMATE_PINS ?=
+
 # $(call wire_estimate_run,STAGE,DATABASE)
-wire_estimate_run = STAGE=$(1) DATABASE=$(2) OUT_DIR=$(WIRE_ESTIMATE_DIR) WIRE_RC=$(ESTIMATE_RC) \
+wire_estimate_run = STAGE=$(1) DATABASE=$(2) OUT_DIR=$(WIRE_ESTIMATE_DIR) WIRE_RC=$(ESTIMATE_RC) PINS='$(ESTIMATE_PINS)' \
   $(call layout_run,checks/wire_estimate.tcl) > $(WIRE_ESTIMATE_DIR)/$(1).log 2>&1 \
   || { tail -20 $(WIRE_ESTIMATE_DIR)/$(1).log; exit 1; }; \
   ! grep "^FAIL" $(WIRE_ESTIMATE_DIR)/$(1).log

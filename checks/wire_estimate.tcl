@@ -55,6 +55,33 @@ if {$stage eq "tables"} {
       $guide_step [expr {sqrt($guide_square)}]]
   }
 
+  puts $report "\nClock arrival at [llength [dict get $routed clock_pins]] register and macro clock pins, estimate less extraction (ps)"
+  puts $report [format "%-14s %8s %8s %8s %8s" estimate mean spread lowest highest]
+  foreach {name label} {route_place placement route_grt "global route"} {
+    set steps [lmap estimate [dict get [read_figures $out_dir/$name.txt] clock_arrivals] \
+      arrival [dict get $routed clock_arrivals] {expr {$estimate - $arrival}}]
+    set mean [expr {[::tcl::mathop::+ {*}$steps] / [llength $steps]}]
+    set spread [expr {sqrt([::tcl::mathop::+ {*}[lmap step $steps {expr {($step - $mean) ** 2}}]] / [llength $steps])}]
+    puts $report [format "%-14s %+8.1f %8.1f %+8.1f %+8.1f" $label $mean $spread \
+      [tcl::mathfunc::min {*}$steps] [tcl::mathfunc::max {*}$steps]]
+  }
+
+  # Loads named in PINS, one by one.
+  if {[info exists ::env(PINS)] && $::env(PINS) ne ""} {
+    puts $report "\nWire delay to chosen loads (ps)"
+    puts $report [format "%-46s %10s %10s %12s" load extraction placement "global route"]
+    set loads [lmap {load driver} [dict get $routed loads] {set load}]
+    foreach pin $::env(PINS) {
+      set index [lsearch -exact $loads $pin]
+      if {$index < 0} {
+        puts "FAIL $pin is no load of a net of 10 um or more"
+        exit 1
+      }
+      puts $report [format "%-46s %10.1f %10.1f %12.1f" $pin [lindex $extracted $index] [lindex $placed $index] \
+        [lindex $guided $index]]
+    }
+  }
+
   foreach check {hold setup} {
     set ends [dict get $routed $check]
     puts $report "\nThe $endpoint_count worst $check endpoints on extracted wires, estimate less extraction (ps)"
@@ -205,6 +232,11 @@ proc wire_delays {loads} {
   return $delays
 }
 
+# Late rising arrival at each register and macro clock pin.
+proc clock_arrivals {pins} {
+  return [lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]
+}
+
 proc write_figures {file figures} {
   set channel [open $file w]
   puts $channel $figures
@@ -224,6 +256,7 @@ if {$stage in {place cts grt route_place route_grt}} {
   dict set figures setup_ends [end_figures max [dict get $ends setup]]
   if {$stage in {route_place route_grt}} {
     dict set figures load_delays [wire_delays [dict get $ends loads]]
+    dict set figures clock_arrivals [clock_arrivals [dict get $ends clock_pins]]
   }
   write_figures $out_dir/$stage.txt $figures
   exit
@@ -290,6 +323,19 @@ foreach {load driver} $loads length $lengths delay $delays {
   lappend kept_lengths $length
   lappend kept_delays $delay
 }
+
+# CLOCK PINS
+set clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(SDF|DFF)} $master]} {
+    lappend clock_pins [$inst getName]/CLK
+  } elseif {[string match fakeram* $master]} {
+    lappend clock_pins [$inst getName]/clk
+  }
+}
+dict set figures clock_pins $clock_pins
+dict set figures clock_arrivals [clock_arrivals $clock_pins]
 dict set figures loads $kept_loads
 dict set figures load_lengths $kept_lengths
 dict set figures load_delays $kept_delays

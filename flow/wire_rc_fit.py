@@ -107,11 +107,14 @@ def fit(folder):
     if (layer_cap <= 0).any() or (fitted <= 0).any():
         sys.exit(f"FAIL a fitted value is not positive: C {layer_cap}, R {fitted}")
     long_nets = lengths.sum(axis=1) >= LONG_NET_UM
+    # Clock nets alone, for comparison: the tree's upper levels are spaced wider.
+    clock_cap, *_ = np.linalg.lstsq(np.array([routed[name] for name in clock]),
+                                    np.array([extracted[name][0] for name in clock]), rcond=None)
 
     print(f"nets fitted: {len(signal)} signal, {len(clock)} clock")
-    print(f"{'layer':6} {'ohm/um':>8} {'fF/um':>8} {'share %':>8}")
-    for layer, r, c, share in zip(LAYERS, layer_res, layer_cap, 100 * lengths.sum(axis=0) / lengths.sum()):
-        print(f"{layer:6} {r:8.2f} {c:8.4f} {share:8.1f}")
+    print(f"{'layer':6} {'ohm/um':>8} {'fF/um':>8} {'share %':>8} {'clock fF/um':>12}")
+    for layer, r, c, share, clock_c in zip(LAYERS, layer_res, layer_cap, 100 * lengths.sum(axis=0) / lengths.sum(), clock_cap):
+        print(f"{layer:6} {r:8.2f} {c:8.4f} {share:8.1f} {clock_c:12.4f}")
     print("via ohm: " + "  ".join(f"{cut} {value:.1f}" for cut, value in zip(CUTS, cut_res)))
     for label, chosen in [("all signal nets", slice(None)), (f"signal nets of {LONG_NET_UM:.0f} um and more", long_nets)]:
         cap_error = spread((lengths @ layer_cap)[chosen], cap[chosen])
