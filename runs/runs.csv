@@ -29,3 +29,5 @@ abort-task-pairs,northwest_floorplan.rst,sign-off,+41.1,0.0,+8.6,2 in reserve,0,
 signoff-b2cd740,signoff.rst,sign-off,+66.6,0.0,+9.6,0,0,8479.3,"SIGNOFF PASS with the die-area goal; abort RTL, facing descriptor stacks, new task row, SLVT tree, targeted ECO; IR 0.83 %"
 handoff-b2cd740,handoff.rst,hand-off,,,,,,,"abstract and model checks pass at SS and FF; model minus flat -42.2 to +2.9 ps (SS), -22.1 to +1.6 ps (FF)"
 release-1.0,release.rst,sign-off,+66.6,0.0,+9.6,0,0,8479.3,"clean checkout of bda818e: make signoff and signoff run --release, both SIGNOFF PASS; record within 2 %"
+wire-platform,wire_estimate.rst,eco,+58.5,0.0,+8.8,0,0,8479.3,"layout of the release with the platform's wire values: routed on extracted wires before the ECO; 3,764 hold buffers; placement estimate 1.5 times the extracted R on nets of 80 to 160 um"
+wire-fitted,wire_estimate.rst,sign-off,+75.2,0.0,+9.5,0 (3 in reserve),0,8468.4,"wire values fitted to wire-platform's extraction: slack and electrical pass; routed +68.0 and +8.5 ps before the ECO; 3,651 hold buffers"

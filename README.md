@@ -125,6 +125,9 @@ make checks CHECK_DB=build/final/choiseul_pds.odb   # scan, four-state, hold, SL
 make -C tb          # the testbench, twelve runs
 make model          # the protocol models (outside CI)
 make layout-image   # runs/layout.png from the final DEF
+make wire-rc        # wire values fitted to the routed design's extraction, beside flow/wire_rc.tcl
+make check-wire-rc  # the wire values in use within 10 % of that fit
+make wire-estimate  # estimates at placement, tree and global route against the extraction
 ```
 
 Make `build/` a link to a folder outside the checkout before building. The
