@@ -249,8 +249,9 @@ Open points
   endpoints is now off by clock arrival, not by wire.
 - Clock latency stays 8 to 11 ps late in both estimates, because the trunk
   rule's spacing is not in the layer values. It was not corrected.
-- The hold buffers fell by 3% only. Most of them are added after the tree,
-  on scan paths, and did not depend on wire values.
+- The hold buffers fell by 3% only. Most of them are added after the
+  tree, where 1,225 endpoints missed the target with the fitted values and
+  1,299 with the platform's, so they hardly depend on the wire values.
 - No whole sign-off run was made on ``wire-fitted``, only the slack and
   electrical groups. The hand-off views and the own checks were not rebuilt
   on it.
