@@ -34,3 +34,5 @@ pins-e1efed6-bda818e,pin_displacement.rst,placement,,,,,,,"pins of the freeze la
 pins-fixed,pin_table.rst,eco,+53.5,0.0,+10.1,0,,,"pins fixed from the 1.0 table: global route +42.0/+10.0 ps, 760216 um; placed HPWL 573319 um against 563173"
 fanout-synthesis,fanout.rst,eco,+41.8,0.0,+10.1,1 in reserve,,,"fanout limit 32 from synthesis on: 46525 cells, global route +22.4 ps"
 fanout-layout,fanout.rst,sign-off,+72.4,0.0,+9.2,2 in reserve,,,"limit left to layout: 45624 cells, global route +57.3 ps, 758276 um; slack, electrical and sdc pass, no pin over 32"
+wire-platform,wire_estimate.rst,eco,+58.5,0.0,+8.8,0,0,8479.3,"layout of the release with the platform's wire values: routed on extracted wires before the ECO; 3,764 hold buffers; placement estimate 1.5 times the extracted R on nets of 80 to 160 um"
+wire-fitted,wire_estimate.rst,sign-off,+75.2,0.0,+9.5,0 (3 in reserve),0,8468.4,"wire values fitted to wire-platform's extraction: slack and electrical pass; routed +68.0 and +8.5 ps before the ECO; 3,651 hold buffers"
