@@ -14,7 +14,7 @@ foreach macro {fakeram_256x128 fakeram_256x64} {
 }
 read_db $::env(DATABASE)
 read_sdc $::env(SDC)
-source $platform/setRC.tcl
+source [file join [file dirname [info script]] wire_rc.tcl]
 set block [ord::get_db_block]
 set to_um [expr {1.0 / [$block getDbUnitsPerMicron]}]
 

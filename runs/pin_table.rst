@@ -42,7 +42,9 @@ first and the second placement. We rebuilt the layout with the fixed pins
 alone (commit 9712346, run ``pins-fixed``) and judged it against the release
 build with ``make port-timing`` (slow corner; placement on its estimates
 with ideal clocks, global route on routes built again with the flow's
-settings and the tree).
+settings and the tree; both on the platform's wire values, which the script
+read before the fitted values of the run record "Wire estimates before
+routing" came in).
 
 ========================================  ===========  ==========
 Figure                                    release 1.0  pins-fixed
