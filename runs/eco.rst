@@ -111,8 +111,11 @@ which a repair after routing must not do.
 Open points
 -----------
 
-- The estimate of the task macros' write data nets is still about twice
-  the extracted wire delay. We did not set the wire values before routing
-  from the extraction, so the routed hold rests on the 10 ps margin there.
+- The estimate of the task macros' write data nets was about twice the
+  extracted wire delay. The wire values before routing are now fitted to
+  the extraction (run record "Wire estimates before routing"). On the
+  rebuilt layout the wire to slot 2 reads 64.2 ps at placement, 50.8 ps at
+  global route and 44.6 ps extracted, where the platform's values gave 89.2,
+  41.0 and 41.2 ps on the layout of release 1.0.
 - Two rounds are the limit. A round that leaves endpoints under the target
   is reported, but the stage does not stop on it.
