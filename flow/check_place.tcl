@@ -21,13 +21,15 @@ proc fail {text} {
 }
 
 # CONSTRAINTS
-# Queries that find nothing are recorded while the constraints are read.
+# Queries that find nothing are recorded while the constraints are read. A
+# query with -quiet is left out: the timer's own commands make such queries
+# to resolve a name, as set_max_fanout does for the design's name.
 set empty_queries {}
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename $command unchecked_$command
   proc $command {args} [string map [list QUERY $command] {
     set found [unchecked_QUERY {*}$args]
-    if {![llength $found]} { lappend ::empty_queries "QUERY $args" }
+    if {![llength $found] && "-quiet" ni $args} { lappend ::empty_queries "QUERY $args" }
     return $found
   }]
 }
