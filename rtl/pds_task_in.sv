@@ -98,19 +98,20 @@ module pds_task_in
   logic       length_zero;
   logic       accept;
 
-  // A task is judged against the abort in the cycle it is taken, as an
-  // acknowledgment is, so one taken before the abort is in force is kept and
-  // let go with the held slots.
-  logic task_aborted;
+  // A task is judged against the abort as it stood in the cycle the task was
+  // taken, as an acknowledgment is, so one taken before the abort is in force
+  // is kept and let go with the held slots.
+  logic abort_at_take;
 
   always_ff @(posedge clk) begin
-    if (core_rst) task_aborted <= 1'b0;
-    else if (task_take) task_aborted <= abort_active & (task_data[TASK_SESSION_LSB +: 8] == abort_session);
+    if (core_rst) abort_at_take <= 1'b0;
+    else abort_at_take <= abort_active;
   end
 
   assign task_session = task_word[TASK_SESSION_LSB +: 8];
   assign lookup_session = task_session;
-  assign session_bad = ({1'b0, task_session} >= 9'(NUM_SESSIONS)) | task_aborted;
+  assign session_bad = ({1'b0, task_session} >= 9'(NUM_SESSIONS))
+                     | (abort_at_take & (task_session == abort_session));
   assign length_zero = task_word[TASK_LENGTH_LSB +: OFFSET_BITS] == '0;
   assign accept = ~session_bad & ~length_zero & ~lookup_held[2];
 
