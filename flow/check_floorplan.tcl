@@ -232,8 +232,8 @@ puts "pin table: $matched pins in place"
 
 # SCAN CHAINS
 # Sixteen chains from scan_in[i] through SI and QN to scan_out[i], with every
-# scan flop on exactly one, lengths within one flop, and no synchronizer first
-# stage on any.
+# scan flop on exactly one, lengths within one flop, no synchronizer first
+# stage on any, and none beginning at the clock divider.
 set scan_flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -285,6 +285,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
       break
     }
     dict set scan_flops $name 1
+    if {$length == 0 && [string match u_clk_rst.div_q* $name]} {
+      fail "scan: chain $chain begins at the divider $name, which is clocked near the root"
+    }
     incr length
     set net [[$next findITerm QN] getNet]
   }

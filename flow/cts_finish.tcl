@@ -274,14 +274,18 @@ set_propagated_clock [all_clocks]
 # PORT BUFFERS
 # Placement's repair can take out the buffer behind an input port where it
 # does not pay for itself, which sign-off's electrical check refuses. Such a
-# port gets a buffer again here, kept from later repairs.
+# port gets a buffer again here, and every port's buffer, a hold buffer
+# included, is kept from later repairs, which would remove it as well.
 set restored 0
 foreach port [all_inputs] {
   set name [get_full_name $port]
   set net [[$block findBTerm $name] getNet]
   if {$name eq "clk" || $net eq "NULL"} continue
   set loads [$net getITerms]
-  if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set_dont_touch [get_cells [[[lindex $loads 0] getInst] getName]]
+    continue
+  }
   if {![llength $loads]} continue
   incr restored
   insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name port_buffer${restored}_ \

@@ -19,6 +19,15 @@ foreach inst [$block getInsts] {
 }
 set flops [lsort -integer -index 1 $flops]
 set flops [lsort -integer -index 0 $flops]
+
+# The divider flop is clocked near the root of the tree, about 250 ps before
+# the other registers, so it must not take a scan port's path. It sits by the
+# clock pin, where the first chain begins, and goes second in that chain.
+set divider [lsearch -regexp $flops {u_clk_rst\.div_q}]
+if {$divider >= 0} {
+  set entry [lindex $flops $divider]
+  set flops [linsert [lreplace $flops $divider $divider] 1 $entry]
+}
 set total [llength $flops]
 if {$total < $chain_count} {
   error "scan_stitch.tcl: only $total scan flops"
