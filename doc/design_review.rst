@@ -394,10 +394,15 @@ completion, but each unit saw the abort start in a different cycle. Release
 1.1 changes the RTL at both points, so that every event of the session is
 judged against the same start:
 
-* ``pds_task_in`` registers the abort check with the task at the capture,
-  as the acknowledgment port does. The abort reads the held count only once
-  no task is in the lookup or write stage, so a task taken in W+1 is
-  counted among the held slots and let go with them.
+* ``pds_task_in`` judges a task against the abort flag as it stood in the
+  cycle the task was taken, as the acknowledgment port does, by a copy of
+  the flag one cycle late that the lookup reads with the task's session.
+  The abort reads the held count only once no task is in the lookup or
+  write stage, so a task taken in W+1 is counted among the held slots and
+  let go with them. A first version registered the check with the task at
+  the capture, which put a short path from ``task_valid`` to a flop. Its
+  hold buffers on ``task_valid`` slowed the capture enable of all 128 task
+  bits, to 26 ps of setup on extracted wires.
 * ``pds_segmenter`` compares the running session with ``abort_active``
   directly. The comparison lies on the path to ``send_valid``, and the
   routed layout of release 1.1 meets timing with it.
