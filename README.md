@@ -145,6 +145,8 @@ make layout-image   # runs/layout.png from the final DEF
 make wire-rc        # wire values fitted to the routed design's extraction, beside flow/wire_rc.tcl
 make check-wire-rc  # the wire values in use within 10 % of that fit
 make wire-estimate  # estimates at placement, tree and global route against the extraction
+make port-timing    # setup and hold at each edge's port registers, at placement and global route
+make pin-table PIN_LEF=... PIN_SOURCE=...   # flow/pins.csv from a release's abstract
 ```
 
 Make `build/` a link to a folder outside the checkout before building. The
