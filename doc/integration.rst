@@ -7,10 +7,9 @@ edge. The host interface lies across the die to the north and the command
 processor to the south. The outline is a rectangle, 1.3 wide to 1 tall
 (254.286 x 196.560 um), fixed at RTL freeze. The ports
 and their behaviour are in the interface note, which these notes do not
-repeat. Layout figures here come from the final layout of the sign-off run
-signoff-b2cd740 and the hand-off checks on it, the shift-mode models' figures
-from the hand-off run handoff-modes on the same layout inputs, and the
-abort's times from the testbench runs named beside them.
+repeat. Layout figures here come from the final layout of release 1.1,
+judged by the sign-off run signoff-35fc76e, and from the hand-off checks on
+it, and the abort's times from the testbench runs named beside them.
 
 Clocks
 ------
@@ -18,16 +17,16 @@ Clocks
 * ``clk`` (900 MHz) enters at the pin nearest the southwest corner, where
   the port's clock spine ends. The block's tree is balanced from that pin,
   with at most 350 ps of insertion and 80 ps of skew at its flops. On the
-  signed-off layout the core flops are clocked 263 to 301 ps after the pin
-  at SS (mean 281 ps) and 165 to 205 ps at FF (mean 183 ps), without
+  signed-off layout the core flops are clocked 267 to 302 ps after the pin
+  at SS (mean 283 ps) and 172 to 206 ps at FF (mean 186 ps), without
   derate. The port's clock spine should be balanced to the mean, and the
   clock report gives every group and region.
 * ``axi_clk`` is the block's internal ``clk_ctl`` (``clk`` divided by two,
   450 MHz) forwarded to an output pin. The AXI master must run on
   ``axi_clk`` and time its transfers against it. The pin edge lies within
   30 ps of the mean ``clk_ctl`` arrival at the block's AXI port registers
-  (285 ps after the ``clk`` edge at SS, 147 ps at FF; the pin is 3 ps later
-  at SS). The delay of the master's own clock tree from the ``axi_clk`` pin
+  (279 ps after the ``clk`` edge at SS, 145 ps at FF; the pin is 4 ps later
+  at SS and 5 ps earlier at FF). The delay of the master's own clock tree from the ``axi_clk`` pin
   counts against its budget. The functional timing models carry no arc for
   this clock, so the hand-off adds a constraint fragment for each corner
   that defines it at the block instance with its measured latency.
@@ -233,11 +232,11 @@ pad lands on five points along the strap (``make feed-points`` prints all
 480 from the final layout, and the abstract check finds every one on a power
 pin of its own supply). The block keeps its own static drop within 2% of the
 supply on each rail, measured from those points. The sign-off run
-signoff-b2cd740 measured 0.83% (5.8 mV) on the worse rail, an estimate
+signoff-35fc76e measured 0.83% (5.8 mV) on the worse rail, an estimate
 because the SRAMs' power comes from their typical views and budgets, so the
 chip grid up to the pads may take up to 1.17% of the supply. Each 256x64
 macro is budgeted 3 mW and each 256x128 macro 5 mW (68 mW in all), but the
-sign-off power run gives the macros 109 mW from their views and 121 mW for
+sign-off power run gives the macros 109 mW from their views and 122 mW for
 the block under the workload, and the grid is sized for that.
 
 Hand-off views
@@ -302,10 +301,10 @@ Neither mode times a change of ``scan_en`` or ``test_mode``, since each
 holds them constant, so neither model has an arc on those pins.
 
 Against flat timing of the routed block, the functional models read at
-most 2.9 ps more slack at any port group, and up to 42 ps less at the
+most 1.4 ps more slack at any port group, and up to 46.5 ps less at the
 ``axi_`` outputs, where flat timing credits the clock path that the
 launching register shares with the reference register. The shift models
-read at most 2.9 ps more and up to 37.7 ps less, again at the ``axi_``
+read at most 1.4 ps more and up to 42.1 ps less, again at the ``axi_``
 outputs, and their ``axi_clk`` arrival is within 0.3 ps of flat timing. The
 reset pins' arcs include the synchronizers' clock latency.
 
@@ -314,7 +313,7 @@ Hold margin at the ports
 
 Flat timing of the routed block at FF with the budgets above and minimum
 external delays of 0 ps leaves this much hold slack at each input group
-(outputs have 46 ps or more):
+(outputs have 39 ps or more):
 
 .. list-table::
    :header-rows: 1
@@ -322,24 +321,24 @@ external delays of 0 ps leaves this much hold slack at each input group
    * - Group
      - Hold slack at FF, ps
    * - ``ack_``
-     - 18.1
+     - 23.6
    * - ``rtx_``
-     - 21.0
+     - 19.0
    * - ``dmareq_`` (``dmareq_ready``)
-     - 34.6
+     - 18.3
    * - ``dmard_``
-     - 23.3
+     - 22.8
    * - ``tx_`` (``tx_ready``)
-     - 32.7
+     - 27.7
    * - ``task_``
-     - 14.0
+     - 22.8
    * - ``axi_``
-     - 10.1
+     - 10.3
    * - ``scan_en``, ``test_mode``, ``scan_in``
-     - 27.8
+     - 24.3
 
-In the shift mode flat timing at FF (run handoff-modes) gives the same
-hold slack at every input group but ``axi_``, which has 11.4 ps there,
+In the shift mode flat timing at FF gives the same hold slack at every
+input group but ``axi_``, which has 11.6 ps there,
 since its registers take ``clk`` through the test mux instead of the
 divider. A neighbour whose launching clock arrives later than the block's
 mean by more than these figures must add delay on its side.

@@ -51,7 +51,8 @@ layout passed in both modes at SS, TT and FF, with setup +72.4 ps and hold
 
 Every build carries the fixed pins but release 1.0. The wire length of
 ``fanout-synthesis`` was not recorded. The release 1.1 figures after
-sign-off are in the run record "Release 1.1".
+sign-off are in the run record "Whole sign-off runs", section Release 1.1
+layout.
 
 Not checked
 -----------

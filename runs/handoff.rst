@@ -372,3 +372,32 @@ faults are caught, among others::
   FAIL axi_clk rise late arrival: the wrapper reads -297.3 ps against flat timing (limit 5)
 
 The functional failing case and the abstract's were caught as before.
+
+Release 1.1 (signoff-35fc76e)
+-----------------------------
+
+The views of release 1.1 were written by ``make handoff`` from a clean
+clone of commit 35fc76e, after the whole sign-off run on the same build,
+and held to the pin table, the floorplan and flat timing by ``make -k
+handoff-checks`` (run handoff-35fc76e). The abstract check now holds every
+signal pin to ``flow/pins.csv``, the table taken from the release 1.0
+abstract::
+
+  table 1055 of 1055 signal pins as in flow/pins.csv
+  PASS table
+
+==========================================  ==========  ==========  ==========  ==========
+Check                                       func SS     func FF     shift SS    shift FF
+==========================================  ==========  ==========  ==========  ==========
+largest model minus flat, data ports        -46.5 ps    -23.0 ps    -42.1 ps    -21.7 ps
+largest model minus flat, optimistic side   +1.4 ps     +0.9 ps     +1.4 ps     +0.9 ps
+reset pins, model minus flat                -0.1 ps     +0.0 ps     -0.1 ps     +0.0 ps
+``axi_clk`` arrival, view minus flat        -0.2 ps     -0.2 ps     +0.3 ps     +0.2 ps
+==========================================  ==========  ==========  ==========  ==========
+
+The largest differences are again at the ``axi_`` outputs, on the
+pessimistic side. ``make -k handoff-checks-fails``, run on the same layout
+in the main checkout, caught every fault, the moved ``ack_valid`` also by
+the pin table::
+
+  FAIL table: ack_valid is on M4 at (100.000 196.476 100.024 196.560), not on M4 at (0 97.536 0.084 97.56)

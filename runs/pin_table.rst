@@ -55,23 +55,49 @@ Setup at global route, worst (ps)         +58.0        +42.0
 Setup after routing, extracted (ps)       +58.5        +53.5
 ========================================  ===========  ==========
 
-Worst setup at global route, by edge, at the port registers (ps):
+Worst setup at global route, by edge, at the port registers (ps), on
+the paths from the registers that the inputs load and on those into the
+registers that drive the outputs:
 
-======  ==========================  ==========  ===========================  ==========
-Edge    from the input registers                 to the output registers
-------  ---------------------------------------  ----------------------------------------
-\       release 1.0                 pins-fixed  release 1.0                  pins-fixed
-======  ==========================  ==========  ===========================  ==========
-West    +56.0                       +82.1       +83.9                        +83.0
-North   +183.8                      +159.9      +92.6                        +97.0
-East    +150.5                      +156.2      +76.4                        +45.2
-South   +56.0                       +35.8       +155.7                       +93.7
-======  ==========================  ==========  ===========================  ==========
+=====  ================  ==================  ===============  =================
+Edge   From inputs, 1.0  From inputs, fixed  To outputs, 1.0  To outputs, fixed
+=====  ================  ==================  ===============  =================
+West   +56.0             +82.1               +83.9            +83.0
+North  +183.8            +159.9              +92.6            +97.0
+East   +150.5            +156.2              +76.4            +45.2
+South  +56.0             +35.8               +155.7           +93.7
+=====  ================  ==================  ===============  =================
 
-The port paths themselves (input to register, register to output) have
-over 90 ps to spare at every edge in both builds. The changes at the port
-registers go both ways, up to 31 ps, and come from the placement of the
-logic behind them, which the changed order of the flow moves. No port path
-is near its limit, and the routed design of ``pins-fixed`` met setup by
-53.5 ps and hold after the ECO round. The release 1.1 layout, with the
-fanout limit as well, is compared in the run record "Fanout limit".
+The port paths themselves (input to register, register to output) keep
+at least 45 ps at global route (``tx_ready`` into the east registers of
+``pins-fixed``, 76 ps in release 1.0). The changes at the port
+registers go both ways, up to 31 ps. The pins are the same, so they most
+likely come from the placement of the logic behind them, which now starts
+from the final pins. We did not trace them path by path. The routed design
+of ``pins-fixed`` met setup by 53.5 ps and hold after the ECO round. The
+release 1.1 layout is compared at the same points below.
+
+Release 1.1 against release 1.0
+-------------------------------
+
+The layout of release 1.1 (commit 35fc76e, run signoff-35fc76e) has the
+fixed pins, the fanout limit, the fitted wire values and the abort start
+made exact. ``make port-timing`` compared it with the release 1.0 build,
+both timed with the fitted wire values. Worst setup at global route at
+the port registers, by edge, as above (ps):
+
+=====  ================  ================  ===============  ===============
+Edge   From inputs, 1.0  From inputs, 1.1  To outputs, 1.0  To outputs, 1.1
+=====  ================  ================  ===============  ===============
+West   +59.4             +121.9            +84.1            +121.9
+North  +192.9            +184.3            +93.1            +108.3
+East   +160.9            +197.3            +84.6            +85.2
+South  +55.9             +60.6             +156.2           +189.8
+=====  ================  ================  ===============  ===============
+
+The paths from the input ports to their registers keep at least 84 ps at
+global route in both (east, +84.6 and +85.2 ps). The
+global-route wire length is 761,008 um for release 1.0 and 761,965 um for
+release 1.1, and the half-perimeter wire length after placement 563,173
+and 563,621 um.
+

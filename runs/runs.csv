@@ -36,3 +36,5 @@ fanout-synthesis,fanout.rst,eco,+41.8,0.0,+10.1,1 in reserve,,,"fanout limit 32 
 fanout-layout,fanout.rst,sign-off,+72.4,0.0,+9.2,2 in reserve,,,"limit left to layout: 45624 cells, global route +57.3 ps, 758276 um; slack, electrical and sdc pass, no pin over 32"
 wire-platform,wire_estimate.rst,eco,+58.5,0.0,+8.8,0,0,8479.3,"layout of the release with the platform's wire values: routed on extracted wires before the ECO; 3,764 hold buffers; placement estimate 1.5 times the extracted R on nets of 80 to 160 um"
 wire-fitted,wire_estimate.rst,sign-off,+75.2,0.0,+9.5,0 (3 in reserve),0,8468.4,"wire values fitted to wire-platform's extraction: slack and electrical pass; routed +68.0 and +8.5 ps before the ECO; 3,651 hold buffers"
+signoff-35fc76e,signoff.rst,sign-off,+84.4,0.0,+9.7,0 (1 in reserve),0,8522.0,"release 1.1 layout from a clean clone: SIGNOFF PASS; fixed pins, fanout 32, fitted wire values, exact abort start; IR 0.83 %"
+handoff-35fc76e,handoff.rst,hand-off,,,,,,,"views of both modes from a clean clone; abstract holds the pin table; model minus flat -46.5 to +1.4 ps (SS), -23.0 to +0.9 ps (FF)"

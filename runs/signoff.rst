@@ -1,6 +1,78 @@
 Whole sign-off runs
 ===================
 
+Release 1.1 layout (signoff-35fc76e)
+------------------------------------
+
+Commit 35fc76e holds the fixed pins, the fanout limit of 32, the wire
+values fitted to the extraction, the abort start made exact in the task
+intake and the segmenter, the kept port buffers and the clock divider off
+the scan port. A clean clone of it, with ``build/`` linked to an empty
+folder, was built by ``make final`` (``NUM_CORES`` 4, 2 minutes) and judged
+by ``signoff run signoff/choiseul_pds.toml --record -j 8`` in 19 minutes.
+``make checks``, ``make handoff`` and ``make -k handoff-checks`` then passed
+on the same build. The figures are in ``runs/signoff.csv``::
+
+  PASS  electrical   19 of 19 items passed, 373 s
+  PASS  slack        36 of 36 items passed, 374 s
+  PASS  clocks       16 of 16 items passed, 920 s
+  PASS  drc          3 of 3 items passed, 1061 s
+  PASS  mutants      2 of 2 items passed, 1112 s
+  SIGNOFF PASS choiseul_pds: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==================  ==========  ==========  ==========
+Figure              SS          TT          FF
+==================  ==========  ==========  ==========
+setup, func (ps)    +84.4       +237.9      +301.6
+hold, func (ps)     +27.7       +21.2       +9.7
+setup, shift (ps)   +6423.1     +6604.0     +6697.3
+hold, shift (ps)    +26.7       +21.2       +9.7
+==================  ==========  ==========  ==========
+
+The worst setup path at SS runs from the TCP state macro ``u_ram_lo`` to
+``u_tcp_state.mid_row[198]``. The electrical check finds no pin over the
+fanout limit in either mode. Against release 1.0 (run release-1.0, the
+same figures as signoff-b2cd740), with the own checks on each final
+database:
+
+=============================  ===================  ===================
+Figure                         release-1.0          signoff-35fc76e
+=============================  ===================  ===================
+setup, SS func                 +66.6 ps             +84.4 ps
+hold, worst (FF)               +9.6 ps              +9.7 ps
+clk insertion, core flops      297.7 ps             302.1 ps
+clk skew, core flops           38.0 ps              34.8 ps
+clk_ctl insertion              283.3 ps             279.9 ps
+axi_clk from AXI registers     +2.6 ps              +3.6 ps
+hold buffers, share of area    2.76%                2.68% (3,646 cells)
+SLVT cells                     0.31% (174)          0.42% (234)
+cells at synthesis             45,608               45,849
+standard cell area             8,479.3 um2          8,522.0 um2
+utilization                    55.64%               55.73%
+static drop, worse rail        0.83%                0.83% (5.8 mV)
+power, workload                121.3 mW             121.7 mW
+wire length                    634,697 um           634,960 um
+largest fanout                 64                   32
+=============================  ===================  ===================
+
+Drop and power are estimates, as the SRAMs have typical views only. The
+layout picture ``runs/layout.png`` and ``doc/clock_report.rst`` were made
+from the same build. With ``--record`` the record check wrote its 19
+figures to ``runs/signoff.csv`` and compared none.
+
+Two earlier whole runs of this release failed and were not recorded. On
+commit 7b58bb3 the electrical check found ``scan_in[0]`` without a port
+buffer, because the repair after the tree had removed its hold buffer, and
+the clocks check found the clock divider 246 ps from the mean arrival among
+the port registers, because it had become the first flop of scan chain 0.
+The tree step now keeps every port buffer, the stitch puts the divider
+second in its chain, and the floorplan check fails a chain that begins at
+it. That layout and the next one read only +36 and +27 ps of setup after
+routing, both at the task port register: the first version of the task
+intake's abort check put hold buffers on ``task_valid``, which slowed the
+capture enable of the 128 task bits (design review, section Misses of the
+B3 sweep).
+
 Abort RTL, new floorplan and targeted repair (signoff-b2cd740)
 --------------------------------------------------------------
 

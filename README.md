@@ -24,39 +24,38 @@ the clock report is `doc/clock_report.rst`.
 
 ## Status
 
-The figures below come from the final layout rebuilt by `make final` from
-commit b2cd740, judged by the whole sign-off run (`signoff run
-signoff/choiseul_pds.toml --record`, run `signoff-b2cd740` in
-`runs/runs.csv`, described in `runs/signoff.rst`): SIGNOFF PASS in both
-modes at SS, TT and FF, with the die-area goal. The project's own checks
-(`make checks`), the hand-off views and their checks (`make handoff`,
-`make handoff-checks`) pass on the same layout. `signoff/pending` is empty.
+The figures below come from the final layout of release 1.1, rebuilt by
+`make final` from a clean checkout of commit 35fc76e and judged by the
+whole sign-off run (`signoff run signoff/choiseul_pds.toml --record`, run
+`signoff-35fc76e` in `runs/runs.csv`, described in the run record "Whole
+sign-off runs"): SIGNOFF PASS in both modes at SS, TT and FF, with the
+die-area goal. The project's own checks (`make checks`), the hand-off views
+of both modes and their checks (`make handoff`, `make handoff-checks`) pass
+on the same build. `signoff/pending` is empty.
 
-Release 1.0 is commit bda818e. From a clean checkout of it, `make signoff`
-rebuilt the design to GDS with the same figures and passed, and `signoff run
-signoff/choiseul_pds.toml --release` then gave SIGNOFF PASS with nothing
-open (`runs/release.rst`, run `release-1.0`). Later commits change documents,
-records, the testbench, and the hand-off views and their checks, none of
-which is an input of the layout.
+Release 1.0 is commit bda818e (run record "Release 1.0"), and it stays
+buildable from that commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Payload throughput | 16 bytes a cycle | 16.000 | bench `workload` |
 | Segment rate | one every 8 cycles | 8.000 cycles | bench `small` |
 | Acknowledgment rate | one every 8 cycles | 4.000 cycles | bench `ackrate` |
-| Setup, SS, 5% OCV, func | 0 ps | +66.6 ps | whole sign-off run |
-| Hold, SS, TT and FF, func and shift | 0 ps | +9.6 ps (FF) | whole sign-off run |
-| clk insertion at core flops | 350 ps | 297.7 ps | clock report, final layout |
-| clk skew at core flops | 80 ps | 38.0 ps | clock report, final layout |
-| clk_ctl insertion | 420 ps | 283.3 ps | clock report, final layout |
-| axi_clk against mean clk_ctl at AXI registers | 30 ps | +2.6 ps | clock report, final layout |
-| Hold buffers | under 10% of cell area | 2.76% | hold-share check, final layout |
-| SLVT cells | at most 25% | 0.31% | SLVT check, final layout |
+| Setup, SS, 5% OCV, func | 0 ps | +84.4 ps | whole sign-off run |
+| Hold, SS, TT and FF, func and shift | 0 ps | +9.7 ps (FF) | whole sign-off run |
+| clk insertion at core flops | 350 ps | 302.1 ps | clock report, final layout |
+| clk skew at core flops | 80 ps | 34.8 ps | clock report, final layout |
+| clk_ctl insertion | 420 ps | 279.9 ps | clock report, final layout |
+| axi_clk against mean clk_ctl at AXI registers | 30 ps | +3.6 ps | clock report, final layout |
+| Hold buffers | under 10% of cell area | 2.68% | hold-share check, final layout |
+| SLVT cells | at most 25% | 0.42% | SLVT check, final layout |
 | Static IR drop, each rail | 2% | 0.83% (estimate) | whole sign-off run |
-| Power, workload | | 121 mW (estimate) | whole sign-off run |
+| Power, workload | | 122 mW (estimate) | whole sign-off run |
+| Fanout | 32, set in the constraints | 32 | whole sign-off run, electrical |
 | Signal layers | M1 to M7 | M1 to M7 | whole sign-off run, routing |
-| Outline | 1.3:1 at 54%, frozen | die 49,982.5 um2, core 1.300:1, 55.6% | sign-off goal, utilization check |
-| Line and branch coverage | 90% | 99.9% lines, 99.0% branches | whole sign-off run |
+| Pins | as in the release 1.0 abstract | 1,055 of 1,055 | floorplan and abstract checks |
+| Outline | 1.3:1 at 54%, frozen | die 49,982.5 um2, core 1.300:1, 55.7% | sign-off goal, utilization check |
+| Line and branch coverage | 90% | 99.9% lines, 99.2% branches | whole sign-off run |
 | Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | whole sign-off run |
 
 Power and IR drop rest on the typical-only SRAM views and the budgets of
@@ -65,15 +64,17 @@ paths that touch the macros.
 
 Closed: the full RTL with scan, clock gating and the per-session abort, the
 testbench and reference model, the two protocol models, constraints for
-`func` and `shift`, the flow from synthesis to GDS with a post-route repair
-that touches only failing endpoints, the hand-off views of both modes and
-their checks (the shift mode in run `handoff-modes`),
-and the whole sign-off run on the routed, streamed layout.
+`func` and `shift` with a fanout limit, the flow from synthesis to GDS with
+pins fixed from a table, wire values fitted to the extraction and a
+post-route repair that touches only failing endpoints, the hand-off views
+of both modes and their checks, and the whole sign-off run on the routed,
+streamed layout.
 
 Open: one mutant of the mutants check (a stuck `link_head_reserved` in
 `pds_rtx_store`) survives because it changes no output. It is listed with
 its reason in the design review record (Choiseul-PDS design review, section
-Surviving mutants).
+Surviving mutants). Clock latency before routing still reads 8 to 13 ps
+later than extracted (run record "Wire estimates before routing").
 
 ## RTL freeze
 
