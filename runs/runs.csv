@@ -38,3 +38,4 @@ wire-platform,wire_estimate.rst,eco,+58.5,0.0,+8.8,0,0,8479.3,"layout of the rel
 wire-fitted,wire_estimate.rst,sign-off,+75.2,0.0,+9.5,0 (3 in reserve),0,8468.4,"wire values fitted to wire-platform's extraction: slack and electrical pass; routed +68.0 and +8.5 ps before the ECO; 3,651 hold buffers"
 signoff-35fc76e,signoff.rst,sign-off,+84.4,0.0,+9.7,0 (1 in reserve),0,8522.0,"release 1.1 layout from a clean clone: SIGNOFF PASS; fixed pins, fanout 32, fitted wire values, exact abort start; IR 0.83 %"
 handoff-35fc76e,handoff.rst,hand-off,,,,,,,"views of both modes from a clean clone; abstract holds the pin table; model minus flat -46.5 to +1.4 ps (SS), -23.0 to +0.9 ps (FF)"
+release-1.1,release.rst,sign-off,+84.4,0.0,+9.7,0,0,8522.0,"clean checkout of cc1d13c: make signoff and signoff run --release, both SIGNOFF PASS; record 21 of 21 within 2 %"

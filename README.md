@@ -33,7 +33,11 @@ die-area goal. The project's own checks (`make checks`), the hand-off views
 of both modes and their checks (`make handoff`, `make handoff-checks`) pass
 on the same build. `signoff/pending` is empty.
 
-Release 1.0 is commit bda818e (run record "Release 1.0"), and it stays
+Release 1.1 is commit cc1d13c. From a clean checkout of it, `make signoff`
+rebuilt the design to GDS with the same figures and passed, and `signoff run
+signoff/choiseul_pds.toml --release` then gave SIGNOFF PASS with nothing
+open (run record "Releases", run `release-1.1`). Later commits change only
+records and documents. Release 1.0 is commit bda818e, and it stays
 buildable from that commit.
 
 | Target | Limit | Measured | Run |
