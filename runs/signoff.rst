@@ -60,7 +60,7 @@ layout picture ``runs/layout.png`` and ``doc/clock_report.rst`` were made
 from the same build. With ``--record`` the record check wrote its 19
 figures to ``runs/signoff.csv`` and compared none.
 
-Two earlier whole runs of this release failed and were not recorded. On
+One earlier whole run of this release failed and was not recorded. On
 commit 7b58bb3 the electrical check found ``scan_in[0]`` without a port
 buffer, because the repair after the tree had removed its hold buffer, and
 the clocks check found the clock divider 246 ps from the mean arrival among
