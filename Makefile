@@ -300,3 +300,4 @@ clean:
 include checks/checks.mk
 include checks/handoff.mk
 include checks/wire.mk
+include eco/burst.mk
