@@ -195,21 +195,27 @@ $(FINAL_DEF) $(FINAL_GDS): $(FINAL_DB)
 # into it. The functional models carry no arc to the forwarded clock, which
 # goes to the top as an SDC fragment for each corner instead. The shift
 # models carry it as an arc from clk.
-HANDOFF := $(BUILD)/handoff
-HANDOFF_INPUTS := $(FINAL_DB) $(DESIGN_SDC) constraints/shift.sdc flow/handoff.tcl
+# The views of another final database (a functional ECO) come from the same
+# rules with these names set on the command line.
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_DB ?= $(FINAL_DB)
+HANDOFF_GDS ?= $(FINAL_GDS)
+HANDOFF_NETLIST ?= $(BUILD)/final/$(TOP).v
+HANDOFF_STAMP ?= $(BUILD)/stamps/handoff
+HANDOFF_INPUTS := $(HANDOFF_DB) $(DESIGN_SDC) constraints/shift.sdc flow/handoff.tcl
 
 handoff: $(HANDOFF)/$(TOP).lef
 
-$(BUILD)/stamps/handoff: FORCE | $(FINAL_DB)
+$(HANDOFF_STAMP): FORCE | $(HANDOFF_DB)
 	$(call content_stamp,$(HANDOFF_INPUTS),$(NUM_CORES))
 
 # $(call handoff_view,VIEW,LOG,SETTINGS)
-handoff_view = DATABASE=$(FINAL_DB) VIEW=$(1) OUT_DIR=$(HANDOFF) SPEF=$(HANDOFF)/$(TOP).spef $(3) \
+handoff_view = DATABASE=$(HANDOFF_DB) VIEW=$(1) OUT_DIR=$(HANDOFF) SPEF=$(HANDOFF)/$(TOP).spef $(3) \
   $(call layout_run,flow/handoff.tcl) > $(HANDOFF)/$(2).log 2>&1 || { tail -20 $(HANDOFF)/$(2).log; exit 1; }
 
-$(HANDOFF)/$(TOP).lef: $(BUILD)/stamps/handoff
+$(HANDOFF)/$(TOP).lef: $(HANDOFF_STAMP)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp $(FINAL_GDS) $(BUILD)/final/$(TOP).v $(HANDOFF)/
+	cp $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF)/
 	$(call handoff_view,spef,spef)
 	grep -v set_driving_cell $(DESIGN_SDC) > $(HANDOFF)/views_func.sdc
 	grep -v set_driving_cell constraints/shift.sdc > $(HANDOFF)/views_shift.sdc

@@ -12,7 +12,7 @@ handoff-checks-fails: check-abstract-fails check-model-fails
 # flow/pins.csv, feed points of the chip grid on the M9 power pins, and
 # obstructions over M1 to M7.
 # $(call abstract_check,LEF,LOG)
-abstract_check = { mkdir -p $(dir $(2)) && DATABASE=$(FINAL_DB) LEF=$(1) \
+abstract_check = { mkdir -p $(dir $(2)) && DATABASE=$(HANDOFF_DB) LEF=$(1) \
   $(call layout_run,checks/abstract.tcl) > $(2) 2>&1; status=$$?; \
   grep -e '^outline' -e '^pins' -e '^table' -e '^power' -e '^obstructions' -e '^PASS' -e '^FAIL' $(2); test $$status -eq 0; }
 
@@ -40,7 +40,7 @@ check-abstract-fails: $(HANDOFF)/$(TOP).lef tests/cases/abstract_faults.sed
 # corner's fragment, and the shift models carry theirs as an arc.
 # $(call model_timing,MODE,CORNER,MODEL,FRAGMENT,WORK_DIR)
 model_timing = { mkdir -p $(5) \
-  && { STEP=flat MODE=$(1) CORNER=$(2) WORK_DIR=$(5) DATABASE=$(FINAL_DB) SPEF=$(HANDOFF)/$(TOP).spef \
+  && { STEP=flat MODE=$(1) CORNER=$(2) WORK_DIR=$(5) DATABASE=$(HANDOFF_DB) SPEF=$(HANDOFF)/$(TOP).spef \
        $(call layout_run,checks/model_timing.tcl) > $(5)/flat_$(1)_$(2).log 2>&1 \
        || { tail -5 $(5)/flat_$(1)_$(2).log; false; }; } \
   && { STEP=model MODE=$(1) CORNER=$(2) WORK_DIR=$(5) MODEL=$(3) FRAGMENT=$(4) \
@@ -67,7 +67,7 @@ MODEL_CASE_DIR = $(CHECKS_DIR)/model_fails
 
 # $(call model_case,MODE,CORNER,EDIT)
 model_case = grep -v set_driving_cell constraints/$(1).sdc > $(MODEL_CASE_DIR)/views_$(1).sdc \
-  && DATABASE=$(FINAL_DB) VIEW=liberty OUT_DIR=$(MODEL_CASE_DIR) SPEF=$(HANDOFF)/$(TOP).spef MODE=$(1) CORNER=$(2) \
+  && DATABASE=$(HANDOFF_DB) VIEW=liberty OUT_DIR=$(MODEL_CASE_DIR) SPEF=$(HANDOFF)/$(TOP).spef MODE=$(1) CORNER=$(2) \
      SDC=$(MODEL_CASE_DIR)/views_$(1).sdc EDIT=$(3) \
      $(call layout_run,flow/handoff.tcl) > $(MODEL_CASE_DIR)/liberty_$(1)_$(2).log 2>&1 \
   || { tail -20 $(MODEL_CASE_DIR)/liberty_$(1)_$(2).log; exit 1; }

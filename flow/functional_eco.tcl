@@ -1,0 +1,357 @@
+# A functional change on the routed design. The patch from
+# flow/functional_patch.py adds cells and rewires endpoints; the new cells are
+# placed in free sites near the logic they join while every other cell stays
+# locked, new registers take a nearby leaf clock and join a scan chain, and
+# only the touched nets are routed again. With JUDGE set, the stage stops
+# after the incremental global route and reports timing on its wires.
+set platform $::env(FLOW_HOME)/platforms/asap7
+set report_dir $::env(REPORT_DIR)
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+
+# LIBRARIES BY CORNER
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  foreach flavor {RVT LVT} {
+    foreach group {AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SIMPLE_%_211120.lib.gz SEQ_%_220123.lib} {
+      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_[string map [list % ${flavor}_${tag}_nldm] $group]
+    }
+  }
+  read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_${tag}_nldm_220122.lib.gz
+  foreach macro {fakeram_256x128 fakeram_256x64} {
+    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+  }
+}
+set_dont_use {*_ASAP7_75t_SL}
+set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
+
+# DESIGN AND CONSTRAINTS
+read_db $::env(DATABASE)
+source flow/wire_rc.tcl
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source flow/scan_enable.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+remove_fillers
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.20
+global_route -start_incremental
+
+# PATCH COMMANDS
+set new_cells {}
+set new_flops {}
+set touched {}
+set clock_groups {}
+
+proc patch_cell {name master} {
+  global block db new_cells
+  set cell [odb::dbInst_create $block [$db findMaster $master] $name]
+  if {$cell eq "NULL"} {
+    error "cannot create $name ($master)"
+  }
+  lappend new_cells $cell
+}
+
+proc patch_net {name} {
+  global block
+  if {[odb::dbNet_create $block $name] eq "NULL"} {
+    error "cannot create net $name"
+  }
+}
+
+proc patch_connect {name pin net_name} {
+  global block touched
+  set net [$block findNet $net_name]
+  set iterm [[$block findInst $name] findITerm $pin]
+  $iterm connect $net
+  dict set touched $net_name 1
+}
+
+proc patch_rewire {name pin net_name} {
+  global block touched
+  set iterm [[$block findInst $name] findITerm $pin]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    dict set touched [$old getName] 1
+    $iterm disconnect
+  }
+  $iterm connect [$block findNet $net_name]
+  dict set touched $net_name 1
+}
+
+proc patch_clock_group {id names} {
+  global clock_groups
+  dict set clock_groups $id $names
+}
+
+proc patch_flop {name group} {
+  global new_flops
+  lappend new_flops [list $name $group]
+}
+
+source $::env(PATCH)
+puts "BURST patch: [llength $new_cells] cells, [llength $new_flops] of them registers, [dict size $touched] nets touched"
+
+# PLACEMENT OF NEW CELLS
+# Each new cell starts at the mean place of the cells on its nets, the new
+# ones among them taken where the previous pass put them. Nets of more than
+# 32 pins (resets, enables) would pull every cell to the die's centre, so they
+# do not count.
+proc signal_neighbours {cell} {
+  set neighbours {}
+  foreach iterm [$cell getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} continue
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {$inst ne $cell} {
+        lappend neighbours $inst
+      }
+    }
+  }
+  return $neighbours
+}
+
+set estimate {}
+foreach cell $new_cells {
+  dict set estimate $cell {}
+}
+for {set pass 0} {$pass < 8} {incr pass} {
+  foreach cell $new_cells {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach inst [signal_neighbours $cell] {
+      if {[dict exists $estimate $inst]} {
+        set place [dict get $estimate $inst]
+        if {$place eq {}} continue
+        lassign $place x y
+      } else {
+        lassign [$inst getLocation] x y
+      }
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+    if {$count} {
+      dict set estimate $cell [list [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]]
+    }
+  }
+}
+foreach cell $new_cells {
+  set place [dict get $estimate $cell]
+  if {$place eq {}} {
+    error "new cell [$cell getName] has no placed neighbour"
+  }
+  $cell setLocation {*}$place
+  $cell setPlacementStatus PLACED
+}
+
+# CLOCKS AND SCAN OF NEW REGISTERS
+# A new register takes the leaf clock net of the nearest register on the
+# same clock or clock gate, its scan enable, and the place before it in its
+# scan chain. A register whose clock or scan enable net already drives the
+# fanout limit is passed over, because the repair does not buffer clock nets.
+set fanout_limit 32
+proc loads {net} {
+  return [expr {[llength [$net getITerms]] - 1}]
+}
+
+foreach entry $new_flops {
+  lassign $entry name group
+  set flop [$block findInst $name]
+  lassign [$flop getLocation] x y
+  set best {}
+  set best_distance {}
+  foreach peer_name [dict get $clock_groups $group] {
+    set peer [$block findInst $peer_name]
+    if {[loads [[$peer findITerm CLK] getNet]] >= $fanout_limit
+        || [loads [[$peer findITerm SE] getNet]] >= $fanout_limit} continue
+    lassign [$peer getLocation] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq {} || $distance < $best_distance} {
+      set best $peer
+      set best_distance $distance
+    }
+  }
+  if {$best eq {}} {
+    error "no register on the clock of $name has room on its clock and scan enable nets"
+  }
+  set clock_net [[$best findITerm CLK] getNet]
+  set enable_net [[$best findITerm SE] getNet]
+  set chain_net [[$best findITerm SI] getNet]
+  set output_net [[$flop findITerm QN] getNet]
+  [$flop findITerm CLK] connect $clock_net
+  [$flop findITerm SE] connect $enable_net
+  [$flop findITerm SI] connect $chain_net
+  [$best findITerm SI] disconnect
+  [$best findITerm SI] connect $output_net
+  foreach net [list $clock_net $enable_net $chain_net $output_net] {
+    dict set touched [$net getName] 1
+  }
+  puts [format "BURST register %s: clock %s, scan before %s, %.1f um away" $name [$clock_net getName] \
+    [$best getName] [expr {$best_distance / 1000.0}]]
+}
+
+# Cells of the release stay where they are while the new ones are legalized.
+set is_new {}
+foreach cell $new_cells {
+  dict set is_new $cell 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $is_new $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+set moved 0
+foreach cell $new_cells {
+  lassign [dict get $estimate $cell] x y
+  lassign [$cell getLocation] lx ly
+  set moved [expr {max($moved, abs($lx - $x) + abs($ly - $y))}]
+}
+puts [format "BURST placement: %d new cells legalized, largest move %.1f um" [llength $new_cells] [expr {$moved / 1000.0}]]
+
+# ROUTING OF TOUCHED NETS
+foreach net_name [dict keys $touched] {
+  set net [$block findNet $net_name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+puts "BURST nets rerouted: [dict size $touched]"
+
+estimate_parasitics -global_routing
+puts [format "BURST global route: setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f)" [worst_slack -max] \
+  [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+report_checks -path_delay max -group_path_count 10 -format end > $report_dir/global_route_setup.txt
+report_checks -path_delay min -group_path_count 10 -format end > $report_dir/global_route_hold.txt
+if {[info exists ::env(JUDGE)] && $::env(JUDGE)} {
+  write_db $report_dir/global_route.odb
+  exit
+}
+
+# REPAIR
+# Limits, setup and hold on the touched paths. Every cell of the release is
+# held by dont_touch, so the repair sizes only new cells and buffers nets, and
+# no cell of the release is resized or moved. Only new cells are legalized.
+proc cell_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} continue
+    dict set masters [$inst getName] [$master getName]
+  }
+  return $masters
+}
+
+set kept {}
+foreach inst [$block getInsts] {
+  if {[dict exists $is_new $inst] || [[$inst getMaster] isBlock]} continue
+  if {![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend kept $inst
+  }
+}
+set hold_target 10.0
+
+set tool_args [expr {[info exists ::env(ECO_TOOL_ARGS)] ? $::env(ECO_TOOL_ARGS) : {}}]
+
+proc repair_round {label} {
+  global block hold_target tool_args
+  set before [cell_masters]
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0 {*}$tool_args
+  repair_timing -hold -hold_margin $hold_target {*}$tool_args
+  set after [cell_masters]
+  set added 0
+  set resized 0
+  set locked {}
+  dict for {name master} $after {
+    if {![dict exists $before $name]} {
+      incr added
+    } elseif {[dict get $before $name] ne $master} {
+      incr resized
+    } else {
+      set inst [$block findInst $name]
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  global_route -end_incremental
+  puts "BURST repair $label: $added cells added, $resized resized"
+}
+
+proc timing_figures {label} {
+  puts [format "BURST %s: setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f), %d slew, %d capacitance, %d fanout" $label \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+}
+
+repair_round "at global route"
+estimate_parasitics -global_routing
+timing_figures "after repair at global route"
+
+# DETAILED ROUTE AND FILL
+detailed_route -output_drc $report_dir/route_drc.rpt -verbose 0
+filler_placement $fill_cells
+global_connect
+
+# REPAIR ON EXTRACTED WIRES
+# As the release's own last repair: rounds on the endpoints that still miss,
+# each routed in detail, while the release's cells stay untouched.
+set rules $platform/rcx_patterns.rules
+set spef $report_dir/routed.spef
+proc extract_for_timing {} {
+  global rules spef
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+extract_for_timing
+timing_figures "routed"
+for {set round 1} {$round <= 2} {incr round} {
+  set misses [expr {[worst_slack -max] < 0 || [worst_slack -min] < $hold_target
+    || [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+  if {!$misses} break
+  remove_fillers
+  repair_round "round $round on extracted wires"
+  detailed_route -output_drc $report_dir/route_drc_$round.rpt -verbose 0
+  filler_placement $fill_cells
+  global_connect
+  extract_for_timing
+  timing_figures "after round $round"
+}
+report_checks -path_delay max -group_path_count 10 -format end > $report_dir/setup.txt
+report_checks -path_delay min -group_path_count 10 -format end > $report_dir/hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.txt
+
+foreach inst $kept {
+  $inst setDoNotTouch 0
+}
+set log [open $report_dir/touched_nets.txt w]
+puts $log [join [lsort [dict keys $touched]] \n]
+close $log
+write_db $::env(OUTPUT)
