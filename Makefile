@@ -271,7 +271,8 @@ check-floorplan-fails: $(PLACE_DB)
 	  test $$status -ne 0 \
 	    && grep -q "pins of u_tcp_state.u_ram_hi.u_macro face the core edge" $(BUILD)/checks/floorplan_faults.log \
 	    && grep -q "ack_valid is on the north edge" $(BUILD)/checks/floorplan_faults.log \
-	    && grep -q "pin table: ack_valid is on M4 at" $(BUILD)/checks/floorplan_faults.log
+	    && grep -q "pin table: ack_valid is on M4 at" $(BUILD)/checks/floorplan_faults.log \
+	    && grep -q "scan: chain 0 begins at the divider u_clk_rst.div_q" $(BUILD)/checks/floorplan_faults.log
 
 # Placement held to its constraints: no unconstrained endpoint, no constraint
 # that matches nothing, legal macros and connected supplies.
