@@ -7,6 +7,7 @@ read from host memory over the north edge, and finished TCP segments leave
 on the east edge. Acknowledgments and retransmit requests come from the TCP
 receive engine on the west edge. This note gives everything that is seen at
 the ports and registers. Every rule a testbench needs is stated here once.
+The note describes release 1.2 and says where release 1.1 differs.
 
 All ports except the control port are synchronous to ``clk`` (900 MHz). The
 control port is synchronous to ``axi_clk``, which the block forwards from its
@@ -246,7 +247,7 @@ MaxRecvDataSegmentLength ``R``:
 
 * overhead = 48 + 4 HD + 4 DD
 * data = min(R, (M - overhead) rounded down to a multiple of 4, bytes left in
-  the task)
+  the task, bytes to the next sequence boundary)
 * padding = 0 to 3 zero bytes that make data + padding a multiple of 4
 * segment length = overhead + data + padding
 
@@ -288,7 +289,8 @@ The BHS, big-endian:
      - 0x25 (SCSI Data-In)
    * - 1
      - flags
-     - F (0x80) on the last PDU of the task; A, O, U and S are 0
+     - F (0x80) on the last PDU of each sequence (section Sequences). A, O,
+       U and S are 0
    * - 2, 3
      - reserved, status
      - 0
@@ -318,7 +320,7 @@ The BHS, big-endian:
      - 0x00000000
    * - 36 to 39
      - DataSN
-     - PDU number within the task, from 0
+     - PDU number within the task, from 0, counted through all its sequences
    * - 40 to 43
      - Buffer Offset
      - offset of the PDU's first data byte within the task
@@ -336,6 +338,50 @@ Digests are CRC32C (Castagnoli, reflected, initial value and final XOR
 data and its padding. Each digest is sent least significant byte first. For
 example the digest of 32 zero bytes is sent as the bytes 0xAA, 0x36, 0x91,
 0x8A.
+
+Sequences
+---------
+
+The PDUs of a task form one or more Data-In sequences. A sequence ends with
+a PDU whose F bit is set, and the session's MaxBurstLength bounds the data
+bytes of one sequence (RFC 7143). The burst exponent k of the session's
+settings word (section Control port) sets the sequence length L:
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - L in bytes
+   * - 0
+     - no limit, one sequence a task
+   * - 1 to 8
+     - 512, as for k = 9
+   * - 9 to 23
+     - 2^k
+   * - 24 to 31
+     - 8,388,608, as for k = 23
+
+Sequence boundaries fall at every multiple of L of the buffer offset, where
+offset 0 is the task's first data byte. From offset o the next boundary lies
+L - (o mod L) bytes ahead, 1 to L, and no PDU crosses it (section Segments).
+While k stays the same, every sequence of a task but the last thus carries
+exactly L data bytes, and the last carries 1 to L. With k = 0 there is no
+boundary.
+
+* F is set on a PDU that ends at a boundary and on the last PDU of the task.
+  When the task ends at a boundary, its last PDU carries F once.
+* DataSN and Buffer Offset count through the whole task across its
+  sequences, as in release 1.1, and start again at 0 only for the next task.
+* The end of a sequence is not the end of a task. The task's slot is
+  released, and its ``task_done`` sent, only after its last PDU is
+  acknowledged.
+* A PDU cut short at a boundary is an ordinary segment for the window rule,
+  the deficit and the rate of one segment every 8 cycles.
+* A retransmitted PDU carries the F bit of the original (section Retransmit
+  requests).
+
+Release 1.1 has no sequence limit. It sends every task as one sequence,
+whatever is written to k, with F on the last PDU of the task only.
 
 DMA read requests
 -----------------
@@ -394,6 +440,12 @@ segment's data again and sends a segment equal byte for byte to the
 original, with ``tx_desc`` bit 63 set. It is not gated by the window. At most
 four accepted retransmits can be reading their data at one time, and
 ``rtx_ready`` is low while four are.
+
+A PDU that ended a sequence before the end of its task is sent again with F
+set, so its header digest is also that of the original. The task's
+``task_done`` still waits for the acknowledgment of the task's last PDU and
+for the retransmit's read, as for any other retransmit. In release 1.1 only
+the last PDU of a task carries F.
 
 Scheduling
 ----------
@@ -488,11 +540,60 @@ avoidance count, [210:197] next segment length, [219:211] list head, [220]
 head valid, [229:221] list tail, [243:230] MSS, [244] walk active, other bits
 zero.
 
-The settings (commands 3 and 4) are ``DATA`` bits [7:0] weight (1 to 255),
-[21:8] MaxRecvDataSegmentLength (64 to 16,383), [35:22] MSS (at least the
-overhead + 64, at most 16,383), [36] header digest, [37] data digest, [38]
-enable. A settings write changes the session's segments from its next turn
-on, and its window bit is computed again in the same command.
+The settings word (commands 3 and 4) is ``DATA`` bits [63:0]:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Values
+   * - [7:0]
+     - weight
+     - 1 to 255
+   * - [21:8]
+     - MaxRecvDataSegmentLength
+     - 64 to 16,383
+   * - [35:22]
+     - MSS
+     - at least the overhead + 64, at most 16,383
+   * - [36]
+     - header digest
+     - 1 enabled
+   * - [37]
+     - data digest
+     - 1 enabled
+   * - [38]
+     - enable
+     - 1 enabled
+   * - [43:39]
+     - burst exponent k
+     - 0 for no sequence limit, 9 to 23 for sequences of 2^k bytes
+       (section Sequences)
+   * - [63:44]
+     - not stored
+     - written as 0, read as 0
+
+Software writes the largest k for which 2^k is at most the session's
+negotiated MaxBurstLength, that is floor(log2(MaxBurstLength)). Every value
+that can be negotiated (512 to 16,777,215) gives k from 9 to 23, and then
+these two conditions hold for every task sent with that k:
+
+* no sequence carries more than MaxBurstLength data bytes
+* every sequence but the task's last carries more than half of
+  MaxBurstLength
+
+Both follow from 2^k <= MaxBurstLength < 2^(k+1), because every sequence but
+the last carries exactly L = 2^k bytes and the last at most L. A session
+left at k = 0 sends a task longer than its MaxBurstLength as one sequence,
+over the initiator's limit.
+
+Release 1.1 does not store bits [43:39] and reads them back as 0, which is
+the case k = 0. Reading the settings back after a write with k other than 0
+thus tells the two releases apart.
+
+A settings write changes the session's segments from its next turn on, and
+its window bit is computed again in the same command.
 
 The abort (command 5) ends the connection of the session in ``SESSION``
 and frees everything it holds, while the other sessions keep running. It
@@ -523,7 +624,8 @@ granted in those cycles can still be sent. From that start until
    * - ``task_done``
      - none
    * - settings word
-     - enable bit cleared at the start, other fields kept
+     - enable bit cleared at the start, every other field kept, k included.
+       Release 1.1 keeps bits [37:0], which are all its other fields
 
 At completion the session holds no task, no descriptor and no read. Its list
 is empty, ``snd_una`` equals ``snd_nxt``, and its next task starts at offset
@@ -585,7 +687,11 @@ Requests that meet
 * A task that meets its session's last cut: the new task is sent after the
   current one, whatever the cycle it arrives in.
 * A settings write that meets a turn of its session takes effect at the
-  session's next turn.
+  session's next turn, for k as for the other fields. Every PDU of one turn
+  uses the same L. A turn that resumes a task takes its next boundary from
+  the task's offset and the L of that turn, so a sequence that spans a
+  change of k carries at most the larger of the two lengths. In release 1.1
+  the rule is the same for the fields it stores.
 * Staging slots are written in arrival order and read in the same order.
   A slot is never written before it has been read.
 
@@ -601,7 +707,8 @@ before that edge was accepted.
 * Core reset (``rst_n``) alone: all core state is lost, and segments in
   flight are dropped without ``task_done``. After the release the block
   writes every session's rows (the initialization sweep, about 260 cycles),
-  settings words included, so every session is disabled after it.
+  settings words included, so every session is disabled, with k = 0, after
+  it.
   No core port accepts a transfer until the sweep ends, and ``STATUS`` bit 0
   then rises. The host read channel must be reset with the core: outstanding
   reads are dropped and the host's credits return to 1,024. The control port
