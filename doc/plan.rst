@@ -12,9 +12,10 @@ at 900 MHz, with 16 SRAM macros and about 48,000 cells.
 What is seen at the ports and registers, with every rule that a testbench
 needs, is in the interface note (Choiseul-PDS interface). The interfaces
 between units are in the units note (Choiseul-PDS units). This plan gives the
-design behind both, with its sizes, floorplan and clocking. Where the design
-has moved on from the reviewed plan, the reason is given here, and the design
-review (Choiseul-PDS design review) holds the failing case.
+design behind both, with its sizes, floorplan and clocking, for release 1.2
+(section Release 1.2). Where the design has moved on from the reviewed plan,
+the reason is given here, and the design review (Choiseul-PDS design review)
+holds the failing case.
 
 Data flow
 ---------
@@ -59,9 +60,10 @@ Less frequent cases:
   scheduler's settings macro.
 
 The PDU data length is the smallest of the session's
-MaxRecvDataSegmentLength, the MSS less header, digests and padding, and the
-bytes left in the task (the interface note, section Segments). Both limits
-then hold and a digest never spans two segments.
+MaxRecvDataSegmentLength, the MSS less header, digests and padding, the
+bytes left in the task and the bytes to the next sequence boundary (the
+interface note, section Segments). MaxRecvDataSegmentLength, the MSS and
+MaxBurstLength then all hold, and a digest never spans two segments.
 
 ExpCmdSN and MaxCmdSN are the constant pair 0x00000002 and 0x00000000 in
 every PDU. With MaxCmdSN below ExpCmdSN - 1 the initiator ignores both
@@ -158,7 +160,7 @@ pipeline.
      - 2 x 256x64 (``u_ram_a``, ``u_ram_b``)
      - A: progress word (deficit, offset and DataSN of the head task, all
        64 bits). B: settings word (weight, MaxRecvDataSegmentLength, MSS,
-       digest enables, enable)
+       digest enables, enable, burst exponent, 44 bits used)
      - ``pds_sched``, B written for the control port
    * - Tasks
      - 4 x 256x128 (``u_ram_slot0`` to ``u_ram_slot3``)
@@ -168,7 +170,7 @@ pipeline.
    * - Retransmit descriptors
      - 4 x 256x64 (``u_ram0`` to ``u_ram3``)
      - two banks of 256 descriptors, 128 bits each, low word and high word
-       in two macros (113 bits used)
+       in two macros (114 bits used)
      - ``pds_rtx_store``
    * - Payload staging
      - 4 x 256x128 (``u_ram0`` to ``u_ram3``)
@@ -310,9 +312,10 @@ A descriptor is allocated from a 512-bit free bitmap when a segment is cut,
 and given back if the send is refused. A granted one is written with the
 segment's own fields and linked at the tail of its session's in-flight
 list. It holds the sequence number, buffer offset, session, DataSN, data
-length, F bit, task slot, digest enables and the link (113 bits). ITT, LUN
-and the buffer's base address come from the task slot, which is kept until
-the task's last descriptor is freed.
+length, task-end bit (bit 98), task slot, digest enables, the link and the
+sequence-end bit (bit 127), 114 bits in all. ITT, LUN and the buffer's base
+address come from the task slot, which is kept until the task's last
+descriptor is freed.
 
 Descriptors are freed by the walk, commit and resume rule:
 
@@ -322,7 +325,7 @@ Descriptors are freed by the walk, commit and resume rule:
   the newest ``snd_una`` of the walked session.
 * The walker follows the links from the head. It frees every fully
   acknowledged descriptor that has a link, with a task release for each that
-  carries the F bit. It stops at the first descriptor that is not fully
+  carries the task-end bit. It stops at the first descriptor that is not fully
   acknowledged or has no link, keeps that descriptor X allocated, and ends
   with a list-head command naming X.
 * The TCP state pipeline decides with the row as it stands then:
@@ -365,6 +368,43 @@ have given to another session (second review, case 4).
 These ordering and replay rules are the block's main job, so they are
 model-checked in Murphi (see Verification plan).
 
+Sequences
+---------
+
+Release 1.2 ends a Data-In sequence at every multiple of the session's
+sequence length L of the buffer offset, with L = 2^k from the burst exponent
+k of the settings word (interface note, section Sequences). Software sets k
+from the negotiated MaxBurstLength, so no sequence is longer than it allows.
+
+The segmenter keeps the bytes to the next boundary beside the bytes left in
+the task. The count is loaded with L when a task starts, and with
+L - (offset mod L) when a turn resumes a task at a non-zero offset. Each
+segment takes its data length off the count, which is loaded with L again
+when it reaches 0. The segment's data length is the smallest of the largest
+data length, the bytes left and the bytes to the boundary. It ends the task
+when it equals the bytes left, and it ends a sequence when k is not 0 and it
+equals the bytes to the boundary. The framer sets F for either, once when
+both hold. The standby path, which sizes the first two segments of the
+offered turn, does the same from the turn's offset and k.
+
+At 900 MHz the two new comparisons run beside the existing comparison of
+the bytes left with the largest data length, not behind it, and the count
+is updated by one subtraction and a reload. The decode of k to L is
+registered when a turn starts, on the running and the standby path, so it
+adds nothing to the path that sizes a segment.
+
+The sequence end has a bit of its own through the segment queue, the record
+to the framer (bit 223) and the descriptor (bit 127). The task-end bit
+(descriptor bit 98) keeps its meaning, because the free walker and the
+commit release the task's slot on it. Stored there, the end of a sequence
+would release a 1,048,576-byte task at k = 18 after its first 262,144 bytes
+were acknowledged, and its ``task_done`` would reach the command processor
+while three quarters of the task were still to be read from the host buffer
+(design review, section Review of the burst length change, E1). The
+retransmit lookup copies descriptor bit 127 into the record, so a copy
+carries the F of its original. The link write, which rewrites the high word
+of the previous tail, keeps bit 127.
+
 Framer and digest path
 ----------------------
 
@@ -402,6 +442,24 @@ segment for header and digest beats and for stalls. A 128-bit east
 side would need 516 beats and hold the north port to 15.9 bytes a cycle
 (first review, R7). With one segment every 512 cycles the north port gives
 8,192 / 512 = 16.0 bytes a cycle.
+
+The workload of release 1.2 runs at MSS 1460 and k = 18, so that sequence
+boundaries cut PDUs short. The north port carries a PDU's data in
+ceil(data / 16) beats, so 16.0 bytes a cycle needs data lengths that are
+whole beats:
+
+* header digest alone: data = 1460 - 52 = 1,408 bytes, 88 full beats.
+  262,144 = 186 x 1,408 + 256, so every 187th PDU is cut to 256 bytes, which
+  are 16 full beats
+* both digests: data = 1,404 bytes in 88 beats, at most 15.95 bytes a cycle,
+  and the PDU cut at a boundary carries 1,000 bytes in 63 beats
+
+Because L is a multiple of 16, a run whose full PDUs carry whole beats also
+cuts whole beats at the boundaries. The run must therefore use a data length
+that is a multiple of 16, such as the 1,408 bytes of the header digest
+alone. A 1,408-byte PDU takes 88 cycles of the north port and its
+1,460-byte segment 46 east beats, well within one segment every 8 cycles
+and one east beat a cycle.
 
 .. list-table::
    :header-rows: 1
@@ -672,12 +730,14 @@ that never had a connection, and leaves the others running at full rate.
 ``COMMAND_STATUS`` stays busy until it completes, in these steps:
 
 #. The session is disabled. Its settings word reads back with the enable
-   bit clear, it is no longer picked, a running turn ends after the segment
-   being sent, and a turn already picked and waiting (the prefetched turn)
-   ends without cutting a segment. Until completion, tasks for the session
-   are dropped and counted, acknowledgments for it are counted as stale and
-   change nothing, and retransmit requests for its descriptors are dropped
-   and counted.
+   bit clear and every other field, k included, as it was, because the
+   disable write keeps bits [43:0] and clears only bit 38 (design review,
+   E3). The session is no longer picked, a running turn ends after the
+   segment being sent, and a turn already picked and waiting (the
+   prefetched turn) ends without cutting a segment. Until completion, tasks
+   for the session are dropped and counted, acknowledgments for it are
+   counted as stale and change nothing, and retransmit requests for its
+   descriptors are dropped and counted.
 #. The abort waits until no turn of the session is running or waiting and
    its progress word has been written back, and then writes that word to
    zero (offset 0, DataSN 0, no deficit).
@@ -760,6 +820,45 @@ Targets and own checks
    * - throughput figures
      - the workload, small-segment and ack-rate runs
 
+Release 1.2
+-----------
+
+Release 1.2 adds the sequence limit (section Sequences) and changes nothing
+else at the ports and registers. It is made as a functional ECO on the
+routed database of release 1.1, so the RTL change is small and stays at
+register boundaries. Every register of release 1.1 keeps its name, width and
+meaning, and the new registers have names of their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+   * - ``pds_pkg``
+     - ``SET_BURST_LSB`` = 39 (settings bits [43:39]), ``REC_SEQ_END_BIT`` =
+       223 with ``REC_BITS`` = 224, ``DSC_SEQ_END_BIT`` = 127
+   * - ``pds_axi_ctl``
+     - settings write data and read result widened from [38:0] to [43:0]
+   * - ``pds_sched``
+     - the abort's disable write keeps bits [43:0] and clears only the
+       enable bit
+   * - ``pds_segmenter``
+     - bytes to the next boundary beside ``gen_rest``, the sequence end in
+       the segment queue entry, ``record_seq_end`` beside ``record_final``,
+       the same on the standby path
+   * - ``pds_rtx_store``
+     - descriptor bit 127 copied into a retransmit's record and kept by the
+       link write
+   * - ``pds_dma_req``, ``pds_framer``
+     - the record one bit wider, BHS F from the task end or the sequence end
+
+The rtl/ and tb/ folders of the repository stay release 1.1, and the flow
+still builds release 1.1 from them. The changes of release 1.2 to the
+reference model, the RTL and the testbench are patches in eco/burst/.
+``make burst-copy`` applies them, in that order, to a copy under the build
+folder, and ``make burst-bench`` runs the copy's testbench. The ECO stage and
+its sign-off are described in the run record of the change.
+
 Verification plan
 -----------------
 
@@ -774,8 +873,11 @@ and the counters with the reference model. These checks hold in every run:
 * the RTL assertions (the seven-cycle loop, no staging slot written before
   it was read)
 
-The testbench has at most twelve runs, which must finish within 40 s
-together. The run names are settled in the testbench.
+The testbench of release 1.1 has twelve runs, which must finish within 40 s
+together. The run names are settled in the testbench. The patched testbench
+of release 1.2 adds three runs and changes the workload (rows marked 1.2).
+Every case that is new in release 1.2 must fail on the RTL of release 1.1
+where the two differ, and the abort and reset runs must pass unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -845,6 +947,37 @@ together. The run names are settled in the testbench.
      - random tasks, reordered and lossy acknowledgments, retransmit
        requests, host and east stalls, configuration reads
      - the scoreboard over a broad mix
+   * - sequences (1.2)
+     - tasks that cross several boundaries at k = 9 to 12, a boundary where
+       a full PDU ends, one that cuts a PDU short, and a task that ends on
+       a boundary. Sessions at k = 9 to 12 also run in the random runs
+     - F, data lengths, DataSN and offsets against the model, one F and
+       one ``task_done`` for the task that ends on a boundary
+   * - sequence settings (1.2)
+     - a settings write of k during a turn of its session, an abort of a
+       session with k set
+     - the new k used from the next turn on, k read back unchanged after
+       the abort
+   * - sequence retransmit (1.2)
+     - a retransmit of a PDU that ends a sequence but not its task, after
+       an earlier acknowledgment
+     - F, header digest and data equal to the original, no ``task_done``
+       before the task's last PDU is acknowledged
+   * - workload (1.2)
+     - MSS 1460, k = 18, a data length that is a multiple of 16 (header
+       digest alone), host at full rate, ``tx_ready`` high
+     - ``payload_bytes_per_cycle`` with PDUs cut short at boundaries, with
+       the segment and acknowledgment rates
+   * - k = 0 comparison (1.2, a make target in eco/burst/)
+     - one deterministic run on release 1.1 with its own testbench, and on
+       the patched copy at k = 0
+     - a hash of every ``tx`` beat and ``tx_desc`` equal in both. The
+       comparison must fail when the patched run sets k = 9
+   * - long sequence (1.2, ``make burst-long``, outside CI)
+     - one task of more than 8,388,608 bytes at k = 23, about 524,000
+       cycles, too long for the testbench's time budget
+     - F at the 8,388,608-byte boundary and at the task's end, against the
+       model
 
 The abort command has cases in the existing runs. The main one: eight
 sessions with 64 segments in flight each stop acknowledging, the other
