@@ -40,9 +40,9 @@ first-review finding is serious.
        the last segment of T1 framed the ITT and data of T5 under T1's
        sequence number.
      - serious
-     - Descriptors hold only per-segment fields (113 bits). ITT, LUN and
-       base address come from the slot, which is kept until the task's last
-       descriptor is freed.
+     - Descriptors hold only per-segment fields (113 bits, 114 from release
+       1.2). ITT, LUN and base address come from the slot, which is kept
+       until the task's last descriptor is freed.
      - retransmit run
    * - R3
      - An acknowledgment behind ``snd_una`` set the peer window. A reordered
@@ -516,3 +516,75 @@ inside the design. Over the twelve runs and the random run with seeds 3 to
 its source reserved. This is evidence, not a proof. The proof step of the
 mutants check did not decide the mutant within its time, so it is counted
 as a survivor.
+
+Review of the burst length change
+---------------------------------
+
+Release 1.2 bounds each Data-In sequence by the session's MaxBurstLength
+(plan, section Sequences). The plan of the change was reviewed before its
+RTL was written and gave E1 to E4. Severity is graded as for the reviews
+above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The sequence's F was to be stored in the segmenter's last bit and in
+       descriptor bit 98, which also mark the end of the task for the free
+       walker and the commit. At k = 18 a task of 1,048,576 bytes would
+       then be released, with its ``task_done``, once its first 262,144
+       bytes were acknowledged, while the rest was still to be cut from its
+       slot.
+     - serious
+     - The task-end bit keeps its meaning and its users. The sequence end
+       has its own bit through the segment queue, the record (bit 223) and
+       the descriptor (bit 127), and the BHS F is the task end or the
+       sequence end.
+     - sequences run (tasks across several boundaries, one ``task_done``
+       each), sequence retransmit run (no ``task_done`` before the task's
+       last PDU)
+   * - E2
+     - The settings word and the F rule were to change only in the patches
+       of release 1.2, while the interface note and the plan still
+       described release 1.1. Firmware written from them would never set
+       k, and every task longer than MaxBurstLength would still leave as
+       one sequence.
+     - serious
+     - The interface note and the plan describe release 1.2 in place, and
+       give with each rule what release 1.1 does instead. Release 1.1 does
+       not store bits [43:39] and reads them back as 0, which is the case
+       k = 0.
+     - k = 0 comparison (the patched copy at k = 0 against the stream of
+       release 1.1)
+   * - E3
+     - The abort's disable write kept bits [37:0] of the settings word, as
+       in release 1.1, and so cleared k with the enable bit. A session
+       enabled again by reading its settings, setting the enable bit and
+       writing them back would run at k = 0, with every task as one
+       sequence.
+     - moderate
+     - The disable write keeps bits [43:0] and clears only bit 38. The
+       settings write and read paths of the control port are widened to
+       [43:0].
+     - sequence settings run (k read back after an abort), the abort cases
+       of the existing runs
+   * - E4
+     - The planned tests showed no boundary inside a PDU. At k = 23 a task
+       must exceed 8,388,608 bytes (about 524,000 cycles) to cross one
+       boundary, beyond the testbench's time budget, and a workload at
+       k = 18 with 8,192-byte PDUs meets boundaries only where full PDUs
+       end, since 8,192 divides 262,144.
+     - moderate
+     - Boundaries are tested at k = 9 to 12 in tasks of the testbench's
+       size, the workload runs at k = 18 with MSS 1460 so that boundaries
+       cut PDUs short, and the k = 23 case runs once outside CI.
+     - sequences run, workload run of release 1.2, long sequence case
+       (``make burst-long``)
+
+A second review of the change, by worked cases, follows in the next table.
