@@ -345,3 +345,22 @@ mean by more than these figures must add delay on its side.
 
 The SRAM macros have a typical timing view only. They are derated by 10%,
 and every timing figure that rests on them is an estimate.
+
+Release 1.2
+-----------
+
+Release 1.2 bounds each Data-In sequence by the session's MaxBurstLength.
+The settings word carries the burst exponent k in bits [43:39] (interface
+note, sections Sequences and Control port). In both settings writes of the
+set-up above, software writes k = floor(log2(MaxBurstLength)) from the
+MaxBurstLength negotiated for the connection, which gives 9 to 23. A
+session written with k = 0 sends every task as one sequence, as release 1.1
+does, and release 1.1 reads bits [43:39] back as 0. An abort keeps k with
+the other settings.
+
+Release 1.2 is made as a functional ECO on the routed layout of release
+1.1, and nothing changes at the pins. The ports, pin positions and layers,
+clocks, budgets and resets are those of release 1.1, and the hand-off writes
+the same views. The layout figures in these notes are those of release 1.1.
+The differences of the timing models against release 1.1 are given in the
+run record of the change.
