@@ -30,3 +30,5 @@ $(BURST_DESIGN): $(BUILD)/stamps/burst_copy
 # The bench runs of the patched copy, by the copy's own bench makefile.
 burst-bench: $(BURST_DESIGN)
 	$(MAKE) -C $(BURST_SRC)/tb BUILD=$(abspath $(BURST))/tb
+
+include eco/burst/bench.mk eco/burst/long_case.mk
