@@ -96,7 +96,7 @@ burst-judge: $(BURST_PATCH) $(FINAL_DB)
 	grep "^BURST" $(BURST)/judge/judge.log | grep -v "^BURST register"
 
 $(BUILD)/stamps/burst_route: FORCE | $(BURST_PATCH)
-	$(call content_stamp,$(BURST_PATCH) $(BUILD)/final/$(TOP).v flow/functional_eco.tcl flow/wire_rc.tcl $(DESIGN_SDC),$(NUM_CORES) $(ECO_TOOL_ARGS))
+	$(call content_stamp,$(BURST_PATCH) $(BUILD)/final/$(TOP).v flow/functional_eco.tcl flow/wire_rc.tcl $(DESIGN_SDC),$(NUM_CORES) $(FUNCTIONAL_ECO_TOOL_ARGS))
 
 $(BURST_ROUTE_DB): $(BUILD)/stamps/burst_route
 	rm -rf $(BURST)/route && mkdir -p $(@D)
@@ -139,3 +139,6 @@ burst-signoff: $(BURST_FINAL_DEF) $(BURST_FINAL_GDS)
 	$(MAKE) burst-equiv
 	$(MAKE) burst-checks
 	$(MAKE) burst-handoff
+
+# K = 0 COMPARISON AND LONG CASE
+include eco/burst/bench.mk eco/burst/long_case.mk
