@@ -29,3 +29,9 @@ export CTS_TOOL_ARGS = -max_skew 40 -no_tree_balance
 # endpoints that miss (flow/eco.tcl). Without them the repair sizes every cell
 # before detailed routing (RSZ-9969) and pads hold ends that already meet.
 export ECO_TOOL_ARGS = -few_cells -hold_missed_only
+
+# FUNCTIONAL ECO
+# The functional ECO holds every cell of the release with dont_touch, so its
+# repair may size all the new cells (without -few_cells it met setup by 65
+# ps where it had met it by 5), and pads only hold ends that miss.
+export FUNCTIONAL_ECO_TOOL_ARGS = -hold_missed_only
