@@ -35,6 +35,23 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# Cells of the release, which no later step may move.
+set start_cells {}
+set start_places {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![regexp {^(FILLER|TAPCELL|DECAP)} [[$inst getMaster] getName]]} {
+    lappend start_cells $inst
+    dict set start_places $inst [$inst getLocation]
+  }
+}
+
+proc lock_start_cells {status} {
+  global start_cells
+  foreach inst $start_cells {
+    $inst setPlacementStatus $status
+  }
+}
+
 remove_fillers
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.20
@@ -201,17 +218,9 @@ set is_new {}
 foreach cell $new_cells {
   dict set is_new $cell 1
 }
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $is_new $inst]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
+lock_start_cells LOCKED
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+lock_start_cells PLACED
 global_connect
 set moved 0
 foreach cell $new_cells {
@@ -246,6 +255,8 @@ if {[info exists ::env(JUDGE)] && $::env(JUDGE)} {
 # Limits, setup and hold on the touched paths. Every cell of the release is
 # held by dont_touch, so the repair sizes only new cells and buffers nets, and
 # no cell of the release is resized or moved. Only new cells are legalized.
+# The router's options for this repair are FUNCTIONAL_ECO_TOOL_ARGS in the
+# tool settings.
 proc cell_masters {} {
   set masters {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -265,40 +276,32 @@ foreach inst [$block getInsts] {
   }
 }
 set hold_target 10.0
+# Setup is repaired at global route to 20 ps, which the global routes take
+# from the new paths for their wire estimate against extraction.
+set setup_target 20.0
 
-set tool_args [expr {[info exists ::env(ECO_TOOL_ARGS)] ? $::env(ECO_TOOL_ARGS) : {}}]
+set tool_args [expr {[info exists ::env(FUNCTIONAL_ECO_TOOL_ARGS)] ? $::env(FUNCTIONAL_ECO_TOOL_ARGS) : {}}]
 
-proc repair_round {label} {
-  global block hold_target tool_args
+# The repair legalizes the cells it sizes, and the release's cells stay
+# locked throughout, so that it moves none of them.
+proc repair_round {label setup_margin} {
+  global hold_target tool_args
   set before [cell_masters]
+  lock_start_cells LOCKED
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin 0 {*}$tool_args
+  repair_timing -setup -setup_margin $setup_margin {*}$tool_args
   repair_timing -hold -hold_margin $hold_target {*}$tool_args
-  set after [cell_masters]
-  set added 0
-  set resized 0
-  set locked {}
-  dict for {name master} $after {
-    if {![dict exists $before $name]} {
-      incr added
-    } elseif {[dict get $before $name] ne $master} {
-      incr resized
-    } else {
-      set inst [$block findInst $name]
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-  }
   detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  lock_start_cells PLACED
+  set after [cell_masters]
+  set added [llength [lmap name [dict keys $after] {expr {[dict exists $before $name] ? [continue] : $name}}]]
+  set resized [llength [lmap name [dict keys $after] {
+    expr {[dict exists $before $name] && [dict get $before $name] ne [dict get $after $name] ? $name : [continue]}
+  }]]
   global_connect
   global_route -end_incremental
-  puts "BURST repair $label: $added cells added, $resized resized"
+  puts "BURST repair $label: $added cells added, $resized new cells resized"
 }
 
 proc timing_figures {label} {
@@ -307,7 +310,7 @@ proc timing_figures {label} {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 }
 
-repair_round "at global route"
+repair_round "at global route" $setup_target
 estimate_parasitics -global_routing
 timing_figures "after repair at global route"
 
@@ -337,7 +340,7 @@ for {set round 1} {$round <= 2} {incr round} {
     || [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
   if {!$misses} break
   remove_fillers
-  repair_round "round $round on extracted wires"
+  repair_round "round $round on extracted wires" 0
   detailed_route -output_drc $report_dir/route_drc_$round.rpt -verbose 0
   filler_placement $fill_cells
   global_connect
@@ -350,6 +353,15 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 
 foreach inst $kept {
   $inst setDoNotTouch 0
+}
+set moved 0
+dict for {inst place} $start_places {
+  if {[$inst getLocation] ne $place} {
+    incr moved
+  }
+}
+if {$moved} {
+  error "$moved cells of the release moved"
 }
 set log [open $report_dir/touched_nets.txt w]
 puts $log [join [lsort [dict keys $touched]] \n]
