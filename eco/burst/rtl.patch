@@ -147,7 +147,7 @@
        settings_wdata = '0;
 --- a/rtl/pds_segmenter.sv
 +++ b/rtl/pds_segmenter.sv
-@@ -66,20 +66,42 @@
+@@ -66,20 +66,46 @@
  );
  
    // SEGMENT SIZE
@@ -188,25 +188,29 @@
 +    segment_of = {seq_end, last, length, data};
 +  endfunction
 +
-+  // Sequence limit 2^k bytes, with the burst exponent k clamped to 9..23.
-+  function automatic logic [OFFSET_BITS-1:0] limit_of(input logic [4:0] burst);
++  // Sequence limit 2^k bytes, with the burst exponent k clamped to 9..23. The
++  // limit is kept without its low bits, which are always zero.
++  localparam int LIMIT_LSB = 9;
++  localparam int LIMIT_BITS = OFFSET_BITS - LIMIT_LSB;
++
++  function automatic logic [LIMIT_BITS-1:0] limit_of(input logic [4:0] burst);
 +    logic [4:0] exponent;
-+    exponent = (burst < 5'd9) ? 5'd9 : ((burst > 5'd23) ? 5'd23 : burst);
-+    limit_of = OFFSET_BITS'(1) << exponent;
++    exponent = (burst < 5'(LIMIT_LSB)) ? 5'(LIMIT_LSB) : ((burst > 5'(OFFSET_BITS - 1)) ? 5'(OFFSET_BITS - 1) : burst);
++    limit_of = LIMIT_BITS'(1) << (exponent - 5'(LIMIT_LSB));
    endfunction
  
    function automatic logic [LEN_BITS-1:0] max_data_of(input logic [63:0] settings);
-@@ -127,6 +149,9 @@
+@@ -127,6 +153,9 @@
    logic [LEN_BITS-1:0]     standby_max;
    logic [5:0]              standby_base;
    logic [OFFSET_BITS-1:0]  standby_rest;
-+  logic [OFFSET_BITS-1:0]  standby_limit;
++  logic [LIMIT_BITS-1:0]   standby_limit;
 +  logic                    standby_limited;
 +  logic [OFFSET_BITS-1:0]  standby_bound;     // bytes to the next sequence boundary
    logic [SEGMENT_BITS-1:0] standby_first;
    logic [SEGMENT_BITS-1:0] standby_second;
    logic                    standby_second_valid;
-@@ -136,7 +161,7 @@
+@@ -136,7 +165,7 @@
    logic [15:0]             standby_lun;
    logic [SEGMENT_BITS-1:0] standby_segment;
  
@@ -215,7 +219,7 @@
  
    pds_icg u_standby_gate (
      .clk         (clk),
-@@ -166,6 +191,9 @@
+@@ -166,6 +195,9 @@
        standby_max <= '0;
        standby_base <= '0;
        standby_rest <= '0;
@@ -225,20 +229,22 @@
        standby_first <= '0;
        standby_second <= '0;
        standby_second_valid <= 1'b0;
-@@ -179,6 +207,12 @@
-             standby_max <= max_data_of(turn_settings);
-             standby_base <= 6'(overhead_bytes(turn_settings[SET_HEADER_DIGEST_BIT],
-                                               turn_settings[SET_DATA_DIGEST_BIT])) + 6'd3;
-+            standby_limit <= limit_of(turn_settings[SET_BURST_LSB +: 5]);
-+            standby_limited <= turn_settings[SET_BURST_LSB +: 5] != 5'd0;
-+            // L - (offset mod L) is the inverted offset under the mask L - 1, plus one.
-+            standby_bound <= (~turn_progress[PRG_OFFSET_LSB +: OFFSET_BITS]
-+                              & (limit_of(turn_settings[SET_BURST_LSB +: 5]) - OFFSET_BITS'(1)))
-+                           + OFFSET_BITS'(1);
+@@ -182,6 +214,14 @@
            end
          end
          STANDBY_READ: begin
-@@ -191,13 +225,19 @@
++          // These load in every cycle of the read, which keeps their enable off
++          // the turn switch. L - (offset mod L) is the inverted offset under the
++          // mask L - 1, plus one.
++          standby_limit <= limit_of(turn_settings[SET_BURST_LSB +: 5]);
++          standby_limited <= turn_settings[SET_BURST_LSB +: 5] != 5'd0;
++          standby_bound <= (~turn_progress[PRG_OFFSET_LSB +: OFFSET_BITS]
++                            & {limit_of(turn_settings[SET_BURST_LSB +: 5]) - LIMIT_BITS'(1), {LIMIT_LSB{1'b1}}})
++                         + OFFSET_BITS'(1);
+           if (standby_arrives) begin
+             standby_state <= STANDBY_FIRST;
+             standby_rest <= seg_task_data[TASK_LENGTH_LSB +: OFFSET_BITS]
+@@ -191,13 +231,19 @@
          STANDBY_FIRST: begin
            standby_first <= standby_segment;
            standby_second_valid <= 1'b0;
@@ -246,7 +252,7 @@
 -          standby_state <= standby_segment[SEGMENT_BITS-1] ? STANDBY_READY : STANDBY_SECOND;
 +          standby_rest <= standby_segment[SEGMENT_SEQ_END_BIT] ? standby_rest - OFFSET_BITS'(standby_bound[LEN_BITS-1:0])
 +                                                               : standby_rest - OFFSET_BITS'(standby_max);
-+          standby_bound <= standby_segment[SEGMENT_SEQ_END_BIT] ? standby_limit
++          standby_bound <= standby_segment[SEGMENT_SEQ_END_BIT] ? {standby_limit, LIMIT_LSB'(0)}
 +                                                                : standby_bound - OFFSET_BITS'(standby_max);
 +          standby_state <= standby_segment[SEGMENT_LAST_BIT] ? STANDBY_READY : STANDBY_SECOND;
          end
@@ -256,21 +262,21 @@
 -          standby_rest <= standby_rest - OFFSET_BITS'(standby_max);
 +          standby_rest <= standby_segment[SEGMENT_SEQ_END_BIT] ? standby_rest - OFFSET_BITS'(standby_bound[LEN_BITS-1:0])
 +                                                               : standby_rest - OFFSET_BITS'(standby_max);
-+          standby_bound <= standby_segment[SEGMENT_SEQ_END_BIT] ? standby_limit
++          standby_bound <= standby_segment[SEGMENT_SEQ_END_BIT] ? {standby_limit, LIMIT_LSB'(0)}
 +                                                                : standby_bound - OFFSET_BITS'(standby_max);
            standby_state <= STANDBY_READY;
          end
          default: begin
-@@ -213,6 +253,8 @@
+@@ -213,6 +259,8 @@
    logic [LEN_BITS-1:0]     run_mss;
    logic [LEN_BITS-1:0]     run_max;
    logic [5:0]              run_base;
-+  logic [OFFSET_BITS-1:0]  run_limit;
++  logic [LIMIT_BITS-1:0]   run_limit;
 +  logic                    run_limited;
    logic                    run_header_digest;
    logic                    run_data_digest;
    logic [7:0]              run_weight;
-@@ -231,10 +273,12 @@
+@@ -231,10 +279,12 @@
    logic [SEGMENT_BITS-1:0] second;
  
    logic                    first_last;
@@ -284,7 +290,7 @@
    assign first_length = first[LEN_BITS +: LEN_BITS];
    assign first_data = first[0 +: LEN_BITS];
  
-@@ -248,11 +292,12 @@
+@@ -248,11 +298,12 @@
    logic                    gen_new;
    logic                    gen_on_next;
    logic [OFFSET_BITS-1:0]  gen_rest;
@@ -298,7 +304,7 @@
  
    // Current and next task words
    logic                    current_clk;
-@@ -423,6 +468,8 @@
+@@ -423,6 +474,8 @@
        run_mss <= '0;
        run_max <= '0;
        run_base <= '0;
@@ -307,7 +313,7 @@
        run_header_digest <= 1'b0;
        run_data_digest <= 1'b0;
        run_weight <= '0;
-@@ -439,6 +486,8 @@
+@@ -439,6 +492,8 @@
        run_mss <= turn_settings[SET_MSS_LSB +: LEN_BITS];
        run_max <= standby_max;
        run_base <= standby_base;
@@ -316,7 +322,7 @@
        run_header_digest <= turn_settings[SET_HEADER_DIGEST_BIT];
        run_data_digest <= turn_settings[SET_DATA_DIGEST_BIT];
        run_weight <= turn_settings[SET_WEIGHT_LSB +: 8];
-@@ -479,6 +528,7 @@
+@@ -479,6 +534,7 @@
        gen_new <= 1'b0;
        gen_on_next <= 1'b0;
        gen_rest <= '0;
@@ -324,7 +330,7 @@
        next_valid <= 1'b0;
      end else if (switch_turn) begin
        first_valid <= 1'b1;
-@@ -486,10 +536,11 @@
+@@ -486,10 +542,11 @@
        second_valid <= standby_second_valid;
        second_new <= 1'b0;
        second <= standby_second;
@@ -337,7 +343,7 @@
        next_valid <= 1'b0;
      end else begin
        // place 0
-@@ -513,14 +564,17 @@
+@@ -513,14 +570,17 @@
  
        // generator
        if (gen_push) begin
@@ -347,17 +353,17 @@
 -        gen_rest <= gen_rest - OFFSET_BITS'(run_max);
 +        gen_rest <= gen_segment[SEGMENT_SEQ_END_BIT] ? gen_rest - OFFSET_BITS'(gen_bound[LEN_BITS-1:0])
 +                                                     : gen_rest - OFFSET_BITS'(run_max);
-+        gen_bound <= gen_segment[SEGMENT_SEQ_END_BIT] ? run_limit : gen_bound - OFFSET_BITS'(run_max);
++        gen_bound <= gen_segment[SEGMENT_SEQ_END_BIT] ? {run_limit, LIMIT_LSB'(0)} : gen_bound - OFFSET_BITS'(run_max);
        end else if (gen_load) begin
          gen_active <= 1'b1;
          gen_new <= 1'b1;
          gen_on_next <= 1'b1;
          gen_rest <= next_length;
-+        gen_bound <= run_limit;
++        gen_bound <= {run_limit, LIMIT_LSB'(0)};
        end
  
        // next task word
-@@ -633,6 +687,7 @@
+@@ -633,6 +693,7 @@
    logic [LEN_BITS-1:0]     record_data;
    logic [LEN_BITS-1:0]     record_length;
    logic                    record_final;
@@ -365,7 +371,7 @@
    logic [1:0]              record_slot;
    logic [47:0]             record_address;
    logic [31:0]             record_itt;
-@@ -657,6 +712,7 @@
+@@ -657,6 +718,7 @@
        record_data <= '0;
        record_length <= '0;
        record_final <= 1'b0;
@@ -373,7 +379,7 @@
        record_slot <= '0;
        record_address <= '0;
        record_itt <= '0;
-@@ -672,6 +728,7 @@
+@@ -672,6 +734,7 @@
        record_data <= first_data;
        record_length <= first_length;
        record_final <= first_last;
@@ -381,7 +387,7 @@
        record_slot <= current_slot;
        record_address <= current_address + 48'(offset);
        record_itt <= current_itt;
-@@ -706,6 +763,7 @@
+@@ -706,6 +769,7 @@
      dwr_word[DSC_DATASN_LSB +: DATASN_BITS] = record_datasn;
      dwr_word[DSC_DATA_LEN_LSB +: LEN_BITS] = record_data;
      dwr_word[DSC_FINAL_BIT] = record_final;
@@ -389,7 +395,7 @@
      dwr_word[DSC_SLOT_LSB +: SLOT_BITS] = record_slot;
      dwr_word[DSC_HEADER_DIGEST_BIT] = record_header_digest;
      dwr_word[DSC_DATA_DIGEST_BIT] = record_data_digest;
-@@ -724,6 +782,7 @@
+@@ -724,6 +788,7 @@
      nrec_data[REC_OFFSET_LSB +: OFFSET_BITS] = record_offset;
      nrec_data[REC_DATASN_LSB +: DATASN_BITS] = record_datasn;
      nrec_data[REC_FINAL_BIT] = record_final;
