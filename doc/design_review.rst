@@ -587,4 +587,130 @@ above.
      - sequences run, workload run of release 1.2, long sequence case
        (``make burst-long``)
 
-A second review of the change, by worked cases, follows in the next table.
+The second review took the requirements, the interface note of release 1.1 and
+the plan of the change, and worked cases through it. Its findings and what
+became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - At k = 0 the plan still took the bytes to the boundary into the data
+       length and left L undefined. Decoded as 2^9, k = 0 would cut a
+       65,536-byte task into 128 PDUs of 512 bytes; decoded as 2^23, a task
+       over 8,388,608 bytes would get a short PDU at that offset.
+     - serious
+     - The bound enters the data length only through the sequence-end term,
+       which k = 0 clears, so at k = 0 the data length is the smallest of the
+       largest data length and the bytes left, as in release 1.1.
+     - k = 0 comparison (seven runs, segment for segment against release
+       1.1). No run at k = 0 has a task over 8,388,608 bytes.
+   * - S2
+     - A settings write between the standby sizing of a turn and its start
+       could give the two paths different values of L, and a count loaded
+       from one and decremented by the other wraps.
+     - moderate
+     - The standby path takes k, L and the first count from the same settings
+       word as the other fields, and the running turn takes them from the
+       standby path.
+     - sequence settings run (writes of k during a turn, checked turn by turn
+       against the model). The write is not swept cycle by cycle.
+   * - S3
+     - The count was not said to be loaded at a task start when the standby's
+       segment or the generator moves to the next task, so a second task
+       would inherit the first one's remaining count.
+     - moderate
+     - The generator loads the count with L whenever it starts a task. The
+       standby sizes only the offered turn's head task.
+     - sequences run (tasks ending on, one byte past and one byte before a
+       boundary), and an altered RTL without the reload fails it
+   * - S4
+     - The count and the size logic as written add a zero detect, a
+       multiplexer and an equality behind the subtraction, on a path that had
+       no slack figure.
+     - moderate
+     - The flags come from parallel comparisons, the reload is selected by
+       the sequence end, and L is decoded a cycle ahead. The ECO's timing by
+       endpoint is in the run record of the change.
+     - routed timing of the ECO at SS and FF (run record)
+   * - S5
+     - F formed as the task end or the sequence end puts a gate ahead of the
+       header digest.
+     - moderate
+     - Kept: the record carries both bits and the framer forms F one gate
+       ahead of the digest, because the release's digest registers had slack
+       for it. The ECO's timing shows the digest endpoints.
+     - routed timing of the ECO (run record)
+   * - S6
+     - With MSS 1460 each PDU's data takes whole and part beats on the north
+       port, which holds the port under 16 bytes a cycle whatever the
+       boundaries.
+     - moderate
+     - The workload of release 1.2 runs at MSS 1460 with one digest a
+       session, so PDUs carry 1,408 bytes (88 full beats) and each boundary
+       cuts one to 256 bytes.
+     - workload run of release 1.2 (16.000 bytes a cycle)
+   * - S7
+     - The stored next segment length, on which an acknowledgment sets the
+       window bit, was not said to include the cut at a boundary.
+     - low
+     - The next length sent with a grant is that of the queued segment, which
+       the boundary has already cut.
+     - sequences run (a window exactly the size of a cut PDU)
+   * - S8
+     - The width of the count was not given, and k = 23 and the clamped
+       values were not run in CI.
+     - low
+     - The count has 24 bits. The sequence settings run reads back every k
+       and checks that 1 and 8 act as 9; that 24 and 31 act as 23 shows only
+       in the long case outside CI.
+     - sequence settings run, long sequence case
+   * - S9
+     - A change of k while a task is under way leaves the open sequence
+       longer than the new L, and the interface note said it was at most the
+       larger L, which is wrong where k = 0 is one of the two.
+     - low
+     - The interface note gives both cases and that software changes k only
+       with the session disabled, as MaxBurstLength is fixed for a
+       connection.
+     - sequence settings run (writes 0 to 9, 9 to 11 and 11 to 0)
+   * - S10
+     - The plan said the settings were not cleared at reset, against the
+       interface note, which has the sweep write every settings word.
+     - low
+     - The sweep writes the whole word, so k reads 0 after a core reset, as
+       the interface note says.
+     - sequence settings run (settings read after a core reset)
+   * - S11
+     - Release 1.1 software was never asked to write zeros in bits [43:39],
+       and ``DATA`` also carries the TCP row, so a partial write could set k.
+     - low
+     - The interface note asks every settings write to give bits [43:39].
+     - none; the bench always writes the whole word
+   * - S12
+     - Re-enabling a session by reading its settings and writing them back
+       carries the old connection's k into a new one.
+     - low
+     - The interface note says that a new connection's settings write carries
+       its own k.
+     - sequence settings run (re-enable of the same connection)
+   * - S13
+     - At k = 9 every PDU carries at most 512 bytes, so the descriptors cover
+       less data in flight.
+     - low
+     - The plan gives the figure (262,144 bytes at k = 9).
+     - none
+   * - S14
+     - The plan's retransmit test did not reach the link write or the reuse
+       of a descriptor that last held a sequence-final PDU.
+     - low
+     - The link write rewrites the high word read from the macro, so bit 127
+       is kept, and every descriptor write sets bit 127.
+     - sequence retransmit run (copies after acknowledgments of later PDUs).
+       Reuse of a descriptor is met in the runs but not checked on its own.

@@ -588,9 +588,13 @@ the last carries exactly L = 2^k bytes and the last at most L. A session
 left at k = 0 sends a task longer than its MaxBurstLength as one sequence,
 over the initiator's limit.
 
-Release 1.1 does not store bits [43:39] and reads them back as 0, which is
-the case k = 0. Reading the settings back after a write with k other than 0
-thus tells the two releases apart.
+Every settings write must give bits [43:39], because ``DATA`` also carries
+the TCP row and may hold other values there. Release 1.1 does not store
+bits [43:39] and reads them back as 0, which is the case k = 0. Reading the
+settings back after a write with k other than 0 thus tells the two releases
+apart. A new connection's settings write carries its own k, so software
+that enables a session again by reading its settings, setting the enable
+bit and writing them back does so only for the same connection.
 
 A settings write changes the session's segments from its next turn on, and
 its window bit is computed again in the same command.
@@ -689,9 +693,12 @@ Requests that meet
 * A settings write that meets a turn of its session takes effect at the
   session's next turn, for k as for the other fields. Every PDU of one turn
   uses the same L. A turn that resumes a task takes its next boundary from
-  the task's offset and the L of that turn, so a sequence that spans a
-  change of k carries at most the larger of the two lengths. In release 1.1
-  the rule is the same for the fields it stores.
+  the task's offset and the L of that turn. A sequence that spans a change
+  between two non-zero values of k thus carries at most the larger of the
+  two lengths. One that spans a change from or to k = 0 stays open until the
+  next boundary of the new L or the task's end. MaxBurstLength is fixed for
+  a connection, so software changes k only with the session disabled. In
+  release 1.1 the rule is the same for the fields it stores.
 * Staging slots are written in arrival order and read in the same order.
   A slot is never written before it has been read.
 

@@ -379,8 +379,8 @@ from the negotiated MaxBurstLength, so no sequence is longer than it allows.
 The segmenter keeps the bytes to the next boundary beside the bytes left in
 the task. The count is loaded with L when a task starts, and with
 L - (offset mod L) when a turn resumes a task at a non-zero offset. Each
-segment takes its data length off the count, which is loaded with L again
-when it reaches 0. The segment's data length is the smallest of the largest
+segment takes its data length off the count, and a segment that ends a
+sequence loads it with L again, so no zero detect follows the subtraction. The segment's data length is the smallest of the largest
 data length, the bytes left and the bytes to the boundary. It ends the task
 when it equals the bytes left, and it ends a sequence when k is not 0 and it
 equals the bytes to the boundary. The framer sets F for either, once when
@@ -389,9 +389,17 @@ offered turn, does the same from the turn's offset and k.
 
 At 900 MHz the two new comparisons run beside the existing comparison of
 the bytes left with the largest data length, not behind it, and the count
-is updated by one subtraction and a reload. The decode of k to L is
-registered when a turn starts, on the running and the standby path, so it
-adds nothing to the path that sizes a segment.
+is updated by one subtraction and a reload. The standby path decodes k to L
+and computes the first count while it reads the offered turn's task, from
+the same settings word as the other fields, and the running turn takes both
+from it when it starts. A whole turn thus uses one L, and the decode adds
+nothing to the path that sizes a segment. The framer forms F as the task
+end or the sequence end of the record, one gate ahead of the header digest.
+
+A small L makes short segments: at k = 9 every PDU carries at most 512
+bytes, so the 512 descriptors hold at most 262,144 bytes in flight across
+all sessions, against 720,896 at 1,408 bytes a PDU. Sessions with a small
+MaxBurstLength thus need a shorter round trip to keep the port full.
 
 The sequence end has a bit of its own through the segment queue, the record
 to the framer (bit 223) and the descriptor (bit 127). The task-end bit
