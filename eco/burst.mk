@@ -108,11 +108,12 @@ $(BURST_ROUTE_DB): $(BUILD)/stamps/burst_route
 # layer table finds the LEF files.
 $(BURST_FINAL_DB): $(BURST_ROUTE_DB) flow/final.tcl
 	rm -rf $(BURST)/final && mkdir -p $(@D)
-	DATABASE=$< OUTPUT=$@ DEF=$(BURST_FINAL_DEF) NETLIST=$(@D)/$(TOP).v $(call layout_run,flow/final.tcl) \
+	DATABASE=$< OUTPUT=$@.new DEF=$(BURST_FINAL_DEF) NETLIST=$(@D)/$(TOP).v $(call layout_run,flow/final.tcl) \
 	  > $(@D)/final.log 2>&1 || { tail -20 $(@D)/final.log; exit 1; }
-	mkdir -p $(BURST_RESULTS) && cp $(BURST_FINAL_DEF) $(BURST_RESULTS)/6_final.def
+	mkdir -p $(BURST_RESULTS) $(BUILD)/pnr/logs/asap7/$(TOP)/burst && cp $(BURST_FINAL_DEF) $(BURST_RESULTS)/6_final.def
 	$(FLOW) FLOW_VARIANT=burst do-gds
 	cp $(BURST_RESULTS)/6_final.gds $(BURST_FINAL_GDS)
+	mv $@.new $@
 
 $(BURST_FINAL_DEF) $(BURST_FINAL_GDS): $(BURST_FINAL_DB)
 
@@ -127,8 +128,10 @@ burst-equiv: $(BURST_FINAL_DB)
 BURST_VIEWS = HANDOFF=$(BURST)/handoff HANDOFF_DB=$(BURST_FINAL_DB) HANDOFF_GDS=$(BURST_FINAL_GDS) \
   HANDOFF_NETLIST=$(BURST)/final/$(TOP).v HANDOFF_STAMP=$(BUILD)/stamps/burst_handoff CHECKS_DIR=$(BURST)/checks
 
+# The four-state simulation runs on the patched RTL.
 burst-checks: $(BURST_FINAL_DB)
-	$(MAKE) checks CHECK_DB=$(BURST_FINAL_DB) CHECKS_DIR=$(BURST)/checks
+	$(MAKE) checks CHECK_DB=$(BURST_FINAL_DB) CHECKS_DIR=$(BURST)/checks \
+	  FOUR_STATE_FILES="$(wildcard tb/models/*.sv) $(BURST_SOURCES) checks/four_state_tb.sv"
 
 burst-handoff: $(BURST_FINAL_DB)
 	$(MAKE) handoff $(BURST_VIEWS)
