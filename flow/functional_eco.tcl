@@ -117,11 +117,11 @@ puts "BURST patch: [llength $new_cells] cells, [llength $new_flops] of them regi
 # ones among them taken where the previous pass put them. Nets of more than
 # 32 pins (resets, enables) would pull every cell to the die's centre, so they
 # do not count.
-proc signal_neighbours {cell} {
+proc signal_neighbours {cell limit} {
   set neighbours {}
   foreach iterm [$cell getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} continue
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $limit} continue
     foreach other [$net getITerms] {
       set inst [$other getInst]
       if {$inst ne $cell} {
@@ -132,29 +132,33 @@ proc signal_neighbours {cell} {
   return $neighbours
 }
 
+# A cell whose nets all have more than 32 pins takes them all in a last pass.
 set estimate {}
 foreach cell $new_cells {
   dict set estimate $cell {}
 }
-for {set pass 0} {$pass < 8} {incr pass} {
-  foreach cell $new_cells {
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
-    foreach inst [signal_neighbours $cell] {
-      if {[dict exists $estimate $inst]} {
-        set place [dict get $estimate $inst]
-        if {$place eq {}} continue
-        lassign $place x y
-      } else {
-        lassign [$inst getLocation] x y
+foreach {passes limit} {8 32 2 100000} {
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    foreach cell $new_cells {
+      if {$limit > 32 && [dict get $estimate $cell] ne {}} continue
+      set sum_x 0.0
+      set sum_y 0.0
+      set count 0
+      foreach inst [signal_neighbours $cell $limit] {
+        if {[dict exists $estimate $inst]} {
+          set place [dict get $estimate $inst]
+          if {$place eq {}} continue
+          lassign $place x y
+        } else {
+          lassign [$inst getLocation] x y
+        }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
       }
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      incr count
-    }
-    if {$count} {
-      dict set estimate $cell [list [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]]
+      if {$count} {
+        dict set estimate $cell [list [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]]
+      }
     }
   }
 }
@@ -168,49 +172,97 @@ foreach cell $new_cells {
 }
 
 # CLOCKS AND SCAN OF NEW REGISTERS
-# A new register takes the leaf clock net of the nearest register on the
-# same clock or clock gate, its scan enable, and the place before it in its
-# scan chain. A register whose clock or scan enable net already drives the
-# fanout limit is passed over, because the repair does not buffer clock nets.
-set fanout_limit 32
+# A new register takes the leaf net, on its own clock or clock gate, whose
+# buffer is nearest, the place before the nearest register of that leaf in
+# its scan chain, and the nearest scan enable net. A leaf takes at most three
+# new registers and 28 loads in all, and a scan enable net 32, which keeps
+# slews and the fanout limit as the tree and scan steps left them, because
+# nothing repairs clock nets and the enable tree is not repaired here.
+set is_new_flop {}
+foreach entry $new_flops {
+  dict set is_new_flop [$block findInst [lindex $entry 0]] 1
+}
+set leaf_load_limit 28
+set leaf_new_limit 3
 proc loads {net} {
   return [expr {[llength [$net getITerms]] - 1}]
 }
 
+# Scan enable nets by the place of their driver.
+set enable_nets {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]] || [dict exists $is_new_flop $inst]} continue
+  set net [[$inst findITerm SE] getNet]
+  if {$net eq "NULL" || [dict exists $enable_nets $net] || [$net getFirstOutput] eq "NULL"} continue
+  dict set enable_nets $net [[[$net getFirstOutput] getInst] getLocation]
+}
+
+set leaves_added {}
 foreach entry $new_flops {
   lassign $entry name group
   set flop [$block findInst $name]
   lassign [$flop getLocation] x y
-  set best {}
-  set best_distance {}
+  set leaves {}
   foreach peer_name [dict get $clock_groups $group] {
     set peer [$block findInst $peer_name]
-    if {[loads [[$peer findITerm CLK] getNet]] >= $fanout_limit
-        || [loads [[$peer findITerm SE] getNet]] >= $fanout_limit} continue
-    lassign [$peer getLocation] px py
-    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    dict lappend leaves [[$peer findITerm CLK] getNet] $peer
+  }
+  set best {}
+  set best_distance {}
+  dict for {net peers} $leaves {
+    set added [expr {[dict exists $leaves_added $net] ? [dict get $leaves_added $net] : 0}]
+    if {$added >= $leaf_new_limit || [loads $net] >= $leaf_load_limit || [$net getFirstOutput] eq "NULL"} continue
+    lassign [[[$net getFirstOutput] getInst] getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
     if {$best eq {} || $distance < $best_distance} {
-      set best $peer
+      set best $net
       set best_distance $distance
     }
   }
   if {$best eq {}} {
-    error "no register on the clock of $name has room on its clock and scan enable nets"
+    error "no leaf on the clock of $name has room for it"
   }
-  set clock_net [[$best findITerm CLK] getNet]
-  set enable_net [[$best findITerm SE] getNet]
-  set chain_net [[$best findITerm SI] getNet]
+  set clock_net $best
+  dict incr leaves_added $clock_net
+
+  # The nearest register on that leaf takes the new one before it in its
+  # chain. The scan enable comes from the nearest scan enable net with room.
+  set peer {}
+  set peer_distance {}
+  foreach candidate [dict get $leaves $clock_net] {
+    lassign [$candidate getLocation] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$peer eq {} || $distance < $peer_distance} {
+      set peer $candidate
+      set peer_distance $distance
+    }
+  }
+  set enable_net {}
+  set enable_distance {}
+  dict for {net place} $enable_nets {
+    if {[loads $net] >= 32} continue
+    lassign $place ex ey
+    set distance [expr {abs($ex - $x) + abs($ey - $y)}]
+    if {$enable_net eq {} || $distance < $enable_distance} {
+      set enable_net $net
+      set enable_distance $distance
+    }
+  }
+  if {$enable_net eq {}} {
+    error "no scan enable net has room for $name"
+  }
+  set chain_net [[$peer findITerm SI] getNet]
   set output_net [[$flop findITerm QN] getNet]
   [$flop findITerm CLK] connect $clock_net
   [$flop findITerm SE] connect $enable_net
   [$flop findITerm SI] connect $chain_net
-  [$best findITerm SI] disconnect
-  [$best findITerm SI] connect $output_net
+  [$peer findITerm SI] disconnect
+  [$peer findITerm SI] connect $output_net
   foreach net [list $clock_net $enable_net $chain_net $output_net] {
     dict set touched [$net getName] 1
   }
-  puts [format "BURST register %s: clock %s, scan before %s, %.1f um away" $name [$clock_net getName] \
-    [$best getName] [expr {$best_distance / 1000.0}]]
+  puts [format "BURST register %s: leaf %s %.1f um away, scan before %s" $name [$clock_net getName] \
+    [expr {$best_distance / 1000.0}] [$peer getName]]
 }
 
 # Cells of the release stay where they are while the new ones are legalized.
@@ -276,9 +328,9 @@ foreach inst [$block getInsts] {
   }
 }
 set hold_target 10.0
-# Setup is repaired at global route to 20 ps, which the global routes take
+# Setup is repaired at global route to 60 ps, which the global routes take
 # from the new paths for their wire estimate against extraction.
-set setup_target 20.0
+set setup_target 60.0
 
 set tool_args [expr {[info exists ::env(FUNCTIONAL_ECO_TOOL_ARGS)] ? $::env(FUNCTIONAL_ECO_TOOL_ARGS) : {}}]
 

@@ -216,13 +216,89 @@ def compile_function(text, inputs):
     return compile(expression, text, 'eval')
 
 
+# WORD PATTERNS
+# A register or port bus takes, in each pattern, a fair random word, a word
+# whose high bits are all 0 or all 1 above a random bit (a small count, or a
+# small stored count behind an inverting output), all zeros or all ones, or
+# bits that are mostly 0 or mostly 1. Comparisons such as a 24-bit count
+# against a 14-bit length then come out both ways, which fair random words
+# almost never do. Bit i of a bus is drawn after bits 0 to i - 1, so that a
+# bus that a change widens keeps the values of its old bits.
+WORD_CUTS = (1, 2, 3, 4, 6, 8, 10, 12, 14, 16, 20)
+word_cache = {}
+
+
+def bus_of(key):
+    if key[0] == 'LEAF':
+        _, cell, pin = key
+        match = re.match(r'(.*)\[(\d+)\]$', pin)
+        if match:
+            return f'{cell}/{match.group(1)}', int(match.group(2))
+        match = re.match(r'(.*)\[(\d+)\]$', cell)
+        if match:
+            return f'{match.group(1)}/{pin}', int(match.group(2))
+        return f'{cell}/{pin}', 0
+    name = key[1]
+    match = re.match(r'(.*)\[(\d+)\]$', name)
+    if match:
+        return f'{key[0]}:{match.group(1)}', int(match.group(2))
+    return f'{key[0]}:{name}', 0
+
+
+def word_bit(seed, width, bus, index):
+    entry = word_cache.get((seed, width, bus))
+    if entry is None:
+        generator = random.Random(f'{seed}:{bus}')
+        modes = {'fair': 0, 'sparse': 0, 'dense': 0, 'zero': 0, 'one': 0}
+        low = {cut: 0 for cut in WORD_CUTS}
+        high = {cut: 0 for cut in WORD_CUTS}
+        for pattern in range(width):
+            bit = 1 << pattern
+            draw = generator.random()
+            if draw < 0.30:
+                modes['fair'] |= bit
+            elif draw < 0.45:
+                low[generator.choice(WORD_CUTS)] |= bit
+            elif draw < 0.60:
+                high[generator.choice(WORD_CUTS)] |= bit
+            elif draw < 0.68:
+                modes['zero'] |= bit
+            elif draw < 0.76:
+                modes['one'] |= bit
+            elif draw < 0.88:
+                modes['sparse'] |= bit
+            else:
+                modes['dense'] |= bit
+        entry = {'generator': generator, 'modes': modes, 'low': low, 'high': high, 'bits': []}
+        word_cache[(seed, width, bus)] = entry
+    mask = (1 << width) - 1
+    while len(entry['bits']) <= index:
+        i = len(entry['bits'])
+        generator, modes = entry['generator'], entry['modes']
+        fair = generator.getrandbits(width)
+        sparse = generator.getrandbits(width) & generator.getrandbits(width) & generator.getrandbits(width)
+        dense = generator.getrandbits(width) | generator.getrandbits(width) | generator.getrandbits(width)
+        random_patterns = modes['fair']
+        cleared = modes['zero']
+        forced = modes['one']
+        for cut in WORD_CUTS:
+            if i < cut:
+                random_patterns |= entry['low'][cut] | entry['high'][cut]
+            else:
+                cleared |= entry['low'][cut]
+                forced |= entry['high'][cut]
+        value = (fair & random_patterns) | (sparse & modes['sparse']) | (dense & modes['dense']) | forced
+        entry['bits'].append(value & ~cleared & mask)
+    return entry['bits'][index]
+
+
 class Simulation:
     """Values of every net on the same random patterns of the leaves.
 
     Leaves are registers, clock gates and macros by name, and input ports.
     Each leaf takes the same values in every design simulated with the same
-    seed. A third of the patterns favour 1 and a third 0, so that wide gates
-    also switch.
+    seed. Leaves are drawn a word at a time (word_bit), so that comparisons
+    of counts and lengths come out both ways.
     """
 
     def __init__(self, design, functions, width, seed):
@@ -235,12 +311,8 @@ class Simulation:
         self.codes = {}
 
     def leaf(self, key):
-        generator = random.Random(f'{self.seed}:{key}')
-        third = self.width // 3
-        fair = generator.getrandbits(self.width - 2 * third)
-        ones = generator.getrandbits(third) | generator.getrandbits(third) | generator.getrandbits(third)
-        zeros = generator.getrandbits(third) & generator.getrandbits(third) & generator.getrandbits(third)
-        return fair | (ones << (self.width - 2 * third)) | (zeros << (self.width - third))
+        bus, index = bus_of(key)
+        return word_bit(self.seed, self.width, bus, index)
 
     def of(self, net):
         if net in self.values:

@@ -30,11 +30,12 @@ except = [
 reason = "release 1.2 is a functional ECO on the routed database of release 1.1; the registers excepted are the change's new clock sinks, clocked from leaf nets of the release's tree"
 
 # ECO TARGETS
-# From the patch before the ECO ran: 795 cells and 1,291 touched nets, with a
-# quarter again for the repair's buffers and the nets they split.
+# From the patch and a trial of the stage before the recorded run: 1,682
+# cells and 2,677 touched nets from the patch, about 1,030 cells that the
+# repair adds to meet the limits and timing, and the nets that those split.
 [[goal]]
 figure = "cells_added"
-max = 1000
+max = 3000
 
 [[goal]]
 figure = "cells_removed"
@@ -46,4 +47,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2000
+max = 4500
