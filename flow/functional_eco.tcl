@@ -174,16 +174,16 @@ foreach cell $new_cells {
 # CLOCKS AND SCAN OF NEW REGISTERS
 # A new register takes the leaf net, on its own clock or clock gate, whose
 # buffer is nearest, the place before the nearest register of that leaf in
-# its scan chain, and the nearest scan enable net. A leaf takes at most three
-# new registers and 28 loads in all, and a scan enable net 32, which keeps
-# slews and the fanout limit as the tree and scan steps left them, because
-# nothing repairs clock nets and the enable tree is not repaired here.
+# its scan chain, and the nearest scan enable net. A leaf takes at most 30
+# loads in all and a scan enable net 32, which keeps the fanout limit and
+# room for the tree's slew, because nothing repairs clock nets and the
+# enable tree is not repaired here.
 set is_new_flop {}
 foreach entry $new_flops {
   dict set is_new_flop [$block findInst [lindex $entry 0]] 1
 }
-set leaf_load_limit 28
-set leaf_new_limit 3
+set leaf_load_limit 30
+set leaf_reach 15000
 proc loads {net} {
   return [expr {[llength [$net getITerms]] - 1}]
 }
@@ -197,7 +197,6 @@ foreach inst [$block getInsts] {
   dict set enable_nets $net [[[$net getFirstOutput] getInst] getLocation]
 }
 
-set leaves_added {}
 foreach entry $new_flops {
   lassign $entry name group
   set flop [$block findInst $name]
@@ -210,8 +209,7 @@ foreach entry $new_flops {
   set best {}
   set best_distance {}
   dict for {net peers} $leaves {
-    set added [expr {[dict exists $leaves_added $net] ? [dict get $leaves_added $net] : 0}]
-    if {$added >= $leaf_new_limit || [loads $net] >= $leaf_load_limit || [$net getFirstOutput] eq "NULL"} continue
+    if {[loads $net] >= $leaf_load_limit || [$net getFirstOutput] eq "NULL"} continue
     lassign [[[$net getFirstOutput] getInst] getLocation] dx dy
     set distance [expr {abs($dx - $x) + abs($dy - $y)}]
     if {$best eq {} || $distance < $best_distance} {
@@ -223,7 +221,17 @@ foreach entry $new_flops {
     error "no leaf on the clock of $name has room for it"
   }
   set clock_net $best
-  dict incr leaves_added $clock_net
+
+  # A register far from its leaf buffer moves towards it, to 15 um, so that
+  # the leaf's wire and slew stay as the tree left them.
+  if {$best_distance > $leaf_reach} {
+    lassign [[[$clock_net getFirstOutput] getInst] getLocation] dx dy
+    set scale [expr {double($leaf_reach) / $best_distance}]
+    set x [expr {int($dx + ($x - $dx) * $scale)}]
+    set y [expr {int($dy + ($y - $dy) * $scale)}]
+    $flop setLocation $x $y
+    dict set estimate $flop [list $x $y]
+  }
 
   # The nearest register on that leaf takes the new one before it in its
   # chain. The scan enable comes from the nearest scan enable net with room.
@@ -261,8 +269,8 @@ foreach entry $new_flops {
   foreach net [list $clock_net $enable_net $chain_net $output_net] {
     dict set touched [$net getName] 1
   }
-  puts [format "BURST register %s: leaf %s %.1f um away, scan before %s" $name [$clock_net getName] \
-    [expr {$best_distance / 1000.0}] [$peer getName]]
+  puts [format "BURST register %s: leaf %s %.1f um away, moved to %.1f um, scan before %s" $name [$clock_net getName] \
+    [expr {$best_distance / 1000.0}] [expr {min($best_distance, $leaf_reach) / 1000.0}] [$peer getName]]
 }
 
 # Cells of the release stay where they are while the new ones are legalized.
