@@ -278,6 +278,9 @@ set is_new {}
 foreach cell $new_cells {
   dict set is_new $cell 1
 }
+# A site of padding on each side leaves the router room among the new cells,
+# which otherwise fill the free sites near their logic.
+set_placement_padding -instances $new_cells -left 1 -right 1
 lock_start_cells LOCKED
 detailed_placement
 lock_start_cells PLACED
@@ -375,7 +378,20 @@ estimate_parasitics -global_routing
 timing_figures "after repair at global route"
 
 # DETAILED ROUTE AND FILL
-detailed_route -output_drc $report_dir/route_drc.rpt -verbose 0
+# A further call of the router goes on from the wires that the last one left,
+# where it stopped with violations.
+proc route_in_detail {report} {
+  for {set call 1} {$call <= 3} {incr call} {
+    detailed_route -output_drc $report -verbose 0
+    set violations [llength [regexp -all -inline {violation type} [read [set file [open $report]]]]]
+    close $file
+    puts "BURST detailed route, call $call: $violations violations"
+    if {!$violations} return
+  }
+  error "detailed routing left $violations violations"
+}
+
+route_in_detail $report_dir/route_drc.rpt
 filler_placement $fill_cells
 global_connect
 
@@ -401,7 +417,7 @@ for {set round 1} {$round <= 2} {incr round} {
   if {!$misses} break
   remove_fillers
   repair_round "round $round on extracted wires" 0
-  detailed_route -output_drc $report_dir/route_drc_$round.rpt -verbose 0
+  route_in_detail $report_dir/route_drc_$round.rpt
   filler_placement $fill_cells
   global_connect
   extract_for_timing
