@@ -37,7 +37,7 @@ burst-bench: $(BURST_DESIGN)
 BURST_SOURCES := $(addprefix $(BURST_SRC)/,$(SOURCES))
 BURST_SYNTH := $(BURST)/synth/$(TOP).v
 
-.PHONY: burst-synth burst-patch burst-judge burst burst-equiv burst-checks burst-handoff burst-signoff
+.PHONY: burst-synth burst-patch burst-judge burst burst-equiv burst-equiv-fails burst-checks burst-handoff burst-signoff
 
 burst-synth: $(BURST_SYNTH)
 
@@ -124,6 +124,12 @@ burst: $(BURST_FINAL_DEF) $(BURST_FINAL_GDS)
 # its database, and the hand-off views written from it and checked.
 burst-equiv: $(BURST_FINAL_DB)
 	tools/equiv_netlists.sh $(BURST_SYNTH) $(BURST)/final/$(TOP).v $(BURST)/equiv
+
+# The same proof must fail for release 1.1's netlist, which lacks the change.
+burst-equiv-fails: $(BURST_FINAL_DB)
+	@if tools/equiv_netlists.sh $(BURST_SYNTH) $(BUILD)/final/$(TOP).v $(BURST)/equiv_fails > $(BURST)/equiv_fails.log 2>&1; \
+	  then echo "release 1.1's netlist was proved equal to the patched synthesis"; exit 1; fi
+	@echo "release 1.1's netlist is not proved equal: $$(grep -m 1 -o 'Verdict: [A-Z-]*' $(BURST)/equiv_fails/run.log)"
 
 BURST_VIEWS = HANDOFF=$(BURST)/handoff HANDOFF_DB=$(BURST_FINAL_DB) HANDOFF_GDS=$(BURST_FINAL_GDS) \
   HANDOFF_NETLIST=$(BURST)/final/$(TOP).v HANDOFF_STAMP=$(BUILD)/stamps/burst_handoff CHECKS_DIR=$(BURST)/checks
