@@ -152,6 +152,13 @@ make check-wire-rc  # the wire values in use within 10 % of that fit
 make wire-estimate  # estimates at placement, tree and global route against the extraction
 make port-timing    # setup and hold at each edge's port registers, at placement and global route
 make pin-table PIN_LEF=... PIN_SOURCE=...   # flow/pins.csv from a release's abstract
+make burst-copy     # release 1.2's patched copy of the sources and bench (eco/burst)
+make burst-bench    # the patched copy's bench
+make burst          # the burst length ECO on the routed database of release 1.1
+make burst-judge    # the ECO's patch, placed and routed globally, with its timing, and no further
+make burst-signoff  # the ECO's sign-off run, equivalence proof, own checks and hand-off views
+make burst-stream   # the patched copy at k = 0 against release 1.1, segment by segment
+make burst-long     # one task across a 2^23-byte boundary (outside CI)
 ```
 
 Make `build/` a link to a folder outside the checkout before building. The
