@@ -60,7 +60,10 @@ check-clocks-fails: $(PLACE_DB)
 
 # SCAN SHIFT SIMULATION
 # The netlist of the database, with one edit script applied where given, is
-# shifted in mode shift through all 16 chains.
+# shifted in mode shift through all 16 chains. The chains are balanced to
+# one flop, or to one flop more than the registers that a functional ECO
+# added after the stitch (SCAN_ADDED_FLOPS).
+SCAN_ADDED_FLOPS ?= 0
 # $(call scan_shift,WORK_DIR,EDIT)
 scan_shift = { rm -rf $(1) && mkdir -p $(1) \
   && { DATABASE=$(CHECK_DB) NETLIST=$(1)/netlist.v $(if $(2),EDIT=$(2)) \
@@ -68,7 +71,7 @@ scan_shift = { rm -rf $(1) && mkdir -p $(1) \
        || { cat $(1)/write_netlist.log; false; }; } \
   && python3 checks/scan_prepare.py --netlist $(1)/netlist.v --testbench checks/scan_shift_tb.sv \
        --macros tb/models/fakeram.sv --out $(1) \
-  && { $(call sim_gates_run,$(1)/files.f,scan_shift_tb,+scan_flops=$$(cat $(1)/scan_flops),$(1)/sim.log); \
+  && { $(call sim_gates_run,$(1)/files.f,scan_shift_tb,+scan_flops=$$(cat $(1)/scan_flops) +added_flops=$(SCAN_ADDED_FLOPS),$(1)/sim.log); \
        status=$$?; grep -e '^chain' -e 'flops on' -e 'chains' -e '^SCAN SHIFT' $(1)/sim.log; \
        test $$status -eq 0 && grep -q '^SCAN SHIFT PASS' $(1)/sim.log; }; }
 

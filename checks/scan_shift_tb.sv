@@ -33,6 +33,7 @@ module scan_shift_tb;
   endfunction
 
   int scan_flops;
+  int added_flops;
   int search_limit;
   int cycles;
   logic sent [CHAINS][];
@@ -120,8 +121,12 @@ module scan_shift_tb;
         $display("chains hold %0d flops, not the %0d scan flops of the netlist", total, scan_flops);
         failures++;
       end
-      if (longest - shortest > 1) begin
-        $display("chains are not balanced: %0d to %0d flops", shortest, longest);
+      // A functional ECO stitches each register it adds into the nearest
+      // chain, so the chains may then differ by as many as it added.
+      if (!$value$plusargs("added_flops=%d", added_flops)) added_flops = 0;
+      if (longest - shortest > 1 + added_flops) begin
+        $display("chains are not balanced: %0d to %0d flops, with %0d flops added after the stitch",
+                 shortest, longest, added_flops);
         failures++;
       end
     end

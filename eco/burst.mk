@@ -37,7 +37,8 @@ burst-bench: $(BURST_DESIGN)
 BURST_SOURCES := $(addprefix $(BURST_SRC)/,$(SOURCES))
 BURST_SYNTH := $(BURST)/synth/$(TOP).v
 
-.PHONY: burst-synth burst-patch burst-judge burst burst-equiv burst-equiv-fails burst-checks burst-handoff burst-signoff
+.PHONY: burst-synth burst-patch burst-judge burst burst-equiv burst-equiv-fails burst-checks burst-handoff burst-signoff \
+  burst-model-diff
 
 burst-synth: $(BURST_SYNTH)
 
@@ -134,10 +135,14 @@ burst-equiv-fails: $(BURST_FINAL_DB)
 BURST_VIEWS = HANDOFF=$(BURST)/handoff HANDOFF_DB=$(BURST_FINAL_DB) HANDOFF_GDS=$(BURST_FINAL_GDS) \
   HANDOFF_NETLIST=$(BURST)/final/$(TOP).v HANDOFF_STAMP=$(BUILD)/stamps/burst_handoff CHECKS_DIR=$(BURST)/checks
 
-# The four-state simulation runs on the patched RTL.
+# The four-state simulation runs on the patched RTL, and the scan chains may
+# differ by the registers that the patch added, each stitched into the
+# nearest chain.
 burst-checks: $(BURST_FINAL_DB)
 	$(MAKE) checks CHECK_DB=$(BURST_FINAL_DB) CHECKS_DIR=$(BURST)/checks \
-	  FOUR_STATE_FILES="$(wildcard tb/models/*.sv) $(BURST_SOURCES) checks/four_state_tb.sv"
+	  FOUR_STATE_FILES="$(wildcard tb/models/*.sv) $(BURST_SOURCES) checks/four_state_tb.sv" \
+	  SCAN_ADDED_FLOPS=$$(python3 -c 'import json, sys; print(len(json.load(open(sys.argv[1]))["registers_added"]))' \
+	    $(BURST)/patch/summary.json)
 
 burst-handoff: $(BURST_FINAL_DB)
 	$(MAKE) handoff $(BURST_VIEWS)
@@ -151,3 +156,12 @@ burst-signoff: $(BURST_FINAL_DEF) $(BURST_FINAL_GDS)
 
 # K = 0 COMPARISON AND LONG CASE
 include eco/burst/bench.mk eco/burst/long_case.mk
+
+# TIMING MODELS AGAINST RELEASE 1.1
+# Each of the four models of the ECO's hand-off views against release 1.1's,
+# arc by arc.
+burst-model-diff: $(HANDOFF)/$(TOP).lef
+	@for view in func_slow func_fast shift_slow shift_fast; do \
+	  echo "$$view:"; \
+	  python3 checks/liberty_diff.py $(HANDOFF)/$(TOP)_$$view.lib $(BURST)/handoff/$(TOP)_$$view.lib || exit 1; \
+	done

@@ -60,8 +60,6 @@ global_route -start_incremental
 # PATCH COMMANDS
 set new_cells {}
 set new_flops {}
-set chain_lengths {}
-set chain_of {}
 set touched {}
 set clock_groups {}
 
@@ -104,16 +102,6 @@ proc patch_rewire {name pin net_name} {
 proc patch_clock_group {id names} {
   global clock_groups
   dict set clock_groups $id $names
-}
-
-proc patch_chain_lengths {lengths} {
-  global chain_lengths
-  set chain_lengths $lengths
-}
-
-proc patch_chain {name chain} {
-  global chain_of
-  dict set chain_of $name $chain
 }
 
 proc patch_flop {name group} {
@@ -190,25 +178,6 @@ foreach cell $new_cells {
 # loads in all and a scan enable net 32, which keeps the fanout limit and
 # room for the tree's slew, because nothing repairs clock nets and the
 # enable tree is not repaired here.
-# Chains may grow to the longest length that the new total allows, and only
-# as many of them as the total leaves over may reach it.
-set scan_total [expr {[tcl::mathop::+ {*}$chain_lengths] + [llength $new_flops]}]
-set chain_count [llength $chain_lengths]
-set chain_longest [expr {($scan_total + $chain_count - 1) / $chain_count}]
-set chain_longer [expr {$scan_total % $chain_count}]
-proc chain_has_room {chain} {
-  global chain_lengths chain_longest chain_longer
-  set length [lindex $chain_lengths $chain]
-  if {$length + 1 < $chain_longest} {
-    return 1
-  }
-  if {$length + 1 > $chain_longest} {
-    return 0
-  }
-  set at_longest [llength [lsearch -all -exact $chain_lengths $chain_longest]]
-  return [expr {$chain_longer == 0 || $at_longest < $chain_longer}]
-}
-
 set is_new_flop {}
 foreach entry $new_flops {
   dict set is_new_flop [$block findInst [lindex $entry 0]] 1
@@ -264,28 +233,18 @@ foreach entry $new_flops {
     dict set estimate $flop [list $x $y]
   }
 
-  # The new register goes before the nearest register of that leaf, or else
-  # of its clock, whose chain may take one more flop: the chains end within
-  # one flop of each other, as the stitch after placement made them.
+  # The nearest register on that leaf takes the new one before it in its
+  # chain. The scan enable comes from the nearest scan enable net with room.
   set peer {}
-  foreach candidates [list [dict get $leaves $clock_net] [concat {*}[dict values $leaves]]] {
-    set peer_distance {}
-    foreach candidate $candidates {
-      if {![chain_has_room [dict get $chain_of [$candidate getName]]]} continue
-      lassign [$candidate getLocation] px py
-      set distance [expr {abs($px - $x) + abs($py - $y)}]
-      if {$peer eq {} || $distance < $peer_distance} {
-        set peer $candidate
-        set peer_distance $distance
-      }
+  set peer_distance {}
+  foreach candidate [dict get $leaves $clock_net] {
+    lassign [$candidate getLocation] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$peer eq {} || $distance < $peer_distance} {
+      set peer $candidate
+      set peer_distance $distance
     }
-    if {$peer ne {}} break
   }
-  if {$peer eq {}} {
-    error "no scan chain on the clock of $name has room for it"
-  }
-  lset chain_lengths [dict get $chain_of [$peer getName]] \
-    [expr {[lindex $chain_lengths [dict get $chain_of [$peer getName]]] + 1}]
   set enable_net {}
   set enable_distance {}
   dict for {net place} $enable_nets {
