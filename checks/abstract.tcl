@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] cells.tcl]
 set block [read_database]
 set lef_file $::env(LEF)
-set power_file [expr {[info exists ::env(POWER)] ? $::env(POWER) : "signoff/choiseul_pds.toml"}]
+set power_file [expr {[info exists ::env(POWER)] ? $::env(POWER) : "signoff/choiseul_pds.common.toml"}]
 # Outline frozen at RTL freeze
 set die_width 254.286
 set die_height 196.560

@@ -1,4 +1,4 @@
-# Prints the [power] feed points of signoff/choiseul_pds.toml for the
+# Prints the [power] feed points of signoff/choiseul_pds.common.toml for the
 # database given by DATABASE. The chip's grid is taken to cross the block on
 # 16 um pads at four heights, 48.6 um apart, and to land on every M9 strap it
 # crosses. Each landing is five points, 4 um apart along the strap.
