@@ -18,3 +18,22 @@ choiseul_pds,setup_slack_ns,0.084367
 choiseul_pds,synth_cells,45849
 choiseul_pds,timed_endpoints,48556
 choiseul_pds,wire_length_um,634960
+choiseul_pds_burst,bench_abort_ack_stall_cycles,17
+choiseul_pds_burst,bench_abort_cycles,2484
+choiseul_pds_burst,bench_abort_loop_cycles,58
+choiseul_pds_burst,bench_ack_cycles,4
+choiseul_pds_burst,bench_payload_bytes_per_cycle,16
+choiseul_pds_burst,bench_segment_cycles,8
+choiseul_pds_burst,cell_area_um2,8790.5
+choiseul_pds_burst,core_area_um2,48053.5
+choiseul_pds_burst,die_area_um2,49982.5
+choiseul_pds_burst,excepted_endpoints,12
+choiseul_pds_burst,exceptions,9
+choiseul_pds_burst,hold_slack_ns,0.009709
+choiseul_pds_burst,max_delays_ns,13.333
+choiseul_pds_burst,period_ns,1.111
+choiseul_pds_burst,power_mw,122.12
+choiseul_pds_burst,setup_slack_ns,0.052358
+choiseul_pds_burst,synth_cells,46246
+choiseul_pds_burst,timed_endpoints,48966
+choiseul_pds_burst,wire_length_um,664196
