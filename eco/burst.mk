@@ -38,7 +38,7 @@ BURST_SOURCES := $(addprefix $(BURST_SRC)/,$(SOURCES))
 BURST_SYNTH := $(BURST)/synth/$(TOP).v
 
 .PHONY: burst-synth burst-patch burst-judge burst burst-equiv burst-equiv-fails burst-checks burst-handoff burst-signoff \
-  burst-model-diff
+  burst-model-diff burst-layout-image
 
 burst-synth: $(BURST_SYNTH)
 
@@ -165,3 +165,10 @@ burst-model-diff: $(HANDOFF)/$(TOP).lef
 	  echo "$$view:"; \
 	  python3 checks/liberty_diff.py $(HANDOFF)/$(TOP)_$$view.lib $(BURST)/handoff/$(TOP)_$$view.lib || exit 1; \
 	done
+
+# LAYOUT PICTURE
+# runs/layout.png from the ECO's final DEF, the cells that the patch copied
+# in olive.
+burst-layout-image: $(BURST_FINAL_DEF)
+	$(PYTHON_EXE) flow/layout_image.py $(BURST_FINAL_DEF) $(BURST)/layout.png
+	convert $(BURST)/layout.png -resize 600x runs/layout.png

@@ -31,6 +31,7 @@ units = [
     ("dma_req, staging", ["u_dma_req.", "u_staging."], "#4363d8"),
     ("framer", ["u_framer."], "#911eb4"),
     ("axi_ctl, clk_rst", ["u_axi_ctl.", "u_clk_rst."], "#f032e6"),
+    ("burst length ECO", ["burst_"], "#808000"),
 ]
 
 def short_name(name):
