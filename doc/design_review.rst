@@ -517,6 +517,20 @@ its source reserved. This is evidence, not a proof. The proof step of the
 mutants check did not decide the mutant within its time, so it is counted
 as a survivor.
 
+On the patched copy of release 1.2 the check drew survivor 17 as well: bit
+2 of the PDU overhead stuck at 0 in the retransmit store, which keeps the
+segment length of each descriptor for the free walker and the retransmit
+lookup. It changes that length only for a session with one digest, by 4
+bytes, and no run acknowledged or resent such a segment at its end. The
+retransmit run of release 1.2 now ends with two such sessions (header
+digest alone, data digest alone): an acknowledgment 4 bytes short of a
+segment's end must leave its descriptor, so that a retransmit request for
+it is served, and the full acknowledgment frees it. With the mutant on, the
+run fails at cycle 41,439 ("the second PDU was not resent after an
+acknowledgment 4 bytes short of its end"). The whole sign-off run of
+release 1.2 then caught 29 of 30 over all modules and 20 of 20 in control
+logic, with survivor 22 the only one left.
+
 Review of the burst length change
 ---------------------------------
 

@@ -362,5 +362,13 @@ Release 1.2 is made as a functional ECO on the routed layout of release
 1.1, and nothing changes at the pins. The ports, pin positions and layers,
 clocks, budgets and resets are those of release 1.1, and the hand-off writes
 the same views. The layout figures in these notes are those of release 1.1.
-The differences of the timing models against release 1.1 are given in the
-run record of the change.
+
+The ECO changes some of the block's timing at its ports. Against release
+1.1's models at SS, the clock-to-output of ``tx_data[15]`` (the BHS F bit)
+is 32.0 ps later and that of ``dmareq_data[23]`` to ``[42]`` up to 27.9 ps
+later, and every other output is within 1.1 ps. Setup and hold at the data
+inputs move by -10.6 to +0.8 ps, and at four scan inputs by up to 16.6 ps.
+At FF the changes are about half as large. Every port still meets its
+budget in the block's own sign-off. The run record of the change (Burst
+length ECO, section Timing models against release 1.1) gives the figures,
+from ``make burst-model-diff``.

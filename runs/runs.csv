@@ -39,3 +39,9 @@ wire-fitted,wire_estimate.rst,sign-off,+75.2,0.0,+9.5,0 (3 in reserve),0,8468.4,
 signoff-35fc76e,signoff.rst,sign-off,+84.4,0.0,+9.7,0 (1 in reserve),0,8522.0,"release 1.1 layout from a clean clone: SIGNOFF PASS; fixed pins, fanout 32, fitted wire values, exact abort start; IR 0.83 %"
 handoff-35fc76e,handoff.rst,hand-off,,,,,,,"views of both modes from a clean clone; abstract holds the pin table; model minus flat -46.5 to +1.4 ps (SS), -23.0 to +0.9 ps (FF)"
 release-1.1,release.rst,sign-off,+84.4,0.0,+9.7,0,0,8522.0,"clean checkout of cc1d13c: make signoff and signoff run --release, both SIGNOFF PASS; record 21 of 21 within 2 %"
+burst-toy,eco_burst.rst,route,+39.9,0.0,+10.2,,0,,"functional ECO of a one-line framer change: 146 cells, proved equal to its synthesis; the repair moved 127 release cells until they were locked"
+burst-1,eco_burst.rst,sign-off,+79.3,0.0,+9.7,,0,,"patch by fair random values, 795 cells: SIGNOFF FAIL, 210 registers differ from the patched synthesis, bench fails on the netlist, clock slew 91.0 ps"
+burst-2,eco_burst.rst,route,,,,,2718,,"whole cones of the 210 registers copied (2,289 cells and 1,026 from repair): detailed route left 2,718 violations, abandoned"
+burst-3,eco_burst.rst,route,-7.9,-28.6,+10.0,,0,,"word patterns, 1,682 cells: equivalence, RTL and gate-level bench pass; setup missed with the repair aimed at 20 ps; clock slew 64.3 ps"
+burst-4,eco_burst.rst,route,,,,,1352,,"new registers moved to within 15 um of their leaf buffer: detailed route left 1,352 violations in the segmenter's corner"
+signoff-burst-c6c5d60,eco_burst.rst,sign-off,+52.4,0.0,+9.7,0,0,8790.5,"release 1.2 layout, the burst ECO on release 1.1: SIGNOFF PASS with the frozen check; 2,543 cells added, none moved or removed, 4,038 nets rerouted"

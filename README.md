@@ -12,11 +12,12 @@ connection's descriptors and task slots. It is one flat ASAP7 block,
 
 ![Layout](runs/layout.png)
 
-The picture shows the final layout without the power grid: cells coloured by
-unit (red TCP state, orange retransmit store, yellow task intake, green
-scheduler and eligibility, cyan segmenter, blue DMA requests and staging,
-purple framer, magenta control port and clocks, grey clock and repair
-buffers), the macros by name, and the nets of the clock trunk in black.
+The picture shows the final layout of release 1.2 without the power grid:
+cells coloured by unit (red TCP state, orange retransmit store, yellow task
+intake, green scheduler and eligibility, cyan segmenter, blue DMA requests
+and staging, purple framer, magenta control port and clocks, grey clock and
+repair buffers, olive the cells that the burst length ECO copied in), the
+macros by name, and the nets of the clock trunk in black.
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes are in `doc/integration.rst` and
@@ -24,43 +25,57 @@ the clock report is `doc/clock_report.rst`.
 
 ## Status
 
-The figures below come from the final layout of release 1.1, rebuilt by
-`make final` from a clean checkout of commit 35fc76e and judged by the
-whole sign-off run (`signoff run signoff/choiseul_pds.toml --record`, run
-`signoff-35fc76e` in `runs/runs.csv`, described in the run record "Whole
-sign-off runs"): SIGNOFF PASS in both modes at SS, TT and FF, with the
-die-area goal. The project's own checks (`make checks`), the hand-off views
-of both modes and their checks (`make handoff`, `make handoff-checks`) pass
-on the same build. `signoff/pending` is empty.
+Release 1.2 ends a Data-In sequence at every multiple of 2^k bytes of a
+task's buffer offset, with k from settings bits [43:39] (interface note,
+section Sequences), so that no sequence is longer than the session's
+MaxBurstLength. Release 1.1 sets F only on a task's last PDU, sends a read
+longer than MaxBurstLength as one sequence, and reads bits [43:39] back as
+0, which is release 1.2's k = 0. Nothing changes at the pins.
 
-Release 1.1 is commit cc1d13c. From a clean checkout of it, `make signoff`
-rebuilt the design to GDS with the same figures and passed, and `signoff run
-signoff/choiseul_pds.toml --release` then gave SIGNOFF PASS with nothing
-open (run record "Releases", run `release-1.1`). Later commits change only
-records and documents. Release 1.0 is commit bda818e, and it stays
-buildable from that commit.
+Release 1.2 is a functional ECO on the routed database of release 1.1:
+`rtl/` and `tb/` stay release 1.1, the RTL, model and bench changes are
+patches in `eco/burst`, and `make burst` applies them to a copy, synthesizes
+it and patches the routed database (run record "Burst length ECO"). The
+figures below for release 1.2 come from that build on commit c6c5d60, judged
+by the whole sign-off run of its own configuration (`signoff run
+signoff/choiseul_pds_burst.toml --record`, run `signoff-burst-c6c5d60` in
+`runs/runs.csv`): SIGNOFF PASS in both modes at SS, TT and FF, with the
+frozen check holding ports, pins, outline, placement and clock tree to
+release 1.1 and the ECO's targets (2,543 cells added, none removed or moved,
+4,038 nets rerouted). The equivalence checker proves the ECO's netlist equal
+to the patched synthesis (`make burst-equiv`), and the own checks, the
+hand-off views and their checks pass on the ECO's database (`make
+burst-signoff`). Those for release 1.1 come from its final layout (run
+`signoff-35fc76e`), which `make final` still rebuilds exactly.
+`signoff/pending` is empty.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Payload throughput | 16 bytes a cycle | 16.000 | bench `workload` |
-| Segment rate | one every 8 cycles | 8.000 cycles | bench `small` |
-| Acknowledgment rate | one every 8 cycles | 4.000 cycles | bench `ackrate` |
-| Setup, SS, 5% OCV, func | 0 ps | +84.4 ps | whole sign-off run |
-| Hold, SS, TT and FF, func and shift | 0 ps | +9.7 ps (FF) | whole sign-off run |
-| clk insertion at core flops | 350 ps | 302.1 ps | clock report, final layout |
-| clk skew at core flops | 80 ps | 34.8 ps | clock report, final layout |
-| clk_ctl insertion | 420 ps | 279.9 ps | clock report, final layout |
-| axi_clk against mean clk_ctl at AXI registers | 30 ps | +3.6 ps | clock report, final layout |
-| Hold buffers | under 10% of cell area | 2.68% | hold-share check, final layout |
-| SLVT cells | at most 25% | 0.42% | SLVT check, final layout |
-| Static IR drop, each rail | 2% | 0.83% (estimate) | whole sign-off run |
-| Power, workload | | 122 mW (estimate) | whole sign-off run |
-| Fanout | 32, set in the constraints | 32 | whole sign-off run, electrical |
-| Signal layers | M1 to M7 | M1 to M7 | whole sign-off run, routing |
-| Pins | as in the release 1.0 abstract | 1,055 of 1,055 | floorplan and abstract checks |
-| Outline | 1.3:1 at 54%, frozen | die 49,982.5 um2, core 1.300:1, 55.7% | sign-off goal, utilization check |
-| Line and branch coverage | 90% | 99.9% lines, 99.2% branches | whole sign-off run |
-| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | whole sign-off run |
+Release 1.1 is commit cc1d13c and release 1.0 is commit bda818e. Each
+stays buildable from its commit, and the release configuration
+(`signoff/choiseul_pds.toml`) still passes on release 1.1's layout.
+
+| Target | Limit | Release 1.2 | Release 1.1 | Run |
+|---|---|---|---|---|
+| Payload throughput | 16 bytes a cycle | 16.000 (k = 18, MSS 1460) | 16.000 | bench `workload` |
+| Segment rate | one every 8 cycles | 8.000 cycles | 8.000 cycles | bench `small` |
+| Acknowledgment rate | one every 8 cycles | 4.000 cycles | 4.000 cycles | bench `ackrate` |
+| Sequences within MaxBurstLength | RFC 7143 | every sequence at most 2^k bytes | one sequence a task | bench `staging,sequences` |
+| Setup, SS, 5% OCV, func | 0 ps | +52.4 ps | +84.4 ps | whole sign-off run |
+| Hold, SS, TT and FF, func and shift | 0 ps | +9.7 ps (FF) | +9.7 ps (FF) | whole sign-off run |
+| clk insertion at core flops | 350 ps | 308.0 ps | 302.1 ps | clock report, final layout |
+| clk skew at core flops | 80 ps | 40.6 ps | 34.8 ps | clock report, final layout |
+| clk_ctl insertion | 420 ps | 279.9 ps | 279.9 ps | clock report, final layout |
+| axi_clk against mean clk_ctl at AXI registers | 30 ps | +3.7 ps | +3.6 ps | clock report, final layout |
+| Clock slew, TT | 60 ps | 55.4 ps | 32.6 ps | whole sign-off run, clocks |
+| Hold buffers | under 10% of cell area | 2.60% | 2.68% | hold-share check, final layout |
+| SLVT cells | at most 25% | 0.41% | 0.42% | SLVT check, final layout |
+| Static IR drop, each rail | 2% | 0.83% (estimate) | 0.83% (estimate) | whole sign-off run |
+| Power, workload | | 122 mW (estimate) | 122 mW (estimate) | whole sign-off run |
+| Fanout | 32, set in the constraints | 32 | 32 | whole sign-off run, electrical |
+| Signal layers | M1 to M7 | M1 to M7 | M1 to M7 | whole sign-off run, routing |
+| Pins | as in the release 1.0 abstract | 1,055 of 1,055 | 1,055 of 1,055 | frozen, floorplan and abstract checks |
+| Outline | 1.3:1 at 54%, frozen | die 49,982.5 um2, core 1.300:1, 56.3% | die 49,982.5 um2, core 1.300:1, 55.7% | sign-off goal, utilization check |
+| Line and branch coverage | 90% | 99.9% lines, 99.2% branches | 99.9% lines, 99.2% branches | whole sign-off run |
+| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | whole sign-off run |
 
 Power and IR drop rest on the typical-only SRAM views and the budgets of
 3 mW per 256x64 and 5 mW per 256x128 macro, so they are estimates, as are
@@ -71,14 +86,19 @@ testbench and reference model, the two protocol models, constraints for
 `func` and `shift` with a fanout limit, the flow from synthesis to GDS with
 pins fixed from a table, wire values fitted to the extraction and a
 post-route repair that touches only failing endpoints, the hand-off views
-of both modes and their checks, and the whole sign-off run on the routed,
-streamed layout.
+of both modes and their checks, the whole sign-off run on the routed,
+streamed layout, and release 1.2's sequences as a functional ECO with its
+own sign-off configuration.
 
 Open: one mutant of the mutants check (a stuck `link_head_reserved` in
 `pds_rtx_store`) survives because it changes no output. It is listed with
 its reason in the design review record (Choiseul-PDS design review, section
 Surviving mutants). Clock latency before routing still reads 8 to 13 ps
-later than extracted (run record "Wire estimates before routing").
+later than extracted (run record "Wire estimates before routing"). The
+ECO leaves the gates that its patch no longer reads in place, so that no
+cell of release 1.1 is removed, and its scan chains hold 676 to 703 flops.
+No bench run at k = 0 has a task over 8,388,608 bytes, and the k = 23 case
+runs only outside CI (`make burst-long`).
 
 ## RTL freeze
 
@@ -168,6 +188,8 @@ thread count rebuilds them.
 ## Test
 
 CI runs `bash .ci/run`: sign-off of the sources, bench, mutants and
-coverage, the flow through placement with its checks, equivalence of the
+coverage, the patched copy of release 1.2 and the sign-off of its sources
+and bench, the flow through placement with its checks, equivalence of the
 placed netlist, early sign-off of the placed design, and the floorplan check
-and its failing case.
+and its failing cases. The ECO, its sign-off and the release runs are not
+part of CI; `make signoff` runs them.
