@@ -156,6 +156,13 @@ Segmenter (``pds_segmenter``)
   two cycles after it takes the command.
 * The turn end (``end_*``) carries the progress word. A session whose
   pending count reaches zero ends with deficit zero.
+* Release 1.2: each segment is also cut at the next sequence boundary of
+  the turn's limit L = 2^k. The standby path takes k, L and the bytes to the
+  next boundary from the offered turn's settings and offset, and the
+  running turn takes them from it. A segment that ends at a boundary
+  carries a sequence-end bit through the segment queue into the record
+  (bit 223) and the descriptor (bit 127), beside the task-end bit, which
+  alone drives ``cut_valid`` and the task release.
 * A turn of the session under abort ends as soon as no send is offered or
   outstanding. The check compares the running session with the abort in
   the same cycle, so no send is offered from the first cycle of the abort
@@ -257,8 +264,9 @@ Retransmit store (``pds_rtx_store``)
   accepted retransmit of the same session and slot is still reading.
 * Retransmit requests: reads the descriptor, checks that it has been
   written by a grant since it was allocated and holds the sequence number, reads its task slot (``rtx_task_*``), and
-  emits a segment record (``rrec_*``) with the retransmit bit and the tag
-  of one of four outstanding-retransmit entries. ``rtx_done_*`` from the
+  emits a segment record (``rrec_*``) with the retransmit bit, the tag
+  of one of four outstanding-retransmit entries and, in release 1.2, the
+  sequence-end bit from descriptor bit 127, which the link write keeps. ``rtx_done_*`` from the
   framer frees the entry. A request whose descriptor belongs to the session
   under abort is dropped and counted.
 
@@ -285,7 +293,8 @@ Staging buffer (``pds_staging``)
 Framer (``pds_framer``)
 -----------------------
 
-* Takes a record (``frec_*``), builds the BHS, computes its header digest
+* Takes a record (``frec_*``), builds the BHS (F from the task-end bit, and
+  in release 1.2 also from the sequence-end bit), computes its header digest
   while the previous segment streams, and packs header, data from ``stg_*``
   (ceil(data / 16) beats), padding and data digest into 32-byte beats on
   ``tx_*``. A new segment starts on the cycle after the last beat of the
@@ -319,7 +328,8 @@ must treat the session differently compares its own registers with
        only the session)
    * - ``set_disable``
      - ``pds_axi_ctl`` to ``pds_sched``
-     - with ``set_valid``: clear the enable bit of the settings word
+     - with ``set_valid``: clear the enable bit of the settings word and
+       keep its other stored bits ([43:0] in release 1.2)
    * - ``abort_hold``
      - ``pds_sched`` to ``pds_axi_ctl``
      - ``hold_a`` or ``hold_b`` is the session
