@@ -1,6 +1,51 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of Choiseul-PDS is commit bbfb41a. It ends a Data-In sequence
+at every multiple of 2^k bytes of a task's buffer offset, with k from
+settings bits [43:39], as a functional ECO on the routed database of
+release 1.1 (run record "Burst length ECO (release 1.2)"). ``rtl/`` and
+``tb/`` are release 1.1's, and ``eco/burst`` holds the patches. A clean clone
+of the commit, beside the locked limits and with ``build/`` linked to an
+empty folder, was built and judged in three steps:
+
+#. ``make signoff`` (``NUM_CORES`` 4) rebuilt release 1.1 from synthesis to
+   GDS and ran its whole sign-off run, own checks, hand-off views and their
+   checks; then it applied the burst patches to a copy, synthesized it, ran
+   the ECO on the routed database, and ran the burst configuration's whole
+   sign-off run, the equivalence proof of the ECO's netlist, the own checks
+   and the hand-off views of the ECO's database with their checks. It took
+   89 minutes, with the two release runs below beside it.
+#. ``signoff run signoff/choiseul_pds.toml --release -j 6`` judged release
+   1.1's layout of that build with the release bars (28 minutes).
+#. ``signoff run signoff/choiseul_pds_burst.toml --release -j 6`` judged the
+   ECO's layout of that build with the release bars (27 minutes).
+
+Every sign-off run gave SIGNOFF PASS::
+
+  make signoff, release 1.1:  SIGNOFF PASS choiseul_pds: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  make signoff, release 1.2:  SIGNOFF PASS choiseul_pds_burst: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  --release, release 1.1:     SIGNOFF PASS choiseul_pds: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  --release, release 1.2:     SIGNOFF PASS choiseul_pds_burst: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The rebuilt release 1.1 gave the figures of run signoff-35fc76e, and the
+ECO's netlist and DEF were byte for byte those of run
+signoff-burst-c6c5d60, whose figures ``record`` compared within its 2% (21
+of 21 items for each configuration): setup +52.4 ps at SS and hold +9.7 ps
+at FF, 2,543 cells added and none moved, removed or resized, the frozen
+check holding ports, pins, pin order, outline, placement and clock tree.
+The equivalence checker proved the ECO's netlist equal to the patched
+synthesis, and the own checks and hand-off checks passed on both
+databases.
+
+Commit c6c5d60, on which run signoff-burst-c6c5d60 was made, differs from
+bbfb41a in the layout picture's target and colours, the abstract check's
+and the feed-point printer's path to the power sources, and records; none
+of these is an input of the layout.
+
 Release 1.1
 -----------
 

@@ -45,3 +45,4 @@ burst-2,eco_burst.rst,route,,,,,2718,,"whole cones of the 210 registers copied (
 burst-3,eco_burst.rst,route,-7.9,-28.6,+10.0,,0,,"word patterns, 1,682 cells: equivalence, RTL and gate-level bench pass; setup missed with the repair aimed at 20 ps; clock slew 64.3 ps"
 burst-4,eco_burst.rst,route,,,,,1352,,"new registers moved to within 15 um of their leaf buffer: detailed route left 1,352 violations in the segmenter's corner"
 signoff-burst-c6c5d60,eco_burst.rst,sign-off,+52.4,0.0,+9.7,0,0,8790.5,"release 1.2 layout, the burst ECO on release 1.1: SIGNOFF PASS with the frozen check; 2,543 cells added, none moved or removed, 4,038 nets rerouted"
+release-1.2,release.rst,sign-off,+52.4,0.0,+9.7,0,0,8790.5,"clean checkout of bbfb41a: make signoff (both releases, 89 min) and signoff run --release of each configuration, all SIGNOFF PASS; ECO netlist and DEF identical to signoff-burst-c6c5d60; record 21 of 21 for each"

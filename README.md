@@ -49,8 +49,14 @@ burst-signoff`). Those for release 1.1 come from its final layout (run
 `signoff-35fc76e`), which `make final` still rebuilds exactly.
 `signoff/pending` is empty.
 
-Release 1.1 is commit cc1d13c and release 1.0 is commit bda818e. Each
-stays buildable from its commit, and the release configuration
+Release 1.2 is commit bbfb41a. From a clean checkout of it, `make signoff`
+rebuilt release 1.1, applied the ECO (netlist and DEF byte for byte those
+of `signoff-burst-c6c5d60`) and passed both configurations' whole runs, own
+checks and hand-off checks, and `signoff run` of each configuration with
+`--release` gave SIGNOFF PASS with nothing open (run record "Releases", run
+`release-1.2`). Later commits change only records and documents. Release
+1.1 is commit cc1d13c and release 1.0 is commit bda818e. Each stays
+buildable from its commit, and the release configuration
 (`signoff/choiseul_pds.toml`) still passes on release 1.1's layout.
 
 | Target | Limit | Release 1.2 | Release 1.1 | Run |
