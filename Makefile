@@ -308,6 +308,7 @@ clean:
 	  $(BUILD)/wire_rc $(BUILD)/wire_estimate
 
 include checks/checks.mk
+include checks/power.mk
 include checks/handoff.mk
 include checks/wire.mk
 include eco/burst.mk
