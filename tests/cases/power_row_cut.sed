@@ -1,0 +1,1 @@
+/^u_sched\.u_ram_a\.u_macro\t/d
