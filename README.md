@@ -185,7 +185,14 @@ make burst-judge    # the ECO's patch, placed and routed globally, with its timi
 make burst-signoff  # the ECO's sign-off run, equivalence proof, own checks and hand-off views
 make burst-stream   # the patched copy at k = 0 against release 1.1, segment by segment
 make burst-long     # one task across a 2^23-byte boundary (outside CI)
+make power-report   # power by unit, leakage, threshold voltage mix, clock gating and SRAM access
+make power-report-fails  # the power reports on damaged inputs from tests/cases
 ```
+
+The power reports read a routed database (`POWER_REPORT_DB`, release 1.2's
+by default) and sign-off's output folder of a whole run on it
+(`POWER_REPORT_SIGNOFF`), and write a report and a JSON summary of each
+to `build/power_report`. They rebuild nothing.
 
 Make `build/` a link to a folder outside the checkout before building. The
 layout's stages are stamped with `NUM_CORES` (4 by default), so a different
