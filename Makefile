@@ -310,4 +310,5 @@ clean:
 include checks/checks.mk
 include checks/handoff.mk
 include checks/wire.mk
+include checks/glitch.mk
 include eco/burst.mk

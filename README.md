@@ -185,6 +185,8 @@ make burst-judge    # the ECO's patch, placed and routed globally, with its timi
 make burst-signoff  # the ECO's sign-off run, equivalence proof, own checks and hand-off views
 make burst-stream   # the patched copy at k = 0 against release 1.1, segment by segment
 make burst-long     # one task across a 2^23-byte boundary (outside CI)
+make glitch         # glitch power of release 1.2: workload toggles with and without delays, priced at TT
+make glitch-fails   # the glitch counting refusing spoiled dumps of the last glitch run
 ```
 
 Make `build/` a link to a folder outside the checkout before building. The
