@@ -81,8 +81,7 @@ glitch_count_case = python3 checks/glitch_count.py --netlist $(GLITCH_NETLIST) -
 # $(call glitch_sed_case,CASE,LINES)
 define glitch_sed_case
 	@sed -f tests/cases/$(1).sed $(GLITCH_DIR)/zero_delay.vcd > $(GLITCH_CASES)/$(1).vcd
-	@test $$(cmp -l $(GLITCH_DIR)/zero_delay.vcd $(GLITCH_CASES)/$(1).vcd 2>/dev/null | wc -l) -gt 0 \
-	  -a $$(diff $(GLITCH_DIR)/zero_delay.vcd $(GLITCH_CASES)/$(1).vcd | grep -c '^>') -eq $(2) \
+	@test $$(diff $(GLITCH_DIR)/zero_delay.vcd $(GLITCH_CASES)/$(1).vcd | grep -c '^>') -eq $(2) \
 	  || { echo "tests/cases/$(1).sed no longer changes $(2) line(s) of the dump"; exit 1; }
 endef
 
@@ -99,3 +98,4 @@ glitch-fails: tests/cases/glitch_net_renamed.sed tests/cases/glitch_bus_range.se
 	@: > $(GLITCH_CASES)/empty.vcd
 	$(call expect_failure,$(call glitch_count_case,$(GLITCH_CASES)/empty.vcd,$(GLITCH_START),$(GLITCH_CASES)/empty.log),$(GLITCH_CASES)/empty.log,^FAIL .*empty.vcd: no $$enddefinitions)
 	$(call expect_failure,$(call glitch_count_case,$(GLITCH_DIR)/zero_delay.vcd,$(GLITCH_EARLY),$(GLITCH_CASES)/window.log),$(GLITCH_CASES)/window.log,^FAIL .*the window, cycles $(GLITCH_EARLY) to $(GLITCH_EARLY_END), is not in the dump)
+	@rm -f $(GLITCH_CASES)/*.vcd
