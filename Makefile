@@ -311,4 +311,5 @@ include checks/checks.mk
 include checks/power.mk
 include checks/handoff.mk
 include checks/wire.mk
+include checks/glitch.mk
 include eco/burst.mk

@@ -187,6 +187,8 @@ make burst-stream   # the patched copy at k = 0 against release 1.1, segment by 
 make burst-long     # one task across a 2^23-byte boundary (outside CI)
 make power-report   # power by unit, leakage, threshold voltage mix, clock gating and SRAM access
 make power-report-fails  # the power reports on damaged inputs from tests/cases
+make glitch         # glitch power of release 1.2: workload toggles with and without delays, priced at TT
+make glitch-fails   # the glitch counting refusing spoiled dumps of the last glitch run
 ```
 
 The power reports read a routed database (`POWER_REPORT_DB`, release 1.2's
