@@ -15,13 +15,12 @@ rm -rf "$work"
 mkdir -p "$work/in"
 
 libs=()
-for flavor in L R; do
+for flavor in LVT RVT SLVT SRAM; do
   for group in AO INVBUF OA SIMPLE; do
-    libs+=("$(ls $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}VT_SS_nldm_2*.lib.gz | head -1)")
+    libs+=("$(ls $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_SS_nldm_2*.lib.gz | head -1)")
   done
-  libs+=("$(ls $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavor}VT_SS_nldm_2*.lib | head -1)")
+  libs+=("$(ls $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_SS_nldm_2*.lib | head -1)")
 done
-libs+=("$(ls $platform/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_SS_nldm_2*.lib.gz | head -1)")
 libs+=("$platform/lib/NLDM/fakeram_256x128.lib" "$platform/lib/NLDM/fakeram_256x64.lib")
 
 # The synthesized netlist ties scan_out low and the routed one drives it from
