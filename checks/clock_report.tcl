@@ -187,8 +187,8 @@ if {![dict exists {slow SS fast FF} $corner]} {
 set tag [dict get {slow SS fast FF} $corner]
 set flavors {}
 foreach inst [$block getInsts] {
-  if {[regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> flavor]} {
-    dict set flavors ${flavor}VT 1
+  if {[regexp {_ASAP7_75t_(SRAM|SL|L|R)$} [[$inst getMaster] getName] -> flavor]} {
+    dict set flavors [expr {$flavor eq "SRAM" ? $flavor : "${flavor}VT"}] 1
   }
 }
 set platform $::env(FLOW_HOME)/platforms/asap7

@@ -60,7 +60,7 @@ foreach pin {rst_n axi_aresetn} {
 # LIBRARIES OF THE CORNER
 set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
-foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{L,R,SL}VT_${tag}_nldm_{211120,220122,220123}.lib*]] {
+foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT,SRAM}_${tag}_nldm_{211120,220122,220123}.lib*]] {
   read_liberty $library
 }
 

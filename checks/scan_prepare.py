@@ -5,7 +5,7 @@ import re
 import sys
 from pathlib import Path
 
-FLAVORS = ("R", "L", "SL")
+FLAVORS = ("R", "L", "SL", "SRAM")
 
 
 def main():
@@ -22,8 +22,8 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
 
     # CELL MODELS
-    # The kit ships models of the R cells only. The L and SL cells have the
-    # same function, so each gets a renamed copy in the work folder.
+    # The kit ships models of the R cells only. The L, SL and SRAM cells have
+    # the same function, so each gets a renamed copy in the work folder.
     model_files = []
     for flavor in FLAVORS:
         text = "".join(path.read_text() for path in kit_files)

@@ -2,16 +2,16 @@ source [file join [file dirname [info script]] cells.tcl]
 set block [read_database]
 set limit 25.0
 
-set by_flavor {R 0 L 0 SL 0}
+set by_flavor {SRAM 0 R 0 L 0 SL 0}
 set other 0
 foreach inst [logic_cells $block] {
-  if {[regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> flavor]} {
+  if {[regexp {_ASAP7_75t_(SRAM|SL|L|R)$} [[$inst getMaster] getName] -> flavor]} {
     dict incr by_flavor $flavor
   } else {
     incr other
   }
 }
-set total [expr {[dict get $by_flavor R] + [dict get $by_flavor L] + [dict get $by_flavor SL] + $other}]
+set total [expr {[tcl::mathop::+ {*}[dict values $by_flavor]] + $other}]
 if {$total == 0} {
   puts "FAIL no standard cells in $::env(DATABASE)"
   exit 1
@@ -19,7 +19,7 @@ if {$total == 0} {
 
 puts "Threshold voltages in $::env(DATABASE)"
 puts [format "  %-10s %8s %8s" flavor cells share]
-foreach {flavor name} {R RVT L LVT SL SLVT} {
+foreach {flavor name} {SRAM SRAM R RVT L LVT SL SLVT} {
   set count [dict get $by_flavor $flavor]
   puts [format "  %-10s %8d %7.2f%%" $name $count [expr {100.0 * $count / $total}]]
 }

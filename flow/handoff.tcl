@@ -81,7 +81,7 @@ set corner $::env(CORNER)
 set tag [dict get {slow SS fast FF} $corner]
 # The same releases as the flow's lists. The kit also holds a later copy of
 # the fast SIMPLE library, which would define its cells twice.
-foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{L,R,SL}VT_${tag}_nldm_{211120,220122,220123}.lib*]] {
+foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT,SRAM}_${tag}_nldm_{211120,220122,220123}.lib*]] {
   read_liberty $library
 }
 foreach macro {fakeram_256x128 fakeram_256x64} {
