@@ -234,14 +234,15 @@ $(HANDOFF)/$(TOP).lef: $(HANDOFF_STAMP)
 # SIGN-OFF
 # The whole sign-off run on the final DEF and GDS of release 1.1, the own
 # checks and hand-off views of its final database, then the same for the
-# burst length ECO on it (release 1.2). One whole run at a time: it takes
-# most of the machine.
+# burst length ECO on it (release 1.2) and the power ECO on that (release
+# 1.3). One whole run at a time: it takes most of the machine.
 signoff: $(FINAL_DEF) $(FINAL_GDS)
 	signoff run signoff/$(TOP).toml -j $(NUM_CORES)
 	$(MAKE) checks CHECK_DB=$(FINAL_DB)
 	$(MAKE) handoff
 	$(MAKE) -k handoff-checks
 	$(MAKE) burst-signoff
+	$(MAKE) power-signoff
 
 # PIN TABLE
 # flow/pins.csv from the abstract of a release, named by PIN_LEF and
@@ -313,3 +314,4 @@ include checks/handoff.mk
 include checks/wire.mk
 include checks/glitch.mk
 include eco/burst.mk
+include eco/power.mk

@@ -1,0 +1,2 @@
+# Drops the first name of the generated exceptions.
+0,/^  "/{/^  "/d}
