@@ -20,10 +20,17 @@ POWER_REGISTERS_ADDED := $(POWER)/registers_added.txt
 POWER_SETUP_FLOOR := 45.0
 POWER_START_SETUP = $(shell awk -F, '$$1 == "$(TOP)_burst" && $$2 == "setup_slack_ns" {print $$3 * 1000}' runs/signoff.csv)
 
-# The GDS merge reads the SRAM threshold's layouts beside the flow's.
+# The GDS merge reads the SRAM threshold's layouts beside the flow's. Given
+# on the command line, the LEF list replaces the platform's and the
+# configuration's, so it names all of them: the macros, the RVT cells
+# (the LVT ones are the platform's own) and the SLVT and SRAM cells.
+POWER_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+POWER_GDS_DIR := $(FLOW_HOME)/platforms/asap7/gds
 POWER_GDS_VARIABLES = FLOW_VARIANT=power \
-  'ADDITIONAL_LEFS=$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef' \
-  'ADDITIONAL_GDS=$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SRAM_220121a.gds'
+  'ADDITIONAL_LEFS=$(POWER_LEF_DIR)/fakeram_256x128.lef $(POWER_LEF_DIR)/fakeram_256x64.lef \
+    $(POWER_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(POWER_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $(POWER_LEF_DIR)/asap7sc7p5t_28_SRAM_1x_220121a.lef' \
+  'ADDITIONAL_GDS=$(POWER_GDS_DIR)/asap7sc7p5t_28_SL_220121a.gds $(POWER_GDS_DIR)/asap7sc7p5t_28_SRAM_220121a.gds'
 
 .PHONY: power power-judge power-estimate power-equiv power-equiv-release power-checks power-handoff power-signoff power-model-diff \
   power-layout-image power-frozen power-frozen-check power-frozen-fails

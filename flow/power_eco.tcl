@@ -4,7 +4,8 @@
 # the highest threshold that keeps its paths above the setup guard at the
 # slow corner and its hold at every corner. Nothing of the release moves.
 # With JUDGE set, the stage stops after the incremental global route and
-# assigns thresholds on its wires, without detailed routing.
+# assigns thresholds on its wires, without detailed routing. It then does
+# not hold the guard, since global route wires read under it from the start.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set report_dir $::env(REPORT_DIR)
 set judge [expr {[info exists ::env(JUDGE)] && $::env(JUDGE)}]
@@ -462,9 +463,15 @@ for {set pass 1} {[worst_slack -corner slow -max] < $guard && $pass <= 10} {incr
   puts [format "POWER thresholds, clean-up pass %d: %d cells back, worst setup %.1f ps" $pass $back [worst_slack -corner slow -max]]
   if {!$back} break
 }
+if {!$judge && [worst_slack -corner slow -max] < $guard} {
+  error [format "setup at SS ends at %.1f ps, under the guard" [worst_slack -corner slow -max]]
+}
 
 # A weaker driver can break a slew or capacitance limit. The driver of each
-# pin in violation goes back a step, until none is left.
+# pin in violation goes back a step, until none is left. Sign-off read
+# 330 ps where this extraction read under 320 ps, the library's limit at SS,
+# so slews are held here 30 ps under it.
+set_max_transition 290 [current_design]
 proc limit_violators {report} {
   report_check_types -max_slew -max_capacitance -violators > $report
   set file [open $report]
