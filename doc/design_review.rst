@@ -728,3 +728,180 @@ became of them:
        is kept, and every descriptor write sets bit 127.
      - sequence retransmit run (copies after acknowledgments of later PDUs).
        Reuse of a descriptor is met in the runs but not checked on its own.
+
+Review of the power recovery
+----------------------------
+
+Release 1.3 recovers standard cell power on the routed database of release
+1.2 (power record, section Plan and estimate). A review of the plan, its
+sign-off configuration, the constraints and the ECO stage, with the kit's
+libraries and the sign-off command's frozen and power checks, gave P1 to
+P5. High is a fault that fails sign-off or a target, medium one that makes
+a goal meaningless.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Higher thresholds slow the data paths, so some hold buffers are no
+       longer needed, but a removed hold buffer fails the frozen placement
+       comparison, which names every start cell that is gone.
+     - high
+     - Hold buffers are live by name, like registers and macros, and stay
+       whatever they drive. They may change threshold.
+     - ``make power`` (no hold buffer among the 507 removed cells), the
+       frozen check of the power configuration
+   * - P2
+     - Splitting a leaf's load to bring its slew back re-hangs registers on
+       a new net, and the frozen clock tree reads each as changed.
+     - high
+     - The leaves are resized in place only: a larger size where the sites
+       to the right are free, else the SLVT cell of the same footprint. The
+       clock_tree ``except`` names the eleven buffers.
+     - ``make power`` (leaf lines of the stage's log), the frozen and clocks
+       checks of the power configuration
+   * - P3
+     - The clock divider's register has about 1 ns of slack, so a slack
+       rule gives it the SRAM threshold. Its clock-to-output at SS rises
+       from about 63 to 113 ps, every ``clk_ctl`` register clocks up to
+       50 ps later, ``clk_ctl`` to ``clk`` paths lose that much setup, and
+       ``clk`` to ``clk_ctl`` paths lose 10 to 18 ps of hold at FF against
+       +9.7 ps. The frozen check cannot see it.
+     - high
+     - The stage finds the clock network by walking back from every
+       register, gate and macro clock pin. Its cells, the divider's
+       register (a register met on that walk) and any other generated
+       clock source keep their threshold.
+     - ``make power`` (the clock network line names ``u_clk_rst.div_q``),
+       the clock report's ``clk_ctl`` insertion on the ECO's database
+   * - P4
+     - A ``power_mw`` goal that counts the glitch saving cannot be met,
+       since sign-off's activity has no delays, and balancing cells add a
+       load that it does charge.
+     - medium
+     - ``power_mw`` is set from the zero-delay part of the estimate. The
+       glitch power is measured by the project's timed run on the ECO's
+       database.
+     - goals of the power configuration, ``make glitch`` on the ECO's
+       database
+   * - P5
+     - The macros' 2.06 mW of leakage is fixed and given at 25 C only,
+       while the cells leak about 0.02 mW at TT, so a leakage goal on the
+       sum moves by a few percent at most and hides the cells' change.
+     - medium
+     - The cells' leakage is reported apart at TT and SS, the goal is the
+       macros' fixed part plus the cells' estimate, and the swaps keep hold
+       at SS too.
+     - ``make power-report`` on both releases, goals of the power
+       configuration
+
+A second review took the requirements, the power record's baseline and the
+plan, the stage and the configuration, and worked five cases through them:
+a swapped cell near the guard, hold at FF after a swap, a removed cell that
+something still reads, a scan chain through a removed register, and the
+glitch measurement's window. It had no part in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - Nothing in the stage checked that setup ends at or above the guard.
+       At global route (run D) the worst setup was 30.7 ps before any swap
+       and 26.4 ps at the end, and the stage ended normally. Every cell of
+       that path was at its own threshold, so the loss came through cells
+       off the path, most likely the clock pin loads of swapped registers
+       on shared leaves.
+     - medium
+     - The routed run stops if setup at SS ends under the guard. The judged
+       run at global route is exempt, since those wires read under the
+       guard from the start.
+     - ``make power``: the routed run ends at 32.1 ps against the 31.9 ps
+       guard
+   * - V2
+     - The 16.1 ps offset compares the two worst paths, which need not be
+       one path. On the same start the stage is 16.1 ps pessimistic at SS
+       but about 4 ps optimistic at TT and FF, and it leaves ``scan_en``
+       free. A path with the TT offset would be held at 31.9 ps by the
+       stage and read about 28 ps at sign-off.
+     - medium
+     - Open. The guard is still derived from the worst paths. Sign-off's
+       setup at SS on the ECO is the test of it.
+     - whole sign-off run of the power configuration (setup at SS, func)
+   * - V3
+     - The stage checks hold in functional mode only, with a bar of 0 ps.
+       Shift-mode hold at FF is up to 6.8 ps worse on ``clk_ctl``
+       endpoints, the stage reads 0.5 ps more hold at FF than sign-off, and
+       an SRAM-threshold scan flop needs about 10 ps more hold at SI.
+     - medium
+     - Open. The stage's hold check stays functional. Sign-off judges both
+       modes at SS, TT and FF.
+     - whole sign-off run of the power configuration (hold, both modes)
+   * - V4
+     - A removed cell that something still reads: none. A separate walk of
+       release 1.2's netlist gives the same 507 cells. No net has two
+       drivers, and no removed cell drives a live pin, a port, a clock gate
+       enable or a macro input. The stage follows one driver a net and
+       does not refuse a dont_touch cell.
+     - none
+     - None needed for release 1.2. The two gaps are listed.
+     - equivalence proofs of the ECO's netlist against the patched
+       synthesis and release 1.2's netlist
+   * - V5
+     - A chain through a removed register cannot occur, since every
+       register is live. The scan-only count reads only SI pins on the
+       register's own output net, so it would miss one that reaches its
+       successor through a buffer. A walk through buffers finds no such
+       register in release 1.2.
+     - none
+     - None needed. The gap is listed.
+     - scan shift simulation through every chain on the ECO's database
+       (``make power-checks``)
+   * - V6
+     - The window (cycles 10,000 to 30,000 of 74,269) is not typical for
+       the task, TCP state and scheduler logic, whose registers toggle at
+       19 to 30% of their whole-run rate there. The glitching nets do run
+       at their whole-run rate (99 to 102%). Scaling each net's glitches
+       by its whole-run rate gives 0.90 mW against the measured 0.92 mW.
+     - none
+     - The record says what the window represents, and the ECO's database
+       is measured on the same window.
+     - ``make glitch`` on both databases
+   * - V7
+     - The 1% bar for glitch recovery was taken against ``power_mw``,
+       which holds 68 mW of IR budgets. The measured 0.92 mW is a lower
+       bound and 3.2 times the ECO's whole saving, and the plan's "within
+       10%" had no check.
+     - low
+     - The record weighs glitch power against the cells' power and the
+       saving, and gives the ECO's measured glitch power against release
+       1.2's. No check holds a bound.
+     - ``make glitch`` on both databases
+   * - V8
+     - One clock gate's leaf (49.2 ps at SS, over the 44.6 ps target) is
+       kept without a word, and eight of the eleven leaves are still over
+       the target after their swap to SLVT.
+     - low
+     - The record lists the leaves still over the target. The SLVT swaps
+       stay, since each lowers its leaf's slew by 6 to 16 ps.
+     - sign-off's clock slew on the ECO
+   * - V9
+     - The estimate's start cell power is 4.4% over sign-off's, partly
+       because its parasitics were extracted after the removal and read
+       onto the unchanged database. Scaled to sign-off, the saving is
+       0.278 mW, which leaves 0.018 mW of the goal's margin, not 0.030 mW.
+     - medium
+     - The goal was not moved after the run. Sign-off's result is
+       compared with it and with the scaled estimate.
+     - whole sign-off run of the power configuration (``power_mw``)

@@ -406,11 +406,58 @@ proc step_back {inst} {
   return [$db findMaster [regsub {_ASAP7_75t_\w+$} $master _ASAP7_75t_[lindex $order [expr {$now + 1}]]]]
 }
 
+# PORT PATHS
+# Port budgets count from the mean clock arrival that sign-off finds at one
+# corner, while this session, with three corners loaded, takes another
+# register as the reference. On the first routed run the stage read 33.6 ps
+# from tx_ready to u_framer.ev_segment where sign-off read 24.6 ps, against
+# 16 ps the other way on paths between registers. So the cells of paths from
+# data inputs and to data outputs, with their registers, keep their
+# threshold. Clock, reset, test and scan ports are left out: their paths end
+# at synchronizers or are held by case analysis in functional mode.
+set boundary {}
+set pending {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [regexp {^(clk|axi_clk|rst_n|axi_aresetn|scan_en|test_mode|scan_in.*|scan_out.*)$} [$bterm getName]]} continue
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend pending [list forward [$iterm getInst]]
+      }
+    }
+  } elseif {[$net getFirstOutput] ne "NULL"} {
+    lappend pending [list backward [[$net getFirstOutput] getInst]]
+  }
+}
+while {[llength $pending]} {
+  lassign [lindex $pending end] direction inst
+  set pending [lrange $pending 0 end-1]
+  if {[dict exists $boundary $inst] || [dict exists $clock_cells $inst]} continue
+  dict set boundary $inst 1
+  if {[is_register $inst] || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {$direction eq "forward" && [$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend pending [list forward [$load getInst]]
+        }
+      }
+    } elseif {$direction eq "backward" && [$iterm isInputSignal] && [$net getFirstOutput] ne "NULL"} {
+      lappend pending [list backward [[$net getFirstOutput] getInst]]
+    }
+  }
+}
+puts "POWER port paths: [dict size $boundary] cells keep their threshold"
+
 set original {}
 set candidates {}
 foreach inst [$block getInsts] {
   if {[is_physical $inst] || [[$inst getMaster] isBlock] || [dict exists $clock_cells $inst]
-      || [dict exists $clock_sources $inst] || [$inst isDoNotTouch] || [string match *.u_sync.* [$inst getName]]} continue
+      || [dict exists $clock_sources $inst] || [$inst isDoNotTouch] || [string match *.u_sync.* [$inst getName]]
+      || [dict exists $boundary $inst]} continue
   set master [[$inst getMaster] getName]
   if {[flavor_of $master] eq "" || [string match TIE* $master]} continue
   set base [regsub {_ASAP7_75t_\w+$} $master {}]

@@ -447,7 +447,9 @@ stage's extraction +36.3 ps, an offset of 16.1 ps. For sign-off to keep
 31.9 ps. The cells near the worst paths leak little, so no more margin is
 spent.
 
-Kept as they are: the 839 cells of the clock network (tree buffers, clock
+Kept as they are: the 4,816 cells of the paths from data inputs and to
+data outputs, with their registers (added after the first routed run, see
+section Result), the 839 cells of the clock network (tree buffers, clock
 gates and the clock muxes, found by walking back from every register, gate
 and macro clock pin), the clock divider's register
 ``u_clk_rst.div_q``, which sources ``clk_ctl`` (review P3), the port
@@ -488,7 +490,7 @@ release 1.2's.
 Goals of the sign-off configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Set from runs D and E before the stage's routed run:
+Set from runs D and E before the stage's first routed run:
 
 - ``cells_removed`` 507 (the dead cells), ``cells_added`` 0,
   ``cells_moved`` 0;
@@ -503,3 +505,17 @@ Set from runs D and E before the stage's routed run:
 The glitch power is held by the project's own timed run (``make glitch`` on
 the ECO's database), not by a goal, since sign-off's activity has no
 delays.
+
+The first routed run missed the setup floor at sign-off (section Result),
+so the stage was changed and judged again (runs D2 and E2) before its
+second routed run, and three goals were set again from those runs:
+
+- ``cells_resized`` at least 42,000 (44,377 in run D2);
+- ``nets_rerouted`` at most 1,800: the first run rerouted 1,726 nets at
+  sign-off, where the plan had counted only the 593 touched nets, since
+  the detailed router also rips up neighbours of the changed pins, and the
+  routing step is the same in the second run;
+- ``power_mw`` at most 121.910 mW: run E2's saving of 0.246 mW, scaled by
+  0.945 as the first run's sign-off saving (0.274 mW) was against its
+  estimate (0.290 mW), and 0.020 mW of margin;
+- ``leakage_power_mw`` at most 2.079 mW: 2.062 mW and run E2's 15.1 uW.
