@@ -15,10 +15,13 @@ POWER_RESULTS := $(BUILD)/pnr/results/asap7/$(TOP)/power
 POWER_REGISTERS_ADDED := $(POWER)/registers_added.txt
 
 # Setup at the slow corner may fall to 45 ps at sign-off. The stage's guard
-# is that floor less its offset against the recorded sign-off figure of
-# release 1.2.
+# is that floor less the smallest amount by which sign-off read more slack
+# than the stage, endpoint by endpoint, among the 402 endpoints under 45 ps
+# in the stage on the second routed run (power record, section Result).
+# The worst paths of the two need not be one path: on release 1.2 they
+# differ by 16.1 ps.
 POWER_SETUP_FLOOR := 45.0
-POWER_START_SETUP = $(shell awk -F, '$$1 == "$(TOP)_burst" && $$2 == "setup_slack_ns" {print $$3 * 1000}' runs/signoff.csv)
+POWER_SETUP_OFFSET := 6.0
 
 # The GDS merge reads the SRAM threshold's layouts beside the flow's. Given
 # on the command line, the LEF list replaces the platform's and the
@@ -42,7 +45,7 @@ $(POWER_REGISTERS_ADDED): $(BURST_PATCH)
 
 # $(call power_stage,REPORT_DIR,OUTPUT,SETTINGS)
 power_stage = DATABASE=$(BURST_FINAL_DB) REGISTERS_ADDED=$(POWER_REGISTERS_ADDED) REPORT_DIR=$(1) OUTPUT=$(2) \
-  SIGNOFF_START_SETUP=$(POWER_START_SETUP) SIGNOFF_SETUP_FLOOR=$(POWER_SETUP_FLOOR) $(3) \
+  SIGNOFF_SETUP_OFFSET=$(POWER_SETUP_OFFSET) SIGNOFF_SETUP_FLOOR=$(POWER_SETUP_FLOOR) $(3) \
   $(call layout_run,flow/power_eco.tcl)
 
 # The changes judged at global route, with thresholds assigned on its wires,
@@ -65,7 +68,7 @@ power-estimate:
 
 $(BUILD)/stamps/power_route: FORCE | $(BURST_FINAL_DB)
 	$(call content_stamp,$(BURST_FINAL_DEF) $(BURST)/patch/summary.json flow/power_eco.tcl flow/wire_rc.tcl \
-	  flow/scan_enable.tcl $(DESIGN_SDC),$(NUM_CORES) $(POWER_SETUP_FLOOR) $(POWER_START_SETUP))
+	  flow/scan_enable.tcl $(DESIGN_SDC),$(NUM_CORES) $(POWER_SETUP_FLOOR) $(POWER_SETUP_OFFSET))
 
 $(POWER_ROUTE_DB): $(BUILD)/stamps/power_route $(POWER_REGISTERS_ADDED)
 	rm -rf $(POWER)/route && mkdir -p $(@D)

@@ -360,17 +360,17 @@ if {$judge} {
 # that keeps setup through it at the slow corner above the guard, cells in
 # order of falling slack and in batches, a batch's cells that fall under the
 # guard going back one step at a time. The guard is sign-off's floor less
-# the stage's measured offset against sign-off on the start database, and a
-# margin. Clock network cells, generated clock sources, macros and the
-# cells that the tree step holds with dont_touch (port buffers) keep theirs,
-# and so do the synchronizers' registers, since a higher threshold slows a
-# metastable stage's resolution.
-set signoff_start [expr {$::env(SIGNOFF_START_SETUP)}]
+# the smallest offset between sign-off's endpoint slack and the stage's on
+# swapped cells, and a margin. Clock network cells, generated clock sources,
+# macros and the cells that the tree step holds with dont_touch (port
+# buffers) keep theirs, and so do the synchronizers' registers, since a
+# higher threshold slows a metastable stage's resolution.
+set signoff_offset [expr {$::env(SIGNOFF_SETUP_OFFSET)}]
 set signoff_floor [expr {$::env(SIGNOFF_SETUP_FLOOR)}]
 set guard_margin 3.0
-set guard [expr {$signoff_floor - ($signoff_start - $start_setup) + $guard_margin}]
-puts [format "POWER setup guard: %.1f ps (sign-off %.1f ps on the start, the stage %.1f ps, floor %.1f ps, margin %.1f ps)" \
-  $guard $signoff_start $start_setup $signoff_floor $guard_margin]
+set guard [expr {$signoff_floor - $signoff_offset + $guard_margin}]
+puts [format "POWER setup guard: %.1f ps (floor %.1f ps, offset %.1f ps, margin %.1f ps; the stage read %.1f ps on the start)" \
+  $guard $signoff_floor $signoff_offset $guard_margin $start_setup]
 
 set order {SRAM R L SL}
 proc flavor_of {master} {

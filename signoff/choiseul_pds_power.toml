@@ -572,14 +572,20 @@ figure = "nets_rerouted"
 max = 1800
 
 # Release 1.2's 122.120 mW less the estimate's zero-delay saving of
-# 0.246 mW, scaled by 0.945 as the first routed run's sign-off figure was
-# against its estimate, and 0.020 mW of margin.
+# 0.244 mW, scaled by 0.945 as the first routed run's sign-off figure was
+# against its estimate, and 0.021 mW of margin.
 [[goal]]
 figure = "power_mw"
 max = 121.910
 
 # The macros' fixed 2.062 mW (typical views at 25 C) and the cells'
-# estimate of 15.1 uW, rounded up.
+# estimate of 15.2 uW, rounded up.
 [[goal]]
 figure = "leakage_power_mw"
 max = 2.079
+
+# The setup that matters is kept: at least 45 ps at SS, where release 1.2
+# has 52.4 ps.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.045
