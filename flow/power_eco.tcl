@@ -354,6 +354,7 @@ if {$judge} {
   }
   timing_figures "routed"
 }
+set routed_setup [worst_slack -corner slow -max]
 
 # THRESHOLDS
 # After the dual-threshold method: each cell takes the highest threshold
@@ -510,8 +511,11 @@ for {set pass 1} {[worst_slack -corner slow -max] < $guard && $pass <= 10} {incr
   puts [format "POWER thresholds, clean-up pass %d: %d cells back, worst setup %.1f ps" $pass $back [worst_slack -corner slow -max]]
   if {!$back} break
 }
-if {!$judge && [worst_slack -corner slow -max] < $guard} {
-  error [format "setup at SS ends at %.1f ps, under the guard" [worst_slack -corner slow -max]]
+# Paths already under the guard before the swaps keep their cells, so the
+# floor is the guard or the routed figure, whichever is lower.
+set setup_floor [expr {min($guard, $routed_setup)}]
+if {!$judge && [worst_slack -corner slow -max] < $setup_floor} {
+  error [format "setup at SS ends at %.1f ps, under %.1f ps" [worst_slack -corner slow -max] $setup_floor]
 }
 
 # A weaker driver can break a slew or capacitance limit. The driver of each
