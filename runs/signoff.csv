@@ -37,3 +37,22 @@ choiseul_pds_burst,setup_slack_ns,0.052358
 choiseul_pds_burst,synth_cells,46246
 choiseul_pds_burst,timed_endpoints,48966
 choiseul_pds_burst,wire_length_um,664196
+choiseul_pds_power,bench_abort_ack_stall_cycles,17
+choiseul_pds_power,bench_abort_cycles,2484
+choiseul_pds_power,bench_abort_loop_cycles,58
+choiseul_pds_power,bench_ack_cycles,4
+choiseul_pds_power,bench_payload_bytes_per_cycle,16
+choiseul_pds_power,bench_segment_cycles,8
+choiseul_pds_power,cell_area_um2,8730.14
+choiseul_pds_power,core_area_um2,48053.5
+choiseul_pds_power,die_area_um2,49982.5
+choiseul_pds_power,excepted_endpoints,12
+choiseul_pds_power,exceptions,9
+choiseul_pds_power,hold_slack_ns,0.010289
+choiseul_pds_power,max_delays_ns,13.333
+choiseul_pds_power,period_ns,1.111
+choiseul_pds_power,power_mw,121.89
+choiseul_pds_power,setup_slack_ns,0.050327
+choiseul_pds_power,synth_cells,46246
+choiseul_pds_power,timed_endpoints,48966
+choiseul_pds_power,wire_length_um,661693
