@@ -827,8 +827,8 @@ glitch measurement's window. It had no part in the plan.
      - The routed run stops if setup at SS ends under the guard. The judged
        run at global route is exempt, since those wires read under the
        guard from the start.
-     - ``make power``: the routed run ends at 32.1 ps against the 31.9 ps
-       guard
+     - ``make power``: the routed run ends at 40.1 ps, above the 36.4 ps
+       that the paths under the 42.0 ps guard had before the swaps
    * - V2
      - The 16.1 ps offset compares the two worst paths, which need not be
        one path. On the same start the stage is 16.1 ps pessimistic at SS
@@ -836,9 +836,11 @@ glitch measurement's window. It had no part in the plan.
        free. A path with the TT offset would be held at 31.9 ps by the
        stage and read about 28 ps at sign-off.
      - medium
-     - Open. The guard is still derived from the worst paths. Sign-off's
-       setup at SS on the ECO is the test of it.
-     - whole sign-off run of the power configuration (setup at SS, func)
+     - It was. The first routed run read +24.6 ps at sign-off. The guard
+       now comes from the smallest offset endpoint by endpoint (6.0 ps on
+       an earlier run), and a goal holds 45 ps. The stage does not compare
+       endpoint by endpoint in the same run.
+     - whole sign-off run of the power configuration: +50.3 ps at SS
    * - V3
      - The stage checks hold in functional mode only, with a bar of 0 ps.
        Shift-mode hold at FF is up to 6.8 ps worse on ``clk_ctl``
@@ -847,7 +849,8 @@ glitch measurement's window. It had no part in the plan.
      - medium
      - Open. The stage's hold check stays functional. Sign-off judges both
        modes at SS, TT and FF.
-     - whole sign-off run of the power configuration (hold, both modes)
+     - whole sign-off run of the power configuration: +10.3 ps at FF in
+       both modes
    * - V4
      - A removed cell that something still reads: none. A separate walk of
        release 1.2's netlist gives the same 507 cells. No net has two
@@ -902,6 +905,7 @@ glitch measurement's window. It had no part in the plan.
        onto the unchanged database. Scaled to sign-off, the saving is
        0.278 mW, which leaves 0.018 mW of the goal's margin, not 0.030 mW.
      - medium
-     - The goal was not moved after the run. Sign-off's result is
-       compared with it and with the scaled estimate.
-     - whole sign-off run of the power configuration (``power_mw``)
+     - The goal of the last run was set from its estimate scaled by the
+       first run's ratio to sign-off.
+     - whole sign-off run of the power configuration: 121.890 mW against
+       121.910 mW

@@ -372,3 +372,32 @@ At FF the changes are about half as large. Every port still meets its
 budget in the block's own sign-off. The run record of the change (Burst
 length ECO, section Timing models against release 1.1) gives the figures,
 from ``make burst-model-diff``.
+
+Release 1.3
+-----------
+
+Release 1.3 is a power ECO on the routed layout of release 1.2 and keeps
+its function: 507 dead cells are removed, eleven clock leaf buffers are
+made stronger in place, and 44,075 cells take a higher threshold on their
+own footprint. Nothing changes at the pins: ports, pin shapes and layers,
+outline, clocks, budgets and resets are release 1.2's, and the hand-off
+writes the same views from the ECO's database (``make power-handoff``).
+
+The cells now hold four thresholds. By count 74.6% are of the SRAM
+threshold, 18.7% RVT, 6.3% LVT and 0.4% SLVT (the clock tree's upper
+levels and nine leaf buffers). The clock tree, its gates, the clock
+divider and the synchronizers keep their release 1.2 cells, as do the
+4,816 cells on paths from the data inputs and to the data outputs. The
+merged GDS holds the SRAM threshold's cell layouts beside the others.
+
+Against release 1.2's models at SS in functional mode, the clock-to-output
+of the data outputs moves by -24.9 ps (``tx_data[15]``) to +2.2 ps, the
+setup of the data inputs by -1.5 to +9.4 ps (``dmareq_ready``, whose
+registers are clocked earlier by a stronger leaf), and their hold by -1.1
+to 0 ps. The resets' setup rises by up to 13.8 ps (``rst_n``), inside their
+set_max_delay budget. At FF the changes are about half as large. The scan
+ports move most, since their paths took the higher threshold: ``scan_out``
+clock-to-output up to 213 ps later at SS and ``scan_in`` setup up to 106 ps
+longer, against shift-mode budgets of 3 ns. Every port still meets its
+budget in the block's own sign-off (``make power-model-diff`` gives the
+arc-by-arc figures).

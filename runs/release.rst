@@ -1,6 +1,47 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 of Choiseul-PDS is commit b315e49. It recovers standard cell
+power as a power ECO on the routed database of release 1.2, with release
+1.2's function, pins, outline and placement (run record "Power recovery
+(release 1.3)"). It was built and judged in two clean clones of main, beside
+the locked limits, each with ``build/`` linked to an empty folder:
+
+#. A clone of 86c7ac8. ``make signoff`` rebuilt release 1.1 from synthesis
+   to GDS and ran its whole sign-off run, own checks and hand-off views,
+   then applied the burst ECO and ran its whole sign-off run, proof, own
+   checks and views: both SIGNOFF PASS. Its power stage then stopped on
+   faults fixed in later commits (the GDS merge's LEF list, the slew
+   margin), and the clone was fast-forwarded to e66861f, which changes only
+   the power stage's files, so no stage of releases 1.1 and 1.2 was redone.
+   There ``make power`` built release 1.3, the whole run of
+   ``signoff/choiseul_pds_power.toml`` with ``--record`` gave SIGNOFF PASS
+   (run ``signoff-power-e66861f``), both equivalence proofs, the own checks,
+   the hand-off views and their checks, the glitch run and the power
+   reports passed, and at b315e49 (which adds the record)
+   ``signoff run --release`` of each configuration was run.
+#. A clone of e66861f, fast-forwarded to b315e49 (the record only) before
+   its power sign-off run, in which ``make signoff`` ran all three releases
+   in one call.
+
+Results::
+
+  clone 1, make signoff, release 1.1:  SIGNOFF PASS choiseul_pds: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  clone 1, make signoff, release 1.2:  SIGNOFF PASS choiseul_pds_burst: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  clone 1, release 1.3 with --record:  SIGNOFF PASS choiseul_pds_power: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  clone 1, --release, release 1.1:     SIGNOFF PASS choiseul_pds: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  clone 1, --release, release 1.3:     SIGNOFF PASS choiseul_pds_power: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The own checks on the ECO's database: scan shift through all 16 chains
+(10,917 flops), four-state simulation, hold-buffer share 2.62%, SLVT share
+0.42%, outline and utilization 56.16%, clock targets, pins against the
+table, the abstract and the timing models within 5 ps of flat timing at SS
+and FF in both modes. Both proofs (against the patched synthesis and
+against release 1.2's netlist) end EQUIVALENT.
+
 Release 1.2
 -----------
 

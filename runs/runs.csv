@@ -46,3 +46,6 @@ burst-3,eco_burst.rst,route,-7.9,-28.6,+10.0,,0,,"word patterns, 1,682 cells: eq
 burst-4,eco_burst.rst,route,,,,,1352,,"new registers moved to within 15 um of their leaf buffer: detailed route left 1,352 violations in the segmenter's corner"
 signoff-burst-c6c5d60,eco_burst.rst,sign-off,+52.4,0.0,+9.7,0,0,8790.5,"release 1.2 layout, the burst ECO on release 1.1: SIGNOFF PASS with the frozen check; 2,543 cells added, none moved or removed, 4,038 nets rerouted"
 release-1.2,release.rst,sign-off,+52.4,0.0,+9.7,0,0,8790.5,"clean checkout of bbfb41a: make signoff (both releases, 89 min) and signoff run --release of each configuration, all SIGNOFF PASS; ECO netlist and DEF identical to signoff-burst-c6c5d60; record 21 of 21 for each"
+power-1,power_recovery.rst,sign-off,+24.6,0.0,+10.2,0,0,8730.1,"guard 31.9 ps from the worst paths' offset: SIGNOFF FAIL on goals (nets_rerouted 1,726 against 700) and under the 45 ps floor at tx_ready to u_framer.ev_segment; the first GDS had lost its RVT cells"
+power-2,power_recovery.rst,sign-off,+38.4,0.0,+10.3,0,0,,"port paths kept: still under the 45 ps floor at u_tcp_state.mid_half_flight[14]; endpoint offsets 6.0 to 40 ps, median 17.8 ps"
+signoff-power-e66861f,power_recovery.rst,sign-off,+50.3,0.0,+10.3,0,0,8730.1,"release 1.3 layout, the power ECO on release 1.2: SIGNOFF PASS with --record; 507 cells removed, 44,086 resized, none added or moved, 1,726 nets rerouted; 121.890 mW"

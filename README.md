@@ -12,7 +12,7 @@ connection's descriptors and task slots. It is one flat ASAP7 block,
 
 ![Layout](runs/layout.png)
 
-The picture shows the final layout of release 1.2 without the power grid:
+The picture shows the final layout of release 1.3 without the power grid:
 cells coloured by unit (red TCP state, orange retransmit store, yellow task
 intake, green scheduler and eligibility, cyan segmenter, blue DMA requests
 and staging, purple framer, magenta control port and clocks, grey clock and
@@ -25,61 +25,66 @@ the clock report is `doc/clock_report.rst`.
 
 ## Status
 
+Release 1.3 recovers standard cell power as a power ECO on the routed
+database of release 1.2, with no change of function, pins, outline or
+placement (run record "Power recovery (release 1.3)"). `make power` removes
+the 507 dead cells that the burst length ECO left behind, makes the eleven
+leaf buffers that took that ECO's registers stronger in place, and then
+gives 44,075 cells a higher threshold where setup at SS stays above a guard,
+with hold kept at SS, TT and FF and no cell added or moved. Workload power
+falls from 122.120 to 121.890 mW (the cells from 13.07 to 12.84 mW), the
+cells' leakage at SS by 35%, glitch power as measured by a timed run by
+11%, and the worst clock slew from 55.4 to 38.0 ps; setup at SS
+gives up 2.1 ps and stays above the 45 ps that the ECO may spend down to.
+The macros draw 109 mW of the total, fixed by their typical views and the
+configuration's IR budgets, so the saving is 0.19%.
+
+The figures below for release 1.3 come from the whole sign-off run of
+`signoff/choiseul_pds_power.toml` with `--record` (run `signoff-power-e66861f`
+in `runs/runs.csv`): SIGNOFF PASS in both modes at SS, TT and FF, with the
+frozen check holding ports, pins, outline, placement, logic and clock tree
+to release 1.2, except the removed cells and resized leaf buffers that it
+names. The equivalence checker proves the ECO's netlist equal to the
+patched synthesis and to release 1.2's netlist, and the own checks, the
+glitch measurement, the hand-off views and their checks pass on the ECO's
+database (`make power-signoff`). Those for release 1.2 come from its
+recorded run `signoff-burst-c6c5d60`. `signoff/pending` is empty.
+
 Release 1.2 ends a Data-In sequence at every multiple of 2^k bytes of a
 task's buffer offset, with k from settings bits [43:39] (interface note,
-section Sequences), so that no sequence is longer than the session's
-MaxBurstLength. Release 1.1 sets F only on a task's last PDU, sends a read
-longer than MaxBurstLength as one sequence, and reads bits [43:39] back as
-0, which is release 1.2's k = 0. Nothing changes at the pins.
+section Sequences), as a functional ECO on the routed database of release
+1.1: `rtl/` and `tb/` stay release 1.1, the RTL, model and bench changes
+are patches in `eco/burst`, and `make burst` applies them (run record
+"Burst length ECO"). Release 1.3 keeps that function.
 
-Release 1.2 is a functional ECO on the routed database of release 1.1:
-`rtl/` and `tb/` stay release 1.1, the RTL, model and bench changes are
-patches in `eco/burst`, and `make burst` applies them to a copy, synthesizes
-it and patches the routed database (run record "Burst length ECO"). The
-figures below for release 1.2 come from that build on commit c6c5d60, judged
-by the whole sign-off run of its own configuration (`signoff run
-signoff/choiseul_pds_burst.toml --record`, run `signoff-burst-c6c5d60` in
-`runs/runs.csv`): SIGNOFF PASS in both modes at SS, TT and FF, with the
-frozen check holding ports, pins, outline, placement and clock tree to
-release 1.1 and the ECO's targets (2,543 cells added, none removed or moved,
-4,038 nets rerouted). The equivalence checker proves the ECO's netlist equal
-to the patched synthesis (`make burst-equiv`), and the own checks, the
-hand-off views and their checks pass on the ECO's database (`make
-burst-signoff`). Those for release 1.1 come from its final layout (run
-`signoff-35fc76e`), which `make final` still rebuilds exactly.
-`signoff/pending` is empty.
+Release records are in `runs/release.rst`. Release 1.2 is commit bbfb41a,
+release 1.1 is commit cc1d13c and release 1.0 is commit bda818e. Each
+stays buildable from its commit, and the configurations of releases 1.1
+and 1.2 still pass on their layouts (run `release-1.3`).
 
-Release 1.2 is commit bbfb41a. From a clean checkout of it, `make signoff`
-rebuilt release 1.1, applied the ECO (netlist and DEF byte for byte those
-of `signoff-burst-c6c5d60`) and passed both configurations' whole runs, own
-checks and hand-off checks, and `signoff run` of each configuration with
-`--release` gave SIGNOFF PASS with nothing open (run record "Releases", run
-`release-1.2`). Later commits change only records and documents. Release
-1.1 is commit cc1d13c and release 1.0 is commit bda818e. Each stays
-buildable from its commit, and the release configuration
-(`signoff/choiseul_pds.toml`) still passes on release 1.1's layout.
-
-| Target | Limit | Release 1.2 | Release 1.1 | Run |
+| Target | Limit | Release 1.3 | Release 1.2 | Run |
 |---|---|---|---|---|
 | Payload throughput | 16 bytes a cycle | 16.000 (k = 18, MSS 1460) | 16.000 | bench `workload` |
 | Segment rate | one every 8 cycles | 8.000 cycles | 8.000 cycles | bench `small` |
 | Acknowledgment rate | one every 8 cycles | 4.000 cycles | 4.000 cycles | bench `ackrate` |
-| Sequences within MaxBurstLength | RFC 7143 | every sequence at most 2^k bytes | one sequence a task | bench `staging,sequences` |
-| Setup, SS, 5% OCV, func | 0 ps | +52.4 ps | +84.4 ps | whole sign-off run |
-| Hold, SS, TT and FF, func and shift | 0 ps | +9.7 ps (FF) | +9.7 ps (FF) | whole sign-off run |
-| clk insertion at core flops | 350 ps | 308.0 ps | 302.1 ps | clock report, final layout |
-| clk skew at core flops | 80 ps | 40.6 ps | 34.8 ps | clock report, final layout |
-| clk_ctl insertion | 420 ps | 279.9 ps | 279.9 ps | clock report, final layout |
-| axi_clk against mean clk_ctl at AXI registers | 30 ps | +3.7 ps | +3.6 ps | clock report, final layout |
-| Clock slew, TT | 60 ps | 55.4 ps | 32.6 ps | whole sign-off run, clocks |
-| Hold buffers | under 10% of cell area | 2.60% | 2.68% | hold-share check, final layout |
-| SLVT cells | at most 25% | 0.41% | 0.42% | SLVT check, final layout |
+| Sequences within MaxBurstLength | RFC 7143 | every sequence at most 2^k bytes | every sequence at most 2^k bytes | bench `staging,sequences` |
+| Setup, SS, 5% OCV, func | 0 ps (the ECO: 45 ps) | +50.3 ps | +52.4 ps | whole sign-off run |
+| Hold, SS, TT and FF, func and shift | 0 ps | +10.3 ps (FF) | +9.7 ps (FF) | whole sign-off run |
+| clk insertion at core flops | 350 ps | 302.2 ps | 308.0 ps | clock report, final layout |
+| clk skew at core flops | 80 ps | 35.2 ps | 40.6 ps | clock report, final layout |
+| clk_ctl insertion | 420 ps | 279.1 ps | 279.9 ps | clock report, final layout |
+| axi_clk against mean clk_ctl at AXI registers | 30 ps | +3.6 ps | +3.7 ps | clock report, final layout |
+| Clock slew, TT | 60 ps | 38.0 ps | 55.4 ps | whole sign-off run, clocks |
+| Hold buffers | under 10% of cell area | 2.62% | 2.60% | hold-share check, final layout |
+| SLVT cells | at most 25% | 0.42% | 0.41% | SLVT check, final layout |
 | Static IR drop, each rail | 2% | 0.83% (estimate) | 0.83% (estimate) | whole sign-off run |
-| Power, workload | | 122 mW (estimate) | 122 mW (estimate) | whole sign-off run |
+| Power, workload | | 121.890 mW (estimate) | 122.120 mW (estimate) | whole sign-off run |
+| Leakage, cells at SS | | 186.8 uW | 288.0 uW | power report, final layout |
+| Glitch power, cells, timed run | | 0.821 mW | 0.924 mW | `make glitch`, final layout |
 | Fanout | 32, set in the constraints | 32 | 32 | whole sign-off run, electrical |
 | Signal layers | M1 to M7 | M1 to M7 | M1 to M7 | whole sign-off run, routing |
 | Pins | as in the release 1.0 abstract | 1,055 of 1,055 | 1,055 of 1,055 | frozen, floorplan and abstract checks |
-| Outline | 1.3:1 at 54%, frozen | die 49,982.5 um2, core 1.300:1, 56.3% | die 49,982.5 um2, core 1.300:1, 55.7% | sign-off goal, utilization check |
+| Outline | 1.3:1 at 54%, frozen | die 49,982.5 um2, core 1.300:1, 56.2% | die 49,982.5 um2, core 1.300:1, 56.3% | sign-off goal, utilization check |
 | Line and branch coverage | 90% | 99.9% lines, 99.2% branches | 99.9% lines, 99.2% branches | whole sign-off run |
 | Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | whole sign-off run |
 
@@ -188,6 +193,11 @@ make burst-long     # one task across a 2^23-byte boundary (outside CI)
 make power-report   # power by unit, leakage, threshold voltage mix, clock gating and SRAM access
 make power-report-fails  # the power reports on damaged inputs from tests/cases
 make glitch         # glitch power of release 1.2: workload toggles with and without delays, priced at TT
+make power          # release 1.3: the power ECO on the routed database of release 1.2
+make power-judge    # the power ECO judged at global route, no detailed routing
+make power-estimate # the judged changes priced on release 1.2's workload activity
+make power-frozen   # the power configuration's exceptions, from the stage's changes
+make power-signoff  # the power ECO's sign-off run, both proofs, own checks, glitch run and views
 make glitch-fails   # the glitch counting refusing spoiled dumps of the last glitch run
 ```
 
