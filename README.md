@@ -98,18 +98,27 @@ testbench and reference model, the two protocol models, constraints for
 pins fixed from a table, wire values fitted to the extraction and a
 post-route repair that touches only failing endpoints, the hand-off views
 of both modes and their checks, the whole sign-off run on the routed,
-streamed layout, and release 1.2's sequences as a functional ECO with its
-own sign-off configuration.
+streamed layout, release 1.2's sequences as a functional ECO with its
+own sign-off configuration, and release 1.3's power recovery as a power ECO
+on that layout with its own configuration, power reports and glitch
+measurement.
 
 Open: one mutant of the mutants check (a stuck `link_head_reserved` in
 `pds_rtx_store`) survives because it changes no output. It is listed with
 its reason in the design review record (Choiseul-PDS design review, section
 Surviving mutants). Clock latency before routing still reads 8 to 13 ps
 later than extracted (run record "Wire estimates before routing"). The
-ECO leaves the gates that its patch no longer reads in place, so that no
-cell of release 1.1 is removed, and its scan chains hold 676 to 703 flops.
+burst length ECO leaves the gates that its patch no longer reads in place,
+so that no cell of release 1.1 is removed (release 1.3 removes them), and
+its scan chains hold 676 to 703 flops.
 No bench run at k = 0 has a task over 8,388,608 bytes, and the k = 23 case
 runs only outside CI (`make burst-long`).
+
+Open in the power ECO (power record, section What was not done or failed):
+the stage's setup guard rests on endpoint offsets measured on an earlier
+run, its own hold check covers functional mode only (sign-off judges both),
+and no glitch reduction was made; the timed run's glitch figure is a lower
+bound.
 
 ## RTL freeze
 
