@@ -24,8 +24,12 @@ the locked limits, each with ``build/`` linked to an empty folder:
    reports passed, and at b315e49 (which adds the record)
    ``signoff run --release`` of each configuration was run.
 #. A clone of e66861f, fast-forwarded to b315e49 (the record only) before
-   its power sign-off run, in which ``make signoff`` ran all three releases
-   in one call.
+   its power sign-off run, in which one call of ``make signoff`` rebuilt
+   release 1.1, applied the burst ECO and the power ECO, and ran all three
+   configurations' whole runs, the proofs, the own checks, the hand-off
+   views with their checks, the glitch run and the power reports, in 143
+   minutes beside the other work. Its power ECO's DEF and netlist are byte
+   for byte those of the first clone.
 
 Results::
 
@@ -34,6 +38,9 @@ Results::
   clone 1, release 1.3 with --record:  SIGNOFF PASS choiseul_pds_power: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
   clone 1, --release, release 1.1:     SIGNOFF PASS choiseul_pds: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   clone 1, --release, release 1.3:     SIGNOFF PASS choiseul_pds_power: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  clone 2, make signoff, release 1.1:  SIGNOFF PASS choiseul_pds: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  clone 2, make signoff, release 1.2:  SIGNOFF PASS choiseul_pds_burst: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  clone 2, make signoff, release 1.3:  SIGNOFF PASS choiseul_pds_power: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The own checks on the ECO's database: scan shift through all 16 chains
 (10,917 flops), four-state simulation, hold-buffer share 2.62%, SLVT share
