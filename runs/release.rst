@@ -37,6 +37,7 @@ Results::
   clone 1, make signoff, release 1.2:  SIGNOFF PASS choiseul_pds_burst: 30 passed; not applicable: antenna, rebuilt, levels, faults
   clone 1, release 1.3 with --record:  SIGNOFF PASS choiseul_pds_power: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
   clone 1, --release, release 1.1:     SIGNOFF PASS choiseul_pds: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  clone 1, --release, release 1.2:     SIGNOFF PASS choiseul_pds_burst: 30 passed; not applicable: antenna, rebuilt, levels, faults
   clone 1, --release, release 1.3:     SIGNOFF PASS choiseul_pds_power: 30 passed; not applicable: antenna, rebuilt, levels, faults
   clone 2, make signoff, release 1.1:  SIGNOFF PASS choiseul_pds: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   clone 2, make signoff, release 1.2:  SIGNOFF PASS choiseul_pds_burst: 30 passed; not applicable: antenna, rebuilt, levels, faults

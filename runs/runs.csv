@@ -49,3 +49,4 @@ release-1.2,release.rst,sign-off,+52.4,0.0,+9.7,0,0,8790.5,"clean checkout of bb
 power-1,power_recovery.rst,sign-off,+24.6,0.0,+10.2,0,0,8730.1,"guard 31.9 ps from the worst paths' offset: SIGNOFF FAIL on goals (nets_rerouted 1,726 against 700) and under the 45 ps floor at tx_ready to u_framer.ev_segment; the first GDS had lost its RVT cells"
 power-2,power_recovery.rst,sign-off,+38.4,0.0,+10.3,0,0,,"port paths kept: still under the 45 ps floor at u_tcp_state.mid_half_flight[14]; endpoint offsets 6.0 to 40 ps, median 17.8 ps"
 signoff-power-e66861f,power_recovery.rst,sign-off,+50.3,0.0,+10.3,0,0,8730.1,"release 1.3 layout, the power ECO on release 1.2: SIGNOFF PASS with --record; 507 cells removed, 44,086 resized, none added or moved, 1,726 nets rerouted; 121.890 mW"
+release-1.3,release.rst,sign-off,+50.3,0.0,+10.3,0,0,8730.1,"clean clones: make signoff (all three releases, 143 min) passed every configuration and check; signoff run --release of releases 1.1, 1.2 and 1.3 on the first clone; power ECO DEF and netlist identical in both clones"
