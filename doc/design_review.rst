@@ -822,7 +822,7 @@ glitch measurement's window. It had no part in the plan.
        and 26.4 ps at the end, and the stage ended normally. Every cell of
        that path was at its own threshold, so the loss came through cells
        off the path, most likely the clock pin loads of swapped registers
-       on shared leaves.
+       on the same leaves.
      - medium
      - The routed run stops if setup at SS ends under the guard. The judged
        run at global route is exempt, since those wires read under the
