@@ -8,7 +8,14 @@ TOP := choiseul_pds
 ifeq ($(origin SOURCES),undefined)
 SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 endif
-DESIGN_SDC := constraints/func.sdc
+# The functional constraints, which the stage scripts read from the
+# environment. Release 2.0 builds with its own (speed/fast.mk).
+DESIGN_SDC ?= constraints/func.sdc
+export DESIGN_SDC
+# The flow's settings. Release 2.0 adds a file of its own to them, which its
+# stages then also count among their inputs.
+FLOW_CONFIG ?= flow/config.mk
+FLOW_CONFIG_MORE ?=
 SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 FLOORPLAN_DB := $(BUILD)/floorplan/$(TOP).odb
 PLACE_DB := $(BUILD)/place/$(TOP).odb
@@ -21,7 +28,7 @@ PNR_REPORTS := $(BUILD)/pnr/reports/asap7/$(TOP)/base
 # settings, so this one is passed on the command line.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*
 
-FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
   BUILD_DIR=$(abspath $(BUILD)) OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE)'
 
 .PHONY: all synth floorplan place place-timing port-timing pin-table cts route eco final handoff signoff feed-points layout-image model bench \
@@ -56,7 +63,7 @@ $(SYNTH_NETLIST): $(BUILD)/stamps/synth
 	grep -h "FLOW-040\|FLOW-046" $(BUILD)/synth/synth.log
 
 # FLOORPLAN
-FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(DESIGN_SDC) flow/config.mk flow/outline.tcl flow/scan_enable.tcl \
+FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(DESIGN_SDC) flow/config.mk $(FLOW_CONFIG_MORE) flow/outline.tcl flow/scan_enable.tcl \
   flow/scan_swap.tcl flow/pins.tcl flow/pins.csv flow/floorplan.tcl flow/pdn.tcl
 
 floorplan: $(FLOORPLAN_DB)
@@ -72,7 +79,7 @@ $(FLOORPLAN_DB): $(BUILD)/stamps/floorplan
 # PLACEMENT
 # Global placement, scan stitching, repair of the design rules, detailed
 # placement, then timing repair at both corners.
-PLACE_INPUTS := $(FLOORPLAN_DB) flow/config.mk flow/wire_rc.tcl flow/scan_stitch.tcl
+PLACE_INPUTS := $(FLOORPLAN_DB) flow/config.mk $(FLOW_CONFIG_MORE) flow/wire_rc.tcl flow/scan_stitch.tcl
 
 place: $(PLACE_DB) $(PLACE_DEF)
 
@@ -114,7 +121,7 @@ port-timing:
 # The placed database goes into the flow's results under the name its tree
 # step reads.
 CTS_DB := $(BUILD)/cts/$(TOP).odb
-CTS_INPUTS := $(PLACE_DB) $(DESIGN_SDC) flow/config.mk flow/wire_rc.tcl flow/cts.tcl flow/cts_finish.tcl flow/scan_enable.tcl tools/tools.mk
+CTS_INPUTS := $(PLACE_DB) $(DESIGN_SDC) flow/config.mk $(FLOW_CONFIG_MORE) flow/wire_rc.tcl flow/cts.tcl flow/cts_finish.tcl flow/scan_enable.tcl tools/tools.mk
 
 cts: $(CTS_DB)
 
@@ -132,7 +139,7 @@ $(CTS_DB): $(BUILD)/stamps/cts
 # filler cells. A global route with overflow or with setup or hold past the
 # floors in flow/global_route_judge.tcl stops here, before detailed routing.
 ROUTE_DB := $(BUILD)/route/$(TOP).odb
-ROUTE_INPUTS := $(CTS_DB) flow/config.mk flow/wire_rc.tcl flow/global_route.tcl flow/global_route_judge.tcl
+ROUTE_INPUTS := $(CTS_DB) flow/config.mk $(FLOW_CONFIG_MORE) flow/wire_rc.tcl flow/global_route.tcl flow/global_route_judge.tcl
 
 route: $(ROUTE_DB)
 
@@ -150,7 +157,7 @@ $(ROUTE_DB): $(BUILD)/stamps/route
 # Timing on extracted wires at both corners, and a repair round on the routed
 # design where it misses.
 ECO_DB := $(BUILD)/eco/$(TOP).odb
-ECO_INPUTS := $(ROUTE_DB) $(DESIGN_SDC) flow/eco.tcl flow/wire_rc.tcl flow/config.mk
+ECO_INPUTS := $(ROUTE_DB) $(DESIGN_SDC) flow/eco.tcl flow/wire_rc.tcl flow/config.mk $(FLOW_CONFIG_MORE)
 
 eco: $(ECO_DB)
 
@@ -315,3 +322,4 @@ include checks/wire.mk
 include checks/glitch.mk
 include eco/burst.mk
 include eco/power.mk
+include speed/fast.mk

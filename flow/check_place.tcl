@@ -33,7 +33,13 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     return $found
   }]
 }
-read_sdc constraints/$mode.sdc
+# Functional mode reads the release's own constraints; scan shift is 10 ns in
+# every release.
+if {$mode eq "func" && [info exists ::env(DESIGN_SDC)]} {
+  read_sdc $::env(DESIGN_SDC)
+} else {
+  read_sdc constraints/$mode.sdc
+}
 foreach query $empty_queries {
   fail "$mode: constraint matches nothing: $query"
 }

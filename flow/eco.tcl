@@ -36,7 +36,7 @@ set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
 read_db $::env(DATABASE)
 source flow/wire_rc.tcl
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc [expr {[info exists ::env(DESIGN_SDC)] ? $::env(DESIGN_SDC) : "constraints/func.sdc"}]
 source flow/scan_enable.tcl
 set_propagated_clock [all_clocks]
 

@@ -8,7 +8,7 @@ foreach macro {fakeram_256x128 fakeram_256x64} {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
 read_db $::env(DATABASE)
-read_sdc constraints/func.sdc
+read_sdc [expr {[info exists ::env(DESIGN_SDC)] ? $::env(DESIGN_SDC) : "constraints/func.sdc"}]
 source flow/wire_rc.tcl
 estimate_parasitics -placement
 
