@@ -1,4 +1,4 @@
-include = ["signoff/choiseul_pds.limits.toml", "signoff/choiseul_pds.common.toml"]
+include = ["signoff/choiseul_pds.limits.toml", "signoff/choiseul_pds.common.toml", "signoff/choiseul_pds.modes.toml"]
 design = "build/burst/design.json"
 
 # Release 1.2: the burst length change of eco/burst, applied as a functional
