@@ -32,3 +32,82 @@ $(FAST_DESIGN): $(BURST_DESIGN) speed/fast.mk
 # Any stage of the main flow, run for release 2.0.
 fast-%: $(BURST_DESIGN) $(FAST_DESIGN) FORCE
 	$(MAKE) --no-print-directory $(FAST_SETTINGS) $*
+
+# THRESHOLD STAGE
+# The last stage of release 2.0 raises thresholds for leakage on the routed
+# database (flow/threshold.tcl), then writes the final database, DEF,
+# netlist and GDS under build/fast/vt. It runs in the make of release 2.0,
+# as fast-vt (the stage), fast-vt-final and fast-threshold-measure.
+#
+# Setup at SS may fall by 10 ps from sign-off's figure on the routed
+# database, and never under 10 ps. FAST_SIGNOFF_SETUP is that figure and
+# FAST_SETUP_OFFSET the smallest amount by which sign-off read more slack
+# than the stage, endpoint by endpoint, on that database (make fast-offsets).
+FAST_SIGNOFF_SETUP := 0.0
+FAST_SETUP_OFFSET := 0.0
+# Its rules exist only in the make of release 2.0.
+ifeq ($(DESIGN_SDC),$(FAST_SDC))
+VT := $(BUILD)/vt
+VT_DB := $(VT)/stage/$(TOP).odb
+VT_FINAL_DB := $(VT)/final/$(TOP).odb
+VT_FINAL_DEF := $(VT)/final/$(TOP).def
+VT_FINAL_GDS := $(VT)/final/$(TOP).gds
+VT_NETLIST := $(VT)/final/$(TOP).v
+VT_RESULTS := $(BUILD)/pnr/results/asap7/$(TOP)/vt
+VT_GDS_VARIABLES = $(filter-out FLOW_VARIANT=power,$(POWER_GDS_VARIABLES)) FLOW_VARIANT=vt
+
+.PHONY: vt vt-final threshold-measure
+
+# $(call threshold_stage,REPORT_DIR,OUTPUT,SETTINGS)
+threshold_stage = DATABASE=$(FINAL_DB) REPORT_DIR=$(1) OUTPUT=$(2) SIGNOFF_SETUP=$(FAST_SIGNOFF_SETUP) \
+  SIGNOFF_SETUP_OFFSET=$(FAST_SETUP_OFFSET) $(3) $(call layout_run,flow/threshold.tcl)
+
+# The stage's own endpoint slacks on the routed database, with no change.
+threshold-measure: $(FINAL_DB)
+	rm -rf $(VT)/measure && mkdir -p $(VT)/measure
+	$(call threshold_stage,$(VT)/measure,$(VT)/measure/unused.odb,MEASURE=1) > $(VT)/measure/measure.log 2>&1 \
+	  || { tail -20 $(VT)/measure/measure.log; exit 1; }
+	grep "^THRESHOLD" $(VT)/measure/measure.log
+
+vt: $(VT_DB)
+
+$(BUILD)/stamps/vt: FORCE | $(FINAL_DB)
+	$(call content_stamp,$(FINAL_DEF) flow/threshold.tcl flow/wire_rc.tcl $(DESIGN_SDC) constraints/shift.sdc,$(NUM_CORES) \
+	  $(FAST_SIGNOFF_SETUP) $(FAST_SETUP_OFFSET))
+
+$(VT_DB): $(BUILD)/stamps/vt
+	rm -rf $(VT)/stage && mkdir -p $(@D)
+	$(call threshold_stage,$(@D),$@) > $(@D)/stage.log 2>&1 || { tail -20 $(@D)/stage.log; exit 1; }
+	grep "^THRESHOLD" $(@D)/stage.log
+
+vt-final: $(VT_FINAL_DB)
+
+# The GDS merge reads the SRAM threshold's layouts too, as in release 1.3.
+$(VT_FINAL_DB): $(VT_DB) flow/final.tcl
+	rm -rf $(VT)/final && mkdir -p $(@D)
+	DATABASE=$< OUTPUT=$@.new DEF=$(VT_FINAL_DEF) NETLIST=$(VT_NETLIST) $(call layout_run,flow/final.tcl) \
+	  > $(@D)/final.log 2>&1 || { tail -20 $(@D)/final.log; exit 1; }
+	cp $(VT)/stage/routed.spef $(VT)/final/routed_before_thresholds.spef
+	mkdir -p $(VT_RESULTS) $(BUILD)/pnr/logs/asap7/$(TOP)/vt && cp $(VT_FINAL_DEF) $(VT_RESULTS)/6_final.def
+	$(FLOW) $(VT_GDS_VARIABLES) do-gds
+	cp $(VT_RESULTS)/6_final.gds $(VT_FINAL_GDS)
+	mv $@.new $@
+
+$(VT_FINAL_DEF) $(VT_FINAL_GDS): $(VT_FINAL_DB)
+
+endif
+
+# The stage's endpoint slacks on the routed database against sign-off's
+# timing of it (a run of the 2.0 configuration whose files name that
+# database), and the same comparison shown to fail on a cut line.
+.PHONY: fast-offsets fast-offsets-fails
+FAST_OFFSET_SIGNOFF ?= $(BUILD)/signoff/$(TOP)_1ghz
+FAST_MEASURED = $(FAST)/vt/measure/start_endpoints.tsv
+fast-offsets:
+	python3 checks/endpoint_offsets.py $(FAST_MEASURED) $(FAST_OFFSET_SIGNOFF)/timing/func/SS/sta.tsv
+
+fast-offsets-fails:
+	@mkdir -p $(FAST)/vt/fails
+	sed -f tests/cases/endpoint_cut.sed $(FAST_MEASURED) > $(FAST)/vt/fails/cut.tsv
+	$(call expect_failure,python3 checks/endpoint_offsets.py $(FAST)/vt/fails/cut.tsv \
+	  $(FAST_OFFSET_SIGNOFF)/timing/func/SS/sta.tsv > $(FAST)/vt/fails/cut.log 2>&1,$(FAST)/vt/fails/cut.log,^FAIL .* line 3 is unparsed)
