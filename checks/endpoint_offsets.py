@@ -41,7 +41,9 @@ def read_stage(path):
 
 
 def read_signoff(path):
-    """Setup slack lines: slack, max, role, is_port, ns, pin, startpoint."""
+    """Setup slack lines: slack, max, role, is_port, ns, pin, startpoint. A
+    path at a port is one that ends at an output port or starts at an input
+    port (a startpoint without a pin name)."""
     slacks = {}
     ports = set()
     try:
@@ -53,13 +55,13 @@ def read_signoff(path):
         if fields[0] != 'slack' or len(fields) < 2 or fields[1] != 'max':
             continue
         try:
-            is_port, slack, pin = fields[3], float(fields[4]) * 1000.0, fields[5]
+            is_port, slack, pin, start = fields[3], float(fields[4]) * 1000.0, fields[5], fields[6]
         except (ValueError, IndexError):
             fail(f'{path} line {number} is unparsed: {line}')
         if is_port not in ('0', '1'):
             fail(f'{path} line {number} is unparsed: {line}')
         slacks[pin] = min(slack, slacks.get(pin, slack))
-        if is_port == '1':
+        if is_port == '1' or '/' not in start:
             ports.add(pin)
     if not slacks:
         fail(f'{path} holds no setup slack line')
@@ -94,8 +96,8 @@ def main():
         fail(f'only {len(compared)} endpoints under {args.below:.0f} ps in the stage, fewer than {args.least}')
     print(f'stage worst {min(stage.values()):+.1f} ps, sign-off worst {min(signoff.values()):+.1f} ps')
     print(describe(f'all endpoints under {args.below:.0f} ps', compared))
-    print(describe('port endpoints', [entry for entry in compared if entry[1] in ports]))
-    print(describe('register and macro endpoints', [entry for entry in compared if entry[1] not in ports]))
+    print(describe('paths at ports', [entry for entry in compared if entry[1] in ports]))
+    print(describe('paths between registers and macros', [entry for entry in compared if entry[1] not in ports]))
     print('lowest offsets:')
     for offset, name in sorted(compared)[:8]:
         print(f'  {offset:+7.1f} ps  {name}  (stage {stage[name]:+.1f}, sign-off {signoff[name]:+.1f})')
