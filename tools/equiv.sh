@@ -16,12 +16,14 @@ top=choiseul_pds
 rm -rf "$work"
 mkdir -p "$work/in"
 
+# Every threshold, since a final database of release 2.0 holds SLVT and SRAM
+# threshold cells beside LVT and RVT.
 libs=()
-for flavor in L R; do
+for flavor in LVT RVT SLVT SRAM; do
   for group in AO INVBUF OA SIMPLE; do
-    libs+=("$(ls $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}VT_SS_nldm_2*.lib.gz | head -1)")
+    libs+=("$(ls $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_SS_nldm_2*.lib.gz | head -1)")
   done
-  libs+=("$(ls $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavor}VT_SS_nldm_2*.lib | head -1)")
+  libs+=("$(ls $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_SS_nldm_2*.lib | head -1)")
 done
 macro_libs=("$platform/lib/NLDM/fakeram_256x128.lib" "$platform/lib/NLDM/fakeram_256x64.lib")
 
