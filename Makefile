@@ -241,8 +241,9 @@ $(HANDOFF)/$(TOP).lef: $(HANDOFF_STAMP)
 # SIGN-OFF
 # The whole sign-off run on the final DEF and GDS of release 1.1, the own
 # checks and hand-off views of its final database, then the same for the
-# burst length ECO on it (release 1.2) and the power ECO on that (release
-# 1.3). One whole run at a time: it takes most of the machine.
+# burst length ECO on it (release 1.2), the power ECO on that (release 1.3)
+# and the 1 GHz speed grade (release 2.0, speed/fast.mk). One whole run at a
+# time: it takes most of the machine.
 signoff: $(FINAL_DEF) $(FINAL_GDS)
 	signoff run signoff/$(TOP).toml -j $(NUM_CORES)
 	$(MAKE) checks CHECK_DB=$(FINAL_DB)
@@ -250,6 +251,7 @@ signoff: $(FINAL_DEF) $(FINAL_GDS)
 	$(MAKE) -k handoff-checks
 	$(MAKE) burst-signoff
 	$(MAKE) power-signoff
+	$(MAKE) fast-signoff
 
 # PIN TABLE
 # flow/pins.csv from the abstract of a release, named by PIN_LEF and

@@ -66,7 +66,7 @@ check-model: $(HANDOFF)/$(TOP).lef
 MODEL_CASE_DIR = $(CHECKS_DIR)/model_fails
 
 # $(call model_case,MODE,CORNER,EDIT)
-model_case = grep -v set_driving_cell constraints/$(1).sdc > $(MODEL_CASE_DIR)/views_$(1).sdc \
+model_case = grep -v set_driving_cell $(if $(filter func,$(1)),$(DESIGN_SDC),constraints/$(1).sdc) > $(MODEL_CASE_DIR)/views_$(1).sdc \
   && DATABASE=$(HANDOFF_DB) VIEW=liberty OUT_DIR=$(MODEL_CASE_DIR) SPEF=$(HANDOFF)/$(TOP).spef MODE=$(1) CORNER=$(2) \
      SDC=$(MODEL_CASE_DIR)/views_$(1).sdc EDIT=$(3) \
      $(call layout_run,flow/handoff.tcl) > $(MODEL_CASE_DIR)/liberty_$(1)_$(2).log 2>&1 \
@@ -92,18 +92,28 @@ check-model-fails: $(HANDOFF)/$(TOP).lef tests/cases/model_faults.tcl tests/case
 	  $(MODEL_CASE_DIR)/model_shift_slow.log || { echo "the scan input without arcs was missed"; exit 1; }
 
 # CLOCK REPORT DOCUMENT
-# doc/clock_report.rst from the database named by REPORT_DB, one session a
-# corner on parasitics extracted once.
+# doc/clock_report.rst from the database named by REPORT_DB (release 1.1)
+# and from FAST_REPORT_DB (release 2.0, with its 1 GHz constraints), one
+# session a corner on parasitics extracted once from each.
 REPORT_DB ?= $(FINAL_DB)
+FAST_REPORT_DB ?= $(BUILD)/fast/vt/final/$(TOP).odb
 REPORT_DIR = $(BUILD)/clock_report
 
-clock-report: $(REPORT_DB)
-	rm -rf $(REPORT_DIR) && mkdir -p $(REPORT_DIR)
-	DATABASE=$(REPORT_DB) VIEW=spef OUT_DIR=$(REPORT_DIR) SPEF=$(REPORT_DIR)/$(TOP).spef \
-	  $(call layout_run,flow/handoff.tcl) > $(REPORT_DIR)/spef.log 2>&1 || { tail -20 $(REPORT_DIR)/spef.log; exit 1; }
+# $(call clock_figures,DATABASE,SDC,FOLDER)
+define clock_figures
+	rm -rf $(3) && mkdir -p $(3)
+	DATABASE=$(1) VIEW=spef OUT_DIR=$(3) SPEF=$(3)/$(TOP).spef \
+	  $(call layout_run,flow/handoff.tcl) > $(3)/spef.log 2>&1 || { tail -20 $(3)/spef.log; exit 1; }
 	for corner in slow fast; do \
-	  DATABASE=$(REPORT_DB) SPEF=$(REPORT_DIR)/$(TOP).spef CORNER=$$corner FIGURES=$(REPORT_DIR)/$$corner.tcl \
-	    $(call layout_run,checks/clock_report.tcl) > $(REPORT_DIR)/$$corner.log 2>&1 \
-	    || { tail -20 $(REPORT_DIR)/$$corner.log; exit 1; }; \
+	  DATABASE=$(1) SPEF=$(3)/$(TOP).spef CORNER=$$corner SDC=$(2) FIGURES=$(3)/$$corner.tcl \
+	    $(call layout_run,checks/clock_report.tcl) > $(3)/$$corner.log 2>&1 \
+	    || { tail -20 $(3)/$$corner.log; exit 1; }; \
 	done
-	FIGURES_SLOW=$(REPORT_DIR)/slow.tcl FIGURES_FAST=$(REPORT_DIR)/fast.tcl DOCUMENT=doc/clock_report.rst tclsh checks/clock_report.tcl
+endef
+
+clock-report: $(REPORT_DB) $(FAST_REPORT_DB)
+	$(call clock_figures,$(REPORT_DB),constraints/func.sdc,$(REPORT_DIR))
+	$(call clock_figures,$(FAST_REPORT_DB),constraints/func_1ghz.sdc,$(REPORT_DIR)/fast)
+	FIGURES_SLOW=$(REPORT_DIR)/slow.tcl FIGURES_FAST=$(REPORT_DIR)/fast.tcl \
+	  FIGURES_SLOW_FAST_GRADE=$(REPORT_DIR)/fast/slow.tcl FIGURES_FAST_FAST_GRADE=$(REPORT_DIR)/fast/fast.tcl \
+	  DOCUMENT=doc/clock_report.rst tclsh checks/clock_report.tcl

@@ -3,7 +3,9 @@ source [file join [file dirname [info script]] cells.tcl]
 # MODE at CORNER in a session of its own.
 set step $::env(STEP)
 set mode $::env(MODE)
-set sdc constraints/$mode.sdc
+# Functional mode reads the release's own constraints (DESIGN_SDC of the
+# make file); scan shift is 10 ns in every release.
+set sdc [expr {$mode eq "func" && [info exists ::env(DESIGN_SDC)] ? $::env(DESIGN_SDC) : "constraints/$mode.sdc"}]
 set corner $::env(CORNER)
 set work_dir $::env(WORK_DIR)
 set tag [dict get {slow SS fast FF} $corner]

@@ -417,7 +417,11 @@ dict for {name entry} $misses {
 if {[dict size $misses]} {
   error "[dict size $misses] endpoints under the hold bar after the threshold swaps"
 }
-set setup_floor [expr {min($guard, $start_setup)}]
+# Sign-off reads at least the floor where the stage reads the floor less the
+# smallest offset, that is the guard less its margin. Paths that start under
+# the guard keep their cells, but a swapped load on them can still cost a
+# fraction of a ps, which this bar allows.
+set setup_floor [expr {$guard - $guard_margin}]
 if {[worst_slack -scene slow -max] < $setup_floor} {
   error [format "setup at SS ends at %.1f ps, under %.1f ps" [worst_slack -scene slow -max] $setup_floor]
 }

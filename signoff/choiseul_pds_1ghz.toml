@@ -17,10 +17,11 @@ sdc = ["constraints/func_1ghz.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The layout is the threshold stage's final one (make fast).
 [files]
 synth = "build/fast/synth/choiseul_pds.v"
-def = "build/fast/final/choiseul_pds.def"
-gds = "build/fast/final/choiseul_pds.gds"
+def = "build/fast/vt/final/choiseul_pds.def"
+gds = "build/fast/vt/final/choiseul_pds.gds"
 
 # DROP-IN FOR RELEASE 1.3
 # Everything behind the pins is implemented again, so only the ports, the

@@ -16,7 +16,7 @@ FAST_SETTINGS = BUILD=$(FAST) DESIGN_SDC=$(FAST_SDC) FLOW_CONFIG=$(FAST_FLOW_CON
 
 .PHONY: fast fast-design
 
-fast: fast-final
+fast: fast-vt-final
 
 # The design file of release 2.0: the patched copy's, with its clock at 1 GHz
 # (the bench takes its period from it, so the workload that prices power runs
@@ -117,3 +117,70 @@ fast-offsets-fails:
 	sed -f tests/cases/endpoint_cut.sed $(FAST_MEASURED) > $(FAST)/vt/fails/cut.tsv
 	$(call expect_failure,python3 checks/endpoint_offsets.py $(FAST)/vt/fails/cut.tsv \
 	  $(FAST_OFFSET_SIGNOFF)/timing/func/SS/sta.tsv > $(FAST)/vt/fails/cut.log 2>&1,$(FAST)/vt/fails/cut.log,^FAIL .* line 3 is unparsed)
+
+# CHECKS, VIEWS AND SIGN-OFF OF RELEASE 2.0
+# Each on the final database of the threshold stage.
+FAST_CONFIG := signoff/$(TOP)_1ghz.toml
+FAST_FINAL_DB := $(FAST)/vt/final/$(TOP).odb
+FAST_FINAL_DEF := $(FAST)/vt/final/$(TOP).def
+FAST_FINAL_GDS := $(FAST)/vt/final/$(TOP).gds
+FAST_NETLIST := $(FAST)/vt/final/$(TOP).v
+FAST_VIEWS = HANDOFF=$(FAST)/handoff HANDOFF_DB=$(FAST_FINAL_DB) HANDOFF_GDS=$(FAST_FINAL_GDS) \
+  HANDOFF_NETLIST=$(FAST_NETLIST) HANDOFF_STAMP=$(FAST)/stamps/handoff CHECKS_DIR=$(FAST)/checks
+FAST_AFTER = POWER_REPORT_DB=$(FAST_FINAL_DB) POWER_REPORT_SIGNOFF=$(BUILD)/signoff/$(TOP)_1ghz \
+  POWER_REPORT_CONFIG=$(FAST_CONFIG) POWER_REPORT_DIR=$(FAST)/report
+
+.PHONY: fast-early fast-equiv-final fast-checks fast-checks-fails fast-handoff fast-glitch fast-power-report fast-signoff \
+  fast-model-diff fast-layout-image
+
+# Early sign-off of the placed design, for CI.
+fast-early: fast-place
+	signoff run $(FAST_CONFIG) --early $(FAST)/place/$(TOP).def --out $(BUILD)/signoff/$(TOP)_1ghz_early
+
+# The final netlist proved equal to the patched copy's RTL.
+fast-equiv-final: fast-vt-final
+	$(call equiv_run,$(FAST_FINAL_DB),$(FAST)/equiv_final,$(BURST_SOURCES))
+
+# The own checks: scan shift through every chain, four-state simulation of
+# the patched RTL, hold-buffer and SLVT shares, utilization and clock
+# targets.
+FAST_MAKE = $(MAKE) --no-print-directory $(FAST_SETTINGS)
+
+fast-checks: fast-vt-final
+	$(FAST_MAKE) checks CHECK_DB=$(FAST_FINAL_DB)
+
+fast-checks-fails: fast-vt-final
+	$(FAST_MAKE) checks-fails CHECK_DB=$(FAST_FINAL_DB)
+
+# The hand-off views of the final database and their checks.
+fast-handoff: fast-vt-final
+	$(FAST_MAKE) handoff $(FAST_VIEWS)
+	$(FAST_MAKE) -k handoff-checks $(FAST_VIEWS)
+
+# Glitch power of the final database, on the 1 GHz workload.
+fast-glitch: fast-vt-final
+	$(MAKE) glitch GLITCH_DB=$(FAST_FINAL_DB) GLITCH_DIR=$(FAST)/glitch GLITCH_PERIOD_NS=$(FAST_PERIOD_NS)
+
+# Power reports of the whole sign-off run.
+fast-power-report:
+	$(MAKE) power-report $(FAST_AFTER)
+
+# The whole run with its proofs, checks, views, glitch power and reports.
+fast-signoff: fast-vt-final
+	signoff run $(FAST_CONFIG) -j $(NUM_CORES)
+	$(MAKE) fast-equiv-final
+	$(MAKE) fast-checks
+	$(MAKE) fast-handoff
+	$(MAKE) fast-glitch
+	$(MAKE) fast-power-report
+
+# Timing models against release 1.3's.
+fast-model-diff: $(POWER)/handoff/$(TOP).lef
+	@for view in func_slow func_fast shift_slow shift_fast; do \
+	  echo "$$view:"; \
+	  python3 checks/liberty_diff.py $(POWER)/handoff/$(TOP)_$$view.lib $(FAST)/handoff/$(TOP)_$$view.lib || exit 1; \
+	done
+
+fast-layout-image: fast-vt-final
+	$(PYTHON_EXE) flow/layout_image.py $(FAST_FINAL_DEF) $(FAST)/layout.png
+	convert $(FAST)/layout.png -resize 600x runs/layout_1ghz.png
