@@ -184,3 +184,23 @@ fast-model-diff: $(POWER)/handoff/$(TOP).lef
 fast-layout-image: fast-vt-final
 	$(PYTHON_EXE) flow/layout_image.py $(FAST_FINAL_DEF) $(FAST)/layout.png
 	convert $(FAST)/layout.png -resize 600x runs/layout_1ghz.png
+
+# PATH CLASSES
+# Setup at SS by the known classes of paths at 1 GHz (checks/path_classes.py)
+# at placement, on global routes, on the routed database and on the final
+# one of the build, in the build's own functional constraints. make
+# fast-path-classes gives them for release 2.0; make path-classes
+# DESIGN_SDC=constraints/func_1ghz.sdc gives release 1.1's layout timed at
+# 1 GHz, the starting point.
+PATH_CLASSES_DIR = $(BUILD)/checks/path_classes
+# $(call path_classes,STAGE,DATABASE)
+path_classes = mkdir -p $(PATH_CLASSES_DIR) && DATABASE=$(2) STAGE=$(1) ENDPOINTS=$(PATH_CLASSES_DIR)/$(1).tsv \
+  $(call layout_run,flow/path_classes.tcl) > $(PATH_CLASSES_DIR)/$(1).log 2>&1 \
+  || { tail -5 $(PATH_CLASSES_DIR)/$(1).log; exit 1; }; \
+  grep "^PATHS" $(PATH_CLASSES_DIR)/$(1).log; python3 checks/path_classes.py $(PATH_CLASSES_DIR)/$(1).tsv
+
+.PHONY: path-classes
+path-classes:
+	@$(call path_classes,place,$(PLACE_DB))
+	@$(call path_classes,global_route,$(PNR_RESULTS)/5_1_grt.odb)
+	@$(call path_classes,routed,$(FINAL_DB))
