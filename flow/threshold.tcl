@@ -373,8 +373,9 @@ for {set pass 1} {$pass <= 10} {incr pass} {
 # hold time and clock pin load change with its threshold (an SRAM-threshold
 # scan flop needs about 10 ps more hold at its scan input). Each endpoint
 # that falls under the bar in any of the six scenes has its register go
-# back a step, until none is left; a faster cell on the data path would only
-# take hold further down. The bar is the flow's hold margin, or an endpoint's start figure
+# back a step, or, where it keeps its own, the registers on its clock leaf,
+# until none is left; a faster cell on the data path would only take hold
+# further down. The bar is the flow's hold margin, or an endpoint's start figure
 # where that was lower. No hold buffer may be added here, so an endpoint
 # still under the bar stops the stage.
 proc hold_misses {} {
@@ -402,6 +403,20 @@ for {set pass 1} {$pass <= 10} {incr pass} {
     if {[dict exists $original $inst] && [set master [step_back $inst]] ne {}} {
       $inst swapMaster $master
       incr back
+      continue
+    }
+    # A register that keeps its threshold can still lose hold where the
+    # registers beside it on its clock leaf took a higher one, since their
+    # clock pins load the leaf otherwise and delay its capture edge. Those
+    # registers go back a step.
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    foreach sink [[$clock_pin getNet] getITerms] {
+      set other [$sink getInst]
+      if {$other ne $inst && [dict exists $original $other] && [set master [step_back $other]] ne {}} {
+        $other swapMaster $master
+        incr back
+      }
     }
   }
   puts "THRESHOLD hold, pass $pass: [dict size $misses] endpoints under the bar, $back cells back"
