@@ -16,8 +16,11 @@ CORNERS = ('TT', 'SS')
 CLASSES = ('logic', 'registers', 'clock gates', 'clock tree', 'hold buffers')
 LIBRARY_RELEASES = ('211120', '220122', '220123')
 POWER_UNITS = {'1pW': 1e-12, '1nW': 1e-9, '1uW': 1e-6, '1mW': 1e-3, '1W': 1.0}
-CELL_COLUMNS = ['instance', 'cell', 'area_um2', 'kind', 'gate', 'gate_instance', 'clock_root', 'gate_depth']
+CELL_COLUMNS = ['instance', 'cell', 'area_um2', 'kind', 'gate', 'gate_instance', 'clock_root', 'gate_depth',
+                'fan_out_unit']
 KINDS = ('register', 'clock_gate', 'clock_tree', 'macro', 'cell', 'filler', 'tap')
+# Values of fan_out_unit other than a unit name, for cells of kind cell.
+FAN_OUT_PLACES = ('several', 'ports', 'none')
 TABLE_COLUMNS = ['instance', 'cell', 'internal_w', 'switching_w', 'leakage_w', 'total_w']
 
 # The table's sum is compared with report.json to half the last digit that
@@ -45,14 +48,17 @@ def read_cells(path):
     cells = {}
     with open(need_file(path, 'cell table')) as source:
         header = source.readline().rstrip('\n').split('\t')
+        if 'fan_out_unit' not in header:
+            fail(f'{path} has no column fan_out_unit, so it was written before checks/power_cells.tcl gave each '
+                 f'cell the unit of its fan-out; write it again (make power-cells)')
         if header != CELL_COLUMNS:
             fail(f'{path} has the header {header}, not {CELL_COLUMNS}')
         for number, line in enumerate(source, 2):
             fields = line.rstrip('\n').split('\t')
             try:
-                name, cell, area, kind, gate, gate_instance, root, depth = fields
+                name, cell, area, kind, gate, gate_instance, root, depth, fan_out = fields
                 record = dict(cell=cell, area=float(area), kind=kind, gate=gate, gate_instance=gate_instance,
-                              root=root, depth=int(depth))
+                              root=root, depth=int(depth), fan_out=fan_out, line=number)
             except ValueError:
                 fail(f'{path} line {number} is unparsed: {line.rstrip()}')
             if kind not in KINDS:
@@ -62,7 +68,24 @@ def read_cells(path):
             cells[name] = record
     if not cells:
         fail(f'{path} holds no cells')
+    check_fan_out(cells, path)
     return cells
+
+
+def check_fan_out(cells, path):
+    """fan_out_unit is a unit of the table's registers, clock gates or macros, or several, ports or none, for
+    cells of kind cell, and - for every other kind."""
+    units = {unit_of(name) for name, record in cells.items()
+             if record['kind'] in ('register', 'clock_gate', 'macro')} - {None}
+    for name, record in cells.items():
+        value = record['fan_out']
+        if record['kind'] != 'cell':
+            if value != '-':
+                fail(f'{path} line {record["line"]} gives {name}, of kind {record["kind"]}, the fan_out_unit {value}, '
+                     f'not -')
+        elif value not in FAN_OUT_PLACES and value not in units:
+            fail(f'{path} line {record["line"]} gives {name} the unknown fan_out_unit {value}: not '
+                 f'{", ".join(FAN_OUT_PLACES)} or the unit of a register, clock gate or macro in the table')
 
 
 def read_instances(path):
