@@ -397,25 +397,41 @@ def repair_stem(name):
     return re.sub(r'_?\d+(_\d+)*$', '', name) or name
 
 
+# Rows of synthesized logic whose fan-out gives it no single unit.
+FAN_OUT_ROWS = {'several': 'synthesized logic feeding several units',
+                'ports': 'synthesized logic feeding output ports only',
+                'none': 'synthesized logic reaching no register'}
+
+
 def power_group(name, record):
-    """Row of the power table: a unit, or a kind of cell outside the units."""
+    """Row of the power table, and how a cell came into a unit's row.
+
+    The row is a unit, or a kind of cell outside the units. A unit is taken
+    from the instance name ('name') or, for synthesized logic whose name
+    gives none, from the fan-out column of the cell table ('fan-out').
+    """
     kind = record['kind']
     if kind in ('filler', 'tap'):
-        return 'fillers and taps'
+        return 'fillers and taps', None
     if kind == 'macro':
-        return 'macros, views'
+        return 'macros, views', None
     if kind == 'clock_tree':
-        return 'clock tree'
+        return 'clock tree', None
     if cell_class(name, record) == 'hold buffers':
-        return 'hold buffers'
+        return 'hold buffers', None
     unit = unit_of(name)
     if unit:
-        return unit
+        return unit, 'name'
     if name.startswith('burst_'):
-        return 'burst length ECO'
+        return 'burst length ECO', None
     if re.fullmatch(r'_\d+_(_copy\d+)?', name):
-        return 'synthesized logic, no unit name'
-    return 'other repair and port cells'
+        fan_out = record['fan_out']
+        if fan_out in FAN_OUT_ROWS:
+            return FAN_OUT_ROWS[fan_out], None
+        if fan_out != '-':
+            return fan_out, 'fan-out'
+        return 'synthesized logic, no unit name', None
+    return 'other repair and port cells', None
 
 
 def standard_cells(cells):
@@ -478,12 +494,22 @@ def power_parts(args):
 
     groups = collections.OrderedDict()
     repair = collections.defaultdict(lambda: [0, 0.0])
+    # Cells and power of each unit row by how they came there, and the
+    # synthesized logic that its name alone leaves outside the units.
+    attributed = collections.defaultdict(lambda: collections.defaultdict(lambda: [0, 0.0]))
+    unnamed = [0, 0.0]
     for name, row in rows.items():
-        group = power_group(name, cells[name])
+        group, how = power_group(name, cells[name])
         totals = groups.setdefault(group, dict(cells=0, internal=0.0, switching=0.0, leakage=0.0, total=0.0))
         totals['cells'] += 1
         for part in ('internal', 'switching', 'leakage', 'total'):
             totals[part] += row[part]
+        if how:
+            attributed[group][how][0] += 1
+            attributed[group][how][1] += row['total']
+        if how == 'fan-out' or group in FAN_OUT_ROWS.values() or group == 'synthesized logic, no unit name':
+            unnamed[0] += 1
+            unnamed[1] += row['total']
         if group == 'other repair and port cells':
             repair[repair_stem(name)][0] += 1
             repair[repair_stem(name)][1] += row['total']
@@ -515,19 +541,41 @@ def power_parts(args):
             fail(f'the {what} sums to {value:.3f} mW, report.json gives {figure} {figures[figure]:.3f} mW')
 
     order = sorted(name for name in groups if name.startswith('u_'))
-    order += [name for name in ('burst length ECO', 'synthesized logic, no unit name', 'clock tree', 'hold buffers',
-                                'other repair and port cells', 'fillers and taps', 'macros, views') if name in groups]
+    unattributed = ['synthesized logic, no unit name'] + list(FAN_OUT_ROWS.values())
+    order += [name for name in ['burst length ECO'] + unattributed + ['clock tree', 'hold buffers',
+                                'other repair and port cells', 'fillers and taps', 'macros, views'] if name in groups]
     power_w = figures['power_mw'] * 1e-3
     lines = []
     for name in order:
         totals = groups[name]
-        lines.append([name, totals['cells'], mw(totals['internal']), mw(totals['switching']), mw(totals['leakage']),
-                      mw(totals['total']), share(totals['total'], power_w)])
-    lines.append(['macros, budgets', sum(macro_counts.values()), '', '', '', mw(budget_w), share(budget_w, power_w)])
-    lines.append(['total', len(rows), mw(sum(row['internal'] for row in rows.values())),
+        by_name, by_fan_out = (attributed[name][how][0] if name in attributed else '' for how in ('name', 'fan-out'))
+        lines.append([name, totals['cells'], by_name, by_fan_out, mw(totals['internal']), mw(totals['switching']),
+                      mw(totals['leakage']), mw(totals['total']), share(totals['total'], power_w)])
+    lines.append(['macros, budgets', sum(macro_counts.values()), '', '', '', '', '', mw(budget_w),
+                  share(budget_w, power_w)])
+    lines.append(['total', len(rows), sum(entry['name'][0] for entry in attributed.values()),
+                  sum(entry['fan-out'][0] for entry in attributed.values()),
+                  mw(sum(row['internal'] for row in rows.values())),
                   mw(sum(row['switching'] for row in rows.values())), mw(sum(row['leakage'] for row in rows.values())),
                   mw(table_w + budget_w), share(table_w + budget_w, power_w)])
-    main_table = table(['part', 'cells', 'internal mW', 'switching mW', 'leakage mW', 'total mW', 'share'], lines)
+    main_table = table(['part', 'cells', 'by name', 'by fan-out', 'internal mW', 'switching mW', 'leakage mW',
+                        'total mW', 'share'], lines)
+
+    # Synthesized logic outside the units, by its name alone and after the
+    # fan-out, against the standard cells (without fillers, taps and macros).
+    standard = [name for name in rows if cells[name]['kind'] not in ('filler', 'tap', 'macro')]
+    standard_w = sum(rows[name]['total'] for name in standard)
+    left = [sum(groups[name][key] for name in unattributed if name in groups) for key in ('cells', 'total')]
+    attribution = dict(standard_cells=len(standard), standard_cells_mw=standard_w * 1e3,
+                       by_name_alone=dict(cells=unnamed[0], mw=unnamed[1] * 1e3),
+                       after_fan_out=dict(cells=left[0], mw=left[1] * 1e3))
+    attribution_lines = ''.join(
+        f'{label}: {count} of the {len(standard)} standard cells ({share(count, len(standard))}), '
+        f'{mw(power)} mW ({share(power, standard_w)} of their {mw(standard_w)} mW, {share(power, power_w)} of power_mw)\n'
+        for label, count, power in (('by name alone', unnamed[0], unnamed[1]), ('after the fan-out', left[0], left[1])))
+    fan_out_rows = [[name, entry['name'][0], mw(entry['name'][1]), entry['fan-out'][0], mw(entry['fan-out'][1]),
+                     share(entry['fan-out'][1], entry['name'][1] + entry['fan-out'][1])]
+                    for name, entry in sorted(attributed.items())]
 
     figure_rows = [[name, f'{figures[name]:.3f}'] for name in FIGURES]
     macro_views_w = groups.get('macros, views', dict(total=0.0))['total']
@@ -548,7 +596,21 @@ def power_parts(args):
              'Its rows hold the macros as their views give them, and the budgets come on top of it.\n'
              'The macro views are typical only, so every macro figure is an estimate.\n\n')
     text += 'Sign-off figures (mW, workload in ns, energy in nJ)\n\n' + table(['figure', 'value'], figure_rows) + '\n'
-    text += 'Power by part (mW, share of power_mw)\n\n' + main_table + '\n'
+    text += ('Power by part (mW, share of power_mw). A unit\'s row holds the cells whose instance name starts\n'
+             'with the unit (by name) and the synthesized logic (_<N>_) whose fan-out lies in that unit only\n'
+             '(by fan-out): checks/power_cells.tcl walks forward from each combinational cell through other\n'
+             'combinational cells to the pins of registers, clock gates and macros other than the clock, and\n'
+             'to output ports, and gives the unit of the endpoints it reaches. Synthesized logic that reaches\n'
+             'more than one unit, or a unit and output ports, is in the row feeding several units; logic that\n'
+             'reaches output ports only, or nothing (a cell that feeds only the clock tree, for example), has a\n'
+             'row of its own. The walk does not pass through the clock tree. Hold buffers and other repair and\n'
+             'port cells keep their rows whatever their fan-out, and a cell is counted once, in one row, however\n'
+             'its fan-out is shared.\n\n'
+             + main_table + '\n')
+    text += ('Synthesized logic outside the units, against the standard cells (without fillers, taps and macros)\n\n'
+             + attribution_lines + '\n')
+    text += ('Unit rows by how their cells came there (mW; share is the fan-out\'s part of the row\'s power)\n\n'
+             + table(['unit', 'by name', 'mW', 'by fan-out', 'mW', 'share'], fan_out_rows) + '\n')
     text += 'Macros, views and budgets (mW)\n\n' + table(['part', 'mW'], split_rows) + '\n'
     text += 'Other repair and port cells by name (mW)\n\n' + table(['name', 'cells', 'total mW'], repair_rows) + '\n'
     kind_w = collections.defaultdict(float)
@@ -572,10 +634,14 @@ def power_parts(args):
                    figures=figures, budget_mw=budget_w * 1e3, macro_views_mw=macro_views_w * 1e3,
                    table_mw=table_w * 1e3, estimate='macro figures rest on typical-only views and budgets',
                    parts={name: {key: (value * 1e3 if key != 'cells' else value) for key, value in groups[name].items()}
-                          for name in order})
+                          for name in order},
+                   attribution=attribution)
+    for name, entry in attributed.items():
+        summary['parts'][name].update(cells_by_name=entry['name'][0], cells_by_fan_out=entry['fan-out'][0],
+                                      by_name_mw=entry['name'][1] * 1e3, by_fan_out_mw=entry['fan-out'][1] * 1e3)
     summary['parts']['macros, budgets'] = dict(cells=sum(macro_counts.values()), total=budget_w * 1e3)
-    short = main_table + (f'sums to {(table_w + budget_w) * 1e3:.3f} mW with the budgets, '
-                          f'power_mw {figures["power_mw"]:.3f} mW: PASS\n')
+    short = main_table + attribution_lines + (f'sums to {(table_w + budget_w) * 1e3:.3f} mW with the budgets, '
+                                              f'power_mw {figures["power_mw"]:.3f} mW: PASS\n')
     write_outputs(args.out, 'power_parts', text, summary, short)
 
 
