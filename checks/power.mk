@@ -65,6 +65,7 @@ endef
 power-report-fails: power-cells
 	@rm -rf $(POWER_FAILS) && mkdir -p $(POWER_FAILS)
 	$(call expect_failure,$(call power_cells,$(POWER_REPORT_DB),$(POWER_FAILS)/cells.tsv,$(POWER_FAILS)/clock_open.log,tests/cases/power_clock_open.tcl),$(POWER_FAILS)/clock_open.log,^FAIL u_sched.disable_write$$_SDFF_PP0_ has no net on CLK)
+	$(call expect_failure,$(call power_cells,$(POWER_REPORT_DB),$(POWER_FAILS)/cells.tsv,$(POWER_FAILS)/fan_out_loop.log,tests/cases/power_fan_out_loop.tcl),$(POWER_FAILS)/fan_out_loop.log,^FAIL combinational loop through _[0-9]*_$(POWER_COMMA) reached again from _[0-9]*_)
 	$(call expect_failure,$(call power_table,parts,--cells $(POWER_CELLS) $(PARTS_INPUTS:$(POWER_REPORT_SIGNOFF)/report.json=$(POWER_FAILS)/missing/report.json) --out $(POWER_FAILS),$(POWER_FAILS)/report_missing.log),$(POWER_FAILS)/report_missing.log,^FAIL no sign-off report: .*missing/report.json)
 	$(call power_case,tests/cases/power_row_cut.sed,$(POWER_INSTANCES),$(POWER_FAILS)/row_cut.tsv,1)
 	$(call expect_failure,$(call power_table,parts,--cells $(POWER_CELLS) $(PARTS_INPUTS:$(POWER_INSTANCES)=$(POWER_FAILS)/row_cut.tsv) --out $(POWER_FAILS),$(POWER_FAILS)/row_cut.log),$(POWER_FAILS)/row_cut.log,^FAIL the instance table .* misses 1 of the database instances: u_sched.u_ram_a.u_macro (fakeram_256x64))
