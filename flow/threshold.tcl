@@ -373,9 +373,9 @@ for {set pass 1} {$pass <= 10} {incr pass} {
 # hold time and clock pin load change with its threshold (an SRAM-threshold
 # scan flop needs about 10 ps more hold at its scan input). Each endpoint
 # that falls under the bar in any of the six scenes has its register go
-# back a step, or, where it keeps its own, the registers on its clock leaf,
-# until none is left; a faster cell on the data path would only take hold
-# further down. The bar is the flow's hold margin, or an endpoint's start figure
+# back a step, or, where it keeps its own, the registers on the clock leaf of
+# the register that launches its worst hold path, until none is left; a
+# faster cell on the data path would only take hold further down. The bar is the flow's hold margin, or an endpoint's start figure
 # where that was lower. No hold buffer may be added here, so an endpoint
 # still under the bar stops the stage.
 proc hold_misses {} {
@@ -406,14 +406,21 @@ for {set pass 1} {$pass <= 10} {incr pass} {
       continue
     }
     # A register that keeps its threshold can still lose hold where the
-    # registers beside it on its clock leaf took a higher one, since their
-    # clock pins load the leaf otherwise and delay its capture edge. Those
-    # registers go back a step.
-    set clock_pin [$inst findITerm CLK]
+    # registers beside its launching register, on that register's clock
+    # leaf, took a higher threshold: an SRAM threshold flop's clock pin loads
+    # the leaf less (0.489 fF against 0.520 fF for SDFHx1 at FF), so the
+    # launching edge comes earlier. Those registers go back a step.
+    lassign $entry scene
+    set path [lindex [sta::find_timing_paths -path_delay min -to $pin -scenes $scene -group_path_count 1] 0]
+    if {$path eq ""} continue
+    set start [sta::get_property $path startpoint]
+    if {[$start is_top_level_port]} continue
+    set launch [sta::sta_to_db_inst [$start instance]]
+    set clock_pin [$launch findITerm CLK]
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
     foreach sink [[$clock_pin getNet] getITerms] {
       set other [$sink getInst]
-      if {$other ne $inst && [dict exists $original $other] && [set master [step_back $other]] ne {}} {
+      if {[dict exists $original $other] && [set master [step_back $other]] ne {}} {
         $other swapMaster $master
         incr back
       }
@@ -430,7 +437,8 @@ dict for {name entry} $misses {
   puts [format "THRESHOLD hold miss: %s %.1f ps in scene %s (bar %.1f ps)" $name $slack $scene $bar]
 }
 if {[dict size $misses]} {
-  error "[dict size $misses] endpoints under the hold bar after the threshold swaps"
+  write_db $report_dir/failed.odb
+  error "[dict size $misses] endpoints under the hold bar after the threshold swaps (database as left: $report_dir/failed.odb)"
 }
 # Sign-off reads at least the floor where the stage reads the floor less the
 # smallest offset, that is the guard less its margin. Paths that start under
