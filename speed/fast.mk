@@ -101,6 +101,10 @@ $(VT_FINAL_DB): $(VT_DB) flow/final.tcl
 
 $(VT_FINAL_DEF) $(VT_FINAL_GDS): $(VT_FINAL_DB)
 
+.PHONY: equiv-final
+equiv-final: $(VT_FINAL_DB)
+	$(call equiv_run,$(VT_FINAL_DB),$(BUILD)/equiv_final,$(SOURCES))
+
 endif
 
 # The stage's endpoint slacks on the routed database against sign-off's
@@ -138,8 +142,9 @@ fast-early: fast-place
 	signoff run $(FAST_CONFIG) --early $(FAST)/place/$(TOP).def --out $(BUILD)/signoff/$(TOP)_1ghz_early
 
 # The final netlist proved equal to the patched copy's RTL.
+# It runs in the make of release 2.0, whose synthesis stages are its hints.
 fast-equiv-final: fast-vt-final
-	$(call equiv_run,$(FAST_FINAL_DB),$(FAST)/equiv_final,$(BURST_SOURCES))
+	$(FAST_MAKE) equiv-final
 
 # The own checks: scan shift through every chain, four-state simulation of
 # the patched RTL, hold-buffer and SLVT shares, utilization and clock
