@@ -36,7 +36,8 @@ check-abstract-fails: $(HANDOFF)/$(TOP).lef tests/cases/abstract_faults.sed
 
 # TIMING MODEL
 # Flat timing of the routed block and its model in a thin wrapper, at one
-# mode and corner a session. The functional forwarded clock comes from the
+# mode and corner a session. Each call keeps its status in a name of its own:
+# check-model sums the calls' results in status. The functional forwarded clock comes from the
 # corner's fragment, and the shift models carry theirs as an arc.
 # $(call model_timing,MODE,CORNER,MODEL,FRAGMENT,WORK_DIR)
 model_timing = { mkdir -p $(5) \
@@ -45,7 +46,7 @@ model_timing = { mkdir -p $(5) \
        || { tail -5 $(5)/flat_$(1)_$(2).log; false; }; } \
   && { STEP=model MODE=$(1) CORNER=$(2) WORK_DIR=$(5) MODEL=$(3) FRAGMENT=$(4) \
        $(call layout_run,checks/model_timing.tcl) > $(5)/model_$(1)_$(2).log 2>&1; \
-       status=$$?; sed -n '/^Model against/,$$p' $(5)/model_$(1)_$(2).log | grep -v '^\['; test $$status -eq 0; }; }
+       model_status=$$?; sed -n '/^Model against/,$$p' $(5)/model_$(1)_$(2).log | grep -v '^\['; test $$model_status -eq 0; }; }
 
 check-model: $(HANDOFF)/$(TOP).lef
 	@status=0; \

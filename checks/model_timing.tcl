@@ -41,17 +41,28 @@ if {$mode eq "shift"} {
 # timed against axi_clk, with the same budgets.
 set forwarded_groups {axi_clk axi}
 
-# The reset pins' bounds, as the mode's constraints state them.
+# The reset pins' bounds, as the mode's constraints state them: a number, or
+# an expression of the numbers that the file sets before it (the period of
+# release 2.0's constraints), worked out in a safe interpreter.
 set bounds {}
+set numbers [interp create -safe]
 set in [open $sdc]
 foreach line [split [read $in] "\n"] {
-  if {[regexp {^set_max_delay ([0-9.]+) -ignore_clock_latency -from \[get_ports \{?([a-z_ ]+)\}?\]$} $line -> bound pins]} {
+  if {[regexp {^set ([a-z_]+) ([0-9.]+)$} $line -> name value]} {
+    $numbers eval [list set $name $value]
+  }
+  if {[regexp {^set_max_delay (.+) -ignore_clock_latency -from \[get_ports \{?([a-z_ ]+)\}?\]$} $line -> written pins]} {
+    if {[catch {$numbers eval [list subst $written]} bound] || ![string is double -strict $bound]} {
+      puts "FAIL $sdc: the bound of $pins, $written, is not a number"
+      exit 1
+    }
     foreach pin $pins {
       dict set bounds $pin $bound
     }
   }
 }
 close $in
+interp delete $numbers
 foreach pin {rst_n axi_aresetn} {
   if {![dict exists $bounds $pin]} {
     puts "FAIL $sdc gives $pin no bound"
