@@ -18,6 +18,25 @@ choiseul_pds,setup_slack_ns,0.084367
 choiseul_pds,synth_cells,45849
 choiseul_pds,timed_endpoints,48556
 choiseul_pds,wire_length_um,634960
+choiseul_pds_1ghz,bench_abort_ack_stall_cycles,17
+choiseul_pds_1ghz,bench_abort_cycles,2484
+choiseul_pds_1ghz,bench_abort_loop_cycles,58
+choiseul_pds_1ghz,bench_ack_cycles,4
+choiseul_pds_1ghz,bench_payload_bytes_per_cycle,16
+choiseul_pds_1ghz,bench_segment_cycles,8
+choiseul_pds_1ghz,cell_area_um2,8681.73
+choiseul_pds_1ghz,core_area_um2,48053.5
+choiseul_pds_1ghz,die_area_um2,49982.5
+choiseul_pds_1ghz,excepted_endpoints,12
+choiseul_pds_1ghz,exceptions,9
+choiseul_pds_1ghz,hold_slack_ns,0.010008
+choiseul_pds_1ghz,max_delays_ns,13
+choiseul_pds_1ghz,period_ns,1
+choiseul_pds_1ghz,power_mw,135.804
+choiseul_pds_1ghz,setup_slack_ns,0.03737
+choiseul_pds_1ghz,synth_cells,47014
+choiseul_pds_1ghz,timed_endpoints,48966
+choiseul_pds_1ghz,wire_length_um,646327
 choiseul_pds_burst,bench_abort_ack_stall_cycles,17
 choiseul_pds_burst,bench_abort_cycles,2484
 choiseul_pds_burst,bench_abort_loop_cycles,58
