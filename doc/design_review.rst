@@ -909,3 +909,73 @@ glitch measurement's window. It had no part in the plan.
        first run's ratio to sign-off.
      - whole sign-off run of the power configuration: 121.890 mW against
        121.910 mW
+
+Review of the 1 GHz speed grade
+-------------------------------
+
+Release 2.0 implements release 1.2's function again for a 1 GHz core clock
+behind release 1.3's pins and outline (speed grade record). The review of
+its plan, with the 1 GHz limits and the 900 MHz project's constraints, flow
+settings and run records, gave G1 to G4. Serious is a fault that fails
+sign-off, moderate one that makes a figure or a bar meaningless.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - At 1 GHz the ``tx_ready`` to ``u_framer.ev_segment`` path starts
+       near -26 ps and repair closes it with little margin. Release 1.3's
+       guard rule (floor less the smallest register offset plus 3 ps)
+       gives -3 ps with a floor of 0, the stage slows those cells down to
+       it, and sign-off, which counts port budgets from another reference
+       register, reads about -12 ps.
+     - serious
+     - The threshold stage (``flow/threshold.tcl``) keeps the cells of
+       every path from a data input or to a data output with their
+       registers; its guard comes from the first routed 2.0 run compared
+       with sign-off endpoint by endpoint, port paths included
+       (``make fast-offsets``: from 6.2 ps under the stage on port paths
+       to 32.7 ps over it); it gives away at most 10 ps of sign-off's
+       closed slack and never goes under +10 ps, which a goal holds.
+     - whole sign-off run of the 2.0 configuration with its
+       ``setup_slack_ns`` goal; the endpoint comparison in the speed grade
+       record
+   * - G2
+     - An AXI register on ``clk_ctl`` repaired to +10 ps of hold at FF in
+       functional mode reads about 6.8 ps worse in shift. With about 1 ns
+       of setup slack it goes to the SRAM threshold first, needs about
+       10 ps more hold, and fails shift-mode hold at sign-off although a
+       0 ps bar in functional mode accepts it.
+     - moderate
+     - The stage times both modes at SS, TT and FF as six scenes of one
+       session; a register whose endpoint falls under the flow's 10 ps
+       hold margin in any of them, or under its start figure where that
+       was lower, goes back a step, and an endpoint still under the bar
+       stops the stage.
+     - the stage's log (hold lines in both modes), the whole sign-off run
+       in both modes
+   * - G3
+     - The patched copy's design file states 1.111 ns and the bench takes
+       its period from it, while sign-off's power check wants the workload
+       clock within 1% of the constraints' 1.000 ns: the check fails, or
+       power and IR are priced on 900 MHz activity.
+     - moderate
+     - ``make fast-design`` writes the 2.0 design file from the patched
+       copy's with the clock at 1.000 ns, so the locked bench and its
+       workload run at 1 GHz.
+     - the bench, power and ir checks of the whole 2.0 run; CI's bench
+       check of the 2.0 configuration
+   * - G4
+     - The locked ``cells`` is 96,000 and sign-off lets synthesis reach 1.5
+       times that, so a 1 GHz synthesis of 100,000 cells would pass.
+     - moderate
+     - The 2.0 configuration holds ``logic_cells`` to 50,750, 10% over
+       release 1.2's synthesis (46,137 by the same figure); the record
+       gives the count against release 1.2's.
+     - the goals check of the whole 2.0 run

@@ -134,16 +134,23 @@ FAST_VIEWS = HANDOFF=$(FAST)/handoff HANDOFF_DB=$(FAST_FINAL_DB) HANDOFF_GDS=$(F
 FAST_AFTER = POWER_REPORT_DB=$(FAST_FINAL_DB) POWER_REPORT_SIGNOFF=$(BUILD)/signoff/$(TOP)_1ghz \
   POWER_REPORT_CONFIG=$(FAST_CONFIG) POWER_REPORT_DIR=$(FAST)/report
 
-.PHONY: fast-early fast-equiv-final fast-checks fast-checks-fails fast-handoff fast-glitch fast-power-report fast-signoff \
+.PHONY: fast-early fast-equiv-final fast-equiv-final-rtl fast-checks fast-checks-fails fast-handoff fast-glitch fast-power-report fast-signoff \
   fast-model-diff fast-layout-image
 
 # Early sign-off of the placed design, for CI.
 fast-early: fast-place
 	signoff run $(FAST_CONFIG) --early $(FAST)/place/$(TOP).def --out $(BUILD)/signoff/$(TOP)_1ghz_early
 
-# The final netlist proved equal to the patched copy's RTL.
-# It runs in the make of release 2.0, whose synthesis stages are its hints.
+# The final netlist proved equal to the 1 GHz synthesis, which sign-off's rtl
+# check compares with the patched RTL, and the placed netlist proved equal
+# to the patched RTL (make fast-equiv, in CI). The direct proof of the final
+# netlist against the RTL (make fast-equiv-final-rtl) ended inconclusive on
+# the first final database (speed grade record, section What was not done).
 fast-equiv-final: fast-vt-final
+	tools/equiv_netlists.sh $(FAST)/synth/$(TOP).v $(FAST_NETLIST) $(FAST)/equiv_synth_final
+
+# It runs in the make of release 2.0, whose synthesis stages are its hints.
+fast-equiv-final-rtl: fast-vt-final
 	$(FAST_MAKE) equiv-final
 
 # The own checks: scan shift through every chain, four-state simulation of
@@ -173,6 +180,7 @@ fast-power-report:
 # The whole run with its proofs, checks, views, glitch power and reports.
 fast-signoff: fast-vt-final
 	signoff run $(FAST_CONFIG) -j $(NUM_CORES)
+	$(MAKE) fast-equiv
 	$(MAKE) fast-equiv-final
 	$(MAKE) fast-checks
 	$(MAKE) fast-handoff
