@@ -3,10 +3,13 @@ Clock report
 
 .. Written by checks/clock_report.tcl (make clock-report). Change the script, not this file.
 
+Release 1.1 at 900 MHz
+----------------------
+
 These are the clock arrivals of ``choiseul_pds`` at the clock pins of its flops
 and SRAM macros, counted from the edge at the ``clk`` pin. They were generated
 by ``checks/clock_report.tcl`` (``make clock-report``) from the database
-``build/final/choiseul_pds.odb`` on the checkout at commit 35fc76e, with clocks
+``build/final/choiseul_pds.odb`` on the checkout at commit 6b03984, with clocks
 propagated and the functional constraints (``constraints/func.sdc``). The
 parasitics were read from ``build/clock_report/choiseul_pds.spef``, extracted
 from the same database. ASAP7 has one set of extraction rules, so both corners
@@ -21,7 +24,7 @@ is left out of every flop row of ``clk``, because it launches only ``clk_ctl``
 and its own toggle.
 
 Targets
--------
+~~~~~~~
 
 The limits hold at SS after routing, without derate.
 
@@ -35,7 +38,7 @@ target                                   limit   SS     result
 =======================================  ======  =====  ======
 
 Core clock by macro group
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The SRAM clock pins of each group of macros, after the row of every sink of
 ``clk``.
@@ -52,7 +55,7 @@ staging                 4      284.7   287.5    290.1   5.4      298.9    301.9 
 ======================  =====  ======  =======  ======  =======  =======  ========  =======  ========  ======  =======  ======  =======
 
 Core clock by flop region
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Flops are split at the median of their Manhattan distance from the ``clk`` pin,
 then listed by the unit that holds them.
@@ -77,7 +80,7 @@ u_tcp_state                   536    272.9   277.1    281.8   8.8      286.6    
 ============================  =====  ======  =======  ======  =======  =======  ========  =======  ========  ======  =======  ======  =======
 
 Control clock
--------------
+~~~~~~~~~~~~~
 
 ``clk_ctl`` is ``clk`` divided by two, defined at the output of the test bypass
 mux.
@@ -95,7 +98,7 @@ AXI port registers           98     278.2   279.3    279.9   1.6      292.1    2
 ===========================  =====  ======  =======  ======  =======  =======  ========  =======  ========  ======  =======  ======  =======
 
 Forwarded clock
----------------
+~~~~~~~~~~~~~~~
 
 ``axi_clk`` at its pin, against the mean ``clk_ctl`` arrival at the 98 AXI port
 registers that drive or take an ``axi_`` port.
@@ -106,4 +109,113 @@ corner  axi_clk pin  register mean  offset
 SS      283.0        279.3          +3.6
 SS +5%  297.1        293.3          +3.8
 FF      139.8        145.1          -5.3
+======  ===========  =============  ======
+
+Release 2.0 at 1 GHz
+--------------------
+
+These are the clock arrivals of ``choiseul_pds`` at the clock pins of its flops
+and SRAM macros, counted from the edge at the ``clk`` pin. They were generated
+by ``checks/clock_report.tcl`` (``make clock-report``) from the database
+``build/fast/vt/final/choiseul_pds.odb`` on the checkout at commit 6b03984, with
+clocks propagated and the functional constraints
+(``constraints/func_1ghz.sdc``). The parasitics were read from
+``build/clock_report/fast/choiseul_pds.spef``, extracted from the same database.
+ASAP7 has one set of extraction rules, so both corners read the same parasitics.
+Each corner was timed in a session of its own, SS with the slow libraries and FF
+with the fast ones.
+
+The figures carry no OCV derate. Beside the SS figures, the columns headed +5%
+give the same arrivals with the 5% late derate on cells and wires that sign-off
+timing applies. The SRAMs have a typical view only, which both corners read, so
+the macro rows are estimates. Times are in ps. The divider ``u_clk_rst.div_q``
+is left out of every flop row of ``clk``, because it launches only ``clk_ctl``
+and its own toggle.
+
+Targets
+~~~~~~~
+
+The limits hold at SS after routing, without derate.
+
+=======================================  ======  =====  ======
+target                                   limit   SS     result
+=======================================  ======  =====  ======
+``clk`` insertion, largest               350 ps  293.2  met
+``clk`` skew at core flops               80 ps   36.2   met
+``clk_ctl`` insertion, largest           420 ps  336.3  met
+``axi_clk`` from the AXI port registers  30 ps   +3.7   met
+=======================================  ======  =====  ======
+
+Core clock by macro group
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM clock pins of each group of macros, after the row of every sink of
+``clk``.
+
+======================  =====  ======  =======  ======  =======  =======  ========  =======  ========  ======  =======  ======  =======
+sinks                   count  SS min  SS mean  SS max  SS skew  +5% min  +5% mean  +5% max  +5% skew  FF min  FF mean  FF max  FF skew
+======================  =====  ======  =======  ======  =======  =======  ========  =======  ========  ======  =======  ======  =======
+all sinks               10836  30.8    276.3    293.2   262.4    32.4     290.1     307.8    275.5     18.3    180.3    202.7   184.3
+TCP state               2      266.0   268.9    271.7   5.7      279.4    282.3     285.3    6.0       167.1   169.7    172.3   5.3
+session state           2      279.0   280.2    281.4   2.4      292.9    294.2     295.5    2.6       177.8   178.7    179.6   1.8
+tasks                   4      259.6   270.7    281.8   22.2     272.6    284.3     295.9    23.3      162.0   170.0    181.1   19.0
+retransmit descriptors  4      261.1   275.0    280.1   19.0     274.2    288.8     294.1    19.9      165.7   175.4    179.0   13.4
+staging                 4      276.2   281.7    287.1   10.9     290.0    295.8     301.5    11.5      179.9   184.5    188.9   9.0
+======================  =====  ======  =======  ======  =======  =======  ========  =======  ========  ======  =======  ======  =======
+
+Core clock by flop region
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flops are split at the median of their Manhattan distance from the ``clk`` pin,
+then listed by the unit that holds them.
+
+============================  =====  ======  =======  ======  =======  =======  ========  =======  ========  ======  =======  ======  =======
+sinks                         count  SS min  SS mean  SS max  SS skew  +5% min  +5% mean  +5% max  +5% skew  FF min  FF mean  FF max  FF skew
+============================  =====  ======  =======  ======  =======  =======  ========  =======  ========  ======  =======  ======  =======
+flops                         10819  256.9   276.3    293.2   36.2     269.8    290.1     307.8    38.1      163.3   180.3    202.7   39.4
+within 214 um of the clk pin  5408   256.9   271.8    285.3   28.4     269.8    285.4     299.6    29.8      163.3   174.2    189.7   26.4
+beyond 214 um                 5411   265.6   280.8    293.2   27.6     278.9    294.9     307.8    28.9      169.0   186.4    202.7   33.7
+u_axi_ctl                     463    256.9   267.3    280.9   24.0     269.8    280.7     295.0    25.2      163.3   170.0    180.6   17.3
+u_clk_rst                     9      259.3   263.8    279.4   20.1     272.3    277.0     293.4    21.1      165.3   169.1    184.8   19.5
+u_dma_req                     1589   269.8   277.2    287.0   17.2     283.3    291.1     301.4    18.0      176.1   181.1    186.6   10.5
+u_elig                        2599   258.3   272.0    282.3   24.0     271.2    285.6     296.4    25.2      164.3   173.5    186.2   21.9
+u_framer                      1906   268.7   284.4    293.2   24.5     282.1    298.6     307.8    25.7      175.8   193.3    202.7   26.9
+u_rtx_store                   1408   265.1   274.7    284.7   19.6     278.4    288.4     299.0    20.6      170.4   177.7    184.7   14.3
+u_sched                       146    265.7   271.7    280.4   14.7     279.0    285.3     294.5    15.5      169.0   172.9    183.1   14.1
+u_segmenter                   996    265.7   275.4    287.0   21.3     278.9    289.2     301.4    22.4      168.5   178.1    189.7   21.2
+u_staging                     971    272.3   283.6    291.8   19.5     285.9    297.8     306.4    20.5      178.1   189.3    195.9   17.8
+u_task_in                     196    261.3   268.3    280.8   19.5     274.3    281.8     294.8    20.5      167.9   171.2    180.4   12.5
+u_tcp_state                   536    265.2   270.8    278.4   13.2     278.5    284.3     292.3    13.8      168.1   173.5    179.9   11.8
+============================  =====  ======  =======  ======  =======  =======  ========  =======  ========  ======  =======  ======  =======
+
+Control clock
+~~~~~~~~~~~~~
+
+``clk_ctl`` is ``clk`` divided by two, defined at the output of the test bypass
+mux.
+
+===========================  =====  ======  =======  ======  =======  =======  ========  =======  ========  ======  =======  ======  =======
+sinks                        count  SS min  SS mean  SS max  SS skew  +5% min  +5% mean  +5% max  +5% skew  FF min  FF mean  FF max  FF skew
+===========================  =====  ======  =======  ======  =======  =======  ========  =======  ========  ======  =======  ======  =======
+all sinks                    100    332.5   334.7    336.3   3.7      349.2    351.5     353.1    3.9       160.4   162.2    163.6   3.1
+flops                        100    332.5   334.7    336.3   3.7      349.2    351.5     353.1    3.9       160.4   162.2    163.6   3.1
+within 38 um of the clk pin  50     332.5   334.4    336.2   3.6      349.2    351.2     353.0    3.8       160.4   161.9    163.5   3.0
+beyond 38 um                 50     334.1   335.0    336.3   2.1      350.9    351.8     353.1    2.2       161.3   162.5    163.6   2.2
+u_axi_ctl                    98     332.5   334.8    336.3   3.7      349.2    351.5     353.1    3.9       160.4   162.2    163.6   3.1
+u_clk_rst                    2      332.8   332.8    332.8   0.1      349.4    349.4     349.5    0.1       160.7   160.7    160.8   0.1
+AXI port registers           98     332.5   334.8    336.3   3.7      349.2    351.5     353.1    3.9       160.4   162.2    163.6   3.1
+===========================  =====  ======  =======  ======  =======  =======  ========  =======  ========  ======  =======  ======  =======
+
+Forwarded clock
+~~~~~~~~~~~~~~~
+
+``axi_clk`` at its pin, against the mean ``clk_ctl`` arrival at the 98 AXI port
+registers that drive or take an ``axi_`` port.
+
+======  ===========  =============  ======
+corner  axi_clk pin  register mean  offset
+======  ===========  =============  ======
+SS      338.5        334.8          +3.7
+SS +5%  355.4        351.5          +3.9
+FF      157.3        162.2          -4.9
 ======  ===========  =============  ======

@@ -50,3 +50,8 @@ power-1,power_recovery.rst,sign-off,+24.6,0.0,+10.2,0,0,8730.1,"guard 31.9 ps fr
 power-2,power_recovery.rst,sign-off,+38.4,0.0,+10.3,0,0,,"port paths kept: still under the 45 ps floor at u_tcp_state.mid_half_flight[14]; endpoint offsets 6.0 to 40 ps, median 17.8 ps"
 signoff-power-e66861f,power_recovery.rst,sign-off,+50.3,0.0,+10.3,0,0,8730.1,"release 1.3 layout, the power ECO on release 1.2: SIGNOFF PASS with --record; 507 cells removed, 44,086 resized, none added or moved, 1,726 nets rerouted; 121.890 mW"
 release-1.3,release.rst,sign-off,+50.3,0.0,+10.3,0,0,8730.1,"clean clones: make signoff (all three releases, 143 min) passed every configuration and check; signoff run --release of releases 1.1, 1.2 and 1.3 on the first clone; power ECO DEF and netlist identical in both clones"
+fast-from-1.1,speed_grade.rst,route,-42.1,,,,,,"release 1.1's routed layout timed at 1 GHz: 202 endpoints under 0, worst tx_ready into u_framer.tx_data; the starting point of release 2.0"
+fast-1,speed_grade.rst,sign-off,+37.9,0.0,+9.4,0,0,8681.7,"first 1 GHz flow at 72ba385: synthesis 47,014 cells, placement +40.0 ps, global route +24.3 ps, routed +36.9 ps in the ECO stage; whole sign-off of the routed database passed every check but record (a renamed copy of the configuration); endpoint offsets -6.2 to +32.7 ps"
+fast-vt-1,speed_grade.rst,threshold,,,,,,,"threshold stage at a1fe1e8 stopped: u_dma_req.g_entry[1].entry_word[17]/SI at 9.8 ps in shift mode at FF against a 10 ps bar"
+fast-vt-2,speed_grade.rst,threshold,,,,,,,"capture leaf's registers stepped back (3013759): the same endpoint at 9.4 ps, since SRAM threshold flops load the leaf less"
+signoff-1ghz-9d754d1,speed_grade.rst,sign-off,+37.4,0.0,+10.0,0,0,8681.7,"release 2.0 layout, 1 GHz: SIGNOFF PASS with --record and frozen ports, pins, pin order and outline against release 1.3; 41,263 cells to a higher threshold (launching leaf stepped back for hold); 135.804 mW; cell leakage at SS 279.4 to 184.4 uW"
