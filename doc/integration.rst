@@ -401,3 +401,59 @@ clock-to-output up to 213 ps later at SS and ``scan_in`` setup up to 106 ps
 longer, against shift-mode budgets of 3 ns. Every port still meets its
 budget in the block's own sign-off (``make power-model-diff`` gives the
 arc-by-arc figures).
+
+Release 2.0
+-----------
+
+Release 2.0 is a faster bin: the core clock at 1 GHz, so that 16 bytes a
+cycle carry 128 Gb/s. It is a drop-in for release 1.3 at the port
+integrator. The function is release 1.2's, and the ports, pin shapes,
+layers and order, outline, macro set and power feed points are release
+1.3's: the sign-off run of release 2.0 compares its layout with release
+1.3's final layout and finds no change to ports, pins, pin order or
+outline. Everything behind the pins is implemented again for the new clock
+(speed grade record), and the hand-off writes the same set of views from
+its database (``make fast-handoff``).
+
+What the port integrator sees differently:
+
+* ``clk`` runs at 1.000 ns. ``clk_ctl``, and with it ``axi_clk`` and the
+  AXI4-Lite port, run at 2.000 ns (500 MHz). Scan shift stays at 10 ns.
+* The external delays of every edge are the neighbours' and unchanged, so
+  the block's own budgets are 111 ps shorter than at 900 MHz (west 600 ps,
+  north requests 450 ps, north read data 390 ps, east 500 ps, south tasks
+  500 ps, AXI 0.9 ns); the block meets them at SS with at least 37.4 ps
+  (``tx_ready`` into the framer) in its own sign-off.
+* The core flops are clocked 256.9 to 293.2 ps after the ``clk`` pin at SS
+  (mean 276.3 ps, skew 36.2 ps), against 267 to 302 ps in release 1.1;
+  ``clk_ctl`` reaches its flops at 332.5 to 336.3 ps, and the ``axi_clk``
+  pin lies 3.7 ps after their mean at SS. The clock report gives both
+  corners and every group.
+* The reset bounds follow the period: ``rst_n`` within 1.000 ns and
+  ``axi_aresetn`` within 2.000 ns of their port budgets.
+* Power on the workload at 1 GHz is 135.8 mW (estimate: the macros' 121.8
+  mW rests on their typical views and the budgets of 3.4 mW per 256x64 and
+  5.6 mW per 256x128 macro); static IR drop is 0.96% on VDD and 0.92% on
+  VSS.
+* The cells hold four thresholds: by count 69.4% of the SRAM threshold,
+  23.8% RVT, 6.4% LVT and 0.4% SLVT (the clock tree's upper levels). The
+  clock tree, its gates, the divider, the synchronizers and the cells on
+  paths from the data inputs and to the data outputs keep the thresholds
+  that repair gave them. The cells leak 184.4 uW at SS, as release 1.3's.
+
+Against release 1.3's models, by the largest entry of each table
+(``make fast-model-diff``, and the same comparison by port group), in
+functional mode at SS: the clock-to-output of the data outputs moves by
+-519.1 ps (``dmareq_data[30]``) to +125.3 ps (``dmard_credit``), the setup
+of the data inputs by -182.5 ps (``ack_data[0]``) to +64.7 ps
+(``dmard_data[41]``), and their hold requirement by -70.0 ps
+(``ack_data[7]``) to +124.5 ps (``rtx_valid``); at FF by -497.7 to
++94.5 ps, -80.3 to +28.1 ps and -28.6 to +49.4 ps. The resets' setup rises
+by 18.0 to 34.1 ps at SS, inside their bounds. The models' minimum period
+falls by 108.0 ps at SS. The scan ports move by up to 279 ps against
+shift-mode budgets of 3 ns. The largest entries lie at the tables' far
+slews and loads, so a top should time with the models rather than take
+these figures as shifts at its operating point; in the block's own
+sign-off every port meets its 1 GHz budget with the constraints' driver
+and load. The hold requirements that grew need the neighbours' minimum
+delays to be checked at the top with the release 2.0 models.
