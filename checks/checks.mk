@@ -99,13 +99,17 @@ check-four-state: $(FOUR_STATE_FILES)
 
 # The case is a copy of the control port with the reset of its write
 # response valid removed.
+# The control port is the one that the file list holds: rtl/'s, or the
+# patched copy's for releases 1.2 to 2.0.
 FOUR_STATE_CASE = $(CHECKS_DIR)/four_state_fails/pds_axi_ctl.sv
+FOUR_STATE_AXI = $(filter %pds_axi_ctl.sv,$(FOUR_STATE_FILES))
 
 check-four-state-fails: $(FOUR_STATE_FILES) tests/cases/axi_bvalid_no_reset.sed
 	@rm -rf $(CHECKS_DIR)/four_state_fails && mkdir -p $(CHECKS_DIR)/four_state_fails
-	@sed -f tests/cases/axi_bvalid_no_reset.sed rtl/pds_axi_ctl.sv > $(FOUR_STATE_CASE)
-	@! cmp -s rtl/pds_axi_ctl.sv $(FOUR_STATE_CASE) || { echo "tests/cases/axi_bvalid_no_reset.sed no longer changes rtl/pds_axi_ctl.sv"; exit 1; }
-	$(call expect_failure,$(call four_state,$(CHECKS_DIR)/four_state_fails,$(patsubst rtl/pds_axi_ctl.sv,$(FOUR_STATE_CASE),$(FOUR_STATE_FILES))),$(CHECKS_DIR)/four_state_fails/sim.log,^UNKNOWN axi_bvalid)
+	@test $(words $(FOUR_STATE_AXI)) -eq 1 || { echo "the file list holds $(words $(FOUR_STATE_AXI)) control ports"; exit 1; }
+	@sed -f tests/cases/axi_bvalid_no_reset.sed $(FOUR_STATE_AXI) > $(FOUR_STATE_CASE)
+	@! cmp -s $(FOUR_STATE_AXI) $(FOUR_STATE_CASE) || { echo "tests/cases/axi_bvalid_no_reset.sed no longer changes $(FOUR_STATE_AXI)"; exit 1; }
+	$(call expect_failure,$(call four_state,$(CHECKS_DIR)/four_state_fails,$(patsubst $(FOUR_STATE_AXI),$(FOUR_STATE_CASE),$(FOUR_STATE_FILES))),$(CHECKS_DIR)/four_state_fails/sim.log,^UNKNOWN axi_bvalid)
 
 # PIN DISPLACEMENT
 # Signal pins of an earlier layout's DEF against a later abstract, by the edge
