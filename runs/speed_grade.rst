@@ -399,9 +399,11 @@ flow. Both come from the same hold repair, at both corners with the flow's
 ----------------------------------
 
 - The direct equivalence proof of the final netlist against the patched
-  RTL (``make fast-equiv-final-rtl``, eqcheck with the 1 GHz synthesis
-  stages as hints) ended INCONCLUSIVE (exit 2): 806 registers of the
-  reference found no partner. The proof is made in two steps instead: the
+  RTL (``make fast-equiv-final-rtl``, the equivalence checker with the
+  1 GHz synthesis stages as hints) ended without an answer: 806 registers
+  of the reference found no partner. A second try without the hints was
+  stopped unfinished after 10 minutes to free the machine for the release
+  runs. The proof is made in two steps instead: the
   final netlist equals the 1 GHz synthesis (``make fast-equiv-final``,
   EQUIVALENT), which sign-off's rtl check compares with the patched RTL
   (pass, with 66 of 35,149 compare points resting on 20,000 random cycles,
