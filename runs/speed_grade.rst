@@ -62,6 +62,13 @@ Runs of this record:
        database
      - ``build/signoff/choiseul_pds_1ghz``, ``build/fast/checks``,
        ``build/fast/handoff``, ``build/fast/glitch``, ``build/fast/report``
+   * - G
+     - ``signoff run signoff/choiseul_pds_1ghz.toml --release`` at commit
+       971ad93 (SIGNOFF PASS, the record check holding all 21 figures)
+       and ``make fast-checks-fails``, ``make fast-offsets-fails`` and
+       ``make power-report-fails`` on the final database, each failing case
+       seen to fail
+     - a sign-off folder of its own
 
 1. Synthesis
 ------------
