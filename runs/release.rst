@@ -1,6 +1,55 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 of Choiseul-PDS is the 1 GHz speed grade: release 1.2's
+function implemented again for a 1.000 ns core clock behind release 1.3's
+ports, pins and outline (run record "Speed grade at 1 GHz (release 2.0)").
+It was built and judged in one clean clone of main beside the locked
+limits, with ``build/`` linked to an empty folder:
+
+#. The clone was made at 0819d50 (release 1.3's last record commit), where
+   ``make power`` rebuilt releases 1.1, 1.2 and 1.3 from synthesis to GDS.
+   It was fast-forwarded to each later commit of main before the run that
+   used it, and every build of release 2.0 (``make fast-place``,
+   ``make fast-final``, ``make fast-vt-final``) ran in it from committed
+   files. No stage of releases 1.1 to 1.3 was redone at any later commit:
+   their content stamps still matched at 971ad93.
+#. At 9d754d1 the whole run of ``signoff/choiseul_pds_1ghz.toml`` with
+   ``--record`` gave SIGNOFF PASS (run ``signoff-1ghz-9d754d1``), and the
+   own checks, the hand-off views and their checks, the proofs, the glitch
+   run and the power reports passed on the final database at the commits
+   named in the speed grade record.
+#. At 6b03984 one call of ``make signoff`` found every build of releases
+   1.1 to 2.0 up to date and ran release 1.1's whole run (SIGNOFF PASS
+   with the modes moved into a file of their own), its own checks and its
+   hand-off views with their checks (all pass, the model check now summing
+   its four cases correctly), then release 1.2's sign-off (``make burst-signoff``: whole run SIGNOFF
+   PASS with the record check, the proof of the ECO's netlist EQUIVALENT,
+   own checks and hand-off views with their checks passing).
+   In release 1.3's step its frozen check and that check's failing case
+   passed; the call was then stopped in release 1.3's whole run, for lack
+   of time in the session, and did not reach release 2.0's step, whose
+   parts ran as their own targets (run record, runs F and G).
+#. At 971ad93 ``signoff run --release`` of the 2.0 configuration gave
+   SIGNOFF PASS with the record check holding all 21 figures, and
+   ``signoff run --release`` of release 1.3's configuration gave
+   SIGNOFF PASS with the record check holding all 21 figures. The first attempts at the release runs, three and four sign-off
+   runs side by side, were killed by the kernel for lack of memory (47 GB)
+   and were run again two at a time; ``signoff run --release`` of releases
+   1.1 and 1.2 was not run again in this session, and their whole runs of
+   ``make signoff`` above stand for their configurations.
+
+Results::
+
+  release 2.0 with --record (9d754d1):   SIGNOFF PASS choiseul_pds_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  release 2.0, --release (971ad93):      SIGNOFF PASS choiseul_pds_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  make signoff, release 1.1 (6b03984):   SIGNOFF PASS choiseul_pds: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  make signoff, release 1.2 (6b03984):   SIGNOFF PASS choiseul_pds_burst: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  release 1.3, --release (971ad93):      SIGNOFF PASS choiseul_pds_power: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Release 1.3
 -----------
 

@@ -55,3 +55,4 @@ fast-1,speed_grade.rst,sign-off,+37.9,0.0,+9.4,0,0,8681.7,"first 1 GHz flow at 7
 fast-vt-1,speed_grade.rst,threshold,,,,,,,"threshold stage at a1fe1e8 stopped: u_dma_req.g_entry[1].entry_word[17]/SI at 9.8 ps in shift mode at FF against a 10 ps bar"
 fast-vt-2,speed_grade.rst,threshold,,,,,,,"capture leaf's registers stepped back (3013759): the same endpoint at 9.4 ps, since SRAM threshold flops load the leaf less"
 signoff-1ghz-9d754d1,speed_grade.rst,sign-off,+37.4,0.0,+10.0,0,0,8681.7,"release 2.0 layout, 1 GHz: SIGNOFF PASS with --record and frozen ports, pins, pin order and outline against release 1.3; 41,263 cells to a higher threshold (launching leaf stepped back for hold); 135.804 mW; cell leakage at SS 279.4 to 184.4 uW"
+release-2.0,release.rst,sign-off,+37.4,0.0,+10.0,0,0,8681.7,"clean clone: signoff run --release of the 2.0 configuration SIGNOFF PASS at 971ad93; make signoff at 6b03984 passed releases 1.1 and 1.2 and was stopped in release 1.3's whole run; release 1.3's --release SIGNOFF PASS at 971ad93"

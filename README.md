@@ -8,7 +8,8 @@ CRC32C digests and a descriptor. Acknowledgments and loss events update each
 session's TCP state and free the retransmit descriptors, a retransmit
 request reads the host buffer again, and a per-session abort frees a dead
 connection's descriptors and task slots. It is one flat ASAP7 block,
-`choiseul_pds`, clocked at 900 MHz, with 16 SRAM macros.
+`choiseul_pds`, with 16 SRAM macros, clocked at 900 MHz in releases 1.x
+and at 1 GHz in release 2.0.
 
 ![Layout](runs/layout.png)
 
@@ -19,78 +20,112 @@ and staging, purple framer, magenta control port and clocks, grey clock and
 repair buffers, olive the cells that the burst length ECO copied in), the
 macros by name, and the nets of the clock trunk in black.
 
+![Layout of release 2.0](runs/layout_1ghz.png)
+
+The second picture is release 2.0's final layout (`make fast-layout-image`),
+drawn the same way: the same floorplan, macros and pins, with the logic
+placed again for 1 GHz.
+
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes are in `doc/integration.rst` and
 the clock report is `doc/clock_report.rst`.
 
 ## Status
 
+Release 2.0 is the 1 GHz speed grade: release 1.2's function implemented
+again for a 1.000 ns core clock (`clk_ctl` and `axi_clk` at 2.000 ns),
+behind release 1.3's ports, pins and outline, so that it drops in where
+release 1.3 stands (run record "Speed grade at 1 GHz (release 2.0)").
+`make fast` builds it under `build/fast` from the patched copy's sources
+with the 1 GHz constraints (`constraints/func_1ghz.sdc`), through release
+1.x's floorplan, pin table, grid, clock structure, repair and ECO stages,
+and a last stage that raises thresholds for leakage with hold kept in both
+modes at SS, TT and FF. Setup at SS closes at +37.4 ps, hold at +10.0 ps;
+the cells leak as release 1.3's (184.4 uW at SS), and workload power at
+1 GHz is 135.8 mW (estimate). Its figures below come from the whole
+sign-off run of `signoff/choiseul_pds_1ghz.toml` with `--record` (run
+`signoff-1ghz-9d754d1`, commit 9d754d1): SIGNOFF PASS in both modes at SS,
+TT and FF, with the frozen check holding ports, pins, pin order and
+outline to release 1.3's final layout. The locked testbench passes
+unchanged at 1 GHz. The equivalence checker proves the final netlist equal
+to the 1 GHz synthesis and the placed netlist equal to the patched RTL;
+the direct proof of the final netlist against the RTL ended inconclusive
+and is listed below.
+
+Each configuration builds and judges one release:
+
+| Configuration | Release | Build | Layout |
+|---|---|---|---|
+| `signoff/choiseul_pds.toml` | 1.1 | `make final` | `build/final` |
+| `signoff/choiseul_pds_burst.toml` | 1.2 | `make burst` | `build/burst/final` |
+| `signoff/choiseul_pds_power.toml` | 1.3 | `make power` | `build/power/final` |
+| `signoff/choiseul_pds_1ghz.toml` | 2.0 | `make fast` | `build/fast/vt/final` |
+
+`make signoff` rebuilds all four and runs each configuration, the own
+checks and the hand-off views and their checks. In a clean clone of main
+(release record, section Release 2.0), `signoff run --release` of the 2.0
+configuration gave SIGNOFF PASS at 971ad93; one call of `make signoff` at
+6b03984 found every build up to date and passed releases 1.1 and 1.2
+(whole runs, own checks, proofs, hand-off views and their checks) and was
+stopped in release 1.3's whole run for lack of time, after its frozen
+checks had passed; `signoff run --release` of release 1.3's configuration
+gave SIGNOFF PASS at 971ad93. Release 2.0's own checks, views, proofs, glitch run and
+power reports ran as their own targets in the same clone. CI took about
+20 minutes on a clean clone with two sign-off runs beside it.
+
 Release 1.3 recovers standard cell power as a power ECO on the routed
 database of release 1.2, with no change of function, pins, outline or
-placement (run record "Power recovery (release 1.3)"). `make power` removes
-the 507 dead cells that the burst length ECO left behind, makes the eleven
-leaf buffers that took that ECO's registers stronger in place, and then
-gives 44,075 cells a higher threshold where setup at SS stays above a guard,
-with hold kept at SS, TT and FF and no cell added or moved. Workload power
-falls from 122.120 to 121.890 mW (the cells from 13.07 to 12.84 mW), the
-cells' leakage at SS by 35%, glitch power as measured by a timed run by
-11%, and the worst clock slew from 55.4 to 38.0 ps; setup at SS
-gives up 2.1 ps and stays above the 45 ps that the ECO may spend down to.
-The macros draw 109 mW of the total, fixed by their typical views and the
-configuration's IR budgets, so the saving is 0.19%.
+placement (run record "Power recovery (release 1.3)"): workload power
+falls from 122.120 to 121.890 mW and the cells' leakage at SS by 35%, in
+its recorded run `signoff-power-e66861f`. Release 1.2 ends a Data-In
+sequence at every multiple of 2^k bytes of a task's buffer offset, with k
+from settings bits [43:39] (interface note, section Sequences), as a
+functional ECO on the routed database of release 1.1: `rtl/` and `tb/`
+stay release 1.1, the RTL, model and bench changes are patches in
+`eco/burst`, and `make burst` applies them (run record "Burst length
+ECO"). Releases 1.3 and 2.0 keep that function. `signoff/pending` is
+empty.
 
-The figures below for release 1.3 come from the whole sign-off run of
-`signoff/choiseul_pds_power.toml` with `--record` (run `signoff-power-e66861f`
-in `runs/runs.csv`): SIGNOFF PASS in both modes at SS, TT and FF, with the
-frozen check holding ports, pins, outline, placement, logic and clock tree
-to release 1.2, except the removed cells and resized leaf buffers that it
-names. The equivalence checker proves the ECO's netlist equal to the
-patched synthesis and to release 1.2's netlist, and the own checks, the
-glitch measurement, the hand-off views and their checks pass on the ECO's
-database (`make power-signoff`). Those for release 1.2 come from its
-recorded run `signoff-burst-c6c5d60`. `signoff/pending` is empty.
+Release records are in `runs/release.rst`. Release 1.3 is commit b315e49,
+release 1.2 is commit bbfb41a, release 1.1 is commit cc1d13c and release
+1.0 is commit bda818e.
 
-Release 1.2 ends a Data-In sequence at every multiple of 2^k bytes of a
-task's buffer offset, with k from settings bits [43:39] (interface note,
-section Sequences), as a functional ECO on the routed database of release
-1.1: `rtl/` and `tb/` stay release 1.1, the RTL, model and bench changes
-are patches in `eco/burst`, and `make burst` applies them (run record
-"Burst length ECO"). Release 1.3 keeps that function.
+Release 2.0's figures come from run `signoff-1ghz-9d754d1` (commit 9d754d1)
+and the own checks, hand-off checks, glitch run and power reports on its
+final database; release 1.3's from run `signoff-power-e66861f` (commit
+e66861f, released as b315e49) and the same checks on its database.
 
-Release records are in `runs/release.rst`. Release 1.2 is commit bbfb41a,
-release 1.1 is commit cc1d13c and release 1.0 is commit bda818e. Each
-stays buildable from its commit, and the configurations of releases 1.1
-and 1.2 still pass on their layouts (run `release-1.3`).
-
-| Target | Limit | Release 1.3 | Release 1.2 | Run |
+| Target | Limit | Release 2.0 (1 GHz) | Release 1.3 (900 MHz) | Run |
 |---|---|---|---|---|
-| Payload throughput | 16 bytes a cycle | 16.000 (k = 18, MSS 1460) | 16.000 | bench `workload` |
+| Payload throughput | 16 bytes a cycle | 16.000 (k = 18, MSS 1460), 128 Gb/s | 16.000, 115 Gb/s | bench `workload` |
 | Segment rate | one every 8 cycles | 8.000 cycles | 8.000 cycles | bench `small` |
 | Acknowledgment rate | one every 8 cycles | 4.000 cycles | 4.000 cycles | bench `ackrate` |
 | Sequences within MaxBurstLength | RFC 7143 | every sequence at most 2^k bytes | every sequence at most 2^k bytes | bench `staging,sequences` |
-| Setup, SS, 5% OCV, func | 0 ps (the ECO: 45 ps) | +50.3 ps | +52.4 ps | whole sign-off run |
-| Hold, SS, TT and FF, func and shift | 0 ps | +10.3 ps (FF) | +9.7 ps (FF) | whole sign-off run |
-| clk insertion at core flops | 350 ps | 302.2 ps | 308.0 ps | clock report, final layout |
-| clk skew at core flops | 80 ps | 35.2 ps | 40.6 ps | clock report, final layout |
-| clk_ctl insertion | 420 ps | 279.1 ps | 279.9 ps | clock report, final layout |
-| axi_clk against mean clk_ctl at AXI registers | 30 ps | +3.6 ps | +3.7 ps | clock report, final layout |
-| Clock slew, TT | 60 ps | 38.0 ps | 55.4 ps | whole sign-off run, clocks |
-| Hold buffers | under 10% of cell area | 2.62% | 2.60% | hold-share check, final layout |
-| SLVT cells | at most 25% | 0.42% | 0.41% | SLVT check, final layout |
-| Static IR drop, each rail | 2% | 0.83% (estimate) | 0.83% (estimate) | whole sign-off run |
-| Power, workload | | 121.890 mW (estimate) | 122.120 mW (estimate) | whole sign-off run |
-| Leakage, cells at SS | | 186.8 uW | 288.0 uW | power report, final layout |
-| Glitch power, cells, timed run | | 0.821 mW | 0.924 mW | `make glitch`, final layout |
+| Setup, SS, 5% OCV, func | 0 ps (2.0: 10 ps; 1.3: 45 ps) | +37.4 ps | +50.3 ps | whole sign-off run |
+| Hold, SS, TT and FF, func and shift | 0 ps | +10.0 ps (FF) | +10.3 ps (FF) | whole sign-off run |
+| clk insertion at core flops | 350 ps | 293.2 ps | 302.2 ps | clock report, final layout |
+| clk skew at core flops | 80 ps | 36.2 ps | 35.2 ps | clock report, final layout |
+| clk_ctl insertion | 420 ps | 336.3 ps | 279.1 ps | clock report, final layout |
+| axi_clk against mean clk_ctl at AXI registers | 30 ps | +3.7 ps | +3.6 ps | clock report, final layout |
+| Clock slew, TT | 60 ps | 33.8 ps | 38.0 ps | whole sign-off run, clocks |
+| Hold buffers | under 10% of cell area | 2.66% | 2.62% | hold-share check, final layout |
+| SLVT cells | at most 25% | 0.41% | 0.42% | SLVT check, final layout |
+| Static IR drop, each rail | 2% | 0.96% (estimate) | 0.83% (estimate) | whole sign-off run |
+| Power, workload | | 135.804 mW at 1 GHz (estimate) | 121.890 mW at 900 MHz (estimate) | whole sign-off run |
+| Leakage, cells at SS | | 184.4 uW | 186.8 uW | power report, final layout |
+| Glitch power, cells, timed run | | 0.651 mW | 0.821 mW | `make fast-glitch`, `make glitch` |
+| Vt mix by count (SRAM, RVT, LVT, SLVT) | | 69.4%, 23.8%, 6.4%, 0.4% | 74.6%, 18.7%, 6.3%, 0.4% | power report, final layout |
+| Synthesis, cells without buffers and ties | 2.0: 50,750 | 46,866 | 46,137 (release 1.2's synthesis) | whole sign-off run, size |
 | Fanout | 32, set in the constraints | 32 | 32 | whole sign-off run, electrical |
 | Signal layers | M1 to M7 | M1 to M7 | M1 to M7 | whole sign-off run, routing |
-| Pins | as in the release 1.0 abstract | 1,055 of 1,055 | 1,055 of 1,055 | frozen, floorplan and abstract checks |
-| Outline | 1.3:1 at 54%, frozen | die 49,982.5 um2, core 1.300:1, 56.2% | die 49,982.5 um2, core 1.300:1, 56.3% | sign-off goal, utilization check |
+| Pins | as in the release 1.0 abstract | 1,055 of 1,055, release 1.3's | 1,055 of 1,055 | frozen, floorplan and abstract checks |
+| Outline | 1.3:1 at 54%, frozen | die 49,982.5 um2, core 1.300:1, 56.1% | die 49,982.5 um2, core 1.300:1, 56.2% | sign-off goal, utilization check |
 | Line and branch coverage | 90% | 99.9% lines, 99.2% branches | 99.9% lines, 99.2% branches | whole sign-off run |
 | Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | whole sign-off run |
 
 Power and IR drop rest on the typical-only SRAM views and the budgets of
-3 mW per 256x64 and 5 mW per 256x128 macro, so they are estimates, as are
-paths that touch the macros.
+3 mW per 256x64 and 5 mW per 256x128 macro at 900 MHz (3.4 and 5.6 mW at
+1 GHz), so they are estimates, as are paths that touch the macros.
 
 Closed: the full RTL with scan, clock gating and the per-session abort, the
 testbench and reference model, the two protocol models, constraints for
@@ -101,7 +136,10 @@ of both modes and their checks, the whole sign-off run on the routed,
 streamed layout, release 1.2's sequences as a functional ECO with its
 own sign-off configuration, and release 1.3's power recovery as a power ECO
 on that layout with its own configuration, power reports and glitch
-measurement.
+measurement, and release 2.0 at 1 GHz: its constraints, configuration,
+build, threshold stage with hold in both modes, proofs, own checks,
+hand-off views, power reports with power by unit by fan-out, glitch run,
+clock report and CI steps.
 
 Open: one mutant of the mutants check (a stuck `link_head_reserved` in
 `pds_rtx_store`) survives because it changes no output. It is listed with
@@ -119,6 +157,15 @@ the stage's setup guard rests on endpoint offsets measured on an earlier
 run, its own hold check covers functional mode only (sign-off judges both),
 and no glitch reduction was made; the timed run's glitch figure is a lower
 bound.
+
+Open in release 2.0 (speed grade record, section What was not done or
+stays open): the direct equivalence proof of the final netlist against the
+patched RTL ended without an answer (inconclusive: 806 registers of the
+reference without a partner), so the netlist is proved in two steps,
+against the 1 GHz synthesis and, through sign-off's rtl check, the RTL;
+the threshold stage's guard rests on the endpoint offsets of the first
+routed run; the worst paths are the port paths that the stage keeps
+(+37.4 ps); no glitch reduction was made (0.651 mW).
 
 ## RTL freeze
 
@@ -208,6 +255,14 @@ make power-estimate # the judged changes priced on release 1.2's workload activi
 make power-frozen   # the power configuration's exceptions, from the stage's changes
 make power-signoff  # the power ECO's sign-off run, both proofs, own checks, glitch run and views
 make glitch-fails   # the glitch counting refusing spoiled dumps of the last glitch run
+make fast           # release 2.0 at 1 GHz: synthesis to GDS under build/fast, the threshold stage last
+make fast-STAGE     # one stage of the main flow for release 2.0 (fast-synth, fast-place, fast-route, ...)
+make fast-threshold-measure  # the threshold stage's own endpoint slacks on the routed database
+make fast-offsets   # those against sign-off's, endpoint by endpoint (and fast-offsets-fails)
+make fast-path-classes  # setup by the known path classes at placement, global route and routed
+make fast-signoff   # release 2.0's sign-off run, proofs, own checks, views, glitch run and power reports
+make fast-handoff   # release 2.0's hand-off views and their checks
+make fast-model-diff  # release 2.0's timing models against release 1.3's
 ```
 
 The power reports read a routed database (`POWER_REPORT_DB`, release 1.2's
@@ -225,5 +280,8 @@ CI runs `bash .ci/run`: sign-off of the sources, bench, mutants and
 coverage, the patched copy of release 1.2 and the sign-off of its sources
 and bench, the flow through placement with its checks, equivalence of the
 placed netlist, early sign-off of the placed design, and the floorplan check
-and its failing cases. The ECO, its sign-off and the release runs are not
+and its failing cases; then for release 2.0 the lock, design and bench
+checks of its configuration at 1 GHz, its flow through placement with its
+checks, the equivalence of its placed netlist, early sign-off and the
+floorplan check. The ECO, its sign-off and the release runs are not
 part of CI; `make signoff` runs them.
