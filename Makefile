@@ -38,10 +38,12 @@ all: place
 # CONTENT STAMPS
 # A stage reruns when the content of its inputs changes, not their dates: its
 # stamp is rewritten only when the hash of those files and settings differs.
+# The hash is written to a file of the shell's own, so that two makes side by
+# side (make signoff's steps) can judge the same stamp.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+	@new=$@.new.$$$$; { echo '$(2)'; sha256sum $(1); } | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(@F): inputs changed"; fi
 endef
 
 # SYNTHESIS
@@ -239,19 +241,57 @@ $(HANDOFF)/$(TOP).lef: $(HANDOFF_STAMP)
 	ls $(HANDOFF)
 
 # SIGN-OFF
-# The whole sign-off run on the final DEF and GDS of release 1.1, the own
-# checks and hand-off views of its final database, then the same for the
-# burst length ECO on it (release 1.2), the power ECO on that (release 1.3)
-# and the 1 GHz speed grade (release 2.0, speed/fast.mk). One whole run at a
-# time: it takes most of the machine.
-signoff: $(FINAL_DEF) $(FINAL_GDS)
+# make signoff rebuilds releases 1.1 to 2.0 and runs, for each, the whole
+# sign-off run of its configuration, its proofs, own checks and hand-off
+# views with their checks. Its steps are the four builds (1.1; the burst ECO
+# on it, 1.2; the power ECO on that, 1.3; the 1 GHz grade, 2.0, from the
+# patched copy) and the four sign-off steps, each after its build (2.0's also
+# after 1.3's build, whose final DEF its frozen check reads). Up to
+# SIGNOFF_JOBS steps run side by side (2: on the 47 GB machine of record, two
+# whole runs side by side fit and three did not; a build takes under 3 GB),
+# each step's own makes one job at a time, and a step that fails stops only
+# the steps after it. Each step writes its log under build/signoff_steps and
+# prints its verdict lines.
+SIGNOFF_JOBS ?= 2
+SIGNOFF_STEPS := $(BUILD)/signoff_steps
+# $(call signoff_step,NAME,TARGETS)
+signoff_step = @mkdir -p $(SIGNOFF_STEPS); echo "step $(1): started $$(date +%T)"; \
+  if $(MAKE) -j1 --no-print-directory $(2) > $(SIGNOFF_STEPS)/$(1).log 2>&1; then \
+    grep -h "^SIGNOFF\|EQUIVALENT\|^FAIL" $(SIGNOFF_STEPS)/$(1).log; echo "step $(1): done $$(date +%T)"; \
+  else tail -40 $(SIGNOFF_STEPS)/$(1).log; echo "step $(1): FAILED $$(date +%T)"; exit 1; fi
+
+.PHONY: signoff release-signoff step-build-1.1 step-copy step-build-1.2 step-build-1.3 step-build-2.0 \
+  step-signoff-1.1 step-signoff-1.2 step-signoff-1.3 step-signoff-2.0
+signoff:
+	$(MAKE) -k -j $(SIGNOFF_JOBS) --no-print-directory step-build-1.3 step-build-2.0 step-signoff-1.1 \
+	  step-signoff-1.2 step-signoff-1.3 step-signoff-2.0
+
+step-build-1.1:
+	$(call signoff_step,build-1.1,final)
+step-copy:
+	$(call signoff_step,copy,burst-copy)
+step-build-1.2: step-build-1.1 step-copy
+	$(call signoff_step,build-1.2,burst)
+step-build-1.3: step-build-1.2
+	$(call signoff_step,build-1.3,power)
+step-build-2.0: step-copy
+	$(call signoff_step,build-2.0,fast)
+step-signoff-1.1: step-build-1.1
+	$(call signoff_step,signoff-1.1,release-signoff)
+step-signoff-1.2: step-build-1.2
+	$(call signoff_step,signoff-1.2,burst-signoff)
+step-signoff-1.3: step-build-1.3
+	$(call signoff_step,signoff-1.3,power-signoff)
+step-signoff-2.0: step-build-2.0 step-build-1.3
+	$(call signoff_step,signoff-2.0,fast-signoff)
+
+# Release 1.1's part: the whole run on its final DEF and GDS, the own checks
+# and the hand-off views of its final database.
+release-signoff: $(FINAL_DEF) $(FINAL_GDS)
 	signoff run signoff/$(TOP).toml -j $(NUM_CORES)
 	$(MAKE) checks CHECK_DB=$(FINAL_DB)
 	$(MAKE) handoff
 	$(MAKE) -k handoff-checks
-	$(MAKE) burst-signoff
-	$(MAKE) power-signoff
-	$(MAKE) fast-signoff
 
 # PIN TABLE
 # flow/pins.csv from the abstract of a release, named by PIN_LEF and
