@@ -135,7 +135,7 @@ FAST_AFTER = POWER_REPORT_DB=$(FAST_FINAL_DB) POWER_REPORT_SIGNOFF=$(BUILD)/sign
   POWER_REPORT_CONFIG=$(FAST_CONFIG) POWER_REPORT_DIR=$(FAST)/report
 
 .PHONY: fast-early fast-equiv-final fast-equiv-final-rtl fast-checks fast-checks-fails fast-handoff fast-glitch fast-power-report fast-signoff \
-  fast-model-diff fast-layout-image
+  fast-model-diff fast-layout-image fast-equiv-final-placed fast-equiv-final-placed-fails
 
 # Early sign-off of the placed design, for CI.
 fast-early: fast-place
@@ -152,6 +152,24 @@ fast-equiv-final: fast-vt-final
 # It runs in the make of release 2.0, whose synthesis stages are its hints.
 fast-equiv-final-rtl: fast-vt-final
 	$(FAST_MAKE) equiv-final
+
+# The final netlist proved equal to the placed netlist, which make fast-equiv
+# proves equal to the patched RTL. A later netlist of the same layout takes
+# the same proof with FAST_EQUIV_NETLIST and FAST_EQUIV_DIR.
+FAST_PLACE_DB := $(FAST)/place/$(TOP).odb
+FAST_EQUIV_NETLIST ?= $(FAST_NETLIST)
+FAST_EQUIV_DIR ?= $(FAST)/equiv_placed_final
+FAST_EQUIV_FAILS = $(FAST_EQUIV_DIR)_fails
+
+fast-equiv-final-placed: fast-vt-final
+	$(call equiv_placed_run,$(FAST_PLACE_DB),$(FAST_EQUIV_NETLIST),$(FAST_EQUIV_DIR))
+
+# The same proof must fail once an inverter of the netlist is a buffer.
+fast-equiv-final-placed-fails: fast-vt-final
+	@rm -rf $(FAST_EQUIV_FAILS) && mkdir -p $(FAST_EQUIV_FAILS)
+	sed -f tests/cases/equiv_inverter_buffer.sed $(FAST_EQUIV_NETLIST) > $(FAST_EQUIV_FAILS)/changed.v
+	$(call expect_failure,$(call equiv_placed_run,$(FAST_PLACE_DB),$(FAST_EQUIV_FAILS)/changed.v,$(FAST_EQUIV_FAILS)/proof) \
+	  > $(FAST_EQUIV_FAILS)/proof.log 2>&1,$(FAST_EQUIV_FAILS)/proof.log,$(EQUIV_DIFFERENCE))
 
 # The own checks: scan shift through every chain, four-state simulation of
 # the patched RTL, hold-buffer and SLVT shares, utilization and clock
@@ -182,6 +200,7 @@ fast-signoff: fast-vt-final
 	signoff run $(FAST_CONFIG) -j $(NUM_CORES)
 	$(MAKE) fast-equiv
 	$(MAKE) fast-equiv-final
+	$(MAKE) fast-equiv-final-placed
 	$(MAKE) fast-checks
 	$(MAKE) fast-handoff
 	$(MAKE) fast-glitch
