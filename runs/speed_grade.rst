@@ -69,6 +69,15 @@ Runs of this record:
        ``make power-report-fails`` on the final database, each failing case
        seen to fail
      - a sign-off folder of its own
+   * - H
+     - the proof chain of the final netlist: the placed netlist against the
+       patched RTL (``make fast-equiv``) and the final netlist of run E3
+       against the placed one (``make fast-equiv-final-placed``), both
+       EQUIVALENT; ``make fast-equiv-final-placed-fails``, seen to fail; the
+       direct proof again with cloned clock gates allowed, and with the
+       clock gate copies folded into their originals in a copy of the
+       netlist; the placed proof on a copy with spare cells added
+     - a scratch folder
 
 1. Synthesis
 ------------
@@ -410,13 +419,30 @@ flow. Both come from the same hold repair, at both corners with the flow's
   1 GHz synthesis stages as hints) ended without an answer: 806 registers
   of the reference found no partner. A second try without the hints was
   stopped unfinished after 10 minutes to free the machine for the release
-  runs. The proof is made in two steps instead: the
-  final netlist equals the 1 GHz synthesis (``make fast-equiv-final``,
-  EQUIVALENT), which sign-off's rtl check compares with the patched RTL
-  (pass, with 66 of 35,149 compare points resting on 20,000 random cycles,
-  as its note says); and the placed netlist equals the RTL
-  (``make fast-equiv``, EQUIVALENT, also in CI). The target stays in the
-  make file as a listed miss.
+  runs. The target stays in the make file as a listed miss. The chain
+  from the RTL is closed in two proofs instead (run H): the placed netlist
+  equals the patched RTL (``make fast-equiv``, EQUIVALENT in 32 s, also in
+  CI), and the final netlist equals the placed netlist
+  (``make fast-equiv-final-placed``, EQUIVALENT in 29 s). The final
+  netlist also equals the 1 GHz synthesis (``make fast-equiv-final``),
+  which sign-off's rtl check compares with the patched RTL.
+- The cause of the direct proof's miss is the tree step's 233 copies of
+  clock gates (``u_cell_copyN``), which neither the reference nor the
+  synthesis stages hold. 5,363 of the 10,920 registers are clocked through
+  a copy. The hints run out of budget on them, and the checker's own
+  pairing then leaves 806 registers without a partner. The run with
+  cloned clock gates allowed ended the same (806, 14 minutes). With the
+  copies folded into their originals in a copy of the final netlist, the
+  same direct proof ended EQUIVALENT in 33 s. That copy is no proof of the
+  netlist itself, since the fold is unproved. The threshold stage only
+  swaps thresholds (41,263 cells of the same function, with no name or
+  pin changed), so it takes no part in the miss. The quoted lines are in
+  ``tools/README.rst``.
+- A later netlist of the same layout with spare cells (tied inputs, open
+  outputs) takes the same proof with ``FAST_EQUIV_NETLIST`` and
+  ``FAST_EQUIV_DIR``. A copy of the final netlist with five spare cells
+  (two of them flops), tied by tie cells or by constants, was proved
+  EQUIVALENT unchanged, and the failing case fails on it too.
 - The threshold stage's guard rests on the endpoint offsets of the first
   routed run (run C); the stage does not compare itself with sign-off in
   the run that uses the guard. Its hold fix-up in run E3 stepped back 21

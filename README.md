@@ -47,10 +47,11 @@ sign-off run of `signoff/choiseul_pds_1ghz.toml` with `--record` (run
 `signoff-1ghz-9d754d1`, commit 9d754d1): SIGNOFF PASS in both modes at SS,
 TT and FF, with the frozen check holding ports, pins, pin order and
 outline to release 1.3's final layout. The locked testbench passes
-unchanged at 1 GHz. The equivalence checker proves the final netlist equal
-to the 1 GHz synthesis and the placed netlist equal to the patched RTL;
-the direct proof of the final netlist against the RTL ended inconclusive
-and is listed below.
+unchanged at 1 GHz. The equivalence checker proves the placed netlist equal
+to the patched RTL and the final netlist equal to the placed netlist
+(`make fast-equiv-final-placed`) and to the 1 GHz synthesis; the direct
+proof of the final netlist against the RTL ended inconclusive and is
+listed below.
 
 Each configuration builds and judges one release:
 
@@ -161,8 +162,9 @@ bound.
 Open in release 2.0 (speed grade record, section What was not done or
 stays open): the direct equivalence proof of the final netlist against the
 patched RTL ended without an answer (inconclusive: 806 registers of the
-reference without a partner), so the netlist is proved in two steps,
-against the 1 GHz synthesis and, through sign-off's rtl check, the RTL;
+reference without a partner, on the clock gate copies of the tree step), so
+the netlist is proved against the placed netlist, which is proved against
+the RTL;
 the threshold stage's guard rests on the endpoint offsets of the first
 routed run; the worst paths are the port paths that the stage keeps
 (+37.4 ps); no glitch reduction was made (0.651 mW).
