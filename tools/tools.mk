@@ -15,10 +15,6 @@ SIM_TOOL = poppy
 # EQUIVALENCE
 # $(call equiv_run,PLACED_DB,WORK_DIR,SOURCES)
 equiv_run = SYNTH_STAGES=$(BUILD)/synth/stages tools/equiv.sh $(1) $(2) $(3)
-# $(call equiv_placed_run,PLACED_DB,NETLIST,WORK_DIR)
-equiv_placed_run = tools/equiv_placed.sh $(1) $(2) $(3)
-# The line of a proof's output that names a difference
-EQUIV_DIFFERENCE = Verdict: NOT-EQUIVALENT
 
 # CLOCK TREE
 # Options that only the router's tree builder takes, added to the arguments
