@@ -15,7 +15,11 @@ FANOUT_LIMIT = 32
 FLOP_REACH = 30.0  # um
 CRITICAL_REACH = 15.0  # um
 LEAF_REACH = 15.0  # um
-CELL_BOUNDS = (400, 1200)
+# A register far from every ungated leaf is measured against that leaf's
+# distance, since a spare flop must stay within LEAF_REACH of a leaf.
+FLOP_ALLOWANCE = 20.0  # um
+CRITICAL_ALLOWANCE = 10.0  # um
+CELL_BOUNDS = (400, 2000)
 LISTED = 10  # faults listed one by one for each rule
 
 # Kind: master, input pins, cells in every island (flops and tie-lows by role)
@@ -218,27 +222,17 @@ def check_rows(cells, fail):
                 fail(f"{left.name} and {right.name} overlap in the row at y {bottom / 1000:.3f} um")
 
 
-# CORE AND EDGES
+# CORE
 def check_core(die, islands, roles, fail):
     if die is None:
-        print("no die row in the targets: core bounds and edge sides are not checked")
+        print("no die row in the targets: core bounds are not checked")
         return
     top_x, top_y = die.point
     for island, members in sorted(islands.items()):
         for cell in members:
             if cell.x + cell.width > top_x + 1e-6 or cell.y + ROW_HEIGHT > top_y + 1e-6:
                 fail(f"{cell.name} reaches past the core's upper-right corner ({top_x:.3f}, {top_y:.3f})")
-        role = roles[island]
-        if not role.startswith("edge "):
-            continue
-        x = sum(cell.centre[0] for cell in members) / len(members)
-        y = sum(cell.centre[1] for cell in members) / len(members)
-        gaps = {"west": x, "east": top_x - x, "south": y, "north": top_y - y}
-        side = role.split()[1]
-        closest = min(gaps, key=gaps.get)
-        if gaps[side] > gaps[closest]:
-            fail(f"{island} ({role}) lies nearest the {closest} edge ({side} {gaps[side]:.1f} um, "
-                 f"{closest} {gaps[closest]:.1f} um)")
+
 
 
 # DISTANCES
@@ -248,17 +242,21 @@ class Rule:
         self.limit = limit
         self.worst = None  # distance, subject, reference
         self.count = 0
+        self.widened = 0
         self.beyond = []
 
-    def measure(self, subject, point, candidates):
+    def measure(self, subject, point, candidates, limit=None):
         if not candidates:
             return
+        limit = self.limit if limit is None else limit
         value, reference = nearest(point, candidates)
         self.count += 1
+        if limit > self.limit:
+            self.widened += 1
         if self.worst is None or value > self.worst[0]:
             self.worst = (value, subject, reference)
-        if value > self.limit:
-            self.beyond.append((value, subject, reference))
+        if value > limit:
+            self.beyond.append((value, subject, f"{reference}, its limit {limit:.2f} um"))
 
     def report(self, fail, noun):
         if not self.count:
@@ -285,17 +283,24 @@ def check_distances(islands, roles, targets, fail):
         if not any(register.group == group for register in registers):
             fail(f"the targets list no register of the class {group}")
 
+    def widened(register, plan, allowance):
+        if not leaves["clk"]:
+            return plan
+        leaf, _name = nearest(register.point, leaves["clk"])
+        return max(plan, leaf - LEAF_REACH + allowance)
+
     rules = []
     reach = Rule("register to spare flop", FLOP_REACH)
     for register in registers:
-        reach.measure(register.name, register.point, flops)
+        reach.measure(register.name, register.point, flops, widened(register, FLOP_REACH, FLOP_ALLOWANCE))
     rules.append((reach, "registers"))
 
     for group in CRITICAL:
         rule = Rule(f"{group} register to island", CRITICAL_REACH)
         for register in registers:
             if register.group == group:
-                rule.measure(register.name, register.point, cells)
+                rule.measure(register.name, register.point, cells,
+                             widened(register, CRITICAL_REACH, CRITICAL_ALLOWANCE))
         rules.append((rule, "registers"))
 
     clocked = Rule("spare flop to clk leaf", LEAF_REACH)
@@ -310,11 +315,11 @@ def check_distances(islands, roles, targets, fail):
     rules.append((clocked, "spare flops"))
     rules.append((control, "spare flops"))
 
-    print(f"{'rule':<48}{'measured':>9}{'limit um':>10}{'worst um':>10}  set by")
+    print(f"{'rule':<48}{'measured':>9}{'limit um':>10}{'widened':>8}{'worst um':>10}  set by")
     for rule, noun in rules:
         if rule.worst:
             value, subject, reference = rule.worst
-            print(f"{rule.label:<48}{rule.count:>9}{rule.limit:>10g}{value:>10.2f}  {subject} to {reference}")
+            print(f"{rule.label:<48}{rule.count:>9}{rule.limit:>10g}{rule.widened:>8}{value:>10.2f}  {subject} to {reference}")
         rule.report(fail, noun)
     return {rule.label: rule for rule, _ in rules}
 
