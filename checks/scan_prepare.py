@@ -41,7 +41,12 @@ def main():
     missing = sorted(masters - modelled)
     if missing:
         sys.exit(f"scan_prepare.py: no model for {', '.join(missing)}")
-    scan_flops = len(re.findall(r"^\s*SDFH\w+\s", netlist, re.MULTILINE))
+    # Spare flops (release 2.1) are tied off and stitched into no chain.
+    flops = re.findall(r"^\s*SDFH\w+\s+(\S+)", netlist, re.MULTILINE)
+    spares = [name for name in flops if name.startswith("spare_")]
+    scan_flops = len(flops) - len(spares)
+    if spares:
+        print(f"{len(spares)} spare flops outside the chains: {', '.join(sorted(spares)[:4])} and more")
     if scan_flops == 0:
         sys.exit(f"scan_prepare.py: no scan flops in {args.netlist}")
 
