@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tools/equiv.mk
 
 BUILD ?= build
 NUM_CORES ?= 4
@@ -362,6 +363,8 @@ include checks/power.mk
 include checks/handoff.mk
 include checks/wire.mk
 include checks/glitch.mk
+include checks/spare.mk
 include eco/burst.mk
 include eco/power.mk
 include speed/fast.mk
+include eco/spare.mk
