@@ -242,17 +242,18 @@ $(HANDOFF)/$(TOP).lef: $(HANDOFF_STAMP)
 	ls $(HANDOFF)
 
 # SIGN-OFF
-# make signoff rebuilds releases 1.1 to 2.0 and runs, for each, the whole
+# make signoff rebuilds releases 1.1 to 2.1 and runs, for each, the whole
 # sign-off run of its configuration, its proofs, own checks and hand-off
-# views with their checks. Its steps are the four builds (1.1; the burst ECO
-# on it, 1.2; the power ECO on that, 1.3; the 1 GHz grade, 2.0, from the
-# patched copy) and the four sign-off steps, each after its build (2.0's also
-# after 1.3's build, whose final DEF its frozen check reads). Up to
-# SIGNOFF_JOBS steps run side by side (2: on the 47 GB machine of record, two
-# whole runs side by side fit and three did not; a build takes under 3 GB),
-# each step's own makes one job at a time, and a step that fails stops only
-# the steps after it. Each step writes its log under build/signoff_steps and
-# prints its verdict lines.
+# views with their checks. Its steps are the five builds (1.1; the burst ECO
+# on it, 1.2; the power ECO on that, 1.3; the 1 GHz grade from the patched
+# copy, 2.0; the spare islands on that, 2.1) and the five sign-off steps,
+# each after its build (2.0's also after 1.3's build, whose final DEF its
+# frozen check reads). Up to SIGNOFF_JOBS steps run side by side, each
+# step's own makes one job at a time, and a step that fails stops only the
+# steps after it. A whole run at -j 4 holds 11 to 16 GB and peaks near 23 GB
+# in its frozen check, a build under 3 GB, so two steps side by side fit the
+# 47 GB machine of record and three whole runs did not. Each step writes its
+# log under build/signoff_steps and prints its verdict lines.
 SIGNOFF_JOBS ?= 2
 SIGNOFF_STEPS := $(BUILD)/signoff_steps
 # $(call signoff_step,NAME,TARGETS)
@@ -261,11 +262,11 @@ signoff_step = @mkdir -p $(SIGNOFF_STEPS); echo "step $(1): started $$(date +%T)
     grep -h "^SIGNOFF\|EQUIVALENT\|^FAIL" $(SIGNOFF_STEPS)/$(1).log; echo "step $(1): done $$(date +%T)"; \
   else tail -40 $(SIGNOFF_STEPS)/$(1).log; echo "step $(1): FAILED $$(date +%T)"; exit 1; fi
 
-.PHONY: signoff release-signoff step-build-1.1 step-copy step-build-1.2 step-build-1.3 step-build-2.0 \
-  step-signoff-1.1 step-signoff-1.2 step-signoff-1.3 step-signoff-2.0
+.PHONY: signoff release-signoff step-build-1.1 step-copy step-build-1.2 step-build-1.3 step-build-2.0 step-build-2.1 \
+  step-signoff-1.1 step-signoff-1.2 step-signoff-1.3 step-signoff-2.0 step-signoff-2.1
 signoff:
-	$(MAKE) -k -j $(SIGNOFF_JOBS) --no-print-directory step-build-1.3 step-build-2.0 step-signoff-1.1 \
-	  step-signoff-1.2 step-signoff-1.3 step-signoff-2.0
+	$(MAKE) -k -j $(SIGNOFF_JOBS) --no-print-directory step-build-1.3 step-build-2.1 step-signoff-1.1 \
+	  step-signoff-1.2 step-signoff-1.3 step-signoff-2.0 step-signoff-2.1
 
 step-build-1.1:
 	$(call signoff_step,build-1.1,final)
@@ -277,6 +278,8 @@ step-build-1.3: step-build-1.2
 	$(call signoff_step,build-1.3,power)
 step-build-2.0: step-copy
 	$(call signoff_step,build-2.0,fast)
+step-build-2.1: step-build-2.0
+	$(call signoff_step,build-2.1,spare)
 step-signoff-1.1: step-build-1.1
 	$(call signoff_step,signoff-1.1,release-signoff)
 step-signoff-1.2: step-build-1.2
@@ -285,6 +288,8 @@ step-signoff-1.3: step-build-1.3
 	$(call signoff_step,signoff-1.3,power-signoff)
 step-signoff-2.0: step-build-2.0 step-build-1.3
 	$(call signoff_step,signoff-2.0,fast-signoff)
+step-signoff-2.1: step-build-2.1
+	$(call signoff_step,signoff-2.1,spare-signoff)
 
 # Release 1.1's part: the whole run on its final DEF and GDS, the own checks
 # and the hand-off views of its final database.
