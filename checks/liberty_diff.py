@@ -65,6 +65,7 @@ def main():
     parser.add_argument('before')
     parser.add_argument('after')
     parser.add_argument('--top', type=int, default=3)
+    parser.add_argument('--by-group', action='store_true', help='also the changes by port group and check')
     args = parser.parse_args()
 
     before = read_arcs(args.before)
@@ -82,6 +83,14 @@ def main():
         largest = max(changes, key=lambda change: abs(change[0]))
         print(f'{kind} {table}: {len(changes)} arcs, change {changes[0][0]:+.2f} to {changes[-1][0]:+.2f} ps, '
               f'largest at {largest[1][0]} from {largest[1][1]}')
+    if args.by_group:
+        by_group = collections.defaultdict(list)
+        for key in set(before) & set(after):
+            group = re.sub(r'\[\d+\]$', '', key[0])
+            check = 'clock to output' if key[2] == 'rising_edge' else key[2].split('_')[0]
+            by_group[(group, check)].append(after[key] - before[key])
+        for (group, check), changes in sorted(by_group.items()):
+            print(f'  {group} {check}: {len(changes)} arcs, change {min(changes):+.2f} to {max(changes):+.2f} ps')
     for key in missing[:20]:
         side = 'before' if key in before else 'after'
         print(f'FAIL arc only {side}: {key[0]} from {key[1]}, {key[2]} {key[3]}')

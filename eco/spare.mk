@@ -102,7 +102,7 @@ spare-handoff: $(SPARE_FINAL_DB)
 spare-model-diff:
 	@for view in func_slow func_fast shift_slow shift_fast; do \
 	  echo "$$view:"; \
-	  python3 checks/liberty_diff.py $(FAST)/handoff/$(TOP)_$$view.lib $(SPARE)/handoff/$(TOP)_$$view.lib || exit 1; \
+	  python3 checks/liberty_diff.py --by-group $(FAST)/handoff/$(TOP)_$$view.lib $(SPARE)/handoff/$(TOP)_$$view.lib || exit 1; \
 	done
 
 # POWER
