@@ -979,3 +979,75 @@ sign-off, moderate one that makes a figure or a bar meaningless.
        release 1.2's synthesis (46,137 by the same figure); the record
        gives the count against release 1.2's.
      - the goals check of the whole 2.0 run
+
+Review of the spare-cell plan
+-----------------------------
+
+Release 2.1 places islands of tied-off spare cells in the free sites of
+release 2.0's routed layout, so that later small changes can be made in the
+metal layers alone (spare cell record). The review of its plan, with the
+release 2.0 records, gave H1 to H5. Serious is a fault that fails sign-off or
+makes a later metal-only change fail, moderate one that makes a figure or a
+bar meaningless.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A spare ``NAND2xp5`` of RVT 30 um from the segmenter's
+       ``gen_bound`` register drives 5.1 fF and takes 74 ps at SS, so the
+       path falls from +48.1 ps to about -26 ps; a ``NOR2xp33`` into 10 fF
+       rises in 419 ps, over the 320 ps limit.
+     - serious
+     - Spares are LVT at x1p5 to x2 drive (``NAND2x1p5``, ``NOR2x1p5``,
+       ``INVx2``, ``BUFx4``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1``,
+       ``XNOR2x1``, ``SDFHx1``), and every register of the known critical
+       classes lies within 15 um of an island.
+     - the island check (masters and critical reach); the trial metal-only
+       edit on the segmenter's boundary arithmetic against the +10 ps floor
+   * - H2
+     - ``SDFHx1`` has pins and obstructions on five of the six M2 tracks of
+       its row, and release 2.0 routes signals on M2 over its fill: a spare
+       placed blindly shorts to a release 2.0 net, or the router reroutes
+       release 2.0 nets next to the worst port paths.
+     - serious
+     - The table takes only fill sites on which no signal wire or via of
+       release 2.0 lies over the spare's M2 shapes, with no via onto M1
+       under it and a free M2 track across it for its tie net.
+     - the frozen check's ``nets_rerouted`` goal (the tie nets only), the
+       routing and DRC checks of the whole 2.1 run
+   * - H3
+     - Release 1.1's intake fix done as a metal change, with its new flop
+       clocked from the nearest leaf around ``u_task_in``, which is behind a
+       clock gate: the flop updates only while an unrelated enable is on.
+     - serious
+     - Every spare flop lies within 15 um of an ungated leaf buffer of
+       ``clk`` (the control port's island of ``clk_ctl`` too), found by
+       tracing each clock from its root through buffers only; the
+       integration notes tell a change to clock a spare flop from such a
+       leaf.
+     - the island check (leaf reach) and its failing case; the trial
+       edit's clock slew
+   * - H4
+     - Release 1.2's burst change added 100 registers, and even its
+       smallest part needs five flops by the scheduler, where two were
+       planned within 30 um.
+     - serious
+     - The plan states the largest change served (about 8 registers and 40
+       gates in one unit); the scheduler, segmenter and framer islands
+       hold 8 spare flops each; larger changes are base-layer ECOs.
+     - the island check's spares-per-unit table
+   * - H5
+     - A ``spare_*`` name in the shared constraints or in the logic
+       settings matches nothing in release 2.0 and fails its sdc check, and
+       an ``[[allow]]`` on the spares matches no finding.
+     - moderate
+     - The spares are named only in the ``[frozen]`` exceptions of the 2.1
+       configuration; release 2.0's constraints are shared unchanged.
+     - the whole 2.1 run and release 2.0's runs with the same constraints

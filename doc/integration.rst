@@ -457,3 +457,67 @@ these figures as shifts at its operating point; in the block's own
 sign-off every port meets its 1 GHz budget with the constraints' driver
 and load. The hold requirements that grew need the neighbours' minimum
 delays to be checked at the top with the release 2.0 models.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with 65 islands of unused spare cells in free
+sites of its routed layout, so that a later small fix can be made in the
+metal layers alone. The function, ports, pin shapes, layers and order,
+outline, macros, power feed points, the place of every release 2.0 cell,
+the clock tree and the constraints are release 2.0's: the 2.1 sign-off run
+compares its layout with release 2.0's final layout and finds no change to
+ports, pins, pin order, outline, placement, clock tree or logic, and only
+the spares' tie nets routed. It drops in where release 2.0 stands, and the
+hand-off writes the same set of views (``make spare-handoff``).
+
+What the port integrator sees differently: nothing at the pins. The spares
+load no timed net, so the timing models and the clock report match release
+2.0's within the figures below, and the cells leak more by the spares' own
+leakage. The spares' names and places are in ``flow/spare_islands.csv``,
+which serves as the aid for a later ECO.
+
+Each island holds 23 to 30 LVT cells, every input tied low by the island's
+own tie-low cells and every output open:
+
+=====================  ===========  ======================================
+Cell                   Each island  Use in a change
+=====================  ===========  ======================================
+``NAND2x1p5``          4            any two-input function, with inverters
+``NOR2x1p5``           4            as above
+``INVx2``              2            polarity
+``BUFx4``              2            drive over the island's distance
+``AOI22x1``            2            a multiplexer or a masked term
+``OAI22x1``            2            as above
+``XOR2x1``             1            a compare or a parity bit
+``XNOR2x1``            1            as above
+``SDFHx1``             2 (8)        a register, scan-capable
+``TIELOx1``            2 (3)        ties, at most 32 inputs each
+``TIEHIx1``            1            a constant one for a change
+=====================  ===========  ======================================
+
+The islands by the scheduler and eligibility, segmenter and framer
+registers hold 8 spare flops (and 3 tie-low cells). A spare's name gives
+its island and kind (``spare_i07_nand2_0``), and its tie net is
+``spare_iNN_tie_K``.
+
+A metal-only change uses the islands as follows:
+
+* Disconnect the spare's inputs from the tie net and connect them to the
+  change's nets, then route only the nets touched. No cell moves, so base
+  layers stay release 2.1's; the trial edit of the spare cell record shows
+  what such a change costs.
+* Clock a spare flop only from an ungated leaf buffer of its clock, never
+  from the nearest leaf whatever its gate: most leaves of this block are
+  behind clock gates. ``flow/spare_targets.csv`` lists the ungated leaves
+  (192 of ``clk``, 4 of ``clk_ctl``), and every spare flop lies within
+  15 um of one; the control port's island (``u_axi_ctl``) is also within
+  15 um of a ``clk_ctl`` leaf.
+* Every register of the known critical classes (``tx_ready`` into the
+  framer, CRC32C, TCP state, the free-descriptor search, the segmenter)
+  lies within 15 um of an island, so a spare gate added to such a path
+  drives at most about 15 um of wire. The largest change the islands serve
+  is about 8 registers and 40 gates in one unit; a larger one is a
+  base-layer ECO.
+* Keep the spare flop out of the scan chains unless the change stitches
+  it in; the scan check lists spare flops apart from the chains.
