@@ -373,3 +373,4 @@ include eco/burst.mk
 include eco/power.mk
 include speed/fast.mk
 include eco/spare.mk
+include eco/spare_trial.mk
