@@ -1,6 +1,91 @@
 Releases
 ========
 
+Release 2.0, completed record
+-----------------------------
+
+The first record of release 2.0 (below) left its ``make signoff`` call cut
+in release 1.3's whole run and the release runs of releases 1.1 and 1.2 not
+run again. Both were made in a new clean clone of main beside the locked
+limits, with ``build/`` linked to an empty folder.
+
+``make signoff`` at e7af83f, which runs its steps two at a time
+(``SIGNOFF_JOBS`` 2), rebuilt releases 1.1, 1.2, 1.3 and 2.0 from synthesis
+to GDS and ran each configuration's whole run with its proofs, own checks
+and hand-off views, and release 1.3's and 2.0's glitch runs and power
+reports. Every step passed and the call ended with status 0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 16 40
+
+   * - Step
+     - Started
+     - Done
+     - Verdict
+   * - build 1.1 (``make final``)
+     - 04:19:59
+     - 04:24:32
+     -
+   * - build 2.0 (``make fast``)
+     - 04:19:59
+     - 04:44:18
+     -
+   * - build 1.2 (``make burst``)
+     - 04:24:32
+     - 04:33:25
+     -
+   * - sign-off 1.1
+     - 04:33:25
+     - 05:46:09
+     - SIGNOFF PASS choiseul_pds: 29 passed
+   * - sign-off 1.2
+     - 04:44:18
+     - 05:59:14
+     - SIGNOFF PASS choiseul_pds_burst: 30 passed; ECO netlist EQUIVALENT
+   * - build 1.3 (``make power``)
+     - 05:46:09
+     - 05:54:09
+     -
+   * - sign-off 1.3
+     - 05:54:09
+     - 07:29:25
+     - SIGNOFF PASS choiseul_pds_power: 30 passed; both proofs EQUIVALENT
+   * - sign-off 2.0
+     - 05:59:14
+     - 07:31:46
+     - SIGNOFF PASS choiseul_pds_1ghz: 30 passed; placed netlist and final
+       netlist (against the synthesis) EQUIVALENT
+
+The call took 11,508 s (3 h 12 min). Sampled every 5 to 20 s, its own
+processes held at most 36.9 GB (two whole runs side by side, at 05:08), and
+the machine's memory in use reached 47.3 GB once, at 05:22, while two side
+runs of this session's other work were beside it; those were ended, and
+the call went on. Before the call, one whole run of release 2.0's
+configuration alone had peaked at 23.0 GB in its process tree, in its
+frozen check, and held 11 to 16 GB otherwise; a build holds under 3 GB.
+Each step's log is in ``build/signoff_steps``.
+
+The call's make at e7af83f did not yet hold the proof of release 2.0's final
+netlist against its placed netlist, which closes the chain from the RTL
+(speed grade record, run H). At edc606a, in the same clone with no stage
+rebuilt, ``make fast-equiv-final-placed`` proved it EQUIVALENT and
+``make fast-equiv-final-placed-fails`` saw it fail on a netlist with one
+inverter made a buffer.
+
+Release runs, each ``signoff run CONFIG --release`` on the layout of that
+build, with ``--out`` of its own:
+
+.. code-block:: text
+
+   release 1.1 (started at e7af83f):  SIGNOFF PASS choiseul_pds: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   release 2.0 (edc606a):             SIGNOFF PASS choiseul_pds_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The checkout moved from e7af83f to edc606a during release 1.1's run; none
+of that run's inputs differ between the two. ``signoff run --release`` of
+releases 1.2 and 1.3 was not run again in this session: their whole runs in
+the call above stand for them.
+
 Release 2.0
 -----------
 

@@ -56,3 +56,8 @@ fast-vt-1,speed_grade.rst,threshold,,,,,,,"threshold stage at a1fe1e8 stopped: u
 fast-vt-2,speed_grade.rst,threshold,,,,,,,"capture leaf's registers stepped back (3013759): the same endpoint at 9.4 ps, since SRAM threshold flops load the leaf less"
 signoff-1ghz-9d754d1,speed_grade.rst,sign-off,+37.4,0.0,+10.0,0,0,8681.7,"release 2.0 layout, 1 GHz: SIGNOFF PASS with --record and frozen ports, pins, pin order and outline against release 1.3; 41,263 cells to a higher threshold (launching leaf stepped back for hold); 135.804 mW; cell leakage at SS 279.4 to 184.4 uW"
 release-2.0,release.rst,sign-off,+37.4,0.0,+10.0,0,0,8681.7,"clean clone: signoff run --release of the 2.0 configuration SIGNOFF PASS at 971ad93; make signoff at 6b03984 passed releases 1.1 and 1.2 and was stopped in release 1.3's whole run; release 1.3's --release SIGNOFF PASS at 971ad93"
+spare-table-1,spare_cells.rst,table,,,,,,,"no M2 shape over the footprint, 10 um macro keep-out: 3,776 um2 of free fill; task intake island had no site; 2,436 registers and 648 critical ones out of reach"
+spare-table-3,spare_cells.rst,table,,,,,,,"M2 by track, 2 um pin band, reach widened with the ungated leaf distance: 65 islands, 1,516 cells, 148 spare flops, 204.8 um2; island check PASS"
+signoff-spare-3ccad56,spare_cells.rst,sign-off,+37.3,0.0,+10.0,0,0,8886.5,"release 2.1 whole run with --record: SIGNOFF FAIL on the goal nets_rerouted (142 against 133 tie nets: 9 release 2.0 nets reshaped by the router); every check passed; figures not recorded"
+spare-fix-1,spare_cells.rst,route,,,,,,,"release 2.0 nets held special while the tie nets route, and a free track over every spare input: 12 router violations, withdrawn"
+spare-trial,spare_cells.rst,sign-off,+36.96,,+10.0,,0,,"trial metal-only edit (NAND2 and flop into u_segmenter.standby_bound[3]): 5 nets rerouted, base layers unchanged, clock slew 34.7 ps at SS"

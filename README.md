@@ -9,7 +9,7 @@ session's TCP state and free the retransmit descriptors, a retransmit
 request reads the host buffer again, and a per-session abort frees a dead
 connection's descriptors and task slots. It is one flat ASAP7 block,
 `choiseul_pds`, with 16 SRAM macros, clocked at 900 MHz in releases 1.x
-and at 1 GHz in release 2.0.
+and at 1 GHz in releases 2.0 and 2.1.
 
 ![Layout](runs/layout.png)
 
@@ -31,6 +31,26 @@ The specification is `doc/plan.rst`, the ports and registers are in
 the clock report is `doc/clock_report.rst`.
 
 ## Status
+
+Release 2.1 is release 2.0 with 65 islands of unused spare cells (1,516
+LVT cells, 148 of them scan flops, every input tied low) in free sites of
+its routed layout, so that a later small fix can be made in the metal
+layers alone (run record "Spare cell islands (release 2.1)"). `make spare`
+builds it under `build/spare` from release 2.0's final database: the island
+table (`flow/spare_islands.csv`) is generated from that layout's registers,
+ungated clock leaves and routed M2 shapes by `flow/spare_table.py` and
+checked by `make spare-island-check`; the stage removes the fill under each
+spare, places and ties the spares and routes only their 133 tie nets. Release 2.1 is not
+signed off yet: its whole sign-off run passed every check but one goal,
+since the router reshaped 9 release 2.0 nets beside the new tie wires (142
+nets rerouted against the 133 tie nets allowed); setup at SS is +37.3 ps,
+hold +10.0 ps, and no cell of release 2.0 moved. The island check holds the
+table, the plan's 30 um reach is widened for 1,265 registers whose nearest
+ungated clock leaf is far, and 65 islands are needed where the plan
+estimated 25. A trial metal-only edit on a copy (a spare NAND2 and a spare
+flop in a segmenter register's D path) rerouted 5 nets with the base layers
+unchanged and kept setup at +36.96 ps. The spare cell record gives the
+runs and what stays open.
 
 Release 2.0 is the 1 GHz speed grade: release 1.2's function implemented
 again for a 1.000 ns core clock (`clk_ctl` and `axi_clk` at 2.000 ns),
@@ -62,8 +82,13 @@ Each configuration builds and judges one release:
 | `signoff/choiseul_pds_power.toml` | 1.3 | `make power` | `build/power/final` |
 | `signoff/choiseul_pds_1ghz.toml` | 2.0 | `make fast` | `build/fast/vt/final` |
 
-`make signoff` rebuilds all four and runs each configuration, the own
-checks and the hand-off views and their checks. In a clean clone of main
+`make signoff` rebuilds all of them and runs each configuration, the own
+checks and the hand-off views and their checks (release 2.1,
+`signoff/choiseul_pds_spare.toml` and `make spare`, after release 2.0).
+One call at e7af83f, before release 2.1's steps were added, passed
+releases 1.1 to 2.0 in 3 h 12 min, and `signoff run --release` of releases
+1.1 and 2.0 then gave SIGNOFF PASS (release record, section Release 2.0,
+completed record). In a clean clone of main
 (release record, section Release 2.0), `signoff run --release` of the 2.0
 configuration gave SIGNOFF PASS at 971ad93; one call of `make signoff` at
 6b03984 found every build up to date and passed releases 1.1 and 1.2
