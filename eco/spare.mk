@@ -26,13 +26,13 @@ spare: spare-final
 # The committed table, written again in the build and compared before the
 # stage uses it.
 spare_table_run = python3 flow/spare_table.py $(FAST_FINAL_DEF) --lef $(SPARE_LEFS) --islands $(1) --targets $(2) \
-  --source "release 2.0's final DEF (make fast)"
+  --avoid flow/spare_avoid.csv --source "release 2.0's final DEF (make fast)"
 
 spare-table: fast-vt-final
 	$(call spare_table_run,$(SPARE_TABLE),$(SPARE_TARGETS))
 
 $(BUILD)/stamps/spare_table: FORCE | fast-vt-final
-	$(call content_stamp,$(FAST_FINAL_DEF) flow/spare_table.py,)
+	$(call content_stamp,$(FAST_FINAL_DEF) flow/spare_table.py flow/spare_avoid.csv,)
 
 $(SPARE)/table/spare_islands.csv: $(BUILD)/stamps/spare_table
 	mkdir -p $(@D)
@@ -66,6 +66,9 @@ $(SPARE_FINAL_DB): $(SPARE_DB) flow/final.tcl
 	rm -rf $(SPARE)/final && mkdir -p $(@D)
 	DATABASE=$< OUTPUT=$@.new DEF=$(SPARE_FINAL_DEF) NETLIST=$(SPARE_NETLIST) $(call layout_run,flow/final.tcl) \
 	  > $(@D)/final.log 2>&1 || { tail -20 $(@D)/final.log; exit 1; }
+	python3 flow/route_changes.py $(FAST_FINAL_DEF) $(SPARE_FINAL_DEF) --out $(@D)/route_changes.csv \
+	  --source "by the spare stage" > $(@D)/route_changes.log || { tail -12 $(@D)/route_changes.log; exit 1; }
+	tail -1 $(@D)/route_changes.log
 	mkdir -p $(SPARE_RESULTS) $(BUILD)/pnr/logs/asap7/$(TOP)/spare && cp $(SPARE_FINAL_DEF) $(SPARE_RESULTS)/6_final.def
 	$(FLOW) $(SPARE_GDS_VARIABLES) do-gds
 	cp $(SPARE_RESULTS)/6_final.gds $(SPARE_FINAL_GDS)

@@ -50,6 +50,7 @@ PLAN_MARGIN = 0.5
 REGISTER_ALLOWANCE = 20.0
 CRITICAL_ALLOWANCE = 10.0
 ISLAND_SPREAD = 10.0
+AVOID_REACH = 3.0
 
 
 def fail(message):
@@ -208,6 +209,7 @@ def main():
     parser.add_argument('--lef', nargs='+', required=True)
     parser.add_argument('--islands', required=True)
     parser.add_argument('--targets', required=True)
+    parser.add_argument('--avoid', help='release nets that an earlier stage run reshaped (flow/route_changes.py)')
     parser.add_argument('--source', required=True, help='the release and commit of the DEF, for the header')
     args = parser.parse_args()
 
@@ -337,6 +339,25 @@ def main():
 
     for x, y in design['power_vias']:
         block(x - 100, y - 20, x + 100, y + 20)
+    # Places where the tie wires of an earlier stage run reshaped a release
+    # net: no spare within AVOID_REACH of them, so that no tie wire is drawn
+    # there again.
+    if args.avoid:
+        reach_nm = int(AVOID_REACH * 1000)
+        count = 0
+        with open(args.avoid) as handle:
+            for line in handle:
+                if line.startswith('#') or line.startswith('net,') or not line.strip():
+                    continue
+                fields = line.strip().split(',')
+                if len(fields) != 4:
+                    fail(f'unparsed line in {args.avoid}: {line.strip()}')
+                if fields[1] in ('None', ''):
+                    continue
+                x, y = int(float(fields[1]) * 1000), int(float(fields[2]) * 1000)
+                block(x - reach_nm, y - reach_nm, x + reach_nm, y + reach_nm)
+                count += 1
+        print(f'avoided places: {count}')
     # Macros: the row halo all round, and a band in front of the pin edge
     # (west for N, east for FN) where the pins' wires leave the macro.
     halo = int(MACRO_HALO * 1000)
