@@ -18,6 +18,7 @@ SPARE_LEFS := $(addprefix $(POWER_LEF_DIR)/,asap7sc7p5t_28_L_1x_220121a.lef asap
 SPARE_GDS_VARIABLES = $(filter-out FLOW_VARIANT=power,$(POWER_GDS_VARIABLES)) FLOW_VARIANT=spare
 
 .PHONY: spare spare-table spare-table-check spare-stage spare-final spare-equiv spare-checks spare-checks-fails \
+  spare-route-check spare-route-check-fails \
   spare-handoff spare-model-diff spare-power-report spare-signoff spare-layout-image
 
 spare: spare-final
@@ -91,10 +92,28 @@ SPARE_VIEWS = HANDOFF=$(SPARE)/handoff HANDOFF_DB=$(SPARE_FINAL_DB) HANDOFF_GDS=
 spare-checks: $(SPARE_FINAL_DB)
 	$(FAST_MAKE) checks CHECK_DB=$(SPARE_FINAL_DB) CHECKS_DIR=$(SPARE)/checks
 	$(MAKE) --no-print-directory spare-island-check SPARE_DEF=$(SPARE_FINAL_DEF)
+	$(MAKE) --no-print-directory spare-route-check
 
 spare-checks-fails: $(SPARE_FINAL_DB)
 	$(FAST_MAKE) checks-fails CHECK_DB=$(SPARE_FINAL_DB) CHECKS_DIR=$(SPARE)/checks
 	$(MAKE) --no-print-directory spare-island-check-fails
+	$(MAKE) --no-print-directory spare-route-check-fails
+
+# Every release 2.0 net routed as in release 2.0's final DEF (the tie nets
+# left out); the case reshapes one release net.
+route_changes = python3 flow/route_changes.py $(FAST_FINAL_DEF) $(1) > $(2) 2>&1
+
+spare-route-check: $(SPARE_FINAL_DEF)
+	@mkdir -p $(SPARE)/checks
+	@$(call route_changes,$(SPARE_FINAL_DEF),$(SPARE)/checks/route_changes.log); \
+	  status=$$?; tail -5 $(SPARE)/checks/route_changes.log; test $$status -eq 0
+
+spare-route-check-fails: $(SPARE_FINAL_DEF) tests/cases/route_changes_damage.sed
+	@rm -rf $(SPARE)/checks/route_fails && mkdir -p $(SPARE)/checks/route_fails
+	@sed -f tests/cases/route_changes_damage.sed $(SPARE_FINAL_DEF) > $(SPARE)/checks/route_fails/damaged.def
+	@test $$(diff $(SPARE_FINAL_DEF) $(SPARE)/checks/route_fails/damaged.def | grep -c '^[<>]') -eq 2 \
+	  || { echo "tests/cases/route_changes_damage.sed no longer changes one line"; exit 1; }
+	$(call expect_failure,$(call route_changes,$(SPARE)/checks/route_fails/damaged.def,$(SPARE)/checks/route_fails/route_changes.log),$(SPARE)/checks/route_fails/route_changes.log,^reshaped _000459_)
 
 # HAND-OFF VIEWS
 spare-handoff: $(SPARE_FINAL_DB)
