@@ -32,6 +32,7 @@ units = [
     ("framer", ["u_framer."], "#911eb4"),
     ("axi_ctl, clk_rst", ["u_axi_ctl.", "u_clk_rst."], "#f032e6"),
     ("burst length ECO", ["burst_"], "#808000"),
+    ("spare cells", ["spare_"], "#000000"),
 ]
 
 def short_name(name):
