@@ -115,6 +115,11 @@ foreach inst [$block getInsts] {
 }
 
 proc endpoint_unit {name kind} {
+  # Release 2.1's spare cells (their tie cells reach only spare flops) form
+  # a row of their own, named by the prefix.
+  if {[string match "spare_*" $name]} {
+    return spare
+  }
   if {![regexp {^(u_[^.]*)\.} $name -> unit]} {
     puts "FAIL the $kind $name has no unit name, so the fan-out of the cells that reach it has no unit"
     exit 1

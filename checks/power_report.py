@@ -75,7 +75,7 @@ def read_cells(path):
 def check_fan_out(cells, path):
     """fan_out_unit is a unit of the table's registers, clock gates or macros, or several, ports or none, for
     cells of kind cell, and - for every other kind."""
-    units = {unit_of(name) for name, record in cells.items()
+    units = {unit_of(name) or ('spare' if name.startswith('spare_') else None) for name, record in cells.items()
              if record['kind'] in ('register', 'clock_gate', 'macro')} - {None}
     for name, record in cells.items():
         value = record['fan_out']
@@ -419,6 +419,8 @@ def power_group(name, record):
         return 'clock tree', None
     if cell_class(name, record) == 'hold buffers':
         return 'hold buffers', None
+    if name.startswith('spare_'):
+        return 'spare cells', None
     unit = unit_of(name)
     if unit:
         return unit, 'name'
@@ -542,7 +544,7 @@ def power_parts(args):
 
     order = sorted(name for name in groups if name.startswith('u_'))
     unattributed = ['synthesized logic, no unit name'] + list(FAN_OUT_ROWS.values())
-    order += [name for name in ['burst length ECO'] + unattributed + ['clock tree', 'hold buffers',
+    order += [name for name in ['burst length ECO', 'spare cells'] + unattributed + ['clock tree', 'hold buffers',
                                 'other repair and port cells', 'fillers and taps', 'macros, views'] if name in groups]
     power_w = figures['power_mw'] * 1e-3
     lines = []
