@@ -1019,9 +1019,14 @@ bar meaningless.
      - serious
      - The table takes only fill sites on which no signal wire or via of
        release 2.0 lies over the spare's M2 shapes, with no via onto M1
-       under it and a free M2 track across it for its tie net.
+       under it and a free M2 track across it for its tie net. The first
+       such table still let the router reshape 9 release 2.0 nets beside
+       new tie wires; the table now keeps every spare 3 um from those
+       places, and ``make spare`` stops when any release 2.0 net's route
+       differs from release 2.0's final DEF.
      - the frozen check's ``nets_rerouted`` goal (the tie nets only), the
-       routing and DRC checks of the whole 2.1 run
+       routing and DRC checks of the whole 2.1 run; ``make
+       spare-route-check`` and its failing case
    * - H3
      - Release 1.1's intake fix done as a metal change, with its new flop
        clocked from the nearest leaf around ``u_task_in``, which is behind a

@@ -516,7 +516,10 @@ A metal-only change uses the islands as follows:
 * Every register of the known critical classes (``tx_ready`` into the
   framer, CRC32C, TCP state, the free-descriptor search, the segmenter)
   lies within 15 um of an island, so a spare gate added to such a path
-  drives at most about 15 um of wire. The largest change the islands serve
+  drives at most about 15 um of wire, except 112 segmenter registers
+  whose nearest ungated ``clk`` leaf is far: they lie within 37.3 um of
+  an island (the spare cell record, section Reach of registers far from
+  an ungated leaf). The largest change the islands serve
   is about 8 registers and 40 gates in one unit; a larger one is a
   base-layer ECO.
 * Keep the spare flop out of the scan chains unless the change stitches

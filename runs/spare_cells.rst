@@ -32,7 +32,11 @@ The generator reads release 2.0's final DEF and the kit's cell LEFs:
   each macro's halo and a 2 um band in front of its pin edge. A spare is
   placed only where no signal wire or via of release 2.0 on M2 lies on its
   own M2 shapes (``SDFHx1``, ``XOR2x1``, ``XNOR2x1``), no via onto M1 lies
-  under it, and one M2 track across it stays free for its tie net.
+  under it, and one M2 track across it stays free for its tie net. No
+  spare lies within 3 um of the places listed in ``flow/spare_avoid.csv``:
+  the 9 places where the tie wires of table 3 reshaped a release 2.0 net
+  (section Sign-off), written by ``flow/route_changes.py`` from that
+  stage's DEF.
 * Islands: one by each unit's register cluster (at its registers' median)
   and one by each edge's port registers, found through the port buffers;
   the rest by greedy cover on a 3 um grid of centres, a critical register
@@ -40,22 +44,26 @@ The generator reads release 2.0's final DEF and the kit's cell LEFs:
   sites within 10 um of the centre, spare flops only within 14.5 um of an
   ungated leaf of every clock the island serves.
 
-Result: 65 islands (8 by units, 4 by edges, 53 by cover), 1,516 cells,
-148 spare flops, 204.8 um2 of cells (0.46% of the core).
+Result (table 4 below, the committed one): 65 islands (8 by units, 4 by
+edges, 53 by cover), 1,516 cells, 148 spare flops, 204.8 um2 of cells
+(0.46% of the core). The generator's own estimate, which keeps 2 um inside
+each reach, leaves one segmenter register (``current_lun[9]``, 42.4 um from
+its nearest ungated leaf) uncovered; the island check, which measures the
+reach itself, finds it within its widened reach.
 
 The island check (``make spare-island-check``) on the committed table:
 
 .. code-block:: text
 
    rule                                             measured  limit um widened  worst um  set by
-   register to spare flop                              10920        30    1265     51.03  u_dma_req.g_entry[4].entry_word[115]$_SDFF_PP0_ to spare_i28_flop_0
-   tx_ready into the framer register to island           361        15       0     12.74  u_framer.tx_desc[27]$_SDFFE_PP0P_ to i30 (spare_i30_buf_1)
+   register to spare flop                              10920        30    1265     49.68  u_dma_req.g_entry[6].entry_word[115]$_SDFF_PP0_ to spare_i30_flop_0
+   tx_ready into the framer register to island           361        15       0     12.74  u_framer.tx_desc[27]$_SDFFE_PP0P_ to i29 (spare_i29_buf_1)
    CRC32C register to island                             102        15       0     13.07  u_framer.u_crc.stage_contribution[29]$_SDFFE_PP0P_ to i18 (spare_i18_flop_1)
-   TCP state row merge register to island                536        15       0     13.96  u_tcp_state.ack_word[42]$_SDFFE_PP0P_ to i26 (spare_i26_nor2_3)
+   TCP state row merge register to island                536        15       0     14.47  u_tcp_state.mid_row[27]$_SDFFE_PP0P_ to i20 (spare_i20_flop_1)
    free-descriptor search register to island             530        15       0     13.34  u_rtx_store.used[504]$_SDFF_PP0_ to i14 (spare_i14_tiehi_0)
-   segmenter boundary arithmetic register to island      996        15     112     39.99  u_segmenter.record_lun[9]$_SDFF_PP0_ to i28 (spare_i28_nor2_3)
-   spare flop to clk leaf                                148        15       0     14.50  spare_i50_flop_1 (i50) to clkbuf_leaf_70_clock_trunk_2_net
-   u_axi_ctl spare flop to clk_ctl leaf                    2        15       0      7.05  spare_i07_flop_1 (i07) to clkbuf_leaf_1_net620
+   segmenter boundary arithmetic register to island      996        15     112     37.31  u_segmenter.record_itt[10]$_SDFF_PP0_ to i30 (spare_i30_tielo_0)
+   spare flop to clk leaf                                148        15       0     14.50  spare_i49_flop_1 (i49) to clkbuf_leaf_70_clock_trunk_2_net
+   u_axi_ctl spare flop to clk_ctl leaf                    2        15       0      5.26  spare_i07_flop_0 (i07) to clkbuf_leaf_1_net620
    PASS spare islands: 65 islands, 1516 cells, 148 spare flops, 204.76 um2
 
 Spare flops by unit island: ``u_sched`` 8, ``u_segmenter`` 8, ``u_framer``
@@ -74,8 +82,8 @@ has no free site on its side. The table and the check therefore widen the
 reach of such a register with its leaf distance ``L``: a spare flop within
 ``max(30, L + 5)`` um, and an island of a critical register within
 ``max(15, L - 5)`` um. 1,265 registers get the wider flop reach (worst
-51.0 um), and 112 segmenter registers the wider island reach (worst
-40.0 um); every other register meets the plan's figures. This is a target
+49.7 um), and 112 segmenter registers the wider island reach (worst
+37.3 um); every other register meets the plan's figures. This is a target
 of the plan missed, listed in the README: three tables (below) came closer
 each time, and what limits it is the clock tree's 192 ungated leaves.
 
@@ -109,6 +117,12 @@ Tables that decided something
        flop was also taken as served by an island
      - the island check failed 300 critical registers; fixed before the
        table was committed
+   * - 4
+     - as 3, and no spare within 3 um of the 9 places where table 3's tie
+       wires reshaped release 2.0 nets (``flow/spare_avoid.csv``)
+     - 15,610 um2 free; all covered, 65 islands; 810 of the table's 1,518
+       lines changed, since cells go to the nearest fitting site; its tie
+       nets reshape no release net (section Stage)
 
 The plan's estimate was about 25 islands and 650 cells. The 15 um reach of
 the critical classes decides the count here: those classes take whole
@@ -122,11 +136,18 @@ Stage
 
 .. code-block:: text
 
-   SPARE cells: 1516 in 65 islands, fill removed: 7599, tie nets: 133
+   SPARE cells: 1516 in 65 islands, fill removed: 7623, tie nets: 133
    SPARE detailed route: 0 violations
-   [INFO DPL-0001] Placed 1105 filler instances.
+   PASS release nets changed: 0 of 62061
 
-The tie nets were routed in 7 s and the stage took about 2 minutes. Every
+The tie nets were routed in 7 s and ``make spare`` took about 3 minutes
+with its table (commit 8b02b51). ``flow/route_changes.py`` compares the
+route of every release 2.0 net in the 2.1 DEF with release 2.0's final
+DEF, leaving out the tie nets, and ``make spare`` stops when one differs;
+``make spare-route-check`` runs it in the own checks, and
+``make spare-route-check-fails`` sees it fail on a DEF with one net's
+route moved (``tests/cases/route_changes_damage.sed``). On table 3's stage
+it named the 9 nets that the sign-off run had found. Every
 cell of release 2.0 keeps its place (the stage stops otherwise), and the
 fill cells under the spares and those cut by them were removed and the gaps
 filled again. The island check on the placed DEF finds every spare where
@@ -183,8 +204,8 @@ most 1.15 ps. The largest entries lie at the tables' far slews and loads.
 Sign-off
 --------
 
-The whole run of ``signoff/choiseul_pds_spare.toml`` with ``--record`` on
-the 2.1 layout (built at 3ccad56; the same DEF and netlist, byte for byte,
+The first whole run of ``signoff/choiseul_pds_spare.toml`` with ``--record``
+on the 2.1 layout of table 3 (built at 3ccad56; the same DEF and netlist, byte for byte,
 as ``make spare`` in the release clone at edc606a) gave SIGNOFF FAIL on one
 goal:
 
@@ -211,8 +232,34 @@ tried and did not serve: holding every release 2.0 net as special while the
 tie nets are routed, so that the router takes their wires as fixed, with a
 table rule giving every spare input a free track over its own M1 shape.
 The router then left 12 violations, and the stage stopped. Both changes
-were withdrawn, so the committed stage is the one of the failed run. The
-goal stays failed and release 2.1 is not signed off.
+were withdrawn.
+
+The second fix keeps the spares away from the places where the tie wires
+had met release 2.0's wires (table 4): ``flow/route_changes.py`` wrote the
+9 reshaped nets with the first changed point of each from that stage's DEF
+(``flow/spare_avoid.csv``), and the generator takes no site within 3 um of
+them. All 9 places lie within 1.8 um of a spare cell of table
+3. With table 4 the stage's tie nets reshape no release 2.0 net (0 of
+62,061 changed), with 0 router violations, and ``make spare`` now stops on
+any such change. The stage is otherwise unchanged.
+
+The whole run with ``--record`` on the layout of table 4 (working clone at
+f3fab94; the same final DEF, byte for byte, as ``make spare`` in the
+release clone at 8b02b51) gave SIGNOFF PASS (run ``signoff-spare-f3fab94``,
+56 minutes at -j 6, recorded at fed3a51):
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed, 542 s
+   PASS  drc          3 of 3 items passed, 3304 s
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF PASS choiseul_pds_spare: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures: nets rerouted 133 (the tie nets), cells moved 0, removed 0,
+resized 0; setup at SS +37.0 ps (goal +35.4 ps, release 2.0 +37.4 ps),
+hold +10.0 ps at FF, clock slew 33.8 ps at TT, static drop 0.96% (estimate),
+router and DRC violations 0, workload power 135.807 mW (estimate; release
+2.0 135.804 mW).
 
 Trial metal-only edit
 ---------------------
@@ -224,9 +271,14 @@ from the old D net, B from the spare flop's QN, the register's D from the
 NAND2; the flop's D from the old D net, its CLK from
 ``clknet_leaf_64_clock_trunk_2_net``, an ungated leaf 2.8 um away). No cell
 is added, moved, resized or removed. ``signoff/choiseul_pds_spare_trial.toml``
-judged it with ``frozen`` keeping the base layers against the 2.1 layout,
-in three ``--only`` runs at -j 2 (two runs at -j 4 were ended for lack of
-memory beside the release call):
+judged it with ``frozen`` keeping the base layers against the 2.1 layout
+of table 3, in three ``--only`` runs at -j 2 (two runs at -j 4 were ended
+for lack of memory beside the release call). On the layout of table 4 (at
+8b02b51) the stage chose the same island, cells and leaf and printed 5
+nets rerouted, 0 router violations, setup at SS +36.5 ps worst and +200.6
+ps at the register (the same as on table 3's layout), hold at FF +10.2 ps
+and the spare flop's clock slew at most 35.7 ps at SS in its own timing;
+the sign-off runs below were not repeated on it:
 
 .. list-table::
    :header-rows: 1
@@ -263,15 +315,30 @@ edge). Its ``goals`` group cannot pass under ``--only`` (the locked goals
 need the bench's figures), and its proofs fail by design, since the
 function changed; neither is claimed.
 
+Power
+-----
+
+``make spare-power-report`` on the 2.1 database (70bad8e; the power report
+by unit now takes the spare cells as a row of their own, where it had
+stopped on the first spare flop without a unit name): the spare cells draw
+0.002 mW of the workload's 135.807 mW, since nothing switches them. The
+standard cells leak 205.95 uW at SS (24.44 uW at TT) against release 2.0's
+184.4 uW, so the 1,516 spares add 21.6 uW at SS, 10.5% of the cells'
+leakage, all LVT; by count the cells are 23.2% RVT, 8.8% LVT, 0.4% SLVT
+and 67.6% SRAM (release 2.0: 23.8%, 6.4%, 0.4%, 69.4%). Static drop in the
+whole run is 0.96% (estimate), as release 2.0's. The macros' leakage
+rests on typical-only views, so these are estimates.
+
 What was not done
 -----------------
 
-* Release 2.1 is not signed off: the ``nets_rerouted`` goal failed (142
-  against 133), and the fix tried left router violations.
-* ``signoff run --release`` of the 2.1 configuration was not run, nor
-  ``make signoff`` with the 2.1 steps from a clean checkout.
-* The power report and IR figures of the 2.1 database beyond the whole
-  run's were not written (``make spare-power-report``); the whole run's
-  power is 135.81 mW against 135.80 mW.
-* The plan's count (about 25 islands and 650 cells) and its 30 um reach
-  for 1,265 registers are not met, for the reasons given above.
+* ``make signoff`` with release 2.1's steps was not run from a clean
+  checkout (release record, section Release 2.1); its steps ran as their
+  own targets.
+* The trial edit's sign-off runs were made on table 3's layout and not
+  repeated on table 4's; its stage on table 4's layout chose the same
+  cells and leaf and printed the same nets and setup.
+* No glitch run of release 2.1 (nothing in the spares switches).
+* The plan's count (about 25 islands and 650 cells), its 30 um reach for
+  1,265 registers and its 15 um island reach for 112 segmenter registers
+  are not met, for the reasons given above.
