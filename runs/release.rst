@@ -1,6 +1,51 @@
 Releases
 ========
 
+Release 2.1
+-----------
+
+Release 2.1 of Choiseul-PDS is commit fed3a51: release 2.0 with 65
+islands of unused spare cells in the free sites of its routed layout, for later metal-only changes
+(run record "Spare cell islands (release 2.1)"). It was built and judged in
+the clean clone of main that holds the builds of releases 1.1 to 2.0 of
+the ``make signoff`` call below, with ``build/`` linked to a folder of its
+own:
+
+#. At 8b02b51 the clone was fast-forwarded and ``make spare`` rebuilt only
+   release 2.1 (island table, stage, final database and GDS, about 3
+   minutes); no stage of releases 1.1 to 2.0 was redone. In it the own
+   checks (``make spare-checks``: scan shift with the 148 spare flops listed
+   outside the chains, four-state simulation, hold buffers 2.60%, SLVT
+   0.40%, utilization 56.49%, clock targets as release 2.0's, island check
+   on the placed DEF), their failing cases, the proof of the final netlist
+   against release 2.0's placed netlist (EQUIVALENT), the hand-off views
+   with their checks and the comparison of the timing models with release
+   2.0's (at most 2.72 ps by port group) passed.
+#. Beside it, ``signoff run --release`` of ``signoff/choiseul_pds_spare.toml``
+   at 8b02b51 passed every check in both modes at SS, TT and FF, goals 9 of
+   9, and failed only its record check, because ``runs/signoff.csv`` had no
+   row of the configuration yet (56 minutes).
+#. The whole run with ``--record`` in the working clone at f3fab94, on the
+   same final DEF byte for byte, gave SIGNOFF PASS (run
+   ``signoff-spare-f3fab94``, 56 minutes); its row was committed at
+   fed3a51.
+#. At fed3a51, with that row committed, the clone was fast-forwarded (no
+   build redone) and ``signoff run --release`` of the 2.1 configuration
+   gave SIGNOFF PASS with the record check holding all 21 figures (41
+   minutes at -j 8).
+
+``make signoff`` with release 2.1's steps was not run from a clean
+checkout: the call at e7af83f took 3 h 12 min for releases 1.1 to 2.0
+(section Release 2.0, completed record), and with release 2.1's build and
+whole run after it a call would not have ended within this session's
+time. Its release 2.1 steps ran as the targets above.
+
+Results::
+
+  release 2.1 with --record (f3fab94):   SIGNOFF PASS choiseul_pds_spare: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  release 2.1, --release (8b02b51):      SIGNOFF FAIL choiseul_pds_spare (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+  release 2.1, --release (fed3a51):      SIGNOFF PASS choiseul_pds_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Release 2.0, completed record
 -----------------------------
 

@@ -63,3 +63,4 @@ spare-fix-1,spare_cells.rst,route,,,,,,,"release 2.0 nets held special while the
 spare-trial,spare_cells.rst,sign-off,+36.96,,+10.0,,0,,"trial metal-only edit (NAND2 and flop into u_segmenter.standby_bound[3]): 5 nets rerouted, base layers unchanged, clock slew 34.7 ps at SS"
 spare-table-4,spare_cells.rst,table,,,,,,,"table 3 with no spare within 3 um of the 9 places where its tie wires reshaped release 2.0 nets (flow/spare_avoid.csv): 65 islands, 1,516 cells, 148 spare flops, 204.8 um2; 133 tie nets routed with 0 violations and 0 of 62,061 release nets changed; island check PASS"
 signoff-spare-f3fab94,spare_cells.rst,sign-off,+37.0,0.0,+10.0,0,0,8886.5,"release 2.1 whole run with --record on table 4's layout: SIGNOFF PASS, 29 passed, nets rerouted 133, cells moved 0, removed 0; power 135.807 mW (estimate)"
+release-2.1,release.rst,sign-off,+37.0,0.0,+10.0,0,0,8886.5,"clean clone: signoff run --release of the 2.1 configuration SIGNOFF PASS at fed3a51 (30 passed, record 21 of 21); an earlier --release at 8b02b51 failed only its record check before the row was committed; make signoff with 2.1's steps not run"

@@ -40,17 +40,27 @@ builds it under `build/spare` from release 2.0's final database: the island
 table (`flow/spare_islands.csv`) is generated from that layout's registers,
 ungated clock leaves and routed M2 shapes by `flow/spare_table.py` and
 checked by `make spare-island-check`; the stage removes the fill under each
-spare, places and ties the spares and routes only their 133 tie nets. Release 2.1 is not
-signed off yet: its whole sign-off run passed every check but one goal,
-since the router reshaped 9 release 2.0 nets beside the new tie wires (142
-nets rerouted against the 133 tie nets allowed); setup at SS is +37.3 ps,
-hold +10.0 ps, and no cell of release 2.0 moved. The island check holds the
-table, the plan's 30 um reach is widened for 1,265 registers whose nearest
-ungated clock leaf is far, and 65 islands are needed where the plan
-estimated 25. A trial metal-only edit on a copy (a spare NAND2 and a spare
-flop in a segmenter register's D path) rerouted 5 nets with the base layers
-unchanged and kept setup at +36.96 ps. The spare cell record gives the
-runs and what stays open.
+spare, places and ties the spares, routes only their 133 tie nets, and
+stops if any release 2.0 net's route differs from release 2.0's final DEF.
+Its whole sign-off run with `--record` (commit f3fab94, recorded at
+fed3a51) gave SIGNOFF PASS in both modes at SS, TT and FF, with the frozen
+check holding release 2.0's ports, pins, pin order, outline, placement,
+clock tree and logic, no cell moved or removed and 133 nets rerouted (the
+tie nets): setup at SS +37.0 ps, hold +10.0 ps. A first table failed that
+goal (the router reshaped 9 release 2.0 nets beside new tie wires); the
+committed table keeps the spares 3 um from those places. The final
+netlist is proved EQUIVALENT to release 2.0's placed netlist. The island
+check holds the table, but the plan's 30 um reach is widened for 1,265
+registers whose nearest ungated clock leaf is far, 112 segmenter registers
+lie up to 37.3 um from an island against the plan's 15 um, and 65 islands
+are needed where the plan estimated 25. A trial metal-only edit on a copy
+(a spare NAND2 and a spare flop in a segmenter register's D path) rerouted
+5 nets with the base layers unchanged and kept setup at +36.96 ps (on the
+first table's layout).
+In a clean clone at fed3a51, `signoff run --release` of the 2.1
+configuration gave SIGNOFF PASS with the record check holding all 21
+figures (release record, section Release 2.1); release 2.1 is commit
+fed3a51.
 
 Release 2.0 is the 1 GHz speed grade: release 1.2's function implemented
 again for a 1.000 ns core clock (`clk_ctl` and `axi_clk` at 2.000 ns),
@@ -81,6 +91,7 @@ Each configuration builds and judges one release:
 | `signoff/choiseul_pds_burst.toml` | 1.2 | `make burst` | `build/burst/final` |
 | `signoff/choiseul_pds_power.toml` | 1.3 | `make power` | `build/power/final` |
 | `signoff/choiseul_pds_1ghz.toml` | 2.0 | `make fast` | `build/fast/vt/final` |
+| `signoff/choiseul_pds_spare.toml` | 2.1 | `make spare` | `build/spare/final` |
 
 `make signoff` rebuilds all of them and runs each configuration, the own
 checks and the hand-off views and their checks (release 2.1,
@@ -112,42 +123,45 @@ stay release 1.1, the RTL, model and bench changes are patches in
 ECO"). Releases 1.3 and 2.0 keep that function. `signoff/pending` is
 empty.
 
-Release records are in `runs/release.rst`. Release 1.3 is commit b315e49,
+Release records are in `runs/release.rst`. Release 2.1 is commit fed3a51
+(release 2.0's release run passed at 971ad93), release 1.3 is commit b315e49,
 release 1.2 is commit bbfb41a, release 1.1 is commit cc1d13c and release
 1.0 is commit bda818e.
 
-Release 2.0's figures come from run `signoff-1ghz-9d754d1` (commit 9d754d1)
+Release 2.1's figures come from run `signoff-spare-f3fab94` (commit
+f3fab94, recorded at fed3a51) and the own checks on its final database at
+8b02b51 and later (same layout); release 2.0's from run `signoff-1ghz-9d754d1` (commit 9d754d1)
 and the own checks, hand-off checks, glitch run and power reports on its
 final database; release 1.3's from run `signoff-power-e66861f` (commit
 e66861f, released as b315e49) and the same checks on its database.
 
-| Target | Limit | Release 2.0 (1 GHz) | Release 1.3 (900 MHz) | Run |
-|---|---|---|---|---|
-| Payload throughput | 16 bytes a cycle | 16.000 (k = 18, MSS 1460), 128 Gb/s | 16.000, 115 Gb/s | bench `workload` |
-| Segment rate | one every 8 cycles | 8.000 cycles | 8.000 cycles | bench `small` |
-| Acknowledgment rate | one every 8 cycles | 4.000 cycles | 4.000 cycles | bench `ackrate` |
-| Sequences within MaxBurstLength | RFC 7143 | every sequence at most 2^k bytes | every sequence at most 2^k bytes | bench `staging,sequences` |
-| Setup, SS, 5% OCV, func | 0 ps (2.0: 10 ps; 1.3: 45 ps) | +37.4 ps | +50.3 ps | whole sign-off run |
-| Hold, SS, TT and FF, func and shift | 0 ps | +10.0 ps (FF) | +10.3 ps (FF) | whole sign-off run |
-| clk insertion at core flops | 350 ps | 293.2 ps | 302.2 ps | clock report, final layout |
-| clk skew at core flops | 80 ps | 36.2 ps | 35.2 ps | clock report, final layout |
-| clk_ctl insertion | 420 ps | 336.3 ps | 279.1 ps | clock report, final layout |
-| axi_clk against mean clk_ctl at AXI registers | 30 ps | +3.7 ps | +3.6 ps | clock report, final layout |
-| Clock slew, TT | 60 ps | 33.8 ps | 38.0 ps | whole sign-off run, clocks |
-| Hold buffers | under 10% of cell area | 2.66% | 2.62% | hold-share check, final layout |
-| SLVT cells | at most 25% | 0.41% | 0.42% | SLVT check, final layout |
-| Static IR drop, each rail | 2% | 0.96% (estimate) | 0.83% (estimate) | whole sign-off run |
+| Target | Limit | Release 2.1 (1 GHz) | Release 2.0 (1 GHz) | Release 1.3 (900 MHz) | Run |
+|---|---|---|---|---|---|
+| Payload throughput | 16 bytes a cycle | 16.000, 128 Gb/s | 16.000 (k = 18, MSS 1460), 128 Gb/s | 16.000, 115 Gb/s | bench `workload` |
+| Segment rate | one every 8 cycles | 8.000 cycles | 8.000 cycles | 8.000 cycles | bench `small` |
+| Acknowledgment rate | one every 8 cycles | 4.000 cycles | 4.000 cycles | 4.000 cycles | bench `ackrate` |
+| Sequences within MaxBurstLength | RFC 7143 | every sequence at most 2^k bytes | every sequence at most 2^k bytes | every sequence at most 2^k bytes | bench `staging,sequences` |
+| Setup, SS, 5% OCV, func | 0 ps (2.0 and 2.1: 10 ps; 1.3: 45 ps) | +37.0 ps | +37.4 ps | +50.3 ps | whole sign-off run |
+| Hold, SS, TT and FF, func and shift | 0 ps | +10.0 ps (FF) | +10.0 ps (FF) | +10.3 ps (FF) | whole sign-off run |
+| clk insertion at core flops | 350 ps | 293.2 ps | 293.2 ps | 302.2 ps | clock report, final layout |
+| clk skew at core flops | 80 ps | 36.2 ps | 36.2 ps | 35.2 ps | clock report, final layout |
+| clk_ctl insertion | 420 ps | 336.3 ps | 336.3 ps | 279.1 ps | clock report, final layout |
+| axi_clk against mean clk_ctl at AXI registers | 30 ps | +3.7 ps | +3.7 ps | +3.6 ps | clock report, final layout |
+| Clock slew, TT | 60 ps | 33.8 ps | 33.8 ps | 38.0 ps | whole sign-off run, clocks |
+| Hold buffers | under 10% of cell area | 2.60% | 2.66% | 2.62% | hold-share check, final layout |
+| SLVT cells | at most 25% | 0.40% | 0.41% | 0.42% | SLVT check, final layout |
+| Static IR drop, each rail | 2% | 0.96% (estimate) | 0.96% (estimate) | 0.83% (estimate) | whole sign-off run |
 | Power, workload | | 135.804 mW at 1 GHz (estimate) | 121.890 mW at 900 MHz (estimate) | whole sign-off run |
 | Leakage, cells at SS | | 184.4 uW | 186.8 uW | power report, final layout |
 | Glitch power, cells, timed run | | 0.651 mW | 0.821 mW | `make fast-glitch`, `make glitch` |
 | Vt mix by count (SRAM, RVT, LVT, SLVT) | | 69.4%, 23.8%, 6.4%, 0.4% | 74.6%, 18.7%, 6.3%, 0.4% | power report, final layout |
-| Synthesis, cells without buffers and ties | 2.0: 50,750 | 46,866 | 46,137 (release 1.2's synthesis) | whole sign-off run, size |
-| Fanout | 32, set in the constraints | 32 | 32 | whole sign-off run, electrical |
-| Signal layers | M1 to M7 | M1 to M7 | M1 to M7 | whole sign-off run, routing |
-| Pins | as in the release 1.0 abstract | 1,055 of 1,055, release 1.3's | 1,055 of 1,055 | frozen, floorplan and abstract checks |
-| Outline | 1.3:1 at 54%, frozen | die 49,982.5 um2, core 1.300:1, 56.1% | die 49,982.5 um2, core 1.300:1, 56.2% | sign-off goal, utilization check |
-| Line and branch coverage | 90% | 99.9% lines, 99.2% branches | 99.9% lines, 99.2% branches | whole sign-off run |
-| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | whole sign-off run |
+| Synthesis, cells without buffers and ties | 2.0: 50,750 | 46,866 (release 2.0's) | 46,866 | 46,137 (release 1.2's synthesis) | whole sign-off run, size |
+| Fanout | 32, set in the constraints | 32 | 32 | 32 | whole sign-off run, electrical |
+| Signal layers | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | whole sign-off run, routing |
+| Pins | as in the release 1.0 abstract | 1,055 of 1,055, release 2.0's | 1,055 of 1,055, release 1.3's | 1,055 of 1,055 | frozen, floorplan and abstract checks |
+| Outline | 1.3:1 at 54%, frozen | die 49,982.5 um2, core 1.300:1, 56.5% | die 49,982.5 um2, core 1.300:1, 56.1% | die 49,982.5 um2, core 1.300:1, 56.2% | sign-off goal, utilization check |
+| Line and branch coverage | 90% | 99.9% lines, 99.2% branches | 99.9% lines, 99.2% branches | 99.9% lines, 99.2% branches | whole sign-off run |
+| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | whole sign-off run |
 
 Power and IR drop rest on the typical-only SRAM views and the budgets of
 3 mW per 256x64 and 5 mW per 256x128 macro at 900 MHz (3.4 and 5.6 mW at
@@ -165,7 +179,10 @@ on that layout with its own configuration, power reports and glitch
 measurement, and release 2.0 at 1 GHz: its constraints, configuration,
 build, threshold stage with hold in both modes, proofs, own checks,
 hand-off views, power reports with power by unit by fan-out, glitch run,
-clock report and CI steps.
+clock report and CI steps, and release 2.1's spare islands: the generated
+island table and its check, the stage with its route check, the whole
+sign-off run, the proof, own checks, hand-off views, power report and the
+trial metal-only edit.
 
 Open: one mutant of the mutants check (a stuck `link_head_reserved` in
 `pds_rtx_store`) survives because it changes no output. It is listed with
@@ -193,6 +210,15 @@ the RTL;
 the threshold stage's guard rests on the endpoint offsets of the first
 routed run; the worst paths are the port paths that the stage keeps
 (+37.4 ps); no glitch reduction was made (0.651 mW).
+
+Open in release 2.1 (spare cell record, section What was not done): 65
+islands where the plan estimated 25; the plan's reach is widened for
+registers far from an ungated clock leaf (1,265 registers within 49.7 um
+of a spare flop against 30 um, 112 segmenter registers within 37.3 um of
+an island against 15 um), since release 2.0's tree has 192 ungated leaves
+of `clk`; `make signoff` with release 2.1's steps has not run from a clean
+checkout; the trial edit's sign-off runs were made on the first table's
+layout.
 
 ## RTL freeze
 
