@@ -7,7 +7,9 @@ read from host memory over the north edge, and finished TCP segments leave
 on the east edge. Acknowledgments and retransmit requests come from the TCP
 receive engine on the west edge. This note gives everything that is seen at
 the ports and registers. Every rule a testbench needs is stated here once.
-The note describes release 1.2 and says where release 1.1 differs.
+The note describes release 3.0. Releases 1.2 to 2.1 differ only at the task
+port and in two BHS fields, and release 1.1 also in the sequence limit; the
+note says where.
 
 All ports except the control port are synchronous to ``clk`` (900 MHz). The
 control port is synchronous to ``axi_clk``, which the block forwards from its
@@ -126,13 +128,15 @@ netlist after placement; the RTL drives it low.
 Task port
 ---------
 
-One task is one 128-bit entry. The block accepts at most one task every two
-cycles.
+A task is two 128-bit beats on ``task_data``, each one a valid/ready
+transfer. Beat 0 carries the task's fields and beat 1 its command window
+value ``E``. The block takes at most one beat a cycle and expects a beat 0
+after a core reset and after every beat 1.
 
 .. list-table::
    :header-rows: 1
 
-   * - Bits
+   * - Beat 0 bits
      - Field
      - Use
    * - [7:0]
@@ -151,11 +155,48 @@ cycles.
      - address
      - host address of the first byte
 
-A task is accepted and dropped, with the drop counter and the sticky drop
-bit of ``STATUS`` updated, when its session already holds four tasks, when
-its session number is ``NUM_SESSIONS`` or more, or when its length is 0. A
-dropped task has no further effect, and the task port keeps serving other
-sessions.
+.. list-table::
+   :header-rows: 1
+
+   * - Beat 1 bits
+     - Field
+     - Use
+   * - [31:0]
+     - ``E``
+     - the session's ExpCmdSN as the target held it once the read command
+       had been accepted (at least c + 1 for a non-immediate command with
+       CmdSN c taken in order)
+   * - [127:32]
+     - reserved
+     - sent as zero, ignored
+
+A task is judged when its beat 1 is taken, and every rule below applies in
+that cycle: the held count of its session, the drop rules and the abort's
+rule for tasks (section Control port, the abort command). A task is
+accepted and dropped, with the drop counter and the sticky drop bit of
+``STATUS`` updated, when its session already holds four tasks, when its
+session number is ``NUM_SESSIONS`` or more, when its length is 0, or when
+its session is under abort. A dropped task has no further effect, and the
+task port keeps serving other sessions.
+
+Every PDU of an accepted task, retransmits included, carries ExpCmdSN =
+``E`` and MaxCmdSN = ``E`` - 1, modulo 2^32 (section Segments). ``E`` stays
+with the task until its ``task_done``, as its ITT, LUN and address do.
+
+With no retransmit requests and no segments being cut, the block takes one
+task every two cycles (beat 0 and beat 1 in consecutive cycles, then the
+next beat 0 in the cycle after). ``task_ready`` is otherwise low while
+intake waits for the command window memory, which it shares with the
+segmenter's task reads and the retransmit lookups, and they go first. With
+one task read and two retransmit lookups every 8 cycles the block takes
+about one task every 3.2 cycles. The workload needs far less, since every
+task has at least one segment and a session sends at most one segment every
+8 cycles.
+
+Releases 1.1 to 2.1 take a task as beat 0 alone, judged in the cycle it is
+taken, at one task every two cycles. Their PDUs carry the constant pair
+ExpCmdSN 2 and MaxCmdSN 0. Release 3.0 is therefore not a drop-in for them
+at the task port.
 
 The command processor must keep at most four tasks a session between a task
 and its ``task_done``. ``task_done_valid`` pulses once for each accepted task
@@ -314,10 +355,10 @@ The BHS, big-endian:
      - 0 (no status is sent)
    * - 28 to 31
      - ExpCmdSN
-     - 0x00000002
+     - the task's ``E``
    * - 32 to 35
      - MaxCmdSN
-     - 0x00000000
+     - the task's ``E`` - 1, modulo 2^32
    * - 36 to 39
      - DataSN
      - PDU number within the task, from 0, counted through all its sequences
@@ -328,10 +369,19 @@ The BHS, big-endian:
      - Residual Count
      - 0
 
-ExpCmdSN and MaxCmdSN are a constant pair with MaxCmdSN below ExpCmdSN - 1,
-which RFC 7143 (section 4.2.2.1) tells the initiator to ignore. The command window is advanced by the command
-processor's own PDUs. A constant pair makes every retransmitted segment
-exactly equal to the original, as TCP requires.
+The pair ExpCmdSN = ``E``, MaxCmdSN = ``E`` - 1 is a closed command window,
+which RFC 7143 (section 4.2.2.1) allows a target to send. It never moves
+the initiator's window. The initiator sent CmdSN ``E`` - 1 within its own
+window, so its MaxCmdSN is already at least ``E`` - 1 and it ignores ours.
+It takes ExpCmdSN only when it has not yet seen that value, which is then
+true. The command processor's own PDUs advance the window as before. A
+task lives far fewer than 2^31 commands, so both values stay within the
+range of serial comparison, and since the pair belongs to the task, every
+retransmitted segment is exactly equal to the original, as TCP requires.
+
+Releases 1.1 to 2.1 send ExpCmdSN 2 and MaxCmdSN 0 in every PDU. RFC 7143
+forbids a target to send a MaxCmdSN below ExpCmdSN - 1, and an initiator
+that checks this rule on receipt rejects those PDUs.
 
 Digests are CRC32C (Castagnoli, reflected, initial value and final XOR
 0xFFFFFFFF). The header digest covers the 48 BHS bytes, the data digest the
@@ -606,7 +656,10 @@ takes the session number at the write, and later writes of ``SESSION`` and
 few cycles after the write, as every command does. If the core side of the
 control port takes the write in core cycle W, tasks and acknowledgments of
 the session taken up to W+1 are ordinary, and from W+2 on the abort is in
-force and no send of the session is offered. One send of the session
+force and no send of the session is offered. For a task, taken means its
+beat 1 taken. The abort reads its session's held count through intake only
+while intake expects a beat 0, so a beat 1 that is due is still taken, and
+the abort waits for it. One send of the session
 granted in those cycles can still be sent. From that start until
 ``COMMAND_STATUS`` reads 0:
 
@@ -690,6 +743,17 @@ Requests that meet
   dropped and counted.
 * A task that meets its session's last cut: the new task is sent after the
   current one, whatever the cycle it arrives in.
+* A task that arrives during its session's turn, or while one of its
+  session's segments is retransmitted: it can be read for a segment only
+  after both its task word and its ``E`` are written, and every PDU of it
+  carries its own ``E``. Tasks of one session taken back to back each get
+  their own ``E``, whatever the order of the memory's cycles. A dropped task
+  writes nothing, so it never changes the ``E`` of a task the session still
+  holds, even while that task's segments are retransmitted.
+* An abort written while intake waits for a beat 1: the beat 1 is taken
+  first and the task is judged by the abort's rule at that cycle. A beat 1
+  taken after the abort is in force is dropped, whatever cycle its beat 0
+  was taken in.
 * A settings write that meets a turn of its session takes effect at the
   session's next turn, for k as for the other fields. Every PDU of one turn
   uses the same L. A turn that resumes a task takes its next boundary from
@@ -715,7 +779,10 @@ before that edge was accepted.
   flight are dropped without ``task_done``. After the release the block
   writes every session's rows (the initialization sweep, about 260 cycles),
   settings words included, so every session is disabled, with k = 0, after
-  it.
+  it. A task whose beat 0 was taken and whose beat 1 was not is dropped
+  without being counted, and intake expects a beat 0 after the sweep. The
+  sweep does not write the command window memory, because a task's ``E``
+  is written before the task can be read.
   No core port accepts a transfer until the sweep ends, and ``STATUS`` bit 0
   then rises. The host read channel must be reset with the core: outstanding
   reads are dropped and the host's credits return to 1,024. The control port
@@ -737,6 +804,9 @@ Integration rules
 -----------------
 
 * The host read channel is reset together with the core.
+* The command processor starts again at a beat 0 when ``task_ready`` falls
+  for a core reset. A task whose beat 1 it had not sent is lost and must be
+  sent again whole.
 * The command processor keeps at most four tasks a session outstanding.
 * A session's settings and TCP row are written while it is disabled, before
   its first task.

@@ -13,7 +13,8 @@ What is seen at the ports and registers, with every rule that a testbench
 needs, is in the interface note (Choiseul-PDS interface). The interfaces
 between units are in the units note (Choiseul-PDS units). This plan gives the
 design behind both, with its sizes, floorplan and clocking, for release 1.2
-(section Release 1.2). Where the design has moved on from the reviewed plan,
+(section Release 1.2) and for release 3.0, which carries the command window
+in every PDU (section Release 3.0). Where the design has moved on from the reviewed plan,
 the reason is given here, and the design review (Choiseul-PDS design review)
 holds the failing case.
 
@@ -65,13 +66,14 @@ bytes left in the task and the bytes to the next sequence boundary (the
 interface note, section Segments). MaxRecvDataSegmentLength, the MSS and
 MaxBurstLength then all hold, and a digest never spans two segments.
 
-ExpCmdSN and MaxCmdSN are the constant pair 0x00000002 and 0x00000000 in
-every PDU. With MaxCmdSN below ExpCmdSN - 1 the initiator ignores both
-(RFC 7143, section 4.2.2.1), and the command processor's own PDUs advance
-the command window. The reviewed plan took the pair when a PDU was framed,
-so a retransmit could carry other bytes under the same sequence numbers
-than the original (second review, case 6). With a constant pair every
-retransmit is identical and needs no extra storage.
+In releases 1.1 to 2.1, ExpCmdSN and MaxCmdSN are the constant pair
+0x00000002 and 0x00000000 in every PDU. The reviewed plan took the pair when
+a PDU was framed, so a retransmit could carry other bytes under the same
+sequence numbers than the original (second review, case 6), and the
+constant pair avoided that. RFC 7143 (section 4.2.2.1) forbids a target to
+send a MaxCmdSN below ExpCmdSN - 1, however, and an initiator that checks
+the rule rejects such PDUs. Release 3.0 therefore takes the pair from the
+task (section Release 3.0).
 
 Units
 -----
@@ -137,7 +139,7 @@ rules it keeps.
 Memories
 --------
 
-All 16 macros are the kit's ``fakeram_256x128`` (16.72 x 84 um) and
+All 16 macros (17 in release 3.0) are the kit's ``fakeram_256x128`` (16.72 x 84 um) and
 ``fakeram_256x64`` (16.72 x 42 um). Each is single-port, with one write
 enable for the whole word and all pins on one long edge. A field that two
 units change lives in different macros or goes through one owner's
@@ -166,6 +168,10 @@ pipeline.
      - 4 x 256x128 (``u_ram_slot0`` to ``u_ram_slot3``)
      - macro k holds slot k of every session. A task stays in its slot
        until its last descriptor is freed
+     - ``pds_task_in``
+   * - Command window (release 3.0)
+     - 1 x 256x128 (``u_ram_window``)
+     - one row a session, the ``E`` of slot k in bits [32k+31:32k]
      - ``pds_task_in``
    * - Retransmit descriptors
      - 4 x 256x64 (``u_ram0`` to ``u_ram3``)
@@ -868,6 +874,96 @@ reference model, the RTL and the testbench are patches in eco/burst/.
 ``make burst-copy`` applies them, in that order, to a copy under the build
 folder, and ``make burst-bench`` runs the copy's testbench. The ECO stage and
 its sign-off are described in the run record of the change.
+
+Release 3.0
+-----------
+
+Release 3.0 is the 1 GHz block of release 2.0, with release 1.2's function,
+behind the same pins and outline, in which every PDU carries the session's
+real command window. The command processor gives each task a value ``E``,
+the session's ExpCmdSN once the read command was accepted, in a second beat
+on the task port. Every PDU of the task carries ExpCmdSN = ``E`` and
+MaxCmdSN = ``E`` - 1. This is a closed window, which is legal, and it never
+moves the initiator's window, because the initiator sent CmdSN ``E`` - 1
+within its window and so already holds a MaxCmdSN of at least ``E`` - 1.
+``E`` stays with the task, so a retransmitted PDU is byte for byte the
+original. The interface note gives the port rules (section Task port).
+
+The change is a new implementation with a 17th macro, not an ECO. It keeps
+every other unit, memory and pipeline of release 2.x.
+
+Intake
+~~~~~~
+
+A task is judged and committed when its beat 1 is taken. Judging at beat 0
+would let an abort that starts between the beats meet a half task. The
+abort reads its held count through intake's port register, so with a beat 0
+held there it would either overwrite the pending task with its own session,
+or wait for a beat 1 that its own low ``task_ready`` keeps out (design
+review, W1). The abort's lookup therefore takes the port register only while
+intake expects a beat 0, and the W+1 rule applies at beat 1. A dropped task
+takes both beats and writes nothing. A core reset between the beats drops
+the half task, and the command processor starts again at a beat 0, as the
+integration notes state.
+
+Command window memory
+~~~~~~~~~~~~~~~~~~~~~
+
+``E`` is kept per task slot in one more ``fakeram_256x128``,
+``u_ram_window``, owned by ``pds_task_in``: one row a session, the ``E`` of
+slot k in bits [32k+31:32k]. The macro has one write enable for the whole
+row, so intake reads the session's row and writes it back with the slot's
+field merged, for an accepted task only. A row write of the same session
+still pending is forwarded into the merge, so back-to-back tasks of one
+session keep each other's ``E``.
+
+The row is read wherever a task slot is read for its ITT, LUN and address,
+at the same session address and in the same cycle: the segmenter's task
+fetch and the retransmit lookup. ``E`` travels with those fields in the
+segmenter's send record and in the retransmit pipeline's own copy. MaxCmdSN
+is computed as ``E`` - 1 before the framer, which takes BHS bytes 28 to 35
+from the record, so the header digest covers eight bytes that are no longer
+constant.
+
+The macro's single port is shared. Reads for the segmenter and the
+retransmit lookup go first, and intake holds ``task_ready`` low while its
+read or write waits. Intake makes the task visible to ``pds_elig`` and to a
+running turn of its session (``intake_valid``) only after both the task
+word and the row are written. Without that, a task arriving during its
+session's turn could be read between the two writes and carry the slot's
+previous ``E`` (design review, W2). An RTL assertion holds that no slot is
+read before the write of its ``E`` since the slot was taken. The
+initialization sweep does not write the macro, for the same reason.
+
+Intake uses two port cycles per accepted task. With no other reads it takes
+one task every two cycles, as before. Under load (one task read and two
+retransmit lookups every 8 cycles) it takes about one task every 3.2 cycles
+(design review, W3). The workload needs at most one task every 8 cycles,
+since every task has at least one segment.
+
+Floorplan and clock
+~~~~~~~~~~~~~~~~~~~
+
+Release 2.x's floorplan has no legal site for a 17th macro facing the task
+intake: the 24 um gap between slot 1 and the session stack would leave 7.28
+um beside a 16.72 um macro, under the 14 um channel rule (design review,
+W4). The session stack moves 16.72 um east, which leaves 20.9 um to the east
+edge, and ``u_ram_window`` stands back to back with slot 1, pins east into
+the channel. The macro area grows by 1,404 um2 (2.9% of the core), so
+utilization rises from 56% to about 59%. The macro's clock is tapped with
+the task macros' group, and hold at its read data is the known class of
+SRAM read data into registers.
+
+Build
+~~~~~
+
+The rtl/ and tb/ folders and eco/burst/ stay as they are, so releases 1.1 to
+2.1 keep building. The changes of release 3.0 to the reference model, the
+RTL and the testbench are patches in window/, which ``make window-copy``
+applies after release 1.2's patches to a copy under the build folder.
+``make window-bench`` runs the copy's testbench. The layout is built from
+synthesis at 1.000 ns with the flow of release 2.0 and the floorplan of this
+section, and has its own sign-off configuration.
 
 Verification plan
 -----------------
