@@ -170,9 +170,12 @@ after a core reset and after every beat 1.
      - reserved
      - sent as zero, ignored
 
-A task is judged when its beat 1 is taken, and every rule below applies in
-that cycle: the held count of its session, the drop rules and the abort's
-rule for tasks (section Control port, the abort command). A task is
+A task is judged once its beat 1 is taken. The abort's rule for tasks
+(section Control port, the abort command) applies to the cycle in which
+beat 1 is taken. The held count of its session includes every task
+accepted before it, and a slot freed by a ``task_done`` within a few cycles
+of beat 1 may or may not be free yet, which a command processor that keeps
+the four-task rule below never sees. A task is
 accepted and dropped, with the drop counter and the sticky drop bit of
 ``STATUS`` updated, when its session already holds four tasks, when its
 session number is ``NUM_SESSIONS`` or more, when its length is 0, or when
@@ -658,8 +661,9 @@ control port takes the write in core cycle W, tasks and acknowledgments of
 the session taken up to W+1 are ordinary, and from W+2 on the abort is in
 force and no send of the session is offered. For a task, taken means its
 beat 1 taken. The abort reads its session's held count through intake only
-while intake expects a beat 0, so a beat 1 that is due is still taken, and
-the abort waits for it. One send of the session
+while intake expects a beat 0 and holds no accepted task whose writes are
+still to come, so a beat 1 that is due is still taken, and the abort waits
+for it and for that task's writes. One send of the session
 granted in those cycles can still be sent. From that start until
 ``COMMAND_STATUS`` reads 0:
 

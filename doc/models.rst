@@ -281,18 +281,27 @@ threads, at a load average near 8 from other jobs:
      - Rules fired
      - Time
      - Result
-   * - ``messages.m``
+   * - ``messages.m``, release 3.0 intake
+     - 1,477,183
+     -
+     - 128 to 134 s
+     - pass
+   * - ``messages.m`` with ``ONE_BEAT`` (release 2.x intake)
      - 2,885,759
-     - 23,286,336
-     - 165 s (63 s search, the rest the liveness proof)
+     -
+     - 247 to 274 s
      - pass
    * - ``tcp_pipeline.m``
      - 2,545,540
      - 5,492,403
-     - 64 s
+     - 104 to 121 s
      - pass
 
-A second run took 168 s and 67 s. Before the abort the models had 959,266
+These three runs were made with a sign-off run beside them (load average
+10 to 22), and the one-beat run comes close to the time limit under such
+load. Before release 3.0 the message model took 165 s and the pipeline
+model 64 s at a load near 8, and a second run 168 s and 67 s. The one-beat
+run has exactly the state count of that model. Before the abort the models had 959,266
 and 282,949 states and took 72 s and 9 s on the same machine. The liveness proof runs on one thread.
 Generating and compiling the C adds about 35 s.
 
@@ -307,7 +316,7 @@ message model (three tasks for each session, reordered acks, zero windows)
 passed 20 million states without an error before we stopped it at ten
 minutes.
 
-``make -C model variants`` runs thirteen switched copies. Every one stops on
+``make -C model variants`` runs nineteen switched copies. Every one stops on
 its own error within a few seconds. We also made each new abort check fail
 once by hand on a copy of the model with a fault put in (a completion that
 keeps the slots, one that does not wait for the list, a free called twice,
@@ -408,3 +417,106 @@ These were decided while writing the models and hold in both:
   next length and clears the window bit. A lower bound for an unknown next
   length is enough: the window bit can be too hopeful but never too
   cautious, and the liveness check finds no session left waiting.
+
+Release 3.0 intake
+------------------
+
+Release 3.0 takes a task as two beats and keeps the command window value
+``E`` of every task slot in a row of the command window memory (plan,
+section Release 3.0). The message model now has that intake, and
+``make model`` runs it twice: as release 3.0, and as ``messages_one_beat``,
+a copy with ``ONE_BEAT`` set, which is release 2.x's intake and model
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Rule in the model
+   * - both beats
+     - ``task beats 0 and 1``: judged at beat 1 by the abort's rule, the
+       held count and the drop rules. An accepted task writes its slot and
+       queues its row merge, forwarded from the newest queued row write of
+       its session. A dropped task writes nothing
+   * - beat 0, then an abort
+     - ``abort starts between beats``, then ``task beat 1``
+   * - row write
+     - ``intake writes window row``: the row is written, and only then is
+       the task visible to the scheduler
+   * - abort lookup
+     - ``abort looks up held count``: only while a beat 0 is expected and no
+       row write is queued
+
+``E`` takes values 0 to 2. A new task gets a value that differs from every
+task its session holds and from the old field of its slot, so that a
+stale read shows. A released slot's field is undefined, as a freed
+descriptor is. The segmenter's cut and the retransmit read ``E`` from the
+row, and ``E`` travels in the send record to the PDU. The invariant is that
+every PDU, first or retransmitted, carries its own task's ``E``, with
+assertions that no slot is read before its ``E`` is written, that a row
+write never changes another task's ``E``, that no task becomes visible after
+its slot was released, and that a task is judged for the session its beat 0
+named.
+
+The model allows any number of cycles between a task's slot write and its
+row write, and up to two queued row writes. The RTL is stricter: a task's
+row is read only after the previous task's row is written, so it never
+needs the forwarding. A model that passes with the queue covers that
+order too.
+
+Cuts. With the two beats as separate steps the release 3.0 run took 930 s
+and 9.8 million states. The beats are now one step unless an abort starts
+between them, since only beat 1 and the lookup read the port register, and
+loss (the halving of the congestion window) is left out of the release 3.0
+run, since it only changes when a session's window bit is set. Loss stays
+in the one-beat run. The window memory's port sharing is not modelled, so
+the rate under load is not checked here (the testbench measures it), and
+the model has no resets, so a core reset between the beats is left to the
+testbench.
+
+Each switch puts back one rule of the design review of the command window
+plan (Choiseul-PDS design review, W1 and W2), and each copy stops on its
+own error:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Switch
+     - Error
+     - Trace
+   * - ``BORROW_BETWEEN_BEATS``
+     - a task judged for a session its beat 0 did not name
+     - beat 0 of session 0, an abort of session 1 starts, its lookup takes
+       the port register, and beat 1 is judged for session 1
+   * - ``ABORT_CLOSES_PORT``
+     - the liveness property that every task completes and every abort ends
+     - beat 0, an abort starts, and beat 1 is held out while the lookup
+       waits for a beat 0
+   * - ``JUDGE_AT_BEAT_0``
+     - a task visible after its slot was released
+     - beat 0 of session 1 is judged ordinary, the abort of session 1 runs to
+       completion, and the late beat 1's row write makes the task visible in
+       the new connection
+   * - ``VISIBLE_BEFORE_ROW``
+     - a slot read before its task's ``E`` is written
+     - a task visible once its slot is written is cut before its row write
+   * - ``DROP_WRITES_ROW``
+     - a PDU that does not carry its own task's ``E``
+     - tasks A (``E`` 0) and B (``E`` 1) are accepted and a third task (``E``
+       2) is dropped for a full session, but writes its row; A's segment, or
+       a retransmit of it, carries 2
+   * - ``NO_ROW_FORWARD``
+     - a row write that changes another task's ``E``
+     - A's row write waits, B merges from the stored row without A's field,
+       and B's write puts back the slot's old field after A's
+
+The correct model found one more fault, in the lookup as first written,
+which waited only for a beat 0. Task A of session 1 takes both beats and is
+accepted while its row write waits, task B of session 0 takes both beats,
+and the abort of session 1 then looks up, frees the list and completes,
+releasing A's slot. A's row write then lands and A becomes visible in the
+new connection. Decided: the lookup also waits until no accepted task's row
+is unwritten, as release 2.x's lookup waits for the lookup and write
+stages. The RTL's lookup waits for an empty commit stage, which includes
+that. The interface note states the rule (section Control port, the abort
+command), and each trace is a testbench case.

@@ -913,9 +913,14 @@ Command window memory
 ``u_ram_window``, owned by ``pds_task_in``: one row a session, the ``E`` of
 slot k in bits [32k+31:32k]. The macro has one write enable for the whole
 row, so intake reads the session's row and writes it back with the slot's
-field merged, for an accepted task only. A row write of the same session
-still pending is forwarded into the merge, so back-to-back tasks of one
-session keep each other's ``E``.
+field merged, for an accepted task only. A task's row is read only after
+the task before it has written its row, in the cycle after that write at
+the earliest, so no write is ever pending when a row is read and
+back-to-back tasks of one session keep each other's ``E`` without a
+forwarding path. The row is read in the lookup cycle, before the task is
+judged, and a dropped task's row is not written back. When a segmenter or
+retransmit read takes the cycle after intake's read, the row waits in a
+register until the write gets a cycle, which keeps the rate under load.
 
 The row is read wherever a task slot is read for its ITT, LUN and address,
 at the same session address and in the same cycle: the segmenter's task

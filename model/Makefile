@@ -7,7 +7,7 @@ BUILD ?= $(abspath ../build/model)
 
 RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection stuck --pack-state off --max-errors 1
 
-MODELS := messages tcp_pipeline
+MODELS := messages messages_one_beat tcp_pipeline
 
 # VARIANTS
 # name, model, switch set to true, text the error trace must contain
@@ -22,6 +22,12 @@ VARIANTS := \
   naive_abort_free,messages,NAIVE_ABORT_FREE,is@in@exactly@its@session \
   naive_abort_reads,messages,NAIVE_ABORT_READS,from@a@slot@its@task@still@holds \
   naive_walk_pass,messages,NAIVE_WALK_PASS,more@than@one@pass \
+  borrow_between_beats,messages,BORROW_BETWEEN_BEATS,its@beat@0@did@not@name \
+  abort_closes_port,messages,ABORT_CLOSES_PORT,every@task@completes@and@every@abort@ends \
+  judge_at_beat_0,messages,JUDGE_AT_BEAT_0,after@its@slot@was@released \
+  visible_before_row,messages,VISIBLE_BEFORE_ROW,slot@read@before@its \
+  drop_writes_row,messages,DROP_WRITES_ROW,PDU@carries@its@own \
+  no_row_forward,messages,NO_ROW_FORWARD,changes@the@E@of@another@task \
   pipeline_naive_walk_end,tcp_pipeline,NAIVE_WALK_END,descriptor@in@flight \
   write_back_cycle_5,tcp_pipeline,WRITE_BACK_CYCLE_5,read@and@a@write \
   pipeline_naive_abort_free,tcp_pipeline,NAIVE_ABORT_FREE,is@in@exactly@its@session
@@ -36,6 +42,15 @@ check: $(MODELS:%=$(BUILD)/%.log)
 # BUILD
 $(BUILD)/%.c: %.m
 	@mkdir -p $(BUILD)
+	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
+
+# Release 2.x's one-beat task port, which also keeps loss in the model.
+$(BUILD)/messages_one_beat.m: messages.m
+	@mkdir -p $(BUILD)
+	sed "s/^\(  ONE_BEAT: *\)false;/\1true;/" $< > $@
+	grep -q "^  ONE_BEAT: *true;" $@
+
+$(BUILD)/%.c: $(BUILD)/%.m
 	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
 
 $(BUILD)/%.bin: $(BUILD)/%.c

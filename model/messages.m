@@ -13,6 +13,8 @@ const
   RETRANSMITS: 1;                -- retransmit requests offered in all
   ABORTS: 1;                     -- aborts offered in all
   WALK_PASS: 1;                  -- descriptors a walk frees in one pass
+  ONE_BEAT: false;               -- release 2.x task port, no E
+  LOSS: ONE_BEAT;                -- loss halving, left to the one-beat run for time
 
   -- Each switch below turns one decided rule back into the rule it
   -- replaced. All are false in the model that must pass.
@@ -30,6 +32,15 @@ const
   NAIVE_ABORT_READS: false;      -- A5 reads not yet requested are not waited for
   NAIVE_WALK_PASS: false;        -- A6 a walk frees its whole list in one pass
 
+  -- Each switch below takes out the fix of one finding of the command
+  -- window's review.
+  BORROW_BETWEEN_BEATS: false;   -- W1 lookup takes the port register while beat 1 is due
+  ABORT_CLOSES_PORT: false;      -- W1 beat 1 held out while the lookup waits
+  JUDGE_AT_BEAT_0: false;        -- W1 task judged and committed at beat 0
+  VISIBLE_BEFORE_ROW: false;     -- W2 task visible once its slot is written
+  DROP_WRITES_ROW: false;        -- W2 dropped task writes its row
+  NO_ROW_FORWARD: false;         -- W2 merge ignores a pending row write
+
 -- TYPES
 
 type
@@ -44,6 +55,8 @@ type
   progress_t: 0..TASK_BYTES - 1;
   cwnd_t: 0..CWND_MAX;
   peer_seq_t: 0..1;
+  e_t: 0..SLOTS;                 -- one value more than a session has slots
+  window_row_t: array[slot_t] of e_t;
 
   desc_state_t: enum { FREE, ALLOCATED, IN_FLIGHT };
 
@@ -77,6 +90,9 @@ type
     held: boolean;
     gen: boolean;
     length: bytes_t;
+    shown: boolean;              -- visible to the scheduler
+    e: e_t;                      -- ghost, E sent with the task
+    e_written: boolean;          -- ghost, E in the window row
   end;
 
   ack_rec: record
@@ -94,6 +110,7 @@ type
     next_len: len_t;
     slot: slot_t;
     last: boolean;
+    e: e_t;
   end;
 
   walk_rec: record
@@ -146,6 +163,7 @@ type
     seq_end: seq_t;
     connection: boolean;
     requested: boolean;          -- asked from the host
+    e: e_t;                      -- carried in the PDU
   end;
 
   release_rec: record
@@ -153,7 +171,28 @@ type
     connection: boolean;
   end;
 
-  abort_step_t: enum { NO_ABORT, DRAINING, FREEING };
+  abort_step_t: enum { NO_ABORT, LOOKUP, DRAINING, FREEING };
+
+  -- task port register
+  port_rec: record
+    due: boolean;                -- beat 0 taken, beat 1 due
+    session: session_t;
+    length: bytes_t;
+    e: e_t;                      -- brought by beat 1
+    origin: session_t;           -- ghost, session named by beat 0
+    judged: boolean;
+    accept: boolean;
+    slot: slot_t;
+  end;
+
+  -- merged window row waiting for the macro
+  row_write_rec: record
+    session: session_t;
+    slot: slot_t;
+    gen: boolean;
+    dropped: boolean;
+    row: window_row_t;
+  end;
 
 -- STATE
 
@@ -198,6 +237,11 @@ var
   abort_session: session_t;
   connection: array[session_t] of boolean;   -- turns over when an abort completes
   fresh: array[session_t] of boolean;        -- aborted, no task taken since
+
+  port: port_rec;
+  window_row: array[session_t] of window_row_t;
+  row_queue: array[0..1] of row_write_rec;
+  row_count: 0..2;
 
 -- ABORT STATE
 
@@ -344,6 +388,18 @@ begin
   return read.valid & read.retransmit & read.session = s & read.slot = k;
 end;
 
+-- A released slot's field keeps its E in the window macro. The model
+-- undefines it, so that a read before the next task's write is an error.
+procedure free_slot(s: session_t; k: slot_t);
+begin
+  slots[s][k].held := false;
+  slots[s][k].shown := false;
+  slots[s][k].e_written := false;
+  undefine slots[s][k].length;
+  undefine slots[s][k].e;
+  undefine window_row[s][k];
+end;
+
 -- A release of an aborting session frees its slot without task_done.
 procedure release_head();
 var
@@ -356,8 +412,7 @@ begin
   if !aborting(s) then
     assert release_queue[0].connection = connection[s] "task_done for a session after its abort started";
   end;
-  slots[s][k].held := false;
-  undefine slots[s][k].length;
+  free_slot(s, k);
   release_slot[s] := (k + 1) % SLOTS;
   held[s] := held[s] - 1;
   pop_release();
@@ -527,6 +582,7 @@ begin
       end;
 
       push_read(s, send.slot, slots[s][send.slot].gen, false, r.snd_nxt + send.len);
+      if !isundefined(send.e) then read.e := send.e; end;
       r.snd_nxt := r.snd_nxt + send.len;
       r.next_len := send.next_len;
       window_bit[s] := room - send.len >= send.next_len;
@@ -614,9 +670,11 @@ begin
     row[s].walk_active := false;
     window_bit[s] := true;
     for k: slot_t do
+      undefine slots[s][k];
       slots[s][k].held := false;
       slots[s][k].gen := false;
-      undefine slots[s][k].length;
+      slots[s][k].shown := false;
+      slots[s][k].e_written := false;
     end;
     pending[s] := 0;
     held[s] := 0;
@@ -653,26 +711,170 @@ begin
   aborts_left := ABORTS;
   abort_step := NO_ABORT;
   undefine abort_session;
+  undefine port;
+  port.due := false;
+  undefine window_row;
+  undefine row_queue;
+  row_count := 0;
 end;
 
 -- TASK INTAKE
 
+procedure take_task(s: session_t; k: slot_t; bytes: bytes_t);
+begin
+  assert !slots[s][k].held "task written over a held slot";
+  slots[s][k].held := true;
+  slots[s][k].gen := !slots[s][k].gen;
+  slots[s][k].length := bytes;
+  held[s] := held[s] + 1;
+  if ONE_BEAT | VISIBLE_BEFORE_ROW then
+    slots[s][k].shown := true;
+    pending[s] := pending[s] + 1;
+  end;
+  fresh[s] := false;
+end;
+
+-- Release 2.x: one beat, judged and visible at once.
 ruleset s: session_t; bytes: 1..TASK_BYTES do
   rule "task"
-    tasks_left > 0 & (bytes = 1 | bytes = TASK_BYTES)
+    ONE_BEAT & tasks_left > 0 & (bytes = 1 | bytes = TASK_BYTES)
   ==>
-  var k: slot_t;
   begin
     tasks_left := tasks_left - 1;
     if !aborting(s) & held[s] < SLOTS then
-      k := (release_slot[s] + held[s]) % SLOTS;
-      assert !slots[s][k].held "task written over a held slot";
-      slots[s][k].held := true;
-      slots[s][k].gen := !slots[s][k].gen;
-      slots[s][k].length := bytes;
-      held[s] := held[s] + 1;
+      take_task(s, (release_slot[s] + held[s]) % SLOTS, bytes);
+    end;
+  end;
+end;
+
+-- The command processor's E for a task in slot k differs from the E of
+-- every task the session holds and from the slot's old field, so that any
+-- wrong read shows.
+function new_e(s: session_t; k: slot_t): e_t;
+var used: array[e_t] of boolean;
+begin
+  for v: e_t do used[v] := false; end;
+  for j: slot_t do
+    if slots[s][j].held then used[slots[s][j].e] := true; end;
+  end;
+  if !isundefined(window_row[s][k]) then used[window_row[s][k]] := true; end;
+  for v: e_t do
+    if !used[v] then return v; end;
+  end;
+  error "no E left";
+  return 0;
+end;
+
+-- Held count, drop and the abort's rule, against the session in the port
+-- register.
+procedure judge_task();
+var s: session_t;
+begin
+  s := port.session;
+  port.judged := true;
+  port.accept := !aborting(s) & held[s] < SLOTS;
+  port.slot := (release_slot[s] + held[s]) % SLOTS;
+  port.e := new_e(s, port.slot);
+  if port.accept then
+    take_task(s, port.slot, port.length);
+    slots[s][port.slot].e := port.e;
+  end;
+end;
+
+-- Read-modify-write of the session's row. The youngest pending write of
+-- the same session stands in for the macro's row.
+procedure queue_row_write(dropped: boolean);
+var w: row_write_rec;
+begin
+  assert row_count < 2 "row write queue overflow";
+  w.session := port.session;
+  w.slot := port.slot;
+  w.gen := slots[w.session][w.slot].gen;
+  w.dropped := dropped;
+  w.row := window_row[w.session];
+  if !NO_ROW_FORWARD then
+    for i := 0 to 1 do
+      if i < row_count then
+        if row_queue[i].session = w.session then w.row := row_queue[i].row; end;
+      end;
+    end;
+  end;
+  w.row[w.slot] := port.e;
+  row_queue[row_count] := w;
+  row_count := row_count + 1;
+end;
+
+-- Release 3.0: beat 0 holds the task word, beat 1 brings E.
+procedure take_beat_0(s: session_t; bytes: bytes_t);
+begin
+  port.due := true;
+  port.session := s;
+  port.origin := s;
+  port.length := bytes;
+  port.judged := false;
+  tasks_left := tasks_left - 1;
+  if JUDGE_AT_BEAT_0 then judge_task(); end;
+end;
+
+procedure take_beat_1();
+begin
+  if !port.judged then
+    assert port.session = port.origin "task judged for a session its beat 0 did not name";
+    judge_task();
+  end;
+  if port.accept | DROP_WRITES_ROW then queue_row_write(!port.accept); end;
+  undefine port;
+  port.due := false;
+end;
+
+-- Nothing but beat 1 and the abort's lookup reads the port register, so
+-- the beats are one step unless an abort starts between them.
+ruleset s: session_t; bytes: 1..TASK_BYTES do
+  rule "task beats 0 and 1"
+    !ONE_BEAT & tasks_left > 0 & !port.due & abort_step != LOOKUP & row_count < 2
+    & (bytes = 1 | bytes = TASK_BYTES)
+  ==>
+  begin
+    take_beat_0(s, bytes);
+    take_beat_1();
+  end;
+end;
+
+rule "task beat 1"
+  port.due & row_count < 2
+  & !(ABORT_CLOSES_PORT & abort_step = LOOKUP)
+==>
+begin
+  take_beat_1();
+end;
+
+-- The task becomes visible once its row is written.
+rule "intake writes window row"
+  row_count > 0
+==>
+var
+  w: row_write_rec;
+  s: session_t;
+begin
+  w := row_queue[0];
+  if row_count = 2 then row_queue[0] := row_queue[1]; end;
+  undefine row_queue[row_count - 1];
+  row_count := row_count - 1;
+  s := w.session;
+  for j: slot_t do
+    if j != w.slot & slots[s][j].held & slots[s][j].e_written then
+      assert !isundefined(w.row[j]) & w.row[j] = window_row[s][j]
+        "row write changes the E of another task of its session";
+    end;
+  end;
+  window_row[s] := w.row;
+  if !w.dropped then
+    assert slots[s][w.slot].held & slots[s][w.slot].gen = w.gen
+      "task becomes visible after its slot was released";
+    slots[s][w.slot].e_written := true;
+    if !slots[s][w.slot].shown then
+      slots[s][w.slot].shown := true;
       pending[s] := pending[s] + 1;
-      fresh[s] := false;
     end;
   end;
 end;
@@ -690,12 +892,37 @@ end;
 
 -- SCHEDULER AND SEGMENTER
 
+-- tasks committed but not yet visible, the youngest of the session
+function hidden(s: session_t): count_t;
+var n: count_t;
+begin
+  n := 0;
+  for k: slot_t do
+    if slots[s][k].held & !slots[s][k].shown then n := n + 1; end;
+  end;
+  return n;
+end;
+
+-- The segmenter's and the retransmit lookup's read of the window row. A
+-- read of a slot that its task no longer holds is left to the slot checks.
+procedure read_row(s: session_t; k: slot_t; gen: boolean; var e: e_t);
+begin
+  if slots[s][k].held & slots[s][k].gen = gen then
+    assert slots[s][k].e_written "slot read before its task's E is written";
+  end;
+  if isundefined(window_row[s][k]) then
+    undefine e;
+  else
+    e := window_row[s][k];
+  end;
+end;
+
 procedure cut(s: session_t; d: desc_t);
 var
   k: slot_t;
   bytes: bytes_t;
 begin
-  k := (release_slot[s] + held[s] - pending[s]) % SLOTS;
+  k := (release_slot[s] + held[s] - hidden(s) - pending[s]) % SLOTS;
   assert slots[s][k].held "cut from a slot that is not held";
   assert slots[s][k].length > progress[s] "cut past the end of its task";
   bytes := slots[s][k].length - progress[s];
@@ -704,6 +931,7 @@ begin
   send.session := s;
   send.desc := d;
   send.slot := k;
+  if !ONE_BEAT then read_row(s, k, slots[s][k].gen, send.e); end;
   if bytes > MSS then
     send.len := MSS;
     send.last := false;
@@ -793,6 +1021,7 @@ end;
 ruleset s: session_t; a: seq_t; loss: boolean do
   rule "ack"
     a >= row[s].snd_una & a <= tx_end[s] & walk_count < 2 & !aborting(s)
+    & (LOSS | !loss)
   ==>
   var m: ack_rec;
   begin
@@ -951,6 +1180,7 @@ begin
       assert desc[d].session = rtx_request.session "retransmit of another session's segment";
     end;
     push_read(desc[d].session, desc[d].slot, desc[d].gen, true, 0);
+    if !ONE_BEAT then read_row(desc[d].session, desc[d].slot, desc[d].gen, read.e); end;
   end;
   undefine rtx_request;
   rtx_request.valid := false;
@@ -959,20 +1189,50 @@ end;
 -- ABORT
 
 -- Step 1: the session is disabled. Its prefetched turn ends without a cut.
+procedure start_abort(s: session_t);
+begin
+  aborts_left := aborts_left - 1;
+  tasks_left := tasks_left - 1;
+  abort_session := s;
+  if ONE_BEAT then abort_step := DRAINING; else abort_step := LOOKUP; end;
+  if !NAIVE_ABORT_TURN & turn.valid & turn.session = s then
+    undefine turn;
+    turn.valid := false;
+  end;
+end;
+
 ruleset s: session_t do
   rule "abort starts"
     aborts_left > 0 & tasks_left > 0
   ==>
   begin
-    aborts_left := aborts_left - 1;
-    tasks_left := tasks_left - 1;
-    abort_session := s;
-    abort_step := DRAINING;
-    if !NAIVE_ABORT_TURN & turn.valid & turn.session = s then
-      undefine turn;
-      turn.valid := false;
-    end;
+    start_abort(s);
   end;
+end;
+
+ruleset a: session_t; s: session_t; bytes: 1..TASK_BYTES do
+  rule "abort starts between beats"
+    !ONE_BEAT & aborts_left > 0 & tasks_left > 1 & !port.due
+    & (bytes = 1 | bytes = TASK_BYTES)
+  ==>
+  begin
+    take_beat_0(s, bytes);
+    start_abort(a);
+  end;
+end;
+
+-- The held-count lookup borrows the port register while intake expects a
+-- beat 0. A task judged at beat 0 leaves the register to the lookup.
+-- The lookup also waits for the row writes of accepted tasks, so that none
+-- of them becomes visible after the abort has released its slot.
+rule "abort looks up held count"
+  abort_step = LOOKUP
+  & (!port.due | port.judged | BORROW_BETWEEN_BEATS)
+  & row_count = 0
+==>
+begin
+  if port.due & !port.judged then port.session := abort_session; end;
+  abort_step := DRAINING;
 end;
 
 -- Steps 2 to 4: the segment being sent has had its result, so the progress
@@ -1018,10 +1278,7 @@ var s: session_t;
 begin
   s := abort_session;
   for k: slot_t do
-    if slots[s][k].held then
-      slots[s][k].held := false;
-      undefine slots[s][k].length;
-    end;
+    if slots[s][k].held then free_slot(s, k); end;
   end;
   held[s] := 0;
   pending[s] := 0;
@@ -1204,6 +1461,11 @@ invariant "a retransmit reads from a slot its task still holds"
 invariant "a segment read is from a slot its task still holds"
   read.valid & !read.retransmit
   -> slots[read.session][read.slot].held & slots[read.session][read.slot].gen = read.gen;
+
+invariant "a PDU carries its own task's E"
+  !ONE_BEAT & read.valid
+  & slots[read.session][read.slot].held & slots[read.session][read.slot].gen = read.gen
+  -> !isundefined(read.e) & read.e = slots[read.session][read.slot].e;
 
 invariant "occupancy counters match the slots"
   forall s: session_t do
