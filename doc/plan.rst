@@ -959,6 +959,42 @@ utilization rises from 56% to about 59%. The macro's clock is tapped with
 the task macros' group, and hold at its read data is the known class of
 SRAM read data into registers.
 
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+   * - ``pds_pkg``
+     - ``TASK_EXP_CMDSN_LSB`` (beat 1 bits [31:0]), record fields
+       ``REC_EXP_CMDSN_LSB`` = 224 and ``REC_MAX_CMDSN_LSB`` = 256, with
+       ``REC_BITS`` = 288
+   * - ``pds_task_in``
+     - beat 0 held in ``task_word``, beat 1 taking the task into a commit
+       stage (or into ``task_exp_cmdsn`` while that stage is busy), lookup and
+       row read in one cycle, slot write, row write and ``intake_valid`` in
+       one later cycle, ``commit_row`` holding a row read whose write had to
+       wait, ``u_ram_window``, and ``seg_task_exp_cmdsn`` and
+       ``rtx_task_exp_cmdsn`` beside the slot read data. The abort's lookup
+       waits for an empty commit stage and no task between its beats
+   * - ``pds_segmenter``
+     - ``E`` registered with ITT, LUN and address on the standby, next and
+       current paths, and ExpCmdSN and MaxCmdSN (``E`` - 1, from a register
+       into a register) in the send record
+   * - ``pds_rtx_store``
+     - ``E`` taken with the task word, MaxCmdSN computed in the cycle that
+       adds the address
+   * - ``pds_dma_req``, ``pds_framer``
+     - the record 64 bits wider. The framer builds BHS bytes 28 to 35 from it,
+       and the packer's carry word, which holds bytes 32 to 35 when the
+       header digest is on, loads MaxCmdSN instead of a constant zero
+
+The intake slot write now waits for the segmenter's and the retransmit
+lookup's reads as well, so that the slot word and the row are written in
+the same cycle.
+
 Build
 ~~~~~
 
