@@ -191,10 +191,13 @@ task every two cycles (beat 0 and beat 1 in consecutive cycles, then the
 next beat 0 in the cycle after). ``task_ready`` is otherwise low while
 intake waits for the command window memory, which it shares with the
 segmenter's task reads and the retransmit lookups, and they go first. With
-one task read and two retransmit lookups every 8 cycles the block takes
-about one task every 3.2 cycles. The workload needs far less, since every
-task has at least one segment and a session sends at most one segment every
-8 cycles.
+one task read and two retransmit lookups every 8 cycles the block would take
+about one task every 3.2 cycles. The retransmit port accepts about one
+request every 8 cycles even when it is saturated, so the heaviest load the
+ports allow is one task read and one lookup every 8 cycles, under which the
+block takes one task every 2.64 cycles. The workload needs far less, since
+every task has at least one segment and a session sends at most one segment
+every 8 cycles.
 
 Releases 1.1 to 2.1 take a task as beat 0 alone, judged in the cycle it is
 taken, at one task every two cycles. Their PDUs carry the constant pair
@@ -663,7 +666,8 @@ force and no send of the session is offered. For a task, taken means its
 beat 1 taken. The abort reads its session's held count through intake only
 while intake expects a beat 0 and holds no accepted task whose writes are
 still to come, so a beat 1 that is due is still taken, and the abort waits
-for it and for that task's writes. One send of the session
+for it and for that task's writes, for as long as the command processor
+holds the beat 1 back. One send of the session
 granted in those cycles can still be sent. From that start until
 ``COMMAND_STATUS`` reads 0:
 

@@ -941,9 +941,11 @@ read before the write of its ``E`` since the slot was taken. The
 initialization sweep does not write the macro, for the same reason.
 
 Intake uses two port cycles per accepted task. With no other reads it takes
-one task every two cycles, as before. Under load (one task read and two
-retransmit lookups every 8 cycles) it takes about one task every 3.2 cycles
-(design review, W3). The workload needs at most one task every 8 cycles,
+one task every two cycles, as before. Under one task read and two retransmit
+lookups every 8 cycles it would take about one task every 3.2 cycles
+(design review, W3), but the retransmit port accepts only about one request
+every 8 cycles, and under the heaviest load the ports allow the testbench
+measures one task every 2.64 cycles. The workload needs at most one task every 8 cycles,
 since every task has at least one segment.
 
 Floorplan and clock
