@@ -1056,3 +1056,81 @@ bar meaningless.
      - The spares are named only in the ``[frozen]`` exceptions of the 2.1
        configuration; release 2.0's constraints are shared unchanged.
      - the whole 2.1 run and release 2.0's runs with the same constraints
+
+Review of the command window plan
+---------------------------------
+
+Release 3.0 carries the session's command window in every PDU, with a
+second beat on the task port and a 17th macro (plan, section Release 3.0).
+One reviewer who had no part in the plan read the requirements, the whole
+plan and the specification, and gave W1 to W4. It found the pair's legality
+sound for immediate commands, at the wrap, for long-lived tasks and a new
+connection, and also the forwarding for back-to-back tasks, slot reuse
+against retransmits, each reset alone and between beats, the area, the
+drop, the header digest's extra level, and the frozen pins and outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - Beat 0 of a task for session 7 is taken and beat 1 held back. An
+       abort of session 5 lowers ``task_ready`` and puts session 5 into the
+       port register over the pending task, so beat 1 commits the task to
+       session 5 with session 7's ITT, and it never gets ``task_done``. If
+       intake instead counts the half task as busy, the lookup waits for a
+       beat that its own low ``task_ready`` keeps out. A beat 0 at W+1 with
+       its beat 1 after the abort gives the new connection a task that the
+       command processor counts as ended.
+     - serious
+     - A task is judged and committed at beat 1, the W+1 rule applies to
+       beat 1, and the abort's lookup takes the port register only while a
+       beat 0 is expected. The message model added that the lookup must
+       also wait for an accepted task whose row is not yet written.
+     - ``make model`` (switches ``BORROW_BETWEEN_BEATS``,
+       ``ABORT_CLOSES_PORT``, ``JUDGE_AT_BEAT_0``); bench
+       ``congestion,window_abort`` (held beat 1 of the aborted session and
+       of another, beat 0 from W-1 to W+2, abort under load)
+   * - W2
+     - A task arrives during its session's turn and is counted in its slot
+       write cycle. Two retransmit lookups and the segmenter's read take the
+       window macro's port, and the segmenter reads the slot before the
+       window write, so the task's PDUs carry the previous task's ``E``. A
+       row written for a dropped fifth task changes the head task's ``E``
+       under a retransmit.
+     - serious
+     - ``intake_valid`` rises only with the row write, in the cycle of the
+       slot write, and a dropped task writes nothing. The RTL assertion
+       ``window_before_read`` holds that no slot is read before the write of
+       its ``E`` since it was taken.
+     - ``make model`` (``VISIBLE_BEFORE_ROW``, ``DROP_WRITES_ROW``); bench
+       ``retransmit,...,window_reads``, which also fires the assertion when
+       the task is made visible at its lookup
+       (``tests/cases/window_early_visible.sed``)
+   * - W3
+     - Intake's read and write fill the single port at one task every two
+       cycles, so one segmenter read and two lookups in 8 cycles leave about
+       one task every 3.2 cycles, not the stated two.
+     - moderate
+     - The interface note states the rate under load. The retransmit port
+       accepts about one request every 8 cycles, so the heaviest load the
+       ports allow is one read and one lookup in 8 cycles.
+     - bench ``small,task_rate``: 2.000 cycles a task without load and
+       2.641 under that load
+   * - W4
+     - In release 2.x's floorplan the 24 um gap between slot 1 and the
+       session stack leaves 7.28 um beside a 16.72 um macro, under the 14 um
+       channel rule, and the only legal sites face away from the task read
+       multiplexer, 80 to 100 um off.
+     - moderate
+     - The session stack moves 16.72 um east and ``u_ram_window`` stands back
+       to back with slot 1, pins east, judged at placement by the path
+       report.
+     - the floorplan check; the path classes of the task read multiplexer
+       and the session macros at placement, global route and after routing
+       (command window record)

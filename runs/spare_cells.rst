@@ -271,14 +271,15 @@ from the old D net, B from the spare flop's QN, the register's D from the
 NAND2; the flop's D from the old D net, its CLK from
 ``clknet_leaf_64_clock_trunk_2_net``, an ungated leaf 2.8 um away). No cell
 is added, moved, resized or removed. ``signoff/choiseul_pds_spare_trial.toml``
-judged it with ``frozen`` keeping the base layers against the 2.1 layout
-of table 3, in three ``--only`` runs at -j 2 (two runs at -j 4 were ended
-for lack of memory beside the release call). On the layout of table 4 (at
-8b02b51) the stage chose the same island, cells and leaf and printed 5
-nets rerouted, 0 router violations, setup at SS +36.5 ps worst and +200.6
-ps at the register (the same as on table 3's layout), hold at FF +10.2 ps
-and the spare flop's clock slew at most 35.7 ps at SS in its own timing;
-the sign-off runs below were not repeated on it:
+judges it with ``frozen`` keeping the base layers against the 2.1 layout.
+The stage and its sign-off runs were made on the committed layout of table
+4, in the clean clone of release 2.1 (fed3a51, whose trial files are those
+of the later commits): the stage printed 5 nets rerouted, 0 router
+violations, setup at SS +36.5 ps worst and +200.6 ps at the register, hold
+at FF +10.2 ps in its own timing. Two ``--only`` runs at -j 2 beside the
+``make signoff`` call gave ``slack``, ``electrical``, ``clocks``,
+``routing`` and ``drc`` (all pass, 96 minutes) and ``frozen`` (pass, 5
+minutes). Every figure equals the one that the first table's layout gave:
 
 .. list-table::
    :header-rows: 1
@@ -335,9 +336,6 @@ What was not done
 * ``make signoff`` with release 2.1's steps was not run from a clean
   checkout (release record, section Release 2.1); its steps ran as their
   own targets.
-* The trial edit's sign-off runs were made on table 3's layout and not
-  repeated on table 4's; its stage on table 4's layout chose the same
-  cells and leaf and printed the same nets and setup.
 * No glitch run of release 2.1 (nothing in the spares switches).
 * The plan's count (about 25 islands and 650 cells), its 30 um reach for
   1,265 registers and its 15 um island reach for 112 segmenter registers

@@ -55,8 +55,8 @@ registers whose nearest ungated clock leaf is far, 112 segmenter registers
 lie up to 37.3 um from an island against the plan's 15 um, and 65 islands
 are needed where the plan estimated 25. A trial metal-only edit on a copy
 (a spare NAND2 and a spare flop in a segmenter register's D path) rerouted
-5 nets with the base layers unchanged and kept setup at +36.96 ps (on the
-first table's layout).
+5 nets with the base layers unchanged and kept setup at +36.96 ps, on the
+committed layout of table 4.
 In a clean clone at fed3a51, `signoff run --release` of the 2.1
 configuration gave SIGNOFF PASS with the record check holding all 21
 figures (release record, section Release 2.1); release 2.1 is commit
