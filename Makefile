@@ -374,3 +374,4 @@ include eco/power.mk
 include speed/fast.mk
 include eco/spare.mk
 include eco/spare_trial.mk
+include window/window.mk

@@ -1,0 +1,184 @@
+# RELEASE 3.0: COMMAND WINDOW IN DATA-IN PDUS
+# Release 3.0 carries the session's command window in every Data-In PDU. Its
+# reference model, RTL and testbench changes are patches applied after the
+# burst length patches, to a copy under build/window, so that rtl/, tb/ and
+# eco/burst keep building releases 1.1 to 2.1.
+WINDOW := $(BUILD)/window
+WINDOW_SRC := $(WINDOW)/src
+WINDOW_PATCHES := window/model.patch window/rtl.patch window/bench.patch
+WINDOW_COPY := $(WINDOW)/copy.json
+
+.PHONY: window window-copy window-bench
+
+window-copy: $(WINDOW_COPY)
+
+$(BUILD)/stamps/window_copy: FORCE
+	$(call content_stamp,$(SOURCES) $(wildcard tb/*.sv tb/models/*.sv) tb/Makefile design.json \
+	  $(wildcard $(BURST_PATCHES)) $(wildcard $(WINDOW_PATCHES)) eco/burst.mk window/window.mk,$(WINDOW_PATCHES))
+
+$(WINDOW_COPY): $(BUILD)/stamps/window_copy $(BURST_DESIGN)
+	rm -rf $(WINDOW_SRC) && mkdir -p $(WINDOW_SRC)
+	cp -r $(BURST_SRC)/rtl $(BURST_SRC)/tb $(BURST_SRC)/design.json $(WINDOW_SRC)/
+	for patch in $(WINDOW_PATCHES); do \
+	  test -f $$patch || { echo "missing $$patch"; exit 1; }; \
+	  patch -d $(WINDOW_SRC) -p1 --no-backup-if-mismatch --forward -s < $$patch || exit 1; \
+	done
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2] + "/"; \
+	  d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
+	  d["model"] = p + d["model"]; json.dump(d, open(sys.argv[3], "w"), indent=2)' \
+	  $(WINDOW_SRC)/design.json $(WINDOW_SRC) $@
+
+# The bench runs of the patched copy, by the copy's own bench makefile.
+window-bench: $(WINDOW_COPY)
+	$(MAKE) -C $(WINDOW_SRC)/tb BUILD=$(abspath $(WINDOW))/tb
+
+# The design file of release 3.0: the patched copy's, with its clock at 1 GHz
+# and the 1 GHz constraints, as release 2.0's.
+WINDOW_PERIOD_NS := 1.000
+WINDOW_SDC := constraints/func_1ghz.sdc
+WINDOW_FLOW_CONFIG := window/config.mk
+WINDOW_DESIGN := $(WINDOW)/design.json
+
+.PHONY: window-design
+window-design: $(WINDOW_DESIGN)
+
+$(WINDOW_DESIGN): $(WINDOW_COPY) window/window.mk
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = float(sys.argv[2]); \
+	  d["clocks"][0].update(period_ns=p, target_ns=p); d["flow"] = {"config": sys.argv[3], "sdc": [sys.argv[4]]}; \
+	  json.dump(d, open(sys.argv[5], "w"), indent=2)' $(WINDOW_COPY) $(WINDOW_PERIOD_NS) $(WINDOW_FLOW_CONFIG) $(WINDOW_SDC) $@
+
+# PATCHED RTL FOR THE LAYOUT
+# The layout reads only the RTL of the patched copy. window-rtl-copy writes
+# the copy's rtl folder with the RTL patch alone, under the names that the
+# whole copy gives them, so the layout can be built before the model and
+# bench patches exist, and its stages keep their stamps once the whole copy
+# replaces the folder.
+WINDOW_RTL_COPY := $(WINDOW)/rtl_copy.json
+WINDOW_FLOW_COPY := $(if $(filter-out $(wildcard $(WINDOW_PATCHES)),$(WINDOW_PATCHES)),$(WINDOW_RTL_COPY),$(WINDOW_COPY))
+
+.PHONY: window-rtl-copy
+window-rtl-copy: $(WINDOW_RTL_COPY)
+
+$(BUILD)/stamps/window_rtl_copy: FORCE
+	$(call content_stamp,$(SOURCES) $(wildcard $(BURST_PATCHES)) $(wildcard window/rtl.patch) eco/burst.mk window/window.mk,)
+
+$(WINDOW_RTL_COPY): $(BUILD)/stamps/window_rtl_copy $(BURST_DESIGN)
+	test -f window/rtl.patch || { echo "missing window/rtl.patch"; exit 1; }
+	rm -rf $(WINDOW_SRC)/rtl && mkdir -p $(WINDOW_SRC)
+	cp -r $(BURST_SRC)/rtl $(WINDOW_SRC)/
+	patch -d $(WINDOW_SRC) -p1 --no-backup-if-mismatch --forward -s < window/rtl.patch
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  json.dump({"files": [sys.argv[2] + "/" + f for f in d["files"]]}, open(sys.argv[3], "w"), indent=2)' \
+	  $(BURST_SRC)/design.json $(WINDOW_SRC) $@
+
+# STAGES
+# Any stage of the main flow, run for release 3.0 in a make of its own under
+# build/window, with the 1 GHz constraints, the settings of window/config.mk
+# and the patched RTL: make window-synth, window-place, window-cts, and so on.
+# The threshold stage of release 2.0 exists in that make too, with release
+# 3.0's own guard figures, which come from its first routed database as
+# release 2.0's did (window-threshold-measure, window-offsets).
+#
+# Sign-off timing of the first routed database of release 3.0 read +53.5 ps
+# at SS (dmard_data into u_staging.in_data). Over the 745 endpoints under
+# 100 ps in the stage, sign-off read from 2.1 ps more (u_tcp_state.mid_row)
+# to 28.8 ps more, and at least 6.6 ps more on port paths. The guard is then
+# 43.5 - 2.1 + 3 = 44.4 ps.
+WINDOW_SIGNOFF_SETUP := 53.5
+WINDOW_SETUP_OFFSET := 2.1
+WINDOW_MORE_INPUTS := $(WINDOW_FLOW_CONFIG) flow/config_1ghz.mk window/floorplan.tcl
+WINDOW_SETTINGS = BUILD=$(WINDOW) DESIGN_SDC=$(WINDOW_SDC) FLOW_CONFIG=$(WINDOW_FLOW_CONFIG) \
+  'FLOW_CONFIG_MORE=$(WINDOW_MORE_INPUTS)' FAST_SIGNOFF_SETUP=$(WINDOW_SIGNOFF_SETUP) \
+  FAST_SETUP_OFFSET=$(WINDOW_SETUP_OFFSET)
+WINDOW_SOURCES = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(WINDOW_FLOW_COPY))
+WINDOW_MAKE = $(MAKE) --no-print-directory $(WINDOW_SETTINGS) "SOURCES=$(WINDOW_SOURCES)"
+
+window: window-vt-final
+
+window-%: $(WINDOW_FLOW_COPY) FORCE
+	$(if $(filter vt vt-final equiv-final,$*),$(if $(WINDOW_SIGNOFF_SETUP),,@echo "release 3.0's guard is not measured: give WINDOW_SIGNOFF_SETUP and WINDOW_SETUP_OFFSET"; exit 1))
+	$(WINDOW_MAKE) $*
+
+# PLACEMENT CHECKS
+# Release 2.x's checks, but for 17 macros.
+WINDOW_PLACE_DB = $(WINDOW)/place/$(TOP).odb
+WINDOW_PLACE_DEF = $(WINDOW)/place/$(TOP).def
+
+.PHONY: window-ci-place window-early window-layout-image-place
+window-ci-place: window-place
+	DATABASE=$(WINDOW_PLACE_DB) MODE=func DESIGN_SDC=$(WINDOW_SDC) REPORT_DIR=$(WINDOW)/checks \
+	  $(call layout_run,window/check_place.tcl)
+	DATABASE=$(WINDOW_PLACE_DB) MODE=shift DESIGN_SDC=$(WINDOW_SDC) REPORT_DIR=$(WINDOW)/checks \
+	  $(call layout_run,window/check_place.tcl)
+
+# Early sign-off of the placed design, for CI.
+WINDOW_CONFIG := signoff/$(TOP)_window.toml
+
+window-early: window-place $(WINDOW_DESIGN)
+	signoff run $(WINDOW_CONFIG) --early $(WINDOW_PLACE_DEF) --out $(BUILD)/signoff/$(TOP)_window_early
+
+window-layout-image-place: window-place
+	$(PYTHON_EXE) window/layout_image.py $(WINDOW_PLACE_DEF) $(WINDOW)/layout_place.png
+
+.PHONY: window-layout-image
+window-layout-image: window-vt-final
+	$(PYTHON_EXE) window/layout_image.py $(WINDOW)/vt/final/$(TOP).def $(WINDOW)/layout.png
+
+# SYNTHESIS BY UNIT
+# Logic cells of release 3.0's synthesis against another one, by unit.
+# WINDOW_BASE_SYNTH names the other netlist, by default release 2.0's.
+WINDOW_BASE_SYNTH ?= $(BUILD)/fast/synth/$(TOP).v
+
+.PHONY: window-cells
+window-cells: window-synth
+	python3 window/cell_count.py $(WINDOW_BASE_SYNTH) $(WINDOW)/synth/$(TOP).v
+
+# PATH CLASSES
+# Setup at SS by path class, release 2.0's classes with those of the command
+# window first, on the placed, globally routed and routed databases.
+WINDOW_PATH_DIR = $(WINDOW)/checks/path_classes
+# $(call window_path_classes,STAGE,DATABASE)
+window_path_classes = mkdir -p $(WINDOW_PATH_DIR) && DATABASE=$(2) STAGE=$(1) DESIGN_SDC=$(WINDOW_SDC) \
+  ENDPOINTS=$(WINDOW_PATH_DIR)/$(1).tsv $(call layout_run,flow/path_classes.tcl) > $(WINDOW_PATH_DIR)/$(1).log 2>&1 \
+  || { tail -5 $(WINDOW_PATH_DIR)/$(1).log; exit 1; }; \
+  grep "^PATHS" $(WINDOW_PATH_DIR)/$(1).log; python3 window/path_classes.py $(WINDOW_PATH_DIR)/$(1).tsv
+
+.PHONY: window-path-classes window-path-classes-place window-path-classes-global-route window-path-classes-routed
+window-path-classes: window-path-classes-place window-path-classes-global-route window-path-classes-routed
+
+window-path-classes-place: window-place
+	@$(call window_path_classes,place,$(WINDOW_PLACE_DB))
+
+window-path-classes-global-route: window-route
+	@$(call window_path_classes,global_route,$(WINDOW)/pnr/results/asap7/$(TOP)/base/5_1_grt.odb)
+
+window-path-classes-routed: window-final
+	@$(call window_path_classes,routed,$(WINDOW)/final/$(TOP).odb)
+
+# THRESHOLD GUARD
+# The stage's endpoint slacks on the routed database against sign-off's
+# timing of it, from a run of the 3.0 configuration whose files name that
+# database.
+.PHONY: window-offsets
+WINDOW_OFFSET_SIGNOFF ?= $(BUILD)/signoff/$(TOP)_window
+
+window-offsets:
+	python3 checks/endpoint_offsets.py $(WINDOW)/vt/measure/start_endpoints.tsv $(WINDOW_OFFSET_SIGNOFF)/timing/func/SS/sta.tsv
+
+# W2 ASSERTION
+# The bench on a copy whose intake makes a task visible at its lookup, before
+# its command window row is written: the retransmit run, which reads tasks
+# that arrive during their session's turn, must stop on window_before_read.
+WINDOW_ASSERT := $(WINDOW)/assert_fails
+WINDOW_ASSERT_RUN := retransmit,sequence_retransmit,digest_retransmit,window_reads
+
+.PHONY: window-assert-fails
+window-assert-fails: $(WINDOW_COPY)
+	rm -rf $(WINDOW_ASSERT) && mkdir -p $(WINDOW_ASSERT)
+	cp -r $(WINDOW_SRC)/rtl $(WINDOW_SRC)/tb $(WINDOW_ASSERT)/
+	sed -i -f tests/cases/window_early_visible.sed $(WINDOW_ASSERT)/rtl/pds_task_in.sv
+	@grep -q 'assign intake_valid = lookup_stage & accept;' $(WINDOW_ASSERT)/rtl/pds_task_in.sv \
+	  || { echo "the case no longer applies to pds_task_in.sv"; exit 1; }
+	$(call expect_failure,$(MAKE) --no-print-directory -C $(WINDOW_ASSERT)/tb BUILD=$(abspath $(WINDOW_ASSERT))/bench \
+	  RUNS=$(WINDOW_ASSERT_RUN) > $(WINDOW_ASSERT)/run.log 2>&1 && ! grep -q 'Assertion failed' $(WINDOW_ASSERT)/bench/*.log, \
+	  $(WINDOW_ASSERT)/bench/$(WINDOW_ASSERT_RUN).log,window_before_read)
