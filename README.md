@@ -329,12 +329,15 @@ thread count rebuilds them.
 
 ## Test
 
-CI runs `bash .ci/run`: sign-off of the sources, bench, mutants and
-coverage, the patched copy of release 1.2 and the sign-off of its sources
-and bench, the flow through placement with its checks, equivalence of the
-placed netlist, early sign-off of the placed design, and the floorplan check
-and its failing cases; then for release 2.0 the lock, design and bench
-checks of its configuration at 1 GHz, its flow through placement with its
-checks, the equivalence of its placed netlist, early sign-off and the
-floorplan check. The ECO, its sign-off and the release runs are not
-part of CI; `make signoff` runs them.
+CI runs `bash .ci/run`. For release 3.0, the newest, it runs the full set:
+the patched copy, sign-off of its lock, design, bench, mutants and
+coverage, the W2 assertion's failing case, the flow through placement at
+1 GHz with its checks, equivalence of the placed netlist, early sign-off of
+the placed design, and the floorplan check with its failing case. For
+releases 1.1 to 2.1 it runs only the lock and design checks of each
+configuration, with release 2.1's island check and its failing case: their
+benches, mutants, coverage and placement flows ran in CI while each was the
+newest release, and all of them together would take CI well past its 20
+minutes. `make signoff` runs every release's whole set; the builds after
+placement, the whole sign-off runs and the release runs are not part of
+CI.
