@@ -123,6 +123,7 @@ window-layout-image-place: window-place
 .PHONY: window-layout-image
 window-layout-image: window-vt-final
 	$(PYTHON_EXE) window/layout_image.py $(WINDOW)/vt/final/$(TOP).def $(WINDOW)/layout.png
+	convert $(WINDOW)/layout.png -resize 600x runs/layout_window.png
 
 # SYNTHESIS BY UNIT
 # Logic cells of release 3.0's synthesis against another one, by unit.
