@@ -524,3 +524,36 @@ A metal-only change uses the islands as follows:
   base-layer ECO.
 * Keep the spare flop out of the scan chains unless the change stitches
   it in; the scan check lists spare flops apart from the chains.
+
+Release 3.0
+-----------
+
+Release 3.0 is the 1 GHz block with the session's command window in every
+Data-In PDU. It keeps release 2.0's ports, pin shapes, layers and order and
+outline, so it drops in where release 2.x stands at the pins, but it is not
+a drop-in at the task port: the command processor must send every task as
+two beats (interface note, section Task port).
+
+* Beat 0 is release 2.x's task word. Beat 1 carries ``E`` in bits [31:0],
+  the session's ExpCmdSN as the target held it once the read command had
+  been accepted, and zeros above. Every PDU of the task carries ExpCmdSN =
+  ``E`` and MaxCmdSN = ``E`` - 1, retransmits included.
+* The block takes at most one beat a cycle: one task every two cycles with
+  no other use of the task memories, and one every 2.64 cycles measured
+  under the heaviest load that the retransmit and segment paths allow
+  (bench ``small,task_rate``). The workload needs at most one task every 8
+  cycles.
+* Beat 1 may follow beat 0 after any number of cycles. An abort of any
+  session waits for a due beat 1, so a command processor that holds beat 1
+  back delays every abort by as long.
+* After a core reset the block expects a beat 0. The command processor
+  starts again at a beat 0 when ``task_ready`` falls for a core reset, and
+  sends again whole any task whose beat 1 it had not sent; the block drops
+  such a half task without counting it. This rule stands beside the host
+  read channel's reset rule.
+
+Inside the pins the layout is implemented again with a 17th macro
+(``u_ram_window``, a ``fakeram_256x128`` beside task slot 1), so the cell
+placement, clock tree and timing models differ from release 2.x's. The
+clock report puts ``u_ram_window`` in the task macros' group. Release 3.0
+has no spare islands yet.
