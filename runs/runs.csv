@@ -64,3 +64,10 @@ spare-trial,spare_cells.rst,sign-off,+36.96,,+10.0,,0,,"trial metal-only edit (N
 spare-table-4,spare_cells.rst,table,,,,,,,"table 3 with no spare within 3 um of the 9 places where its tie wires reshaped release 2.0 nets (flow/spare_avoid.csv): 65 islands, 1,516 cells, 148 spare flops, 204.8 um2; 133 tie nets routed with 0 violations and 0 of 62,061 release nets changed; island check PASS"
 signoff-spare-f3fab94,spare_cells.rst,sign-off,+37.0,0.0,+10.0,0,0,8886.5,"release 2.1 whole run with --record on table 4's layout: SIGNOFF PASS, 29 passed, nets rerouted 133, cells moved 0, removed 0; power 135.807 mW (estimate)"
 release-2.1,release.rst,sign-off,+37.0,0.0,+10.0,0,0,8886.5,"clean clone: signoff run --release of the 2.1 configuration SIGNOFF PASS at fed3a51 (30 passed, record 21 of 21); an earlier --release at 8b02b51 failed only its record check before the row was committed; make signoff with 2.1's steps not run"
+trial-edit-table-4,spare_cells.rst,sign-off,+37.0,0.0,+10.0,,0,,"trial metal-only edit on release 2.1's table 4 layout: frozen (5 nets rerouted, base layers unchanged), slack, electrical, clocks, routing and DRC pass"
+window-synth,command_window.rst,synthesis,+1,,,,,26901.4,"release 3.0 at 1.000 ns: 50,132 logic cells against release 2.0's 46,866 (+7.0%), 12,045 registers; estimate of the synthesis"
+window-place,command_window.rst,placement,+29.9,0.0,,,,,"17 macros, session stack 16.72 um east, u_ram_window beside task slot 1: task read multiplexer +92.0 ps, session macros +74.6 ps; utilization 59.25%; early sign-off, floorplan and placement checks pass"
+window-margin-0,command_window.rst,eco,+15.5,0.0,+10.1,0,0,,"release 2.0's settings: global route +10.9 ps; session macro writes and tx_ready into the framer worst"
+window-margin-30-all,command_window.rst,eco,+58.4,0.0,+10.1,0 (1 in reserve),0,,"30 ps repair margin on every stage: placement falls to -18.5 ps on the header digest"
+window-margin-30,command_window.rst,eco,+42.2,0.0,+10.1,0 (1 in reserve),0,9400.8,"30 ps margin after the tree and at global route (kept): global route +47.4 ps; sign-off slack +53.5 ps at SS on this routed database"
+window-vt,command_window.rst,final,+49.2,0.0,+10.6,0,0,9400.8,"threshold stage with a 44.4 ps guard: sign-off slack +49.2 ps at SS; hold buffers 3.31%, SLVT 0.40%, utilization 60.48%"
