@@ -1,6 +1,83 @@
 Releases
 ========
 
+Release 2.1, completed record
+-----------------------------
+
+The record of release 2.1 (below) left ``make signoff`` with release 2.1's
+steps not run from a clean checkout. One call was made in a new clean clone
+of main at 36f43a3 beside the locked limits, with ``build/`` linked to an
+empty folder, and ``SIGNOFF_JOBS`` 2. It rebuilt releases 1.1, 1.2, 1.3,
+2.0 and 2.1 from synthesis to GDS and ran each configuration's whole run
+with its proofs, own checks, hand-off views and their checks, and the glitch
+runs and power reports of releases 1.3 and 2.0 and the power report of
+release 2.1. Every step passed and the call ended with status 0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 16 40
+
+   * - Step
+     - Started
+     - Done
+     - Verdict
+   * - build 1.1 (``make final``)
+     - 17:34:39
+     - 17:39:20
+     -
+   * - build 2.0 (``make fast``)
+     - 17:34:40
+     - 17:57:10
+     -
+   * - build 1.2 (``make burst``)
+     - 17:39:20
+     - 17:47:00
+     -
+   * - sign-off 1.1
+     - 17:47:00
+     - 19:03:41
+     - SIGNOFF PASS choiseul_pds: 29 passed
+   * - sign-off 1.2
+     - 17:57:10
+     - 19:16:48
+     - SIGNOFF PASS choiseul_pds_burst: 30 passed; ECO netlist EQUIVALENT
+   * - build 1.3 (``make power``)
+     - 19:03:41
+     - 19:13:06
+     -
+   * - build 2.1 (``make spare``)
+     - 19:13:06
+     - 19:15:58
+     -
+   * - sign-off 1.3
+     - 19:15:58
+     - 20:57:50
+     - SIGNOFF PASS choiseul_pds_power: 30 passed; both proofs EQUIVALENT
+   * - sign-off 2.0
+     - 19:16:48
+     - 20:56:33
+     - SIGNOFF PASS choiseul_pds_1ghz: 30 passed; the three proofs
+       EQUIVALENT
+   * - sign-off 2.1
+     - 20:56:33
+     - 22:10:49
+     - SIGNOFF PASS choiseul_pds_spare: 30 passed; final netlist against
+       release 2.0's placed netlist EQUIVALENT; island check and route check
+       (0 of 62,061 release nets changed) pass
+
+The call took 16,570 s (4 h 36 min). Sampled every 5 s, its own processes
+held at most 41.4 GB, at 19:46 with the whole runs of releases 1.3 and 2.0
+side by side, and the machine's memory in use reached 43.1 GB once, at
+18:06. Other work of the session ran beside it, with a guard that would
+have ended that work, never the call, had memory run short; it never had
+to. Each step's log is in ``build/signoff_steps``. With every whole run
+at about 56 to 100 minutes, a call covering another release's build and
+whole run will take about an hour more at the same parallelism.
+
+Beside the call, the trial metal-only edit's stage and its sign-off runs
+were repeated on release 2.1's committed layout (spare cell record, section
+Trial metal-only edit), with every figure as before.
+
 Release 2.1
 -----------
 
@@ -34,11 +111,9 @@ own:
    gave SIGNOFF PASS with the record check holding all 21 figures (41
    minutes at -j 8).
 
-``make signoff`` with release 2.1's steps was not run from a clean
-checkout: the call at e7af83f took 3 h 12 min for releases 1.1 to 2.0
-(section Release 2.0, completed record), and with release 2.1's build and
-whole run after it a call would not have ended within this session's
-time. Its release 2.1 steps ran as the targets above.
+At the time of this record ``make signoff`` with release 2.1's steps had
+not run from a clean checkout; the section Release 2.1, completed record
+gives the call that did.
 
 Results::
 

@@ -92,23 +92,17 @@ Each configuration builds and judges one release:
 | `signoff/choiseul_pds_power.toml` | 1.3 | `make power` | `build/power/final` |
 | `signoff/choiseul_pds_1ghz.toml` | 2.0 | `make fast` | `build/fast/vt/final` |
 | `signoff/choiseul_pds_spare.toml` | 2.1 | `make spare` | `build/spare/final` |
+| `signoff/choiseul_pds_window.toml` | 3.0 (not released) | `make window` | `build/window/vt/final` |
 
-`make signoff` rebuilds all of them and runs each configuration, the own
-checks and the hand-off views and their checks (release 2.1,
-`signoff/choiseul_pds_spare.toml` and `make spare`, after release 2.0).
-One call at e7af83f, before release 2.1's steps were added, passed
-releases 1.1 to 2.0 in 3 h 12 min, and `signoff run --release` of releases
-1.1 and 2.0 then gave SIGNOFF PASS (release record, section Release 2.0,
-completed record). In a clean clone of main
-(release record, section Release 2.0), `signoff run --release` of the 2.0
-configuration gave SIGNOFF PASS at 971ad93; one call of `make signoff` at
-6b03984 found every build up to date and passed releases 1.1 and 1.2
-(whole runs, own checks, proofs, hand-off views and their checks) and was
-stopped in release 1.3's whole run for lack of time, after its frozen
-checks had passed; `signoff run --release` of release 1.3's configuration
-gave SIGNOFF PASS at 971ad93. Release 2.0's own checks, views, proofs, glitch run and
-power reports ran as their own targets in the same clone. CI took about
-20 minutes on a clean clone with two sign-off runs beside it.
+`make signoff` rebuilds releases 1.1 to 2.1 and runs each configuration,
+the own checks and the hand-off views and their checks. One call from a
+clean clone at 36f43a3 passed all five releases in 4 h 36 min, its
+processes holding at most 41.4 GB (release record, section Release 2.1,
+completed record); release 3.0's build, whole run, checks and views are not
+yet among its steps. `signoff run --release` gave SIGNOFF PASS for release
+2.1 at fed3a51, for releases 1.1 and 2.0 after the call at e7af83f, and for
+releases 1.2 and 1.3 at earlier commits (release record). CI took about 13
+minutes on a clean clone at cb53b17 with a whole sign-off run beside it.
 
 Release 1.3 recovers standard cell power as a power ECO on the routed
 database of release 1.2, with no change of function, pins, outline or
@@ -216,9 +210,7 @@ islands where the plan estimated 25; the plan's reach is widened for
 registers far from an ungated clock leaf (1,265 registers within 49.7 um
 of a spare flop against 30 um, 112 segmenter registers within 37.3 um of
 an island against 15 um), since release 2.0's tree has 192 ungated leaves
-of `clk`; `make signoff` with release 2.1's steps has not run from a clean
-checkout; the trial edit's sign-off runs were made on the first table's
-layout.
+of `clk`.
 
 ## RTL freeze
 
