@@ -9,7 +9,9 @@ session's TCP state and free the retransmit descriptors, a retransmit
 request reads the host buffer again, and a per-session abort frees a dead
 connection's descriptors and task slots. It is one flat ASAP7 block,
 `choiseul_pds`, with 16 SRAM macros, clocked at 900 MHz in releases 1.x
-and at 1 GHz in releases 2.0 and 2.1.
+and at 1 GHz in releases 2.0 and 2.1. Release 3.0, under way, is the
+1 GHz block with a 17th macro that keeps each task's command window, so
+that every Data-In PDU carries a legal ExpCmdSN and MaxCmdSN.
 
 ![Layout](runs/layout.png)
 
@@ -26,11 +28,35 @@ The second picture is release 2.0's final layout (`make fast-layout-image`),
 drawn the same way: the same floorplan, macros and pins, with the logic
 placed again for 1 GHz.
 
+![Layout of release 3.0](runs/layout_window.png)
+
+The third picture is release 3.0's final layout (`make window-layout-image`):
+the session stack moved 16.72 um east and the command window macro back to
+back with task slot 1.
+
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes are in `doc/integration.rst` and
 the clock report is `doc/clock_report.rst`.
 
 ## Status
+
+Release 3.0 carries the session's command window in every Data-In PDU
+(run record "Command window in Data-In PDUs (release 3.0)"): the command
+processor sends each task with a second beat holding `E`, the block keeps
+`E` per task slot in a 17th macro (`u_ram_window`), and every PDU of the
+task, retransmits included, carries ExpCmdSN = `E` and MaxCmdSN = `E` - 1.
+It is release 2.0's 1 GHz block behind the same pins and outline, but not a
+drop-in at the task port (integration notes, section Release 3.0). The
+model, RTL and bench changes are patches in `window/`; `make window` builds
+it under `build/window`. In a clean clone at dd67ea5 its whole sign-off run
+with `--record` (run `signoff-window-dd67ea5`) gave SIGNOFF PASS in both
+modes at SS, TT and FF, with the frozen check holding release 2.0's ports,
+pins, pin order and outline: setup +49.2 ps at SS, hold +10.6 ps, clock
+slew 30.8 ps, static drop 1.02% (estimate), workload power 144.65 mW
+(estimate), 50,132 logic cells. Its own checks, hand-off views and their
+checks pass on the same database. Release 3.0 is not yet released: its
+spare islands, its steps in `make signoff`, the timing models compared with
+release 2.1's by port group and `signoff run --release` are still to come.
 
 Release 2.1 is release 2.0 with 65 islands of unused spare cells (1,516
 LVT cells, 148 of them scan flops, every input tied low) in free sites of
