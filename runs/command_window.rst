@@ -237,3 +237,31 @@ Own checks on the final database: hold buffers 3.31% of cell area, SLVT
 37.1 ps), the task macros' group, ``u_ram_window`` included, 279.0 to 290.3
 ps, ``clk_ctl`` mean 296.5 ps, ``axi_clk`` +3.3 ps. ``u_ram_window`` is fed
 from trunk node 3, as slot 1 is; the clock scripts needed no change.
+
+Sign-off
+--------
+
+In a clean clone of main at dd67ea5, with ``build/`` linked to an empty
+folder (release 2.0's final DEF taken from the ``make signoff`` clone of
+the same session for the frozen check), ``make window`` rebuilt the layout
+from synthesis in 26 minutes, and its final DEF was byte for byte the one
+above. The whole run with ``--record`` (run ``signoff-window-dd67ea5``,
+4,600 s at -j 4) gave::
+
+  SIGNOFF PASS choiseul_pds_window: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with setup +49.2 ps at SS, hold +10.6 ps, clock slew 30.8 ps, static drop
+1.02% and workload power 144.65 mW at 1 GHz (estimates, typical-only SRAM
+views), the bench's 16.000 bytes a cycle, 8.000 and 4.000 cycles, and
+50,132 logic cells. In the same clone the own checks on the final database
+(scan shift through all 16 chains of 752 to 753 flops, four-state on the
+patched RTL, hold buffers, SLVT, utilization, clock targets) passed and
+their failing cases failed, and the hand-off views (GDS, LEF, Liberty of
+both modes at SS and FF, clock fragments, netlist, SPEF, SDC) were written
+and passed their checks.
+
+Not done yet: the final netlist's proof against the placed netlist, spare
+islands on this layout, the timing models compared with release 2.1's by
+port group (an arc-by-arc comparison shows changes of up to about 215 ps,
+as a new placement gives), the clock report document, release 3.0's steps
+in ``make signoff``, and ``signoff run --release``.

@@ -71,3 +71,4 @@ window-margin-0,command_window.rst,eco,+15.5,0.0,+10.1,0,0,,"release 2.0's setti
 window-margin-30-all,command_window.rst,eco,+58.4,0.0,+10.1,0 (1 in reserve),0,,"30 ps repair margin on every stage: placement falls to -18.5 ps on the header digest"
 window-margin-30,command_window.rst,eco,+42.2,0.0,+10.1,0 (1 in reserve),0,9400.8,"30 ps margin after the tree and at global route (kept): global route +47.4 ps; sign-off slack +53.5 ps at SS on this routed database"
 window-vt,command_window.rst,final,+49.2,0.0,+10.6,0,0,9400.8,"threshold stage with a 44.4 ps guard: sign-off slack +49.2 ps at SS; hold buffers 3.31%, SLVT 0.40%, utilization 60.48%"
+signoff-window-dd67ea5,command_window.rst,sign-off,+49.2,0.0,+10.6,0,0,9400.8,"release 3.0 whole run with --record in a clean clone: SIGNOFF PASS, 29 passed, frozen pins and outline against release 2.0, goals 7 of 7; drop 1.02 %, power 144.65 mW (estimates)"
