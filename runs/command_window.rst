@@ -244,7 +244,7 @@ Sign-off
 In a clean clone of main at dd67ea5, with ``build/`` linked to an empty
 folder (release 2.0's final DEF taken from the ``make signoff`` clone of
 the same session for the frozen check), ``make window`` rebuilt the layout
-from synthesis in 26 minutes, and its final DEF was byte for byte the one
+from synthesis in 22 minutes, and its final DEF was byte for byte the one
 above. The whole run with ``--record`` (run ``signoff-window-dd67ea5``,
 4,600 s at -j 4) gave::
 
