@@ -46,6 +46,9 @@ Resets
   eight ``clk`` cycles, so that the divider and both synchronizers settle.
 * Ready and valid outputs fall within three cycles of their reset pin
   falling. A transfer completed before that edge was accepted.
+* A reset alone must be held low for at least three periods of the clock
+  it is taken into: three ``clk`` cycles for ``rst_n`` and three
+  ``axi_clk`` cycles for ``axi_aresetn``. A shorter pulse may be missed.
 * After ``rst_n`` rises, the block sweeps its SRAMs for about 260 cycles.
   No core port accepts a transfer until the sweep ends and ``STATUS`` bit 0
   rises.
@@ -90,7 +93,7 @@ it is aborted. Software aborts it as follows:
 #. Poll ``COMMAND_STATUS`` until it reads 0. Tasks, acknowledgments and
    retransmit requests for the session that arrive meanwhile are dropped
    and counted, and no ``task_done`` of the session follows the write by
-   more than two cycles.
+   more than three cycles.
 #. Treat every task of the session that has had no ``task_done`` as ended.
    Its host buffers are no longer read.
 #. Set up the new connection as above: settings with the enable bit clear,
@@ -103,10 +106,10 @@ flight, and 2,484
 cycles for one holding 480 descriptors under back-to-back acknowledgments
 of other sessions (testbench, congestion and ack-rate runs). Its bound with
 ``tx_ready`` high is about 11 segments of the largest MSS, 11 x MSS / 16
-cycles, plus two cycles a descriptor freed. Other sessions keep their
-throughput and acknowledgment rate meanwhile. ``SESSION`` and ``DATA`` may
-be written while an abort runs, and any other command written then is
-answered with SLVERR.
+cycles, plus about three cycles a descriptor freed (about 1,450 cycles for
+512 descriptors). Other sessions keep their throughput and acknowledgment
+rate meanwhile. ``SESSION`` and ``DATA`` may be written while an abort
+runs, and any other command written then is answered with SLVERR.
 
 Port budgets
 ------------

@@ -218,7 +218,8 @@ host.
    * - [7:0]
      - session
    * - [9:8]
-     - task slot (0 to 3)
+     - task slot (0 to 3). A session's accepted tasks take its four slots
+       in turn, from slot 0 after a core reset
    * - [41:10]
      - ITT
    * - [47:42]
@@ -261,11 +262,12 @@ in 32-bit serial arithmetic.
   it grows by the smaller of the acknowledged bytes and the MSS. At or above
   it (congestion avoidance) acknowledged bytes are counted, and once the count
   reaches ``cwnd`` it is reduced by ``cwnd`` and ``cwnd`` grows by one MSS.
+  ``cwnd`` grows this way at most once for each acknowledgment.
 * With the loss bit set, ``ssthresh`` becomes the larger of half the bytes in
-  flight (``snd_nxt`` - ``snd_una``, after this acknowledgment) and two MSS,
-  ``cwnd`` becomes ``ssthresh``, and the count is cleared. Two MSS is the
-  lower limit, so a session always keeps room for a full segment with
-  nothing in flight.
+  flight (``snd_nxt`` - ``snd_una``, after this acknowledgment), rounded
+  down, and two MSS, ``cwnd`` becomes ``ssthresh``, and the count is
+  cleared. Two MSS is the lower limit, so a session always keeps room for a
+  full segment with nothing in flight.
 * ``cwnd`` saturates at 2^23 - 1.
 
 Window rule
@@ -470,6 +472,45 @@ starts with 1,024 credits after a core reset, spends one for each beat, and
 gets one back for each cycle in which ``dmard_credit`` is high. When the
 block is idle all 1,024 credits are back with the host.
 
+A request is made when its segment's record enters the request queue, and
+the record leaves the queue for the framer only when the segment before it
+starts on ``tx``. The block therefore makes at most nine requests ahead
+of the segment that it is sending: the eight records of the queue and the
+one that the framer holds. With the host answering every request after a
+fixed latency (request to first beat), one segment every 8 cycles and 16
+bytes a cycle hold while that latency is shorter than nine segments at
+that rate, less about 10 to 15 cycles inside the block. Above that limit
+the block sends nine segments in each span of the latency plus those
+cycles. The 1,024 credits do not lower the limit,
+because the host spends a credit only when it sends a beat, so the
+requests that it still has to answer need none. One segment every 8
+cycles thus holds up to about 60 cycles of host latency, and 16 bytes a
+cycle with the workload's 1,408-byte PDUs up to about 600 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segments
+     - Limit from nine segments
+     - Measured
+   * - 128 bytes (MSS 128, both digests), one session, one every 8 cycles
+     - 9 x 8 - 10, about 60 cycles
+     - 8.0 cycles a segment at 60 cycles of latency, 8.1 at 64, 12.2 at
+       100, 111 at 1,000
+   * - workload, 1,408-byte PDUs (88 beats), 16 bytes a cycle
+     - 9 x 88 - 15, about 780 cycles, or about 700 while a PDU cut short
+       at a sequence boundary (16 beats) waits in the queue
+     - 16.0 bytes a cycle up to 600 cycles, 15.97 at 700, 15.6 at 800,
+       12.5 at 1,000
+   * - 8,192-byte PDUs (512 beats, MSS 8960, both digests, k = 0), 16 bytes
+       a cycle
+     - 9 x 512 - 15, about 4,590 cycles
+     - 16.0 bytes a cycle at 1,000 and at 4,500 cycles, 14.7 at 5,000
+
+The figures come from directed runs of release 3.0's RTL, the
+small-segment and workload loads with the host latency raised from its
+usual 24 cycles. They are not among the testbench's runs.
+
 Retransmit requests
 -------------------
 
@@ -509,7 +550,10 @@ Scheduling
 A session is eligible when it is enabled, has a task with data still to
 send, its window bit is set and it is not in a turn. The scheduler picks
 eligible sessions in rotating order and gives each a deficit round-robin
-turn. A turn adds weight x 512 bytes to the session's deficit and sends
+turn. Each pick looks upward from the session after the last one picked and
+wraps after the last session. After a core reset every deficit is 0 and the
+first pick looks from session 0.
+A turn adds weight x 512 bytes to the session's deficit and sends
 segments, one every 8 cycles at most, while the deficit covers the next
 segment's data bytes and the window admits it. The deficit is charged with
 data bytes. A session whose queue becomes empty keeps no deficit. When no
@@ -522,9 +566,9 @@ Control port
 ------------
 
 AXI4-Lite, 12-bit addresses, 32-bit registers, byte strobes honoured on
-writes. ``axi_bresp`` and ``axi_rresp`` are OKAY (0) except as stated under
-resets, and DECERR (3) for an address with no register. One read and one
-write are handled at a time.
+writes. Address bits [1:0] are ignored. ``axi_bresp`` and ``axi_rresp``
+are OKAY (0) except as stated under resets, and DECERR (3) for an address
+with no register. One read and one write are handled at a time.
 
 .. list-table::
    :header-rows: 1
@@ -565,12 +609,12 @@ write are handled at a time.
    * - 0x040
      - ``SESSION``
      - RW
-     - [7:0] session for indirect access
+     - [7:0] session for indirect access, [31:8] read as 0
    * - 0x044
      - ``COMMAND``
-     - WO
-     - 1 read TCP row, 2 write TCP row, 3 read settings, 4 write settings,
-       5 abort session
+     - WO, reads 0
+     - [2:0]: 1 read TCP row, 2 write TCP row, 3 read settings, 4 write
+       settings, 5 abort session
    * - 0x048
      - ``COMMAND_STATUS``
      - RO
@@ -580,9 +624,16 @@ write are handled at a time.
      - RW
      - 256 bits of indirect data, ``DATA0`` holds bits [31:0]
 
+The counters and ``STATUS`` bits 1 to 3 take an event a few cycles after
+the transfer or pulse that causes it, and a read returns them as they stood
+one ``clk`` cycle after its address was taken. A counter therefore never
+runs ahead of the ports. During traffic it may miss the latest events, and
+it is exact when the ports are idle.
+
 A command is written while ``COMMAND_STATUS`` is 0 and is finished when it
-reads 0 again. A command written while busy is ignored and answered with
-SLVERR (2).
+reads 0 again. Only bits [2:0] of ``COMMAND`` are decoded. A command
+written while busy, a value other than 1 to 5 there, or a write without
+byte strobe 0 is ignored and answered with SLVERR (2).
 
 Writing the TCP row (command 2) takes ``DATA`` bits [31:0] as the initial
 sequence number (``snd_una`` and ``snd_nxt``), [63:32] as ``snd_wl1``,
@@ -659,16 +710,20 @@ The abort (command 5) ends the connection of the session in ``SESSION``
 and frees everything it holds, while the other sessions keep running. It
 takes the session number at the write, and later writes of ``SESSION`` and
 ``DATA`` are applied without changing it. The abort starts in the core a
-few cycles after the write, as every command does. If the core side of the
-control port takes the write in core cycle W, tasks and acknowledgments of
-the session taken up to W+1 are ordinary, and from W+2 on the abort is in
-force and no send of the session is offered. For a task, taken means its
-beat 1 taken. The abort reads its session's held count through intake only
-while intake expects a beat 0 and holds no accepted task whose writes are
-still to come, so a beat 1 that is due is still taken, and the abort waits
-for it and for that task's writes, for as long as the command processor
-holds the beat 1 back. One send of the session
-granted in those cycles can still be sent. From that start until
+few cycles after the write, as every command does. If the control port
+takes the write (its AXI handshake) in core cycle W, tasks and
+acknowledgments of the session taken up to W+1 are ordinary, and from W+2
+on the abort is in force and no send of the session is offered. For a task,
+taken means its beat 1 taken. A retransmit request for one of the session's
+descriptors taken before W is checked and sent as usual, and one taken from
+W on is dropped and counted. A request taken just before W can still be
+dropped when descriptor writes delay its lookup. A ``task_done`` of a
+release already under way can come up to W+3. The abort reads its session's
+held count through intake only while intake expects a beat 0 and holds no
+accepted task whose writes are still to come, so a beat 1 that is due is
+still taken, and the abort waits for it and for that task's writes, for as
+long as the command processor holds the beat 1 back. One send of the
+session granted in those cycles can still be sent. From that start until
 ``COMMAND_STATUS`` reads 0:
 
 .. list-table::
@@ -707,9 +762,8 @@ tens of cycles for a session that holds no segment, descriptor or read. For
 one with segments in flight it waits until the segments already granted,
 and retransmits already accepted, have left on ``tx``, so it lasts as long
 as ``tx_ready`` is held low. An abort of a session number at or above
-``NUM_SESSIONS`` completes with no effect. A ``task_done`` of a release
-already under way when the command is written can still follow it by up to
-two cycles. Other sessions keep their rates meanwhile.
+``NUM_SESSIONS`` completes with no effect. Other sessions keep their rates
+meanwhile.
 
 .. list-table::
    :header-rows: 1
@@ -721,6 +775,9 @@ two cycles. Other sessions keep their rates meanwhile.
    * - dead session with 64 segments of 128 bytes in flight, ``tx_ready``
        high (congestion)
      - at most 380
+   * - session holding 480 descriptors of 128-byte segments, nothing else
+       running (a directed run, not among the testbench's runs)
+     - about 1,350
    * - session holding 480 descriptors under back-to-back acknowledgments
        (ack-rate)
      - 2,484
@@ -781,7 +838,10 @@ Resets
 their clock domains through synchronizers, for assertion and release alike.
 Each port's ready and valid outputs come from flops, so they fall at a clock
 edge, within three cycles of the reset input falling. A transfer completed
-before that edge was accepted.
+before that edge was accepted. Each reset alone must be held low for at
+least three periods of the clock it is taken into (three ``clk`` cycles for
+``rst_n``, three ``clk_ctl`` cycles for ``axi_aresetn``). A shorter pulse
+may be missed.
 
 * Core reset (``rst_n``) alone: all core state is lost, and segments in
   flight are dropped without ``task_done``. After the release the block
@@ -796,11 +856,13 @@ before that edge was accepted.
   reads are dropped and the host's credits return to 1,024. The control port
   keeps running during a core reset. It holds its ready outputs low during
   the reset and the sweep, and answers a transfer that it had already
-  accepted with SLVERR.
+  accepted with SLVERR. The core reset clears the five counters, ``STATUS``
+  bits 1 to 3, ``SESSION`` and ``DATA0`` to ``DATA7``.
 * Control reset (``axi_aresetn``) alone: the core and its traffic continue.
   ``COMMAND_STATUS`` is kept in the core, so it still reads 1 after the
   release while a command such as an abort is running, and a command
-  written then is answered with SLVERR.
+  written then is answered with SLVERR. The counters, ``STATUS`` bits 1 to
+  3, ``SESSION`` and ``DATA0`` to ``DATA7`` are kept too.
   An AXI transaction in progress is dropped. A command already passed to the
   core completes there, and its result is not reported. ``clk_ctl`` and
   ``axi_clk`` keep running.

@@ -791,11 +791,13 @@ With ``tx_ready`` high and the host at full rate, the wait of step 3 is
 bounded by the records already queued ahead of the session's last segment:
 the segmenter's granted send, eight records in the DMA request queue and the
 segment on ``tx``, each at most ``ceil((MSS - 48) / 16) + 2`` beats. The
-free of step 4 takes two cycles a descriptor, so 512 descriptors take about
-1,100 cycles spread over 64 passes. The testbench measures both and the
-acknowledgment stall, and the interface note gives the figures. The
-acknowledgment rate of one every 8 cycles holds during the abort, and one
-acknowledgment may wait up to about 20 cycles while the walk queue drains.
+free of step 4 takes about three cycles a descriptor. Each free takes two,
+and every pass of eight ends with a list-head command and a requeue, so a
+pass takes about 22 cycles and 512 descriptors take about 1,450 cycles over
+64 passes. The testbench measures both and the acknowledgment stall, and
+the interface note gives the figures. The acknowledgment rate of one every
+8 cycles holds during the abort, and one acknowledgment may wait up to
+about 20 cycles while the walk queue drains.
 
 A core reset during an abort ends it with everything else, and
 ``COMMAND_STATUS`` reads 0 when the initialization sweep ends. A control
@@ -1211,22 +1213,17 @@ dropped and whose first PDU must carry offset 0 and DataSN 0.
 The bench's build has 256 sessions, so an abort of a session number at or
 above ``NUM_SESSIONS`` cannot be written and is not run.
 
-The B3 sweep needs the abort's start to the cycle, which the interface note
-gives only as a few cycles after the write, as for every command. A write
-taken at the control port in cycle W is taken by the core side in cycle
-W+1, where the command starts, and the abort is in force from W+2. The
-model takes that start:
-
-* A task or acknowledgment of the session taken up to W+1 is ordinary, and
-  one taken from W+2 on is dropped or counted stale.
-* A retransmit request goes out only if it was taken before W, because only
-  requests accepted before the command may be sent.
-* The segment being sent at the start still goes out, which is every send
-  offered up to W+1, and no send is offered from W+2 on. With the TCP state
-  pipeline free, the request queue empty and the host ready, a send's host
-  request is offered 7 cycles after the send (five to the pipeline's result
-  and two to the port), so the bench reads the send's cycle from its
-  request.
+The B3 sweep needs the abort's start to the cycle. The interface note
+(section Control port) gives the rules from the cycle W in which the
+control port takes the write. The core side takes the write in W+1, where
+the command starts, and the abort is in force from W+2. The model follows
+those rules for tasks, acknowledgments and retransmit requests. Of the
+turn's sends, the segment being sent at the start still goes out, which is
+every send offered up to W+1, and no send is offered from W+2 on. With the
+TCP state pipeline free, the request queue empty and the host ready, a
+send's host request is offered 7 cycles after the send (five to the
+pipeline's result and two to the port), so the bench reads the send's cycle
+from its request.
 
 The events are swept from W-2 to W+10, and the turn's sends, one every 8
 cycles, fall at every cycle from W-8 to W+15. This covers the start, the
