@@ -295,7 +295,7 @@ step-signoff-2.1: step-build-2.1
 # and the hand-off views of its final database.
 release-signoff: $(FINAL_DEF) $(FINAL_GDS)
 	signoff run signoff/$(TOP).toml -j $(NUM_CORES)
-	$(MAKE) checks CHECK_DB=$(FINAL_DB)
+	$(MAKE) checks CHECK_DB=$(FINAL_DB) FOUR_STATE_HELD_DIVIDER=yes
 	$(MAKE) handoff
 	$(MAKE) -k handoff-checks
 

@@ -82,23 +82,52 @@ check-scan-fails: $(CHECK_DB)
 	$(call expect_failure,$(call scan_shift,$(CHECKS_DIR)/scan_fails,tests/cases/scan_si_open.tcl),$(CHECKS_DIR)/scan_fails/sim.log,BROKEN)
 
 # FOUR-STATE SIMULATION
-# The RTL from X, both resets applied and released, with no control output
-# unknown from 10 cycles after release to 200 cycles after the
-# initialization sweep.
+# The RTL from X through a power-on reset of both pins (8 clk cycles), then
+# a full reset (24 clk cycles), rst_n alone (8 clk cycles) and axi_aresetn
+# alone (8 axi_clk cycles). No control output may be unknown from the cycle
+# after the power-on release to the end. While a pin is low, the ready and
+# valid outputs of its domain must be known and low from the third rising
+# edge of its clock (clk for rst_n, axi_clk for axi_aresetn), and axi_clk
+# must keep toggling. The divider that makes axi_clk has no reset, so the
+# run is made once for each of its power-on values and both must pass.
 FOUR_STATE_FILES = $(wildcard tb/models/*.sv) $(SOURCES) checks/four_state_tb.sv
+FOUR_STATE_DIR = $(CHECKS_DIR)/four_state
 
-# $(call four_state,WORK_DIR,FILES)
+# $(call four_state,WORK_DIR,FILES,DIVIDER_START)
 four_state = { mkdir -p $(1) && printf '%s\n' $(abspath $(2)) > $(1)/files.f \
-  && { $(call sim_rtl_run,$(1)/files.f,four_state_tb,$(1)/sim.log); status=$$?; \
-       grep -m 20 -e '^UNKNOWN' $(1)/sim.log; grep -e 'sweep' -e 'edges checked' -e '^FOUR STATE' $(1)/sim.log; \
+  && { $(call sim_rtl_run,$(1)/files.f,four_state_tb,+divider_start=$(3),$(1)/sim.log); status=$$?; \
+       grep -e '^divider starts' $(1)/sim.log; grep -m 20 -e '^UNKNOWN' -e '^HIGH' -e '^STOPPED' -e '^UNCHECKED' $(1)/sim.log; \
+       grep -e 'released at' -e 'sweep' -e 'edges checked' -e '^FOUR STATE' $(1)/sim.log; \
        test $$status -eq 0 && grep -q '^FOUR STATE PASS' $(1)/sim.log; }; }
 
+# Releases 1.1 to 2.1 hold the divider while both pins are low, so axi_clk
+# stops in the full reset and their check fails. With
+# FOUR_STATE_HELD_DIVIDER=yes the check expects that failure from each
+# divider start, and still fails on a fault of a core output.
+FOUR_STATE_HELD_DIVIDER ?= no
+FOUR_STATE_HELD_MESSAGE = ^STOPPED axi_clk at [0-9.]* ns in the full reset
+FOUR_STATE_CORE_FAULT = ^[A-Z]* \(core\|ack_ready\|rtx_ready\|dmareq_valid\|dmard_credit\|tx_valid\|tx_first\|tx_last\|task_ready\|task_done_valid\)\>
+
+# $(call four_state_held,DIVIDER_START)
+define four_state_held
+$(call expect_failure,$(call four_state,$(FOUR_STATE_DIR)/start_$(1),$(FOUR_STATE_FILES),$(1)),$(FOUR_STATE_DIR)/start_$(1)/sim.log,$(FOUR_STATE_HELD_MESSAGE))
+	@! grep -e '$(FOUR_STATE_CORE_FAULT)' $(FOUR_STATE_DIR)/start_$(1)/sim.log || { echo "a core output failed too"; exit 1; }
+endef
+
 check-four-state: $(FOUR_STATE_FILES)
-	@rm -rf $(CHECKS_DIR)/four_state
-	@$(call four_state,$(CHECKS_DIR)/four_state,$(FOUR_STATE_FILES))
+	@rm -rf $(FOUR_STATE_DIR)
+ifeq ($(FOUR_STATE_HELD_DIVIDER),yes)
+	$(call four_state_held,0)
+	$(call four_state_held,1)
+else
+	@status=0; \
+	  $(call four_state,$(FOUR_STATE_DIR)/start_0,$(FOUR_STATE_FILES),0) || status=1; \
+	  $(call four_state,$(FOUR_STATE_DIR)/start_1,$(FOUR_STATE_FILES),1) || status=1; \
+	  test $$status -eq 0
+endif
 
 # The case is a copy of the control port with the reset of its write
-# response valid removed.
+# response valid removed, run from both divider starts.
 # The control port is the one that the file list holds: rtl/'s, or the
 # patched copy's for releases 1.2 to 2.0.
 FOUR_STATE_CASE = $(CHECKS_DIR)/four_state_fails/pds_axi_ctl.sv
@@ -109,7 +138,8 @@ check-four-state-fails: $(FOUR_STATE_FILES) tests/cases/axi_bvalid_no_reset.sed
 	@test $(words $(FOUR_STATE_AXI)) -eq 1 || { echo "the file list holds $(words $(FOUR_STATE_AXI)) control ports"; exit 1; }
 	@sed -f tests/cases/axi_bvalid_no_reset.sed $(FOUR_STATE_AXI) > $(FOUR_STATE_CASE)
 	@! cmp -s $(FOUR_STATE_AXI) $(FOUR_STATE_CASE) || { echo "tests/cases/axi_bvalid_no_reset.sed no longer changes $(FOUR_STATE_AXI)"; exit 1; }
-	$(call expect_failure,$(call four_state,$(CHECKS_DIR)/four_state_fails,$(patsubst $(FOUR_STATE_AXI),$(FOUR_STATE_CASE),$(FOUR_STATE_FILES))),$(CHECKS_DIR)/four_state_fails/sim.log,^UNKNOWN axi_bvalid)
+	$(call expect_failure,$(call four_state,$(CHECKS_DIR)/four_state_fails/start_0,$(patsubst $(FOUR_STATE_AXI),$(FOUR_STATE_CASE),$(FOUR_STATE_FILES)),0),$(CHECKS_DIR)/four_state_fails/start_0/sim.log,^UNKNOWN axi_bvalid)
+	$(call expect_failure,$(call four_state,$(CHECKS_DIR)/four_state_fails/start_1,$(patsubst $(FOUR_STATE_AXI),$(FOUR_STATE_CASE),$(FOUR_STATE_FILES)),1),$(CHECKS_DIR)/four_state_fails/start_1/sim.log,^UNKNOWN axi_bvalid)
 
 # PIN DISPLACEMENT
 # Signal pins of an earlier layout's DEF against a later abstract, by the edge
