@@ -44,6 +44,10 @@ Resets
 * ``clk`` must run while a reset is asserted, because every flop is reset
   synchronously. At power-on both resets must be low together for at least
   eight ``clk`` cycles, so that the divider and both synchronizers settle.
+* ``axi_clk`` keeps running through every reset, a full one included, so
+  an AXI master clocked by it can be reset with the block. In the first
+  ``clk`` cycle after a full reset the divider restarts at 0, which can
+  stretch one low phase of ``axi_clk`` by one ``clk`` cycle.
 * Ready and valid outputs fall within three cycles of their reset pin
   falling. A transfer completed before that edge was accepted.
 * A reset alone must be held low for at least three periods of the clock
@@ -102,7 +106,7 @@ it is aborted. Software aborts it as follows:
 The abort waits until the session's segments already granted have left on
 ``tx``, so its time depends on the east port. With ``tx_ready`` high it took
 at most 380 cycles for a dead session with 64 segments of 128 bytes in
-flight, and 2,484
+flight, and 2,588
 cycles for one holding 480 descriptors under back-to-back acknowledgments
 of other sessions (testbench, congestion and ack-rate runs). Its bound with
 ``tx_ready`` high is about 11 segments of the largest MSS, 11 x MSS / 16

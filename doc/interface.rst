@@ -208,7 +208,9 @@ The command processor must keep at most four tasks a session between a task
 and its ``task_done``. ``task_done_valid`` pulses once for each accepted task
 after the last of its segments is fully acknowledged, and after every
 accepted retransmit of that task has finished reading its payload from the
-host.
+host. A session's tasks complete in the order they were accepted. A task
+that waits for its own retransmit holds back only the later tasks of its
+session, never another session's ``task_done``.
 
 .. list-table::
    :header-rows: 1
@@ -554,11 +556,30 @@ turn. Each pick looks upward from the session after the last one picked and
 wraps after the last session. After a core reset every deficit is 0 and the
 first pick looks from session 0.
 A turn adds weight x 512 bytes to the session's deficit and sends
-segments, one every 8 cycles at most, while the deficit covers the next
-segment's data bytes and the window admits it. The deficit is charged with
-data bytes. A session whose queue becomes empty keeps no deficit. When no
-other session is eligible, a turn can continue with a new quantum without a
-gap. The window bit is a hint: a session whose bit is set but whose window
+segments while the deficit covers the next segment's data bytes and the
+window admits it. The deficit is charged with data bytes. A session whose
+queue becomes empty keeps no deficit.
+
+Sends keep to a grid of 8 cycles. A send that waits behind an
+acknowledgment or a list-head command in the TCP state pipeline leaves up
+to a few cycles late and the next one correspondingly early, so two
+segments can be 6 cycles apart, but no session sends more than n + 1
+segments in any 8n cycles and the rate stays one segment every 8 cycles
+with one acknowledgment accepted every 8 cycles at any phase to the sends
+(testbench, small-segment run).
+
+A turn whose deficit no longer covers the next segment ends, unless the
+scheduler has found no other eligible session for seven cycles and no
+settings write, of any session, has been made since the turn began. Then
+the turn continues with a new quantum without a gap. A settings write thus
+takes effect on a running turn at the latest with its next quantum, and a
+session disabled during its turn stops within the quantum running at the
+write. A settings write also withdraws a turn of its session that is
+picked but not yet started, and the session is picked again with the new
+settings. Per weight unit, sessions that stay eligible send the same bytes
+within one segment of each and one quantum over any interval.
+
+The window bit is a hint: a session whose bit is set but whose window
 does not admit its next segment is refused by the window rule, sends
 nothing, and its bit is cleared until an acknowledgment opens the window.
 
@@ -703,8 +724,9 @@ apart. A new connection's settings write carries its own k, so software
 that enables a session again by reading its settings, setting the enable
 bit and writing them back does so only for the same connection.
 
-A settings write changes the session's segments from its next turn on, and
-its window bit is computed again in the same command.
+A settings write changes the session's segments from its next turn on
+(section Scheduling), and its window bit is computed again in the same
+command.
 
 The abort (command 5) ends the connection of the session in ``SESSION``
 and frees everything it holds, while the other sessions keep running. It
@@ -780,13 +802,13 @@ meanwhile.
      - about 1,350
    * - session holding 480 descriptors under back-to-back acknowledgments
        (ack-rate)
-     - 2,484
+     - 2,588
    * - ``tx_ready`` held low for 1,500 cycles with reads of the session due
        (staging)
      - 2,604 to 7,724
 
 During the 480-descriptor abort the longest wait of another session's
-acknowledgment was 17 cycles, against 3 without the abort, and
+acknowledgment was 18 cycles, against 3 without the abort, and
 acknowledgments kept one every 5.5 cycles. The figures are read by polling
 ``COMMAND_STATUS`` and may be up to 8 cycles long.
 
@@ -866,9 +888,14 @@ may be missed.
   An AXI transaction in progress is dropped. A command already passed to the
   core completes there, and its result is not reported. ``clk_ctl`` and
   ``axi_clk`` keep running.
-* The divider is reset only while both resets are asserted. At power-on both
-  resets must be held together for at least eight ``clk`` cycles with ``clk``
-  running.
+* Both resets together: ``clk_ctl`` and ``axi_clk`` keep running through the
+  reset, so the control port is reset while both pins are low and a master
+  on ``axi_clk`` gets clock edges to reset on. In the first ``clk`` cycle
+  after the release of a full reset the divider restarts at 0, which can
+  stretch one low phase of ``axi_clk`` by one ``clk`` cycle, and the control
+  port is held in reset for four ``clk`` cycles more. At power-on both
+  resets must be held together for at least eight ``clk`` cycles with
+  ``clk`` running.
 
 Integration rules
 -----------------

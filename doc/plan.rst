@@ -30,8 +30,8 @@ In normal operation a task goes through these steps:
   cut, has its window bit set and is not in a turn. ``pds_sched`` picks
   eligible sessions in rotating order and gives each a deficit round-robin
   turn.
-* During the turn ``pds_segmenter`` cuts the head task into segments, at
-  most one every 8 cycles. Each segment carries exactly one Data-In PDU.
+* During the turn ``pds_segmenter`` cuts the head task into segments, on a
+  grid of 8 cycles. Each segment carries exactly one Data-In PDU.
   Every new segment is a send command through the TCP state pipeline, which
   checks it against the window and assigns its sequence number in the same
   read-modify-write.
@@ -301,15 +301,23 @@ prefetches the next turn, reading both session words of the picked session
 and adding weight x 512 bytes to its deficit. During the turn the segmenter
 keeps deficit and task progress in registers and sends the next segment
 8 cycles after the last, as long as the deficit covers its data bytes and
-the previous send was granted with the window still open (``res_more``). The
+the previous send was granted with the window still open (``res_more``).
+The 8 cycles are counted from where the last send should have entered the
+TCP state pipeline, so a send that waits behind an acknowledgment or a
+list-head command does not delay the ones after it. The next send does not
+wait for the last one's descriptor write, which the retransmit store takes
+within two cycles of the grant. The
 turn ends with one write of the progress word into macro A. The running and
 the prefetched session are held out of selection until their progress words
 are written.
 
 A single session can thus send a 128-byte segment every 8 cycles, and
 weights are met within one quantum a round. A session whose queue empties
-ends its turn with a deficit of zero. When no other session is eligible, a
-turn goes on with a new quantum and no gap.
+ends its turn with a deficit of zero. A turn goes on with a new quantum and
+no gap only when the search has found no other eligible session for seven
+cycles, which is longer than it takes to find one, and no settings write has
+been made during the turn. A settings write also withdraws the prefetched
+turn of its session.
 
 Retransmit descriptors
 ----------------------
@@ -366,7 +374,10 @@ takes one of four outstanding-retransmit entries, reads the task slot and
 sends its record to the DMA request unit. ``rtx_ready`` is low while all four
 entries are taken. The release of a task slot, and with it ``task_done``,
 waits while an entry of the same session and slot is taken. The framer
-clears the entry after the last beat of the retransmitted segment. Without
+clears the entry after the last beat of the retransmitted segment. A held
+release leaves the release queue for one of four park records, one for each
+retransmit entry, and later releases of its session follow it there, so the
+session's tasks complete in order and other sessions' releases go on. Without
 this hold a delayed acknowledgment could free the task while its retransmit
 still had to read the host buffer, which the command processor might already
 have given to another session (second review, case 4).
@@ -551,9 +562,12 @@ reset asserted, and a flop could go metastable (second review, case 5). The
 same gating made the pin-to-pin path of the first review's R12. Both are
 gone, and so is the timing exception that bounded those paths.
 
-The divider is reset only while both synchronized resets are asserted, at
-power-on, so ``clk_ctl`` and ``axi_clk`` keep running through either reset
-alone. What each reset does alone, and what the host read channel must do
+The divider has no reset of its own, so ``clk_ctl`` and ``axi_clk`` keep
+running through every reset and the control port is reset while both pins
+are low. It is restarted at 0 in the first cycle after a full reset, which
+gives a simulation from an unknown state a known control clock, and the
+control domain is held in reset for four ``clk`` cycles more, which covers
+the first two edges of the restarted divider. What each reset does alone, and what the host read channel must do
 with a core reset, is in the interface note, section Resets.
 
 .. list-table::
@@ -1167,7 +1181,7 @@ dropped and whose first PDU must carry offset 0 and DataSN 0.
      - stored length 8,248 before the abort and ``MIN_SEGMENT`` after the
        new settings write, the new connection's 512-byte task sent and done
    * - retransmit
-     - A3, release queued behind a release held by a retransmit read
+     - A3, release held by its own session's retransmit read
      - no ``task_done`` for the session, the held release still done
    * - race
      - A4, abort 7 to 103 cycles after the acknowledgment that starts a
