@@ -6,6 +6,13 @@
 # DEF by flow/spare_table.py (make spare-table) and committed, so that CI can
 # check them; make spare first writes them again and stops if they differ.
 SPARE := $(BUILD)/spare
+# The layout under the islands, release 2.0's final one unless a later
+# release's make names its own.
+SPARE_BASE_TARGET ?= fast-vt-final
+SPARE_BASE_DB ?= $(FAST_FINAL_DB)
+SPARE_BASE_DEF ?= $(FAST_FINAL_DEF)
+SPARE_AVOID ?= flow/spare_avoid.csv
+SPARE_SOURCE ?= release 2.0's final DEF (make fast)
 SPARE_DB := $(SPARE)/stage/$(TOP).odb
 SPARE_FINAL_DB := $(SPARE)/final/$(TOP).odb
 SPARE_FINAL_DEF := $(SPARE)/final/$(TOP).def
@@ -26,14 +33,14 @@ spare: spare-final
 # ISLAND TABLE
 # The committed table, written again in the build and compared before the
 # stage uses it.
-spare_table_run = python3 flow/spare_table.py $(FAST_FINAL_DEF) --lef $(SPARE_LEFS) --islands $(1) --targets $(2) \
-  --avoid flow/spare_avoid.csv --source "release 2.0's final DEF (make fast)"
+spare_table_run = python3 flow/spare_table.py $(SPARE_BASE_DEF) --lef $(SPARE_LEFS) --islands $(1) --targets $(2) \
+  --avoid $(SPARE_AVOID) --source "$(SPARE_SOURCE)"
 
-spare-table: fast-vt-final
+spare-table: $(SPARE_BASE_TARGET)
 	$(call spare_table_run,$(SPARE_TABLE),$(SPARE_TARGETS))
 
-$(BUILD)/stamps/spare_table: FORCE | fast-vt-final
-	$(call content_stamp,$(FAST_FINAL_DEF) flow/spare_table.py flow/spare_avoid.csv,)
+$(BUILD)/stamps/spare_table: FORCE | $(SPARE_BASE_TARGET)
+	$(call content_stamp,$(SPARE_BASE_DEF) flow/spare_table.py $(SPARE_AVOID),)
 
 $(SPARE)/table/spare_islands.csv: $(BUILD)/stamps/spare_table
 	mkdir -p $(@D)
@@ -48,14 +55,14 @@ spare-table-check: $(SPARE)/table/spare_islands.csv
 # STAGE
 spare-stage: $(SPARE_DB)
 
-$(BUILD)/stamps/spare: FORCE | fast-vt-final
-	$(call content_stamp,$(FAST_FINAL_DEF) $(SPARE_TABLE) flow/spare.tcl,$(NUM_CORES))
+$(BUILD)/stamps/spare: FORCE | $(SPARE_BASE_TARGET)
+	$(call content_stamp,$(SPARE_BASE_DEF) $(SPARE_TABLE) flow/spare.tcl,$(NUM_CORES))
 
 $(SPARE_DB): $(BUILD)/stamps/spare $(SPARE)/table/spare_islands.csv
 	diff -q $(SPARE_TABLE) $(SPARE)/table/spare_islands.csv
 	diff -q $(SPARE_TARGETS) $(SPARE)/table/spare_targets.csv
 	rm -rf $(SPARE)/stage && mkdir -p $(@D)
-	DATABASE=$(FAST_FINAL_DB) TABLE=$(SPARE_TABLE) REPORT_DIR=$(@D) OUTPUT=$@.new \
+	DATABASE=$(SPARE_BASE_DB) TABLE=$(SPARE_TABLE) REPORT_DIR=$(@D) OUTPUT=$@.new \
 	  $(call layout_run,flow/spare.tcl) > $(@D)/stage.log 2>&1 || { tail -20 $(@D)/stage.log; exit 1; }
 	grep "^SPARE" $(@D)/stage.log
 	mv $@.new $@
@@ -67,7 +74,7 @@ $(SPARE_FINAL_DB): $(SPARE_DB) flow/final.tcl
 	rm -rf $(SPARE)/final && mkdir -p $(@D)
 	DATABASE=$< OUTPUT=$@.new DEF=$(SPARE_FINAL_DEF) NETLIST=$(SPARE_NETLIST) $(call layout_run,flow/final.tcl) \
 	  > $(@D)/final.log 2>&1 || { tail -20 $(@D)/final.log; exit 1; }
-	python3 flow/route_changes.py $(FAST_FINAL_DEF) $(SPARE_FINAL_DEF) --out $(@D)/route_changes.csv \
+	python3 flow/route_changes.py $(SPARE_BASE_DEF) $(SPARE_FINAL_DEF) --out $(@D)/route_changes.csv \
 	  --source "by the spare stage" > $(@D)/route_changes.log || { tail -12 $(@D)/route_changes.log; exit 1; }
 	tail -1 $(@D)/route_changes.log
 	mkdir -p $(SPARE_RESULTS) $(BUILD)/pnr/logs/asap7/$(TOP)/spare && cp $(SPARE_FINAL_DEF) $(SPARE_RESULTS)/6_final.def
@@ -101,7 +108,7 @@ spare-checks-fails: $(SPARE_FINAL_DB)
 
 # Every release 2.0 net routed as in release 2.0's final DEF (the tie nets
 # left out); the case reshapes one release net.
-route_changes = python3 flow/route_changes.py $(FAST_FINAL_DEF) $(1) > $(2) 2>&1
+route_changes = python3 flow/route_changes.py $(SPARE_BASE_DEF) $(1) > $(2) 2>&1
 
 spare-route-check: $(SPARE_FINAL_DEF)
 	@mkdir -p $(SPARE)/checks

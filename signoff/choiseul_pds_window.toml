@@ -17,8 +17,8 @@ sdc = ["constraints/shift.sdc"]
 
 [files]
 synth = "build/window/synth/choiseul_pds.v"
-def = "build/window/vt/final/choiseul_pds.def"
-gds = "build/window/vt/final/choiseul_pds.gds"
+def = "build/window/spare/final/choiseul_pds.def"
+gds = "build/window/spare/final/choiseul_pds.gds"
 
 # DROP-IN FOR RELEASE 2.0 AT THE PINS
 # A new implementation with a 17th macro, so only the ports, the pins'

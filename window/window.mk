@@ -79,13 +79,13 @@ $(WINDOW_RTL_COPY): $(BUILD)/stamps/window_rtl_copy $(BURST_DESIGN)
 # 3.0's own guard figures, which come from its first routed database as
 # release 2.0's did (window-threshold-measure, window-offsets).
 #
-# Sign-off timing of the first routed database of release 3.0 read +53.5 ps
-# at SS (dmard_data into u_staging.in_data). Over the 745 endpoints under
-# 100 ps in the stage, sign-off read from 2.1 ps more (u_tcp_state.mid_row)
-# to 28.8 ps more, and at least 6.6 ps more on port paths. The guard is then
-# 43.5 - 2.1 + 3 = 44.4 ps.
-WINDOW_SIGNOFF_SETUP := 53.5
-WINDOW_SETUP_OFFSET := 2.1
+# Sign-off timing of the routed database of release 3.0 (RTL of ac0fcac)
+# read +46.0 ps at SS (dmard_data into u_staging.in_data). Over the 591
+# endpoints under 100 ps in the stage, sign-off read from 1.1 ps less
+# (u_tcp_state.mid_row) to 23.6 ps more, and at least 5.9 ps more on port
+# paths. The guard is then 36.0 + 1.1 + 3 = 40.1 ps.
+WINDOW_SIGNOFF_SETUP := 46.0
+WINDOW_SETUP_OFFSET := -1.1
 WINDOW_MORE_INPUTS := $(WINDOW_FLOW_CONFIG) flow/config_1ghz.mk window/floorplan.tcl
 WINDOW_SETTINGS = BUILD=$(WINDOW) DESIGN_SDC=$(WINDOW_SDC) FLOW_CONFIG=$(WINDOW_FLOW_CONFIG) \
   'FLOW_CONFIG_MORE=$(WINDOW_MORE_INPUTS)' FAST_SIGNOFF_SETUP=$(WINDOW_SIGNOFF_SETUP) \
@@ -93,11 +93,23 @@ WINDOW_SETTINGS = BUILD=$(WINDOW) DESIGN_SDC=$(WINDOW_SDC) FLOW_CONFIG=$(WINDOW_
 WINDOW_SOURCES = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(WINDOW_FLOW_COPY))
 WINDOW_MAKE = $(MAKE) --no-print-directory $(WINDOW_SETTINGS) "SOURCES=$(WINDOW_SOURCES)"
 
-window: window-vt-final
+# SPARE ISLANDS
+# Release 2.1's islands of spare cells on release 3.0's layout after the
+# threshold stage, by the same table generator, stage and checks
+# (eco/spare.mk, checks/spare.mk), in release 3.0's make: make
+# window-spare-table writes window/spare_islands.csv and
+# window/spare_targets.csv from that layout, and make window-spare-final
+# builds the final layout with the islands under build/window/spare.
+WINDOW_SPARE_SETTINGS = SPARE_BASE_TARGET=vt-final SPARE_BASE_DB=$(WINDOW)/vt/final/$(TOP).odb \
+  SPARE_BASE_DEF=$(WINDOW)/vt/final/$(TOP).def SPARE_TABLE=window/spare_islands.csv \
+  SPARE_TARGETS=window/spare_targets.csv SPARE_AVOID=window/spare_avoid.csv \
+  "SPARE_SOURCE=release 3.0's final DEF before the islands (make window-vt-final)"
+
+window: window-spare-final
 
 window-%: $(WINDOW_FLOW_COPY) FORCE
-	$(if $(filter vt vt-final equiv-final,$*),$(if $(WINDOW_SIGNOFF_SETUP),,@echo "release 3.0's guard is not measured: give WINDOW_SIGNOFF_SETUP and WINDOW_SETUP_OFFSET"; exit 1))
-	$(WINDOW_MAKE) $*
+	$(if $(filter vt vt-final equiv-final spare-%,$*),$(if $(WINDOW_SIGNOFF_SETUP),,@echo "release 3.0's guard is not measured: give WINDOW_SIGNOFF_SETUP and WINDOW_SETUP_OFFSET"; exit 1))
+	$(WINDOW_MAKE) $(if $(filter spare-%,$*),$(WINDOW_SPARE_SETTINGS)) $*
 
 # PLACEMENT CHECKS
 # Release 2.x's checks, but for 17 macros.
@@ -121,8 +133,8 @@ window-layout-image-place: window-place
 	$(PYTHON_EXE) window/layout_image.py $(WINDOW_PLACE_DEF) $(WINDOW)/layout_place.png
 
 .PHONY: window-layout-image
-window-layout-image: window-vt-final
-	$(PYTHON_EXE) window/layout_image.py $(WINDOW)/vt/final/$(TOP).def $(WINDOW)/layout.png
+window-layout-image: window
+	$(PYTHON_EXE) window/layout_image.py $(WINDOW_FINAL_DEF) $(WINDOW)/layout.png
 	convert $(WINDOW)/layout.png -resize 600x runs/layout_window.png
 
 # SYNTHESIS BY UNIT
@@ -183,3 +195,66 @@ window-assert-fails: $(WINDOW_COPY)
 	$(call expect_failure,$(MAKE) --no-print-directory -C $(WINDOW_ASSERT)/tb BUILD=$(abspath $(WINDOW_ASSERT))/bench \
 	  RUNS=$(WINDOW_ASSERT_RUN) > $(WINDOW_ASSERT)/run.log 2>&1 && ! grep -q 'Assertion failed' $(WINDOW_ASSERT)/bench/*.log, \
 	  $(WINDOW_ASSERT)/bench/$(WINDOW_ASSERT_RUN).log,window_before_read)
+
+# FINAL LAYOUT, PROOFS, CHECKS AND VIEWS
+# Release 3.0's final layout is the one with the spare islands.
+WINDOW_FINAL_DB := $(WINDOW)/spare/final/$(TOP).odb
+WINDOW_FINAL_DEF := $(WINDOW)/spare/final/$(TOP).def
+WINDOW_FINAL_GDS := $(WINDOW)/spare/final/$(TOP).gds
+WINDOW_NETLIST := $(WINDOW)/spare/final/$(TOP).v
+WINDOW_VIEWS = HANDOFF=$(WINDOW)/handoff HANDOFF_DB=$(WINDOW_FINAL_DB) HANDOFF_GDS=$(WINDOW_FINAL_GDS) \
+  HANDOFF_NETLIST=$(WINDOW_NETLIST) HANDOFF_STAMP=$(WINDOW)/stamps/handoff CHECKS_DIR=$(WINDOW)/checks
+
+.PHONY: window-equiv-final-placed window-equiv-final-placed-fails window-release-checks window-release-checks-fails \
+  window-handoff window-model-diff window-power-report window-signoff
+
+# The final netlist proved equal to the placed netlist, which make
+# window-equiv proves equal to the patched RTL, and the same proof shown to
+# fail once an inverter of the netlist is a buffer.
+WINDOW_EQUIV_DIR = $(WINDOW)/equiv_placed_final
+
+window-equiv-final-placed: window
+	$(call equiv_placed_run,$(WINDOW_PLACE_DB),$(WINDOW_NETLIST),$(WINDOW_EQUIV_DIR))
+
+window-equiv-final-placed-fails: window
+	@rm -rf $(WINDOW_EQUIV_DIR)_fails && mkdir -p $(WINDOW_EQUIV_DIR)_fails
+	sed -f tests/cases/equiv_inverter_buffer.sed $(WINDOW_NETLIST) > $(WINDOW_EQUIV_DIR)_fails/changed.v
+	$(call expect_failure,$(call equiv_placed_run,$(WINDOW_PLACE_DB),$(WINDOW_EQUIV_DIR)_fails/changed.v,$(WINDOW_EQUIV_DIR)_fails/proof) \
+	  > $(WINDOW_EQUIV_DIR)_fails/proof.log 2>&1,$(WINDOW_EQUIV_DIR)_fails/proof.log,$(EQUIV_DIFFERENCE))
+
+# The own checks of release 2.0 on the final database, the island check on
+# the placed islands and the route check against the layout before them.
+window-release-checks: window
+	$(WINDOW_MAKE) checks CHECK_DB=$(WINDOW_FINAL_DB) CHECKS_DIR=$(WINDOW)/checks
+	$(WINDOW_MAKE) $(WINDOW_SPARE_SETTINGS) spare-island-check SPARE_DEF=$(WINDOW_FINAL_DEF)
+	$(WINDOW_MAKE) $(WINDOW_SPARE_SETTINGS) spare-route-check
+
+window-release-checks-fails: window
+	$(WINDOW_MAKE) checks-fails CHECK_DB=$(WINDOW_FINAL_DB) CHECKS_DIR=$(WINDOW)/checks
+	$(WINDOW_MAKE) $(WINDOW_SPARE_SETTINGS) spare-island-check-fails
+
+# The hand-off views of the final database and their checks.
+window-handoff: window
+	$(WINDOW_MAKE) handoff $(WINDOW_VIEWS)
+	$(WINDOW_MAKE) -k handoff-checks $(WINDOW_VIEWS)
+
+# Timing models against release 2.1's, by port group.
+window-model-diff:
+	@for view in func_slow func_fast shift_slow shift_fast; do \
+	  echo "$$view:"; \
+	  python3 checks/liberty_diff.py --by-group $(SPARE)/handoff/$(TOP)_$$view.lib $(WINDOW)/handoff/$(TOP)_$$view.lib || exit 1; \
+	done
+
+# Power reports of the whole sign-off run.
+window-power-report:
+	$(MAKE) power-report POWER_REPORT_DB=$(WINDOW_FINAL_DB) POWER_REPORT_SIGNOFF=$(BUILD)/signoff/$(TOP)_window \
+	  POWER_REPORT_CONFIG=$(WINDOW_CONFIG) POWER_REPORT_DIR=$(WINDOW)/report
+
+# The whole run with its proofs, checks, views and reports.
+window-signoff: window $(WINDOW_DESIGN)
+	signoff run $(WINDOW_CONFIG) -j $(NUM_CORES)
+	$(MAKE) --no-print-directory window-equiv
+	$(MAKE) --no-print-directory window-equiv-final-placed
+	$(MAKE) --no-print-directory window-release-checks
+	$(MAKE) --no-print-directory window-handoff
+	$(MAKE) --no-print-directory window-power-report
