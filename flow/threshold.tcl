@@ -443,10 +443,24 @@ if {[dict size $misses]} {
 # Sign-off reads at least the floor where the stage reads the floor less the
 # smallest offset, that is the guard less its margin. Paths that start under
 # the guard keep their cells, but a swapped load on them can still cost a
-# fraction of a ps, which this bar allows.
+# fraction of a ps, which this bar allows. An endpoint that starts under the
+# bar itself, such as a kept port path on which sign-off reads several ps
+# more than the stage, may end up to 1 ps under its start.
 set setup_floor [expr {$guard - $guard_margin}]
-if {[worst_slack -scene slow -max] < $setup_floor} {
-  error [format "setup at SS ends at %.1f ps, under %.1f ps" [worst_slack -scene slow -max] $setup_floor]
+set setup_misses 0
+dict for {pin slack} [endpoint_slacks max slow] {
+  set bar $setup_floor
+  if {[dict exists $start_ends $pin]} {
+    set bar [expr {min($setup_floor, [dict get $start_ends $pin] - 1.0)}]
+  }
+  if {$slack < $bar} {
+    puts [format "THRESHOLD setup miss: %s %.1f ps (bar %.1f ps)" $pin $slack $bar]
+    incr setup_misses
+  }
+}
+if {$setup_misses} {
+  error [format "%d endpoints end under the setup bar of %.1f ps or their start less 1 ps (worst %.1f ps)" \
+    $setup_misses $setup_floor [worst_slack -scene slow -max]]
 }
 
 set changes [open $report_dir/changes.tsv w]
