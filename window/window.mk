@@ -103,7 +103,7 @@ WINDOW_MAKE = $(MAKE) --no-print-directory $(WINDOW_SETTINGS) "SOURCES=$(WINDOW_
 WINDOW_SPARE_SETTINGS = SPARE_BASE_TARGET=vt-final SPARE_BASE_DB=$(WINDOW)/vt/final/$(TOP).odb \
   SPARE_BASE_DEF=$(WINDOW)/vt/final/$(TOP).def SPARE_TABLE=window/spare_islands.csv \
   SPARE_TARGETS=window/spare_targets.csv SPARE_AVOID=window/spare_avoid.csv \
-  "SPARE_SOURCE=release 3.0's final DEF before the islands (make window-vt-final)"
+  "SPARE_SOURCE=the final DEF of release 3.0 before the islands (make window-vt-final)"
 
 window: window-spare-final
 
