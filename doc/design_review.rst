@@ -238,15 +238,15 @@ and the model counterexamples among the test cases).
        abort waits until neither hold names it.
      - small run (abort of the prefetched turn), message model
    * - A3
-     - A release of the session queued behind a held release was released
+     - A release of the session held for its own retransmit was released
        again after the abort's own release, so ``task_done`` followed
        completion and the held count wrapped.
      - serious
      - The abort waits until no release of the session is queued or in
        progress, then releases only the slots still held. Releases during
        the abort give no ``task_done``.
-     - retransmit run (release queued behind a retransmit read), message
-       model
+     - retransmit run (release held by the session's own retransmit read),
+       message model
    * - A4
      - A walk queued or running at the abort started later from a freed
        descriptor owned by another session.

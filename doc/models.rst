@@ -90,10 +90,13 @@ A message that a unit does not expect in its state stops the check.
      - ``retransmit request``, ``store takes retransmit request`` (dropped
        for an aborting session)
    * - task release
-     - ``task release``: one queue for both sessions, in order. A release
-       that finds the queue empty and its slot not being read is taken at
-       once. The head waits while a retransmit of its slot is due. An
-       aborting session's release frees the slot without ``task_done``
+     - ``task release``: the oldest queued release of each session is taken
+       once no retransmit of its slot is due. A held release delays only
+       the later releases of its own session. A release that finds the
+       queue empty and its slot not being read is taken at once. An
+       aborting session's release frees the slot without ``task_done``.
+       With ``ONE_BEAT`` (release 2.x) only the head of the queue is taken,
+       whatever its session
    * - abort
      - ``abort starts`` (step 1), ``abort frees list`` (steps 2 to 4),
        ``abort completes`` (steps 5 and 6)
@@ -125,6 +128,12 @@ state count down we made these cuts:
   segment. Deficits are not modelled.
 * A task release is taken in the step that frees its last descriptor,
   unless a retransmit holds it or another release is queued.
+* The RTL moves a held release into one of four park records (one for each
+  retransmit entry), and later releases of its session follow it there.
+  The model has no park records. Its one queue keeps the arrival order,
+  and the rule takes the oldest release of a session. With two sessions
+  at most two records are in use, so the wait for a free record is left
+  out.
 * The abort's six steps are three rules. The progress write waits for the
   reads and is taken with the ack of ``snd_nxt``, because nothing uses the
   progress word of a disabled session in between. The held slots are
@@ -234,8 +243,8 @@ Properties
      - yes
      - yes
    * - a task's slot is held while any of its descriptors is in flight;
-       slots are released in order; a segment read or a retransmit reads
-       only a slot that its task still holds
+       each session's slots are released in order; a segment read or a
+       retransmit reads only a slot that its task still holds
      - yes
      -
    * - no descriptor is freed twice or freed from another session's list
@@ -271,7 +280,7 @@ Results
 -------
 
 Measured by ``make model`` on the shared build machine (15 cores) with 4
-threads, at a load average near 8 from other jobs:
+threads, in two runs at a load average of 1 to 7 from other jobs:
 
 .. list-table::
    :header-rows: 1
@@ -282,24 +291,24 @@ threads, at a load average near 8 from other jobs:
      - Time
      - Result
    * - ``messages.m``, release 3.0 intake
-     - 1,477,183
-     -
-     - 128 to 134 s
+     - 1,477,267
+     - 8,401,823
+     - 82 s
      - pass
    * - ``messages.m`` with ``ONE_BEAT`` (release 2.x intake)
      - 2,885,759
-     -
-     - 247 to 274 s
+     - 23,286,336
+     - 178 to 192 s
      - pass
    * - ``tcp_pipeline.m``
      - 2,545,540
      - 5,492,403
-     - 104 to 121 s
+     - 71 to 73 s
      - pass
 
-These three runs were made with a sign-off run beside them (load average
-10 to 22), and the one-beat run comes close to the time limit under such
-load. Before release 3.0 the message model took 165 s and the pipeline
+With a sign-off run beside them (load average 10 to 22) the one-beat run
+took 247 to 274 s and the pipeline model 104 to 121 s, so the one-beat run
+comes close to the time limit under such load. Before release 3.0 the message model took 165 s and the pipeline
 model 64 s at a load near 8, and a second run 168 s and 67 s. The one-beat
 run has exactly the state count of that model. Before the abort the models had 959,266
 and 282,949 states and took 72 s and 9 s on the same machine. The liveness proof runs on one thread.
@@ -317,11 +326,17 @@ passed 20 million states without an error before we stopped it at ten
 minutes.
 
 ``make -C model variants`` runs nineteen switched copies. Every one stops on
-its own error within a few seconds. We also made each new abort check fail
-once by hand on a copy of the model with a fault put in (a completion that
-keeps the slots, one that does not wait for the list, a free called twice,
-the naive release with the earlier checks taken out). These copies are not
-kept.
+its own error within a few seconds, except ``ABORT_CLOSES_PORT``, whose
+liveness error is found after the whole state space (about 80 s). We also
+made each new abort check fail once by hand on a copy of the model with a
+fault put in (a completion that keeps the slots, one that does not wait for
+the list, a free called twice, the naive release with the earlier checks
+taken out). The release order was checked the same way. A copy that asserts
+that no release is taken while an older release of the other session
+waits for its retransmit stops on that assertion, which shows that the
+model reaches the pass. A copy whose releases do not wait for the
+retransmit stops on the invariant that a retransmit reads from a slot its
+task still holds. These copies are not kept.
 
 What the models found
 ---------------------

@@ -15,6 +15,7 @@ const
   WALK_PASS: 1;                  -- descriptors a walk frees in one pass
   ONE_BEAT: false;               -- release 2.x task port, no E
   LOSS: ONE_BEAT;                -- loss halving, left to the one-beat run for time
+  ONE_RELEASE_QUEUE: ONE_BEAT;   -- release 2.x store, releases leave in arrival order
 
   -- Each switch below turns one decided rule back into the rule it
   -- replaced. All are false in the model that must pass.
@@ -353,10 +354,21 @@ begin
   release_count := release_count + 1;
 end;
 
-procedure pop_release();
+-- the session's oldest queued release, or release_count when it has none
+function first_release(s: session_t): 0..TASKS;
+begin
+  for i := 0 to TASKS - 1 do
+    if i < release_count then
+      if release_queue[i].session = s then return i; end;
+    end;
+  end;
+  return release_count;
+end;
+
+procedure pop_release(n: 0..TASKS - 1);
 begin
   for i := 1 to TASKS - 1 do
-    if i < release_count then release_queue[i - 1] := release_queue[i]; end;
+    if i > n & i < release_count then release_queue[i - 1] := release_queue[i]; end;
   end;
   undefine release_queue[release_count - 1];
   release_count := release_count - 1;
@@ -400,22 +412,23 @@ begin
   undefine window_row[s][k];
 end;
 
--- A release of an aborting session frees its slot without task_done.
-procedure release_head();
+-- Takes the session's oldest queued release. A release of an aborting
+-- session frees its slot without task_done.
+procedure take_release(s: session_t);
 var
-  s: session_t;
+  n: 0..TASKS;
   k: slot_t;
 begin
-  s := release_queue[0].session;
+  n := first_release(s);
   k := release_slot[s];
   assert slots[s][k].held "slot released twice";
   if !aborting(s) then
-    assert release_queue[0].connection = connection[s] "task_done for a session after its abort started";
+    assert release_queue[n].connection = connection[s] "task_done for a session after its abort started";
   end;
   free_slot(s, k);
   release_slot[s] := (k + 1) % SLOTS;
   held[s] := held[s] - 1;
-  pop_release();
+  pop_release(n);
 end;
 
 procedure free_desc(d: desc_t);
@@ -428,7 +441,7 @@ begin
     assert (release_slot[s] + queued_releases(s)) % SLOTS = desc[d].slot "task release out of order";
     assert slots[s][desc[d].slot].held & slots[s][desc[d].slot].gen = desc[d].gen "release of a slot the task no longer holds";
     push_release(s);
-    if release_count = 1 & !slot_read_due(s, release_slot[s]) then release_head(); end;
+    if release_count = 1 & !slot_read_due(s, release_slot[s]) then take_release(s); end;
   end;
   clear_desc(d);
 end;
@@ -880,14 +893,18 @@ begin
 end;
 
 -- A release that finds the queue empty and its slot not being read is
--- taken at once. Otherwise it waits in the queue, and the head waits while
--- a retransmit of its slot is due.
-rule "task release"
-  release_count > 0
-  & !slot_read_due(release_queue[0].session, release_slot[release_queue[0].session])
-==>
-begin
-  release_head();
+-- taken at once. Otherwise it waits in the queue. The oldest release of a
+-- session waits while a retransmit of its slot is due, and releases of the
+-- other session pass it. The release 2.x store takes only the queue's head.
+ruleset s: session_t do
+  rule "task release"
+    first_release(s) < release_count
+    & (!ONE_RELEASE_QUEUE | release_queue[0].session = s)
+    & !slot_read_due(s, release_slot[s])
+  ==>
+  begin
+    take_release(s);
+  end;
 end;
 
 -- SCHEDULER AND SEGMENTER
