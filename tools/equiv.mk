@@ -5,3 +5,6 @@
 equiv_placed_run = tools/equiv_placed.sh $(1) $(2) $(3)
 # The line of a proof's output that names a difference
 EQUIV_DIFFERENCE = Verdict: NOT-EQUIVALENT
+# The verdicts of a proof that did not pass: a difference found, or no
+# answer within the checker's means
+EQUIV_NOT_PROVED = Verdict: \(NOT-EQUIVALENT\|INCONCLUSIVE\)
