@@ -163,17 +163,23 @@ if {[info exists ::env(DOCUMENT)]} {
   }
 
   # RELEASES
-  # Release 1.1 (900 MHz) from FIGURES_SLOW and FIGURES_FAST, and release 2.0
-  # (1 GHz) from FIGURES_SLOW_FAST_GRADE and FIGURES_FAST_FAST_GRADE where
-  # they are given: both or neither.
+  # Release 1.1 (900 MHz) from FIGURES_SLOW and FIGURES_FAST, release 2.0
+  # (1 GHz) from FIGURES_SLOW_FAST_GRADE and FIGURES_FAST_FAST_GRADE, and
+  # release 3.0 from FIGURES_SLOW_WINDOW and FIGURES_FAST_WINDOW, where they
+  # are given: both of a pair or neither.
   set commit [string trim [exec git rev-parse --short HEAD]]
   set releases [list "Release 1.1 at 900 MHz" FIGURES_SLOW FIGURES_FAST]
-  set grade_given [expr {[info exists ::env(FIGURES_SLOW_FAST_GRADE)] + [info exists ::env(FIGURES_FAST_FAST_GRADE)]}]
-  if {$grade_given == 1} {
-    puts "FAIL only one of FIGURES_SLOW_FAST_GRADE and FIGURES_FAST_FAST_GRADE is given"
-    exit 1
-  } elseif {$grade_given == 2} {
-    lappend releases "Release 2.0 at 1 GHz" FIGURES_SLOW_FAST_GRADE FIGURES_FAST_FAST_GRADE
+  foreach {title slow_variable fast_variable} {
+    "Release 2.0 at 1 GHz" FIGURES_SLOW_FAST_GRADE FIGURES_FAST_FAST_GRADE
+    "Release 3.0 at 1 GHz" FIGURES_SLOW_WINDOW FIGURES_FAST_WINDOW
+  } {
+    set given [expr {[info exists ::env($slow_variable)] + [info exists ::env($fast_variable)]}]
+    if {$given == 1} {
+      puts "FAIL only one of $slow_variable and $fast_variable is given"
+      exit 1
+    } elseif {$given == 2} {
+      lappend releases $title $slow_variable $fast_variable
+    }
   }
   set text {}
   append text "Clock report\n============\n\n"

@@ -93,11 +93,13 @@ check-model-fails: $(HANDOFF)/$(TOP).lef tests/cases/model_faults.tcl tests/case
 	  $(MODEL_CASE_DIR)/model_shift_slow.log || { echo "the scan input without arcs was missed"; exit 1; }
 
 # CLOCK REPORT DOCUMENT
-# doc/clock_report.rst from the database named by REPORT_DB (release 1.1)
-# and from FAST_REPORT_DB (release 2.0, with its 1 GHz constraints), one
-# session a corner on parasitics extracted once from each.
+# doc/clock_report.rst from the database named by REPORT_DB (release 1.1),
+# from FAST_REPORT_DB (release 2.0) and from WINDOW_REPORT_DB (release 3.0),
+# the last two with the 1 GHz constraints, one session a corner on
+# parasitics extracted once from each.
 REPORT_DB ?= $(FINAL_DB)
 FAST_REPORT_DB ?= $(BUILD)/fast/vt/final/$(TOP).odb
+WINDOW_REPORT_DB ?= $(BUILD)/window/spare/final/$(TOP).odb
 REPORT_DIR = $(BUILD)/clock_report
 
 # $(call clock_figures,DATABASE,SDC,FOLDER)
@@ -112,9 +114,11 @@ define clock_figures
 	done
 endef
 
-clock-report: $(REPORT_DB) $(FAST_REPORT_DB)
+clock-report: $(REPORT_DB) $(FAST_REPORT_DB) $(WINDOW_REPORT_DB)
 	$(call clock_figures,$(REPORT_DB),constraints/func.sdc,$(REPORT_DIR))
 	$(call clock_figures,$(FAST_REPORT_DB),constraints/func_1ghz.sdc,$(REPORT_DIR)/fast)
+	$(call clock_figures,$(WINDOW_REPORT_DB),constraints/func_1ghz.sdc,$(REPORT_DIR)/window)
 	FIGURES_SLOW=$(REPORT_DIR)/slow.tcl FIGURES_FAST=$(REPORT_DIR)/fast.tcl \
 	  FIGURES_SLOW_FAST_GRADE=$(REPORT_DIR)/fast/slow.tcl FIGURES_FAST_FAST_GRADE=$(REPORT_DIR)/fast/fast.tcl \
+	  FIGURES_SLOW_WINDOW=$(REPORT_DIR)/window/slow.tcl FIGURES_FAST_WINDOW=$(REPORT_DIR)/window/fast.tcl \
 	  DOCUMENT=doc/clock_report.rst tclsh checks/clock_report.tcl

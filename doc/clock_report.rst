@@ -9,7 +9,7 @@ Release 1.1 at 900 MHz
 These are the clock arrivals of ``choiseul_pds`` at the clock pins of its flops
 and SRAM macros, counted from the edge at the ``clk`` pin. They were generated
 by ``checks/clock_report.tcl`` (``make clock-report``) from the database
-``build/final/choiseul_pds.odb`` on the checkout at commit 6b03984, with clocks
+``build/final/choiseul_pds.odb`` on the checkout at commit ba3057a, with clocks
 propagated and the functional constraints (``constraints/func.sdc``). The
 parasitics were read from ``build/clock_report/choiseul_pds.spef``, extracted
 from the same database. ASAP7 has one set of extraction rules, so both corners
@@ -117,7 +117,7 @@ Release 2.0 at 1 GHz
 These are the clock arrivals of ``choiseul_pds`` at the clock pins of its flops
 and SRAM macros, counted from the edge at the ``clk`` pin. They were generated
 by ``checks/clock_report.tcl`` (``make clock-report``) from the database
-``build/fast/vt/final/choiseul_pds.odb`` on the checkout at commit 6b03984, with
+``build/fast/vt/final/choiseul_pds.odb`` on the checkout at commit ba3057a, with
 clocks propagated and the functional constraints
 (``constraints/func_1ghz.sdc``). The parasitics were read from
 ``build/clock_report/fast/choiseul_pds.spef``, extracted from the same database.
@@ -218,4 +218,117 @@ corner  axi_clk pin  register mean  offset
 SS      338.5        334.8          +3.7
 SS +5%  355.4        351.5          +3.9
 FF      157.3        162.2          -4.9
+======  ===========  =============  ======
+
+Release 3.0 at 1 GHz
+--------------------
+
+These are the clock arrivals of ``choiseul_pds`` at the clock pins of its flops
+and SRAM macros, counted from the edge at the ``clk`` pin. They were generated
+by ``checks/clock_report.tcl`` (``make clock-report``) from the database
+``build/window/spare/final/choiseul_pds.odb`` on the checkout at commit ba3057a,
+with clocks propagated and the functional constraints
+(``constraints/func_1ghz.sdc``). The parasitics were read from
+``build/clock_report/window/choiseul_pds.spef``, extracted from the same
+database. ASAP7 has one set of extraction rules, so both corners read the same
+parasitics. Each corner was timed in a session of its own, SS with the slow
+libraries and FF with the fast ones.
+
+The figures carry no OCV derate. Beside the SS figures, the columns headed +5%
+give the same arrivals with the 5% late derate on cells and wires that sign-off
+timing applies. The SRAMs have a typical view only, which both corners read, so
+the macro rows are estimates. Times are in ps. The divider ``u_clk_rst.div_q``
+is left out of every flop row of ``clk``, because it launches only ``clk_ctl``
+and its own toggle.
+
+At slow, 136 flops or macros have no single clock and are left out.
+
+At fast, 136 flops or macros have no single clock and are left out.
+
+Targets
+~~~~~~~
+
+The limits hold at SS after routing, without derate.
+
+=======================================  ======  =====  ======
+target                                   limit   SS     result
+=======================================  ======  =====  ======
+``clk`` insertion, largest               350 ps  306.7  met
+``clk`` skew at core flops               80 ps   41.9   met
+``clk_ctl`` insertion, largest           420 ps  302.1  met
+``axi_clk`` from the AXI port registers  30 ps   +9.3   met
+=======================================  ======  =====  ======
+
+Core clock by macro group
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM clock pins of each group of macros, after the row of every sink of
+``clk``.
+
+======================  =====  ======  =======  ======  =======  =======  ========  =======  ========  ======  =======  ======  =======
+sinks                   count  SS min  SS mean  SS max  SS skew  +5% min  +5% mean  +5% max  +5% skew  FF min  FF mean  FF max  FF skew
+======================  =====  ======  =======  ======  =======  =======  ========  =======  ========  ======  =======  ======  =======
+all sinks               12030  31.3    280.5    306.7   275.3    32.9     294.6     322.0    289.1     18.8    184.3    206.6   187.9
+TCP state               2      264.1   266.3    268.6   4.4      277.3    279.7     282.0    4.6       164.8   168.3    171.7   7.0
+session state           2      305.4   306.0    306.7   1.3      320.7    321.3     322.0    1.3       202.9   203.7    204.4   1.5
+tasks                   5      279.8   283.0    288.9   9.0      293.8    297.2     303.3    9.5       180.0   183.0    186.4   6.4
+retransmit descriptors  4      278.7   280.6    282.3   3.6      292.6    294.6     296.4    3.8       181.0   182.7    184.2   3.2
+staging                 4      288.7   289.6    290.5   1.8      303.1    304.1     305.0    1.9       189.1   190.7    192.5   3.4
+======================  =====  ======  =======  ======  =======  =======  ========  =======  ========  ======  =======  ======  =======
+
+Core clock by flop region
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flops are split at the median of their Manhattan distance from the ``clk`` pin,
+then listed by the unit that holds them.
+
+============================  =====  ======  =======  ======  =======  =======  ========  =======  ========  ======  =======  ======  =======
+sinks                         count  SS min  SS mean  SS max  SS skew  +5% min  +5% mean  +5% max  +5% skew  FF min  FF mean  FF max  FF skew
+============================  =====  ======  =======  ======  =======  =======  ========  =======  ========  ======  =======  ======  =======
+flops                         12012  259.3   280.6    301.2   41.9     272.3    294.6     316.2    44.0      166.6   184.3    206.6   40.1
+within 212 um of the clk pin  6006   259.3   275.0    293.8   34.5     272.3    288.7     308.5    36.2      166.6   178.6    197.6   31.0
+beyond 212 um                 6006   267.7   286.1    301.2   33.5     281.1    300.4     316.2    35.1      172.0   190.0    206.6   34.6
+u_axi_ctl                     463    259.3   270.0    283.4   24.2     272.3    283.5     297.6    25.4      166.6   173.3    187.3   20.8
+u_clk_rst                     9      260.0   269.1    279.5   19.4     273.0    282.6     293.5    20.4      167.3   173.1    183.7   16.4
+u_dma_req                     2101   267.7   284.6    295.9   28.2     281.1    298.8     310.7    29.6      172.0   186.9    198.4   26.4
+u_elig                        2599   261.6   271.6    288.2   26.7     274.7    285.2     302.7    28.0      167.1   174.7    188.3   21.1
+u_framer                      1970   273.4   288.7    301.2   27.8     287.1    303.2     316.2    29.1      179.2   193.4    206.6   27.4
+u_rtx_store                   1532   268.6   278.2    292.5   23.9     282.0    292.1     307.1    25.1      174.1   183.5    197.2   23.0
+u_sched                       151    271.2   283.5    288.2   17.0     284.8    297.7     302.6    17.8      177.4   187.2    193.6   16.2
+u_segmenter                   1159   268.9   282.2    291.8   22.9     282.4    296.3     306.4    24.0      178.7   187.0    196.6   17.9
+u_staging                     971    279.8   293.2    300.0   20.2     293.8    307.9     315.0    21.2      186.8   196.8    203.6   16.9
+u_task_in                     521    263.6   273.2    284.8   21.2     276.8    286.8     299.1    22.3      170.9   177.6    186.7   15.7
+u_tcp_state                   536    268.2   273.6    279.4   11.2     281.6    287.2     293.4    11.8      170.3   176.3    184.8   14.6
+============================  =====  ======  =======  ======  =======  =======  ========  =======  ========  ======  =======  ======  =======
+
+Control clock
+~~~~~~~~~~~~~
+
+``clk_ctl`` is ``clk`` divided by two, defined at the output of the test bypass
+mux.
+
+===========================  =====  ======  =======  ======  =======  =======  ========  =======  ========  ======  =======  ======  =======
+sinks                        count  SS min  SS mean  SS max  SS skew  +5% min  +5% mean  +5% max  +5% skew  FF min  FF mean  FF max  FF skew
+===========================  =====  ======  =======  ======  =======  =======  ========  =======  ========  ======  =======  ======  =======
+all sinks                    100    300.0   301.4    302.1   2.1      315.0    316.4     317.2    2.2       154.1   154.9    155.8   1.6
+flops                        100    300.0   301.4    302.1   2.1      315.0    316.4     317.2    2.2       154.1   154.9    155.8   1.6
+within 75 um of the clk pin  49     300.0   301.7    302.1   2.1      315.0    316.8     317.2    2.2       154.1   154.8    155.8   1.6
+beyond 75 um                 51     300.6   301.1    301.9   1.2      315.7    316.1     317.0    1.3       154.2   154.9    155.5   1.3
+u_axi_ctl                    98     300.0   301.4    302.1   2.1      315.0    316.4     317.2    2.2       154.1   154.9    155.7   1.6
+u_clk_rst                    2      301.6   301.7    301.9   0.3      316.7    316.8     317.0    0.3       155.3   155.5    155.8   0.5
+AXI port registers           98     300.0   301.4    302.1   2.1      315.0    316.4     317.2    2.2       154.1   154.9    155.7   1.6
+===========================  =====  ======  =======  ======  =======  =======  ========  =======  ========  ======  =======  ======  =======
+
+Forwarded clock
+~~~~~~~~~~~~~~~
+
+``axi_clk`` at its pin, against the mean ``clk_ctl`` arrival at the 98 AXI port
+registers that drive or take an ``axi_`` port.
+
+======  ===========  =============  ======
+corner  axi_clk pin  register mean  offset
+======  ===========  =============  ======
+SS      310.7        301.4          +9.3
+SS +5%  326.2        316.4          +9.8
+FF      154.8        154.9          -0.1
 ======  ===========  =============  ======
