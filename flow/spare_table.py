@@ -474,8 +474,9 @@ def main():
         cells += [('tiehi', 'TIEHIx1', 0)]
         return cells
 
-    def build(where, flops, clocks, commit):
+    def build(where, flops, clocks, commit, toward=None):
         cx, cy = where
+        aim = toward or where
         taken = []
         trial = {}
         for kind, master, k in contents(flops):
@@ -486,18 +487,24 @@ def main():
                 if abs(y + ROW_HEIGHT // 2 - cy) > spread:
                     continue
                 pieces = trial.get(y, free.get(y, []))
+                room = spread - abs(y + ROW_HEIGHT // 2 - cy)
+                aim_x = min(max(aim[0], cx - room), cx + room)
                 for index, (x0, x1) in enumerate(pieces):
                     if x1 - x0 < width or x1 < cx - spread or x0 > cx + spread:
                         continue
-                    ideal = min(max(cx - width // 2, x0), x1 - width)
+                    ideal = min(max(aim_x - width // 2, x0), x1 - width)
                     ideal = x0 + ((ideal - x0) // SITE) * SITE
                     offsets = sorted(range(x0 - ideal, x1 - width - ideal + 1, SITE), key=abs)
                     for shift in offsets[:80]:
                         x = ideal + shift
                         spot = (x + width // 2, y + ROW_HEIGHT // 2)
-                        distance = manhattan(spot, where)
-                        if distance > spread or (best and distance >= best[0]):
+                        distance = manhattan(spot, aim)
+                        if best and distance >= best[0]:
                             break
+                        if manhattan(spot, where) > spread:
+                            if toward is None:
+                                break
+                            continue
                         if kind == 'flop' and any((clock_hit := leaf_grids[c].nearest(spot, leaf_reach)) is None
                                                   or clock_hit[0] > leaf_reach for c in clocks):
                             continue
@@ -541,8 +548,8 @@ def main():
     flop_points = []
     island_cells = []
 
-    def add(role, where, flops, clocks):
-        cells = build(where, flops, clocks, True)
+    def add(role, where, flops, clocks, toward=None):
+        cells = build(where, flops, clocks, True, toward)
         number = len(islands)
         islands.append((f'i{number:02d}', role, cells))
         for kind, _full, _k, x, y, width in cells:
@@ -669,9 +676,8 @@ def main():
     while open_registers or open_critical:
         index = max(score, key=score.get) if score else None
         if index is None or score[index] == 0:
-            print(f'left out of reach: {len(open_registers)} registers, {len(open_critical)} critical ones')
-            for name in sorted(open_registers | open_critical)[:8]:
-                print(f'  {unescape(name)} at {registers[name]}, nearest ungated leaf {leaf_distance[name] / 1000:.1f} um')
+            print(f'cover ends with {len(open_registers)} registers and {len(open_critical)} critical ones '
+                  f'open inside its margins')
             break
         where = candidates[index]
         cells = build(where, 2, ('clk',), False)
@@ -685,6 +691,86 @@ def main():
                     regs, crit = covers[user]
                     score[user] = (sum(1 for n in regs if n in open_registers)
                                    + 10 * sum(1 for n in crit if n in open_critical))
+
+    # REGISTERS SHORT OF REACH
+    # The cover scores island centres and keeps a margin inside each reach, so
+    # it can stop with registers that the island check fails. Here each one is
+    # measured as the check measures it: from the nearest spare flop, or for a
+    # critical register the nearest island cell, against its widened reach.
+    def within(grid, where, limit):
+        hit = grid.nearest(where, limit)
+        return hit is not None and hit[0] <= limit
+
+    def short_of_reach():
+        flop_grid = Grid(flop_points)
+        cell_grid = Grid([point for _number, point in island_cells])
+        return ([name for name in sorted(registers) if not within(flop_grid, registers[name], register_reach[name])],
+                [name for name in sorted(classes) if not within(cell_grid, registers[name], critical_reach[name])])
+
+    # RESCUE ISLANDS
+    # Centres on a grid of 20 sites by 2 rows near the short registers, where a
+    # spare flop can still reach an ungated leaf. A trial island draws its cells
+    # towards the nearest short register, within ISLAND_SPREAD of its centre,
+    # because its flops must stay on the leaf's side. The island that brings in
+    # the most short registers goes first, a critical one counting ten.
+    flop_short, island_short = short_of_reach()
+    fine = set()
+    for name in flop_short + island_short:
+        limit = max(register_reach[name] if name in flop_short else 0,
+                    critical_reach[name] if name in island_short else 0) + spread
+        x, y = registers[name]
+        for column in range((x - limit - core[0]) // (20 * SITE), (x + limit - core[0]) // (20 * SITE) + 1):
+            for row in range((y - limit - base) // (2 * ROW_HEIGHT), (y + limit - base) // (2 * ROW_HEIGHT) + 1):
+                where = (core[0] + column * 20 * SITE, base + row * 2 * ROW_HEIGHT + ROW_HEIGHT // 2)
+                if manhattan(where, (x, y)) <= limit and within(clk_leaves, where, leaf_reach + spread):
+                    fine.add(where)
+    fine = sorted(fine)
+
+    def aim_of(where):
+        return min((manhattan(registers[name], where), registers[name]) for name in flop_short + island_short)[1]
+
+    def rescue_score(cells):
+        points = [(x + width // 2, y + ROW_HEIGHT // 2, kind) for kind, _f, _k, x, y, width in cells]
+        by_flop = sum(1 for name in flop_short if any(kind == 'flop' and manhattan((px, py), registers[name])
+                                                      <= register_reach[name] for px, py, kind in points))
+        by_island = sum(1 for name in island_short if any(manhattan((px, py), registers[name]) <= critical_reach[name]
+                                                          for px, py, _kind in points))
+        return by_flop + 10 * by_island
+
+    aims = {where: aim_of(where) for where in fine}
+    trials = {where: build(where, 2, ('clk',), False, aims[where]) for where in fine}
+    rescued = 0
+    while flop_short or island_short:
+        scores = {where: rescue_score(cells) for where, cells in trials.items() if cells}
+        best = max(fine, key=lambda where: scores.get(where, 0)) if fine else None
+        if best is None or scores.get(best, 0) == 0:
+            break
+        add('grid', best, 2, ('clk',), aims[best])
+        rescued += 1
+        flop_short, island_short = short_of_reach()
+        if not (flop_short or island_short):
+            break
+        # Trials near the new island lost sites, and others lost their aim
+        for where in fine:
+            aim = aim_of(where)
+            if aim != aims[where] or manhattan(where, best) <= 3 * spread:
+                aims[where] = aim
+                trials[where] = build(where, 2, ('clk',), False, aim)
+    if fine:
+        print(f'rescue islands {rescued}, from {len(fine)} centres near registers short of reach')
+    print(f'short of the island check\'s reach: {len(flop_short)} registers from a spare flop, '
+          f'{len(island_short)} critical ones from an island')
+    for name in flop_short:
+        x, y = registers[name]
+        nearest_flop = min(manhattan(point, (x, y)) for point in flop_points)
+        print(f'  {unescape(name)} at ({x / 1000:.3f}, {y / 1000:.3f}): spare flop {nearest_flop / 1000:.2f} um, '
+              f'reach {register_reach[name] / 1000:.2f} um, nearest ungated leaf {leaf_distance[name] / 1000:.2f} um')
+    for name in island_short:
+        x, y = registers[name]
+        nearest_cell = min(manhattan(point, (x, y)) for _number, point in island_cells)
+        print(f'  {unescape(name)} ({classes[name]}) at ({x / 1000:.3f}, {y / 1000:.3f}): island cell '
+              f'{nearest_cell / 1000:.2f} um, reach {critical_reach[name] / 1000:.2f} um, '
+              f'nearest ungated leaf {leaf_distance[name] / 1000:.2f} um')
 
     # TABLES
     with open(args.islands, 'w') as out:
