@@ -94,24 +94,24 @@ choiseul_pds_spare,setup_slack_ns,0.037045
 choiseul_pds_spare,synth_cells,47014
 choiseul_pds_spare,timed_endpoints,48966
 choiseul_pds_spare,wire_length_um,647394
-choiseul_pds_window,bench_abort_ack_stall_cycles,17
-choiseul_pds_window,bench_abort_cycles,2484
-choiseul_pds_window,bench_abort_loop_cycles,58
+choiseul_pds_window,bench_abort_ack_stall_cycles,18
+choiseul_pds_window,bench_abort_cycles,2588
+choiseul_pds_window,bench_abort_loop_cycles,56
 choiseul_pds_window,bench_ack_cycles,4
 choiseul_pds_window,bench_payload_bytes_per_cycle,16
 choiseul_pds_window,bench_segment_cycles,8
 choiseul_pds_window,bench_task_cycles,2
 choiseul_pds_window,bench_task_cycles_loaded,2.641
-choiseul_pds_window,cell_area_um2,9400.82
+choiseul_pds_window,cell_area_um2,9681.13
 choiseul_pds_window,core_area_um2,48053.5
 choiseul_pds_window,die_area_um2,49982.5
 choiseul_pds_window,excepted_endpoints,12
 choiseul_pds_window,exceptions,9
-choiseul_pds_window,hold_slack_ns,0.010607
+choiseul_pds_window,hold_slack_ns,0.010257
 choiseul_pds_window,max_delays_ns,13
 choiseul_pds_window,period_ns,1
-choiseul_pds_window,power_mw,144.654
-choiseul_pds_window,setup_slack_ns,0.049172
-choiseul_pds_window,synth_cells,50278
-choiseul_pds_window,timed_endpoints,53820
-choiseul_pds_window,wire_length_um,679877
+choiseul_pds_window,power_mw,144.785
+choiseul_pds_window,setup_slack_ns,0.040523
+choiseul_pds_window,synth_cells,50957
+choiseul_pds_window,timed_endpoints,54092
+choiseul_pds_window,wire_length_um,675216
