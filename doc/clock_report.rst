@@ -9,7 +9,7 @@ Release 1.1 at 900 MHz
 These are the clock arrivals of ``choiseul_pds`` at the clock pins of its flops
 and SRAM macros, counted from the edge at the ``clk`` pin. They were generated
 by ``checks/clock_report.tcl`` (``make clock-report``) from the database
-``build/final/choiseul_pds.odb`` on the checkout at commit ba3057a, with clocks
+``build/final/choiseul_pds.odb`` on the checkout at commit d05cc55, with clocks
 propagated and the functional constraints (``constraints/func.sdc``). The
 parasitics were read from ``build/clock_report/choiseul_pds.spef``, extracted
 from the same database. ASAP7 has one set of extraction rules, so both corners
@@ -117,7 +117,7 @@ Release 2.0 at 1 GHz
 These are the clock arrivals of ``choiseul_pds`` at the clock pins of its flops
 and SRAM macros, counted from the edge at the ``clk`` pin. They were generated
 by ``checks/clock_report.tcl`` (``make clock-report``) from the database
-``build/fast/vt/final/choiseul_pds.odb`` on the checkout at commit ba3057a, with
+``build/fast/vt/final/choiseul_pds.odb`` on the checkout at commit d05cc55, with
 clocks propagated and the functional constraints
 (``constraints/func_1ghz.sdc``). The parasitics were read from
 ``build/clock_report/fast/choiseul_pds.spef``, extracted from the same database.
@@ -226,7 +226,7 @@ Release 3.0 at 1 GHz
 These are the clock arrivals of ``choiseul_pds`` at the clock pins of its flops
 and SRAM macros, counted from the edge at the ``clk`` pin. They were generated
 by ``checks/clock_report.tcl`` (``make clock-report``) from the database
-``build/window/spare/final/choiseul_pds.odb`` on the checkout at commit ba3057a,
+``build/window/spare/final/choiseul_pds.odb`` on the checkout at commit d05cc55,
 with clocks propagated and the functional constraints
 (``constraints/func_1ghz.sdc``). The parasitics were read from
 ``build/clock_report/window/choiseul_pds.spef``, extracted from the same
@@ -241,9 +241,9 @@ the macro rows are estimates. Times are in ps. The divider ``u_clk_rst.div_q``
 is left out of every flop row of ``clk``, because it launches only ``clk_ctl``
 and its own toggle.
 
-At slow, 136 flops or macros have no single clock and are left out.
+At slow, 138 flops or macros have no single clock and are left out.
 
-At fast, 136 flops or macros have no single clock and are left out.
+At fast, 138 flops or macros have no single clock and are left out.
 
 Targets
 ~~~~~~~
@@ -272,7 +272,7 @@ all sinks               12030  31.3    280.5    306.7   275.3    32.9     294.6 
 TCP state               2      264.1   266.3    268.6   4.4      277.3    279.7     282.0    4.6       164.8   168.3    171.7   7.0
 session state           2      305.4   306.0    306.7   1.3      320.7    321.3     322.0    1.3       202.9   203.7    204.4   1.5
 tasks                   5      279.8   283.0    288.9   9.0      293.8    297.2     303.3    9.5       180.0   183.0    186.4   6.4
-retransmit descriptors  4      278.7   280.6    282.3   3.6      292.6    294.6     296.4    3.8       181.0   182.7    184.2   3.2
+retransmit descriptors  4      278.7   280.6    282.3   3.6      292.6    294.6     296.4    3.7       181.0   182.7    184.2   3.2
 staging                 4      288.7   289.6    290.5   1.8      303.1    304.1     305.0    1.9       189.1   190.7    192.5   3.4
 ======================  =====  ======  =======  ======  =======  =======  ========  =======  ========  ======  =======  ======  =======
 
@@ -297,7 +297,7 @@ u_rtx_store                   1532   268.6   278.2    292.5   23.9     282.0    
 u_sched                       151    271.2   283.5    288.2   17.0     284.8    297.7     302.6    17.8      177.4   187.2    193.6   16.2
 u_segmenter                   1159   268.9   282.2    291.8   22.9     282.4    296.3     306.4    24.0      178.7   187.0    196.6   17.9
 u_staging                     971    279.8   293.2    300.0   20.2     293.8    307.9     315.0    21.2      186.8   196.8    203.6   16.9
-u_task_in                     521    263.6   273.2    284.8   21.2     276.8    286.8     299.1    22.3      170.9   177.6    186.7   15.7
+u_task_in                     521    263.6   273.2    284.8   21.2     276.8    286.9     299.1    22.3      170.9   177.6    186.7   15.7
 u_tcp_state                   536    268.2   273.6    279.4   11.2     281.6    287.2     293.4    11.8      170.3   176.3    184.8   14.6
 ============================  =====  ======  =======  ======  =======  =======  ========  =======  ========  ======  =======  ======  =======
 
