@@ -72,3 +72,12 @@ window-margin-30-all,command_window.rst,eco,+58.4,0.0,+10.1,0 (1 in reserve),0,,
 window-margin-30,command_window.rst,eco,+42.2,0.0,+10.1,0 (1 in reserve),0,9400.8,"30 ps margin after the tree and at global route (kept): global route +47.4 ps; sign-off slack +53.5 ps at SS on this routed database"
 window-vt,command_window.rst,final,+49.2,0.0,+10.6,0,0,9400.8,"threshold stage with a 44.4 ps guard: sign-off slack +49.2 ps at SS; hold buffers 3.31%, SLVT 0.40%, utilization 60.48%"
 signoff-window-dd67ea5,command_window.rst,sign-off,+49.2,0.0,+10.6,0,0,9400.8,"release 3.0 whole run with --record in a clean clone: SIGNOFF PASS, 29 passed, frozen pins and outline against release 2.0, goals 7 of 7; drop 1.02 %, power 144.65 mW (estimates)"
+mended-synth,command_window.rst,synthesis,+14,,,,,26971.0,"mended RTL (ac0fcac) at 1.000 ns: 50,782 logic cells (+650, the park records), 12,113 registers; estimate of the synthesis"
+mended-place,command_window.rst,placement,+22.0,,,,,,"mended RTL, same floorplan and settings: worst u_tcp_state.back_window; task read multiplexer +119.9 ps, session macros +72.4 ps"
+mended-route,command_window.rst,eco,+34.9,0.0,+9.1,1,0,,"global route +35.0 ps with 1 track of overflow, cleared by detailed routing; sign-off slack +46.0 ps at SS on this routed database"
+mended-vt-bar,command_window.rst,threshold,+33.8,0.0,+10.1,0,0,,"threshold stage, guard 40.1 ps: stopped on the global end check (33.8 ps under 37.1 ps; a kept port path started at 34.5 ps)"
+mended-vt,command_window.rst,final,+33.8,0.0,+10.1,0,0,,"threshold stage with the end check made endpoint by endpoint: 43,167 RVT and 2,241 LVT cells to SRAM, 1,762 LVT to RVT"
+mended-islands-59,command_window.rst,final,,,,,,,"first island table (59 islands) after five stage runs growing the avoided places: 0 release nets changed; island check misses 36 segmenter registers"
+signoff-window-58681aa,command_window.rst,sign-off,+40.5,0.0,+10.3,0,0,9678.1,"whole run with --record on the 59-island layout: SIGNOFF PASS, 29 passed; superseded by the 60-island table"
+mended-islands-60,command_window.rst,final,,,,,,,"mended generator: 61 islands met the island check but reshaped one release net; with its place avoided, 60 islands, 0 nets changed, two registers missed"
+signoff-window-d05cc55,command_window.rst,sign-off,+40.5,0.0,+10.3,0,0,9681.1,"release 3.0 on the mended RTL with 60 islands, whole run with --record: SIGNOFF PASS, 29 passed, goals 7 of 7; drop 1.02 %, power 144.79 mW (estimates)"
