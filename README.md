@@ -9,9 +9,9 @@ session's TCP state and free the retransmit descriptors, a retransmit
 request reads the host buffer again, and a per-session abort frees a dead
 connection's descriptors and task slots. It is one flat ASAP7 block,
 `choiseul_pds`, with 16 SRAM macros, clocked at 900 MHz in releases 1.x
-and at 1 GHz in releases 2.0 and 2.1. Release 3.0, under way, is the
-1 GHz block with a 17th macro that keeps each task's command window, so
-that every Data-In PDU carries a legal ExpCmdSN and MaxCmdSN.
+and at 1 GHz in releases 2.0 and 2.1. Release 3.0 is the 1 GHz block with
+a 17th macro that keeps each task's command window, so that every Data-In
+PDU carries a legal ExpCmdSN and MaxCmdSN.
 
 ![Layout](runs/layout.png)
 
@@ -62,8 +62,10 @@ ps, clock slew 31.7 ps, static drop 1.02% (estimate), workload power 144.79
 mW (estimate), 50,782 logic cells. Its proofs, own checks, hand-off views
 and their checks pass on the same database, except the island check,
 which misses two segmenter registers (28.4 and 27.7 um from an island
-against their widened reach of 24.5 and 23.8 um). Release 3.0 is not yet released: `signoff run --release` and one
-whole call of the new `make signoff` are still to come.
+against their widened reach of 24.5 and 23.8 um). In a clean clone,
+`make window` rebuilt the same final DEF and `signoff run --release` gave
+SIGNOFF PASS with the record check holding all 23 figures at e23fa5e
+(release record, section Release 3.0).
 
 Release 2.1 is release 2.0 with 65 islands of unused spare cells (1,516
 LVT cells, 148 of them scan flops, every input tied low) in free sites of
@@ -125,7 +127,7 @@ Each configuration builds and judges one release:
 | `signoff/choiseul_pds_power.toml` | 1.3 | `make power` | `build/power/final` |
 | `signoff/choiseul_pds_1ghz.toml` | 2.0 | `make fast` | `build/fast/vt/final` |
 | `signoff/choiseul_pds_spare.toml` | 2.1 | `make spare` | `build/spare/final` |
-| `signoff/choiseul_pds_window.toml` | 3.0 (not released) | `make window` | `build/window/spare/final` |
+| `signoff/choiseul_pds_window.toml` | 3.0 | `make window` | `build/window/spare/final` |
 
 `make signoff` rebuilds releases 2.0, 2.1 and 3.0 and runs each
 configuration, its proofs, the own checks and the hand-off views and their
@@ -173,7 +175,8 @@ Mended RTL):
   session's `task_done` and, once its queue is full, the freeing of every
   session's last descriptors.
 
-Release records are in `runs/release.rst`. Release 2.1 is commit fed3a51
+Release records are in `runs/release.rst`. Release 3.0 is commit e23fa5e,
+release 2.1 is commit fed3a51
 (release 2.0's release run passed at 971ad93), release 1.3 is commit b315e49,
 release 1.2 is commit bbfb41a, release 1.1 is commit cc1d13c and release
 1.0 is commit bda818e.
