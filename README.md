@@ -138,9 +138,10 @@ checkout. One call of the earlier `make signoff` from a clean clone at
 36f43a3 passed releases 1.1 to 2.1 in 4 h 36 min, its processes holding at
 most 41.4 GB (release record, section Release 2.1, completed record); the
 split targets have not yet been run whole. `signoff run --release` gave SIGNOFF PASS for release
-2.1 at fed3a51, for releases 1.1 and 2.0 after the call at e7af83f, and for
-releases 1.2 and 1.3 at earlier commits (release record). CI took about 13
-minutes on a clean clone at cb53b17 with a whole sign-off run beside it.
+3.0 at e23fa5e, for release 2.1 at fed3a51, for releases 1.1 and 2.0 after the call at e7af83f, and for
+releases 1.2 and 1.3 at earlier commits (release record). CI took about 6
+minutes (22 steps) on a clean clone at 76e5dd6 with a whole sign-off run
+beside it.
 
 Release 1.3 recovers standard cell power as a power ECO on the routed
 database of release 1.2, with no change of function, pins, outline or
@@ -413,6 +414,7 @@ releases 1.1 to 2.1 it runs only the lock and design checks of each
 configuration, with release 2.1's island check and its failing case: their
 benches, mutants, coverage and placement flows ran in CI while each was the
 newest release, and all of them together would take CI well past its 20
-minutes. `make signoff` runs every release's whole set; the builds after
+minutes. `make signoff` and `make signoff-1x` run every release's whole
+set; the builds after
 placement, the whole sign-off runs and the release runs are not part of
 CI.
