@@ -95,7 +95,7 @@ committed layout of table 4.
 In a clean clone at fed3a51, `signoff run --release` of the 2.1
 configuration gave SIGNOFF PASS with the record check holding all 21
 figures (release record, section Release 2.1); release 2.1 is commit
-fed3a51.
+fed3a51. It has the four known faults listed below.
 
 Release 2.0 is the 1 GHz speed grade: release 1.2's function implemented
 again for a 1.000 ns core clock (`clk_ctl` and `axi_clk` at 2.000 ns),
@@ -116,7 +116,7 @@ unchanged at 1 GHz. The equivalence checker proves the placed netlist equal
 to the patched RTL and the final netlist equal to the placed netlist
 (`make fast-equiv-final-placed`) and to the 1 GHz synthesis; the direct
 proof of the final netlist against the RTL ended inconclusive and is
-listed below.
+listed below. Release 2.0 has the four known faults listed below.
 
 Each configuration builds and judges one release:
 
@@ -153,8 +153,8 @@ from settings bits [43:39] (interface note, section Sequences), as a
 functional ECO on the routed database of release 1.1: `rtl/` and `tb/`
 stay release 1.1, the RTL, model and bench changes are patches in
 `eco/burst`, and `make burst` applies them (run record "Burst length
-ECO"). Releases 1.3 and 2.0 keep that function. `signoff/pending` is
-empty.
+ECO"). Releases 1.3 and 2.0 keep that function. Releases 1.1, 1.2 and 1.3
+have the four known faults listed below. `signoff/pending` is empty.
 
 Releases 1.1 to 2.1 keep their layouts with four faults that release 3.0
 mends (run record "Command window in Data-In PDUs (release 3.0)", section
