@@ -31,6 +31,41 @@ Results::
   release 3.0 with --record (d05cc55):  SIGNOFF PASS choiseul_pds_window: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
   release 3.0, --release (e23fa5e):     SIGNOFF PASS choiseul_pds_window: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
+Releases 2.0 to 3.0, one make signoff call
+------------------------------------------
+
+``make signoff`` now covers releases 2.0, 2.1 and 3.0, and ``make
+signoff-1x`` releases 1.1 to 1.3. One call of ``make signoff`` was made in
+a new clean clone of main at a60da13, with ``build/`` linked to an empty
+folder and ``SIGNOFF_JOBS`` 2. It built releases 1.1, 1.2 and 1.3 (release
+2.0's frozen check reads 1.3's final DEF), 2.0, 2.1 and 3.0 from synthesis
+to GDS, and ran the whole run of each of the three configurations with its
+proofs, own checks, hand-off views with their checks and power reports,
+release 2.0's glitch run, and the comparison of release 3.0's timing models
+with release 2.1's. It ended with status 0 in 84 minutes; the machine's
+memory in use peaked at 35.5 GB. Its steps:
+
+.. code-block:: text
+
+   builds 1.1 to 3.0          12:13 to 12:32
+   signoff-3.0                12:25 to 12:59   SIGNOFF PASS choiseul_pds_window: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   signoff-2.1                12:32 to 13:03   SIGNOFF PASS choiseul_pds_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   model-diff-3.0             13:03
+   signoff-2.0                12:59 to 13:37   SIGNOFF PASS choiseul_pds_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every proof in it was EQUIVALENT (3.0: placed netlist against the RTL and
+final against placed; 2.1: final against 2.0's placed; 2.0: placed against
+the RTL, final against the synthesis and against the placed netlist),
+every own check passed with its failing case failing, release 3.0's island
+check gave exactly its two known misses, and releases 2.0 and 2.1's
+four-state check failed as expected on the held divider. Two things were
+not as a clean call would have them: the release 3.0 run of the section
+above was still running in another clone when this call started, so release
+1.3's build was held for four minutes until it ended, to keep three whole
+runs from meeting in memory; and the locked limits were put beside the
+clone only after release 3.0's step had started, so that step's lock check
+was not applicable, while the 2.1 and 2.0 steps' passed.
+
 Release 2.1, completed record
 -----------------------------
 
