@@ -31,8 +31,8 @@ Results::
   release 3.0 with --record (d05cc55):  SIGNOFF PASS choiseul_pds_window: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
   release 3.0, --release (e23fa5e):     SIGNOFF PASS choiseul_pds_window: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
-Releases 2.0 to 3.0, one make signoff call
-------------------------------------------
+Releases 1.1 to 3.0, make signoff and make signoff-1x
+-----------------------------------------------------
 
 ``make signoff`` now covers releases 2.0, 2.1 and 3.0, and ``make
 signoff-1x`` releases 1.1 to 1.3. One call of ``make signoff`` was made in
@@ -65,6 +65,24 @@ above was still running in another clone when this call started, so release
 runs from meeting in memory; and the locked limits were put beside the
 clone only after release 3.0's step had started, so that step's lock check
 was not applicable, while the 2.1 and 2.0 steps' passed.
+
+Right after it, ``make signoff-1x`` ran in the same clone at a60da13, also
+with ``SIGNOFF_JOBS`` 2, so its builds of releases 1.1 to 1.3 were those
+that the first call had made from the clean checkout, and it found them up
+to date. It ran the whole run of each configuration with its proofs, own
+checks, hand-off views with their checks, and release 1.3's glitch run and
+power reports, and ended with status 0 in 71 minutes:
+
+.. code-block:: text
+
+   signoff-1.1                13:40 to 14:08   SIGNOFF PASS choiseul_pds: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff-1.2                13:40 to 14:10   SIGNOFF PASS choiseul_pds_burst: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff-1.3                14:08 to 14:51   SIGNOFF PASS choiseul_pds_power: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every proof was EQUIVALENT, every own check passed with its failing case
+failing, and the four-state check of each failed as expected on the held
+divider. The two calls together rebuilt and passed all six releases in 2 h
+35 min.
 
 Release 2.1, completed record
 -----------------------------

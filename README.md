@@ -138,8 +138,10 @@ checkout. One call of the earlier `make signoff` from a clean clone at
 36f43a3 passed releases 1.1 to 2.1 in 4 h 36 min, its processes holding at
 most 41.4 GB (release record, section Release 2.1, completed record). One
 call of `make signoff` in a clean clone at a60da13 rebuilt releases 1.1 to
-3.0 and passed the whole sets of releases 2.0, 2.1 and 3.0 in 84 minutes
-(release record, section Releases 2.0 to 3.0, one make signoff call). `signoff run --release` gave SIGNOFF PASS for release
+3.0 and passed the whole sets of releases 2.0, 2.1 and 3.0 in 84 minutes,
+and `make signoff-1x` after it in the same clone passed releases 1.1, 1.2
+and 1.3 in 71 minutes (release record, section Releases 1.1 to 3.0, make
+signoff and make signoff-1x). `signoff run --release` gave SIGNOFF PASS for release
 3.0 at e23fa5e, for release 2.1 at fed3a51, for releases 1.1 and 2.0 after the call at e7af83f, and for
 releases 1.2 and 1.3 at earlier commits (release record). CI took about 6
 minutes (22 steps) on a clean clone at 76e5dd6 with a whole sign-off run
