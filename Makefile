@@ -242,24 +242,21 @@ $(HANDOFF)/$(TOP).lef: $(HANDOFF_STAMP)
 	ls $(HANDOFF)
 
 # SIGN-OFF
-# make signoff rebuilds releases 2.0, 2.1 and 3.0 and runs, for each, the
-# whole sign-off run of its configuration, its proofs, own checks and
-# hand-off views with their checks; make signoff-1x does the same for
-# releases 1.1, 1.2 and 1.3, each once from a clean checkout. One call for
-# all six releases would take about six hours with two steps side by side
-# (releases 1.1 to 2.1 took 4 h 36 min in one call), longer than a working
-# session, so the newest three come first. The builds are 1.1; the burst
-# ECO on it, 1.2; the power ECO on that, 1.3; the 1 GHz grade from the
-# patched copy, 2.0; the spare islands on that, 2.1; and the command window
-# copy with its islands, 3.0. Each sign-off step follows its build, 2.0's
-# also 1.3's build and 3.0's also 2.0's, whose final DEFs their frozen
-# checks read, and the comparison of 3.0's timing models with 2.1's follows
-# both sign-off steps. Up to SIGNOFF_JOBS steps run side by side, each
-# step's own makes one job at a time, and a step that fails stops only the
-# steps after it. A whole run at -j 4 holds 11 to 16 GB and peaks near 23 GB
-# in its frozen check, a build under 3 GB, so two steps side by side fit the
-# 47 GB machine of record and three whole runs did not. Each step writes its
-# log under build/signoff_steps and prints its verdict lines.
+# make signoff rebuilds releases 1.1 to 3.0 and runs, for each, the whole
+# sign-off run of its configuration, its proofs, own checks and hand-off
+# views with their checks. Its steps are the builds (1.1; the burst ECO on
+# it, 1.2; the power ECO on that, 1.3; the 1 GHz grade from the patched
+# copy, 2.0; the spare islands on that, 2.1; and the command window copy
+# with its islands, 3.0) and the sign-off steps, each after its build, 2.0's
+# also after 1.3's build and 3.0's also after 2.0's, whose final DEFs their
+# frozen checks read, and the comparison of 3.0's timing models with 2.1's
+# after both sign-off steps. make signoff-1x runs only the steps of releases
+# 1.1 to 1.3. Up to SIGNOFF_JOBS steps run side by side, each step's own
+# makes one job at a time, and a step that fails stops only the steps after
+# it. A whole run at -j 4 holds 11 to 16 GB and peaks near 23 GB in its
+# frozen check, a build under 3 GB, so two steps side by side fit the 47 GB
+# machine of record and three whole runs did not. Each step writes its log
+# under build/signoff_steps and prints its verdict lines.
 SIGNOFF_JOBS ?= 2
 SIGNOFF_STEPS := $(BUILD)/signoff_steps
 # $(call signoff_step,NAME,TARGETS)
@@ -272,8 +269,8 @@ signoff_step = @mkdir -p $(SIGNOFF_STEPS); echo "step $(1): started $$(date +%T)
   step-build-2.1 step-build-3.0 step-signoff-1.1 step-signoff-1.2 step-signoff-1.3 step-signoff-2.0 step-signoff-2.1 \
   step-signoff-3.0 step-model-diff-3.0
 signoff:
-	$(MAKE) -k -j $(SIGNOFF_JOBS) --no-print-directory step-signoff-2.0 step-signoff-2.1 step-signoff-3.0 \
-	  step-model-diff-3.0
+	$(MAKE) -k -j $(SIGNOFF_JOBS) --no-print-directory step-signoff-3.0 step-signoff-2.1 step-signoff-2.0 \
+	  step-signoff-1.1 step-signoff-1.2 step-signoff-1.3 step-model-diff-3.0
 
 signoff-1x:
 	$(MAKE) -k -j $(SIGNOFF_JOBS) --no-print-directory step-build-1.3 step-signoff-1.1 step-signoff-1.2 \

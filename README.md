@@ -129,19 +129,18 @@ Each configuration builds and judges one release:
 | `signoff/choiseul_pds_spare.toml` | 2.1 | `make spare` | `build/spare/final` |
 | `signoff/choiseul_pds_window.toml` | 3.0 | `make window` | `build/window/spare/final` |
 
-`make signoff` rebuilds releases 2.0, 2.1 and 3.0 and runs each
-configuration, its proofs, the own checks and the hand-off views and their
-checks; `make signoff-1x` does the same for releases 1.1, 1.2 and 1.3. One
-call for all six releases would take about six hours at the two steps side
-by side that memory allows, so each target runs once from a clean
-checkout. One call of the earlier `make signoff` from a clean clone at
-36f43a3 passed releases 1.1 to 2.1 in 4 h 36 min, its processes holding at
-most 41.4 GB (release record, section Release 2.1, completed record). One
-call of `make signoff` in a clean clone at a60da13 rebuilt releases 1.1 to
-3.0 and passed the whole sets of releases 2.0, 2.1 and 3.0 in 84 minutes,
-and `make signoff-1x` after it in the same clone passed releases 1.1, 1.2
-and 1.3 in 71 minutes (release record, section Releases 1.1 to 3.0, make
-signoff and make signoff-1x). `signoff run --release` gave SIGNOFF PASS for release
+`make signoff` rebuilds releases 1.1 to 3.0 and runs each configuration,
+its proofs, the own checks and the hand-off views and their checks;
+`make signoff-1x` runs only releases 1.1 to 1.3. In a clean clone at
+a60da13, where `make signoff` then covered releases 2.0 to 3.0, it rebuilt
+releases 1.1 to 3.0 and passed the whole sets of releases 2.0, 2.1 and 3.0
+in 84 minutes, and `make signoff-1x` after it in the same clone passed
+releases 1.1, 1.2 and 1.3 in 71 minutes, each step run once (release
+record, section Releases 1.1 to 3.0, make signoff and make signoff-1x).
+Since the two fit well within a working session, `make signoff` has since
+taken all six releases again; as one call it has not been run yet. An
+earlier call from a clean clone at 36f43a3 passed releases 1.1 to 2.1 in
+4 h 36 min, when a whole run took about 75 minutes against about 30 now. `signoff run --release` gave SIGNOFF PASS for release
 3.0 at e23fa5e, for release 2.1 at fed3a51, for releases 1.1 and 2.0 after the call at e7af83f, and for
 releases 1.2 and 1.3 at earlier commits (release record). CI took about 6
 minutes (22 steps) on a clean clone at 76e5dd6 with a whole sign-off run
@@ -351,7 +350,7 @@ model`, from Debian's `rumur` package) are also used.
 
 ```
 make final          # synthesis to GDS, each stage restarted when its inputs change
-make signoff        # releases 2.0, 2.1 and 3.0: builds, whole sign-off runs, proofs, own checks, views and their checks
+make signoff        # releases 1.1 to 3.0: builds, whole sign-off runs, proofs, own checks, views and their checks
 make handoff        # GDS, LEF, Liberty of each mode at SS and FF, clock fragments, netlist, SPEF and SDC
 make handoff-checks # the abstract and the timing models against the pin table and flat timing
 make clock-report   # doc/clock_report.rst from the final database
@@ -388,7 +387,7 @@ make fast-path-classes  # setup by the known path classes at placement, global r
 make fast-signoff   # release 2.0's sign-off run, proofs, own checks, views, glitch run and power reports
 make fast-handoff   # release 2.0's hand-off views and their checks
 make fast-model-diff  # release 2.0's timing models against release 1.3's
-make signoff-1x     # releases 1.1 to 1.3 as make signoff does releases 2.0 to 3.0
+make signoff-1x     # the steps of releases 1.1 to 1.3 alone
 make window         # release 3.0: the patched copy from synthesis to GDS under build/window, spare islands last
 make window-STAGE   # one stage of the main flow for release 3.0 (window-synth, window-place, ...)
 make window-bench   # the patched copy's bench
@@ -418,7 +417,6 @@ releases 1.1 to 2.1 it runs only the lock and design checks of each
 configuration, with release 2.1's island check and its failing case: their
 benches, mutants, coverage and placement flows ran in CI while each was the
 newest release, and all of them together would take CI well past its 20
-minutes. `make signoff` and `make signoff-1x` run every release's whole
-set; the builds after
+minutes. `make signoff` runs every release's whole set; the builds after
 placement, the whole sign-off runs and the release runs are not part of
 CI.
