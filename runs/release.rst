@@ -34,7 +34,7 @@ Results::
 Releases 1.1 to 3.0, make signoff and make signoff-1x
 -----------------------------------------------------
 
-``make signoff`` now covers releases 2.0, 2.1 and 3.0, and ``make
+At a60da13 ``make signoff`` covered releases 2.0, 2.1 and 3.0, and ``make
 signoff-1x`` releases 1.1 to 1.3. One call of ``make signoff`` was made in
 a new clean clone of main at a60da13, with ``build/`` linked to an empty
 folder and ``SIGNOFF_JOBS`` 2. It built releases 1.1, 1.2 and 1.3 (release
@@ -82,7 +82,8 @@ power reports, and ended with status 0 in 71 minutes:
 Every proof was EQUIVALENT, every own check passed with its failing case
 failing, and the four-state check of each failed as expected on the held
 divider. The two calls together rebuilt and passed all six releases in 2 h
-35 min.
+35 min, so ``make signoff`` takes all six again from a4e7cdf; as one call
+it has not been run yet.
 
 Release 2.1, completed record
 -----------------------------
