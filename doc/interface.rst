@@ -196,8 +196,8 @@ about one task every 3.2 cycles. The retransmit port accepts about one
 request every 8 cycles even when it is saturated, so the heaviest load the
 ports allow is one task read and one lookup every 8 cycles, under which the
 block takes one task every 2.64 cycles. The workload needs far less, since
-every task has at least one segment and a session sends at most one segment
-every 8 cycles.
+every task has at least one segment and no session sends more than n + 1
+segments in any 8n cycles (section Scheduling).
 
 Releases 1.1 to 2.1 take a task as beat 0 alone, judged in the cycle it is
 taken, at one task every two cycles. Their PDUs carry the constant pair

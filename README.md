@@ -165,7 +165,7 @@ Mended RTL):
 
 - A send that waits behind an acknowledgment or a list-head command in the
   TCP state pipeline loses its cycles for good, so with one acknowledgment
-  a segment at some phases a session sends one segment every 8.14 to 8.67
+  a segment at some phases a session sends one segment every 8.14 to 8.99
   cycles. Their small-segment run reads 8.000 because its acknowledgments,
   at a fixed round trip, never meet a send.
 - A turn whose deficit falls short renews its quantum whenever no next turn
@@ -199,7 +199,7 @@ e66861f, released as b315e49) and the same checks on its database.
 | Target | Limit | Release 3.0 (1 GHz) | Release 2.1 (1 GHz) | Release 2.0 (1 GHz) | Release 1.3 (900 MHz) | Run |
 |---|---|---|---|---|---|---|
 | Payload throughput | 16 bytes a cycle | 16.000, 128 Gb/s | 16.000, 128 Gb/s | 16.000 (k = 18, MSS 1460), 128 Gb/s | 16.000, 115 Gb/s | bench `workload` |
-| Segment rate | one every 8 cycles | 8.000 cycles, one acknowledgment a segment at every phase | 8.000 cycles with no acknowledgment meeting a send; 8.14 to 8.67 with one a segment (known fault) | as 2.1 | as 2.1 | bench `small` |
+| Segment rate | one every 8 cycles | 8.000 cycles, one acknowledgment a segment at every phase | 8.000 cycles with no acknowledgment meeting a send; 8.14 to 8.99 with one a segment (known fault) | as 2.1 | as 2.1 | bench `small` |
 | Acknowledgment rate | one every 8 cycles | 4.000 cycles | 4.000 cycles | 4.000 cycles | 4.000 cycles | bench `ackrate` |
 | Sequences within MaxBurstLength | RFC 7143 | every sequence at most 2^k bytes | every sequence at most 2^k bytes | every sequence at most 2^k bytes | every sequence at most 2^k bytes | bench `staging,sequences` |
 | Setup, SS, 5% OCV, func | 0 ps (2.0 to 3.0: 10 ps; 1.3: 45 ps) | +40.5 ps | +37.0 ps | +37.4 ps | +50.3 ps | whole sign-off run |
