@@ -79,13 +79,13 @@ $(WINDOW_RTL_COPY): $(BUILD)/stamps/window_rtl_copy $(BURST_DESIGN)
 # 3.0's own guard figures, which come from its first routed database as
 # release 2.0's did (window-threshold-measure, window-offsets).
 #
-# Sign-off timing of the routed database of release 3.0 (RTL of ac0fcac)
-# read +46.0 ps at SS (dmard_data into u_staging.in_data). Over the 591
-# endpoints under 100 ps in the stage, sign-off read from 1.1 ps less
-# (u_tcp_state.mid_row) to 23.6 ps more, and at least 5.9 ps more on port
-# paths. The guard is then 36.0 + 1.1 + 3 = 40.1 ps.
-WINDOW_SIGNOFF_SETUP := 46.0
-WINDOW_SETUP_OFFSET := -1.1
+# Sign-off timing of the routed database of release 3.0 (RTL of c545193)
+# read +56.9 ps at SS (dmard_data into u_staging.in_data). Over the
+# 307 endpoints under 100 ps in the stage, sign-off read from 7.9 ps less
+# (dmard_data into u_staging.in_data) to 42.2 ps more, and at least 1.7 ps
+# less between registers. The guard is then 46.9 + 7.9 + 3 = 57.8 ps.
+WINDOW_SIGNOFF_SETUP := 56.9
+WINDOW_SETUP_OFFSET := -7.9
 WINDOW_MORE_INPUTS := $(WINDOW_FLOW_CONFIG) flow/config_1ghz.mk window/floorplan.tcl
 WINDOW_SETTINGS = BUILD=$(WINDOW) DESIGN_SDC=$(WINDOW_SDC) FLOW_CONFIG=$(WINDOW_FLOW_CONFIG) \
   'FLOW_CONFIG_MORE=$(WINDOW_MORE_INPUTS)' FAST_SIGNOFF_SETUP=$(WINDOW_SIGNOFF_SETUP) \
@@ -224,36 +224,12 @@ window-equiv-final-placed-fails: window
 	$(call expect_failure,$(call equiv_placed_run,$(WINDOW_PLACE_DB),$(WINDOW_EQUIV_DIR)_fails/changed.v,$(WINDOW_EQUIV_DIR)_fails/proof) \
 	  > $(WINDOW_EQUIV_DIR)_fails/proof.log 2>&1,$(WINDOW_EQUIV_DIR)_fails/proof.log,$(EQUIV_NOT_PROVED))
 
-# ISLAND CHECK WITH ITS KNOWN MISSES
-# The island check fails on two segmenter registers, 27.7 and 28.4 um from
-# an island against their widened reach of 23.8 and 24.5 um: the only island
-# within reach that the generator finds sits where its tie wires reshape a
-# release net (run record "Command window in Data-In PDUs (release 3.0)",
-# section Layout of the mended RTL). Until a table meets the check, release
-# 3.0's steps take exactly these two misses as its result and fail on any
-# other fault, or if the check passes. SPARE_DEF, where given, adds the
-# placed islands to the check.
-WINDOW_ISLAND_LOG = $(WINDOW)/spare/spare_islands.log
-WINDOW_ISLAND_MISSES = u_segmenter.next_itt[1] u_segmenter.standby_itt[1]
-
-.PHONY: window-island-misses
-window-island-misses: $(WINDOW_FLOW_COPY)
-	@if $(WINDOW_MAKE) spare-island-check $(if $(SPARE_DEF),SPARE_DEF=$(SPARE_DEF)) > /dev/null 2>&1; then \
-	  echo "the island check passes: take its known misses out of window/window.mk"; exit 1; fi
-	@grep '^FAIL' $(WINDOW_ISLAND_LOG)
-	@test $$(grep -c '^FAIL' $(WINDOW_ISLAND_LOG)) -eq $(words $(WINDOW_ISLAND_MISSES)) \
-	  || { echo "the island check fails on more than its known misses"; exit 1; }
-	@for name in $(WINDOW_ISLAND_MISSES); do \
-	  grep -F -q "register to island: $$name" $(WINDOW_ISLAND_LOG) || { echo "$$name is no longer among the misses"; exit 1; }; \
-	done
-	@echo "island check: only its $(words $(WINDOW_ISLAND_MISSES)) known misses"
-
 # The own checks of release 2.0 on the final database, the island check on
-# the placed islands with its known misses, and the route check against the
-# layout before the islands.
+# the placed islands, and the route check against the layout before the
+# islands.
 window-release-checks: window
 	$(WINDOW_MAKE) checks CHECK_DB=$(WINDOW_FINAL_DB) CHECKS_DIR=$(WINDOW)/checks
-	$(MAKE) --no-print-directory window-island-misses SPARE_DEF=$(WINDOW_FINAL_DEF)
+	$(WINDOW_MAKE) spare-island-check SPARE_DEF=$(WINDOW_FINAL_DEF)
 	$(WINDOW_MAKE) spare-route-check
 
 window-release-checks-fails: window
