@@ -9,7 +9,7 @@ Release 1.1 at 900 MHz
 These are the clock arrivals of ``choiseul_pds`` at the clock pins of its flops
 and SRAM macros, counted from the edge at the ``clk`` pin. They were generated
 by ``checks/clock_report.tcl`` (``make clock-report``) from the database
-``build/final/choiseul_pds.odb`` on the checkout at commit d05cc55, with clocks
+``build/final/choiseul_pds.odb`` on the checkout at commit 5a534f2, with clocks
 propagated and the functional constraints (``constraints/func.sdc``). The
 parasitics were read from ``build/clock_report/choiseul_pds.spef``, extracted
 from the same database. ASAP7 has one set of extraction rules, so both corners
@@ -117,7 +117,7 @@ Release 2.0 at 1 GHz
 These are the clock arrivals of ``choiseul_pds`` at the clock pins of its flops
 and SRAM macros, counted from the edge at the ``clk`` pin. They were generated
 by ``checks/clock_report.tcl`` (``make clock-report``) from the database
-``build/fast/vt/final/choiseul_pds.odb`` on the checkout at commit d05cc55, with
+``build/fast/vt/final/choiseul_pds.odb`` on the checkout at commit 5a534f2, with
 clocks propagated and the functional constraints
 (``constraints/func_1ghz.sdc``). The parasitics were read from
 ``build/clock_report/fast/choiseul_pds.spef``, extracted from the same database.
@@ -226,7 +226,7 @@ Release 3.0 at 1 GHz
 These are the clock arrivals of ``choiseul_pds`` at the clock pins of its flops
 and SRAM macros, counted from the edge at the ``clk`` pin. They were generated
 by ``checks/clock_report.tcl`` (``make clock-report``) from the database
-``build/window/spare/final/choiseul_pds.odb`` on the checkout at commit d05cc55,
+``build/window/spare/final/choiseul_pds.odb`` on the checkout at commit 5a534f2,
 with clocks propagated and the functional constraints
 (``constraints/func_1ghz.sdc``). The parasitics were read from
 ``build/clock_report/window/choiseul_pds.spef``, extracted from the same
@@ -241,9 +241,9 @@ the macro rows are estimates. Times are in ps. The divider ``u_clk_rst.div_q``
 is left out of every flop row of ``clk``, because it launches only ``clk_ctl``
 and its own toggle.
 
-At slow, 138 flops or macros have no single clock and are left out.
+At slow, 130 flops or macros have no single clock and are left out.
 
-At fast, 138 flops or macros have no single clock and are left out.
+At fast, 130 flops or macros have no single clock and are left out.
 
 Targets
 ~~~~~~~
@@ -253,10 +253,10 @@ The limits hold at SS after routing, without derate.
 =======================================  ======  =====  ======
 target                                   limit   SS     result
 =======================================  ======  =====  ======
-``clk`` insertion, largest               350 ps  306.7  met
-``clk`` skew at core flops               80 ps   41.9   met
-``clk_ctl`` insertion, largest           420 ps  302.1  met
-``axi_clk`` from the AXI port registers  30 ps   +9.3   met
+``clk`` insertion, largest               350 ps  301.8  met
+``clk`` skew at core flops               80 ps   34.2   met
+``clk_ctl`` insertion, largest           420 ps  295.0  met
+``axi_clk`` from the AXI port registers  30 ps   +3.5   met
 =======================================  ======  =====  ======
 
 Core clock by macro group
@@ -268,12 +268,12 @@ The SRAM clock pins of each group of macros, after the row of every sink of
 ======================  =====  ======  =======  ======  =======  =======  ========  =======  ========  ======  =======  ======  =======
 sinks                   count  SS min  SS mean  SS max  SS skew  +5% min  +5% mean  +5% max  +5% skew  FF min  FF mean  FF max  FF skew
 ======================  =====  ======  =======  ======  =======  =======  ========  =======  ========  ======  =======  ======  =======
-all sinks               12030  31.3    280.5    306.7   275.3    32.9     294.6     322.0    289.1     18.8    184.3    206.6   187.9
-TCP state               2      264.1   266.3    268.6   4.4      277.3    279.7     282.0    4.6       164.8   168.3    171.7   7.0
-session state           2      305.4   306.0    306.7   1.3      320.7    321.3     322.0    1.3       202.9   203.7    204.4   1.5
-tasks                   5      279.8   283.0    288.9   9.0      293.8    297.2     303.3    9.5       180.0   183.0    186.4   6.4
-retransmit descriptors  4      278.7   280.6    282.3   3.6      292.6    294.6     296.4    3.7       181.0   182.7    184.2   3.2
-staging                 4      288.7   289.6    290.5   1.8      303.1    304.1     305.0    1.9       189.1   190.7    192.5   3.4
+all sinks               12030  31.3    285.5    301.8   270.5    32.9     299.8     316.8    284.0     18.6    186.7    206.8   188.2
+TCP state               2      281.6   282.2    282.8   1.2      295.6    296.3     296.9    1.3       176.6   177.0    177.4   0.8
+session state           2      297.2   297.9    298.5   1.3      312.1    312.8     313.5    1.4       198.2   199.4    200.7   2.5
+tasks                   5      271.7   281.5    286.8   15.0     285.3    295.5     301.1    15.8      175.0   181.1    187.9   12.9
+retransmit descriptors  4      271.8   283.4    287.8   16.0     285.4    297.5     302.2    16.8      172.3   178.9    181.8   9.5
+staging                 4      282.1   291.3    296.2   14.2     296.2    305.9     311.1    14.9      183.7   191.6    195.9   12.2
 ======================  =====  ======  =======  ======  =======  =======  ========  =======  ========  ======  =======  ======  =======
 
 Core clock by flop region
@@ -285,20 +285,20 @@ then listed by the unit that holds them.
 ============================  =====  ======  =======  ======  =======  =======  ========  =======  ========  ======  =======  ======  =======
 sinks                         count  SS min  SS mean  SS max  SS skew  +5% min  +5% mean  +5% max  +5% skew  FF min  FF mean  FF max  FF skew
 ============================  =====  ======  =======  ======  =======  =======  ========  =======  ========  ======  =======  ======  =======
-flops                         12012  259.3   280.6    301.2   41.9     272.3    294.6     316.2    44.0      166.6   184.3    206.6   40.1
-within 212 um of the clk pin  6006   259.3   275.0    293.8   34.5     272.3    288.7     308.5    36.2      166.6   178.6    197.6   31.0
-beyond 212 um                 6006   267.7   286.1    301.2   33.5     281.1    300.4     316.2    35.1      172.0   190.0    206.6   34.6
-u_axi_ctl                     463    259.3   270.0    283.4   24.2     272.3    283.5     297.6    25.4      166.6   173.3    187.3   20.8
-u_clk_rst                     9      260.0   269.1    279.5   19.4     273.0    282.6     293.5    20.4      167.3   173.1    183.7   16.4
-u_dma_req                     2101   267.7   284.6    295.9   28.2     281.1    298.8     310.7    29.6      172.0   186.9    198.4   26.4
-u_elig                        2599   261.6   271.6    288.2   26.7     274.7    285.2     302.7    28.0      167.1   174.7    188.3   21.1
-u_framer                      1970   273.4   288.7    301.2   27.8     287.1    303.2     316.2    29.1      179.2   193.4    206.6   27.4
-u_rtx_store                   1532   268.6   278.2    292.5   23.9     282.0    292.1     307.1    25.1      174.1   183.5    197.2   23.0
-u_sched                       151    271.2   283.5    288.2   17.0     284.8    297.7     302.6    17.8      177.4   187.2    193.6   16.2
-u_segmenter                   1159   268.9   282.2    291.8   22.9     282.4    296.3     306.4    24.0      178.7   187.0    196.6   17.9
-u_staging                     971    279.8   293.2    300.0   20.2     293.8    307.9     315.0    21.2      186.8   196.8    203.6   16.9
-u_task_in                     521    263.6   273.2    284.8   21.2     276.8    286.9     299.1    22.3      170.9   177.6    186.7   15.7
-u_tcp_state                   536    268.2   273.6    279.4   11.2     281.6    287.2     293.4    11.8      170.3   176.3    184.8   14.6
+flops                         12012  267.5   285.5    301.8   34.2     280.9    299.8     316.8    35.9      170.3   186.7    206.8   36.5
+within 217 um of the clk pin  6006   267.5   280.6    298.5   31.0     280.9    294.7     313.4    32.5      170.3   180.8    195.0   24.7
+beyond 217 um                 6006   276.2   290.4    301.8   25.5     290.1    304.9     316.8    26.8      178.7   192.6    206.8   28.1
+u_axi_ctl                     463    269.7   275.1    284.9   15.2     283.2    288.9     299.1    16.0      171.6   174.8    188.1   16.5
+u_clk_rst                     9      275.9   278.1    284.1   8.2      289.7    292.0     298.3    8.6       174.6   177.3    187.4   12.8
+u_dma_req                     2101   276.3   289.8    299.7   23.5     290.1    304.3     314.7    24.6      180.6   190.3    198.3   17.7
+u_elig                        2599   271.0   279.9    290.2   19.3     284.5    293.9     304.8    20.3      170.3   180.1    187.8   17.5
+u_framer                      1970   279.7   292.3    301.8   22.1     293.7    306.9     316.8    23.2      184.7   196.6    206.8   22.1
+u_rtx_store                   1532   275.9   285.0    295.0   19.2     289.7    299.2     309.8    20.1      175.6   184.2    195.0   19.4
+u_sched                       151    273.0   281.2    286.2   13.2     286.6    295.3     300.5    13.9      177.2   182.7    188.1   10.9
+u_segmenter                   1159   271.2   282.8    299.0   27.7     284.8    296.9     313.9    29.1      173.6   184.4    205.1   31.4
+u_staging                     971    285.0   293.0    301.6   16.7     299.2    307.7     316.7    17.5      190.0   196.3    203.2   13.2
+u_task_in                     521    267.5   280.9    289.8   22.3     280.9    294.9     304.3    23.4      171.4   183.6    195.0   23.6
+u_tcp_state                   536    273.9   280.0    288.1   14.2     287.6    294.0     302.5    14.9      172.5   177.9    186.0   13.5
 ============================  =====  ======  =======  ======  =======  =======  ========  =======  ========  ======  =======  ======  =======
 
 Control clock
@@ -310,13 +310,13 @@ mux.
 ===========================  =====  ======  =======  ======  =======  =======  ========  =======  ========  ======  =======  ======  =======
 sinks                        count  SS min  SS mean  SS max  SS skew  +5% min  +5% mean  +5% max  +5% skew  FF min  FF mean  FF max  FF skew
 ===========================  =====  ======  =======  ======  =======  =======  ========  =======  ========  ======  =======  ======  =======
-all sinks                    100    300.0   301.4    302.1   2.1      315.0    316.4     317.2    2.2       154.1   154.9    155.8   1.6
-flops                        100    300.0   301.4    302.1   2.1      315.0    316.4     317.2    2.2       154.1   154.9    155.8   1.6
-within 75 um of the clk pin  49     300.0   301.7    302.1   2.1      315.0    316.8     317.2    2.2       154.1   154.8    155.8   1.6
-beyond 75 um                 51     300.6   301.1    301.9   1.2      315.7    316.1     317.0    1.3       154.2   154.9    155.5   1.3
-u_axi_ctl                    98     300.0   301.4    302.1   2.1      315.0    316.4     317.2    2.2       154.1   154.9    155.7   1.6
-u_clk_rst                    2      301.6   301.7    301.9   0.3      316.7    316.8     317.0    0.3       155.3   155.5    155.8   0.5
-AXI port registers           98     300.0   301.4    302.1   2.1      315.0    316.4     317.2    2.2       154.1   154.9    155.7   1.6
+all sinks                    100    291.5   294.0    295.0   3.5      306.0    308.7     309.7    3.7       149.7   150.8    151.8   2.1
+flops                        100    291.5   294.0    295.0   3.5      306.0    308.7     309.7    3.7       149.7   150.8    151.8   2.1
+within 37 um of the clk pin  50     291.5   293.9    294.8   3.3      306.0    308.6     309.5    3.5       149.7   150.9    151.4   1.7
+beyond 37 um                 50     293.3   294.1    295.0   1.7      307.9    308.8     309.7    1.8       150.2   150.8    151.8   1.6
+u_axi_ctl                    98     291.5   294.0    295.0   3.5      306.0    308.7     309.7    3.7       149.7   150.8    151.8   2.1
+u_clk_rst                    2      294.3   294.3    294.3   0.0      309.0    309.1     309.1    0.0       151.2   151.2    151.2   0.0
+AXI port registers           98     291.5   294.0    295.0   3.5      306.0    308.7     309.7    3.7       149.7   150.8    151.8   2.1
 ===========================  =====  ======  =======  ======  =======  =======  ========  =======  ========  ======  =======  ======  =======
 
 Forwarded clock
@@ -328,7 +328,7 @@ registers that drive or take an ``axi_`` port.
 ======  ===========  =============  ======
 corner  axi_clk pin  register mean  offset
 ======  ===========  =============  ======
-SS      310.7        301.4          +9.3
-SS +5%  326.2        316.4          +9.8
-FF      154.8        154.9          -0.1
+SS      297.5        294.0          +3.5
+SS +5%  312.4        308.7          +3.6
+FF      146.5        150.8          -4.3
 ======  ===========  =============  ======

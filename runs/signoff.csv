@@ -102,16 +102,16 @@ choiseul_pds_window,bench_payload_bytes_per_cycle,16
 choiseul_pds_window,bench_segment_cycles,8
 choiseul_pds_window,bench_task_cycles,2
 choiseul_pds_window,bench_task_cycles_loaded,2.641
-choiseul_pds_window,cell_area_um2,9681.13
+choiseul_pds_window,cell_area_um2,9642.72
 choiseul_pds_window,core_area_um2,48053.5
 choiseul_pds_window,die_area_um2,49982.5
 choiseul_pds_window,excepted_endpoints,12
 choiseul_pds_window,exceptions,9
-choiseul_pds_window,hold_slack_ns,0.010257
+choiseul_pds_window,hold_slack_ns,0.009902
 choiseul_pds_window,max_delays_ns,13
 choiseul_pds_window,period_ns,1
-choiseul_pds_window,power_mw,144.785
-choiseul_pds_window,setup_slack_ns,0.040523
-choiseul_pds_window,synth_cells,50957
+choiseul_pds_window,power_mw,144.657
+choiseul_pds_window,setup_slack_ns,0.05706
+choiseul_pds_window,synth_cells,50961
 choiseul_pds_window,timed_endpoints,54092
-choiseul_pds_window,wire_length_um,675216
+choiseul_pds_window,wire_length_um,683400
