@@ -567,7 +567,8 @@ Resets):
   every 8 cycles, two of them sometimes 6 cycles apart.
 * DRR shares follow the weights. A turn continues with a new quantum only
   when no other session is eligible and no settings write was made during
-  it, so a session disabled during its turn stops within that quantum.
+  it, so a session disabled during its turn stops within that quantum,
+  wherever in the turn the write falls.
 * ``axi_clk`` runs through a full reset, and the control port is reset
   while both pins are low.
 * A task waiting for its own retransmit holds back only its session's later
@@ -577,5 +578,5 @@ Inside the pins the layout is implemented again with a 17th macro
 (``u_ram_window``, a ``fakeram_256x128`` beside task slot 1), so the cell
 placement, clock tree and timing models differ from release 2.x's. The
 clock report puts ``u_ram_window`` in the task macros' group. Release 3.0
-has 60 islands of spare cells (1,401 cells, 138 of them scan flops, every
+has 56 islands of spare cells (1,309 cells, 130 of them scan flops, every
 input tied low), placed and tied as release 2.1's, for metal-only fixes.

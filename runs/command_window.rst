@@ -9,8 +9,10 @@ in the sections Synthesis to Sign-off used the patches of the first layout
 and ``NUM_CORES`` 4, with the flow files committed at dd67ea5; the runs
 before that commit used the same files from the working tree. That layout
 was replaced by the one of the mended RTL (``window/rtl.patch`` of ac0fcac,
-bench patch of 1242d80), in the last three sections, which is release
-3.0's.
+bench patch of 1242d80), in the sections Mended RTL to Sign-off of the
+mended layout, and that one by the layout of the RTL of c545193, which
+drops the pick of a disabled session (bench patch of 7b1faf7), in the last
+section, which is release 3.0's.
 
 Synthesis
 ---------
@@ -531,3 +533,190 @@ valid and ready inputs by -74 to +85 ps, and the scan inputs' by up to 242
 ps, as a new placement gives. The integrator times the top again with these
 models. In a clean clone, ``make window`` rebuilt the same
 final DEF byte for byte.
+
+Pick of a disabled session
+--------------------------
+
+The mend of the turn renewal left one case open. A settings write that
+clears the enable bit reaches the settings macro 11 cycles before the
+eligibility vector, which takes the enable bit only once the session
+parameters have passed the TCP state pipeline (``cfg_done``). A search
+that picked the session in between read the new word, enable bit clear,
+into a turn that started with the note of the settings write cleared, so
+with no other session eligible the renewal kept that turn going for ever.
+The scheduler now drops a pick whose settings word reads disabled when the
+turn is loaded (``pick_drop`` in ``pds_sched``): no turn is offered, the
+hold is released and the search picks again until the enable bit clears.
+An assertion holds every offered turn to a settings word with the enable
+bit set. An abort clears the enable bit at the start of the command, so
+only the settings write had the gap.
+
+The case is a sweep in the turns run (``turns, disable sweep``): a lone
+session of weight 2 with 80-byte PDUs and delayed acknowledgments is
+disabled 60 times, each write 600 + 2k cycles after the previous enable, so
+that the write falls at a different point of its quanta each time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL of ac0fcac (as laid out before)
+     - RTL of c545193
+   * - ``ackrate,turns``
+     - FAIL: 19,600 to 19,760 data bytes after the write in trials 40 and
+       43 to 46, still sending 2,000 cycles on (the run stops at 10 errors)
+     - pass: at most 1,040 data bytes after a write (trial 45), bound
+       1,264, 209,404 cycles
+   * - ``turns`` alone
+     - FAIL in trials 42 and 44
+     - pass
+   * - every other bench run
+     - pass
+     - pass
+
+Layout of the second mend
+-------------------------
+
+The flow ran again from synthesis with the same flow files, floorplan and
+settings, and ``NUM_CORES`` 4. Sign-off's size check read 50,794 logic
+cells, 12 more than before. Setup at SS by path class in the stage's own
+timing (``make window-path-classes``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Placement
+     - Global route
+     - Routed
+   * - window merge in intake
+     - +176.8
+     - +159.5
+     - +175.3
+   * - decrement E - 1
+     - +131.1
+     - +81.4
+     - +90.3
+   * - header digest
+     - +62.2
+     - +67.2
+     - +91.3
+   * - task read multiplexer
+     - +63.1
+     - +76.1
+     - +123.0
+   * - session macros
+     - +48.4
+     - +70.2
+     - +80.7
+   * - tx_ready into the framer
+     - +90.5
+     - +79.0
+     - +79.8
+   * - TCP state read and window arithmetic
+     - +39.3
+     - +65.3
+     - +71.8
+   * - retransmit store free-descriptor search
+     - +28.2
+     - +81.1
+     - +95.3
+   * - segmenter boundary arithmetic
+     - +51.9
+     - +67.1
+     - +75.7
+   * - other paths at ports
+     - +79.7
+     - +62.9
+     - +62.1
+   * - worst
+     - +28.2
+     - +62.9
+     - +62.1
+
+Global route ended with 8 tracks over the adjusted capacity on 8 gcell
+edges, all with free tracks, and detailed routing finished with no
+violation; the routed ECO added 15 cells. Sign-off's slack, electrical,
+corners and clocks checks on the routed database (a copy of the 3.0
+configuration naming it, run of its own) passed with setup +56.9 ps at SS
+(``dmard_data[56]`` into ``u_staging.in_data[56]``) and hold +9.2 ps.
+
+The threshold guard was measured on this database (``make
+window-offsets`` with ``WINDOW_OFFSET_SIGNOFF`` naming that run's folder):
+over 307 endpoints under 100 ps, sign-off read from 7.9
+ps less (``dmard_data`` into ``u_staging.in_data``) to 42.2 ps more than the
+stage, so the floor is 46.9 ps and the guard 57.8 ps. The stage kept 4,884
+cells on port paths and the 1,041 clock network cells, moved 41,994 cells
+from RVT and 2,256 from LVT to the SRAM threshold and 1,923 from LVT to
+RVT, and ended at +57.8 ps in its own timing with hold +10.2 ps at FF. The
+higher guard leaves fewer cells at a raised threshold than before, and cell
+leakage at SS is 237.5 uW against 231.5 uW.
+
+The island table was generated from that layout with no place avoided (56
+islands, 1,309 cells, 130 spare flops, no register short of reach). The
+tie wires of the first stage run reshaped 11 release nets and those of the
+second 3; with those 14 places avoided the third run changed none of
+67,502 release nets, with the same table size, and 115 tie nets. The
+island check passes, so release 3.0's steps and CI run it plainly in
+place of the two known misses of the previous layout.
+
+Sign-off of the second mend
+---------------------------
+
+The whole run with ``--record`` on the final layout (run
+``signoff-window-5a534f2``, 2,284 s at -j 4, with the own checks running
+beside it) gave::
+
+  SIGNOFF PASS choiseul_pds_window: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Mended layout (d05cc55)
+     - Second mend (5a534f2)
+   * - setup at SS
+     - +40.5 ps
+     - +57.1 ps
+   * - hold (FF)
+     - +10.3 ps
+     - +9.9 ps
+   * - clock slew at TT
+     - 31.7 ps
+     - 32.8 ps
+   * - static drop (estimate)
+     - 1.02%
+     - 1.02%
+   * - workload power (estimate)
+     - 144.79 mW
+     - 144.66 mW
+   * - logic cells
+     - 50,782
+     - 50,794
+   * - utilization (sign-off)
+     - 61.55%
+     - 61.47%
+   * - spare islands
+     - 60, 1,401 cells, two registers missed
+     - 56, 1,309 cells, none missed
+   * - mutants, coverage
+     - 29 of 30, 20 of 20; 99.6% lines, 99.2% branches
+     - 29 of 30, 20 of 20; 99.6% lines, 99.2% branches
+
+Setup rose 0.2 ps from the routed database's +56.9 ps. On the same final
+database the final netlist is proved EQUIVALENT to the placed netlist, and
+the placed netlist to the patched RTL (``make window-equiv``). The own
+checks pass (scan shift through all 16 chains of 756 to 757 flops, the
+four-state check from both divider values, hold buffers 3.13% of cell
+area, SLVT 0.37%, utilization 60.99%, clock targets with ``clk`` at core
+flops 267.5 to 301.8 ps and a skew of 34.2 ps, ``clk_ctl`` up to 295.0 ps
+and ``axi_clk`` +3.5 ps) and their failing cases fail, the route check
+holds and the island check passes. The Vt mix by count is 68.95% SRAM
+threshold, 20.21% RVT, 10.47% LVT and 0.37% SLVT. The hand-off views were
+written and passed their checks. Against release 2.1's models in
+functional mode at SS, the clock-to-output arcs moved by -174 to +169 ps
+(``tx_data`` -124 to +169 ps, ``tx_desc`` -147 to +165 ps, ``tx_first`` +53
+ps, ``dmareq_valid`` -6 to +5 ps), the setup and hold arcs of the data
+inputs by -127 to +155 ps (``rtx_data``), those of the valid and ready
+inputs by -71 to +97 ps, and the scan inputs' by up to 298 ps. No glitch
+run was made.

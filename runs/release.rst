@@ -4,32 +4,10 @@ Releases
 Release 3.0
 -----------
 
-Release 3.0 of Choiseul-PDS is commit e23fa5e: the 1 GHz block with the
-session's command window in every Data-In PDU and a 17th macro, with four
-faults of releases 1.1 to 2.1 mended in its RTL and 60 islands of spare
-cells, behind release 2.0's pins and outline (run record "Command window
-in Data-In PDUs (release 3.0)"). It was built and judged as follows:
-
-#. In the working checkout at d05cc55, ``make window`` built the layout
-   from synthesis to the islands, and the whole run with ``--record``
-   (run ``signoff-window-d05cc55``, 1,830 s at -j 4) gave SIGNOFF PASS; its
-   rows were committed at 76e5dd6. On the same final database the proofs,
-   own checks with their failing cases, island check with its two known
-   misses, hand-off views with their checks, timing models against release
-   2.1's, clock report and power reports were made.
-#. In a clean clone of main, with ``build/`` linked to an empty folder and
-   release 2.0's final DEF for the frozen check taken from the working
-   build, ``make window`` rebuilt the final DEF byte for byte, and at
-   e23fa5e ``signoff run --release`` of ``signoff/choiseul_pds_window.toml``
-   gave SIGNOFF PASS with the record check holding all 23 figures (about
-   30 minutes at -j 4). That clone had no locked limits beside it, so its
-   lock check was not applicable; ``--only lock`` with them beside it
-   passed, as the recorded run's lock check had.
-
-Results::
-
-  release 3.0 with --record (d05cc55):  SIGNOFF PASS choiseul_pds_window: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-  release 3.0, --release (e23fa5e):     SIGNOFF PASS choiseul_pds_window: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+Release 3.0 was first released at e23fa5e. Its RTL could keep a disabled
+session sending, and the layout of the mended RTL (run record "Command
+window in Data-In PDUs (release 3.0)", section Sign-off of the second
+mend) replaces it; its release run follows.
 
 Releases 1.1 to 3.0, make signoff and make signoff-1x
 -----------------------------------------------------

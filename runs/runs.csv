@@ -81,3 +81,9 @@ mended-islands-59,command_window.rst,final,,,,,,,"first island table (59 islands
 signoff-window-58681aa,command_window.rst,sign-off,+40.5,0.0,+10.3,0,0,9678.1,"whole run with --record on the 59-island layout: SIGNOFF PASS, 29 passed; superseded by the 60-island table"
 mended-islands-60,command_window.rst,final,,,,,,,"mended generator: 61 islands met the island check but reshaped one release net; with its place avoided, 60 islands, 0 nets changed, two registers missed"
 signoff-window-d05cc55,command_window.rst,sign-off,+40.5,0.0,+10.3,0,0,9681.1,"release 3.0 on the mended RTL with 60 islands, whole run with --record: SIGNOFF PASS, 29 passed, goals 7 of 7; drop 1.02 %, power 144.79 mW (estimates)"
+drop-synth,command_window.rst,synthesis,+5,,,,,26963.3,"RTL of c545193 (a pick of a disabled session dropped) at 1.000 ns: 50,794 logic cells (+12), 12,113 registers; estimate of the synthesis"
+drop-place,command_window.rst,placement,+28.2,,,,,,"same floorplan and settings: worst u_rtx_store.park_follow; session macros +48.4 ps, TCP state read +39.3 ps"
+drop-route,command_window.rst,eco,+62.1,0.0,+10.1,8,0,,"global route +62.9 ps with 8 tracks over the adjusted capacity, cleared by detailed routing; sign-off slack +56.9 ps, hold +9.2 ps on this routed database"
+drop-vt,command_window.rst,final,+57.8,0.0,+10.2,0,0,,"threshold stage, guard 57.8 ps: 41,994 RVT and 2,256 LVT cells to SRAM, 1,923 LVT to RVT"
+drop-islands-56,command_window.rst,final,,,,,,,"island table of the new layout (56 islands) after three stage runs growing the avoided places (11, 3, 0 release nets changed); island check passes"
+signoff-window-5a534f2,command_window.rst,sign-off,+57.1,0.0,+9.9,0,0,9642.7,"release 3.0 on the RTL of c545193 with 56 islands, whole run with --record: SIGNOFF PASS, 29 passed, goals 7 of 7; drop 1.02 %, power 144.66 mW (estimates)"
