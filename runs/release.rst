@@ -4,10 +4,33 @@ Releases
 Release 3.0
 -----------
 
-Release 3.0 was first released at e23fa5e. Its RTL could keep a disabled
-session sending, and the layout of the mended RTL (run record "Command
-window in Data-In PDUs (release 3.0)", section Sign-off of the second
-mend) replaces it; its release run follows.
+Release 3.0 of Choiseul-PDS is commit c5b302b: the 1 GHz block with the
+session's command window in every Data-In PDU and a 17th macro, with the
+faults of releases 1.1 to 2.1 mended in its RTL, a pick of a disabled
+session dropped, and 56 islands of spare cells, behind release 2.0's pins
+and outline (run record "Command window in Data-In PDUs (release 3.0)").
+It replaces the layout first released as 3.0 at e23fa5e, whose RTL could
+keep a disabled session sending. It was built and judged as follows:
+
+#. In the working checkout at 5a534f2, ``make window`` built the layout
+   from synthesis to the islands, and the whole run with ``--record``
+   (run ``signoff-window-5a534f2``, 2,284 s at -j 4) gave SIGNOFF PASS; its
+   rows were committed at b1026c7. On the same final database the proofs,
+   own checks with their failing cases, island check, route check,
+   hand-off views with their checks, timing models against release 2.1's,
+   clock report and power reports were made.
+#. In a clean clone of main, with ``build/`` linked to an empty folder,
+   the locked limits beside it and release 2.0's final DEF for the frozen
+   check taken from the working build, ``make window`` at b1026c7 rebuilt
+   the final DEF and netlist byte for byte and found them up to date at
+   c5b302b, and at c5b302b ``signoff run --release`` of
+   ``signoff/choiseul_pds_window.toml`` gave SIGNOFF PASS with the record
+   check holding all 23 figures (2,199 s at -j 4).
+
+Results::
+
+  release 3.0 with --record (5a534f2):  SIGNOFF PASS choiseul_pds_window: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  release 3.0, --release (c5b302b):     SIGNOFF PASS choiseul_pds_window: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Releases 1.1 to 3.0, make signoff and make signoff-1x
 -----------------------------------------------------

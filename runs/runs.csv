@@ -87,3 +87,4 @@ drop-route,command_window.rst,eco,+62.1,0.0,+10.1,8,0,,"global route +62.9 ps wi
 drop-vt,command_window.rst,final,+57.8,0.0,+10.2,0,0,,"threshold stage, guard 57.8 ps: 41,994 RVT and 2,256 LVT cells to SRAM, 1,923 LVT to RVT"
 drop-islands-56,command_window.rst,final,,,,,,,"island table of the new layout (56 islands) after three stage runs growing the avoided places (11, 3, 0 release nets changed); island check passes"
 signoff-window-5a534f2,command_window.rst,sign-off,+57.1,0.0,+9.9,0,0,9642.7,"release 3.0 on the RTL of c545193 with 56 islands, whole run with --record: SIGNOFF PASS, 29 passed, goals 7 of 7; drop 1.02 %, power 144.66 mW (estimates)"
+release-3.0,release.rst,sign-off,+57.1,0.0,+9.9,0,0,9642.7,"clean clone with the locked limits beside it: make window rebuilt the final DEF and netlist byte for byte; signoff run --release of the 3.0 configuration SIGNOFF PASS at c5b302b (30 passed, record 23 of 23, 2,199 s)"

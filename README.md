@@ -62,7 +62,10 @@ PASS in both modes at SS, TT and FF, with the frozen check holding release
 2.0's ports, pins, pin order and outline: setup +57.1 ps at SS, hold +9.9
 ps, clock slew 32.8 ps, static drop 1.02% (estimate), workload power 144.66
 mW (estimate), 50,794 logic cells. Its proofs, own checks, island check,
-hand-off views and their checks pass on the same database.
+hand-off views and their checks pass on the same database. In a clean
+clone, `make window` rebuilt the same final DEF and `signoff run --release`
+gave SIGNOFF PASS with the record check holding all 23 figures at c5b302b
+(release record, section Release 3.0).
 
 Release 2.1 is release 2.0 with 65 islands of unused spare cells (1,516
 LVT cells, 148 of them scan flops, every input tied low) in free sites of
@@ -138,9 +141,9 @@ Since the two fit well within a working session, `make signoff` has since
 taken all six releases again; as one call it has not been run yet. An
 earlier call from a clean clone at 36f43a3 passed releases 1.1 to 2.1 in
 4 h 36 min, when a whole run took about 75 minutes against about 30 now. `signoff run --release` gave SIGNOFF PASS for release
-3.0's first layout at e23fa5e, for release 2.1 at fed3a51, for releases 1.1 and 2.0 after the call at e7af83f, and for
-releases 1.2 and 1.3 at earlier commits (release record). CI took about 6
-minutes (22 steps) on a clean clone at 76e5dd6 with a whole sign-off run
+3.0 at c5b302b, for release 2.1 at fed3a51, for releases 1.1 and 2.0 after the call at e7af83f, and for
+releases 1.2 and 1.3 at earlier commits (release record). CI took about 8
+minutes (22 steps) on a clean clone at c5b302b with a whole sign-off run
 beside it.
 
 Release 1.3 recovers standard cell power as a power ECO on the routed
@@ -176,7 +179,7 @@ Mended RTL):
   session's `task_done` and, once its queue is full, the freeing of every
   session's last descriptors.
 
-Release records are in `runs/release.rst`. Release 3.0's first layout was commit e23fa5e,
+Release records are in `runs/release.rst`. Release 3.0 is commit c5b302b,
 release 2.1 is commit fed3a51
 (release 2.0's release run passed at 971ad93), release 1.3 is commit b315e49,
 release 1.2 is commit bbfb41a, release 1.1 is commit cc1d13c and release
