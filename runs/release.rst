@@ -32,6 +32,35 @@ Results::
   release 3.0 with --record (5a534f2):  SIGNOFF PASS choiseul_pds_window: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
   release 3.0, --release (c5b302b):     SIGNOFF PASS choiseul_pds_window: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+Releases 1.1 to 3.0, make signoff in one call
+---------------------------------------------
+
+At 07c923a one call of ``make signoff`` was made in a new clean clone of
+main, with ``build/`` linked to an empty folder, the locked limits beside
+it and ``SIGNOFF_JOBS`` 2. It built releases 1.1 to 3.0 from synthesis to
+GDS and ran, for each of the six configurations, the whole run with its
+proofs, own checks, hand-off views with their checks and power reports,
+the glitch runs of releases 1.3 and 2.0, and the comparison of release
+3.0's timing models with release 2.1's. It ended with status 0 in 2 h 25
+min; no other run shared the machine. Release 3.0's final DEF was the same
+byte for byte as the one signed off at 5a534f2. Its steps:
+
+.. code-block:: text
+
+   builds 1.1, 2.0, 3.0, 1.2  18:09 to 18:25
+   signoff-1.1                18:21 to 18:54   SIGNOFF PASS choiseul_pds: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff-3.0                18:25 to 19:03   SIGNOFF PASS choiseul_pds_window: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   builds 2.1, 1.3            18:54 to 18:59
+   signoff-1.2                18:59 to 19:33   SIGNOFF PASS choiseul_pds_burst: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff-1.3                19:03 to 19:49   SIGNOFF PASS choiseul_pds_power: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff-2.1                19:33 to 20:08   SIGNOFF PASS choiseul_pds_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   model-diff-3.0             20:08
+   signoff-2.0                19:49 to 20:34   SIGNOFF PASS choiseul_pds_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+All nine proofs in it were EQUIVALENT, every own check passed with its
+failing case failing, release 3.0's island check passed, and releases 1.1
+to 2.1's four-state check failed as expected on the held divider.
+
 Releases 1.1 to 3.0, make signoff and make signoff-1x
 -----------------------------------------------------
 

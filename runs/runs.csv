@@ -88,3 +88,4 @@ drop-vt,command_window.rst,final,+57.8,0.0,+10.2,0,0,,"threshold stage, guard 57
 drop-islands-56,command_window.rst,final,,,,,,,"island table of the new layout (56 islands) after three stage runs growing the avoided places (11, 3, 0 release nets changed); island check passes"
 signoff-window-5a534f2,command_window.rst,sign-off,+57.1,0.0,+9.9,0,0,9642.7,"release 3.0 on the RTL of c545193 with 56 islands, whole run with --record: SIGNOFF PASS, 29 passed, goals 7 of 7; drop 1.02 %, power 144.66 mW (estimates)"
 release-3.0,release.rst,sign-off,+57.1,0.0,+9.9,0,0,9642.7,"clean clone with the locked limits beside it: make window rebuilt the final DEF and netlist byte for byte; signoff run --release of the 3.0 configuration SIGNOFF PASS at c5b302b (30 passed, record 23 of 23, 2,199 s)"
+make-signoff-07c923a,release.rst,sign-off,,,,,,,"one make signoff call in a clean clone at 07c923a: releases 1.1 to 3.0 rebuilt and every configuration SIGNOFF PASS with its proofs, own checks, views, power reports and glitch runs, status 0 in 2 h 25 min at SIGNOFF_JOBS 2"

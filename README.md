@@ -137,8 +137,9 @@ releases 1.1 to 3.0 and passed the whole sets of releases 2.0, 2.1 and 3.0
 in 84 minutes, and `make signoff-1x` after it in the same clone passed
 releases 1.1, 1.2 and 1.3 in 71 minutes, each step run once (release
 record, section Releases 1.1 to 3.0, make signoff and make signoff-1x).
-Since the two fit well within a working session, `make signoff` has since
-taken all six releases again; as one call it has not been run yet. An
+One call of `make signoff` in a clean clone at 07c923a then rebuilt all six
+releases and passed them in 2 h 25 min (release record, section Releases
+1.1 to 3.0, make signoff in one call). An
 earlier call from a clean clone at 36f43a3 passed releases 1.1 to 2.1 in
 4 h 36 min, when a whole run took about 75 minutes against about 30 now. `signoff run --release` gave SIGNOFF PASS for release
 3.0 at c5b302b, for release 2.1 at fed3a51, for releases 1.1 and 2.0 after the call at e7af83f, and for
