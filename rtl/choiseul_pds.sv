@@ -155,6 +155,7 @@ module choiseul_pds
   logic [2:0]           turn_pend;
   logic [63:0]          turn_progress;
   logic [63:0]          turn_settings;
+  logic                 turn_renew;
   logic                 end_valid;
   logic [7:0]           end_session;
   logic [63:0]          end_progress;
@@ -450,6 +451,7 @@ module choiseul_pds
     .turn_pend           (turn_pend),
     .turn_progress       (turn_progress),
     .turn_settings       (turn_settings),
+    .turn_renew          (turn_renew),
     .end_valid           (end_valid),
     .end_session         (end_session),
     .end_progress        (end_progress)
@@ -470,6 +472,7 @@ module choiseul_pds
     .turn_pend        (turn_pend),
     .turn_progress    (turn_progress),
     .turn_settings    (turn_settings),
+    .turn_renew       (turn_renew),
     .end_valid        (end_valid),
     .end_session      (end_session),
     .end_progress     (end_progress),

@@ -40,10 +40,14 @@ module pds_clk_rst (
   );
 
   // DIVIDER
+  // The divider runs through every reset, so that the control port and a
+  // master on axi_clk are reset while both pins are low. It is restarted at
+  // 0 in the first cycle after a full reset, which gives a simulation from
+  // an unknown state a known control clock.
   assign both_rst = core_rst & axi_rst;
 
   always_ff @(posedge clk) begin
-    if (both_rst) begin
+    if (restart_q[0] & ~both_rst) begin
       div_q <= 1'b0;
     end else begin
       div_q <= ~div_q;
@@ -60,10 +64,10 @@ module pds_clk_rst (
   assign axi_clk = clk_ctl;
 
   // CONTROL RESET
-  // clk_ctl stops while the divider is held, so u_ctl_sync can miss a
-  // control reset released with or before the core reset. The control
-  // domain is therefore held in reset for four core cycles after the
-  // divider restarts, which covers its first two edges.
+  // The control domain is also held in reset for four core cycles after a
+  // full reset, which covers the first two edges of the restarted divider,
+  // so that its reset does not depend on the divider's state during the
+  // reset.
   always_ff @(posedge clk) begin
     if (both_rst) begin
       restart_q <= '1;

@@ -97,6 +97,7 @@ module pds_rtx_store
   localparam int LINK_DEPTH = 6;
   localparam int WALK_DEPTH = 7;
   localparam int RELEASE_DEPTH = 4;
+  localparam int PARK_RECORDS = 4;       // one for each retransmit entry
   localparam int PASS_FREES = 8;         // descriptors a walk frees before it queues again
 
   typedef enum logic [1:0] {
@@ -325,15 +326,94 @@ module pds_rtx_store
   logic [7:0] release_push_session;
   logic [1:0] release_push_slot;
   logic       release_pop;
-  logic       release_held;
+  logic       release_held;       // the head's own task has a retransmit entry
+  logic       release_behind;     // the head's session has a parked release
+  logic       release_park;
+  logic       release_direct;
   logic       release_space;
+
+  // PARKED RELEASES
+  // A held head moves to a record of its own session, and every later release of that
+  // session follows it there, so releases of other sessions pass. A session's releases
+  // come in slot order, so a record keeps its oldest slot and a count.
+  logic [7:0]              park_session [PARK_RECORDS];
+  logic [1:0]              park_slot [PARK_RECORDS];
+  logic [2:0]              park_count [PARK_RECORDS];
+  logic [PARK_RECORDS-1:0] park_blocked;     // the oldest may still wait for its entry
+  logic [PARK_RECORDS-1:0] park_follow;      // the head's session has this record
+  logic [PARK_RECORDS-1:0] park_follow_next;
+  logic [PARK_RECORDS-1:0] follow_queued;    // for the release behind the head
+  logic [PARK_RECORDS-1:0] follow_pushed;    // for the release pushed now
+  logic [PARK_RECORDS-1:0] park_go;
+  logic [PARK_RECORDS-1:0] park_pop;
+  logic [PARK_RECORDS-1:0] park_empty;
+  logic [PARK_RECORDS-1:0] park_free;        // the first empty record
+  logic [PARK_RECORDS-1:0] park_load;
+  logic [PARK_RECORDS-1:0] park_fill;        // the load starts the record afresh
+  logic [1:0]              park_pick;
+  logic                    park_out;
+  logic                    park_room;
+
+  always_comb begin
+    park_pick = '0;
+    for (int r = 0; r < PARK_RECORDS; r++) begin
+      park_empty[r] = park_count[r] == 0;
+      park_go[r] = !park_empty[r] && !park_blocked[r];
+    end
+    for (int r = PARK_RECORDS - 1; r >= 0; r--) begin
+      if (park_go[r]) begin
+        park_pick = 2'(r);
+      end
+    end
+  end
+
+  assign park_free = park_empty & ~(park_empty - 1'b1);
+  assign park_room = |park_empty;
+  assign park_out = |park_go;
+  assign release_behind = |park_follow;
+
+  // Parked releases go first, so a held head waits for a free record only while another
+  // record drains. Four records whose oldest release is held take all four entries, and
+  // the head can then not be held.
+  assign release_park = release_count != 0 && (release_behind || (release_held && park_room));
+  assign release_direct = release_count != 0 && !release_held && !release_behind && !park_out;
+  assign park_load = release_count == 0 ? '0 : (release_behind ? park_follow : (release_held ? park_free : '0));
+
+  always_comb begin
+    for (int r = 0; r < PARK_RECORDS; r++) begin
+      park_fill[r] = park_load[r] && park_count[r] == 0;
+    end
+  end
+
+  // HEAD FOLLOW
+  // Whether the next head follows a record is found a cycle early, from the release behind
+  // the head or the one pushed, so the session comparisons stay off the pop. A record that
+  // empties meanwhile is filled afresh by its follower, which then keeps its place.
+  always_comb begin
+    for (int r = 0; r < PARK_RECORDS; r++) begin
+      follow_queued[r] = (park_count[r] != 0 && park_session[r] == release_queue_session[1])
+                      || (park_load[r] && release_queue_session[0] == release_queue_session[1]);
+      follow_pushed[r] = (park_count[r] != 0 && park_session[r] == release_push_session)
+                      || (park_load[r] && release_queue_session[0] == release_push_session);
+    end
+    if (release_count > 3'd1) begin
+      park_follow_next = release_pop ? follow_queued : '0;
+    end else if (release_push && (release_count == 0 || release_pop)) begin
+      park_follow_next = follow_pushed;
+    end else begin
+      park_follow_next = '0;
+    end
+  end
 
   // The walker frees a final descriptor, or ends a walk that may commit one, only while an
   // entry is free in the next cycle. Nothing else is pushed before that free or commit
-  // comes, so it always finds room.
-  assign release_pop = release_valid && release_ready;
+  // comes, so it always finds room. The pop settles late, behind the head's comparisons,
+  // so it is the last term of the room and of the queue's write select.
+  assign release_pop = release_count != 0
+                    && (release_behind || (release_held ? park_room : !park_out && release_ready));
   assign release_count_next = release_count + 3'(release_push) - 3'(release_pop);
-  assign release_space = release_count_next != 3'(RELEASE_DEPTH);
+  assign release_space = release_pop
+                      || !(release_count == 3'(RELEASE_DEPTH) || (release_push && release_count == 3'(RELEASE_DEPTH - 1)));
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -345,25 +425,41 @@ module pds_rtx_store
     end else begin
       release_count <= release_count_next;
       for (int i = 0; i < RELEASE_DEPTH; i++) begin
-        if (release_push && i == int'(release_count) - int'(release_pop)) begin
+        if (release_pop) begin
+          if (release_push && i == int'(release_count) - 1) begin
+            release_queue_session[i] <= release_push_session;
+            release_queue_slot[i] <= release_push_slot;
+          end else if (i < RELEASE_DEPTH - 1) begin
+            release_queue_session[i] <= release_queue_session[i + 1];
+            release_queue_slot[i] <= release_queue_slot[i + 1];
+          end
+        end else if (release_push && i == int'(release_count)) begin
           release_queue_session[i] <= release_push_session;
           release_queue_slot[i] <= release_push_slot;
-        end else if (release_pop && i < RELEASE_DEPTH - 1) begin
-          release_queue_session[i] <= release_queue_session[i + 1];
-          release_queue_slot[i] <= release_queue_slot[i + 1];
         end
       end
     end
   end
 
-  assign release_valid = release_count != 0 && !release_held;
-  assign release_session = release_queue_session[0];
-  assign release_slot = release_queue_slot[0];
+  assign release_valid = park_out || release_direct;
+  assign release_session = park_out ? park_session[park_pick] : release_queue_session[0];
+  assign release_slot = park_out ? park_slot[park_pick] : release_queue_slot[0];
+
+  always_comb begin
+    for (int r = 0; r < PARK_RECORDS; r++) begin
+      park_pop[r] = park_out && release_ready && park_pick == 2'(r);
+    end
+  end
 
   always_comb begin
     abort_release_wait = 1'b0;
     for (int i = 0; i < RELEASE_DEPTH; i++) begin
       if (i < int'(release_count) && release_queue_session[i] == abort_session) begin
+        abort_release_wait = 1'b1;
+      end
+    end
+    for (int r = 0; r < PARK_RECORDS; r++) begin
+      if (park_count[r] != 0 && park_session[r] == abort_session) begin
         abort_release_wait = 1'b1;
       end
     end
@@ -653,6 +749,39 @@ module pds_rtx_store
     end
   end
 
+  // PARK RECORDS
+  // No entry is taken for a task once its release is queued, so a record only waits for
+  // its entries to clear. The blocked bit is set for a cycle after a load or a release,
+  // until the comparison has seen the record's new oldest slot.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      park_blocked <= '0;
+      park_follow <= '0;
+      for (int r = 0; r < PARK_RECORDS; r++) begin
+        park_session[r] <= '0;
+        park_slot[r] <= '0;
+        park_count[r] <= '0;
+      end
+    end else begin
+      park_follow <= park_follow_next;
+      for (int r = 0; r < PARK_RECORDS; r++) begin
+        park_count[r] <= park_count[r] + 3'(park_load[r]) - 3'(park_pop[r]);
+        if (park_fill[r]) begin
+          park_session[r] <= release_queue_session[0];
+          park_slot[r] <= release_queue_slot[0];
+        end else if (park_pop[r]) begin
+          park_slot[r] <= park_slot[r] + 2'd1;
+        end
+        park_blocked[r] <= park_fill[r] || park_pop[r];
+        for (int i = 0; i < 4; i++) begin
+          if (entry_valid[i] && entry_session[i] == park_session[r] && entry_slot[i] == park_slot[r]) begin
+            park_blocked[r] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
   // RETRANSMIT RECORD
   // Both halves of the record load rarely, so each has its own clock gate.
   logic                   record_desc_clk;
@@ -875,6 +1004,39 @@ module pds_rtx_store
     (!alloc_take || alloc_valid)
     && (!dwr_done || (reserve_valid[0] && reserve_desc[0] == dwr_desc) || (reserve_valid[1] && reserve_desc[1] == dwr_desc))
     && (!dealloc_valid || (reserve_valid[0] && reserve_desc[0] == dealloc_desc) || (reserve_valid[1] && reserve_desc[1] == dealloc_desc)));
+
+  // RELEASE CHECKS
+  // The head follows exactly the record of its session, which then takes its next slot, and
+  // no release leaves while an entry of its session and slot is taken.
+`ifndef SYNTHESIS
+  logic park_order_bad;
+  logic release_out_held;
+
+  always_comb begin
+    park_order_bad = 1'b0;
+    for (int r = 0; r < PARK_RECORDS; r++) begin
+      if (park_count[r] != 0 && (park_follow[r] != (park_session[r] == release_queue_session[0]))) begin
+        park_order_bad = 1'b1;
+      end
+      if (park_load[r] && park_count[r] != 0
+          && (park_count[r] == 3'd4 || release_queue_slot[0] != park_slot[r] + park_count[r][1:0])) begin
+        park_order_bad = 1'b1;
+      end
+    end
+    release_out_held = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      if (entry_valid[i] && entry_session[i] == release_session && entry_slot[i] == release_slot) begin
+        release_out_held = 1'b1;
+      end
+    end
+  end
+
+  park_order: assert property (@(posedge clk) disable iff (core_rst)
+    (release_count != 0 ? !park_order_bad : park_follow == '0) && $onehot0(park_follow));
+
+  release_hold: assert property (@(posedge clk) disable iff (core_rst)
+    !(release_valid && release_out_held));
+`endif
 
   free_sources: assert property (@(posedge clk) disable iff (core_rst)
     !(commit_valid && freed));

@@ -47,6 +47,7 @@ module pds_sched
   output logic [2:0]  turn_pend,
   output logic [63:0] turn_progress,
   output logic [63:0] turn_settings,
+  output logic        turn_renew,
   input  logic        end_valid,
   input  logic [7:0]  end_session,
   input  logic [63:0] end_progress
@@ -78,18 +79,32 @@ module pds_sched
   logic cancel;
   logic disable_write;
   logic zero_write;
+  logic set_take;
+  logic settings_write;
+  logic pick_drop;                        // pick of a session whose settings read disabled
 
   assign turn_take = turn_valid & turn_ready;
   assign pick_req = sweep_done & ~hold_b_valid;
   assign read_now = read_wait & ~end_valid & ~disable_write & ~zero_write;
   assign turn_session = hold_b_session;
 
-  // ABORTED SESSION
+  // ABORTED OR REWRITTEN SESSION
   // A pick of the session that comes out of the search after the abort began
   // is dropped, and a prefetched turn of it is withdrawn unless the segmenter
-  // takes it in that cycle. A taken turn ends in the segmenter.
+  // takes it in that cycle. A taken turn ends in the segmenter. A settings
+  // write also withdraws the prefetched turn of its session, whose settings
+  // were read before it, and the session is picked again.
+  //
+  // The eligibility vector learns of a settings write only once the session
+  // parameters have passed the TCP state pipeline, so the search can pick a
+  // session after its settings word was written with the enable bit clear. A
+  // pick whose settings word reads disabled is dropped at the load and no
+  // turn is offered, since the renewal would otherwise keep such a turn.
+  assign settings_write = set_take & (set_write | set_disable);
+  assign pick_drop = load_now & ~settings_rdata[SET_ENABLE_BIT];
   assign pick_take = pick_valid & ~(abort_active & (pick_session == abort_session));
-  assign cancel = abort_active & hold_b_valid & (hold_b_session == abort_session) & ~turn_take;
+  assign cancel = hold_b_valid & ~turn_take
+                & ((abort_active & (hold_b_session == abort_session)) | (settings_write & (set_session == hold_b_session)));
   assign abort_hold = (hold_a_valid & (hold_a_session == abort_session))
                     | (hold_b_valid & (hold_b_session == abort_session));
 
@@ -115,7 +130,7 @@ module pds_sched
       end
       read_wait <= pick_take | (read_wait & ~read_now);
       load_now <= read_now;
-      if (load_now) turn_valid <= 1'b1;
+      if (load_now) turn_valid <= settings_rdata[SET_ENABLE_BIT];
       if (turn_take) begin
         turn_valid <= 1'b0;
         hold_b_valid <= 1'b0;
@@ -124,6 +139,7 @@ module pds_sched
       end else if (end_valid) begin
         hold_a_valid <= 1'b0;
       end
+      if (pick_drop) hold_b_valid <= 1'b0;
       if (cancel) begin
         hold_b_valid <= 1'b0;
         turn_valid <= 1'b0;
@@ -164,7 +180,6 @@ module pds_sched
   // MACRO B, SETTINGS
   // A disable reads the word and writes it back with the enable bit clear in
   // the next cycle, which the prefetch read leaves free.
-  logic        set_take;
   logic [63:0] settings_rdata;
   logic [63:0] settings_wdata;
 
@@ -202,6 +217,30 @@ module pds_sched
 
   assign set_rdata = settings_rdata;
 
+  // RENEWAL
+  // The running turn may take a new quantum only while no other session can
+  // be picked and no settings have been written since it began. A session
+  // that stays eligible is picked within six cycles of search, so seven cycles
+  // without a pick mean that there is none. A write to any session counts.
+  // That keeps a comparator off the hold registers, which the search reads,
+  // and costs a lone turn one end and one pick.
+  logic [2:0] unpicked;                   // cycles of search without a pick
+  logic       written;                    // settings written during the running turn
+  logic       renew;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      unpicked <= '0;
+      written <= 1'b0;
+      renew <= 1'b0;
+    end else begin
+      if (!pick_req || pick_valid) unpicked <= '0;
+      else if (unpicked != 3'd7) unpicked <= unpicked + 3'd1;
+      written <= settings_write | (written & ~turn_take);
+      renew <= pick_req & ~pick_valid & (unpicked == 3'd7) & ~written & ~settings_write;
+    end
+  end
+
   // QUANTUM TOP-UP
   // The deficit saturates below 2^19 so that a session refused by its window
   // turn after turn cannot wrap into a negative deficit.
@@ -235,9 +274,12 @@ module pds_sched
     end
   end
 
+  assign turn_renew = renew;
+
   // CHECKS
   assert property (@(posedge clk) disable iff (core_rst) end_valid |-> hold_a_valid && end_session == hold_a_session);
   assert property (@(posedge clk) disable iff (core_rst) pick_valid |-> !hold_b_valid && !turn_valid);
   assert property (@(posedge clk) disable iff (core_rst) pick_valid |-> {1'b0, pick_session} < 9'(NUM_SESSIONS));
+  assert property (@(posedge clk) disable iff (core_rst) turn_valid |-> turn_settings[SET_ENABLE_BIT]);
 
 endmodule

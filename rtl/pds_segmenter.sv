@@ -18,6 +18,7 @@ module pds_segmenter
   input  logic [2:0]           turn_pend,
   input  logic [63:0]          turn_progress,
   input  logic [63:0]          turn_settings,
+  input  logic                 turn_renew,
   output logic                 end_valid,
   output logic [7:0]           end_session,
   output logic [63:0]          end_progress,
@@ -269,15 +270,24 @@ module pds_segmenter
   logic [OFFSET_BITS-1:0]  next_length;
 
   // SEND DECISION
-  // Only registered state decides, except the record handshakes, because the
-  // records of the last grant may leave in the same cycle as the next send.
+  // Only registered state decides, except the record handshake, because the
+  // record of the last grant may leave in the same cycle as the next send.
+  // The descriptor write is not waited for. The retransmit store lets only a
+  // link write already under way go before it, so it leaves within two cycles
+  // of its grant and long before the next grant, and waiting would add a cycle
+  // to every send.
   // The 8-cycle spacing runs from the first cycle of each offer, because the
   // TCP state engine takes a send into its pipeline then and raises
-  // send_ready later.
+  // send_ready later. A send that waits behind an acknowledgment or a list
+  // head brings its result back late, so the next offer can come after the
+  // spacing has run out. The cycles that a send still waits for its slot or
+  // its result after the spacing has run out are taken off the next spacing,
+  // which keeps the offers on their 8-cycle grid.
   logic                    outstanding;
   logic                    offered;           // send_valid held from the previous cycle
   logic                    send_start;
   logic [2:0]              spacing;
+  logic [2:0]              behind;            // cycles the next offer is overdue
   logic                    desc_held;
   logic [DESC_BITS-1:0]    desc_next;
   logic [DESC_BITS-1:0]    desc_sent;
@@ -296,12 +306,11 @@ module pds_segmenter
 
   assign settled = run_active & ~outstanding;
   assign covers = deficit >= DEFICIT_BITS'(first_data);
-  assign end_now = end_at_grant | (settled & ((run_pend == 3'd0) | ~run_more | (first_valid & ~covers & turn_valid)
+  assign end_now = end_at_grant | (settled & ((run_pend == 3'd0) | ~run_more | (first_valid & ~covers & ~turn_renew)
                                              | (run_aborted & ~offered)));
   assign renew = settled & ~end_now & first_valid & ~covers;
   assign send_start = ~offered & settled & ~end_now & first_valid & covers & (spacing == 3'd0) & desc_held
-                    & (first_last | second_valid)
-                    & (~dwr_pending | dwr_ready) & (~nrec_pending | nrec_ready);
+                    & (first_last | second_valid) & (~nrec_pending | nrec_ready);
   assign send_valid = offered | send_start;
   assign send_take = send_valid & send_ready;
   assign grant = res_valid & res_grant;
@@ -324,7 +333,7 @@ module pds_segmenter
   logic [DEFICIT_BITS-1:0] quantum;
 
   assign quantum = DEFICIT_BITS'(run_weight) << QUANTUM_SHIFT;
-  assign renew_early = grant & res_more & deficit_short_known & deficit_short & ~turn_valid;
+  assign renew_early = grant & res_more & deficit_short_known & deficit_short & turn_renew;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -344,7 +353,7 @@ module pds_segmenter
 
   // TURN END AND SWITCH
   // When a grant already tells that the turn is over (window closed, last
-  // task cut, or deficit short with another turn waiting), the turn ends in
+  // task cut, or deficit short with no renewal), the turn ends in
   // the grant cycle with the progress after that segment, and the next turn
   // can send 8 cycles after this one even with a 7-cycle result.
   logic                    end_empty;
@@ -356,7 +365,7 @@ module pds_segmenter
   assign datasn_after = first_last ? '0 : datasn + DATASN_BITS'(1);
   assign deficit_after = deficit - DEFICIT_BITS'(first_data);
   assign end_at_grant = grant & (~res_more | (first_last & (run_pend == 3'd1))
-                                 | (deficit_short_known & deficit_short & turn_valid));
+                                 | (deficit_short_known & deficit_short & ~turn_renew));
   assign end_empty = end_at_grant ? first_last & (run_pend == 3'd1) : run_pend == 3'd0;
 
   assign end_valid = end_now;
@@ -589,6 +598,7 @@ module pds_segmenter
       outstanding <= 1'b0;
       offered <= 1'b0;
       spacing <= '0;
+      behind <= '0;
       desc_held <= 1'b0;
       desc_next <= '0;
       desc_sent <= '0;
@@ -597,8 +607,10 @@ module pds_segmenter
       dealloc_valid <= 1'b0;
     end else begin
       offered <= send_valid & ~send_ready;
-      if (send_start) spacing <= 3'd7;
+      if (send_start) spacing <= 3'd7 - behind;
       else if (spacing != 3'd0) spacing <= spacing - 3'd1;
+      if ((spacing == 3'd0) & (offered | outstanding)) behind <= behind + 3'(behind != 3'd7);
+      else behind <= '0;
       if (send_take) begin
         outstanding <= 1'b1;
         desc_held <= 1'b0;

@@ -101,7 +101,7 @@
  
    localparam int LINK_DEPTH = 6;
    localparam int WALK_DEPTH = 7;
-@@ -665,6 +666,7 @@
+@@ -794,6 +795,7 @@
    logic [OFFSET_BITS-1:0] record_offset;
    logic [DATASN_BITS-1:0] record_datasn;
    logic                   record_final;
@@ -109,7 +109,7 @@
    logic                   record_header_digest;
    logic                   record_data_digest;
    logic [1:0]             record_slot;
-@@ -697,6 +699,7 @@
+@@ -826,6 +828,7 @@
        record_offset <= '0;
        record_datasn <= '0;
        record_final <= 1'b0;
@@ -117,7 +117,7 @@
        record_header_digest <= 1'b0;
        record_data_digest <= 1'b0;
        record_slot <= '0;
-@@ -708,6 +711,7 @@
+@@ -837,6 +840,7 @@
        record_offset <= rtx_lo[DSC_OFFSET_LSB +: OFFSET_BITS];
        record_datasn <= rtx_hi[HI_DATASN +: DATASN_BITS];
        record_final <= rtx_hi[HI_FINAL];
@@ -125,7 +125,7 @@
        record_header_digest <= rtx_hi[HI_HEADER_DIGEST];
        record_data_digest <= rtx_hi[HI_DATA_DIGEST];
        record_slot <= rtx_hi[HI_SLOT +: 2];
-@@ -753,6 +757,7 @@
+@@ -882,6 +886,7 @@
      rrec_data[REC_OFFSET_LSB +: OFFSET_BITS] = record_offset;
      rrec_data[REC_DATASN_LSB +: DATASN_BITS] = record_datasn;
      rrec_data[REC_FINAL_BIT] = record_final;
@@ -135,7 +135,7 @@
    end
 --- a/rtl/pds_sched.sv
 +++ b/rtl/pds_sched.sv
-@@ -174,7 +174,8 @@
+@@ -189,7 +189,8 @@
    always_comb begin
      settings_wdata = set_wdata;
      if (disable_write) begin
@@ -147,7 +147,7 @@
        settings_wdata = '0;
 --- a/rtl/pds_segmenter.sv
 +++ b/rtl/pds_segmenter.sv
-@@ -66,20 +66,46 @@
+@@ -67,20 +67,46 @@
  );
  
    // SEGMENT SIZE
@@ -200,7 +200,7 @@
    endfunction
  
    function automatic logic [LEN_BITS-1:0] max_data_of(input logic [63:0] settings);
-@@ -127,6 +153,9 @@
+@@ -128,6 +154,9 @@
    logic [LEN_BITS-1:0]     standby_max;
    logic [5:0]              standby_base;
    logic [OFFSET_BITS-1:0]  standby_rest;
@@ -210,7 +210,7 @@
    logic [SEGMENT_BITS-1:0] standby_first;
    logic [SEGMENT_BITS-1:0] standby_second;
    logic                    standby_second_valid;
-@@ -136,7 +165,7 @@
+@@ -137,7 +166,7 @@
    logic [15:0]             standby_lun;
    logic [SEGMENT_BITS-1:0] standby_segment;
  
@@ -219,7 +219,7 @@
  
    pds_icg u_standby_gate (
      .clk         (clk),
-@@ -166,6 +195,9 @@
+@@ -167,6 +196,9 @@
        standby_max <= '0;
        standby_base <= '0;
        standby_rest <= '0;
@@ -229,7 +229,7 @@
        standby_first <= '0;
        standby_second <= '0;
        standby_second_valid <= 1'b0;
-@@ -182,6 +214,14 @@
+@@ -183,6 +215,14 @@
            end
          end
          STANDBY_READ: begin
@@ -244,7 +244,7 @@
            if (standby_arrives) begin
              standby_state <= STANDBY_FIRST;
              standby_rest <= seg_task_data[TASK_LENGTH_LSB +: OFFSET_BITS]
-@@ -191,13 +231,19 @@
+@@ -192,13 +232,19 @@
          STANDBY_FIRST: begin
            standby_first <= standby_segment;
            standby_second_valid <= 1'b0;
@@ -267,7 +267,7 @@
            standby_state <= STANDBY_READY;
          end
          default: begin
-@@ -213,6 +259,8 @@
+@@ -214,6 +260,8 @@
    logic [LEN_BITS-1:0]     run_mss;
    logic [LEN_BITS-1:0]     run_max;
    logic [5:0]              run_base;
@@ -276,7 +276,7 @@
    logic                    run_header_digest;
    logic                    run_data_digest;
    logic [7:0]              run_weight;
-@@ -231,10 +279,12 @@
+@@ -232,10 +280,12 @@
    logic [SEGMENT_BITS-1:0] second;
  
    logic                    first_last;
@@ -290,7 +290,7 @@
    assign first_length = first[LEN_BITS +: LEN_BITS];
    assign first_data = first[0 +: LEN_BITS];
  
-@@ -248,11 +298,12 @@
+@@ -249,11 +299,12 @@
    logic                    gen_new;
    logic                    gen_on_next;
    logic [OFFSET_BITS-1:0]  gen_rest;
@@ -304,7 +304,7 @@
  
    // Current and next task words
    logic                    current_clk;
-@@ -423,6 +474,8 @@
+@@ -432,6 +483,8 @@
        run_mss <= '0;
        run_max <= '0;
        run_base <= '0;
@@ -313,7 +313,7 @@
        run_header_digest <= 1'b0;
        run_data_digest <= 1'b0;
        run_weight <= '0;
-@@ -439,6 +492,8 @@
+@@ -448,6 +501,8 @@
        run_mss <= turn_settings[SET_MSS_LSB +: LEN_BITS];
        run_max <= standby_max;
        run_base <= standby_base;
@@ -322,7 +322,7 @@
        run_header_digest <= turn_settings[SET_HEADER_DIGEST_BIT];
        run_data_digest <= turn_settings[SET_DATA_DIGEST_BIT];
        run_weight <= turn_settings[SET_WEIGHT_LSB +: 8];
-@@ -479,6 +534,7 @@
+@@ -488,6 +543,7 @@
        gen_new <= 1'b0;
        gen_on_next <= 1'b0;
        gen_rest <= '0;
@@ -330,7 +330,7 @@
        next_valid <= 1'b0;
      end else if (switch_turn) begin
        first_valid <= 1'b1;
-@@ -486,10 +542,11 @@
+@@ -495,10 +551,11 @@
        second_valid <= standby_second_valid;
        second_new <= 1'b0;
        second <= standby_second;
@@ -343,7 +343,7 @@
        next_valid <= 1'b0;
      end else begin
        // place 0
-@@ -513,14 +570,17 @@
+@@ -522,14 +579,17 @@
  
        // generator
        if (gen_push) begin
@@ -363,7 +363,7 @@
        end
  
        // next task word
-@@ -633,6 +693,7 @@
+@@ -645,6 +705,7 @@
    logic [LEN_BITS-1:0]     record_data;
    logic [LEN_BITS-1:0]     record_length;
    logic                    record_final;
@@ -371,7 +371,7 @@
    logic [1:0]              record_slot;
    logic [47:0]             record_address;
    logic [31:0]             record_itt;
-@@ -657,6 +718,7 @@
+@@ -669,6 +730,7 @@
        record_data <= '0;
        record_length <= '0;
        record_final <= 1'b0;
@@ -379,7 +379,7 @@
        record_slot <= '0;
        record_address <= '0;
        record_itt <= '0;
-@@ -672,6 +734,7 @@
+@@ -684,6 +746,7 @@
        record_data <= first_data;
        record_length <= first_length;
        record_final <= first_last;
@@ -387,7 +387,7 @@
        record_slot <= current_slot;
        record_address <= current_address + 48'(offset);
        record_itt <= current_itt;
-@@ -706,6 +769,7 @@
+@@ -718,6 +781,7 @@
      dwr_word[DSC_DATASN_LSB +: DATASN_BITS] = record_datasn;
      dwr_word[DSC_DATA_LEN_LSB +: LEN_BITS] = record_data;
      dwr_word[DSC_FINAL_BIT] = record_final;
@@ -395,7 +395,7 @@
      dwr_word[DSC_SLOT_LSB +: SLOT_BITS] = record_slot;
      dwr_word[DSC_HEADER_DIGEST_BIT] = record_header_digest;
      dwr_word[DSC_DATA_DIGEST_BIT] = record_data_digest;
-@@ -724,6 +788,7 @@
+@@ -736,6 +800,7 @@
      nrec_data[REC_OFFSET_LSB +: OFFSET_BITS] = record_offset;
      nrec_data[REC_DATASN_LSB +: DATASN_BITS] = record_datasn;
      nrec_data[REC_FINAL_BIT] = record_final;
