@@ -309,7 +309,7 @@ step-model-diff-3.0: step-signoff-2.1 step-signoff-3.0
 # and the hand-off views of its final database.
 release-signoff: $(FINAL_DEF) $(FINAL_GDS)
 	signoff run signoff/$(TOP).toml -j $(NUM_CORES)
-	$(MAKE) checks CHECK_DB=$(FINAL_DB) FOUR_STATE_HELD_DIVIDER=yes
+	$(MAKE) checks CHECK_DB=$(FINAL_DB)
 	$(MAKE) handoff
 	$(MAKE) -k handoff-checks
 

@@ -100,31 +100,12 @@ four_state = { mkdir -p $(1) && printf '%s\n' $(abspath $(2)) > $(1)/files.f \
        grep -e 'released at' -e 'sweep' -e 'edges checked' -e '^FOUR STATE' $(1)/sim.log; \
        test $$status -eq 0 && grep -q '^FOUR STATE PASS' $(1)/sim.log; }; }
 
-# Releases 1.1 to 2.1 hold the divider while both pins are low, so axi_clk
-# stops in the full reset and their check fails. With
-# FOUR_STATE_HELD_DIVIDER=yes the check expects that failure from each
-# divider start, and still fails on a fault of a core output.
-FOUR_STATE_HELD_DIVIDER ?= no
-FOUR_STATE_HELD_MESSAGE = ^STOPPED axi_clk at [0-9.]* ns in the full reset
-FOUR_STATE_CORE_FAULT = ^[A-Z]* \(core\|ack_ready\|rtx_ready\|dmareq_valid\|dmard_credit\|tx_valid\|tx_first\|tx_last\|task_ready\|task_done_valid\)\>
-
-# $(call four_state_held,DIVIDER_START)
-define four_state_held
-$(call expect_failure,$(call four_state,$(FOUR_STATE_DIR)/start_$(1),$(FOUR_STATE_FILES),$(1)),$(FOUR_STATE_DIR)/start_$(1)/sim.log,$(FOUR_STATE_HELD_MESSAGE))
-	@! grep -e '$(FOUR_STATE_CORE_FAULT)' $(FOUR_STATE_DIR)/start_$(1)/sim.log || { echo "a core output failed too"; exit 1; }
-endef
-
 check-four-state: $(FOUR_STATE_FILES)
 	@rm -rf $(FOUR_STATE_DIR)
-ifeq ($(FOUR_STATE_HELD_DIVIDER),yes)
-	$(call four_state_held,0)
-	$(call four_state_held,1)
-else
 	@status=0; \
 	  $(call four_state,$(FOUR_STATE_DIR)/start_0,$(FOUR_STATE_FILES),0) || status=1; \
 	  $(call four_state,$(FOUR_STATE_DIR)/start_1,$(FOUR_STATE_FILES),1) || status=1; \
 	  test $$status -eq 0
-endif
 
 # The case is a copy of the control port with the reset of its write
 # response valid removed, run from both divider starts.

@@ -139,7 +139,7 @@ BURST_VIEWS = HANDOFF=$(BURST)/handoff HANDOFF_DB=$(BURST_FINAL_DB) HANDOFF_GDS=
 # differ by the registers that the patch added, each stitched into the
 # nearest chain.
 burst-checks: $(BURST_FINAL_DB)
-	$(MAKE) checks CHECK_DB=$(BURST_FINAL_DB) CHECKS_DIR=$(BURST)/checks FOUR_STATE_HELD_DIVIDER=yes \
+	$(MAKE) checks CHECK_DB=$(BURST_FINAL_DB) CHECKS_DIR=$(BURST)/checks \
 	  FOUR_STATE_FILES="$(wildcard tb/models/*.sv) $(BURST_SOURCES) checks/four_state_tb.sv" \
 	  SCAN_ADDED_FLOPS=$$(python3 -c 'import json, sys; print(len(json.load(open(sys.argv[1]))["registers_added"]))' \
 	    $(BURST)/patch/summary.json)

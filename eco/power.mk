@@ -106,7 +106,7 @@ POWER_VIEWS = HANDOFF=$(POWER)/handoff HANDOFF_DB=$(POWER_FINAL_DB) HANDOFF_GDS=
 # As for release 1.2: the four-state simulation of the patched RTL, and
 # chains that may differ by the registers that the burst ECO added.
 power-checks: $(POWER_FINAL_DB)
-	$(MAKE) checks CHECK_DB=$(POWER_FINAL_DB) CHECKS_DIR=$(POWER)/checks FOUR_STATE_HELD_DIVIDER=yes \
+	$(MAKE) checks CHECK_DB=$(POWER_FINAL_DB) CHECKS_DIR=$(POWER)/checks \
 	  FOUR_STATE_FILES="$(wildcard tb/models/*.sv) $(BURST_SOURCES) checks/four_state_tb.sv" \
 	  SCAN_ADDED_FLOPS=$$(wc -l < $(POWER_REGISTERS_ADDED))
 

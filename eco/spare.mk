@@ -97,12 +97,12 @@ SPARE_VIEWS = HANDOFF=$(SPARE)/handoff HANDOFF_DB=$(SPARE_FINAL_DB) HANDOFF_GDS=
   HANDOFF_NETLIST=$(SPARE_NETLIST) HANDOFF_STAMP=$(SPARE)/stamps/handoff CHECKS_DIR=$(SPARE)/checks
 
 spare-checks: $(SPARE_FINAL_DB)
-	$(FAST_MAKE) checks CHECK_DB=$(SPARE_FINAL_DB) CHECKS_DIR=$(SPARE)/checks FOUR_STATE_HELD_DIVIDER=yes
+	$(FAST_MAKE) checks CHECK_DB=$(SPARE_FINAL_DB) CHECKS_DIR=$(SPARE)/checks
 	$(MAKE) --no-print-directory spare-island-check SPARE_DEF=$(SPARE_FINAL_DEF)
 	$(MAKE) --no-print-directory spare-route-check
 
 spare-checks-fails: $(SPARE_FINAL_DB)
-	$(FAST_MAKE) checks-fails CHECK_DB=$(SPARE_FINAL_DB) CHECKS_DIR=$(SPARE)/checks FOUR_STATE_HELD_DIVIDER=yes
+	$(FAST_MAKE) checks-fails CHECK_DB=$(SPARE_FINAL_DB) CHECKS_DIR=$(SPARE)/checks
 	$(MAKE) --no-print-directory spare-island-check-fails
 	$(MAKE) --no-print-directory spare-route-check-fails
 

@@ -177,10 +177,10 @@ fast-equiv-final-placed-fails: fast-vt-final
 FAST_MAKE = $(MAKE) --no-print-directory $(FAST_SETTINGS)
 
 fast-checks: fast-vt-final
-	$(FAST_MAKE) checks CHECK_DB=$(FAST_FINAL_DB) FOUR_STATE_HELD_DIVIDER=yes
+	$(FAST_MAKE) checks CHECK_DB=$(FAST_FINAL_DB)
 
 fast-checks-fails: fast-vt-final
-	$(FAST_MAKE) checks-fails CHECK_DB=$(FAST_FINAL_DB) FOUR_STATE_HELD_DIVIDER=yes
+	$(FAST_MAKE) checks-fails CHECK_DB=$(FAST_FINAL_DB)
 
 # The hand-off views of the final database and their checks.
 fast-handoff: fast-vt-final
