@@ -278,9 +278,13 @@ set is_new {}
 foreach cell $new_cells {
   dict set is_new $cell 1
 }
-# A site of padding on each side leaves the router room among the new cells,
-# which otherwise fill the free sites near their logic.
-set_placement_padding -instances $new_cells -left 1 -right 1
+# Two sites of padding on each side leave the router room among the new
+# cells, which otherwise fill the free sites near their logic. On the mended
+# RTL's layout the segmenter's channel between task slots 0 and 1 held 44%
+# of cells before the patch and 89% after it with one site, and detailed
+# routing left 1,252 violations there after three calls; with two sites the
+# cells spread along the channel and the first call ended clean.
+set_placement_padding -instances $new_cells -left 2 -right 2
 lock_start_cells LOCKED
 detailed_placement
 lock_start_cells PLACED
