@@ -43,14 +43,14 @@ fast-%: $(BURST_DESIGN) $(FAST_DESIGN) FORCE
 # database, and never under 10 ps. FAST_SIGNOFF_SETUP is that figure and
 # FAST_SETUP_OFFSET the smallest amount by which sign-off read more slack
 # than the stage, endpoint by endpoint, on that database (make fast-offsets).
-# Both come from the first routed run of release 2.0 (commit 72ba385), whose
-# sign-off timing read +37.9 ps at SS; over the 949 endpoints under 100 ps in
-# the stage, sign-off read from 6.2 ps less (paths from dmard_data into
-# u_staging.in_data) to 32.7 ps more, and at least 1.2 ps more on paths
-# between registers (speed grade record, section Threshold stage). The guard
-# is then 27.9 + 6.2 + 3 = 37.1 ps.
-FAST_SIGNOFF_SETUP := 37.9
-FAST_SETUP_OFFSET := -6.2
+# Both come from the routed database of the mended RTL (commit d5b0330),
+# whose sign-off timing read +44.9 ps at SS; over the 1,084 endpoints under
+# 100 ps in the stage, sign-off read from 14.8 ps less (a port path into
+# u_framer.ev_segment) to 36.6 ps more, and at least 1.3 ps more on paths
+# between registers and macros (run record "Mended RTL of releases 1.1 to
+# 2.1", section Layouts). The guard is then 34.9 + 14.8 + 3 = 52.7 ps.
+FAST_SIGNOFF_SETUP := 44.9
+FAST_SETUP_OFFSET := -14.8
 # Its rules exist only in the make of release 2.0.
 ifeq ($(DESIGN_SDC),$(FAST_SDC))
 VT := $(BUILD)/vt
