@@ -368,6 +368,69 @@ for {set pass 1} {$pass <= 10} {incr pass} {
   if {!$back} break
 }
 
+# KEPT PATHS
+# Sign-off reads at least the floor where the stage reads the floor less the
+# smallest offset, that is the guard less its margin. Paths that start under
+# the guard keep their cells, but the timer takes the worst slew at a pin
+# over all its inputs, so a swapped cell that drives a side input of a kept
+# path slows the path downstream: on release 2.0's layout of the mended RTL
+# a path into u_sched's settings macro, none of whose cells had changed,
+# lost 5.1 ps so (54.3 to 49.2 ps), and a TCP state path 1.9 ps.
+# For each endpoint under its bar, the drivers of every input of the cells
+# on its worst path go back to their own threshold, as do its cells, until
+# none is under its bar or none is left to go back. The bar is the floor;
+# an endpoint that starts under it, such as a kept port path on which
+# sign-off reads several ps more than the stage, may end up to 1 ps under
+# its start.
+set setup_floor [expr {$guard - $guard_margin}]
+proc setup_misses {} {
+  global setup_floor start_ends
+  set misses {}
+  dict for {pin slack} [endpoint_slacks max slow] {
+    set bar $setup_floor
+    if {[dict exists $start_ends $pin]} {
+      set bar [expr {min($setup_floor, [dict get $start_ends $pin] - 1.0)}]
+    }
+    if {$slack < $bar} {
+      dict set misses $pin [list $slack $bar]
+    }
+  }
+  return $misses
+}
+
+for {set pass 1} {$pass <= 10} {incr pass} {
+  set misses [setup_misses]
+  if {![dict size $misses]} break
+  set back 0
+  dict for {name entry} $misses {
+    set end [lindex [sta::find_timing_paths -to [get_pins $name] -path_delay max -group_path_count 1 \
+      -endpoint_path_count 1 -scenes slow] 0]
+    set insts {}
+    foreach point [get_property $end points] {
+      set cell [[get_property $point pin] instance]
+      if {$cell eq "NULL"} continue
+      dict set insts [sta::sta_to_db_inst $cell] 1
+      foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+        set net [$input net]
+        if {$net eq "NULL"} continue
+        foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+          if {[$driver instance] ne "NULL"} {
+            dict set insts [sta::sta_to_db_inst [$driver instance]] 1
+          }
+        }
+      }
+    }
+    foreach inst [dict keys $insts] {
+      if {[dict exists $original $inst] && [[$inst getMaster] getName] ne [dict get $original $inst]} {
+        $inst swapMaster [$db findMaster [dict get $original $inst]]
+        incr back
+      }
+    }
+  }
+  puts [format "THRESHOLD kept paths, pass %d: %d endpoints under their bar, %d cells back" $pass [dict size $misses] $back]
+  if {!$back} break
+}
+
 # HOLD IN BOTH MODES AT EVERY CORNER
 # A higher threshold slows data paths, which helps hold, but a register's
 # hold time and clock pin load change with its threshold (an SRAM-threshold
@@ -440,27 +503,16 @@ if {[dict size $misses]} {
   write_db $report_dir/failed.odb
   error "[dict size $misses] endpoints under the hold bar after the threshold swaps (database as left: $report_dir/failed.odb)"
 }
-# Sign-off reads at least the floor where the stage reads the floor less the
-# smallest offset, that is the guard less its margin. Paths that start under
-# the guard keep their cells, but a swapped load on them can still cost a
-# fraction of a ps, which this bar allows. An endpoint that starts under the
-# bar itself, such as a kept port path on which sign-off reads several ps
-# more than the stage, may end up to 1 ps under its start.
-set setup_floor [expr {$guard - $guard_margin}]
-set setup_misses 0
-dict for {pin slack} [endpoint_slacks max slow] {
-  set bar $setup_floor
-  if {[dict exists $start_ends $pin]} {
-    set bar [expr {min($setup_floor, [dict get $start_ends $pin] - 1.0)}]
-  }
-  if {$slack < $bar} {
-    puts [format "THRESHOLD setup miss: %s %.1f ps (bar %.1f ps)" $pin $slack $bar]
-    incr setup_misses
-  }
+# The end check on setup, with the bar of the kept paths above.
+set setup_miss_count 0
+dict for {pin entry} [setup_misses] {
+  lassign $entry slack bar
+  puts [format "THRESHOLD setup miss: %s %.1f ps (bar %.1f ps)" $pin $slack $bar]
+  incr setup_miss_count
 }
-if {$setup_misses} {
+if {$setup_miss_count} {
   error [format "%d endpoints end under the setup bar of %.1f ps or their start less 1 ps (worst %.1f ps)" \
-    $setup_misses $setup_floor [worst_slack -scene slow -max]]
+    $setup_miss_count $setup_floor [worst_slack -scene slow -max]]
 }
 
 set changes [open $report_dir/changes.tsv w]
