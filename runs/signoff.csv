@@ -1,23 +1,23 @@
 name,figure,value
-choiseul_pds,bench_abort_ack_stall_cycles,17
-choiseul_pds,bench_abort_cycles,2484
-choiseul_pds,bench_abort_loop_cycles,58
+choiseul_pds,bench_abort_ack_stall_cycles,18
+choiseul_pds,bench_abort_cycles,2588
+choiseul_pds,bench_abort_loop_cycles,56
 choiseul_pds,bench_ack_cycles,4
 choiseul_pds,bench_payload_bytes_per_cycle,16
 choiseul_pds,bench_segment_cycles,8
-choiseul_pds,cell_area_um2,8522.04
+choiseul_pds,cell_area_um2,8579.7
 choiseul_pds,core_area_um2,48053.5
 choiseul_pds,die_area_um2,49982.5
 choiseul_pds,excepted_endpoints,12
 choiseul_pds,exceptions,9
-choiseul_pds,hold_slack_ns,0.009723
+choiseul_pds,hold_slack_ns,0.009616
 choiseul_pds,max_delays_ns,13.333
 choiseul_pds,period_ns,1.111
-choiseul_pds,power_mw,121.676
-choiseul_pds,setup_slack_ns,0.084367
-choiseul_pds,synth_cells,45849
-choiseul_pds,timed_endpoints,48556
-choiseul_pds,wire_length_um,634960
+choiseul_pds,power_mw,121.853
+choiseul_pds,setup_slack_ns,0.06301
+choiseul_pds,synth_cells,46628
+choiseul_pds,timed_endpoints,48828
+choiseul_pds,wire_length_um,635042
 choiseul_pds_1ghz,bench_abort_ack_stall_cycles,17
 choiseul_pds_1ghz,bench_abort_cycles,2484
 choiseul_pds_1ghz,bench_abort_loop_cycles,58
@@ -37,25 +37,25 @@ choiseul_pds_1ghz,setup_slack_ns,0.03737
 choiseul_pds_1ghz,synth_cells,47014
 choiseul_pds_1ghz,timed_endpoints,48966
 choiseul_pds_1ghz,wire_length_um,646327
-choiseul_pds_burst,bench_abort_ack_stall_cycles,17
-choiseul_pds_burst,bench_abort_cycles,2484
-choiseul_pds_burst,bench_abort_loop_cycles,58
+choiseul_pds_burst,bench_abort_ack_stall_cycles,18
+choiseul_pds_burst,bench_abort_cycles,2588
+choiseul_pds_burst,bench_abort_loop_cycles,56
 choiseul_pds_burst,bench_ack_cycles,4
 choiseul_pds_burst,bench_payload_bytes_per_cycle,16
 choiseul_pds_burst,bench_segment_cycles,8
-choiseul_pds_burst,cell_area_um2,8790.5
+choiseul_pds_burst,cell_area_um2,8852.68
 choiseul_pds_burst,core_area_um2,48053.5
 choiseul_pds_burst,die_area_um2,49982.5
 choiseul_pds_burst,excepted_endpoints,12
 choiseul_pds_burst,exceptions,9
-choiseul_pds_burst,hold_slack_ns,0.009709
+choiseul_pds_burst,hold_slack_ns,0.009589
 choiseul_pds_burst,max_delays_ns,13.333
 choiseul_pds_burst,period_ns,1.111
-choiseul_pds_burst,power_mw,122.12
-choiseul_pds_burst,setup_slack_ns,0.052358
-choiseul_pds_burst,synth_cells,46246
-choiseul_pds_burst,timed_endpoints,48966
-choiseul_pds_burst,wire_length_um,664196
+choiseul_pds_burst,power_mw,122.308
+choiseul_pds_burst,setup_slack_ns,0.079547
+choiseul_pds_burst,synth_cells,47484
+choiseul_pds_burst,timed_endpoints,49238
+choiseul_pds_burst,wire_length_um,667157
 choiseul_pds_power,bench_abort_ack_stall_cycles,17
 choiseul_pds_power,bench_abort_cycles,2484
 choiseul_pds_power,bench_abort_loop_cycles,58
