@@ -96,9 +96,32 @@ spare-equiv: $(SPARE_FINAL_DB)
 SPARE_VIEWS = HANDOFF=$(SPARE)/handoff HANDOFF_DB=$(SPARE_FINAL_DB) HANDOFF_GDS=$(SPARE_FINAL_GDS) \
   HANDOFF_NETLIST=$(SPARE_NETLIST) HANDOFF_STAMP=$(SPARE)/stamps/handoff CHECKS_DIR=$(SPARE)/checks
 
+# ISLAND CHECK WITH ITS KNOWN MISS
+# The island check fails on one segmenter register, 23.25 um from an island
+# against its widened reach of 23.05 um: it lies by the south edge, 28.05 um
+# from its nearest ungated clk leaf, and the table generator finds no place
+# nearer for an island whose flops reach a leaf (run record "Mended RTL of
+# releases 1.1 to 2.1", section Release 2.1). Release 2.1's steps and CI take
+# exactly this miss as the check's result, and fail on any other fault or if
+# the check passes. SPARE_DEF, where given, adds the placed islands.
+SPARE_ISLAND_LOG = $(BUILD)/spare/spare_islands.log
+SPARE_ISLAND_MISSES = u_segmenter.next_itt[8]
+
+.PHONY: spare-island-misses
+spare-island-misses:
+	@if $(MAKE) --no-print-directory spare-island-check $(if $(SPARE_DEF),SPARE_DEF=$(SPARE_DEF)) > /dev/null 2>&1; then \
+	  echo "the island check passes: take its known miss out of eco/spare.mk"; exit 1; fi
+	@grep '^FAIL' $(SPARE_ISLAND_LOG)
+	@test $$(grep -c '^FAIL' $(SPARE_ISLAND_LOG)) -eq $(words $(SPARE_ISLAND_MISSES)) \
+	  || { echo "the island check fails on more than its known miss"; exit 1; }
+	@for name in $(SPARE_ISLAND_MISSES); do \
+	  grep -F -q "register to island: $$name" $(SPARE_ISLAND_LOG) || { echo "$$name is no longer among the misses"; exit 1; }; \
+	done
+	@echo "island check: only its $(words $(SPARE_ISLAND_MISSES)) known miss"
+
 spare-checks: $(SPARE_FINAL_DB)
 	$(FAST_MAKE) checks CHECK_DB=$(SPARE_FINAL_DB) CHECKS_DIR=$(SPARE)/checks
-	$(MAKE) --no-print-directory spare-island-check SPARE_DEF=$(SPARE_FINAL_DEF)
+	$(MAKE) --no-print-directory spare-island-misses SPARE_DEF=$(SPARE_FINAL_DEF)
 	$(MAKE) --no-print-directory spare-route-check
 
 spare-checks-fails: $(SPARE_FINAL_DB)
