@@ -30,7 +30,7 @@ reason = "release 2.1 adds unused spare cells, tied low with open outputs, in si
 
 # GOALS
 # No release 2.0 cell moves or goes (fill is not counted), and only the
-# spares' tie nets are routed: 133 nets, two or three an island by the
+# spares' tie nets are routed: 123 nets, two or three an island by the
 # island table.
 [[goal]]
 figure = "cells_moved"
@@ -42,9 +42,9 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 133
+max = 123
 
-# Setup at SS within 2 ps of release 2.0's +37.4 ps (run signoff-1ghz-9d754d1).
+# Setup at SS within 2 ps of release 2.0's +45.0 ps (run signoff-1ghz-ece8ed1).
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.0354
+min = 0.0430
