@@ -95,8 +95,7 @@ A message that a unit does not expect in its state stops the check.
        the later releases of its own session. A release that finds the
        queue empty and its slot not being read is taken at once. An
        aborting session's release frees the slot without ``task_done``.
-       With ``ONE_BEAT`` (release 2.x) only the head of the queue is taken,
-       whatever its session
+       Every release has this rule
    * - abort
      - ``abort starts`` (step 1), ``abort frees list`` (steps 2 to 4),
        ``abort completes`` (steps 5 and 6)
@@ -296,9 +295,9 @@ threads, in two runs at a load average of 1 to 7 from other jobs:
      - 82 s
      - pass
    * - ``messages.m`` with ``ONE_BEAT`` (release 2.x intake)
-     - 2,885,759
-     - 23,286,336
-     - 178 to 192 s
+     - 2,886,095
+     - 23,298,752
+     - 232 s at a load near 12
      - pass
    * - ``tcp_pipeline.m``
      - 2,545,540
@@ -309,8 +308,9 @@ threads, in two runs at a load average of 1 to 7 from other jobs:
 With a sign-off run beside them (load average 10 to 22) the one-beat run
 took 247 to 274 s and the pipeline model 104 to 121 s, so the one-beat run
 comes close to the time limit under such load. Before release 3.0 the message model took 165 s and the pipeline
-model 64 s at a load near 8, and a second run 168 s and 67 s. The one-beat
-run has exactly the state count of that model. Before the abort the models had 959,266
+model 64 s at a load near 8, and a second run 168 s and 67 s; the one-beat
+run then took the head of the release queue alone, whatever its session,
+and had 2,885,759 states. Before the abort the models had 959,266
 and 282,949 states and took 72 s and 9 s on the same machine. The liveness proof runs on one thread.
 Generating and compiling the C adds about 35 s.
 
@@ -440,8 +440,8 @@ Release 3.0 takes a task as two beats and keeps the command window value
 ``E`` of every task slot in a row of the command window memory (plan,
 section Release 3.0). The message model now has that intake, and
 ``make model`` runs it twice: as release 3.0, and as ``messages_one_beat``,
-a copy with ``ONE_BEAT`` set, which is release 2.x's intake and model
-unchanged.
+a copy with ``ONE_BEAT`` set, which is release 2.x's intake, with the
+task release rule that every release now has.
 
 .. list-table::
    :header-rows: 1

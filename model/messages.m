@@ -15,7 +15,6 @@ const
   WALK_PASS: 1;                  -- descriptors a walk frees in one pass
   ONE_BEAT: false;               -- release 2.x task port, no E
   LOSS: ONE_BEAT;                -- loss halving, left to the one-beat run for time
-  ONE_RELEASE_QUEUE: ONE_BEAT;   -- release 2.x store, releases leave in arrival order
 
   -- Each switch below turns one decided rule back into the rule it
   -- replaced. All are false in the model that must pass.
@@ -895,11 +894,10 @@ end;
 -- A release that finds the queue empty and its slot not being read is
 -- taken at once. Otherwise it waits in the queue. The oldest release of a
 -- session waits while a retransmit of its slot is due, and releases of the
--- other session pass it. The release 2.x store takes only the queue's head.
+-- other session pass it.
 ruleset s: session_t do
   rule "task release"
     first_release(s) < release_count
-    & (!ONE_RELEASE_QUEUE | release_queue[0].session = s)
     & !slot_read_due(s, release_slot[s])
   ==>
   begin
