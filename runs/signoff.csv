@@ -18,25 +18,25 @@ choiseul_pds,setup_slack_ns,0.06301
 choiseul_pds,synth_cells,46628
 choiseul_pds,timed_endpoints,48828
 choiseul_pds,wire_length_um,635042
-choiseul_pds_1ghz,bench_abort_ack_stall_cycles,17
-choiseul_pds_1ghz,bench_abort_cycles,2484
-choiseul_pds_1ghz,bench_abort_loop_cycles,58
+choiseul_pds_1ghz,bench_abort_ack_stall_cycles,18
+choiseul_pds_1ghz,bench_abort_cycles,2588
+choiseul_pds_1ghz,bench_abort_loop_cycles,56
 choiseul_pds_1ghz,bench_ack_cycles,4
 choiseul_pds_1ghz,bench_payload_bytes_per_cycle,16
 choiseul_pds_1ghz,bench_segment_cycles,8
-choiseul_pds_1ghz,cell_area_um2,8681.73
+choiseul_pds_1ghz,cell_area_um2,8741.88
 choiseul_pds_1ghz,core_area_um2,48053.5
 choiseul_pds_1ghz,die_area_um2,49982.5
 choiseul_pds_1ghz,excepted_endpoints,12
 choiseul_pds_1ghz,exceptions,9
-choiseul_pds_1ghz,hold_slack_ns,0.010008
+choiseul_pds_1ghz,hold_slack_ns,0.010089
 choiseul_pds_1ghz,max_delays_ns,13
 choiseul_pds_1ghz,period_ns,1
-choiseul_pds_1ghz,power_mw,135.804
-choiseul_pds_1ghz,setup_slack_ns,0.03737
-choiseul_pds_1ghz,synth_cells,47014
-choiseul_pds_1ghz,timed_endpoints,48966
-choiseul_pds_1ghz,wire_length_um,646327
+choiseul_pds_1ghz,power_mw,136.035
+choiseul_pds_1ghz,setup_slack_ns,0.045035
+choiseul_pds_1ghz,synth_cells,47663
+choiseul_pds_1ghz,timed_endpoints,49238
+choiseul_pds_1ghz,wire_length_um,642325
 choiseul_pds_burst,bench_abort_ack_stall_cycles,18
 choiseul_pds_burst,bench_abort_cycles,2588
 choiseul_pds_burst,bench_abort_loop_cycles,56
@@ -56,25 +56,25 @@ choiseul_pds_burst,setup_slack_ns,0.079547
 choiseul_pds_burst,synth_cells,47484
 choiseul_pds_burst,timed_endpoints,49238
 choiseul_pds_burst,wire_length_um,667157
-choiseul_pds_power,bench_abort_ack_stall_cycles,17
-choiseul_pds_power,bench_abort_cycles,2484
-choiseul_pds_power,bench_abort_loop_cycles,58
+choiseul_pds_power,bench_abort_ack_stall_cycles,18
+choiseul_pds_power,bench_abort_cycles,2588
+choiseul_pds_power,bench_abort_loop_cycles,56
 choiseul_pds_power,bench_ack_cycles,4
 choiseul_pds_power,bench_payload_bytes_per_cycle,16
 choiseul_pds_power,bench_segment_cycles,8
-choiseul_pds_power,cell_area_um2,8730.14
+choiseul_pds_power,cell_area_um2,8788.15
 choiseul_pds_power,core_area_um2,48053.5
 choiseul_pds_power,die_area_um2,49982.5
 choiseul_pds_power,excepted_endpoints,12
 choiseul_pds_power,exceptions,9
-choiseul_pds_power,hold_slack_ns,0.010289
+choiseul_pds_power,hold_slack_ns,0.009099
 choiseul_pds_power,max_delays_ns,13.333
 choiseul_pds_power,period_ns,1.111
-choiseul_pds_power,power_mw,121.89
-choiseul_pds_power,setup_slack_ns,0.050327
-choiseul_pds_power,synth_cells,46246
-choiseul_pds_power,timed_endpoints,48966
-choiseul_pds_power,wire_length_um,661693
+choiseul_pds_power,power_mw,122.083
+choiseul_pds_power,setup_slack_ns,0.048281
+choiseul_pds_power,synth_cells,47484
+choiseul_pds_power,timed_endpoints,49238
+choiseul_pds_power,wire_length_um,664399
 choiseul_pds_spare,bench_abort_ack_stall_cycles,17
 choiseul_pds_spare,bench_abort_cycles,2484
 choiseul_pds_spare,bench_abort_loop_cycles,58
