@@ -75,25 +75,25 @@ choiseul_pds_power,setup_slack_ns,0.048281
 choiseul_pds_power,synth_cells,47484
 choiseul_pds_power,timed_endpoints,49238
 choiseul_pds_power,wire_length_um,664399
-choiseul_pds_spare,bench_abort_ack_stall_cycles,17
-choiseul_pds_spare,bench_abort_cycles,2484
-choiseul_pds_spare,bench_abort_loop_cycles,58
+choiseul_pds_spare,bench_abort_ack_stall_cycles,18
+choiseul_pds_spare,bench_abort_cycles,2588
+choiseul_pds_spare,bench_abort_loop_cycles,56
 choiseul_pds_spare,bench_ack_cycles,4
 choiseul_pds_spare,bench_payload_bytes_per_cycle,16
 choiseul_pds_spare,bench_segment_cycles,8
-choiseul_pds_spare,cell_area_um2,8886.5
+choiseul_pds_spare,cell_area_um2,8931.4
 choiseul_pds_spare,core_area_um2,48053.5
 choiseul_pds_spare,die_area_um2,49982.5
 choiseul_pds_spare,excepted_endpoints,12
 choiseul_pds_spare,exceptions,9
-choiseul_pds_spare,hold_slack_ns,0.010008
+choiseul_pds_spare,hold_slack_ns,0.010092
 choiseul_pds_spare,max_delays_ns,13
 choiseul_pds_spare,period_ns,1
-choiseul_pds_spare,power_mw,135.807
-choiseul_pds_spare,setup_slack_ns,0.037045
-choiseul_pds_spare,synth_cells,47014
-choiseul_pds_spare,timed_endpoints,48966
-choiseul_pds_spare,wire_length_um,647394
+choiseul_pds_spare,power_mw,136.038
+choiseul_pds_spare,setup_slack_ns,0.045913
+choiseul_pds_spare,synth_cells,47663
+choiseul_pds_spare,timed_endpoints,49238
+choiseul_pds_spare,wire_length_um,643372
 choiseul_pds_window,bench_abort_ack_stall_cycles,18
 choiseul_pds_window,bench_abort_cycles,2588
 choiseul_pds_window,bench_abort_loop_cycles,56
