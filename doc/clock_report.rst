@@ -9,7 +9,7 @@ Release 1.1 at 900 MHz
 These are the clock arrivals of ``choiseul_pds`` at the clock pins of its flops
 and SRAM macros, counted from the edge at the ``clk`` pin. They were generated
 by ``checks/clock_report.tcl`` (``make clock-report``) from the database
-``build/final/choiseul_pds.odb`` on the checkout at commit 5a534f2, with clocks
+``build/final/choiseul_pds.odb`` on the checkout at commit a9d1c4f, with clocks
 propagated and the functional constraints (``constraints/func.sdc``). The
 parasitics were read from ``build/clock_report/choiseul_pds.spef``, extracted
 from the same database. ASAP7 has one set of extraction rules, so both corners
@@ -31,9 +31,9 @@ The limits hold at SS after routing, without derate.
 =======================================  ======  =====  ======
 target                                   limit   SS     result
 =======================================  ======  =====  ======
-``clk`` insertion, largest               350 ps  302.1  met
-``clk`` skew at core flops               80 ps   34.8   met
-``clk_ctl`` insertion, largest           420 ps  279.9  met
+``clk`` insertion, largest               350 ps  292.9  met
+``clk`` skew at core flops               80 ps   30.1   met
+``clk_ctl`` insertion, largest           420 ps  282.2  met
 ``axi_clk`` from the AXI port registers  30 ps   +3.6   met
 =======================================  ======  =====  ======
 
@@ -46,12 +46,12 @@ The SRAM clock pins of each group of macros, after the row of every sink of
 ======================  =====  ======  =======  ======  =======  =======  ========  =======  ========  ======  =======  ======  =======
 sinks                   count  SS min  SS mean  SS max  SS skew  +5% min  +5% mean  +5% max  +5% skew  FF min  FF mean  FF max  FF skew
 ======================  =====  ======  =======  ======  =======  =======  ========  =======  ========  ======  =======  ======  =======
-all sinks               10736  30.5    282.8    302.1   271.6    32.0     297.0     317.2    285.2     17.9    186.2    206.0   188.1
-TCP state               2      276.8   278.1    279.3   2.5      290.7    292.0     293.3    2.7       175.2   176.2    177.1   1.9
-session state           2      285.2   285.8    286.4   1.2      299.5    300.1     300.7    1.2       183.8   184.4    184.9   1.1
-tasks                   4      273.2   278.1    284.1   10.9     286.9    292.0     298.3    11.5      175.5   178.8    185.8   10.3
-retransmit descriptors  4      269.8   275.7    279.9   10.1     283.3    289.4     293.9    10.6      170.8   175.5    178.7   7.9
-staging                 4      284.7   287.5    290.1   5.4      298.9    301.9     304.7    5.7       187.6   190.5    193.4   5.8
+all sinks               10804  31.4    278.5    292.9   261.5    33.0     292.4     307.6    274.6     18.8    182.1    201.4   182.6
+TCP state               2      268.7   272.4    276.1   7.4      282.2    286.1     289.9    7.8       164.7   169.1    173.5   8.9
+session state           2      277.0   279.4    281.9   4.9      290.8    293.4     296.0    5.2       179.3   181.7    184.2   4.9
+tasks                   4      272.7   275.1    276.8   4.1      286.3    288.8     290.7    4.3       173.1   176.3    178.8   5.6
+retransmit descriptors  4      276.7   277.2    277.5   0.8      290.5    291.0     291.4    0.8       175.1   175.5    175.7   0.6
+staging                 4      281.9   284.0    288.6   6.7      295.9    298.2     303.0    7.1       184.7   186.8    191.0   6.3
 ======================  =====  ======  =======  ======  =======  =======  ========  =======  ========  ======  =======  ======  =======
 
 Core clock by flop region
@@ -63,20 +63,20 @@ then listed by the unit that holds them.
 ============================  =====  ======  =======  ======  =======  =======  ========  =======  ========  ======  =======  ======  =======
 sinks                         count  SS min  SS mean  SS max  SS skew  +5% min  +5% mean  +5% max  +5% skew  FF min  FF mean  FF max  FF skew
 ============================  =====  ======  =======  ======  =======  =======  ========  =======  ========  ======  =======  ======  =======
-flops                         10719  267.2   282.8    302.1   34.8     280.6    297.0     317.2    36.6      172.4   186.2    206.0   33.6
-within 215 um of the clk pin  5358   267.2   279.2    289.9   22.7     280.6    293.2     304.4    23.8      172.4   181.9    194.4   22.0
-beyond 215 um                 5361   272.7   286.4    302.1   29.4     286.3    300.8     317.2    30.8      175.4   190.5    206.0   30.6
-u_axi_ctl                     463    267.2   275.0    288.1   20.9     280.6    288.8     302.6    22.0      172.4   178.1    190.8   18.4
-u_clk_rst                     9      274.5   277.0    284.3   9.8      288.3    290.8     298.5    10.3      178.6   180.6    186.9   8.4
-u_dma_req                     1581   271.1   283.7    292.7   21.6     284.6    297.9     307.3    22.7      175.8   186.7    192.8   17.0
-u_elig                        2599   269.8   278.9    286.4   16.6     283.3    292.9     300.7    17.4      173.9   180.6    188.0   14.1
-u_framer                      1905   273.0   288.3    299.8   26.8     286.6    302.7     314.8    28.1      177.3   194.9    205.8   28.5
-u_rtx_store                   1407   272.5   280.5    290.9   18.3     286.1    294.5     305.4    19.3      176.4   182.2    194.4   18.1
-u_sched                       141    276.7   283.7    289.7   13.0     290.5    297.9     304.2    13.7      179.3   187.1    192.8   13.6
-u_segmenter                   911    270.6   282.5    291.7   21.0     284.2    296.6     306.3    22.1      175.3   186.6    194.3   19.0
-u_staging                     971    283.4   292.7    302.1   18.7     297.6    307.3     317.2    19.6      188.2   197.0    206.0   17.9
-u_task_in                     196    270.7   277.9    288.2   17.5     284.3    291.8     302.6    18.4      176.4   181.6    190.9   14.5
-u_tcp_state                   536    272.9   277.1    281.8   8.8      286.6    290.9     295.9    9.3       176.2   179.8    183.2   6.9
+flops                         10787  262.8   278.5    292.9   30.1     275.9    292.4     307.6    31.6      165.3   182.1    201.4   36.1
+within 216 um of the clk pin  5393   262.8   274.6    288.3   25.5     275.9    288.3     302.7    26.8      165.3   177.0    189.9   24.6
+beyond 216 um                 5394   271.2   282.4    292.9   21.7     284.8    296.5     307.6    22.8      175.3   187.1    201.4   26.0
+u_axi_ctl                     463    262.8   267.7    285.2   22.4     275.9    281.1     299.4    23.5      165.3   168.1    185.4   20.2
+u_clk_rst                     9      265.7   268.6    282.5   16.8     279.0    282.0     296.6    17.6      166.4   169.8    185.6   19.2
+u_dma_req                     1581   269.3   279.8    286.7   17.4     282.7    293.8     301.0    18.3      174.3   183.8    188.4   14.1
+u_elig                        2599   265.4   274.2    287.4   22.0     278.7    287.9     301.8    23.1      165.8   176.5    187.6   21.7
+u_framer                      1905   269.9   285.0    292.9   23.1     283.4    299.2     307.6    24.2      168.8   192.2    201.4   32.6
+u_rtx_store                   1467   267.7   277.4    286.3   18.6     281.1    291.3     300.6    19.5      172.5   179.3    188.3   15.8
+u_sched                       146    269.1   280.8    287.8   18.7     282.6    294.8     302.2    19.7      174.7   184.4    189.9   15.3
+u_segmenter                   914    268.8   278.3    288.0   19.2     282.3    292.3     302.4    20.1      169.2   182.0    189.3   20.1
+u_staging                     971    278.1   286.3    290.8   12.7     292.0    300.6     305.4    13.3      182.3   191.2    198.5   16.2
+u_task_in                     196    267.8   278.9    288.3   20.6     281.1    292.9     302.7    21.6      173.3   181.8    187.3   14.0
+u_tcp_state                   536    262.9   270.3    280.1   17.1     276.1    283.8     294.1    18.0      166.6   171.3    182.6   16.0
 ============================  =====  ======  =======  ======  =======  =======  ========  =======  ========  ======  =======  ======  =======
 
 Control clock
@@ -88,13 +88,13 @@ mux.
 ===========================  =====  ======  =======  ======  =======  =======  ========  =======  ========  ======  =======  ======  =======
 sinks                        count  SS min  SS mean  SS max  SS skew  +5% min  +5% mean  +5% max  +5% skew  FF min  FF mean  FF max  FF skew
 ===========================  =====  ======  =======  ======  =======  =======  ========  =======  ========  ======  =======  ======  =======
-all sinks                    100    278.2   279.3    279.9   1.6      292.1    293.3     293.9    1.7       144.4   145.1    145.7   1.3
-flops                        100    278.2   279.3    279.9   1.6      292.1    293.3     293.9    1.7       144.4   145.1    145.7   1.3
-within 29 um of the clk pin  49     278.2   279.2    279.8   1.5      292.1    293.1     293.8    1.6       144.4   145.1    145.6   1.2
-beyond 29 um                 51     278.9   279.5    279.9   1.0      292.8    293.5     293.9    1.0       144.4   145.2    145.7   1.3
-u_axi_ctl                    98     278.2   279.3    279.9   1.6      292.1    293.3     293.9    1.7       144.4   145.1    145.7   1.3
-u_clk_rst                    2      278.8   278.8    278.8   0.0      292.7    292.7     292.7    0.0       145.0   145.0    145.0   0.0
-AXI port registers           98     278.2   279.3    279.9   1.6      292.1    293.3     293.9    1.7       144.4   145.1    145.7   1.3
+all sinks                    100    280.3   281.6    282.2   2.0      294.3    295.7     296.4    2.1       143.8   144.6    145.2   1.4
+flops                        100    280.3   281.6    282.2   2.0      294.3    295.7     296.4    2.1       143.8   144.6    145.2   1.4
+within 29 um of the clk pin  50     280.3   281.4    282.2   2.0      294.3    295.4     296.3    2.1       143.8   144.5    145.2   1.4
+beyond 29 um                 50     281.2   281.8    282.2   1.1      295.2    295.9     296.4    1.1       144.2   144.7    145.2   1.0
+u_axi_ctl                    98     280.3   281.6    282.2   2.0      294.3    295.7     296.4    2.1       143.8   144.6    145.2   1.4
+u_clk_rst                    2      280.6   280.6    280.6   0.0      294.6    294.6     294.6    0.0       144.1   144.1    144.2   0.0
+AXI port registers           98     280.3   281.6    282.2   2.0      294.3    295.7     296.4    2.1       143.8   144.6    145.2   1.4
 ===========================  =====  ======  =======  ======  =======  =======  ========  =======  ========  ======  =======  ======  =======
 
 Forwarded clock
@@ -106,9 +106,9 @@ registers that drive or take an ``axi_`` port.
 ======  ===========  =============  ======
 corner  axi_clk pin  register mean  offset
 ======  ===========  =============  ======
-SS      283.0        279.3          +3.6
-SS +5%  297.1        293.3          +3.8
-FF      139.8        145.1          -5.3
+SS      285.2        281.6          +3.6
+SS +5%  299.4        295.7          +3.8
+FF      139.3        144.6          -5.3
 ======  ===========  =============  ======
 
 Release 2.0 at 1 GHz
@@ -117,7 +117,7 @@ Release 2.0 at 1 GHz
 These are the clock arrivals of ``choiseul_pds`` at the clock pins of its flops
 and SRAM macros, counted from the edge at the ``clk`` pin. They were generated
 by ``checks/clock_report.tcl`` (``make clock-report``) from the database
-``build/fast/vt/final/choiseul_pds.odb`` on the checkout at commit 5a534f2, with
+``build/fast/vt/final/choiseul_pds.odb`` on the checkout at commit a9d1c4f, with
 clocks propagated and the functional constraints
 (``constraints/func_1ghz.sdc``). The parasitics were read from
 ``build/clock_report/fast/choiseul_pds.spef``, extracted from the same database.
@@ -140,10 +140,10 @@ The limits hold at SS after routing, without derate.
 =======================================  ======  =====  ======
 target                                   limit   SS     result
 =======================================  ======  =====  ======
-``clk`` insertion, largest               350 ps  293.2  met
-``clk`` skew at core flops               80 ps   36.2   met
-``clk_ctl`` insertion, largest           420 ps  336.3  met
-``axi_clk`` from the AXI port registers  30 ps   +3.7   met
+``clk`` insertion, largest               350 ps  289.6  met
+``clk`` skew at core flops               80 ps   39.4   met
+``clk_ctl`` insertion, largest           420 ps  270.9  met
+``axi_clk`` from the AXI port registers  30 ps   -0.5   met
 =======================================  ======  =====  ======
 
 Core clock by macro group
@@ -155,12 +155,12 @@ The SRAM clock pins of each group of macros, after the row of every sink of
 ======================  =====  ======  =======  ======  =======  =======  ========  =======  ========  ======  =======  ======  =======
 sinks                   count  SS min  SS mean  SS max  SS skew  +5% min  +5% mean  +5% max  +5% skew  FF min  FF mean  FF max  FF skew
 ======================  =====  ======  =======  ======  =======  =======  ========  =======  ========  ======  =======  ======  =======
-all sinks               10836  30.8    276.3    293.2   262.4    32.4     290.1     307.8    275.5     18.3    180.3    202.7   184.3
-TCP state               2      266.0   268.9    271.7   5.7      279.4    282.3     285.3    6.0       167.1   169.7    172.3   5.3
-session state           2      279.0   280.2    281.4   2.4      292.9    294.2     295.5    2.6       177.8   178.7    179.6   1.8
-tasks                   4      259.6   270.7    281.8   22.2     272.6    284.3     295.9    23.3      162.0   170.0    181.1   19.0
-retransmit descriptors  4      261.1   275.0    280.1   19.0     274.2    288.8     294.1    19.9      165.7   175.4    179.0   13.4
-staging                 4      276.2   281.7    287.1   10.9     290.0    295.8     301.5    11.5      179.9   184.5    188.9   9.0
+all sinks               10904  30.7    267.5    289.6   258.9    32.2     280.9     304.1    271.9     18.2    174.2    197.8   179.6
+TCP state               2      254.7   258.4    262.1   7.4      267.4    271.3     275.2    7.8       158.1   161.3    164.5   6.4
+session state           2      266.5   275.0    283.4   16.9     279.9    288.7     297.5    17.7      170.6   180.0    189.3   18.7
+tasks                   4      257.9   271.5    282.2   24.4     270.8    285.1     296.3    25.6      161.6   172.1    180.5   18.9
+retransmit descriptors  4      265.0   267.2    268.7   3.7      278.3    280.5     282.1    3.9       164.9   166.5    167.9   3.0
+staging                 4      271.2   274.3    276.9   5.7      284.8    288.0     290.8    6.0       177.3   180.3    182.8   5.4
 ======================  =====  ======  =======  ======  =======  =======  ========  =======  ========  ======  =======  ======  =======
 
 Core clock by flop region
@@ -172,20 +172,20 @@ then listed by the unit that holds them.
 ============================  =====  ======  =======  ======  =======  =======  ========  =======  ========  ======  =======  ======  =======
 sinks                         count  SS min  SS mean  SS max  SS skew  +5% min  +5% mean  +5% max  +5% skew  FF min  FF mean  FF max  FF skew
 ============================  =====  ======  =======  ======  =======  =======  ========  =======  ========  ======  =======  ======  =======
-flops                         10819  256.9   276.3    293.2   36.2     269.8    290.1     307.8    38.1      163.3   180.3    202.7   39.4
-within 214 um of the clk pin  5408   256.9   271.8    285.3   28.4     269.8    285.4     299.6    29.8      163.3   174.2    189.7   26.4
-beyond 214 um                 5411   265.6   280.8    293.2   27.6     278.9    294.9     307.8    28.9      169.0   186.4    202.7   33.7
-u_axi_ctl                     463    256.9   267.3    280.9   24.0     269.8    280.7     295.0    25.2      163.3   170.0    180.6   17.3
-u_clk_rst                     9      259.3   263.8    279.4   20.1     272.3    277.0     293.4    21.1      165.3   169.1    184.8   19.5
-u_dma_req                     1589   269.8   277.2    287.0   17.2     283.3    291.1     301.4    18.0      176.1   181.1    186.6   10.5
-u_elig                        2599   258.3   272.0    282.3   24.0     271.2    285.6     296.4    25.2      164.3   173.5    186.2   21.9
-u_framer                      1906   268.7   284.4    293.2   24.5     282.1    298.6     307.8    25.7      175.8   193.3    202.7   26.9
-u_rtx_store                   1408   265.1   274.7    284.7   19.6     278.4    288.4     299.0    20.6      170.4   177.7    184.7   14.3
-u_sched                       146    265.7   271.7    280.4   14.7     279.0    285.3     294.5    15.5      169.0   172.9    183.1   14.1
-u_segmenter                   996    265.7   275.4    287.0   21.3     278.9    289.2     301.4    22.4      168.5   178.1    189.7   21.2
-u_staging                     971    272.3   283.6    291.8   19.5     285.9    297.8     306.4    20.5      178.1   189.3    195.9   17.8
-u_task_in                     196    261.3   268.3    280.8   19.5     274.3    281.8     294.8    20.5      167.9   171.2    180.4   12.5
-u_tcp_state                   536    265.2   270.8    278.4   13.2     278.5    284.3     292.3    13.8      168.1   173.5    179.9   11.8
+flops                         10887  250.2   267.5    289.6   39.4     262.7    280.9     304.1    41.4      157.2   174.3    197.8   40.7
+within 213 um of the clk pin  5440   250.2   263.4    281.0   30.8     262.7    276.5     295.1    32.4      157.2   169.2    187.7   30.6
+beyond 213 um                 5447   258.3   271.7    289.6   31.3     271.2    285.3     304.1    32.9      166.5   179.3    197.8   31.4
+u_axi_ctl                     463    250.2   256.0    277.8   27.6     262.7    268.8     291.7    29.0      157.2   161.3    181.0   23.8
+u_clk_rst                     9      253.7   258.1    279.7   26.1     266.4    271.0     293.7    27.4      160.2   163.9    182.0   21.8
+u_dma_req                     1589   257.5   267.1    279.8   22.3     270.4    280.4     293.8    23.4      167.2   175.4    183.8   16.7
+u_elig                        2599   251.5   264.0    273.5   22.0     264.1    277.2     287.1    23.1      157.5   169.1    175.3   17.8
+u_framer                      1906   257.1   274.3    289.6   32.5     270.0    288.0     304.1    34.1      161.1   182.9    197.8   36.8
+u_rtx_store                   1468   259.3   265.9    280.5   21.3     272.2    279.2     294.6    22.3      164.5   171.1    184.6   20.1
+u_sched                       151    254.8   269.2    281.0   26.2     267.5    282.6     295.1    27.5      163.4   176.7    187.7   24.4
+u_segmenter                   999    257.8   267.3    279.3   21.5     270.7    280.7     293.3    22.6      165.1   174.5    182.5   17.4
+u_staging                     971    271.5   277.2    283.4   11.9     285.1    291.0     297.6    12.5      181.1   186.2    191.9   10.8
+u_task_in                     196    255.2   262.2    280.7   25.5     267.9    275.3     294.8    26.8      159.3   165.6    183.0   23.7
+u_tcp_state                   536    255.7   261.3    270.6   14.9     268.5    274.4     284.1    15.6      160.5   165.8    172.8   12.3
 ============================  =====  ======  =======  ======  =======  =======  ========  =======  ========  ======  =======  ======  =======
 
 Control clock
@@ -197,13 +197,13 @@ mux.
 ===========================  =====  ======  =======  ======  =======  =======  ========  =======  ========  ======  =======  ======  =======
 sinks                        count  SS min  SS mean  SS max  SS skew  +5% min  +5% mean  +5% max  +5% skew  FF min  FF mean  FF max  FF skew
 ===========================  =====  ======  =======  ======  =======  =======  ========  =======  ========  ======  =======  ======  =======
-all sinks                    100    332.5   334.7    336.3   3.7      349.2    351.5     353.1    3.9       160.4   162.2    163.6   3.1
-flops                        100    332.5   334.7    336.3   3.7      349.2    351.5     353.1    3.9       160.4   162.2    163.6   3.1
-within 38 um of the clk pin  50     332.5   334.4    336.2   3.6      349.2    351.2     353.0    3.8       160.4   161.9    163.5   3.0
-beyond 38 um                 50     334.1   335.0    336.3   2.1      350.9    351.8     353.1    2.2       161.3   162.5    163.6   2.2
-u_axi_ctl                    98     332.5   334.8    336.3   3.7      349.2    351.5     353.1    3.9       160.4   162.2    163.6   3.1
-u_clk_rst                    2      332.8   332.8    332.8   0.1      349.4    349.4     349.5    0.1       160.7   160.7    160.8   0.1
-AXI port registers           98     332.5   334.8    336.3   3.7      349.2    351.5     353.1    3.9       160.4   162.2    163.6   3.1
+all sinks                    100    267.9   269.8    270.9   3.0      281.3    283.3     284.5    3.2       134.4   136.0    137.2   2.7
+flops                        100    267.9   269.8    270.9   3.0      281.3    283.3     284.5    3.2       134.4   136.0    137.2   2.7
+within 31 um of the clk pin  50     267.9   269.9    270.9   3.0      281.3    283.4     284.5    3.2       135.3   136.4    137.2   1.8
+beyond 31 um                 50     268.4   269.6    270.6   2.2      281.8    283.1     284.1    2.3       134.4   135.7    136.7   2.2
+u_axi_ctl                    98     267.9   269.8    270.9   3.0      281.3    283.3     284.5    3.2       134.4   136.0    137.2   2.7
+u_clk_rst                    2      268.1   269.3    270.5   2.5      281.5    282.8     284.1    2.6       135.5   136.1    136.8   1.2
+AXI port registers           98     267.9   269.8    270.9   3.0      281.3    283.3     284.5    3.2       134.4   136.0    137.2   2.7
 ===========================  =====  ======  =======  ======  =======  =======  ========  =======  ========  ======  =======  ======  =======
 
 Forwarded clock
@@ -215,9 +215,9 @@ registers that drive or take an ``axi_`` port.
 ======  ===========  =============  ======
 corner  axi_clk pin  register mean  offset
 ======  ===========  =============  ======
-SS      338.5        334.8          +3.7
-SS +5%  355.4        351.5          +3.9
-FF      157.3        162.2          -4.9
+SS      269.3        269.8          -0.5
+SS +5%  282.8        283.3          -0.5
+FF      128.9        136.0          -7.1
 ======  ===========  =============  ======
 
 Release 3.0 at 1 GHz
@@ -226,7 +226,7 @@ Release 3.0 at 1 GHz
 These are the clock arrivals of ``choiseul_pds`` at the clock pins of its flops
 and SRAM macros, counted from the edge at the ``clk`` pin. They were generated
 by ``checks/clock_report.tcl`` (``make clock-report``) from the database
-``build/window/spare/final/choiseul_pds.odb`` on the checkout at commit 5a534f2,
+``build/window/spare/final/choiseul_pds.odb`` on the checkout at commit a9d1c4f,
 with clocks propagated and the functional constraints
 (``constraints/func_1ghz.sdc``). The parasitics were read from
 ``build/clock_report/window/choiseul_pds.spef``, extracted from the same
