@@ -8,7 +8,7 @@ processor to the south. The outline is a rectangle, 1.3 wide to 1 tall
 (254.286 x 196.560 um), fixed at RTL freeze. The ports
 and their behaviour are in the interface note, which these notes do not
 repeat. Layout figures here come from the final layout of release 1.1,
-judged by the sign-off run signoff-35fc76e, and from the hand-off checks on
+judged by the sign-off run signoff-27d78f7, and from the hand-off checks on
 it, and the abort's times from the testbench runs named beside them.
 
 Clocks
@@ -17,15 +17,15 @@ Clocks
 * ``clk`` (900 MHz) enters at the pin nearest the southwest corner, where
   the port's clock spine ends. The block's tree is balanced from that pin,
   with at most 350 ps of insertion and 80 ps of skew at its flops. On the
-  signed-off layout the core flops are clocked 267 to 302 ps after the pin
-  at SS (mean 283 ps) and 172 to 206 ps at FF (mean 186 ps), without
+  signed-off layout the core flops are clocked 263 to 293 ps after the pin
+  at SS (mean 279 ps) and 165 to 201 ps at FF (mean 182 ps), without
   derate. The port's clock spine should be balanced to the mean, and the
   clock report gives every group and region.
 * ``axi_clk`` is the block's internal ``clk_ctl`` (``clk`` divided by two,
   450 MHz) forwarded to an output pin. The AXI master must run on
   ``axi_clk`` and time its transfers against it. The pin edge lies within
   30 ps of the mean ``clk_ctl`` arrival at the block's AXI port registers
-  (279 ps after the ``clk`` edge at SS, 145 ps at FF; the pin is 4 ps later
+  (282 ps after the ``clk`` edge at SS, 145 ps at FF; the pin is 4 ps later
   at SS and 5 ps earlier at FF). The delay of the master's own clock tree from the ``axi_clk`` pin
   counts against its budget. The functional timing models carry no arc for
   this clock, so the hand-off adds a constraint fragment for each corner
@@ -239,7 +239,7 @@ pad lands on five points along the strap (``make feed-points`` prints all
 480 from the final layout, and the abstract check finds every one on a power
 pin of its own supply). The block keeps its own static drop within 2% of the
 supply on each rail, measured from those points. The sign-off run
-signoff-35fc76e measured 0.83% (5.8 mV) on the worse rail, an estimate
+signoff-27d78f7 measured 0.83% (5.8 mV) on the worse rail, an estimate
 because the SRAMs' power comes from their typical views and budgets, so the
 chip grid up to the pads may take up to 1.17% of the supply. Each 256x64
 macro is budgeted 3 mW and each 256x128 macro 5 mW (68 mW in all), but the
@@ -308,10 +308,10 @@ Neither mode times a change of ``scan_en`` or ``test_mode``, since each
 holds them constant, so neither model has an arc on those pins.
 
 Against flat timing of the routed block, the functional models read at
-most 1.4 ps more slack at any port group, and up to 46.5 ps less at the
+most 0.7 ps more slack at any port group, and up to 45.4 ps less at the
 ``axi_`` outputs, where flat timing credits the clock path that the
 launching register shares with the reference register. The shift models
-read at most 1.4 ps more and up to 42.1 ps less, again at the ``axi_``
+read at most 0.7 ps more and up to 43.0 ps less, again at the ``axi_``
 outputs, and their ``axi_clk`` arrival is within 0.3 ps of flat timing. The
 reset pins' arcs include the synchronizers' clock latency.
 
@@ -320,7 +320,7 @@ Hold margin at the ports
 
 Flat timing of the routed block at FF with the budgets above and minimum
 external delays of 0 ps leaves this much hold slack at each input group
-(outputs have 39 ps or more):
+(outputs have 29 ps or more):
 
 .. list-table::
    :header-rows: 1
@@ -328,24 +328,24 @@ external delays of 0 ps leaves this much hold slack at each input group
    * - Group
      - Hold slack at FF, ps
    * - ``ack_``
-     - 23.6
+     - 14.3
    * - ``rtx_``
-     - 19.0
+     - 21.2
    * - ``dmareq_`` (``dmareq_ready``)
-     - 18.3
+     - 22.8
    * - ``dmard_``
-     - 22.8
+     - 22.7
    * - ``tx_`` (``tx_ready``)
-     - 27.7
+     - 31.4
    * - ``task_``
-     - 22.8
+     - 19.6
    * - ``axi_``
-     - 10.3
+     - 10.6
    * - ``scan_en``, ``test_mode``, ``scan_in``
-     - 24.3
+     - 22.7
 
 In the shift mode flat timing at FF gives the same hold slack at every
-input group but ``axi_``, which has 11.6 ps there,
+input group but ``axi_``, which has 11.0 ps there,
 since its registers take ``clk`` through the test mux instead of the
 divider. A neighbour whose launching clock arrives later than the block's
 mean by more than these figures must add delay on its side.
@@ -371,43 +371,43 @@ clocks, budgets and resets are those of release 1.1, and the hand-off writes
 the same views. The layout figures in these notes are those of release 1.1.
 
 The ECO changes some of the block's timing at its ports. Against release
-1.1's models at SS, the clock-to-output of ``tx_data[15]`` (the BHS F bit)
-is 32.0 ps later and that of ``dmareq_data[23]`` to ``[42]`` up to 27.9 ps
-later, and every other output is within 1.1 ps. Setup and hold at the data
-inputs move by -10.6 to +0.8 ps, and at four scan inputs by up to 16.6 ps.
-At FF the changes are about half as large. Every port still meets its
-budget in the block's own sign-off. The run record of the change (Burst
-length ECO, section Timing models against release 1.1) gives the figures,
-from ``make burst-model-diff``.
+1.1's models at SS, by the largest entry of each table, the clock-to-output
+of ``tx_data`` is up to 50.7 ps later (``tx_data[15]``, the BHS F bit),
+that of ``dmareq_data`` up to 15.7 ps, of ``scan_out`` up to 11.3 ps, of
+``task_done_data`` up to 9.6 ps and of ``tx_desc`` and ``tx_keep`` up to
+7.5 ps, and every other output is within 1.7 ps. Setup and hold at the data
+inputs move by -5.0 to +4.6 ps, and at the scan inputs by up to 7.2 ps. At
+FF no change exceeds 20.3 ps. Every port still meets its budget in the
+block's own sign-off. ``make burst-model-diff`` gives the figures by arc
+type (run record "Mended RTL of releases 1.1 to 2.1").
 
 Release 1.3
 -----------
 
 Release 1.3 is a power ECO on the routed layout of release 1.2 and keeps
-its function: 507 dead cells are removed, eleven clock leaf buffers are
-made stronger in place, and 44,075 cells take a higher threshold on their
-own footprint. Nothing changes at the pins: ports, pin shapes and layers,
+its function: 554 dead cells are removed, 13 clock leaf buffers are
+resized in place, and 43,927 cells take a higher threshold on their own
+footprint. Nothing changes at the pins: ports, pin shapes and layers,
 outline, clocks, budgets and resets are release 1.2's, and the hand-off
 writes the same views from the ECO's database (``make power-handoff``).
 
-The cells now hold four thresholds. By count 74.6% are of the SRAM
-threshold, 18.7% RVT, 6.3% LVT and 0.4% SLVT (the clock tree's upper
-levels and nine leaf buffers). The clock tree, its gates, the clock
-divider and the synchronizers keep their release 1.2 cells, as do the
-4,816 cells on paths from the data inputs and to the data outputs. The
-merged GDS holds the SRAM threshold's cell layouts beside the others.
+The cells now hold four thresholds. By count 73.4% are of the SRAM
+threshold, 20.8% RVT, 5.4% LVT and 0.4% SLVT (the clock tree's upper
+levels and leaf buffers). The clock tree, its gates, the clock divider and
+the synchronizers keep their release 1.2 cells, as do the 4,751 cells on
+paths from the data inputs and to the data outputs. The merged GDS holds
+the SRAM threshold's cell layouts beside the others.
 
-Against release 1.2's models at SS in functional mode, the clock-to-output
-of the data outputs moves by -24.9 ps (``tx_data[15]``) to +2.2 ps, the
-setup of the data inputs by -1.5 to +9.4 ps (``dmareq_ready``, whose
-registers are clocked earlier by a stronger leaf), and their hold by -1.1
-to 0 ps. The resets' setup rises by up to 13.8 ps (``rst_n``), inside their
-set_max_delay budget. At FF the changes are about half as large. The scan
-ports move most, since their paths took the higher threshold: ``scan_out``
-clock-to-output up to 213 ps later at SS and ``scan_in`` setup up to 106 ps
-longer, against shift-mode budgets of 3 ns. Every port still meets its
-budget in the block's own sign-off (``make power-model-diff`` gives the
-arc-by-arc figures).
+Against release 1.2's models at SS in functional mode, by the largest entry
+of each table, the clock-to-output of the data outputs moves by -5.5 ps
+(``tx_data``) to +7.9 ps (``task_ready``), and the setup and hold of the
+data inputs by -3.1 to +3.9 ps (``axi_wdata``). The resets' setup rises by
+up to 15.8 ps (``rst_n``), inside their set_max_delay budget. At FF the
+data ports move by -2.5 to +6.1 ps. The scan ports move most, since their
+paths took the higher threshold: ``scan_out`` clock-to-output up to 259 ps
+later at SS and ``scan_in`` setup up to 101 ps longer, against shift-mode
+budgets of 3 ns. Every port still meets its budget in the block's own
+sign-off (``make power-model-diff`` gives the figures by arc type).
 
 Release 2.0
 -----------
@@ -429,46 +429,46 @@ What the port integrator sees differently:
 * The external delays of every edge are the neighbours' and unchanged, so
   the block's own budgets are 111 ps shorter than at 900 MHz (west 600 ps,
   north requests 450 ps, north read data 390 ps, east 500 ps, south tasks
-  500 ps, AXI 0.9 ns); the block meets them at SS with at least 37.4 ps
+  500 ps, AXI 0.9 ns); the block meets them at SS with at least 45.0 ps
   (``tx_ready`` into the framer) in its own sign-off.
-* The core flops are clocked 256.9 to 293.2 ps after the ``clk`` pin at SS
-  (mean 276.3 ps, skew 36.2 ps), against 267 to 302 ps in release 1.1;
-  ``clk_ctl`` reaches its flops at 332.5 to 336.3 ps, and the ``axi_clk``
-  pin lies 3.7 ps after their mean at SS. The clock report gives both
+* The core flops are clocked 250.2 to 289.6 ps after the ``clk`` pin at SS
+  (mean 267.5 ps, skew 39.4 ps), against 263 to 293 ps in release 1.1;
+  ``clk_ctl`` reaches its flops at 267.9 to 270.9 ps, and the ``axi_clk``
+  pin lies 0.5 ps before their mean at SS. The clock report gives both
   corners and every group.
 * The reset bounds follow the period: ``rst_n`` within 1.000 ns and
   ``axi_aresetn`` within 2.000 ns of their port budgets.
-* Power on the workload at 1 GHz is 135.8 mW (estimate: the macros' 121.8
+* Power on the workload at 1 GHz is 136.0 mW (estimate: the macros' 121.8
   mW rests on their typical views and the budgets of 3.4 mW per 256x64 and
-  5.6 mW per 256x128 macro); static IR drop is 0.96% on VDD and 0.92% on
+  5.6 mW per 256x128 macro); static IR drop is 0.99% on VDD and 1.19% on
   VSS.
-* The cells hold four thresholds: by count 69.4% of the SRAM threshold,
-  23.8% RVT, 6.4% LVT and 0.4% SLVT (the clock tree's upper levels). The
+* The cells hold four thresholds: by count 68.4% of the SRAM threshold,
+  25.0% RVT, 6.3% LVT and 0.4% SLVT (the clock tree's upper levels). The
   clock tree, its gates, the divider, the synchronizers and the cells on
   paths from the data inputs and to the data outputs keep the thresholds
-  that repair gave them. The cells leak 184.4 uW at SS, as release 1.3's.
+  that repair gave them. The cells leak 188.3 uW at SS (release 1.3:
+  189.9 uW).
 
 Against release 1.3's models, by the largest entry of each table
 (``make fast-model-diff``, and the same comparison by port group), in
 functional mode at SS: the clock-to-output of the data outputs moves by
--519.1 ps (``dmareq_data[30]``) to +125.3 ps (``dmard_credit``), the setup
-of the data inputs by -182.5 ps (``ack_data[0]``) to +64.7 ps
-(``dmard_data[41]``), and their hold requirement by -70.0 ps
-(``ack_data[7]``) to +124.5 ps (``rtx_valid``); at FF by -497.7 to
-+94.5 ps, -80.3 to +28.1 ps and -28.6 to +49.4 ps. The resets' setup rises
-by 18.0 to 34.1 ps at SS, inside their bounds. The models' minimum period
-falls by 108.0 ps at SS. The scan ports move by up to 279 ps against
-shift-mode budgets of 3 ns. The largest entries lie at the tables' far
-slews and loads, so a top should time with the models rather than take
-these figures as shifts at its operating point; in the block's own
-sign-off every port meets its 1 GHz budget with the constraints' driver
-and load. The hold requirements that grew need the neighbours' minimum
+-232.4 ps (``dmareq_data``) to +117.7 ps (``tx_desc``), the setup of the
+data inputs by -98.2 to +85.0 ps (both at ``rtx_data``), and their hold
+requirement by -62.7 ps (``axi_arvalid``) to +87.0 ps (``rtx_data``); at
+FF by -205.8 to +81.8 ps, -39.5 to +41.7 ps and -33.2 to +30.2 ps. The
+resets' setup moves by -6.2 to +7.6 ps at SS, inside their bounds. The
+models' minimum period falls by 107.9 ps at SS. The scan ports move by up
+to 212 ps against shift-mode budgets of 3 ns. The largest entries lie at
+the tables' far slews and loads, so a top should time with the models
+rather than take these figures as shifts at its operating point; in the
+block's own sign-off every port meets its 1 GHz budget with the
+constraints' driver and load. The hold requirements that grew need the neighbours' minimum
 delays to be checked at the top with the release 2.0 models.
 
 Release 2.1
 -----------
 
-Release 2.1 is release 2.0 with 65 islands of unused spare cells in free
+Release 2.1 is release 2.0 with 60 islands of unused spare cells in free
 sites of its routed layout, so that a later small fix can be made in the
 metal layers alone. The function, ports, pin shapes, layers and order,
 outline, macros, power feed points, the place of every release 2.0 cell,
@@ -517,16 +517,18 @@ A metal-only change uses the islands as follows:
 * Clock a spare flop only from an ungated leaf buffer of its clock, never
   from the nearest leaf whatever its gate: most leaves of this block are
   behind clock gates. ``flow/spare_targets.csv`` lists the ungated leaves
-  (192 of ``clk``, 4 of ``clk_ctl``), and every spare flop lies within
+  (193 of ``clk``, 10 of ``clk_ctl``), and every spare flop lies within
   15 um of one; the control port's island (``u_axi_ctl``) is also within
   15 um of a ``clk_ctl`` leaf.
 * Every register of the known critical classes (``tx_ready`` into the
   framer, CRC32C, TCP state, the free-descriptor search, the segmenter)
   lies within 15 um of an island, so a spare gate added to such a path
-  drives at most about 15 um of wire, except 112 segmenter registers
-  whose nearest ungated ``clk`` leaf is far: they lie within 37.3 um of
-  an island (the spare cell record, section Reach of registers far from
-  an ungated leaf). The largest change the islands serve
+  drives at most about 15 um of wire, except 68 segmenter registers
+  whose nearest ungated ``clk`` leaf is far: they lie within 29.6 um of
+  an island, and one of them, ``u_segmenter.next_itt[8]`` by the south
+  edge, 23.25 um from one against the 23.05 um that its leaf's distance
+  allows (run record "Mended RTL of releases 1.1 to 2.1", section Release
+  2.1). The largest change the islands serve
   is about 8 registers and 40 gates in one unit; a larger one is a
   base-layer ECO.
 * Keep the spare flop out of the scan chains unless the change stitches
@@ -558,21 +560,6 @@ two beats (interface note, section Task port).
   sends again whole any task whose beat 1 it had not sent; the block drops
   such a half task without counting it. This rule stands beside the host
   read channel's reset rule.
-
-Release 3.0 also behaves differently from release 2.x at the ports where
-release 2.x had faults (interface note, sections Scheduling, Task port and
-Resets):
-
-* With one acknowledgment a segment at any phase, one segment still leaves
-  every 8 cycles, two of them sometimes 6 cycles apart.
-* DRR shares follow the weights. A turn continues with a new quantum only
-  when no other session is eligible and no settings write was made during
-  it, so a session disabled during its turn stops within that quantum,
-  wherever in the turn the write falls.
-* ``axi_clk`` runs through a full reset, and the control port is reset
-  while both pins are low.
-* A task waiting for its own retransmit holds back only its session's later
-  tasks.
 
 Inside the pins the layout is implemented again with a 17th macro
 (``u_ram_window``, a ``fakeram_256x128`` beside task slot 1), so the cell
