@@ -38,7 +38,7 @@ The burst length patch changes none of the lines that the mend changes, so
 only its line numbers moved. Release 3.0's RTL and bench patches were
 rebased on the mended copy: applied in a clean tree, they give release 3.0's
 sources byte for byte as before, and ``make window`` on the new patches
-rebuilt the same DEF and netlist through the threshold stage as ``make
+rebuilt the same final DEF and netlist, islands included, as ``make
 window`` at 612ef4a (compared with ``cmp``).
 
 Cases

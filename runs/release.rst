@@ -1,6 +1,46 @@
 Releases
 ========
 
+Releases 1.1 to 2.1 on the mended RTL
+-------------------------------------
+
+Releases 1.1 to 2.1 were laid out again on the mended RTL (run record
+"Mended RTL of releases 1.1 to 2.1") and are commit cd3de12. Release 3.0
+stays commit c5b302b: its patched sources and final DEF are the same.
+
+At a9d1c4f a new clean clone of main, with ``build/`` linked to an empty
+folder and the locked limits beside it, built the five releases with their
+own targets at four threads (``make final``, ``make burst`` and ``make
+power`` in one chain, ``make fast`` and ``make spare`` in another). The
+final DEFs of releases 1.1, 1.2, 1.3, 2.0 and 2.1 were byte for byte those
+of the working checkout that the whole runs with ``--record`` had signed
+off. The clone then took the commits that recorded those runs (``git
+pull``; none of them changes an input of a layout) and ran ``signoff run
+--release`` of each configuration at -j 6, two at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Result
+   * - 1.1
+     - 6953485
+     - SIGNOFF PASS, 29 passed, record 21 of 21
+   * - 1.2
+     - 6953485
+     - SIGNOFF PASS, 30 passed, record 21 of 21 (a first start was stopped
+       to free memory for release 2.1's whole run)
+   * - 1.3
+     - 6953485
+     - SIGNOFF PASS, 30 passed, record 21 of 21
+   * - 2.0
+     - cd3de12
+     - SIGNOFF PASS, 30 passed, record 21 of 21
+   * - 2.1
+     - cd3de12
+     - SIGNOFF PASS, 30 passed, record 21 of 21
+
 Release 3.0
 -----------
 

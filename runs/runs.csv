@@ -107,3 +107,8 @@ mend-window,mend.rst,final,,,,,,,"make window on the rebased patches and the cha
 signoff-power-df2fcc7,mend.rst,sign-off,+48.3,0.0,+9.1,0,0,8788.2,"release 1.3 on the mended RTL, whole run with --record: SIGNOFF PASS, 29 passed, goals 14 of 14; power 122.083 mW, leakage 2.0781 mW (estimates)"
 signoff-spare-a9d1c4f-killed,mend.rst,sign-off,,,,,,,"first whole run of release 2.1 on the mended RTL, killed by the kernel for want of memory after its DRC check with two release runs beside it"
 signoff-spare-a9d1c4f,mend.rst,sign-off,+45.9,0.0,+10.1,0,0,8931.4,"release 2.1 on the mended RTL, whole run with --record: SIGNOFF PASS, 29 passed, goals 9 of 9; 123 nets rerouted; drop 1.19 %, power 136.038 mW (estimates)"
+release-mend-1.1,release.rst,sign-off,+63.0,0.0,+9.6,0,0,8579.7,"clean clone: make final rebuilt release 1.1's final DEF byte for byte; signoff run --release SIGNOFF PASS at 6953485 (29 passed, record 21 of 21)"
+release-mend-1.2,release.rst,sign-off,+79.5,0.0,+9.6,0,0,8852.7,"clean clone: make burst rebuilt release 1.2's final DEF byte for byte; signoff run --release SIGNOFF PASS at 6953485 (30 passed, record 21 of 21)"
+release-mend-1.3,release.rst,sign-off,+48.3,0.0,+9.1,0,0,8788.2,"clean clone: make power rebuilt release 1.3's final DEF byte for byte; signoff run --release SIGNOFF PASS at 6953485 (30 passed, record 21 of 21)"
+release-mend-2.0,release.rst,sign-off,+45.0,0.0,+10.1,0,0,8741.9,"clean clone: make fast rebuilt release 2.0's final DEF byte for byte; signoff run --release SIGNOFF PASS at cd3de12 (30 passed, record 21 of 21)"
+release-mend-2.1,release.rst,sign-off,+45.9,0.0,+10.1,0,0,8931.4,"clean clone: make spare rebuilt release 2.1's final DEF byte for byte; signoff run --release SIGNOFF PASS at cd3de12 (30 passed, record 21 of 21)"
