@@ -147,10 +147,10 @@ not been run as one call, and its steps were run one by one (run record
 that rebuilt the five final layouts of releases 1.1 to 2.1 byte for byte,
 `signoff run --release` gave SIGNOFF PASS with the record check holding all
 21 figures for releases 1.1, 1.2 and 1.3 at 6953485 and for releases 2.0
-and 2.1 at cd3de12 (release
-record, section Releases 1.1 to 2.1 on the mended RTL); release 3.0's
-passed at c5b302b, and its layout is unchanged. CI took about 12 minutes
-(24 steps) on a clean clone at 3c1ed1b with a release run beside it.
+and 2.1 at cd3de12 (release record, section Releases 1.1 to 2.1 on the
+mended RTL); release 3.0's passed at c5b302b, and its layout is unchanged.
+CI took about 12 minutes (24 steps) on a clean clone at 3c1ed1b with a
+release run beside it.
 
 Release 1.3 recovers standard cell power as a power ECO on the routed
 database of release 1.2, with no change of function, pins, outline or
